@@ -1,0 +1,523 @@
+Bekasi-AEQ specification
+========================
+
+Bekasi-AEQ is the polarization-tracking adaptive equalizer of the coherent
+receiver DSP. One block takes a 192-bit beat of 6-bit I/Q samples per clk_core
+cycle and returns four dual-polarization symbols of 8-bit I/Q, which is
+4.25 GBd at 1.0625 GHz. It is built in ASAP7 as one hardened partition,
+``aeq_lane``, placed four times (``u_lane_0`` to ``u_lane_3``, west to east)
+under the top ``aeq_top``, which holds the shared adaptation logic, the clock
+dividers, five SRAMs and the control ring. Ports, registers and formats at the
+boundary are in the interface note.
+
+The arithmetic is that of Yi et al., "Experimental Investigation on
+Low-Complexity Adaptive Equalizer Including RSOP Tracking and Phase Recovery",
+Section 2: modified CMA on two TAPS-tap filters, equations (7) to (11), with
+sign-data gradients, followed by RLS-NPCA on a 1-tap 2x2 matrix, equations
+(17) and (20) to (23), with g() = tanh on real and imaginary parts.
+
+Each lane carries a time-contiguous T/2 symbol path from the dispersion
+compensator. The beat holds exactly the block's own 16 samples, so a lane's
+filter window holds only its own samples and nothing passes between lanes.
+
+Units
+-----
+
+Lane (``aeq_lane``), one symbol per clk_core cycle:
+
+- input register and T/2 sample history per polarization
+- FIR of TAPS complex taps per polarization, one output per cycle (decimation
+  by 2), giving E_mid
+- butterfly E_out = W · E_mid, rounded and saturated to 8-bit I/Q on ``sym_``
+- CMA error ε = R − (|E_mid,x|² + |E_mid,y|²) and ε · E_mid
+- sign-data gradient terms, summed over two clk_core cycles into ``grad_data``
+  on clk_div2
+- NPCA sample register on clk_div4, capture copies, and the lane's ring node
+
+Top (``aeq_top``):
+
+- clock hub (divider counter and three clock gates with the scan bypass) and
+  reset synchronizers
+- tap update on clk_div2: sum of the four ``grad_data`` buses, step μ, tap
+  accumulators, restore from a snapshot
+- RLS-NPCA on clk_div4: tanh table, h = P·g, d = λ + gᴴh, one reciprocal,
+  K = h/d, e = E_mid − Wᴴg, W += K·eᴴ, P = Tri[P − K·hᴴ]/λ, one update every
+  U clk_div4 cycles, each from one lane in turn
+- lock state, configuration and status
+- capture buffer (three ``fakeram_256x128`` written as one 384-bit word on
+  clk_core), tap snapshots (``fakeram7_64x256``, clk_div2) and matrix
+  snapshots (``fakeram7_128x64``, clk_div4)
+- ring node 0 and the ring return from lane 3 to the west edge
+
+Arithmetic
+----------
+
+All values are two's complement fixed point. We write a value by its code and
+the weight of its least significant bit. rs(v, s) is v shifted right
+arithmetically by s bits (floor). rnd(v, s) is rs(v + 2^(s−1), s), rounding
+halves up, and rnd(v, 0) = v. sat(v, b) clamps v to [−2^(b−1), 2^(b−1) − 1].
+Complex products are formed as (a + jb)(c + jd) = (ac − bd) + j(ad + bc), and
+conj() negates the Q part.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - LSB
+     - note
+   * - input sample x, I and Q
+     - 6
+     - 2^−5
+     -
+   * - tap h, I and Q
+     - 8
+     - 2^−6
+     - 1.0 is 64
+   * - E_mid, I and Q
+     - 10
+     - 2^−7
+     -
+   * - W broadcast, I and Q
+     - 8
+     - 2^−6
+     - 1.0 is 64
+   * - E_out and symbol, I and Q
+     - 8
+     - 2^−6
+     -
+   * - ε
+     - 12
+     - 2^−10
+     - R = 1.0, fixed
+   * - ε · E_mid
+     - 12
+     - 2^−10
+     -
+   * - gradient term, pair sum
+     - 13, 14
+     - 2^−10
+     -
+   * - tap accumulator
+     - 20
+     - 2^−18
+     - broadcast tap = rs(acc, 12)
+   * - g = tanh(E_out)
+     - 8
+     - 2^−7
+     -
+   * - P components
+     - 18
+     - 2^−12
+     - δ = 1.0
+   * - h
+     - 20
+     - 2^−12
+     -
+   * - d
+     - 21, unsigned
+     - 2^−12
+     -
+   * - r = 1/d
+     - 18, unsigned
+     - 2^−16
+     -
+   * - K
+     - 18
+     - 2^−14
+     -
+   * - e
+     - 14
+     - 2^−10
+     -
+   * - W accumulator
+     - 16
+     - 2^−14
+     - broadcast W = rs(W, 8)
+
+Filter. For symbol n of a lane, with x(m) the m-th valid T/2 sample of the
+polarization and tap i = 0 to TAPS−1:
+
+    E_mid = sat(rnd(Σ_i h(i) · x(2n+1−i), 4), 10), for I and Q separately.
+
+Samples 2n and 2n+1 are those of the current beat. The history holds the
+samples of earlier valid beats only.
+
+Butterfly:
+
+    E_out,x = sat(rnd(w_xx · E_mid,x + w_xy · E_mid,y, 7), 8)
+    E_out,y = sat(rnd(w_yx · E_mid,x + w_yy · E_mid,y, 7), 8)
+
+A symbol saturates if any of its four components is clamped.
+
+CMA error, with the power p = Σ of the squares of the four E_mid components
+(LSB 2^−14) and R·2^14 = 16384:
+
+    ε = sat(rnd(16384 − p, 4), 12)
+    ge = sat(rnd(ε · E_mid, 7), 12), for I and Q of each polarization
+
+Sign-data term of tap i, with s_I and s_Q the signs (+1 for a code of zero or
+more, −1 below zero) of x(2n+1−i):
+
+    t_I = ge_I · s_I + ge_Q · s_Q
+    t_Q = ge_Q · s_I − ge_I · s_Q
+
+which is ge · conj(csgn(x)). A term is zero for a symbol whose beat is not
+valid. The lane's ``grad_data`` is the sum of the terms of two consecutive
+symbols.
+
+Tap update, for each tap component, on each clk_div2 edge that takes a sum:
+
+    S = Σ over the four lanes of grad_data
+    acc = sat(acc + rs(S · 2^8, MU_SHIFT), 20)
+
+Reset sets the centre tap (index TAPS/2, rounded down) to 1.0 in I on both
+polarizations (acc = 2^18) and every other accumulator to 0.
+
+RLS-NPCA, with λ = 1 − 2^−k (k = ``LAMBDA_SHIFT``), λ's code
+L = 4096 − rs(4096, k), and the tanh table
+TANH(v) = floor(128 · tanh(v/64) + 0.5) for every 8-bit code v:
+
+    g = TANH of each E_out component
+    h_x = rnd(P11 · g_x + P12 · g_y, 7)
+    h_y = rnd(conj(P12) · g_x + P22 · g_y, 7)      (each part sat to 20 bits)
+    q = rnd(Re(conj(g_x) · h_x + conj(g_y) · h_y), 7), and 0 if negative
+    d = min(L + q, 2^21 − 1)
+    r = min(floor(2^28 / d), 2^18 − 1)
+    K_x = sat(rnd(r · h_x, 14), 18), K_y alike, for I and Q
+    e_x = sat(E_mid,x · 8 − rnd(conj(w_xx) · g_x + conj(w_yx) · g_y, 11), 14)
+    e_y = sat(E_mid,y · 8 − rnd(conj(w_xy) · g_x + conj(w_yy) · g_y, 11), 14)
+    w_ij = sat(w_ij + rnd(K_i · conj(e_j), 10), 16)
+    A11 = P11 − rnd(Re(K_x · conj(h_x)), 14), A22 = P22 − rnd(Re(K_y · conj(h_y)), 14)
+    A12 = P12 − rnd(K_x · conj(h_y), 14)
+    P' = A + rs(A, k) + rs(A, 2k), for each component
+
+Here W is the 16-bit accumulator (LSB 2^−14) and P, A are exact integers. If
+any component of P' lies outside 18 bits, or P11' or P22' is zero or less, P
+is loaded with δ·I instead (P11 = P22 = 4096, P12 = 0). This keeps P positive
+definite: clipping single components can leave a P with a negative gᴴPg, and
+d below λ. d is never below L, so r never exceeds 2^18 − 1 and never
+saturates in practice. Reset sets W = I (w_xx = w_yy = 16384 in I, others 0)
+and P = δ·I.
+
+Lock. Each RLS update gives err = the sum of the magnitudes of the four
+components of e. The update is good if err < ``LOCK_THRESHOLD``.
+
+Pipeline
+--------
+
+Core edges are numbered from the release edge D of the last core reset
+(section "Clocks and resets"): edge t is the t-th clk_core rising edge after
+D. clk_div2 rises on the even edges and clk_div4 on the multiples of 4. A beat
+sampled at the port on edge c passes these registers:
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - c
+     - input register (beat and valid)
+   * - c+1
+     - filter products, using the lane's tap register as it stood before the edge; history takes the beat if valid
+   * - c+2
+     - filter partial sums
+   * - c+3
+     - E_mid
+   * - c+4
+     - butterfly products, using the lane's matrix register as it stood before the edge; power terms
+   * - c+5
+     - E_out, driven on ``sym_data`` and ``sym_valid``; ε
+   * - c+6
+     - ε · E_mid
+   * - c+7
+     - gradient terms
+   * - first even edge after c+7
+     - ``grad_data``, the sum of the terms registered on the two edges before it
+   * - every multiple of 4
+     - ``npca_data``: the E_out register and the E_mid of the same symbol; ``npca_valid`` is that symbol's valid
+
+On clk_div2 the top registers the four ``grad_data`` buses on the next edge,
+accumulates them on the edge after, and the lane's tap register takes the new
+taps on the third. On clk_div4 an update starts on an edge that is a slot.
+The slot counter is 0 after reset, and on every clk_div4 edge it steps to
+(count + 1) modulo U. An edge at which the count stood at 0 is a slot. Slot
+m (m = 0, 1, 2, ... counted from reset) takes lane m modulo 4, and starts an
+update if that lane's ``npca_valid`` is 1 and the lock state is not lost.
+Counted in clk_div4 edges from the start s:
+
+.. list-table:: RLS pipeline
+   :header-rows: 1
+
+   * - clk_div4 edge
+     - register
+   * - s
+     - g, h, and E_mid taken straight from the lane's ``npca_data``
+   * - s+1
+     - d, and Wᴴg
+   * - s+2
+     - reciprocal, first half
+   * - s+3
+     - r
+   * - s+4
+     - K, e
+   * - s+5
+     - W and P, lock state and counters
+   * - s+6
+     - the lanes' matrix registers
+   * - next clk_core edge
+     - first butterfly product with the new W
+
+The next update reads P on edge s+U at the earliest. U below 6 would start an
+update from a P that the previous update has not yet written, so writes of
+``UPDATE_INTERVAL`` below 8 store 8.
+
+Loop budgets
+------------
+
+The architecture limits the tap loop to 18 clk_core cycles from the E_mid
+register to the first filter product with new taps, and the matrix loop to 10
+clk_div4 cycles from the E_out register to the first butterfly product with
+the new W.
+
+.. list-table:: Tap loop, clk_core cycles
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - power terms, then ε
+     - 2
+   * - ε · E_mid
+     - 1
+   * - sign-data terms
+     - 1
+   * - pair sum into ``grad_data`` at the next clk_div2 edge
+     - 1 or 2
+   * - top capture of the four buses
+     - 2
+   * - four-lane sum, μ, accumulate
+     - 2
+   * - lane tap register
+     - 2
+   * - first filter product with the new taps
+     - 1
+   * - total
+     - 12 or 13
+
+.. list-table:: Matrix loop, clk_div4 cycles
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ``npca_data`` register at the next clk_div4 edge
+     - 0.25 to 1
+   * - tanh table and h = P·g
+     - 1
+   * - d
+     - 1
+   * - reciprocal
+     - 2
+   * - K, with e formed alongside
+     - 1
+   * - W and P
+     - 1
+   * - lane matrix register
+     - 1
+   * - first butterfly product with the new W
+     - 0.25
+   * - total
+     - at most 8.25
+
+The loops are measured from the ports as follows. ``sym_data`` shows the
+filter and butterfly result of every beat, valid or not, so a change of taps
+or W shows on the first beat that uses them. A symbol's E_mid register is
+loaded three edges after its beat is sampled, and a beat whose first filter
+product is registered on edge f appears on ``sym_data`` after edge f+4. For a
+single valid beat sampled on edge c, among invalid beats of the same data:
+
+- tap loop = f − (c + 3), where f is the edge that registers the first
+  filter product with the new taps. That beat appears on ``sym_data`` after
+  edge f + 4, so f is the first edge after which ``sym_data`` changes, less 4.
+- matrix loop = (b − (c + 5)) / 4, where b is the edge that registers the
+  first butterfly product with the new W. That beat appears after edge b + 1.
+
+With every input component at ±16 (codes), the centre tap at 1.0 gives
+E_mid components of ±64, p = 16384 and ε = 0, so the taps hold still and only
+the matrix loop moves. Any other amplitude moves the taps, and the tap loop
+shows first.
+
+Adaptation control
+------------------
+
+The lock state has three values. Acquire is entered at reset, by a restore
+and by the acquire command. Both loops adapt in acquire and in locked. After
+64 good updates in a row in acquire the state becomes locked. After 16 updates
+in a row that are not good in locked the state becomes lost, and the
+loss-of-lock count increments. In lost, no RLS update starts and the tap
+accumulators hold. Only a restore or the acquire command leaves lost.
+
+Adaptation is not held in acquire, so the loops can converge from the reset
+values and from a restored snapshot even when the channel has moved since,
+and the block reaches lock without any earlier good state.
+
+Gradients and RLS updates are formed only from valid symbols. A long run of
+invalid beats therefore leaves taps, W and P unchanged. P can still grow by
+1/λ on updates from valid symbols with small g, and the reload of δ·I bounds
+it.
+
+A restore loads the taps (acc = tap · 2^12) and W (w = broadcast · 2^8) of
+the snapshot, sets P = δ·I and enters acquire. The top drops the RLS update
+in flight and ignores the ``grad_data`` buses for 8 clk_div2 cycles after the
+load, so that no gradient formed with the old taps is added to the restored
+ones.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - clk_core
+     - 0.941 ns
+     - port, southwest corner
+   * - clk_div2
+     - 1.882 ns
+     - hub clock gate, counts 0 and 2
+   * - clk_div4
+     - 3.764 ns
+     - hub clock gate, count 0
+   * - clk_ring
+     - 10 ns
+     - port, asynchronous to the others
+
+The hub holds a two-bit counter on clk_core and three identical clock gates
+(ICG cells). The clk_div4 gate is enabled while the counter stands at 3, so
+clk_div4 rises with the clk_core edge that brings the counter to 0. The
+clk_div2 gate is enabled while bit 0 is 1, so clk_div2 rises with the edges
+that bring it to 0 and 2. The clk_core gate is enabled by a register that
+holds 1, so that all three clocks leave the hub through the same cell with a
+registered enable and start with the same delay. Every rising edge of
+clk_div4 is then a rising edge of clk_div2 and of clk_core. In test_mode the
+gates' test enable (SE) passes clk_core on all three outputs.
+
+Core reset. ``rst_core_n`` enters a two-flop reset synchronizer on clk_core
+(asynchronous assertion, synchronous release). A sequencer on clk_core drives
+one reset level that each domain registers on its own clock (clk_core,
+clk_div2, clk_div4), so every domain sees a registered synchronous reset while
+the divided clocks keep running. The sequencer:
+
+- asserts the level on the first clk_core edge of the reset,
+- clears the divider counter on the 8th clk_core edge of the reset, when every
+  domain already holds its reset; a clear to 0 only lengthens the current
+  divided cycle, so no domain sees a short one,
+- after the synchronizer releases, counts 16 clk_core edges and then releases
+  the level on the next edge that brings the counter to 3, so that the domain
+  registers release together on the following edge D, which is a rising edge
+  of clk_div4.
+
+D lies 18 to 21 clk_core edges after ``rst_core_n`` rises. The chip enables of
+all SRAMs are forced off from the synchronizer's output, so no SRAM is
+written from the first cycle of the reset. A reset shorter than 8 clk_core
+edges still resets every domain, and leaves the counter running.
+
+Ring reset. ``rst_ring_n`` enters a two-flop reset synchronizer on clk_ring.
+Its registered level resets the ring logic of every node.
+
+Crossings between the ring and core sides. Each node's core requests cross
+by a toggle handshake: the ring half holds address and data stable and
+toggles a request, the core half synchronizes the request with two flops,
+acts once and toggles an acknowledge that the ring half synchronizes with two
+flops. Each reset enters the other domain through a plain two-flop data
+synchronizer, so no flop outside a synchronizer samples a reset that changes
+asynchronously to its clock. The ring half is held in reset while the core
+reset is seen, and the core half while the ring reset is seen, so either reset
+clears both halves, and each half comes out only when the other is clear. A
+request pending on the ring side when the core reset is seen completes with an
+error response. The ring half answers with an error for four clk_ring cycles
+after the core reset is no longer seen, which covers the core half's own
+synchronizer delay.
+
+Floorplan
+---------
+
+The SRAM views are abstracts, but ASAP7 is a FinFET process in which fins
+and gates run in one direction over the whole die, so an SRAM turned by 90
+degrees could not be built. Every SRAM stands upright (R0, MY, MX or R180)
+and the floorplan script refuses any other orientation. The plan's upright
+arrangement is the baseline: the three capture SRAMs stand in a bay at the
+east end of the die, and the snapshot SRAMs stand in the strip.
+
+- Lanes: four ``aeq_lane`` R0 in a row along the north edge, channels of 6 um
+  between them (at most 12), 6 um of die margin west of lane 0 and 4 um north
+  of the row.
+- Lane outline: the synthesized cell area at 58% utilization, about 1.13:1
+  (width to height). The first estimate was 26,000 cells at 0.15 um²
+  (6,700 um², about 87 x 77 um); the figure from the first synthesis replaces
+  it in the floorplan record.
+- Strip: 50 um tall under the lanes, holding the 64x256 (33.25 x 46.8 um) and
+  the 128x64 (16.72 x 21.6 um) upright at the centre with their pins facing
+  west toward the RLS and tap update logic, and the top's logic in the band
+  beside them: ring, resets and test control at the west end, tap update and
+  RLS-NPCA under lanes 1 and 2.
+- Capture bay: the three 256x128 (16.72 x 84 um) upright side by side east of
+  lane 3, 4 um halos, pins facing west toward the capture registers.
+- Die: about 6 + 4·87 + 3·6 + 6 + 66 = 444 um wide and 4 + 77 + 50 = 131 um
+  tall, about 3.4:1, derived again from the synthesized lane area at RTL
+  freeze.
+- Pins: ``smp_*`` on the south edge under each lane, ``sym_*`` on the north
+  edge over each lane, the ring, resets, test and scan pins on the west edge,
+  clk_core at the southwest corner.
+
+Clock distribution: clk_core enters at the southwest corner and runs on a
+buffered trunk along the strip to the hub at the centre, where the three clock
+gates sit together. From the hub each clock fans out to the four lanes' clock
+pins and to the strip. Each lane balances its clk_div2 and clk_div4 trees to
+its clk_core tree, within 30 ps at its pins, and the top balances each clock
+to the latency that the lane's timing view gives. Trees use LVT buffers of
+the BUFx12 class on M5 and M6 with a non-default rule.
+
+.. list-table:: Insertion budget, SS, clk_core (limit 595 ps)
+   :header-rows: 1
+
+   * - share
+     - ps
+   * - port buffer and trunk, southwest corner to hub (about 220 um)
+     - 150
+   * - hub gate and splitter
+     - 50
+   * - top distribution, hub to a lane pin (at most 200 um)
+     - 150
+   * - lane tree
+     - 200
+   * - total
+     - 550
+
+Power: lanes have M1 rails and M5 and M6 straps, with supply pins on M6. The
+top adds M7 straps over everything and macro grids for the SRAMs. The
+static-drop limit of 3% is shared 1% to the lane and 2% to the top, with
+4 mW per 256x128 and 1.5 mW per other SRAM. Routing uses M1 to M6 in the
+lanes and M1 to M7 in the top. At most 25% of cells are SLVT.
+
+Timing
+------
+
+Every timing target is at SS (0.63 V, 100 C) with 5% OCV, and hold also at
+FF. Setup uncertainty is 3% of each period and hold uncertainty 10 ps. The
+three core clocks are synchronous and every path among them is timed. Paths
+between clk_ring and the core clocks pass synchronizers or handshakes and are
+bounded with ``set_max_delay -ignore_clock_latency`` at one clk_core period,
+with ``set_false_path -hold``. Port budgets: 376 ps of input delay on
+``smp_*``, 423 ps of output delay on ``sym_*``, 5 ns on ``ring_*``, counted
+from the mean clock arrival at the port registers. Scan shift runs at 100 MHz
+on clk_core and clk_ring with the dividers bypassed.
+
+Test
+----
+
+Scan chains are formed by clock family (clk_core with its divided clocks, and
+clk_ring apart), at most 1,000 flops each, stitched by location, and never
+end on a synchronizer's first stage. The lane has five clk_core chains and
+one clk_ring chain, and the top has eight chains of its own.
