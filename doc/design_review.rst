@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice by people who had only the requirements and the
+plan, each working concrete cases through it. Every finding below was checked
+against the plan before it was accepted. The covering test is a run of the
+top-level testbench (``+test=NAME``), one of our own simulations, or a flow
+run recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With taps, W and P reset to zero, E_mid is 0, every gradient is 0 and
+       g = tanh(0) = 0, so K = 0 and both loops stay at zero for ever.
+     - high
+     - Reset loads the centre tap at 1.0, W = I and P = δ·I. The tap format
+       holds 1.0.
+     - bench ``core_reset``: taps and W move within a few updates of a reset
+       and the outputs match the model
+   * - R2
+     - A two-bit up-counter with clk_div2 = bit 0 and clk_div4 = bit 1 raises
+       clk_div4 on a falling edge of clk_div2, so div2 to div4 paths get one
+       clk_core period in silicon against two in the SDC.
+     - medium
+     - The dividers are clock gates at the hub, enabled from one counter so
+       that every clk_div4 rise is a clk_div2 and clk_core rise.
+     - divider-phase simulation
+   * - R3
+     - The divided clocks leave the hub one flop delay after clk_core, and CTS
+       does not balance one clock against another, so the 100 ps crossing
+       skew fails or clk_core needs padding past its insertion limit.
+     - high
+     - All three clocks leave the hub through identical clock gates, the
+       clk_core gate with a registered enable. Each lane balances its divided
+       trees to its clk_core tree. LVT BUFx12 trees on M5 and M6.
+     - flat timing and the skew and insertion script (not built yet)
+   * - R4
+     - Clearing the divider counter on the first reset edge can shorten a
+       clk_div4 cycle while the div4 logic and the matrix snapshot SRAM are
+       not yet in reset, so a path gets one clk_core period and the SRAM can
+       take a bad write.
+     - medium
+     - The counter is cleared on the 8th edge of the reset, and a clear to 0
+       only lengthens a divided cycle. SRAM chip enables are forced off from
+       the reset synchronizer's output.
+     - divider-phase simulation over reset entry; bench ``core_reset``
+       (snapshot read back unchanged after a core reset in mid-traffic)
+   * - R5
+     - Configuration without a reset is X or a scan pattern after power-up,
+       and writes are refused in reset, so μ and then the taps go X.
+     - high
+     - A core reset loads documented configuration defaults.
+     - four-state reset simulation (not built yet); bench ``core_reset``
+       (traffic after a reset with no configuration writes)
+   * - R6
+     - The halves of a ring-to-core handshake are cleared by different
+       resets, so a core reset replays a held request and a ring reset
+       writes 0 to address 0.
+     - high
+     - Either reset clears both halves, each half is held in reset while the
+       other side's reset is seen, a pending request completes with the error
+       flag, and no request is replayed.
+     - bench ``core_reset`` and ``ring_reset``: each reset alone with a
+       request in flight and a request in the first cycle after it
+   * - R7
+     - P grows by 1/λ per update when g = 0, d wraps, the reciprocal throws W
+       to its limits, and a restore of W alone is overwritten by the next
+       full-gain update.
+     - medium
+     - Updates from valid symbols only, saturating d and reciprocal, P
+       reloaded with δ·I on overflow, restore sets P = δ·I and drops the
+       updates in flight.
+     - bench ``valid_gap``, ``snapshot_restore`` and ``limits``
+   * - R8
+     - The lane filter uses its own history, which is wrong if the 32 paths
+       are interleaved symbols.
+     - high if interleaved
+     - Each lane carries a time-contiguous path. The interface note states it
+       and the transient after a gap in the stream.
+     - bench: every lane driven with a contiguous T/2 stream
+   * - R9
+     - A two-bit ``lane_id`` gives lane 0 the top's node number, and five
+       nodes do not fit two bits.
+     - low
+     - Three-bit node field, top node 0, lane k node k + 1.
+     - bench ``ring_nodes``
+   * - R10
+     - Lanes touching the die edges leave no room for the top's pins and
+       buffers.
+     - medium
+     - Die margins of 6 um west and east and 4 um north.
+     - floorplan check script
+   * - R11
+     - A tap snapshot at TAPS = 7 needs more than 256 bits with a 64-bit
+       stamp.
+     - low
+     - The tap snapshot's stamp is 32 bits.
+     - bench ``snapshot_restore`` at the chosen TAPS
+   * - R12
+     - A turned 256x128 has its supply pins parallel to M5 and its signal pins
+       on a horizontal edge.
+     - medium
+     - Superseded by R15: every SRAM stands upright.
+     - first floorplan run record in ``runs/``
+   * - R13
+     - After reset (one tap at 1.0, W = I) a channel rotated by 45 degrees
+       gives mixed outputs and no lock. If adaptation holds while lock is not
+       reported, W stays at I and lock never comes. A restore to an old
+       snapshot after the channel moved freezes the same way.
+     - high
+     - An acquire state, entered at reset, by a restore and by command, in
+       which both loops adapt. Adaptation holds only from a loss of
+       established lock until the next restore or acquire command.
+     - bench ``acquire_rotated`` and ``snapshot_restore``
+   * - R14
+     - A foreign reset asserted asynchronously is sampled as data by flops
+       of the other domain, so some bits of a pending λ write see it and
+       others don't, and a request can complete without its error flag.
+     - high
+     - Each foreign reset passes a two-flop synchronizer in the receiving
+       clock before any logic uses it, and each handshake half stays in
+       reset until the other is known to be clear.
+     - bench ``core_reset`` and ``ring_reset``; crossings check at sign-off
+       (not run yet)
+   * - R15
+     - ASAP7 is a FinFET process: fins and gates run one way over the die, so
+       an SRAM turned by 90 degrees cannot be built, although its abstract
+       passes placement, routing, DRC and LVS.
+     - high
+     - Only R0, R180, MX and MY for every SRAM. The upright arrangement is the
+       baseline (capture SRAMs in an east bay, snapshot SRAMs in a 50 um
+       strip), and the floorplan script refuses other orientations.
+     - floorplan check script
+   * - R16
+     - Clipping P component by component can leave P indefinite after a fade
+       with valid zero samples (λ = 0.98, 194 updates), so gᴴPg and d go
+       negative when the signal returns and W is corrupted.
+     - medium
+     - When any component of the new P would leave its range, or a diagonal
+       would be zero or less, P is loaded with δ·I.
+     - bench ``limits`` (fade of valid zero samples)
+   * - R17
+     - With U below 6 an update reads P before the previous update has
+       written it (λ = 1, P11 = 10, g = (1, 0) twice gives P11 = −8.18
+       instead of 0.48), and the matrix loop diverges.
+     - medium
+     - Writes of ``UPDATE_INTERVAL`` below 8 store 8.
+     - bench ``limits`` (writes of 0, 1 and 7 read back 8)
+
+Not reviewed: the south-edge pin count of the lane at TAPS = 7, the
+horizontal routing capacity beside the snapshot SRAMs, the test_mode switch
+on the clock gates and the scaling of the tanh table.
