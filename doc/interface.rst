@@ -444,12 +444,12 @@ Registers of nodes 1 to 4 (lanes)
      - ``SYMBOL_COUNT``
      - RO
      - 0
-     - valid symbols taken, modulo 2^16
+     - valid beats taken, modulo 2^16, counted one edge after the input register
    * - 0x02
      - ``SATURATION_COUNT``
      - RO
      - 0
-     - valid output symbols in which a component saturated, modulo 2^16
+     - valid output beats in which a component saturated, modulo 2^16, counted one edge after ``sym_data``
 
 Capture buffer
 --------------
@@ -478,9 +478,9 @@ While capture is not frozen, each clk_core cycle out of reset writes one
      - time stamp T, modulo 2^32
 
 The word with time stamp T holds the input beat sampled at the port on the
-T-th clk_core edge after the release edge, and the output beat present on
-``sym_data`` five edges later. Its output beat is therefore the result of the
-input beat of the word with stamp T − 5. The first word after a core reset
+T-th clk_core edge after the release edge, and the output beat that stood on
+``sym_data`` after that same edge. Its output beat is therefore the result of
+the input beat of the word with stamp T − 5. The first word after a core reset
 has stamp 1 and address 0. Freezing stops the
 writes from the cycle after the write of ``CAPTURE_CONTROL`` reaches the core
 side. Reading ``CAPTURE_DATA`` while not frozen gives an error response, so

@@ -159,10 +159,11 @@ CMA error, with the power p = Σ of the squares of the four E_mid components
 Sign-data term of tap i, with s_I and s_Q the signs (+1 for a code of zero or
 more, −1 below zero) of x(2n+1−i):
 
-    t_I = ge_I · s_I + ge_Q · s_Q
-    t_Q = ge_Q · s_I − ge_I · s_Q
+    t_I = sat(ge_I · s_I + ge_Q · s_Q, 13)
+    t_Q = sat(ge_Q · s_I − ge_I · s_Q, 13)
 
-which is ge · conj(csgn(x)). A term is zero for a symbol whose beat is not
+which is ge · conj(csgn(x)). The clamp matters only for +4096, which two
+components of −2048 against two negative signs reach. A term is zero for a symbol whose beat is not
 valid. The lane's ``grad_data`` is the sum of the terms of two consecutive
 symbols.
 
@@ -236,6 +237,13 @@ sampled at the port on edge c passes these registers:
      - ``grad_data``, the sum of the terms registered on the two edges before it
    * - every multiple of 4
      - ``npca_data``: the E_out register and the E_mid of the same symbol; ``npca_valid`` is that symbol's valid
+
+The lane registers its core reset once on clk_div2 and once on clk_div4, so
+its clk_div2 logic leaves reset on edge D+2 and its clk_div4 logic on D+4.
+Its tap register first takes ``tap_data`` on edge D+4, its matrix register
+takes ``mtx_data`` first on D+8, and ``npca_valid`` is 0 on D+4. The pipeline
+registers clear within 10 clk_core edges of reset, which the sequencer's
+hold exceeds.
 
 On clk_div2 the top registers the four ``grad_data`` buses on the next edge,
 accumulates them on the edge after, and the lane's tap register takes the new
@@ -413,10 +421,10 @@ the divided clocks keep running. The sequencer:
 - clears the divider counter on the 8th clk_core edge of the reset, when every
   domain already holds its reset; a clear to 0 only lengthens the current
   divided cycle, so no domain sees a short one,
-- after the synchronizer releases, counts 16 clk_core edges and then releases
-  the level on the next edge that brings the counter to 3, so that the domain
-  registers release together on the following edge D, which is a rising edge
-  of clk_div4.
+- after the synchronizer releases (two edges after the pin), counts 14
+  clk_core edges and then releases the level on the next edge that brings the
+  counter to 3, so that the domain registers release together on the
+  following edge D, which is a rising edge of clk_div4.
 
 D lies 18 to 21 clk_core edges after ``rst_core_n`` rises. The chip enables of
 all SRAMs are forced off from the synchronizer's output, so no SRAM is
@@ -432,10 +440,14 @@ toggles a request, the core half synchronizes the request with two flops,
 acts once and toggles an acknowledge that the ring half synchronizes with two
 flops. Each reset enters the other domain through a plain two-flop data
 synchronizer, so no flop outside a synchronizer samples a reset that changes
-asynchronously to its clock. The ring half is held in reset while the core
-reset is seen, and the core half while the ring reset is seen, so either reset
-clears both halves, and each half comes out only when the other is clear. A
-request pending on the ring side when the core reset is seen completes with an
+asynchronously to its clock. A half that sees the other side's reset enters a
+hold, and each hold is signalled to the other half through one more two-flop
+synchronizer. A half leaves its hold only once it has seen the other half
+hold, and the request toggle and the acknowledge are cleared one cycle after
+the hold begins, so either reset clears both halves and a request can neither
+run twice nor be replayed. Holding each half only while the other reset is
+seen was not enough: a short core reset let a held write run twice in our
+ring soak test. A request pending on the ring side when the core reset is seen completes with an
 error response. The ring half answers with an error for four clk_ring cycles
 after the core reset is no longer seen, which covers the core half's own
 synchronizer delay.

@@ -1,0 +1,34 @@
+BUILD ?= build
+SIGNOFF ?= signoff
+THREADS ?= 4
+export BUILD THREADS
+
+.PHONY: all ci test bench early divider-phase four-state signoff clean
+
+all: lane-place top-place
+
+-include flow/flow.mk
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run signoff/aeq_lane.toml --only lock,design,bench --out $(BUILD)/signoff/aeq_lane.bench
+	$(SIGNOFF) run signoff/aeq_top.toml --only lock,design,bench --out $(BUILD)/signoff/aeq_top.bench
+
+divider-phase:
+	BUILD_DIR=$(BUILD)/sim/divider_phase sim/divider_phase/run.sh
+
+four-state:
+	sim/four_state/run.sh $(BUILD)/sim/four_state
+
+# EARLY SIGN-OFF
+early: lane-place top-synth
+	$(SIGNOFF) run signoff/aeq_lane.toml --early $(BUILD)/aeq_lane/placed.odb --out $(BUILD)/signoff/aeq_lane.early
+	$(SIGNOFF) run signoff/aeq_top.toml --early $(BUILD)/aeq_top/synth.v --out $(BUILD)/signoff/aeq_top.early
+
+# CONTINUOUS INTEGRATION
+ci: bench divider-phase four-state lane-place lane-check early
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/*

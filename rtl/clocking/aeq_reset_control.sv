@@ -1,0 +1,45 @@
+// Core reset sequencer that clears the divider and releases on a clk_div4 edge.
+module aeq_reset_control (
+  input  logic       clk_core,
+  input  logic       core_sync_n,      // from the core reset synchronizer
+  input  logic [1:0] divider_count,
+  output logic       counter_clear,
+  output logic       reset_level_n     // 0 = domains in reset
+);
+
+  localparam int RELEASE_EDGES = 14;   // with the synchronizer, 16 edges from the pin
+
+  logic [7:0] entry_history;           // bit k: reset seen k + 1 edges ago
+  logic [3:0] release_count;
+  logic       release_slot;
+
+  // RESET ENTRY
+  always_ff @(posedge clk_core) begin
+    entry_history <= {entry_history[6:0], !core_sync_n};
+  end
+
+  // Clear on the 8th edge of the reset, when every domain holds its reset
+  assign counter_clear = !core_sync_n && (&entry_history[6:0]) && !entry_history[7];
+
+  // RESET RELEASE
+  always_ff @(posedge clk_core) begin
+    if (!core_sync_n) begin
+      release_count <= 4'd0;
+    end else if (release_count != 4'(RELEASE_EDGES)) begin
+      release_count <= release_count + 4'd1;
+    end
+  end
+
+  // The level rises on the edge that brings the counter to 3, so the domain
+  // registers release on the next edge, which is a clk_div4 rising edge
+  assign release_slot = (release_count == 4'(RELEASE_EDGES)) && (divider_count == 2'd2);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_sync_n) begin
+      reset_level_n <= 1'b0;
+    end else if (release_slot) begin
+      reset_level_n <= 1'b1;
+    end
+  end
+
+endmodule

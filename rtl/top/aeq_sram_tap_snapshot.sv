@@ -1,0 +1,25 @@
+// Wrapper of the tap snapshot SRAM, a 64x256 macro on clk_div2.
+module aeq_sram_tap_snapshot (
+  input  logic         clock,
+  input  logic         sram_enable,      // low from the first moment of a core reset
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  logic macro_enable;
+
+  assign macro_enable = chip_enable & sram_enable;
+
+  fakeram7_64x256 u_ram (
+    .clk     (clock),
+    .ce_in   (macro_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
