@@ -1,27 +1,86 @@
 {
   "top": "aeq_top",
-  "files": ["rtl/aeq_pkg.sv", "rtl/common/*.sv", "rtl/clocking/*.sv", "rtl/ring/*.sv", "rtl/lane/*.sv", "rtl/rls/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/aeq_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/clocking/*.sv",
+    "rtl/ring/*.sv",
+    "rtl/lane/*.sv",
+    "rtl/rls/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "aeq_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=tap_loop",
+      "+test=matrix_loop",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_nodes",
+      "+test=capture",
+      "+test=snapshot_restore",
+      "+test=valid_gap",
+      "+test=acquire_rotated",
+      "+test=limits"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/aeq_model.sv",
-  "macros": ["aeq_lane", "fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"],
+  "macros": [
+    "aeq_lane",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/aeq_top_func.sdc", "constraints/aeq_top_shift.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": ["Yi et al., Experimental Investigation on Low-Complexity Adaptive Equalizer Including RSOP Tracking and Phase Recovery for 112 Gb/s PDM-QPSK Transmission System, IEEE Photonics Journal 13(2), 2021, Section 2"]}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/aeq_top_func.sdc",
+      "constraints/aeq_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Yi et al., Experimental Investigation on Low-Complexity Adaptive Equalizer Including RSOP Tracking and Phase Recovery for 112 Gb/s PDM-QPSK Transmission System, IEEE Photonics Journal 13(2), 2021, Section 2"
+    ]
+  }
 }

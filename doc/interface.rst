@@ -306,7 +306,9 @@ late.
    * - ring reset alone
      - Aborts the frame in flight and clears every ring node. The datapath,
        the adaptation and the configuration keep running. ``ring_out_valid``
-       is low during the reset.
+       is low during the reset. The reset ends on the third clk_ring edge
+       after ``rst_ring_n`` rises, and the ring takes words from the fourth
+       edge on. Words before it are dropped.
    * - both
      - Both of the above.
 

@@ -1,0 +1,1359 @@
+// Self-checking top-level testbench of aeq_top against the reference model, one run per +test.
+module aeq_tb;
+
+  import aeq_pkg::*;
+  import aeq_model_pkg::*;
+  import aeq_channel_pkg::*;
+
+  localparam int DEPTH = 65536;           // recorded clk_core edges
+  localparam int ERROR_LIMIT = 40;
+  localparam int QUIET_BEATS = 64;
+  localparam real RING_HALF_PERIOD = 5.0;
+  localparam real WATCHDOG_NS = 200000.0;
+
+  // REGISTER ADDRESSES
+  localparam int BLOCK_ID_ADDRESS = 'h00;
+  localparam int COMMAND_ADDRESS = 'h01;
+  localparam int STATUS_ADDRESS = 'h02;
+  localparam int MU_SHIFT_ADDRESS = 'h03;
+  localparam int LAMBDA_SHIFT_ADDRESS = 'h04;
+  localparam int UPDATE_INTERVAL_ADDRESS = 'h05;
+  localparam int LOCK_THRESHOLD_ADDRESS = 'h06;
+  localparam int CAPTURE_CONTROL_ADDRESS = 'h07;
+  localparam int CAPTURE_POINTER_ADDRESS = 'h08;
+  localparam int CAPTURE_ADDRESS_ADDRESS = 'h09;
+  localparam int SNAPSHOT_POINTER_ADDRESS = 'h0A;
+  localparam int SNAPSHOT_INDEX_ADDRESS = 'h0B;
+  localparam int CAPTURE_DATA_ADDRESS = 'h10;
+  localparam int TAP_SNAPSHOT_ADDRESS = 'h30;
+  localparam int MATRIX_SNAPSHOT_ADDRESS = 'h40;
+  localparam int TAP_VALUE_ADDRESS = 'h50;
+  localparam int MATRIX_VALUE_ADDRESS = 'h60;
+  localparam int LANE_ID_ADDRESS = 'h00;
+  localparam int SYMBOL_COUNT_ADDRESS = 'h01;
+  localparam int SATURATION_COUNT_ADDRESS = 'h02;
+
+  localparam int COMMAND_SNAPSHOT = 1;
+  localparam int COMMAND_RESTORE = 2;
+  localparam int COMMAND_ACQUIRE = 4;
+
+  // TRAFFIC KINDS
+  localparam int TRAFFIC_IDLE = 0;
+  localparam int TRAFFIC_CHANNEL = 1;
+  localparam int TRAFFIC_SIGNS = 2;       // every component at +-16, valid
+  localparam int TRAFFIC_FIXED = 3;       // fixed beat, valid only on pulse edges
+  localparam int TRAFFIC_ZERO = 4;        // valid zero samples
+  localparam int TRAFFIC_SMALL = 5;       // valid, components within +-4
+  localparam int TRAFFIC_RANDOM = 6;      // valid, full-range components
+
+  // PORTS
+  logic clk_core = 0;
+  logic clk_ring = 0;
+  logic rst_core_n = 0;
+  logic rst_ring_n = 0;
+  logic [191:0] smp_data = '0;
+  logic smp_valid = 0;
+  logic [127:0] sym_data;
+  logic sym_valid;
+  logic [RING_BITS-1:0] ring_in_data;
+  logic ring_in_valid;
+  logic [RING_BITS-1:0] ring_out_data;
+  logic ring_out_valid;
+  logic [31:0] scan_out;
+
+  aeq_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .smp_data       (smp_data),
+    .smp_valid      (smp_valid),
+    .sym_data       (sym_data),
+    .sym_valid      (sym_valid),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (32'd0),
+    .scan_out       (scan_out)
+  );
+
+  aeq_ring_host u_host (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // RUN STATE
+  string test_name;
+  real period_ns;
+  int errors = 0;
+  aeq_model model;
+  aeq_channel channel[LANES];
+
+  int core_edge = 0;                      // clk_core rising edges since time 0
+  bit synced = 0;
+  int release_edge = 0;                   // absolute edge of D
+  bit awaiting_release = 0;
+  int reset_fall_edge = 0;
+  int reset_rise_edge = 0;
+  bit reset_seen = 0;
+
+  logic [191:0] driven_data[DEPTH];
+  bit driven_valid[DEPTH];
+  logic [127:0] seen_data[DEPTH];
+  logic seen_valid[DEPTH];
+  int lock_trace[DEPTH];
+
+  int traffic = TRAFFIC_IDLE;
+  int valid_percent = 100;
+  logic [191:0] fixed_beat = '0;
+  int pulse_edges[$];                     // model edges of valid beats in TRAFFIC_FIXED
+  int idle_run = 0;
+  int unsigned random_state = 32'h1234_5678;
+
+  int taps_moved = -1;                    // RLS updates after the release edge when the taps first moved
+  int matrix_moved = -1;
+
+  bit mask_data = 0;
+  int mask_until = 0;
+  int snapshot_index = 0;
+  longint symbols_out = 0;
+
+  // CLOCKS
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    high = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(high) clk_core = 1;
+      #(period_ns - high) clk_core = 0;
+    end
+  end
+
+  initial begin
+    #(3.37);
+    forever begin
+      #(RING_HALF_PERIOD) clk_ring = 1;
+      #(RING_HALF_PERIOD) clk_ring = 0;
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR %s: watchdog at %0t", test_name, $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  always @(posedge clk_core) begin
+    core_edge++;
+  end
+
+  // RANDOM DATA
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // codes from -span to span - 1
+  function automatic logic [191:0] random_beat(int span);
+    logic [191:0] beat;
+    for (int k = 0; k < 32; k++) begin
+      int code;
+      code = int'(next_random() % (2 * span)) - span;
+      beat[6 * k +: 6] = 6'(code);
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [191:0] signs_beat();
+    logic [191:0] beat;
+    int unsigned draw;
+    draw = next_random();
+    for (int k = 0; k < 32; k++) begin
+      beat[6 * k +: 6] = draw[k] ? 6'(-16) : 6'(16);
+    end
+    return beat;
+  endfunction
+
+  function automatic int model_edge();
+    return synced ? core_edge - release_edge : -1;
+  endfunction
+
+  // ERRORS
+  task automatic fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("ERROR %s: %s (model edge %0d, time %0t)", test_name, message, model_edge(), $realtime);
+    end
+    if (errors == ERROR_LIMIT) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_host.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // MODEL SYNC AFTER A CORE RESET
+  task automatic sync_model(int edge_index);
+    int release_delay;
+    release_edge = edge_index - 6;
+    release_delay = release_edge - reset_rise_edge;
+    if (release_delay < 18 || release_delay > 21) begin
+      fail($sformatf("release edge D lies %0d clk_core edges after rst_core_n rises", release_delay));
+    end
+    model.reset();
+    mask_data = 0;
+    mask_until = 0;
+    for (int e = release_edge + 1; e <= edge_index; e++) begin
+      model.step(driven_data[e % DEPTH], driven_valid[e % DEPTH]);
+      lock_trace[e % DEPTH] = model.lock_state;
+      check_output(e);
+    end
+    synced = 1;
+    awaiting_release = 0;
+    snapshot_index = 0;
+    taps_moved = -1;
+    matrix_moved = -1;
+  endtask
+
+  task automatic check_output(int edge_index);
+    logic [127:0] expected;
+    expected = model.sym_data();
+    if (seen_valid[edge_index % DEPTH] !== model.sym_valid()) begin
+      fail($sformatf("sym_valid %b, model %b at model edge %0d", seen_valid[edge_index % DEPTH], model.sym_valid(),
+                     model.edge_count));
+    end
+    if (!mask_data && model.edge_count > mask_until && seen_data[edge_index % DEPTH] !== expected) begin
+      fail($sformatf("sym_data %h, model %h at model edge %0d", seen_data[edge_index % DEPTH], expected, model.edge_count));
+    end
+  endtask
+
+  // OUTPUT CHECK AND INPUT DRIVE, between clk_core edges
+  always @(negedge clk_core) begin
+    int e;
+    e = core_edge;
+    seen_data[e % DEPTH] = sym_data;
+    seen_valid[e % DEPTH] = sym_valid;
+    if (sym_valid === 1'b1) begin
+      symbols_out += 4;
+    end
+
+    if (synced) begin
+      model.step(driven_data[e % DEPTH], driven_valid[e % DEPTH]);
+      lock_trace[e % DEPTH] = model.lock_state;
+      check_output(e);
+      if (taps_moved < 0 && !model_taps_at_reset()) begin
+        taps_moved = model.update_count;
+      end
+      if (matrix_moved < 0 && !model_matrix_at_reset()) begin
+        matrix_moved = model.update_count;
+      end
+    end else if (reset_seen && e > reset_fall_edge + 6) begin
+      if (awaiting_release && rst_core_n === 1'b1 && sym_valid === 1'b1) begin
+        sync_model(e);
+      end else if (sym_valid !== 1'b0) begin
+        fail($sformatf("sym_valid %b during or just after a core reset", sym_valid));
+      end
+    end
+
+    drive_beat(e + 1);
+  end
+
+  task automatic drive_beat(int edge_index);
+    logic [191:0] beat;
+    bit valid;
+    int next_model_edge;
+    next_model_edge = synced ? edge_index - release_edge : -1;
+    case (traffic)
+      TRAFFIC_CHANNEL: begin
+        valid = valid_percent >= 100 || int'(next_random() % 100) < valid_percent;
+        if (valid) begin
+          for (int l = 0; l < LANES; l++) begin
+            beat[48 * l +: 48] = channel[l].next_beat();
+          end
+        end else begin
+          beat = random_beat(32);
+        end
+      end
+      TRAFFIC_SIGNS: begin
+        valid = 1;
+        beat = signs_beat();
+      end
+      TRAFFIC_FIXED: begin
+        valid = 0;
+        foreach (pulse_edges[k]) begin
+          if (pulse_edges[k] == next_model_edge) begin
+            valid = 1;
+          end
+        end
+        beat = fixed_beat;
+      end
+      TRAFFIC_ZERO: begin
+        valid = 1;
+        beat = '0;
+      end
+      TRAFFIC_SMALL: begin
+        valid = 1;
+        beat = random_beat(4);
+      end
+      TRAFFIC_RANDOM: begin
+        valid = 1;
+        beat = random_beat(32);
+      end
+      default: begin
+        valid = 0;
+        beat = random_beat(32);
+      end
+    endcase
+    smp_data <= beat;
+    smp_valid <= valid;
+    driven_data[edge_index % DEPTH] = beat;
+    driven_valid[edge_index % DEPTH] = valid;
+    idle_run = valid ? 0 : idle_run + 1;
+  endtask
+
+  // WAITING
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_model_edge(int target);
+    while (!synced || model.edge_count < target) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_synced();
+    int waited;
+    waited = 0;
+    while (!synced) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 200) begin
+        fail("no sym_valid after the core reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // The ring does not fix the cycle at which a write acts, so configuration and commands change only after 64 idle
+  // beats and the model applies them when the response returns. Results that depend on that cycle are not compared.
+  task automatic quiesce();
+    if (traffic != TRAFFIC_IDLE && traffic != TRAFFIC_FIXED) begin
+      traffic = TRAFFIC_IDLE;
+    end
+    while (idle_run < QUIET_BEATS) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset_assert();
+    rst_core_n = 0;
+    synced = 0;
+    awaiting_release = 0;
+    reset_seen = 1;
+    reset_fall_edge = core_edge;
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1;
+    reset_rise_edge = core_edge;
+    awaiting_release = 1;
+  endtask
+
+  task automatic power_on(int traffic_kind);
+    traffic = traffic_kind;
+    core_reset_assert();
+    #(24.0);
+    @(negedge clk_ring);
+    rst_ring_n = 1;
+    wait_edges(40);
+    #(0.2);
+    core_reset_release();
+    wait_synced();
+  endtask
+
+  // RING ACCESS
+  function automatic logic [15:0] header(int kind, int node, int address);
+    return {2'(kind), 3'(node), 3'b000, 8'(address)};
+  endfunction
+
+  task automatic ring_request(int kind, int node, int address, int data,
+                              output logic [15:0] answer_header, output logic [15:0] answer_data);
+    bit answered;
+    u_host.transfer(header(kind, node, address), 16'(data), answer_header, answer_data, answered);
+    if (!answered) begin
+      fail($sformatf("no answer to %h %h", header(kind, node, address), 16'(data)));
+      answer_header = 'x;
+      answer_data = 'x;
+    end
+    if (answered && u_host.answer_cycles > 40 + 5) begin
+      fail($sformatf("answer to %h after %0d clk_ring cycles", header(kind, node, address), u_host.answer_cycles));
+    end
+  endtask
+
+  task automatic read_register(int node, int address, output logic [15:0] value);
+    logic [15:0] answer;
+    ring_request(int'(FRAME_READ), node, address, 0, answer, value);
+    if (answer !== header(int'(FRAME_RESPONSE), node, address)) begin
+      fail($sformatf("read of node %0d address %h answered %h %h", node, address, answer, value));
+    end
+  endtask
+
+  task automatic expect_register(int node, int address, logic [15:0] expected, string name);
+    logic [15:0] value;
+    read_register(node, address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s reads %h, expected %h", name, value, expected));
+    end
+  endtask
+
+  task automatic write_register(int node, int address, int value);
+    logic [15:0] answer;
+    logic [15:0] data;
+    ring_request(int'(FRAME_WRITE), node, address, value, answer, data);
+    if (answer !== header(int'(FRAME_RESPONSE), node, address) || data !== 16'(value)) begin
+      fail($sformatf("write of %h to node %0d address %h answered %h %h", 16'(value), node, address, answer, data));
+    end
+  endtask
+
+  task automatic expect_error(int kind, int node, int address, int data, string reason);
+    logic [15:0] answer;
+    logic [15:0] value;
+    ring_request(kind, node, address, data, answer, value);
+    if (answer !== header(int'(FRAME_ERROR), node, address) || value !== 16'd0) begin
+      fail($sformatf("%s: request %h answered %h %h, expected an error response", reason,
+                     header(kind, node, address), answer, value));
+    end
+  endtask
+
+  // Access in the first clk_ring cycle after a ring reset. It is retried once when dropped, so that the rest of the
+  // run still checks something.
+  task automatic read_after_ring_reset(int address, output logic [15:0] value);
+    logic [15:0] answer;
+    bit answered;
+    // The ring reset ends on the third clk_ring edge after the pin rises, so the header lands on the fourth.
+    repeat (3) @(posedge clk_ring);
+    u_host.transfer(header(int'(FRAME_READ), 0, address), 16'd0, answer, value, answered);
+    if (!answered) begin
+      fail($sformatf("no answer to a read of %h in the first clk_ring cycle after the ring reset", address));
+      repeat (8) @(posedge clk_ring);
+      read_register(0, address, value);
+    end else if (answer !== header(int'(FRAME_RESPONSE), 0, address)) begin
+      fail($sformatf("read of %h in the first clk_ring cycle after the ring reset answered %h %h", address, answer, value));
+    end
+  endtask
+
+  // Writes a configuration register between valid beats and applies it to the model.
+  task automatic configure(int address, int value);
+    quiesce();
+    write_register(0, address, value);
+    case (address)
+      MU_SHIFT_ADDRESS: model.write_mu_shift(value);
+      LAMBDA_SHIFT_ADDRESS: model.write_lambda_shift(value);
+      UPDATE_INTERVAL_ADDRESS: model.write_update_interval(value);
+      LOCK_THRESHOLD_ADDRESS: model.write_lock_threshold(value);
+      SNAPSHOT_INDEX_ADDRESS: snapshot_index = value & 63;
+      default: begin
+      end
+    endcase
+  endtask
+
+  // A restore changes the result of idle beats at a cycle the ring does not fix, so those beats are not compared.
+  task automatic command(int value);
+    quiesce();
+    mask_data = 1;
+    write_register(0, COMMAND_ADDRESS, value);
+    model.command(value, snapshot_index);
+    mask_until = model.edge_count + 32;
+    mask_data = 0;
+  endtask
+
+  // STATUS, TAPS AND MATRIX
+  function automatic logic [15:0] model_status();
+    return {8'(model.loss_count), 5'd0, 1'b0, 2'(model.lock_state)};
+  endfunction
+
+  task automatic expect_status(logic [15:0] expected);
+    expect_register(0, STATUS_ADDRESS, expected, "STATUS");
+  endtask
+
+  task automatic check_taps_and_matrix(output logic [15:0] taps[2 * TAPS], output logic [15:0] weights[4]);
+    for (int k = 0; k < 2 * TAPS; k++) begin
+      read_register(0, TAP_VALUE_ADDRESS + k, taps[k]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      read_register(0, MATRIX_VALUE_ADDRESS + k, weights[k]);
+    end
+    for (int k = 0; k < 2 * TAPS; k++) begin
+      if (taps[k] !== model.tap_word(k / 2, k % 2)) begin
+        fail($sformatf("TAP_VALUE word %0d reads %h, model %h", k, taps[k], model.tap_word(k / 2, k % 2)));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (weights[k] !== model.matrix_word(k)) begin
+        fail($sformatf("MATRIX_VALUE word %0d reads %h, model %h", k, weights[k], model.matrix_word(k)));
+      end
+    end
+  endtask
+
+  function automatic bit taps_at_reset(logic [15:0] taps[2 * TAPS]);
+    for (int k = 0; k < 2 * TAPS; k++) begin
+      if (taps[k] !== ((k / 2 == CENTRE_TAP) ? 16'h0040 : 16'h0000)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit matrix_at_reset(logic [15:0] weights[4]);
+    return weights[0] === 16'h0040 && weights[1] === 16'h0000 && weights[2] === 16'h0000 && weights[3] === 16'h0040;
+  endfunction
+
+  function automatic bit model_taps_at_reset();
+    for (int k = 0; k < 2 * TAPS; k++) begin
+      if (model.tap_word(k / 2, k % 2) != ((k / 2 == CENTRE_TAP) ? 16'h0040 : 16'h0000)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit model_matrix_at_reset();
+    return model.matrix_word(0) == 16'h0040 && model.matrix_word(1) == 16'h0000 && model.matrix_word(2) == 16'h0000
+        && model.matrix_word(3) == 16'h0040;
+  endfunction
+
+  task automatic read_snapshot(output logic [15:0] tap_words[16], output logic [15:0] matrix_words[8]);
+    for (int k = 0; k < 16; k++) begin
+      read_register(0, TAP_SNAPSHOT_ADDRESS + k, tap_words[k]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_register(0, MATRIX_SNAPSHOT_ADDRESS + k, matrix_words[k]);
+    end
+  endtask
+
+  task automatic check_snapshot_words(int index, logic [15:0] tap_words[16], logic [15:0] matrix_words[8]);
+    for (int i = 0; i < TAPS; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        logic [15:0] expected;
+        expected = {8'(model.snapshot_tap[index][i][p][1]), 8'(model.snapshot_tap[index][i][p][0])};
+        if (tap_words[2 * i + p] !== expected) begin
+          fail($sformatf("TAP_SNAPSHOT word %0d reads %h, model %h", 2 * i + p, tap_words[2 * i + p], expected));
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] expected;
+      expected = {8'(model.snapshot_matrix[index][k][1]), 8'(model.snapshot_matrix[index][k][0])};
+      if (matrix_words[k] !== expected) begin
+        fail($sformatf("MATRIX_SNAPSHOT word %0d reads %h, model %h", k, matrix_words[k], expected));
+      end
+    end
+    if (matrix_words[6] !== 16'd0 || matrix_words[7] !== 16'd0) begin
+      fail($sformatf("MATRIX_SNAPSHOT words 6 and 7 read %h %h", matrix_words[6], matrix_words[7]));
+    end
+  endtask
+
+  // CHANNELS
+  task automatic make_channels(real rotation_degrees, real phase_degrees, real dispersion, real noise);
+    for (int l = 0; l < LANES; l++) begin
+      channel[l] = new(32'h9E37_79B9 * (l + 1), rotation_degrees, phase_degrees, dispersion, noise);
+    end
+  endtask
+
+  // RUNS
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    make_channels(25.0, 30.0, 0.1, 0.02);
+    case (test_name)
+      "workload": run_workload();
+      "tap_loop": run_tap_loop();
+      "matrix_loop": run_matrix_loop();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring_nodes": run_ring_nodes();
+      "capture": run_capture();
+      "snapshot_restore": run_snapshot_restore();
+      "valid_gap": run_valid_gap();
+      "acquire_rotated": run_acquire_rotated();
+      "limits": run_limits();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Workload, R8
+  task automatic run_workload();
+    longint first_symbols;
+    int first_edge;
+    logic [15:0] taps[2 * TAPS];
+    logic [15:0] weights[4];
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(1000);
+    first_symbols = symbols_out;
+    first_edge = core_edge;
+    wait_edges(4000);
+    $display("FIGURE symbols_per_cycle %0.2f", real'(symbols_out - first_symbols) / real'(core_edge - first_edge));
+    if (symbols_out - first_symbols != 4 * longint'(core_edge) - 4 * longint'(first_edge)) begin
+      fail("fewer than 4 symbols per clk_core cycle at full rate");
+    end
+    quiesce();
+    check_taps_and_matrix(taps, weights);
+    if (taps_at_reset(taps) || matrix_at_reset(weights)) begin
+      fail("taps or W did not adapt");
+    end
+    $display("NOTE workload: %0d RLS updates, lock state %0d", model.update_count, model.lock_state);
+  endtask
+
+  // Tap loop from the ports
+  task automatic run_tap_loop();
+    int worst;
+    worst = 0;
+    power_on(TRAFFIC_SIGNS);
+    wait_edges(200);
+    fixed_beat = random_beat(4);
+    traffic = TRAFFIC_FIXED;
+    configure(MU_SHIFT_ADDRESS, 4);
+    for (int phase = 0; phase < 2; phase++) begin
+      int start;
+      int measured;
+      int changed;
+      start = model.edge_count + 8;
+      start += (4 - start % 4) % 4 + 1;   // history beats off the npca sampling phase
+      measured = start + 47 + phase;      // c + 7 odd for phase 0, even for phase 1
+      if (measured % 4 == 2) begin
+        measured += 2;
+      end
+      pulse_edges = '{start, start + 4, measured};
+      wait_model_edge(measured + 80);
+      changed = 0;
+      for (int e = measured + 6; e <= measured + 80 && changed == 0; e++) begin
+        if (seen_data[(release_edge + e) % DEPTH] !== seen_data[(release_edge + e - 1) % DEPTH]) begin
+          changed = e;
+        end
+      end
+      if (changed == 0) begin
+        fail($sformatf("no tap change on sym_data after the beat at edge %0d", measured));
+      end else begin
+        int loop;
+        loop = (changed - 4) - (measured + 3);
+        $display("NOTE tap_loop: beat at edge %0d, sym_data changes after edge %0d, loop %0d", measured, changed, loop);
+        worst = loop > worst ? loop : worst;
+      end
+    end
+    $display("FIGURE tap_loop_cycles %0d", worst);
+    if (worst > 18) begin
+      fail($sformatf("tap loop of %0d clk_core cycles", worst));
+    end
+  endtask
+
+  // Matrix loop from the ports, taps held by inputs at +-16
+  task automatic run_matrix_loop();
+    real loop;
+    bit measured_once;
+    measured_once = 0;
+    power_on(TRAFFIC_SIGNS);
+    wait_edges(150);
+    for (int attempt = 0; attempt < 8 && !measured_once; attempt++) begin
+      int history_edge;
+      int slot;
+      int measured;
+      int changed;
+      fixed_beat = signs_beat();
+      traffic = TRAFFIC_FIXED;
+      pulse_edges = '{};
+      quiesce();
+      history_edge = model.edge_count + 3;
+      if (history_edge % 4 == 2) begin
+        history_edge++;
+      end
+      pulse_edges = '{history_edge};
+      wait_model_edge(history_edge + 24);
+
+      // next slot whose sampled beat still lies ahead
+      slot = model.edge_count - model.edge_count % 4;
+      slot += 4 * ((model.update_interval - model.slot_count) % model.update_interval + 1);
+      while (slot - 10 < model.edge_count + 8) begin
+        slot += 4 * model.update_interval;
+      end
+      measured = slot - 10;
+      pulse_edges = '{history_edge, measured};
+      wait_model_edge(measured + 60);
+      changed = 0;
+      for (int e = measured + 6; e <= measured + 60 && changed == 0; e++) begin
+        if (seen_data[(release_edge + e) % DEPTH] !== seen_data[(release_edge + e - 1) % DEPTH]) begin
+          changed = e;
+        end
+      end
+      if (changed != 0) begin
+        loop = real'((changed - 1) - (measured + 5)) / 4.0;
+        $display("NOTE matrix_loop: beat at edge %0d, sym_data changes after edge %0d", measured, changed);
+        measured_once = 1;
+      end
+    end
+    if (!measured_once) begin
+      fail("no matrix change on sym_data after eight single beats");
+    end else begin
+      $display("FIGURE matrix_loop_cycles %0.2f", loop);
+      if (loop > 10.0) begin
+        fail($sformatf("matrix loop of %0.2f clk_div4 cycles", loop));
+      end
+    end
+  endtask
+
+  // Core reset, R1 R4 R5 R6 R14
+  task automatic run_core_reset();
+    logic [15:0] snapshot_taps[16];
+    logic [15:0] snapshot_matrix[8];
+    logic [15:0] after_taps[16];
+    logic [15:0] after_matrix[8];
+    logic [15:0] taps[2 * TAPS];
+    logic [15:0] weights[4];
+    logic [15:0] answer;
+    logic [15:0] value;
+    int errors_seen;
+    bit normal;
+    int short_delays[5];
+    short_delays = '{1, 2, 3, 4, 6};
+
+    make_channels(20.0, 20.0, 0.08, 0.02);
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(600);
+    command(COMMAND_SNAPSHOT);
+    read_snapshot(snapshot_taps, snapshot_matrix);
+    check_snapshot_words(0, snapshot_taps, snapshot_matrix);
+
+    // configuration away from its defaults
+    configure(MU_SHIFT_ADDRESS, 7);
+    configure(LAMBDA_SHIFT_ADDRESS, 4);
+    configure(LOCK_THRESHOLD_ADDRESS, 300);
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(300);
+    quiesce();
+
+    // The slot phase after a change of U depends on the exact cycle of the write, so sym_data is not compared
+    // again until the model restarts at the next release edge.
+    mask_data = 1;
+    write_register(0, UPDATE_INTERVAL_ADDRESS, 12);
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 1);
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(200);
+
+    // snapshot request in flight when the reset asserts
+    fork
+      begin
+        ring_request(int'(FRAME_WRITE), 0, COMMAND_ADDRESS, COMMAND_SNAPSHOT, answer, value);
+        if (answer !== header(int'(FRAME_ERROR), 0, COMMAND_ADDRESS)
+            && answer !== header(int'(FRAME_RESPONSE), 0, COMMAND_ADDRESS)) begin
+          fail($sformatf("request in flight over a core reset answered %h %h", answer, value));
+        end
+        $display("NOTE core_reset: request in flight answered %h %h", answer, value);
+      end
+      begin
+        repeat (3) @(posedge clk_ring);
+        #(1.3);
+        core_reset_assert();
+      end
+    join
+    wait_edges(30);
+
+    // access in the first clk_ring cycle after the reset ends
+    @(posedge clk_ring);
+    #(1.0);
+    core_reset_release();
+    errors_seen = 0;
+    normal = 0;
+    for (int attempt = 0; attempt < 16 && !normal; attempt++) begin
+      ring_request(int'(FRAME_READ), 0, MU_SHIFT_ADDRESS, 0, answer, value);
+      if (answer === header(int'(FRAME_ERROR), 0, MU_SHIFT_ADDRESS) && value === 16'd0) begin
+        errors_seen++;
+      end else if (answer === header(int'(FRAME_RESPONSE), 0, MU_SHIFT_ADDRESS)) begin
+        normal = 1;
+        if (value !== 16'(MU_SHIFT_DEFAULT)) begin
+          fail($sformatf("MU_SHIFT reads %h after the core reset", value));
+        end
+      end else begin
+        fail($sformatf("read after the core reset answered %h %h", answer, value));
+      end
+    end
+    $display("NOTE core_reset: %0d error answers after the reset before a normal one", errors_seen);
+    if (errors_seen == 0) begin
+      fail("no error answer to an access in the first clk_ring cycle after the core reset");
+    end
+    if (!normal) begin
+      fail("no normal answer after the core reset");
+    end
+    wait_synced();
+
+    // R5: defaults after the reset
+    expect_register(0, LAMBDA_SHIFT_ADDRESS, 16'(LAMBDA_SHIFT_DEFAULT), "LAMBDA_SHIFT");
+    expect_register(0, UPDATE_INTERVAL_ADDRESS, 16'(UPDATE_INTERVAL_DEFAULT), "UPDATE_INTERVAL");
+    expect_register(0, LOCK_THRESHOLD_ADDRESS, LOCK_THRESHOLD_DEFAULT, "LOCK_THRESHOLD");
+    expect_register(0, CAPTURE_CONTROL_ADDRESS, 16'd0, "CAPTURE_CONTROL");
+    expect_register(0, SNAPSHOT_POINTER_ADDRESS, 16'd0, "SNAPSHOT_POINTER");
+    expect_register(0, SNAPSHOT_INDEX_ADDRESS, 16'd0, "SNAPSHOT_INDEX");
+
+    // R1: taps and W leave their reset values within a few updates
+    for (int k = 0; k < 64 && (taps_moved < 0 || matrix_moved < 0); k++) begin
+      wait_edges(32);
+    end
+    quiesce();
+    $display("NOTE core_reset: taps moved by update %0d, W by update %0d, read after %0d", taps_moved, matrix_moved,
+             model.update_count);
+    if (taps_moved < 0 || taps_moved > 8 || matrix_moved < 0 || matrix_moved > 8) begin
+      fail("taps or W did not leave their reset values within 8 RLS updates");
+    end
+    check_taps_and_matrix(taps, weights);
+    if (taps_at_reset(taps) || matrix_at_reset(weights)) begin
+      fail("taps or W still at their reset values after the core reset");
+    end
+
+    // R4: the snapshot taken before the reset is unchanged
+    read_snapshot(after_taps, after_matrix);
+    for (int k = 0; k < 16; k++) begin
+      if (after_taps[k] !== snapshot_taps[k]) begin
+        fail($sformatf("TAP_SNAPSHOT word %0d changed over the core reset: %h, was %h", k, after_taps[k], snapshot_taps[k]));
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (after_matrix[k] !== snapshot_matrix[k]) begin
+        fail($sformatf("MATRIX_SNAPSHOT word %0d changed over the core reset: %h, was %h", k, after_matrix[k],
+                       snapshot_matrix[k]));
+      end
+    end
+
+    // Short core resets with a write in flight. An error answer must leave the register at its reset value.
+    for (int k = 0; k < 5; k++) begin
+      logic [15:0] address_after;
+      traffic = TRAFFIC_CHANNEL;
+      wait_edges(200);
+      fork
+        ring_request(int'(FRAME_WRITE), 0, CAPTURE_ADDRESS_ADDRESS, 'h5A, answer, value);
+        begin
+          repeat (short_delays[k]) @(posedge clk_ring);
+          #(1.3);
+          core_reset_assert();
+          wait_edges(3);
+          core_reset_release();
+        end
+      join
+      wait_synced();
+      repeat (8) @(posedge clk_ring);
+      read_register(0, CAPTURE_ADDRESS_ADDRESS, address_after);
+      if (answer === header(int'(FRAME_ERROR), 0, CAPTURE_ADDRESS_ADDRESS) && address_after !== 16'd0) begin
+        fail($sformatf("CAPTURE_ADDRESS reads %h after an error answer over a short core reset", address_after));
+      end else if (answer === header(int'(FRAME_RESPONSE), 0, CAPTURE_ADDRESS_ADDRESS) && address_after !== 16'd0
+                   && address_after !== 16'h005A) begin
+        fail($sformatf("CAPTURE_ADDRESS reads %h after a short core reset", address_after));
+      end else if (answer !== header(int'(FRAME_ERROR), 0, CAPTURE_ADDRESS_ADDRESS)
+                   && answer !== header(int'(FRAME_RESPONSE), 0, CAPTURE_ADDRESS_ADDRESS)) begin
+        fail($sformatf("write over a short core reset answered %h %h", answer, value));
+      end
+      $display("NOTE core_reset: short reset %0d clk_ring cycles into a write, answer %h, CAPTURE_ADDRESS %h",
+               short_delays[k], answer, address_after);
+    end
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(600);
+  endtask
+
+  // Ring reset, R6 R14
+  task automatic run_ring_reset();
+    logic [15:0] pointer_before;
+    logic [15:0] pointer_after;
+    logic [15:0] pointer_again;
+    logic [15:0] value;
+    int delays[5];
+    int mu_values[2];
+    string outcome;
+    delays = '{0, 2, 4, 7, 11};
+    mu_values = '{5, 8};
+
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(300);
+
+    // snapshot command in flight, datapath compared throughout
+    for (int k = 0; k < 5; k++) begin
+      read_register(0, SNAPSHOT_POINTER_ADDRESS, pointer_before);
+      u_host.send_only(header(int'(FRAME_WRITE), 0, COMMAND_ADDRESS), 16'(COMMAND_SNAPSHOT));
+      repeat (delays[k]) @(posedge clk_ring);
+      #(1.0);
+      rst_ring_n = 0;
+      repeat (4) @(posedge clk_ring);
+      u_host.abandon();
+      #(1.0);
+      rst_ring_n = 1;
+      read_after_ring_reset(SNAPSHOT_POINTER_ADDRESS, pointer_after);
+      repeat (20) @(posedge clk_ring);
+      read_register(0, SNAPSHOT_POINTER_ADDRESS, pointer_again);
+      if (((pointer_after - pointer_before) & 16'h3F) > 1) begin
+        fail($sformatf("SNAPSHOT_POINTER went from %0d to %0d over a ring reset", pointer_before, pointer_after));
+      end
+      if (pointer_again !== pointer_after) begin
+        fail($sformatf("SNAPSHOT_POINTER moved from %0d to %0d after the ring reset", pointer_after, pointer_again));
+      end
+      outcome = pointer_after == pointer_before ? "dropped" : "taken once";
+      $display("NOTE ring_reset: reset %0d cycles after the request, snapshot %s", delays[k], outcome);
+    end
+
+    // MU_SHIFT write in flight, between valid beats
+    for (int k = 0; k < 2; k++) begin
+      quiesce();
+      u_host.send_only(header(int'(FRAME_WRITE), 0, MU_SHIFT_ADDRESS), 16'(mu_values[k]));
+      repeat (1 + 4 * k) @(posedge clk_ring);
+      #(1.0);
+      rst_ring_n = 0;
+      repeat (3) @(posedge clk_ring);
+      u_host.abandon();
+      #(1.0);
+      rst_ring_n = 1;
+      read_after_ring_reset(MU_SHIFT_ADDRESS, value);
+      if (value !== 16'(model.mu_shift) && value !== 16'(mu_values[k])) begin
+        fail($sformatf("MU_SHIFT reads %0d after a ring reset, neither %0d nor %0d", value, model.mu_shift, mu_values[k]));
+      end
+      outcome = value == 16'(mu_values[k]) ? "applied" : "dropped";
+      $display("NOTE ring_reset: MU_SHIFT write %s", outcome);
+      model.write_mu_shift(int'(value));
+      traffic = TRAFFIC_CHANNEL;
+      wait_edges(400);
+    end
+  endtask
+
+  // Ring nodes, R9
+  task automatic run_ring_nodes();
+    logic [15:0] answer;
+    logic [15:0] value;
+    int unmapped_top[11];
+    int read_only_top[9];
+    unmapped_top = '{'h0C, 'h0F, 'h28, 'h2F, 'h48, 'h4F, 'h50 + 2 * TAPS, 'h5F, 'h64, 'h80, 'hFF};
+    read_only_top = '{BLOCK_ID_ADDRESS, STATUS_ADDRESS, CAPTURE_POINTER_ADDRESS, SNAPSHOT_POINTER_ADDRESS,
+                      CAPTURE_DATA_ADDRESS, TAP_SNAPSHOT_ADDRESS, MATRIX_SNAPSHOT_ADDRESS, TAP_VALUE_ADDRESS,
+                      MATRIX_VALUE_ADDRESS};
+
+    valid_percent = 60;
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(400);
+
+    // saturation with a large step, so that the counters are not all zero
+    configure(MU_SHIFT_ADDRESS, 0);
+    traffic = TRAFFIC_SMALL;
+    wait_edges(100);
+    traffic = TRAFFIC_RANDOM;
+    wait_edges(200);
+    quiesce();
+
+    // node 0
+    expect_register(0, BLOCK_ID_ADDRESS, BLOCK_ID, "BLOCK_ID");
+    expect_register(0, COMMAND_ADDRESS, 16'd0, "COMMAND");
+    expect_status(model_status());
+    expect_register(0, MU_SHIFT_ADDRESS, 16'd0, "MU_SHIFT");
+    expect_register(0, LAMBDA_SHIFT_ADDRESS, 16'(LAMBDA_SHIFT_DEFAULT), "LAMBDA_SHIFT");
+    expect_register(0, UPDATE_INTERVAL_ADDRESS, 16'(UPDATE_INTERVAL_DEFAULT), "UPDATE_INTERVAL");
+    expect_register(0, LOCK_THRESHOLD_ADDRESS, LOCK_THRESHOLD_DEFAULT, "LOCK_THRESHOLD");
+    expect_register(0, CAPTURE_CONTROL_ADDRESS, 16'd0, "CAPTURE_CONTROL");
+    expect_register(0, CAPTURE_ADDRESS_ADDRESS, 16'd0, "CAPTURE_ADDRESS");
+    expect_register(0, SNAPSHOT_POINTER_ADDRESS, 16'd0, "SNAPSHOT_POINTER");
+    expect_register(0, SNAPSHOT_INDEX_ADDRESS, 16'd0, "SNAPSHOT_INDEX");
+
+    // lane nodes 1 to 4
+    for (int l = 0; l < LANES; l++) begin
+      expect_register(l + 1, LANE_ID_ADDRESS, LANE_ID_BASE + 16'(l), $sformatf("LANE_ID of node %0d", l + 1));
+      expect_register(l + 1, SYMBOL_COUNT_ADDRESS, 16'(model.symbol_count[l]), $sformatf("SYMBOL_COUNT of node %0d", l + 1));
+      expect_register(l + 1, SATURATION_COUNT_ADDRESS, 16'(model.saturation_count[l]),
+                      $sformatf("SATURATION_COUNT of node %0d", l + 1));
+    end
+    $display("NOTE ring_nodes: saturation counts %0d %0d %0d %0d", model.saturation_count[0], model.saturation_count[1],
+             model.saturation_count[2], model.saturation_count[3]);
+
+    // nodes that do not exist
+    for (int node = 5; node < 8; node++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        ring_request(kind, node, 'h21 + node, 'hC0DE + node, answer, value);
+        if (answer !== header(kind, node, 'h21 + node) || value !== 16'('hC0DE + node)) begin
+          fail($sformatf("request to node %0d came back as %h %h", node, answer, value));
+        end
+      end
+    end
+
+    // unmapped addresses and read-only registers
+    foreach (unmapped_top[k]) begin
+      expect_error(int'(FRAME_READ), 0, unmapped_top[k], 0, "unmapped read");
+      expect_error(int'(FRAME_WRITE), 0, unmapped_top[k], 'h0005, "unmapped write");
+    end
+    foreach (read_only_top[k]) begin
+      expect_error(int'(FRAME_WRITE), 0, read_only_top[k], 'h0003, "write to a read-only register");
+    end
+    for (int l = 0; l < LANES; l++) begin
+      expect_error(int'(FRAME_READ), l + 1, 'h03, 0, "unmapped lane read");
+      expect_error(int'(FRAME_READ), l + 1, 'hFF, 0, "unmapped lane read");
+      for (int address = 0; address < 3; address++) begin
+        expect_error(int'(FRAME_WRITE), l + 1, address, 'h0001, "write to a read-only lane register");
+      end
+    end
+    expect_register(0, BLOCK_ID_ADDRESS, BLOCK_ID, "BLOCK_ID after writes");
+    expect_status(model_status());
+    expect_register(0, MU_SHIFT_ADDRESS, 16'd0, "MU_SHIFT after unmapped writes");
+    for (int l = 0; l < LANES; l++) begin
+      expect_register(l + 1, LANE_ID_ADDRESS, LANE_ID_BASE + 16'(l), "LANE_ID after writes");
+      expect_register(l + 1, SYMBOL_COUNT_ADDRESS, 16'(model.symbol_count[l]), "SYMBOL_COUNT after writes");
+    end
+
+    // every node while the core is in reset
+    traffic = TRAFFIC_CHANNEL;
+    valid_percent = 100;
+    core_reset_assert();
+    repeat (4) @(posedge clk_ring);
+    for (int node = 0; node < 5; node++) begin
+      expect_error(int'(FRAME_READ), node, 0, 0, $sformatf("read of node %0d in core reset", node));
+    end
+    expect_error(int'(FRAME_WRITE), 0, MU_SHIFT_ADDRESS, 3, "write in core reset");
+    expect_error(int'(FRAME_WRITE), 0, COMMAND_ADDRESS, COMMAND_SNAPSHOT, "command in core reset");
+    ring_request(int'(FRAME_READ), 5, 'h01, 'h1234, answer, value);
+    if (answer !== header(int'(FRAME_READ), 5, 'h01) || value !== 'h1234) begin
+      fail($sformatf("request to node 5 in core reset came back as %h %h", answer, value));
+    end
+    @(posedge clk_ring);
+    #(1.0);
+    core_reset_release();
+    expect_error(int'(FRAME_READ), 1, LANE_ID_ADDRESS, 0, "read of node 1 in the first cycle after the core reset");
+    wait_synced();
+    repeat (10) @(posedge clk_ring);
+    expect_register(0, MU_SHIFT_ADDRESS, 16'(MU_SHIFT_DEFAULT), "MU_SHIFT after the core reset");
+    expect_register(0, SNAPSHOT_POINTER_ADDRESS, 16'd0, "SNAPSHOT_POINTER after a command in core reset");
+    wait_edges(300);
+    quiesce();
+    for (int l = 0; l < LANES; l++) begin
+      expect_register(l + 1, SYMBOL_COUNT_ADDRESS, 16'(model.symbol_count[l]), "SYMBOL_COUNT after the core reset");
+    end
+  endtask
+
+  // Capture freeze and readback
+  task automatic run_capture();
+    logic [15:0] value;
+    logic [15:0] pointer;
+    int freeze_start;
+    int freeze_end;
+    int newest;
+    int addresses[4];
+
+    valid_percent = 80;
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(400);
+    expect_error(int'(FRAME_READ), 0, CAPTURE_DATA_ADDRESS, 0, "capture read while not frozen");
+    expect_error(int'(FRAME_READ), 0, CAPTURE_DATA_ADDRESS + 23, 0, "capture read while not frozen");
+
+    freeze_start = model.edge_count;
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 1);
+    freeze_end = model.edge_count;
+    read_register(0, STATUS_ADDRESS, value);
+    if (value[2] !== 1'b1) begin
+      fail($sformatf("STATUS %h does not show capture frozen", value));
+    end
+    read_register(0, CAPTURE_POINTER_ADDRESS, pointer);
+
+    // newest, oldest and two words between
+    addresses = '{(int'(pointer) + 255) % 256, int'(pointer) % 256, (int'(pointer) + 77) % 256, (int'(pointer) + 128) % 256};
+    newest = -1;
+    foreach (addresses[k]) begin
+      logic [383:0] word;
+      int stamp;
+      int absolute;
+      write_register(0, CAPTURE_ADDRESS_ADDRESS, addresses[k]);
+      for (int w = 0; w < 24; w++) begin
+        read_register(0, CAPTURE_DATA_ADDRESS + w, value);
+        word[16 * w +: 16] = value;
+      end
+      stamp = int'(word[383:352]);
+      if (k == 0) begin
+        newest = stamp;
+        if (stamp < freeze_start || stamp > freeze_end) begin
+          fail($sformatf("newest capture stamp %0d outside the freeze write, edges %0d to %0d", stamp, freeze_start,
+                         freeze_end));
+        end
+        if (pointer !== 16'(stamp % 256)) begin
+          fail($sformatf("CAPTURE_POINTER %0d after a newest stamp of %0d", pointer, stamp));
+        end
+      end
+      if (k == 1 && stamp != newest - 255) begin
+        fail($sformatf("oldest capture stamp %0d, newest %0d", stamp, newest));
+      end
+      if ((stamp - 1) % 256 != addresses[k]) begin
+        fail($sformatf("capture word at %0d has stamp %0d", addresses[k], stamp));
+      end
+      absolute = release_edge + stamp;
+      if (stamp < 1 || core_edge - absolute >= DEPTH - 8) begin
+        fail($sformatf("capture stamp %0d out of the recorded range", stamp));
+        continue;
+      end
+      if (word[191:0] !== driven_data[absolute % DEPTH] || word[320] !== driven_valid[absolute % DEPTH]) begin
+        fail($sformatf("capture word %0d input beat %h valid %b, sent %h valid %b", stamp, word[191:0], word[320],
+                       driven_data[absolute % DEPTH], driven_valid[absolute % DEPTH]));
+      end
+      if (word[319:192] !== seen_data[absolute % DEPTH] || word[321] !== seen_valid[absolute % DEPTH]) begin
+        fail($sformatf("capture word %0d output beat %h valid %b, sym_data %h valid %b", stamp, word[319:192], word[321],
+                       seen_data[absolute % DEPTH], seen_valid[absolute % DEPTH]));
+      end
+      if (word[351:324] !== '0) begin
+        fail($sformatf("capture word %0d bits 351..324 read %h", stamp, word[351:324]));
+      end
+      begin
+        bit lock_matches;
+        lock_matches = 0;
+        for (int d = -4; d <= 4; d++) begin
+          if (int'(word[323:322]) == lock_trace[(absolute + d) % DEPTH]) begin
+            lock_matches = 1;
+          end
+        end
+        if (!lock_matches) begin
+          fail($sformatf("capture word %0d lock state %0d, model %0d", stamp, word[323:322], lock_trace[absolute % DEPTH]));
+        end
+      end
+      $display("NOTE capture: address %0d stamp %0d checked", addresses[k], stamp);
+    end
+
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 0);
+    read_register(0, STATUS_ADDRESS, value);
+    if (value[2] !== 1'b0) begin
+      fail($sformatf("STATUS %h still shows capture frozen", value));
+    end
+    expect_error(int'(FRAME_READ), 0, CAPTURE_DATA_ADDRESS + 5, 0, "capture read after the buffer was released");
+    wait_edges(200);
+  endtask
+
+  // Snapshot and restore, R7 R11 R13
+  task automatic run_snapshot_restore();
+    logic [15:0] snapshot_taps[16];
+    logic [15:0] snapshot_matrix[8];
+    logic [15:0] taps[2 * TAPS];
+    logic [15:0] weights[4];
+    logic [15:0] held_taps[2 * TAPS];
+    logic [15:0] held_weights[4];
+    logic [15:0] second_taps[16];
+    logic [15:0] second_matrix[8];
+    logic [15:0] third_taps[16];
+    logic [15:0] third_matrix[8];
+    int snapshot_start;
+    int snapshot_end;
+    int stamp;
+
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(200);
+    configure(LOCK_THRESHOLD_ADDRESS, 'hFFFF);
+    traffic = TRAFFIC_CHANNEL;
+    while (model.lock_state != int'(LOCK_LOCKED) && model.edge_count < 8000) begin
+      wait_edges(32);
+    end
+    if (model.lock_state != int'(LOCK_LOCKED)) begin
+      fail("the model did not reach lock with LOCK_THRESHOLD at 0xFFFF");
+    end
+    wait_edges(100);
+    quiesce();
+    expect_status(model_status());
+
+    // snapshot and readback
+    snapshot_start = model.edge_count;
+    command(COMMAND_SNAPSHOT);
+    snapshot_end = model.edge_count;
+    expect_register(0, SNAPSHOT_POINTER_ADDRESS, 16'd1, "SNAPSHOT_POINTER");
+    configure(SNAPSHOT_INDEX_ADDRESS, 0);
+    read_snapshot(snapshot_taps, snapshot_matrix);
+    check_snapshot_words(0, snapshot_taps, snapshot_matrix);
+    stamp = int'({snapshot_taps[15], snapshot_taps[14]});
+    if (stamp < snapshot_start || stamp > snapshot_end) begin
+      fail($sformatf("tap snapshot stamp %0d outside the command, edges %0d to %0d", stamp, snapshot_start, snapshot_end));
+    end
+    stamp = int'({snapshot_matrix[5], snapshot_matrix[4]});
+    if (stamp < snapshot_start || stamp > snapshot_end) begin
+      fail($sformatf("matrix snapshot stamp %0d outside the command, edges %0d to %0d", stamp, snapshot_start,
+                     snapshot_end));
+    end
+
+    // second snapshot, read through SNAPSHOT_INDEX 1
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(300);
+    command(COMMAND_SNAPSHOT);
+    configure(SNAPSHOT_INDEX_ADDRESS, 1);
+    read_snapshot(second_taps, second_matrix);
+    check_snapshot_words(1, second_taps, second_matrix);
+    configure(SNAPSHOT_INDEX_ADDRESS, 0);
+
+    // forced loss of lock
+    configure(LOCK_THRESHOLD_ADDRESS, 0);
+    traffic = TRAFFIC_CHANNEL;
+    while (model.lock_state != int'(LOCK_LOST) && model.edge_count < 16000) begin
+      wait_edges(32);
+    end
+    if (model.lock_state != int'(LOCK_LOST)) begin
+      fail("the model did not lose lock with LOCK_THRESHOLD at 0");
+    end
+    wait_edges(100);
+    quiesce();
+    expect_status(model_status());
+    check_taps_and_matrix(held_taps, held_weights);
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(400);
+    quiesce();
+    check_taps_and_matrix(taps, weights);
+    if (taps != held_taps || weights != held_weights) begin
+      fail("taps or W moved while the lock was lost");
+    end
+
+    // acquire command leaves lost and adaptation resumes
+    command(COMMAND_ACQUIRE);
+    expect_status(model_status());
+    if (model.lock_state != int'(LOCK_ACQUIRE)) begin
+      fail("the model is not in acquire after the acquire command");
+    end
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(400);
+    quiesce();
+    check_taps_and_matrix(taps, weights);
+    if (taps == held_taps && weights == held_weights) begin
+      fail("taps and W did not move after the acquire command");
+    end
+
+    // restore
+    command(COMMAND_RESTORE);
+    for (int k = 0; k < 2 * TAPS; k++) begin
+      expect_register(0, TAP_VALUE_ADDRESS + k, snapshot_taps[k], $sformatf("TAP_VALUE word %0d after restore", k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      expect_register(0, MATRIX_VALUE_ADDRESS + k, snapshot_matrix[k], $sformatf("MATRIX_VALUE word %0d after restore", k));
+    end
+    expect_status(model_status());
+    if (model.lock_state != int'(LOCK_ACQUIRE)) begin
+      fail("the model is not in acquire after the restore");
+    end
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(800);
+
+    // restore of index 1 and snapshot in one command: the new snapshot holds the restored values
+    configure(SNAPSHOT_INDEX_ADDRESS, 1);
+    command(COMMAND_RESTORE | COMMAND_SNAPSHOT);
+    expect_register(0, SNAPSHOT_POINTER_ADDRESS, 16'd3, "SNAPSHOT_POINTER after three snapshots");
+    for (int k = 0; k < 2 * TAPS; k++) begin
+      expect_register(0, TAP_VALUE_ADDRESS + k, second_taps[k], $sformatf("TAP_VALUE word %0d after restore of index 1", k));
+    end
+    configure(SNAPSHOT_INDEX_ADDRESS, 2);
+    read_snapshot(third_taps, third_matrix);
+    check_snapshot_words(2, third_taps, third_matrix);
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(800);
+  endtask
+
+  // Valid gap, R7
+  task automatic run_valid_gap();
+    logic [15:0] taps[2 * TAPS];
+    logic [15:0] weights[4];
+    logic [15:0] later_taps[2 * TAPS];
+    logic [15:0] later_weights[4];
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(1200);
+    quiesce();
+    check_taps_and_matrix(taps, weights);
+    while (idle_run < 3000) begin
+      @(negedge clk_core);
+    end
+    check_taps_and_matrix(later_taps, later_weights);
+    if (taps != later_taps || weights != later_weights) begin
+      fail("taps or W moved during the gap");
+    end
+    $display("NOTE valid_gap: %0d invalid beats", idle_run);
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(1500);
+  endtask
+
+  // Acquisition through a 45 degree rotation, R13
+  task automatic run_acquire_rotated();
+    logic [15:0] taps[2 * TAPS];
+    logic [15:0] weights[4];
+    make_channels(45.0, 0.0, 0.05, 0.02);
+    power_on(TRAFFIC_CHANNEL);
+    while (model.lock_state != int'(LOCK_LOCKED) && model.edge_count < 12000) begin
+      wait_edges(32);
+    end
+    if (model.lock_state != int'(LOCK_LOCKED)) begin
+      fail("no lock within 12000 clk_core cycles");
+    end
+    $display("NOTE acquire_rotated: locked after %0d RLS updates, W %h %h %h %h", model.update_count,
+             model.matrix_word(0), model.matrix_word(1), model.matrix_word(2), model.matrix_word(3));
+    wait_edges(100);
+    quiesce();
+    expect_status(model_status());
+    check_taps_and_matrix(taps, weights);
+    if (taps_at_reset(taps) || matrix_at_reset(weights)) begin
+      fail("taps or W still at their reset values at lock");
+    end
+  endtask
+
+  // Limits and fade, R7 R16 R17
+  task automatic run_limits();
+    logic [15:0] answer;
+    logic [15:0] value;
+    int intervals[3];
+    int reloads;
+    int updates;
+    intervals = '{0, 1, 7};
+
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(500);
+    quiesce();
+    foreach (intervals[k]) begin
+      ring_request(int'(FRAME_WRITE), 0, UPDATE_INTERVAL_ADDRESS, intervals[k], answer, value);
+      if (answer !== header(int'(FRAME_RESPONSE), 0, UPDATE_INTERVAL_ADDRESS)
+          || (value !== 16'(intervals[k]) && value !== 16'd8)) begin
+        fail($sformatf("write of %0d to UPDATE_INTERVAL answered %h %h", intervals[k], answer, value));
+      end
+      model.write_update_interval(intervals[k]);
+      expect_register(0, UPDATE_INTERVAL_ADDRESS, 16'd8, $sformatf("UPDATE_INTERVAL after a write of %0d", intervals[k]));
+    end
+    ring_request(int'(FRAME_WRITE), 0, LAMBDA_SHIFT_ADDRESS, 0, answer, value);
+    if (answer !== header(int'(FRAME_RESPONSE), 0, LAMBDA_SHIFT_ADDRESS) || (value !== 16'd0 && value !== 16'd1)) begin
+      fail($sformatf("write of 0 to LAMBDA_SHIFT answered %h %h", answer, value));
+    end
+    model.write_lambda_shift(0);
+    expect_register(0, LAMBDA_SHIFT_ADDRESS, 16'd1, "LAMBDA_SHIFT after a write of 0");
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(600);
+
+    // P grows by 1/lambda through the fade until it is reloaded with delta I
+    configure(LAMBDA_SHIFT_ADDRESS, 4);
+    traffic = TRAFFIC_ZERO;
+    reloads = model.reload_count;
+    updates = model.update_count;
+    while (model.update_count < updates + 200) begin
+      wait_edges(32);
+    end
+    reloads = model.reload_count - reloads;
+    $display("NOTE limits: %0d reloads of P in the fade", reloads);
+    if (reloads == 0) begin
+      fail("the fade did not reach the reload of P");
+    end
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(1200);
+  endtask
+
+endmodule
