@@ -526,6 +526,37 @@ with ``set_false_path -hold``. Port budgets: 376 ps of input delay on
 from the mean clock arrival at the port registers. Scan shift runs at 100 MHz
 on clk_core and clk_ring with the dividers bypassed.
 
+Size
+----
+
+The first synthesis of both levels (Yosys through ORFS, WC corner, no ABC,
+LVT, RVT and SLVT cells) gave these counts, against the plan's 26,000 cells
+per lane and 17,000 for the top's own logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - lane cells
+     - lane cell area
+     - top's own cells
+   * - 4
+     - 34,408
+     - 4,230 um²
+     - 85,006
+   * - 5
+     - 38,428
+     - 4,730 um²
+     - 86,959
+
+TAPS = 4 comes nearest the lane estimate, so ``aeq_pkg`` sets it. The top's
+own logic is five times its estimate, and TAPS hardly moves it: the RLS-NPCA
+alone is 69,000 cells, because every stage of its pipeline has multipliers of
+its own (about 48 real products of up to 18 x 20 bits). One update is in
+flight at a time and U is at least 8 clk_div4 cycles, so the products can
+share a much smaller set of multipliers over the update interval. That change
+is open.
+
 Test
 ----
 

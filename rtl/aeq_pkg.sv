@@ -2,7 +2,7 @@
 package aeq_pkg;
 
   // SIZES
-  localparam int TAPS = 5;                    // taps per polarization
+  localparam int TAPS = 4;                    // taps per polarization
   localparam int CENTRE_TAP = TAPS / 2;
   localparam int LANES = 4;
   localparam int HISTORY_BEATS = (TAPS - 1) / 2;  // earlier valid beats in the filter window
