@@ -32,3 +32,14 @@ test: ci
 
 clean:
 	rm -rf $(BUILD)/*
+
+# LAYOUT PICTURES
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=800 openroad -no_init -exit flow/picture.tcl
+
+runs/aeq_lane_placed.png: $(BUILD)/aeq_lane/placed.odb flow/picture.tcl flow/picture_view.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ $(PICTURE)
+
+runs/aeq_top_placed.png: $(BUILD)/aeq_top/placed.odb flow/picture.tcl flow/picture_view.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ $(PICTURE)
+
+pictures: runs/aeq_lane_placed.png runs/aeq_top_placed.png

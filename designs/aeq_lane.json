@@ -65,7 +65,8 @@
       "+test=snapshot_restore",
       "+test=valid_gap",
       "+test=acquire_rotated",
-      "+test=limits"
+      "+test=limits",
+      "+test=lock_control"
     ]
   },
   "spec": "doc/spec.rst",
@@ -75,8 +76,7 @@
   "flow": {
     "config": "flow/lane/config.mk",
     "sdc": [
-      "constraints/aeq_lane_func.sdc",
-      "constraints/aeq_lane_shift.sdc"
+      "constraints/aeq_lane_func.sdc"
     ]
   },
   "goal": {

@@ -54,7 +54,8 @@
       "+test=snapshot_restore",
       "+test=valid_gap",
       "+test=acquire_rotated",
-      "+test=limits"
+      "+test=limits",
+      "+test=lock_control"
     ]
   },
   "spec": "doc/spec.rst",
@@ -69,8 +70,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/aeq_top_func.sdc",
-      "constraints/aeq_top_shift.sdc"
+      "constraints/aeq_top_func.sdc"
     ]
   },
   "goal": {
