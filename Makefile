@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 THREADS ?= 4
 export BUILD THREADS
 
-.PHONY: all ci test bench early divider-phase four-state signoff clean
+.PHONY: all ci test bench mutants early divider-phase four-state pictures clean
 
 all: lane-place top-place
 
@@ -13,6 +13,10 @@ all: lane-place top-place
 bench:
 	$(SIGNOFF) run signoff/aeq_lane.toml --only lock,design,bench --out $(BUILD)/signoff/aeq_lane.bench
 	$(SIGNOFF) run signoff/aeq_top.toml --only lock,design,bench --out $(BUILD)/signoff/aeq_top.bench
+
+mutants:
+	$(SIGNOFF) run signoff/aeq_lane.toml --only mutants,coverage --out $(BUILD)/signoff/aeq_lane.mutants
+	$(SIGNOFF) run signoff/aeq_top.toml --only mutants,coverage --out $(BUILD)/signoff/aeq_top.mutants
 
 divider-phase:
 	BUILD_DIR=$(BUILD)/sim/divider_phase sim/divider_phase/run.sh
@@ -26,7 +30,7 @@ early: lane-place top-synth
 	$(SIGNOFF) run signoff/aeq_top.toml --early $(BUILD)/aeq_top/synth.v --out $(BUILD)/signoff/aeq_top.early
 
 # CONTINUOUS INTEGRATION
-ci: bench divider-phase four-state lane-place lane-check early
+ci: bench mutants divider-phase four-state lane-place lane-check early
 
 test: ci
 

@@ -15,6 +15,7 @@ module aeq_ring_host
 
   int errors = 0;
   int answer_cycles = 0;                  // clk_ring cycles from the last request word to the answer header
+  real header_time = 0.0;                 // falling edge that drove the last request header
   bit waiting = 0;
   int words = 0;
   logic [15:0] frame_header;
@@ -69,6 +70,7 @@ module aeq_ring_host
     frame_done = 0;
     waiting = 1;
     @(negedge clk_ring);
+    header_time = $realtime;
     ring_in_data = header;
     ring_in_valid = 1;
     @(negedge clk_ring);
@@ -95,6 +97,7 @@ module aeq_ring_host
     frame_done = 0;
     waiting = 1;
     @(negedge clk_ring);
+    header_time = $realtime;
     ring_in_data = header;
     ring_in_valid = 1;
     @(negedge clk_ring);

@@ -9,6 +9,8 @@ module aeq_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int QUIET_BEATS = 64;
   localparam real RING_HALF_PERIOD = 5.0;
+  localparam real RING_PERIOD = 2.0 * RING_HALF_PERIOD;
+  localparam int CLAMP_BEATS = 12;
   localparam real WATCHDOG_NS = 200000.0;
 
   // REGISTER ADDRESSES
@@ -45,6 +47,7 @@ module aeq_tb;
   localparam int TRAFFIC_ZERO = 4;        // valid zero samples
   localparam int TRAFFIC_SMALL = 5;       // valid, components within +-4
   localparam int TRAFFIC_RANDOM = 6;      // valid, full-range components
+  localparam int TRAFFIC_CLAMP = 7;       // one burst of symbols near the lower clamp of epsilon
 
   // PORTS
   logic clk_core = 0;
@@ -117,6 +120,11 @@ module aeq_tb;
   int idle_run = 0;
   int unsigned random_state = 32'h1234_5678;
 
+  int clamp_start = 0;                    // model edge of the first beat of a clamp burst, odd
+  int clamp_lane = 0;                     // lane whose symbols lie inside the clamp
+  int clamp_probe[4];                     // its centre sample, X I, X Q, Y I, Y Q
+  int clamp_partner[4];                   // centre sample of the two partner lanes, past the clamp
+
   int taps_moved = -1;                    // RLS updates after the release edge when the taps first moved
   int matrix_moved = -1;
 
@@ -182,6 +190,40 @@ module aeq_tb;
     draw = next_random();
     for (int k = 0; k < 32; k++) begin
       beat[6 * k +: 6] = draw[k] ? 6'(-16) : 6'(16);
+    end
+    return beat;
+  endfunction
+
+  // Beat k of a clamp burst. With the taps at their reset values, E_mid is four times the centre sample x(2n-1).
+  // The probe lane carries a symbol inside the clamp on every edge from the third beat on, with every other sample
+  // at +16. The two partner lanes carry a symbol past the clamp on every other edge, with every other sample at -16,
+  // so their sign-data terms cancel most of the probe's on the outer taps and MU_SHIFT 0 does not saturate them.
+  // Every other symbol has all four components at +-16, so its epsilon is 0. Pairs start on odd edges, which keeps
+  // two probe and two partner symbols in each pair sum.
+  function automatic logic [191:0] clamp_beat(int k);
+    logic [191:0] beat;
+    logic [11:0] plus;
+    logic [11:0] minus;
+    plus = {6'(16), 6'(16)};
+    minus = {6'(-16), 6'(-16)};
+    for (int l = 0; l < LANES; l++) begin
+      int role;
+      logic [11:0] early;
+      logic [11:0] late[2];
+      role = (l - clamp_lane + LANES) % LANES;
+      early = plus;
+      late = '{plus, plus};
+      if (role == 0 && k >= 1 && k <= CLAMP_BEATS - 2) begin
+        late = '{{6'(clamp_probe[1]), 6'(clamp_probe[0])}, {6'(clamp_probe[3]), 6'(clamp_probe[2])}};
+      end
+      if (role >= 2) begin
+        early = minus;
+        late = '{minus, minus};
+        if (k % 2 == 1 && k <= CLAMP_BEATS - 3) begin
+          late = '{{6'(clamp_partner[1]), 6'(clamp_partner[0])}, {6'(clamp_partner[3]), 6'(clamp_partner[2])}};
+        end
+      end
+      beat[48 * l +: 48] = {late[1], early, late[0], early};
     end
     return beat;
   endfunction
@@ -318,6 +360,11 @@ module aeq_tb;
       TRAFFIC_RANDOM: begin
         valid = 1;
         beat = random_beat(32);
+      end
+      TRAFFIC_CLAMP: begin
+        // The idle beats after the burst are small, so that a tap one code off shows on sym_data unsaturated.
+        valid = next_model_edge >= clamp_start && next_model_edge < clamp_start + CLAMP_BEATS;
+        beat = valid ? clamp_beat(next_model_edge - clamp_start) : random_beat(8);
       end
       default: begin
         valid = 0;
@@ -601,6 +648,7 @@ module aeq_tb;
       "valid_gap": run_valid_gap();
       "acquire_rotated": run_acquire_rotated();
       "limits": run_limits();
+      "lock_control": run_lock_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -738,7 +786,11 @@ module aeq_tb;
     int errors_seen;
     bit normal;
     int short_delays[5];
+    int single_lengths[7];
+    int second_lengths[3];
     short_delays = '{1, 2, 3, 4, 6};
+    single_lengths = '{1, 3, 5, 6, 7, 8, 9};
+    second_lengths = '{1, 3, 5};
 
     make_channels(20.0, 20.0, 0.08, 0.02);
     power_on(TRAFFIC_CHANNEL);
@@ -878,6 +930,123 @@ module aeq_tb;
     end
     traffic = TRAFFIC_CHANNEL;
     wait_edges(600);
+
+    // divider phase over single and split resets
+    foreach (single_lengths[k]) begin
+      reset_pulses(single_lengths[k], 0, 0);
+    end
+    foreach (second_lengths[k]) begin
+      reset_pulses(2, 3, second_lengths[k]);
+    end
+
+    // requests to every node just before and after the end of the error window
+    for (int node = 0; node < 5; node++) begin
+      access_near_release(node, 1);
+      access_near_release(node, 0);
+    end
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(300);
+  endtask
+
+  // Core reset of the given clk_core edges at the pin, or two of them with a gap. The reset starts two edges off the
+  // clk_div4 phase of the last release, so that a cleared counter moves D by 2 modulo 4 and a running one keeps it.
+  // The counter is cleared on the 8th edge of a reset. Whether that count includes the two release edges of the
+  // synchronizer is left open, so resets of 6 and 7 edges may give either phase.
+  task automatic reset_pulses(int first, int gap, int second);
+    int previous_release;
+    int shift;
+    int expected;
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(40);
+    previous_release = release_edge;
+    while ((core_edge - release_edge) % 4 != 2) begin
+      @(negedge clk_core);
+    end
+    core_reset_assert();
+    wait_edges(first);
+    if (gap > 0) begin
+      core_reset_release();
+      wait_edges(gap);
+      core_reset_assert();
+      wait_edges(second);
+    end
+    core_reset_release();
+    wait_synced();
+
+    shift = (release_edge - previous_release) % 4;
+    expected = (gap == 0 && first >= 8) ? 2 : 0;
+    if (gap == 0 && (first == 6 || first == 7) && shift == 2) begin
+      expected = 2;
+    end
+    if (shift != expected) begin
+      fail($sformatf("D moved by %0d modulo 4 over a reset of %0d edges, gap %0d, then %0d edges, expected %0d", shift,
+                     first, gap, second, expected));
+    end
+    $display("NOTE core_reset: reset of %0d edges, gap %0d, then %0d edges: D moved by %0d modulo 4", first, gap,
+             second, shift);
+  endtask
+
+  // One core reset of 12 edges, then a request whose header reaches the node either at its last clk_ring edge less
+  // than four cycles after D, which must be refused, or at its first edge at least five cycles after D, which must be
+  // served. A header passes one clk_ring cycle in each node before it, so for the far nodes it leaves the host before
+  // D is seen on sym_valid. D is therefore predicted from the counter clear on the 8th edge of the reset, which makes
+  // it the edge 18 to 21 edges after the pin rises that lies a multiple of 4 edges from the reset's start.
+  task automatic access_near_release(int node, bit in_window);
+    int start;
+    int rise;
+    int predicted;
+    real release_time;
+    real target;
+    real send_time;
+    real arrival;
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(40);
+    start = core_edge;
+    core_reset_assert();
+    wait_edges(11);
+    @(posedge clk_core);
+    release_time = $realtime;
+    @(negedge clk_core);
+    rise = core_edge;
+    predicted = rise + 18 + ((start - rise - 18) % 4 + 4) % 4;
+    release_time += real'(predicted - rise) * period_ns;
+    core_reset_release();
+
+    @(posedge clk_ring);
+    if (in_window) begin
+      target = $realtime + RING_PERIOD * ($ceil((release_time + 4.0 * RING_PERIOD - $realtime) / RING_PERIOD) - 1.0);
+    end else begin
+      target = $realtime + RING_PERIOD * $ceil((release_time + 5.0 * RING_PERIOD - $realtime) / RING_PERIOD);
+    end
+    send_time = target - RING_PERIOD * real'(node);
+
+    // the host drives the header on the next falling edge, so it enters the ring on the rising edge after
+    while ($realtime < send_time - 1.5 * RING_PERIOD) begin
+      @(posedge clk_ring);
+    end
+    if (in_window && node == 0) begin
+      expect_error(int'(FRAME_WRITE), 0, CAPTURE_ADDRESS_ADDRESS, 'h33, "write less than four clk_ring cycles after D");
+    end else if (in_window) begin
+      expect_error(int'(FRAME_READ), node, LANE_ID_ADDRESS, 0,
+                   $sformatf("read of node %0d less than four clk_ring cycles after D", node));
+    end else if (node == 0) begin
+      expect_register(0, BLOCK_ID_ADDRESS, BLOCK_ID, "BLOCK_ID five clk_ring cycles after D");
+    end else begin
+      expect_register(node, LANE_ID_ADDRESS, LANE_ID_BASE + 16'(node - 1),
+                      $sformatf("LANE_ID of node %0d five clk_ring cycles after D", node));
+    end
+    arrival = u_host.header_time + RING_HALF_PERIOD + RING_PERIOD * real'(node);
+    wait_synced();
+    if (release_edge != predicted) begin
+      fail($sformatf("D on edge %0d, predicted %0d", release_edge, predicted));
+    end
+    if (arrival - target > 0.01 || target - arrival > 0.01) begin
+      fail($sformatf("header reached node %0d at %0.2f ns, intended %0.2f ns", node, arrival, target));
+    end
+    if (in_window && node == 0) begin
+      expect_register(0, CAPTURE_ADDRESS_ADDRESS, 16'd0, "CAPTURE_ADDRESS after a refused write");
+    end
+    $display("NOTE core_reset: header at node %0d %0.2f ns after D", node, arrival - release_time);
   endtask
 
   // Ring reset, R6 R14
@@ -940,6 +1109,83 @@ module aeq_tb;
       traffic = TRAFFIC_CHANNEL;
       wait_edges(400);
     end
+
+    // both resets overlapping, in each order of assertion and release
+    for (int order = 0; order < 4; order++) begin
+      overlapping_resets(order[0], order[1]);
+    end
+  endtask
+
+  // A snapshot command is in flight when the first reset asserts. The core reset clears SNAPSHOT_POINTER, so it
+  // reads 0 afterwards unless the command ran again after the reset. The first request after the later release is
+  // sent as early as the ring takes words, and must be answered, with an error while the core side recovers.
+  task automatic overlapping_resets(bit core_first, bit core_last);
+    logic [15:0] answer;
+    logic [15:0] value;
+    int refused;
+    bit normal;
+    bit answered;
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(300);
+    u_host.send_only(header(int'(FRAME_WRITE), 0, COMMAND_ADDRESS), 16'(COMMAND_SNAPSHOT));
+    @(posedge clk_ring);
+    #(1.0);
+    if (core_first) begin
+      core_reset_assert();
+    end else begin
+      rst_ring_n = 0;
+    end
+    repeat (2) @(posedge clk_ring);
+    #(1.0);
+    if (core_first) begin
+      rst_ring_n = 0;
+    end else begin
+      core_reset_assert();
+    end
+    repeat (3) @(posedge clk_ring);
+    u_host.abandon();
+    #(1.0);
+    if (core_last) begin
+      rst_ring_n = 1;
+    end else begin
+      core_reset_release();
+    end
+    // The ring takes words from the fourth clk_ring edge after its pin rises, which is where the first header lands
+    // in either order.
+    repeat (3) @(posedge clk_ring);
+    #(1.0);
+    if (core_last) begin
+      core_reset_release();
+    end else begin
+      rst_ring_n = 1;
+      repeat (3) @(posedge clk_ring);
+    end
+
+    refused = 0;
+    normal = 0;
+    for (int attempt = 0; attempt < 16 && !normal; attempt++) begin
+      u_host.transfer(header(int'(FRAME_READ), 0, SNAPSHOT_POINTER_ADDRESS), 16'd0, answer, value, answered);
+      if (!answered) begin
+        fail($sformatf("no answer to read %0d after overlapping resets", attempt));
+      end else if (answer === header(int'(FRAME_ERROR), 0, SNAPSHOT_POINTER_ADDRESS) && value === 16'd0) begin
+        refused++;
+      end else if (answer === header(int'(FRAME_RESPONSE), 0, SNAPSHOT_POINTER_ADDRESS)) begin
+        normal = 1;
+      end else begin
+        fail($sformatf("read after overlapping resets answered %h %h", answer, value));
+      end
+    end
+    wait_synced();
+    if (!normal) begin
+      fail("no normal answer after overlapping resets");
+    end else if (value !== 16'd0) begin
+      fail($sformatf("SNAPSHOT_POINTER reads %0d after overlapping resets, so the command in flight ran after them",
+                     value));
+    end
+    command(COMMAND_SNAPSHOT);
+    expect_register(0, SNAPSHOT_POINTER_ADDRESS, 16'd1, "SNAPSHOT_POINTER after one command");
+    $display("NOTE ring_reset: %s reset first, %s reset released last, %0d error answers before a normal one",
+             core_first ? "core" : "ring", core_last ? "core" : "ring", refused);
   endtask
 
   // Ring nodes, R9
@@ -948,6 +1194,8 @@ module aeq_tb;
     logic [15:0] value;
     int unmapped_top[11];
     int read_only_top[9];
+    logic [LANES-1:0] odd_seen;
+    logic [LANES-1:0] even_seen;
     unmapped_top = '{'h0C, 'h0F, 'h28, 'h2F, 'h48, 'h4F, 'h50 + 2 * TAPS, 'h5F, 'h64, 'h80, 'hFF};
     read_only_top = '{BLOCK_ID_ADDRESS, STATUS_ADDRESS, CAPTURE_POINTER_ADDRESS, SNAPSHOT_POINTER_ADDRESS,
                       CAPTURE_DATA_ADDRESS, TAP_SNAPSHOT_ADDRESS, MATRIX_SNAPSHOT_ADDRESS, TAP_VALUE_ADDRESS,
@@ -987,6 +1235,24 @@ module aeq_tb;
     end
     $display("NOTE ring_nodes: saturation counts %0d %0d %0d %0d", model.saturation_count[0], model.saturation_count[1],
              model.saturation_count[2], model.saturation_count[3]);
+
+    // counters read again after a few more symbols each time, until every lane has shown an odd and an even count
+    odd_seen = '0;
+    even_seen = '0;
+    for (int round = 0; round < 8 && !(&odd_seen && &even_seen); round++) begin
+      traffic = TRAFFIC_RANDOM;
+      wait_edges(1 + round);
+      quiesce();
+      for (int l = 0; l < LANES; l++) begin
+        expect_register(l + 1, SATURATION_COUNT_ADDRESS, 16'(model.saturation_count[l]),
+                        $sformatf("SATURATION_COUNT of node %0d", l + 1));
+        odd_seen[l] |= model.saturation_count[l] % 2 == 1;
+        even_seen[l] |= model.saturation_count[l] % 2 == 0;
+      end
+    end
+    if (!(&odd_seen && &even_seen)) begin
+      fail("SATURATION_COUNT was not read at both an odd and an even count in every lane");
+    end
 
     // nodes that do not exist
     for (int node = 5; node < 8; node++) begin
@@ -1309,6 +1575,88 @@ module aeq_tb;
     end
   endtask
 
+  // LOCK STATE
+  task automatic adapt_updates(int count);
+    int target;
+    target = model.update_count + count;
+    traffic = TRAFFIC_CHANNEL;
+    while (model.update_count < target) begin
+      wait_edges(8);
+    end
+    quiesce();
+  endtask
+
+  task automatic adapt_until(int state, string name);
+    traffic = TRAFFIC_CHANNEL;
+    for (int k = 0; k < 400 && model.lock_state != state; k++) begin
+      wait_edges(32);
+    end
+    if (model.lock_state != state) begin
+      fail($sformatf("the model did not reach %s", name));
+    end
+    quiesce();
+  endtask
+
+  // Lock after a good run broken once, then two losses of lock, each left by the acquire command
+  task automatic run_lock_control();
+    logic [15:0] taps[2 * TAPS];
+    logic [15:0] weights[4];
+    logic [15:0] held_taps[2 * TAPS];
+    logic [15:0] held_weights[4];
+
+    power_on(TRAFFIC_CHANNEL);
+    wait_edges(200);
+
+    // 40 good updates, one bad, 40 good: still acquiring, since lock needs 64 in a row
+    configure(LOCK_THRESHOLD_ADDRESS, 'hFFFF);
+    adapt_updates(40);
+    configure(LOCK_THRESHOLD_ADDRESS, 0);
+    adapt_updates(1);
+    configure(LOCK_THRESHOLD_ADDRESS, 'hFFFF);
+    adapt_updates(40);
+    expect_status(model_status());
+    if (model.lock_state != int'(LOCK_ACQUIRE)) begin
+      fail("the model locked on a broken run of good updates");
+    end
+    adapt_until(int'(LOCK_LOCKED), "lock");
+    expect_status(model_status());
+
+    // first loss and acquire command
+    configure(LOCK_THRESHOLD_ADDRESS, 0);
+    adapt_until(int'(LOCK_LOST), "loss of lock");
+    expect_status(model_status());
+    command(COMMAND_ACQUIRE);
+    expect_status(model_status());
+
+    // second loss, held adaptation, and a second acquire command
+    configure(LOCK_THRESHOLD_ADDRESS, 'hFFFF);
+    adapt_until(int'(LOCK_LOCKED), "lock after the first acquire command");
+    configure(LOCK_THRESHOLD_ADDRESS, 0);
+    adapt_until(int'(LOCK_LOST), "the second loss of lock");
+    expect_status(model_status());
+    check_taps_and_matrix(held_taps, held_weights);
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(300);
+    quiesce();
+    check_taps_and_matrix(taps, weights);
+    if (taps != held_taps || weights != held_weights) begin
+      fail("taps or W moved while the lock was lost");
+    end
+    command(COMMAND_ACQUIRE);
+    expect_status(model_status());
+    if (model.lock_state != int'(LOCK_ACQUIRE) || model.loss_count != 2) begin
+      fail($sformatf("the model shows lock state %0d after %0d losses", model.lock_state, model.loss_count));
+    end
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(400);
+    quiesce();
+    check_taps_and_matrix(taps, weights);
+    if (taps == held_taps && weights == held_weights) begin
+      fail("taps and W did not move after the second acquire command");
+    end
+    expect_status(model_status());
+  endtask
+
   // Limits and fade, R7 R16 R17
   task automatic run_limits();
     logic [15:0] answer;
@@ -1354,6 +1702,47 @@ module aeq_tb;
     end
     traffic = TRAFFIC_CHANNEL;
     wait_edges(1200);
+
+    check_error_clamp();
+  endtask
+
+  // Lower clamp of epsilon. Each burst starts from the reset taps, restored from a snapshot, and puts symbols whose
+  // power lies a few codes inside the clamp (epsilon -2046 or -2044) against symbols past it (-2050 and -2052, both
+  // -2048). Compared on sym_data and on the taps at the end.
+  task automatic check_error_clamp();
+    logic [15:0] taps[2 * TAPS];
+    logic [15:0] weights[4];
+    int probe_2046[4];
+    int probe_2044[4];
+    int past_2050[4];
+    int past_2052[4];
+    probe_2046 = '{22, 28, 29, 31};       // sum of squares 3070
+    probe_2044 = '{22, 28, 30, 30};       // 3068
+    past_2050 = '{22, 27, 30, 31};        // 3074
+    past_2052 = '{23, 25, 31, 31};        // 3076
+
+    // reset taps, held by symbols of epsilon 0
+    core_reset_assert();
+    traffic = TRAFFIC_SIGNS;
+    wait_edges(30);
+    core_reset_release();
+    wait_synced();
+    wait_edges(100);
+    command(COMMAND_SNAPSHOT);
+    configure(MU_SHIFT_ADDRESS, 0);
+
+    for (int burst = 0; burst < 6; burst++) begin
+      command(COMMAND_RESTORE);
+      clamp_lane = burst % LANES;
+      clamp_probe = burst < 4 ? probe_2046 : (burst == 4 ? probe_2044 : past_2052);
+      clamp_partner = past_2050;
+      clamp_start = model.edge_count + 40;
+      clamp_start += 1 - clamp_start % 2;
+      traffic = TRAFFIC_CLAMP;
+      wait_model_edge(clamp_start + 120);
+    end
+    quiesce();
+    check_taps_and_matrix(taps, weights);
   endtask
 
 endmodule

@@ -1,0 +1,66 @@
+source /opt/signoff/sdc.tcl
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_* smp_* tap_data* mtx_data* ring_in_* lane_id* test_mode scan_en scan_in*}]
+# write_timing_model would count a clock driver into every arc, so the session that writes the lane's views sets ::abstract_view to leave them out.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_div2 clk_div4 clk_ring}]
+}
+set_load 10 [all_outputs]
+set_load 5 [get_ports ring_out_*]
+
+# SAMPLES AND SYMBOLS
+set core_timing [at_mean_arrival clk_core]
+set_input_delay {*}$core_timing -max 376 [get_ports smp_*]
+set_input_delay {*}$core_timing -min 0 [get_ports smp_*]
+set_output_delay {*}$core_timing -max 423 [get_ports sym_*]
+set_output_delay {*}$core_timing -min 0 [get_ports sym_*]
+
+# CAPTURE COPIES
+set core_period [get_property [get_clocks clk_core] period]
+set_output_delay {*}$core_timing -max [expr {0.5 * $core_period}] [get_ports cap_*]
+set_output_delay {*}$core_timing -min 0 [get_ports cap_*]
+
+# TAPS AND GRADIENTS
+set div2_timing [at_mean_arrival clk_div2]
+set div2_period [get_property [get_clocks clk_div2] period]
+set_input_delay {*}$div2_timing -max [expr {0.5 * $div2_period}] [get_ports tap_data*]
+set_input_delay {*}$div2_timing -min 0 [get_ports tap_data*]
+set_output_delay {*}$div2_timing -max [expr {0.5 * $div2_period}] [get_ports grad_data*]
+set_output_delay {*}$div2_timing -min 0 [get_ports grad_data*]
+
+# MATRIX AND NPCA SAMPLES
+# The top feeds npca_data straight into its h = P*g stage, so the lane keeps a quarter of the cycle.
+set div4_timing [at_mean_arrival clk_div4]
+set div4_period [get_property [get_clocks clk_div4] period]
+set_input_delay {*}$div4_timing -max [expr {0.5 * $div4_period}] [get_ports mtx_data*]
+set_input_delay {*}$div4_timing -min 0 [get_ports mtx_data*]
+set_output_delay {*}$div4_timing -max [expr {0.75 * $div4_period}] [get_ports npca_*]
+set_output_delay {*}$div4_timing -min 0 [get_ports npca_*]
+
+# RESETS AND LANE NUMBER
+# Both resets come from top registers and also enter the other domain's synchronizers, which the crossing bound of one clk_core period covers, so they get the sample budget.
+# lane_id is a different constant in each lane and is read on both sides, so it is timed as a core input and not held by case analysis.
+set ring_timing [at_mean_arrival clk_ring]
+set_input_delay {*}$core_timing -max 376 [get_ports {rst_core_n lane_id*}]
+set_input_delay {*}$core_timing -min 0 [get_ports {rst_core_n lane_id*}]
+set_input_delay {*}$ring_timing -max 376 [get_ports rst_ring_n]
+set_input_delay {*}$ring_timing -min 0 [get_ports rst_ring_n]
+
+# RING
+set_input_delay {*}$ring_timing -max 5000 [get_ports ring_in_*]
+set_input_delay {*}$ring_timing -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_timing -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$ring_timing -min 0 [get_ports ring_out_*]
+
+# SCAN CHAINS
+# Chains 0 to 4 hold clk_core and its divided clocks, chain 5 clk_ring.
+set_input_delay {*}$core_timing -max [expr {0.5 * $core_period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay {*}$core_timing -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_output_delay {*}$core_timing -max [expr {0.5 * $core_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core_timing -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set ring_period [get_property [get_clocks clk_ring] period]
+set_input_delay {*}$ring_timing -max [expr {0.5 * $ring_period}] [get_ports {scan_in[5]}]
+set_input_delay {*}$ring_timing -min 0 [get_ports {scan_in[5]}]
+set_output_delay {*}$ring_timing -max [expr {0.5 * $ring_period}] [get_ports {scan_out[5]}]
+set_output_delay {*}$ring_timing -min 0 [get_ports {scan_out[5]}]

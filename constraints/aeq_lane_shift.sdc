@@ -1,0 +1,33 @@
+# CLOCKS
+# In scan shift the hub bypasses its dividers, so all three core clocks carry the 100 MHz shift clock.
+create_clock -name clk_core -period 10000 -waveform {0 5000} [get_ports clk_core]
+create_clock -name clk_div2 -period 10000 -waveform {0 5000} [get_ports clk_div2]
+create_clock -name clk_div4 -period 10000 -waveform {0 5000} [get_ports clk_div4]
+create_clock -name clk_ring -period 10000 -waveform {0 5000} [get_ports clk_ring]
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# Shift mode holds the scan enable high.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORTS
+source [file join [file dirname [info script]] aeq_lane_ports.sdc]
+
+# RING CROSSINGS
+# Ring and core logic meet only in two-flop synchronizers and toggle handshakes, so each crossing is bounded to one clk_core period without clock latency and has no hold check.
+set core_clocks [get_clocks {clk_core clk_div2 clk_div4}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to $core_clocks
+# Same bound from the core side into the ring synchronizers.
+set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks clk_ring]
+# Hold is not checked across the asynchronous boundary.
+set_false_path -hold -from [get_clocks clk_ring] -to $core_clocks
+# Hold is not checked across the asynchronous boundary.
+set_false_path -hold -from $core_clocks -to [get_clocks clk_ring]

@@ -1,0 +1,49 @@
+# CLOCKS
+# test_mode holds the test enable of every hub gate high, and OpenSTA passes no rising edge through a gate held open that way, so each gate output gets its own copy of the shift clock.
+create_clock -name clk_core -period 10000 -waveform {0 5000} [get_ports clk_core]
+create_generated_clock -name clk_core_hub -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -combinational \
+  [get_pins {u_clocking.u_hub.u_gate_core.u_icg/GCLK}]
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -combinational \
+  [get_pins {u_clocking.u_hub.u_gate_div2.u_icg/GCLK}]
+create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -combinational \
+  [get_pins {u_clocking.u_hub.u_gate_div4.u_icg/GCLK}]
+create_clock -name clk_ring -period 10000 -waveform {0 5000} [get_ports clk_ring]
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so the SRAMs take 10%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# TEST CONTROLS
+# Shift mode holds the scan enable high.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode runs with the divider and reset bypass on.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORTS
+source [file join [file dirname [info script]] aeq_top_ports.sdc]
+
+# RING CROSSINGS
+# Ring and core logic meet only in two-flop synchronizers and toggle handshakes, so each crossing is bounded to one clk_core period without clock latency and has no hold check.
+set core_clocks [get_clocks {clk_core clk_core_hub clk_div2 clk_div4}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to $core_clocks
+# Same bound from the core side into the ring synchronizers.
+set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks clk_ring]
+# Hold is not checked across the asynchronous boundary.
+set_false_path -hold -from [get_clocks clk_ring] -to $core_clocks
+# Hold is not checked across the asynchronous boundary.
+set_false_path -hold -from $core_clocks -to [get_clocks clk_ring]
+
+# ASYNCHRONOUS RESETS
+# Both reset pins are asynchronous and, with the reset bypass on, drive the domain resets directly, so they get the same bound as a crossing.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# Hold is not checked from an asynchronous pin.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

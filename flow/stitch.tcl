@@ -1,0 +1,108 @@
+# CLOCK FAMILIES
+set ring_clock_net [[$block findBTerm clk_ring] getNet]
+
+proc clock_family {inst} {
+  global ring_clock_net
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq $ring_clock_net} {
+    return ring
+  }
+  return core
+}
+
+# A flop whose D comes straight from a port or from a flop of the other family may be a synchronizer's first stage.
+proc may_be_first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL"} {
+      return [expr {[clock_family $driver] ne [clock_family $inst]}]
+    }
+  }
+  return 0
+}
+
+proc output_net {inst} {
+  global block
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# FLOPS BY FAMILY
+set flops [dict create core {} ring {}]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend flops [clock_family $inst] [list [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] $inst]
+  }
+}
+
+# CHAINS
+# Each chain takes a vertical slice of its family, runs up the west half of the slice and back down the east half, so that it starts and ends near the south edge.
+dict for {family indices} $chain_plan {
+  set members [lsort -integer -index 0 [dict get $flops $family]]
+  set chain_count [llength $indices]
+  set total [llength $members]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set slice [lrange $members $first $last]
+    set middle [lindex $slice [expr {[llength $slice] / 2}] 0]
+    set up {}
+    set down {}
+    foreach member $slice {
+      if {[lindex $member 0] < $middle} {
+        lappend up $member
+      } else {
+        lappend down $member
+      }
+    }
+    set order [lmap member [concat [lsort -integer -index 1 $up] [lsort -integer -decreasing -index 1 $down]] {lindex $member 2}]
+
+    if {[may_be_first_stage [lindex $order end]]} {
+      for {set position [expr {[llength $order] - 2}]} {$position >= 0} {incr position -1} {
+        if {![may_be_first_stage [lindex $order $position]]} {
+          break
+        }
+      }
+      set moved [lindex $order $position]
+      set order [linsert [lreplace $order $position $position] end $moved]
+    }
+
+    set index [lindex $indices $chain]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set previous [$scan_in getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
+    }
+
+    # The RTL ties the scan outputs low, so the tie cell goes once the port moves to the chain.
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+    $scan_out connect $previous
+    puts "scan chain $index: $family, [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  }
+}

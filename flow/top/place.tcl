@@ -1,0 +1,71 @@
+source flow/asap7.tcl
+set build $::env(LEVEL_BUILD)
+set lane_build [file join [file dirname $build] aeq_lane]
+read_db $build/scan.odb
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+foreach name $sram_names {
+  read_liberty $platform_dir/lib/NLDM/$name.lib
+}
+read_liberty $lane_build/aeq_lane_ss.lib
+read_sdc constraints/aeq_top_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+proc cell_area {} {
+  global block
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+    }
+  }
+  return $area
+}
+
+# GLOBAL PLACEMENT
+# The free area excludes the macros and their keep-outs, and the target density sits 8 points over the cells' share of it.
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * [$core dy] / 1.0e6}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set free_area [expr {$free_area - [$box getDX] * [$box getDY] / 1.0e6}]
+  }
+}
+set density [expr {min(0.9, [cell_area] / $free_area + 0.08)}]
+puts [format "place: %.1f%% of the free area before placement, density %.2f" [expr {100 * [cell_area] / $free_area}] $density]
+# Each timing reweight runs a virtual repair over some 90,000 cells, so the top takes two of them, not the default six.
+global_placement -density $density -timing_driven -routability_driven -timing_driven_net_reweight_overflow {64 29}
+
+# SCAN CHAINS
+# Chains by clock family, each family's chains on the scan port indices listed.
+set chain_plan [dict create core {24 25 26 27 28 29 30} ring {31}]
+source flow/stitch.tcl
+
+# REPAIR
+# buffer_ports leaves out inputs under case analysis, so scan_en and test_mode get their buffers by hand.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+foreach name {scan_en test_mode} {
+  insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_input_buffer -net_name ${name}_buffered
+}
+repair_design
+# Repair buffers on nets that cross a lane can land over it, up to half a lane from the nearest row, so the legalizer may move cells 60 um.
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+set report_file $build/reports/place_timing.rpt
+file mkdir $build/reports
+source flow/timing_report.tcl
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $build/reports/place_worst.rpt
+set slvt_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *_ASAP7_75t_SL]]
+puts [format "place: %d instances, %.1f%% of the free area, SLVT %.1f%% of cells" [llength [$block getInsts]] \
+  [expr {100 * [cell_area] / $free_area}] [expr {100.0 * $slvt_count / [llength [$block getInsts]]}]]
+
+write_db $build/placed.odb

@@ -1,0 +1,67 @@
+Testbench, coverage and mutants
+===============================
+
+The top-level testbench has eleven runs, each built by Verilator through
+``signoff run --only lock,design,bench`` on both levels (the lane is tested
+where it stands, as ``dut.u_lane_0`` to ``u_lane_3``). All runs pass at
+TAPS = 4 and TAPS = 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - ``bench_symbols_per_cycle``
+     - 4.00
+     - ``workload``
+   * - ``bench_tap_loop_cycles``
+     - 13 (12 on the other clk_div2 phase)
+     - ``tap_loop``
+   * - ``bench_matrix_loop_cycles``
+     - 7.5
+     - ``matrix_loop``
+   * - RTL simulation, all runs
+     - 55 to 60 s in the sign-off tool, 2.4 s of simulation
+     -
+
+The first bench run against the RTL failed ``ring_reset``: a read whose
+header came on the first clk_ring edge after ``rst_ring_n`` rose got no
+answer. The ring logic leaves reset on the third edge after the pin (two
+synchronizer flops and the registered reset), so words before the fourth
+edge are dropped. The interface note now states that window, and the bench
+sends its first access on the fourth edge.
+
+The model and the RTL first disagreed in ``ring_nodes`` by 1 to 3 LSB during a
+saturation burst: a sign-data term can reach +4096, which does not fit its 13
+bits. The RTL clamped it and the specification did not say so. The
+specification now clamps the term, and the model follows.
+
+Coverage and mutants (``signoff run --only mutants,coverage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``aeq_top``
+     - 98.0%
+     - 98.0%
+     - 26 of 30
+     - 16 of 20
+   * - ``aeq_lane``
+     - 100%
+     - 99.2%
+     - 28 of 30
+     - 17 of 20
+
+Survivors at the top: the lower clamp of ε, the capture read-back state of
+the register block, the restart of the good-update run in acquire, the
+counter clear on the 8th reset edge, the four-cycle error window after the
+core reset, the acquire command, a handshake confirmation flag, and the
+request data register of a lane's ring node (used only by writes, which lanes
+refuse). Survivors at the lane: the handshake confirmation flag, the request
+toggle and the error-window counter of the ring node.
