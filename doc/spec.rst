@@ -428,8 +428,10 @@ the divided clocks keep running. The sequencer:
 
 D lies 18 to 21 clk_core edges after ``rst_core_n`` rises. The chip enables of
 all SRAMs are forced off from the synchronizer's output, so no SRAM is
-written from the first cycle of the reset. A reset shorter than 8 clk_core
-edges still resets every domain, and leaves the counter running.
+written from the first cycle of the reset. The edges of a reset are counted
+at the synchronizer's output, which asserts with the pin and releases two
+edges after it, so a pin reset of 6 edges or more clears the counter. A
+shorter one still resets every domain and leaves the counter running.
 
 Ring reset. ``rst_ring_n`` enters a two-flop reset synchronizer on clk_ring.
 Its registered level resets the ring logic of every node.
