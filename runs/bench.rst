@@ -58,10 +58,27 @@ Coverage and mutants (``signoff run --only mutants,coverage``):
      - 28 of 30
      - 17 of 20
 
-Survivors at the top: the lower clamp of ε, the capture read-back state of
-the register block, the restart of the good-update run in acquire, the
-counter clear on the 8th reset edge, the four-cycle error window after the
-core reset, the acquire command, a handshake confirmation flag, and the
-request data register of a lane's ring node (used only by writes, which lanes
-refuse). Survivors at the lane: the handshake confirmation flag, the request
-toggle and the error-window counter of the ring node.
+The first draw at the top left eight survivors. Checks were added for each
+(``limits``: symbols just inside and outside the lower clamp of ε;
+``core_reset``: resets of 1 to 9 edges and split resets against the clk_div4
+phase of D, and the error window after D at every node; ``ring_reset``: both
+resets overlapping in all four orders; a new run ``lock_control``: a broken
+run of good updates, lock, loss and the acquire command; ``ring_nodes``: odd
+and even saturation counts). After them, with TAPS = 4, the top catches 28 of
+30 and 18 of 20, and each new check was seen to fail on the mutant it aims
+at. Four survivors remain, and none of them changes a port:
+
+- the capture read-back state of the register block, whose mutation acts
+  only while a snapshot is busy, and the register block never serves a
+  capture read then
+- a select in the lock state's run counter that differs only in the lost
+  state with an update finishing, which cannot happen
+- a handshake confirmation flag in the ring node, whose mutation lets the
+  ring side leave its hold one clk_ring cycle earlier, which changes only
+  the answer latency (the interface fixes it only as at most 40 cycles)
+- the request data register of a lane's ring node, used only by writes,
+  which lanes refuse
+
+Survivors at the lane (28 of 30, 17 of 20 before the new checks): the
+handshake confirmation flag, the request toggle and the error-window counter
+of the ring node.

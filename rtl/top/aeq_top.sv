@@ -361,11 +361,29 @@ module aeq_top
     .restore_matrix (restore_matrix)
   );
 
+  // CONFIGURATION COPIES
+  // Each divided domain takes its configuration through a register on its own clock. A configuration
+  // register then drives one flop per bit, and its fan-out into the divided logic has a divided period.
+  logic [3:0]  div2_mu_shift;
+  logic [3:0]  div4_lambda_shift;
+  logic [3:0]  div4_update_interval;
+  logic [15:0] div4_lock_threshold;
+
+  always_ff @(posedge div2_clock) begin
+    div2_mu_shift <= mu_shift;
+  end
+
+  always_ff @(posedge div4_clock) begin
+    div4_lambda_shift <= lambda_shift;
+    div4_update_interval <= update_interval;
+    div4_lock_threshold <= lock_threshold;
+  end
+
   // TAP UPDATE
   aeq_tap_update u_tap_update (
     .clk_div2     (div2_clock),
     .rst_div2_n   (div2_reset_n),
-    .mu_shift     (mu_shift),
+    .mu_shift     (div2_mu_shift),
     .lock_state   (lock_state),
     .grad_data    (grad_data),
     .restore_load (restore_load),
@@ -377,9 +395,9 @@ module aeq_top
   aeq_rls u_rls (
     .clk_div4        (div4_clock),
     .rst_div4_n      (div4_reset_n),
-    .lambda_shift    (lambda_shift),
-    .update_interval (update_interval),
-    .lock_threshold  (lock_threshold),
+    .lambda_shift    (div4_lambda_shift),
+    .update_interval (div4_update_interval),
+    .lock_threshold  (div4_lock_threshold),
     .npca_data       (npca_data),
     .npca_valid      (npca_valid),
     .acquire         (acquire),
