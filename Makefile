@@ -30,7 +30,7 @@ early: lane-place top-synth
 	$(SIGNOFF) run signoff/aeq_top.toml --early $(BUILD)/aeq_top/synth.v --out $(BUILD)/signoff/aeq_top.early
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants divider-phase lane-place lane-check early
+ci: bench mutants divider-phase four-state lane-place lane-check early
 
 test: ci
 

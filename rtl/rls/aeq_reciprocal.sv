@@ -61,30 +61,14 @@ module aeq_reciprocal
     assign less_two = {1'b0, remainder} - {single, 1'b0};
     assign less_three = {1'b0, remainder} - {1'b0, triple};
 
-    always_comb begin
-      if (!less_three[REMAINDER_BITS]) begin
-        digit = 2'd3;
-      end else if (!less_two[REMAINDER_BITS]) begin
-        digit = 2'd2;
-      end else if (!less_one[REMAINDER_BITS]) begin
-        digit = 2'd1;
-      end else begin
-        digit = 2'd0;
-      end
-    end
+    // a trial that does not borrow fits
+    assign digit = !less_three[REMAINDER_BITS] ? 2'd3 : !less_two[REMAINDER_BITS] ? 2'd2 : !less_one[REMAINDER_BITS] ? 2'd1 : 2'd0;
 
     if (row < DIGITS - 1) begin : g_next
       logic [REMAINDER_BITS-1:0] left;
       logic [REMAINDER_BITS-1:0] next_remainder;   // four times the remainder left by the digit
 
-      always_comb begin
-        case (digit)
-          2'd3: left = less_three[REMAINDER_BITS-1:0];
-          2'd2: left = less_two[REMAINDER_BITS-1:0];
-          2'd1: left = less_one[REMAINDER_BITS-1:0];
-          default: left = remainder;
-        endcase
-      end
+      assign left = digit == 2'd3 ? less_three[REMAINDER_BITS-1:0] : digit == 2'd2 ? less_two[REMAINDER_BITS-1:0] : digit == 2'd1 ? less_one[REMAINDER_BITS-1:0] : remainder;
 
       assign next_remainder = REMAINDER_BITS'({left, 2'b00});
     end

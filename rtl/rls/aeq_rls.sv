@@ -74,6 +74,12 @@ module aeq_rls
   logic signed [TANH_BITS-1:0] activation_next [2][2];
   logic signed [H_BITS-1:0] numerator_next [2][2];
   logic signed [EMID_BITS-1:0] emid_next [2][2];
+  logic signed [Q_SUM_BITS-1:0] q_sum;
+  logic signed [Q_SUM_BITS-8:0] q_rounded;
+  logic q_negative;
+  logic q_large;
+  logic [D_BITS+1:0] lambda_code;                            // L
+  logic [D_BITS+1:0] d_sum;
   logic [D_BITS-1:0] denominator_next;
   logic signed [PROJECTION_BITS-1:0] projection_next [2][2];
   logic signed [K_BITS-1:0] gain_next [2][2];
@@ -156,6 +162,8 @@ module aeq_rls
     for (genvar part = 0; part < 2; part++) begin : g_numerator_part
       logic signed [H_SUM_BITS-1:0] sum;
       logic signed [H_SUM_BITS-8:0] rounded;
+      logic high;
+      logic low;
 
       if (pol == 0 && part == 0) begin : g_x_real
         assign sum = H_SUM_BITS'(small_product[0][0][0]) + H_SUM_BITS'(cross_product[1][0]) - H_SUM_BITS'(small_product[1][1][1]);
@@ -169,15 +177,9 @@ module aeq_rls
 
       assign rounded = (H_SUM_BITS-7)'((sum + H_SUM_BITS'(64)) >>> 7);
 
-      always_comb begin
-        if (rounded > (H_SUM_BITS-7)'(2**(H_BITS-1) - 1)) begin
-          numerator_next[pol][part] = H_BITS'(2**(H_BITS-1) - 1);
-        end else if (rounded < -(H_SUM_BITS-7)'(2**(H_BITS-1))) begin
-          numerator_next[pol][part] = H_BITS'(-(2**(H_BITS-1)));
-        end else begin
-          numerator_next[pol][part] = rounded[H_BITS-1:0];
-        end
-      end
+      assign high = rounded > (H_SUM_BITS-7)'(2**(H_BITS-1) - 1);
+      assign low = rounded < -(H_SUM_BITS-7)'(2**(H_BITS-1));
+      assign numerator_next[pol][part] = high ? H_BITS'(2**(H_BITS-1) - 1) : low ? H_BITS'(-(2**(H_BITS-1))) : rounded[H_BITS-1:0];
     end
   end
 
@@ -185,7 +187,11 @@ module aeq_rls
   // that an OR merges them with no select on the path. g is cleared after the weighting phase.
   always_ff @(posedge clk_div4) begin
     if (start) begin
-      activation <= activation_next;
+      for (int pol = 0; pol < 2; pol++) begin
+        for (int part = 0; part < 2; part++) begin
+          activation[pol][part] <= activation_next[pol][part];
+        end
+      end
     end else begin
       for (int pol = 0; pol < 2; pol++) begin
         for (int part = 0; part < 2; part++) begin
@@ -197,36 +203,23 @@ module aeq_rls
 
   always_ff @(posedge clk_div4) begin
     if (start) begin
-      numerator <= numerator_next;
-      emid <= emid_next;
+      for (int pol = 0; pol < 2; pol++) begin
+        for (int part = 0; part < 2; part++) begin
+          numerator[pol][part] <= numerator_next[pol][part];
+          emid[pol][part] <= emid_next[pol][part];
+        end
+      end
     end
   end
 
   // STAGE S+1: D AND W^H G
-  always_comb begin
-    logic signed [Q_SUM_BITS-1:0] q_sum;
-    logic signed [Q_SUM_BITS-8:0] q_rounded;
-    logic [D_BITS+1:0] lambda_code;
-    logic [D_BITS+1:0] d_sum;
-
-    q_sum = Q_SUM_BITS'(big_product[0]) + Q_SUM_BITS'(big_product[1]) + Q_SUM_BITS'(big_product[2]) + Q_SUM_BITS'(big_product[3]);
-    q_rounded = (Q_SUM_BITS-7)'((q_sum + Q_SUM_BITS'(64)) >>> 7);
-    lambda_code = (D_BITS+2)'(P_DELTA) - ((D_BITS+2)'(P_DELTA) >> lambda_shift);
-
-    if (q_rounded < 0) begin
-      d_sum = lambda_code;
-    end else if (q_rounded > (Q_SUM_BITS-7)'(DENOMINATOR_MAX)) begin
-      d_sum = (D_BITS+2)'(DENOMINATOR_MAX);
-    end else begin
-      d_sum = lambda_code + (D_BITS+2)'(q_rounded);
-    end
-
-    if (d_sum > (D_BITS+2)'(DENOMINATOR_MAX)) begin
-      denominator_next = DENOMINATOR_MAX;
-    end else begin
-      denominator_next = d_sum[D_BITS-1:0];
-    end
-  end
+  assign q_sum = Q_SUM_BITS'(big_product[0]) + Q_SUM_BITS'(big_product[1]) + Q_SUM_BITS'(big_product[2]) + Q_SUM_BITS'(big_product[3]);
+  assign q_rounded = (Q_SUM_BITS-7)'((q_sum + Q_SUM_BITS'(64)) >>> 7);
+  assign lambda_code = (D_BITS+2)'(P_DELTA) - ((D_BITS+2)'(P_DELTA) >> lambda_shift);
+  assign q_negative = q_rounded < 0;
+  assign q_large = q_rounded > (Q_SUM_BITS-7)'(DENOMINATOR_MAX);
+  assign d_sum = q_negative ? lambda_code : q_large ? (D_BITS+2)'(DENOMINATOR_MAX) : lambda_code + (D_BITS+2)'(q_rounded);
+  assign denominator_next = d_sum > (D_BITS+2)'(DENOMINATOR_MAX) ? DENOMINATOR_MAX : d_sum[D_BITS-1:0];
 
   // (W^H g)_j = conj(w_xj) g_x + conj(w_yj) g_y, with Im(conj(w) g) = w_I g_I - w_Q g_Q - (w_I + w_Q)(g_I - g_Q)
   for (genvar column = 0; column < 2; column++) begin : g_projection
@@ -249,8 +242,13 @@ module aeq_rls
   always_ff @(posedge clk_div4) begin
     if (weighting_phase) begin
       denominator <= denominator_next;
-      projection <= projection_next;
       numerator_cross_difference <= (H_BITS+1)'(numerator[1][0]) - (H_BITS+1)'(numerator[1][1]);
+
+      for (int column = 0; column < 2; column++) begin
+        for (int part = 0; part < 2; part++) begin
+          projection[column][part] <= projection_next[column][part];
+        end
+      end
     end
   end
 
@@ -267,34 +265,32 @@ module aeq_rls
     for (genvar part = 0; part < 2; part++) begin : g_gain_part
       logic signed [GAIN_WIDE_BITS-1:0] gain_wide;
       logic signed [ERROR_WIDE_BITS-1:0] error_wide;
+      logic gain_high;
+      logic gain_low;
+      logic error_high;
+      logic error_low;
 
       assign gain_wide = GAIN_WIDE_BITS'((big_product[2*pol+part] + BIG_PRODUCT_BITS'(2**13)) >>> 14);
       assign error_wide = (ERROR_WIDE_BITS'(emid[pol][part]) <<< 3) - ERROR_WIDE_BITS'(projection[pol][part]);
 
-      always_comb begin
-        if (gain_wide > GAIN_WIDE_BITS'(2**(K_BITS-1) - 1)) begin
-          gain_next[pol][part] = K_BITS'(2**(K_BITS-1) - 1);
-        end else if (gain_wide < -GAIN_WIDE_BITS'(2**(K_BITS-1))) begin
-          gain_next[pol][part] = K_BITS'(-(2**(K_BITS-1)));
-        end else begin
-          gain_next[pol][part] = gain_wide[K_BITS-1:0];
-        end
+      assign gain_high = gain_wide > GAIN_WIDE_BITS'(2**(K_BITS-1) - 1);
+      assign gain_low = gain_wide < -GAIN_WIDE_BITS'(2**(K_BITS-1));
+      assign gain_next[pol][part] = gain_high ? K_BITS'(2**(K_BITS-1) - 1) : gain_low ? K_BITS'(-(2**(K_BITS-1))) : gain_wide[K_BITS-1:0];
 
-        if (error_wide > ERROR_WIDE_BITS'(2**(E_BITS-1) - 1)) begin
-          error_next[pol][part] = E_BITS'(2**(E_BITS-1) - 1);
-        end else if (error_wide < -ERROR_WIDE_BITS'(2**(E_BITS-1))) begin
-          error_next[pol][part] = E_BITS'(-(2**(E_BITS-1)));
-        end else begin
-          error_next[pol][part] = error_wide[E_BITS-1:0];
-        end
-      end
+      assign error_high = error_wide > ERROR_WIDE_BITS'(2**(E_BITS-1) - 1);
+      assign error_low = error_wide < -ERROR_WIDE_BITS'(2**(E_BITS-1));
+      assign error_next[pol][part] = error_high ? E_BITS'(2**(E_BITS-1) - 1) : error_low ? E_BITS'(-(2**(E_BITS-1))) : error_wide[E_BITS-1:0];
     end
   end
 
   // The cross terms of the update are summed here, a stage ahead of their multipliers.
   always_ff @(posedge clk_div4) begin
     if (gain_phase) begin
-      gain <= gain_next;
+      for (int pol = 0; pol < 2; pol++) begin
+        for (int part = 0; part < 2; part++) begin
+          gain[pol][part] <= gain_next[pol][part];
+        end
+      end
     end else begin
       for (int pol = 0; pol < 2; pol++) begin
         for (int part = 0; part < 2; part++) begin
@@ -306,9 +302,9 @@ module aeq_rls
 
   always_ff @(posedge clk_div4) begin
     if (gain_phase) begin
-      error <= error_next;
-
       for (int index = 0; index < 2; index++) begin
+        error[index][0] <= error_next[index][0];
+        error[index][1] <= error_next[index][1];
         gain_cross_sum[index] <= (K_BITS+1)'(gain_next[index][0]) + (K_BITS+1)'(gain_next[index][1]);
         error_cross_difference[index] <= (E_BITS+1)'(error_next[index][0]) - (E_BITS+1)'(error_next[index][1]);
       end
@@ -322,6 +318,8 @@ module aeq_rls
       for (genvar part = 0; part < 2; part++) begin : g_weight_part
         logic signed [WEIGHT_SUM_BITS-1:0] sum;
         logic signed [WEIGHT_WIDE_BITS-1:0] wide;
+        logic high;
+        logic low;
 
         if (part == 0) begin : g_real
           assign sum = WEIGHT_SUM_BITS'(small_product[row][column][0]) + WEIGHT_SUM_BITS'(small_product[row][column][1]);
@@ -329,17 +327,12 @@ module aeq_rls
           assign sum = WEIGHT_SUM_BITS'(cross_product[row][column]) - WEIGHT_SUM_BITS'(small_product[row][column][0]) + WEIGHT_SUM_BITS'(small_product[row][column][1]);
         end
 
-        assign wide = WEIGHT_WIDE_BITS'(weight[row][column][part]) + WEIGHT_WIDE_BITS'((sum + WEIGHT_SUM_BITS'(512)) >>> 10);
+        // w + rnd(sum, 10) in one addition: (w 2^10 + sum + 2^9) >> 10
+        assign wide = WEIGHT_WIDE_BITS'(((WEIGHT_SUM_BITS'(weight[row][column][part]) <<< 10) + sum + WEIGHT_SUM_BITS'(512)) >>> 10);
 
-        always_comb begin
-          if (wide > WEIGHT_WIDE_BITS'(2**(W_ACC_BITS-1) - 1)) begin
-            weight_next[row][column][part] = W_ACC_BITS'(2**(W_ACC_BITS-1) - 1);
-          end else if (wide < -WEIGHT_WIDE_BITS'(2**(W_ACC_BITS-1))) begin
-            weight_next[row][column][part] = W_ACC_BITS'(-(2**(W_ACC_BITS-1)));
-          end else begin
-            weight_next[row][column][part] = wide[W_ACC_BITS-1:0];
-          end
-        end
+        assign high = wide > WEIGHT_WIDE_BITS'(2**(W_ACC_BITS-1) - 1);
+        assign low = wide < -WEIGHT_WIDE_BITS'(2**(W_ACC_BITS-1));
+        assign weight_next[row][column][part] = high ? W_ACC_BITS'(2**(W_ACC_BITS-1) - 1) : low ? W_ACC_BITS'(-(2**(W_ACC_BITS-1))) : wide[W_ACC_BITS-1:0];
       end
     end
   end
@@ -361,7 +354,8 @@ module aeq_rls
       assign current = INVERSE_WIDE_BITS'(inverse_cross[1]);
     end
 
-    assign difference = current - INVERSE_WIDE_BITS'((sum + INVERSE_SUM_BITS'(2**13)) >>> 14);
+    // P - rnd(sum, 14) in one addition: (P 2^14 - sum + 2^13 - 1) >> 14
+    assign difference = INVERSE_WIDE_BITS'(((INVERSE_SUM_BITS'(current) <<< 14) - sum + INVERSE_SUM_BITS'(2**13 - 1)) >>> 14);
     assign inverse_wide[component] = difference + (difference >>> lambda_shift) + (difference >>> {lambda_shift, 1'b0});
   end
 
@@ -416,7 +410,13 @@ module aeq_rls
         end
       end
     end else if (write_enable) begin
-      weight <= weight_next;
+      for (int row = 0; row < 2; row++) begin
+        for (int column = 0; column < 2; column++) begin
+          for (int part = 0; part < 2; part++) begin
+            weight[row][column][part] <= weight_next[row][column][part];
+          end
+        end
+      end
     end
   end
 

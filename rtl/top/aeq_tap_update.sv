@@ -18,16 +18,8 @@ module aeq_tap_update
   localparam int TOTAL_BITS = STEP_BITS + 1;
   localparam int TAP_SHIFT = TAP_ACC_BITS - TAP_BITS;     // broadcast tap = rs(acc, 12)
 
-  logic [GRAD_BUS_BITS-1:0] grad_register [LANES];
   logic [3:0]               hold_count;
   logic                     adapt;
-
-  // GRADIENT CAPTURE
-  always_ff @(posedge clk_div2) begin
-    for (int k = 0; k < LANES; k++) begin
-      grad_register[k] <= grad_data[k*GRAD_BUS_BITS +: GRAD_BUS_BITS];
-    end
-  end
 
   // ADAPTATION HOLD
   // Gradients formed with the old taps still arrive for several cycles after a restore and are dropped.
@@ -56,11 +48,18 @@ module aeq_tap_update
     logic signed [TAP_ACC_BITS-1:0] limited;
     logic signed [TAP_ACC_BITS-1:0] accumulator;
 
-    always_comb begin
-      gradient_sum = '0;
-      for (int k = 0; k < LANES; k++) begin
-        gradient_sum = gradient_sum + SUM_BITS'(signed'(grad_register[k][GRAD_BITS*j +: GRAD_BITS]));
-      end
+    logic signed [SUM_BITS-1:0]     pair_sum [2];
+
+    // GRADIENT CAPTURE
+    // The capture register takes the four-lane sum as a tree of two additions, which leaves the
+    // accumulate stage only the step shift, one addition and the clamp.
+    for (genvar half = 0; half < 2; half++) begin : g_pair
+      assign pair_sum[half] = SUM_BITS'(signed'(grad_data[(2*half)*GRAD_BUS_BITS + GRAD_BITS*j +: GRAD_BITS]))
+                            + SUM_BITS'(signed'(grad_data[(2*half+1)*GRAD_BUS_BITS + GRAD_BITS*j +: GRAD_BITS]));
+    end
+
+    always_ff @(posedge clk_div2) begin
+      gradient_sum <= pair_sum[0] + pair_sum[1];
     end
 
     assign scaled_sum = STEP_BITS'(gradient_sum) <<< 8;
