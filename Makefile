@@ -38,7 +38,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # LAYOUT PICTURES
-PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=800 openroad -no_init -exit flow/picture.tcl
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_PIXELS=600 openroad -no_init -exit flow/picture.tcl
 
 runs/aeq_lane_placed.png: $(BUILD)/aeq_lane/placed.odb flow/picture.tcl flow/picture_view.tcl
 	PICTURE_DB=$< PICTURE_PNG=$@ $(PICTURE)

@@ -10,6 +10,7 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
 
 # Placement view: cells and macros without the supply straps
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]

@@ -1,0 +1,70 @@
+First top placement
+===================
+
+``make top-place`` on the first top synthesis (TAPS = 5, the first RLS-NPCA
+with a multiplier set for each stage, 86,959 cells of the top's own logic) and
+the placed lane's abstract (98.06 x 87.21 um). This run decided the RTL fixes
+below; the top has not been placed again from the current RTL.
+
+Floorplan, from the script's own lines::
+
+    outline: lane 98.064 x 87.210 um, lane pitch 104.064 um, die 488.448 x 141.312 um
+    macro: u_lane_0 (aeq_lane) at 6.144 49.920 R0          ... u_lane_3 at 318.336 49.920 R0
+    macro: u_capture.u_sram_0.u_ram (fakeram_256x128) at 426.240 0.576 R0   ... u_sram_2 at 467.712
+    macro: u_snapshot.u_tap_sram.u_ram (fakeram7_64x256) at 221.184 0.576 R0
+    macro: u_snapshot.u_matrix_sram.u_ram (fakeram7_128x64) at 184.320 0.576 R0
+
+The die is 488 x 141 um (3.5:1), with a 49 um strip under the lanes and the
+capture bay east of lane 3. The earlier attempt at the plan's 126 um height
+put 87,000 cells into the strip at 74% and detailed placement failed on 14
+cells (DPL-0036); the strip was made taller for this run.
+
+.. list-table:: Placed timing at SS with OCV and uncertainty
+   :header-rows: 1
+
+   * - clock
+     - WNS (ps)
+     - TNS (ps)
+     - failing
+   * - clk_core
+     - −238.6
+     - −2,426
+     - 41
+   * - clk_div2
+     - −949.0
+     - −343,585
+     - 402
+   * - clk_div4
+     - −1,106.6
+     - −77,016
+     - 104
+   * - clk_ring
+     - +3,901
+     - 0
+     - 0
+
+101,770 instances, SLVT 25.7% of cells (over the 25% limit). Worst paths by
+class, from ``place_timing.rpt``::
+
+    clk_core to clk_div4:  -1106.6 ps  40 stages  u_registers.lambda_shift -> u_rls.denominator
+    clk_core to clk_div2:   -949.0 ps  39 stages  u_registers.mu_shift -> u_tap_update accumulators
+    clk_div2 to clk_div2:   -750.0 ps  59 stages  u_tap_update.grad_register -> accumulators
+    clk_core to clk_core:   -238.6 ps  22 stages  u_time_counter.time_count -> time_count
+    clk_div2 to clk_core:   -162.6 ps   7 stages  u_lane_3/scan_out -> scan_out
+    clk_div4 to clk_div4:   -109.6 ps  76 stages  u_rls.big_left -> u_rls.inverse_diagonal
+
+Causes and what followed:
+
+- Configuration registers on clk_core fed the divided logic directly, so
+  their whole fan-out was timed in one clk_core period. Each divided domain
+  now takes its configuration through a register on its own clock.
+- The tap update added the four lanes' sums in a chain, then shifted,
+  accumulated and clamped in one clk_div2 cycle. Its capture register now
+  holds the four-lane sum, formed as a tree of two additions, which leaves
+  the accumulate stage one addition. The tap loop stays at 13 cycles.
+- The RLS-NPCA now shares 19 multipliers over its stages, and its P update is
+  the longest remaining stage.
+- The 32-bit time counter and the scan-out ports are not fixed yet. The
+  scan-out paths are test wiring in the functional mode.
+
+None of these fixes has been placed yet, so the top's placed timing is open.
