@@ -27,7 +27,7 @@ set_output_delay {*}$ring_timing -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring_timing -min 0 [get_ports ring_out_*]
 
 # SCAN CHAINS
-# Lane k has chains 6k to 6k+4 on the core clocks and 6k+5 on clk_ring; the top's own chains are 24 to 30 on the core clocks and 31 on clk_ring.
+# Lane k has chains 6k to 6k+4 on the core clocks and 6k+5 on clk_ring. The top's own chains are 24 to 30 on the core clocks and 31 on clk_ring.
 set ring_chains {5 11 17 23 31}
 for {set index 0} {$index < 32} {incr index} {
   if {$index in $ring_chains} {

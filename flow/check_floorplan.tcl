@@ -99,6 +99,7 @@ proc check_top_layer {limit} {
 proc check_orientations {} {
   global block
   set count 0
+  set turned 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -106,17 +107,21 @@ proc check_orientations {} {
     incr count
     if {[$inst getOrient] ni {R0 R180 MX MY}} {
       fail "[$inst getName] stands [$inst getOrient], not upright"
+      incr turned
     }
   }
-  pass "$count macros checked for upright orientation"
+  if {$turned == 0} {
+    pass "$count macros upright"
+  }
 }
 
 # SCAN CHAINS
 # Each chain runs from scan_in[i] through SI and QN to scan_out[i], holds one clock family and at most 1,000 flops.
 # Port and repair buffers may sit on any link, so a link is followed through buffers and inverters.
-proc scan_successor {net} {
+proc scan_successor {net port_name} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  set reaches_port 0
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
     set next_nets {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -132,12 +137,15 @@ proc scan_successor {net} {
         }
       }
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          return [list port $bterm]
+        if {[$bterm getName] eq $port_name} {
+          set reaches_port 1
         }
       }
     }
     set nets $next_nets
+  }
+  if {$reaches_port} {
+    return [list port $port_name]
   }
   return {}
 }
@@ -178,7 +186,7 @@ proc check_chains {} {
     set end ""
     set last ""
     while {$net ne "NULL" && $length <= 100000} {
-      lassign [scan_successor $net] kind object
+      lassign [scan_successor $net "scan_out\[$index\]"] kind object
       if {$kind ne "flop"} {
         set end $object
         break
@@ -192,7 +200,7 @@ proc check_chains {} {
     if {$length == 0} {
       continue
     }
-    if {$end eq "" || [$end getName] ne "scan_out\[$index\]"} {
+    if {$end eq ""} {
       fail "chain $index: $length flops, but it does not reach scan_out\[$index\]"
     }
     if {$length > 1000} {
@@ -304,7 +312,7 @@ if {$design eq "aeq_lane"} {
     }
   }
   set east [microns [expr {$east_edge - [[[lindex $lanes end] getBBox] xMax]}]]
-  set north [microns [expr {[$die yMax] - [tcl::mathfunc::max {*}[lmap lane $lanes {[[$lane getBBox] yMax]}]]}]]
+  set north [microns [expr {[$die yMax] - [tcl::mathfunc::max {*}[lmap lane $lanes {[$lane getBBox] yMax}]]}]]
   foreach {side value least} [list west $west 6.0 east $east 6.0 north $north 4.0] {
     if {$value < $least - 0.2} {
       fail "lane row margin $side $value um, planned $least"
@@ -316,6 +324,7 @@ if {$design eq "aeq_lane"} {
   # KEEP-OUTS
   # Each SRAM needs a hard blockage over itself and a 4 um halo, clipped at the core edge, with no cell inside.
   set core [$block getCoreArea]
+  set uncovered 0
   foreach sram $srams {
     set box [$sram getBBox]
     set covered 0
@@ -331,6 +340,7 @@ if {$design eq "aeq_lane"} {
     }
     if {!$covered} {
       fail "[$sram getName] has no 4 um keep-out"
+      incr uncovered
     }
   }
   set intruders {}
@@ -351,7 +361,7 @@ if {$design eq "aeq_lane"} {
   }
   if {[llength $intruders] > 0} {
     fail "cells inside SRAM keep-outs: [lrange $intruders 0 9]"
-  } else {
+  } elseif {$uncovered == 0} {
     pass "[llength $srams] SRAMs with clear 4 um keep-outs"
   }
 

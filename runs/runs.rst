@@ -45,13 +45,13 @@ DRC are not measured before routing.
      - 4,191 um² cells, die 92.6 x 82.1 um, 62.6% placed
      - ``lane_place.rst``
    * - top, first synthesis
-     - placement, 126 um die
+     - placement
      -
      -
      -
      -
      - DPL-0036 on 14 cells
-     - 490.8 x 141.3 um die at 74%
+     - die 490.8 x 141.3 um
      - ``top_place.rst``
    * - top, first synthesis
      - placement

@@ -15,9 +15,11 @@ Floorplan, from the script's own lines::
     macro: u_snapshot.u_matrix_sram.u_ram (fakeram7_128x64) at 184.320 0.576 R0
 
 The die is 488 x 141 um (3.5:1), with a 49 um strip under the lanes and the
-capture bay east of lane 3. The earlier attempt at the plan's 126 um height
-put 87,000 cells into the strip at 74% and detailed placement failed on 14
-cells (DPL-0036); the strip was made taller for this run.
+capture bay east of lane 3. An earlier run of the same floorplan on a
+490.8 x 141.3 um die failed detailed placement on 14 cells (DPL-0036) after
+repair had added 4,536 buffers; this run placed every cell. The 87,000 cells
+of the top's own logic fill the strip and the space around the lanes, as
+the picture shows.
 
 .. list-table:: Placed timing at SS with OCV and uncertainty
    :header-rows: 1
