@@ -108,7 +108,8 @@ run recorded in ``runs/``.
        on a horizontal edge.
      - medium
      - Superseded by R15: every SRAM stands upright.
-     - first floorplan run record in ``runs/``
+     - the SRAM pin access run in ``runs/``: upright routes with no
+       violation, turned has no pin access point
    * - R13
      - After reset (one tap at 1.0, W = I) a channel rotated by 45 degrees
        gives mixed outputs and no lock. If adaptation holds while lock is not

@@ -17,23 +17,28 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Targets and results
 
-The design is not signed off. It has reached placement at both levels; clock
-trees, routing, GDS and the full sign-off run have not been done.
+The design is not signed off. Both levels have been placed; clock trees,
+routing, GDS and the full sign-off run have not been done. Figures from the
+bench are from the sign-off tool's runs on the RTL at commit 35d9df5.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| symbols per clk_core cycle | 4 | 4.00 | bench `workload`, RTL |
-| tap loop | 18 clk_core cycles | 13 | bench `tap_loop`, RTL |
-| matrix loop | 10 clk_div4 cycles | 7.5 | bench `matrix_loop`, RTL |
+| symbols per clk_core cycle | 4 | 4.00 | bench `workload` |
+| tap loop | 18 clk_core cycles | 13 | bench `tap_loop` |
+| matrix loop | 10 clk_div4 cycles | 7.5 | bench `matrix_loop` |
 | divider phase over every reset | pass | pass, 5 seeds of 88 resets | `make divider-phase` |
-| lane cells (plan 26,000) | about 26,000 | 34,408 at TAPS = 4 | first synthesis, `runs/synthesis.rst` |
-| top's own cells (plan 17,000) | about 17,000 | about 85,000 | first synthesis, `runs/synthesis.rst` |
-| lane clk_core WNS after placement, SS | no worse than −47 ps | see `runs/runs.rst` | `make lane-place` |
-| top placement | placed | see `runs/runs.rst` | `make top-place` |
-| lane utilization | 58% | see `runs/runs.rst` | `make lane-check` |
-| setup and hold, both modes, SS and FF | met | not run | |
+| four-state reset | no unknown output | pass | `make four-state` |
+| line and branch coverage | 90% | top 98%, lane 100% and 99% | `make mutants` |
+| mutants caught | 26 of 30, 14 of 20 | top 28 and 18, lane 28 and 17 | `make mutants`, `runs/bench.rst` |
+| lane cells | about 26,000 | 34,046 at TAPS = 4 | `runs/synthesis.rst`, commit 2c36263 |
+| top's own cells | about 17,000 | 86,959 (first RLS) | `runs/synthesis.rst` |
+| lane clk_core WNS after placement, SS | no worse than −47 ps | −28.3 ps | `runs/lane_place.rst`, commit 2c36263 |
+| lane utilization | 58% | 58.0% of the core at floorplan, 62.6% placed | `runs/lane_place.rst` |
+| SLVT share | at most 25% | lane 20.6%, top 25.7% | `runs/lane_place.rst`, `runs/top_place.rst` |
+| top clk_core / clk_div2 / clk_div4 WNS after placement | within 5% | −239 / −949 / −1,107 ps | `runs/top_place.rst`, first top synthesis |
+| SRAM pin access | routes | upright 0 violations, turned no access | `runs/sram_access.rst` |
+| setup and hold in both modes, SS and FF | met | not run | |
 | skew 100 ps, insertion 595 / 714 ps | met | not run | |
-| SLVT share | at most 25% | not measured | |
 | static IR drop | 1% lane, 2% top | not run | |
 | DRC, LVS | clean | not run | |
 
@@ -42,23 +47,31 @@ trees, routing, GDS and the full sign-off run have not been done.
 Closed in this state:
 
 - the specification, interface and review table, the bit-accurate model and
-  the self-checking testbench (eleven runs, all passing on the RTL at both
-  levels), line and branch coverage of 98% (top) and 99% (lane), and the
-  mutation bars at both levels
-- the divider-phase simulation
-- synthesis, floorplan, power grid, scan flop swap and placement of the lane,
-  and the early sign-off run on the placed lane (lock, taps, SDC,
-  constraints, exceptions)
+  the self-checking testbench (twelve runs, all passing on the RTL at both
+  levels), coverage and the mutation bars at both levels
+- the divider-phase and four-state simulations
+- synthesis, floorplan, power grid, scan swap and stitching, and placement of
+  the lane within 3% of the clk_core period, with early sign-off passing on
+  it (lock, taps, SDC, constraints, exceptions)
+- the SRAM orientation question: every SRAM stands upright
 
 Open:
 
-- the RLS-NPCA is 69,000 cells because each pipeline stage has its own
-  multipliers; sharing them over the update interval is the planned fix
-- the four-state reset simulation does not build in Icarus yet (the RLS uses
-  whole-array assignments that Icarus rejects)
-- scan stitching at the top, clock trees, routing, GDS, views and every
-  sign-off check after placement
-- mutants that survive (listed in `runs/bench.rst`)
+- the top's placed timing. The first placement missed by up to 1.1 ns; the
+  worst classes (configuration fan-out and the tap accumulate path) have RTL
+  fixes that have not been placed yet, and the time counter, the RLS P
+  update and the scan-out ports have none yet (`runs/top_place.rst`)
+- the top's size: the RLS-NPCA now shares 19 multipliers over its stages,
+  but it was about 54,000 cells in an unplaced estimate, against 17,000 for
+  all of the top's own logic
+- the lock criterion: with the default threshold a 45-degree mixed input
+  already counts as good, so lock does not yet show demultiplexing, and the
+  model's acquisition from 45 degrees was slow and incomplete over 60,000
+  cycles
+- three mutants at the top survive with no port-visible effect
+  (`runs/bench.rst`)
+- clock trees, routing, GDS, views, flat timing and every sign-off check
+  after placement
 
 ## Building
 
