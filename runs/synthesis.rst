@@ -52,5 +52,14 @@ and U is at least 8 clk_div4 cycles, so a small set of shared multipliers
 would do the same work. That change is open; until it is made the top's strip
 carries about 85,000 cells instead of 17,000.
 
+After the RLS-NPCA was rewritten to share 19 multipliers over its stages and
+the tap update took its four-lane sum into the capture register (commit
+35d9df5), the top's own logic synthesized to 78,805 cells and 15,300 um².
+That is still 4.6 times the plan. The RLS-NPCA's stage s+5 alone needs 19
+products in one cycle, because the pipeline fixes W and P to that edge.
+Writing P two edges later (the next update reads it at s+8 at the earliest)
+would let four multipliers do the P update over two cycles; that and narrower
+formats are the next steps, and open.
+
 A later lane run at TAPS = 4 from the same RTL (``make lane-place``) gave
 34,046 cells and 4,191 um², the figure the floorplan uses.

@@ -31,7 +31,7 @@ bench are from the sign-off tool's runs on the RTL at commit 35d9df5.
 | line and branch coverage | 90% | top 98%, lane 100% and 99% | `make mutants` |
 | mutants caught | 26 of 30, 14 of 20 | top 28 and 18, lane 28 and 17 | `make mutants`, `runs/bench.rst` |
 | lane cells | about 26,000 | 34,046 at TAPS = 4 | `runs/synthesis.rst`, commit 2c36263 |
-| top's own cells | about 17,000 | 86,959 (first RLS) | `runs/synthesis.rst` |
+| top's own cells | about 17,000 | 78,805 (86,959 with the first RLS) | `runs/synthesis.rst`, commit 35d9df5 |
 | lane clk_core WNS after placement, SS | no worse than −47 ps | −28.3 ps | `runs/lane_place.rst`, commit 2c36263 |
 | lane utilization | 58% | 58.0% of the core at floorplan, 62.6% placed | `runs/lane_place.rst` |
 | SLVT share | at most 25% | lane 20.6%, top 25.7% | `runs/lane_place.rst`, `runs/top_place.rst` |
@@ -62,8 +62,7 @@ Open:
   fixes that have not been placed yet, and the time counter, the RLS P
   update and the scan-out ports have none yet (`runs/top_place.rst`)
 - the top's size: the RLS-NPCA now shares 19 multipliers over its stages,
-  but it was about 54,000 cells in an unplaced estimate, against 17,000 for
-  all of the top's own logic
+  but the top's own logic is still 78,805 cells against 17,000
 - the lock criterion: with the default threshold a 45-degree mixed input
   already counts as good, so lock does not yet show demultiplexing, and the
   model's acquisition from 45 degrees was slow and incomplete over 60,000
