@@ -552,12 +552,14 @@ per lane and 17,000 for the top's own logic:
      - 86,959
 
 TAPS = 4 comes nearest the lane estimate, so ``aeq_pkg`` sets it. The top's
-own logic is five times its estimate, and TAPS hardly moves it: the RLS-NPCA
-alone is 69,000 cells, because every stage of its pipeline has multipliers of
-its own (about 48 real products of up to 18 x 20 bits). One update is in
-flight at a time and U is at least 8 clk_div4 cycles, so the products can
-share a much smaller set of multipliers over the update interval. That change
-is open.
+own logic is five times its estimate, and TAPS hardly moves it. The first
+RLS-NPCA gave every pipeline stage multipliers of its own (69,000 cells).
+It now shares 19 multipliers over its stages, since only one update is in
+flight and U is at least 8, and the top's own logic came to 78,805 cells.
+Stage s+5 still needs 19 products in one cycle because W and P are both
+written on that edge. The next update reads P on edge s+8 at the earliest,
+so P could be written later with fewer multipliers. That change, and
+narrower formats, are open.
 
 Test
 ----
