@@ -62,7 +62,16 @@ DRC are not measured before routing.
      - not run
      - die 488.4 x 141.3 um
      - ``top_place.rst``
+   * - top, commit 35d9df5
+     - placement
+     - clk_core −171.9, clk_div2 −179.2, clk_div4 −362.5
+     - −45,420
+     - not run
+     - not run
+     - not run
+     - die 466.9 x 136.1 um, SLVT 24.2%
+     - ``top_place.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4) and
-``aeq_top_placed.png`` (the top run above) are made by ``make pictures`` from
+``aeq_top_placed.png`` (the last top run) are made by ``make pictures`` from
 the placed databases.

@@ -69,4 +69,63 @@ Causes and what followed:
 - The 32-bit time counter and the scan-out ports are not fixed yet. The
   scan-out paths are test wiring in the functional mode.
 
-None of these fixes has been placed yet, so the top's placed timing is open.
+
+Second top placement
+--------------------
+
+``make top-place`` from the RTL of commit 35d9df5 (shared RLS multipliers,
+configuration copies, the four-lane sum in the tap update's capture register;
+78,805 cells of the top's own logic) and the TAPS = 4 lane abstract
+(92.61 x 82.08 um). The die came to 466.9 x 136.1 um.
+
+.. list-table:: Placed timing at SS with OCV and uncertainty
+   :header-rows: 1
+
+   * - clock
+     - first run, WNS (ps)
+     - this run, WNS (ps)
+     - this run, TNS (ps)
+     - failing
+   * - clk_core
+     - −238.6
+     - −171.9
+     - −1,849
+     - 43
+   * - clk_div2
+     - −949.0
+     - −179.2
+     - −22,058
+     - 280
+   * - clk_div4
+     - −1,106.6
+     - −362.5
+     - −21,514
+     - 72
+   * - clk_ring
+     - +3,901
+     - +4,088
+     - 0
+     - 0
+
+88,380 instances, SLVT 24.2% of cells. Worst paths by class::
+
+    clk_div4 to clk_div4:  -362.5 ps  78 stages  u_rls.u_reciprocal.reciprocal -> u_rls.inverse_cross
+    clk_div2 to clk_div2:  -179.2 ps  47 stages  div2_mu_shift -> u_tap_update accumulators
+    clk_core to clk_core:  -171.9 ps  11 stages  u_capture.word_stamp -> scan_out
+    clk_core to clk_core:  -126.6 ps  20 stages  u_time_counter.time_count -> time_count
+    clk_core to clk_core:  -113.1 ps  14 stages  u_ring_node.u_core_port.core_address -> u_registers.core_read_data
+    clk_div2 to clk_core:   -97.2 ps   7 stages  u_lane_3/scan_out -> scan_out
+
+What is left, by cause:
+
+- The RLS-NPCA's path from r through K into the P update is 78 stages in one
+  clk_div4 cycle: the shared multipliers put K's product and the P update's
+  product in series. Writing P one or two edges later removes it.
+- The tap update's step shift by ``MU_SHIFT`` and the accumulation still take
+  47 stages with Yosys's ripple adders.
+- The 32-bit time counter, and the register block's read multiplexer.
+- Scan-out ports in the functional mode: the last flop of each chain to the
+  port, which carries data only in the shift mode, against a budget of half
+  a clk_core period.
+
+The top's placed timing is open.

@@ -34,8 +34,8 @@ bench are from the sign-off tool's runs on the RTL at commit 35d9df5.
 | top's own cells | about 17,000 | 78,805 (86,959 with the first RLS) | `runs/synthesis.rst`, commit 35d9df5 |
 | lane clk_core WNS after placement, SS | no worse than −47 ps | −28.3 ps | `runs/lane_place.rst`, commit 2c36263 |
 | lane utilization | 58% | 58.0% of the core at floorplan, 62.6% placed | `runs/lane_place.rst` |
-| SLVT share | at most 25% | lane 20.6%, top 25.7% | `runs/lane_place.rst`, `runs/top_place.rst` |
-| top clk_core / clk_div2 / clk_div4 WNS after placement | within 5% | −239 / −949 / −1,107 ps | `runs/top_place.rst`, first top synthesis |
+| SLVT share | at most 25% | lane 20.6%, top 24.2% | `runs/lane_place.rst`, `runs/top_place.rst` |
+| top clk_core / clk_div2 / clk_div4 WNS after placement | within 5% | −172 / −179 / −363 ps | `runs/top_place.rst`, commit 35d9df5 |
 | SRAM pin access | routes | upright 0 violations, turned no access | `runs/sram_access.rst` |
 | setup and hold in both modes, SS and FF | met | not run | |
 | skew 100 ps, insertion 595 / 714 ps | met | not run | |
@@ -57,10 +57,11 @@ Closed in this state:
 
 Open:
 
-- the top's placed timing. The first placement missed by up to 1.1 ns; the
-  worst classes (configuration fan-out and the tap accumulate path) have RTL
-  fixes that have not been placed yet, and the time counter, the RLS P
-  update and the scan-out ports have none yet (`runs/top_place.rst`)
+- the top's placed timing. The first placement missed by up to 1.1 ns; after
+  the configuration copies, the tap update's capture sum and the shared RLS
+  multipliers the second missed by 363 ps (RLS P update), 179 ps (tap step
+  shift and accumulate) and 172 ps (scan-out ports, time counter), see
+  `runs/top_place.rst`
 - the top's size: the RLS-NPCA now shares 19 multipliers over its stages,
   but the top's own logic is still 78,805 cells against 17,000
 - the lock criterion: with the default threshold a 45-degree mixed input
