@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice by people who had only the requirements and the
-plan, each working concrete cases through it. Every finding below was checked
-against the plan before it was accepted. The covering test is a run of the
+The plan went through two reviews, each working concrete cases through it
+from the requirements and the plan alone. Each finding below was checked
+against the plan before it was accepted, and the cases R13 to R17 were each
+run on the design as it stands. The covering test is a run of the
 top-level testbench (``+test=NAME``), one of our own simulations, or a flow
 run recorded in ``runs/``.
 
