@@ -245,14 +245,14 @@ takes ``mtx_data`` first on D+8, and ``npca_valid`` is 0 on D+4. The pipeline
 registers clear within 10 clk_core edges of reset, which the sequencer's
 hold exceeds.
 
-On clk_div2 the top registers the four ``grad_data`` buses on the next edge,
-accumulates them on the edge after, and the lane's tap register takes the new
-taps on the third. On clk_div4 an update starts on an edge that is a slot.
-The slot counter is 0 after reset, and on every clk_div4 edge it steps to
-(count + 1) modulo U. An edge at which the count stood at 0 is a slot. Slot
-m (m = 0, 1, 2, ... counted from reset) takes lane m modulo 4, and starts an
-update if that lane's ``npca_valid`` is 1 and the lock state is not lost.
-Counted in clk_div4 edges from the start s:
+On clk_div2 the top registers the sum of the four ``grad_data`` buses, already
+shifted by ``MU_SHIFT``, on the next edge, accumulates it on the edge after,
+and the lane's tap register takes the new taps on the third. On clk_div4 an
+update starts on an edge that is a slot. The slot counter is 0 after reset,
+and on every clk_div4 edge it steps to (count + 1) modulo U. An edge at which
+the count stood at 0 is a slot. Slot m (m = 0, 1, 2, ... counted from reset)
+takes lane m modulo 4, and starts an update if that lane's ``npca_valid`` is 1
+and the lock state is not lost. Counted in clk_div4 edges from the start s:
 
 .. list-table:: RLS pipeline
    :header-rows: 1
@@ -270,15 +270,18 @@ Counted in clk_div4 edges from the start s:
    * - s+4
      - K, e
    * - s+5
-     - W and P, lock state and counters
+     - W, lock state and counters, A11 and A22
    * - s+6
-     - the lanes' matrix registers
+     - the lanes' matrix registers, A12
+   * - s+7
+     - P
    * - next clk_core edge
      - first butterfly product with the new W
 
-The next update reads P on edge s+U at the earliest. U below 6 would start an
-update from a P that the previous update has not yet written, so writes of
-``UPDATE_INTERVAL`` below 8 store 8.
+The next update forms h from P in the cycle before its edge s+U. P is written
+on edge s+7, so U must be at least 8, and writes of ``UPDATE_INTERVAL`` below
+8 store 8. A restore on any edge up to s+7 leaves P = δ·I, and the update's P
+is never written after it.
 
 Loop budgets
 ------------
@@ -301,9 +304,9 @@ the new W.
      - 1
    * - pair sum into ``grad_data`` at the next clk_div2 edge
      - 1 or 2
-   * - top capture of the four buses
+   * - top capture of the four-lane sum, shifted by μ
      - 2
-   * - four-lane sum, μ, accumulate
+   * - accumulate
      - 2
    * - lane tap register
      - 2
@@ -554,12 +557,22 @@ per lane and 17,000 for the top's own logic:
 TAPS = 4 comes nearest the lane estimate, so ``aeq_pkg`` sets it. The top's
 own logic is five times its estimate, and TAPS hardly moves it. The first
 RLS-NPCA gave every pipeline stage multipliers of its own (69,000 cells).
-It now shares 19 multipliers over its stages, since only one update is in
-flight and U is at least 8, and the top's own logic came to 78,805 cells.
-Stage s+5 still needs 19 products in one cycle because W and P are both
-written on that edge. The next update reads P on edge s+8 at the earliest,
-so P could be written later with fewer multipliers. That change, and
-narrower formats, are open.
+Sharing 19 multipliers over the stages, since only one update is in flight
+and U is at least 8, brought the top's own logic to 78,805 cells.
+
+P is now written on edge s+7, and its products run on the multipliers that
+form K, so the RLS-NPCA has 16 multipliers:
+
+- four of 19 x 20 bits for g·h, r·h and K·hᴴ
+- eight of 18 x 14 bits and four of 19 x 15 bits for P·g, Wᴴg and K·eᴴ
+
+With this, and the tap update's carry-select accumulate, the top's own logic
+synthesizes to 70,619 cells (``make top-synth``, TAPS = 4). That is still
+four times the estimate and over the sign-off limit of 51,000 cells. The
+twelve products of K·eᴴ all fall in the cycle before edge s+5, so twelve
+multipliers of 18 x 14 class are the floor while W is written on that edge,
+and this flow maps each to about seven cells per partial-product bit. A
+smaller top is open.
 
 Test
 ----

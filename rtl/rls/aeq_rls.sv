@@ -34,7 +34,7 @@ module aeq_rls
   localparam int WEIGHT_SUM_BITS = SMALL_PRODUCT_BITS + 3;
   localparam int WEIGHT_WIDE_BITS = WEIGHT_SUM_BITS - 10 + 2;
   localparam int INVERSE_SUM_BITS = BIG_PRODUCT_BITS + 3;
-  localparam int INVERSE_WIDE_BITS = INVERSE_SUM_BITS - 14 + 4;
+  localparam int INVERSE_WIDE_BITS = 26;     // |A| < 2^24 and |P'| < 1.75 |A| + 2
   localparam int ERROR_MAGNITUDE_BITS = 16;
 
   localparam logic [D_BITS-1:0] DENOMINATOR_MAX = '1;
@@ -48,9 +48,12 @@ module aeq_rls
   logic slot;
   logic start;
   logic [4:0] stage_valid;   // bit n: an update holds the registers of edge s+n
+  logic [1:0] inverse_pending;   // bit n: a written update holds its A registers of edge s+5+n
   logic weighting_phase;
   logic gain_phase;
   logic update_phase;
+  logic cross_phase;
+  logic scale_phase;
   logic write_enable;
 
   // PIPELINE REGISTERS
@@ -64,7 +67,8 @@ module aeq_rls
   logic signed [E_BITS-1:0] error [2][2];                    // e
   logic signed [K_BITS:0] gain_cross_sum [2];                // K I + Q
   logic signed [E_BITS:0] error_cross_difference [2];        // e I - Q
-  logic signed [H_BITS:0] numerator_cross_difference;        // h_y I - Q
+  logic signed [K_BITS-1:0] gain_held [2];                   // K_x for the P12 products
+  logic signed [INVERSE_WIDE_BITS-1:0] difference [4];       // A11, A22, A12 I and Q
   logic signed [W_ACC_BITS-1:0] weight [2][2][2];            // W accumulator
   logic signed [P_BITS-1:0] inverse_diagonal [2];            // P11, P22
   logic signed [P_BITS-1:0] inverse_cross [2];               // P12
@@ -85,16 +89,19 @@ module aeq_rls
   logic signed [K_BITS-1:0] gain_next [2][2];
   logic signed [E_BITS-1:0] error_next [2][2];
   logic signed [W_ACC_BITS-1:0] weight_next [2][2][2];
+  logic signed [INVERSE_SUM_BITS-1:0] first_sum;            // products 0 and 1
+  logic signed [INVERSE_SUM_BITS-1:0] second_sum;           // products 2 and 3
+  logic signed [INVERSE_WIDE_BITS-1:0] first_difference;
+  logic signed [INVERSE_WIDE_BITS-1:0] second_difference;
   logic signed [INVERSE_WIDE_BITS-1:0] inverse_wide [4];     // P11', P22', P12' I and Q
   logic inverse_reload;
   logic [ERROR_MAGNITUDE_BITS-1:0] error_sum;
   logic good;
 
   // MULTIPLIERS
-  logic signed [BIG_LEFT_BITS-1:0] big_left [6];
-  logic signed [BIG_RIGHT_BITS-1:0] big_right [6];
-  logic signed [BIG_PRODUCT_BITS-1:0] big_product [6];
-  logic signed [BIG_PRODUCT_BITS:0] big_cross_product;
+  logic signed [BIG_LEFT_BITS-1:0] big_left [4];
+  logic signed [BIG_RIGHT_BITS-1:0] big_right [4];
+  logic signed [BIG_PRODUCT_BITS-1:0] big_product [4];
   logic signed [SMALL_LEFT_BITS-1:0] small_left [2][2][2];
   logic signed [SMALL_RIGHT_BITS-1:0] small_right [2][2][2];
   logic signed [SMALL_PRODUCT_BITS-1:0] small_product [2][2][2];
@@ -128,18 +135,24 @@ module aeq_rls
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       stage_valid <= '0;
+      inverse_pending <= '0;
     end else if (restore) begin
       stage_valid <= '0;
+      inverse_pending <= '0;
     end else begin
       stage_valid <= {stage_valid[3:0], start};
+      inverse_pending <= {inverse_pending[0], write_enable};
     end
   end
 
-  // The multipliers are shared among the stages. Updates start at least 8 edges apart, so
-  // the stages that use them (s, s+1, s+4 and s+5) never meet in one cycle.
+  // The multipliers are shared among the stages. Updates start at least 8 edges apart, so the
+  // stages that use them (s to s+1 and s+3 to s+6) never meet in one cycle. P is written on
+  // edge s+7, one edge before the next update can read it.
   assign weighting_phase = stage_valid[0];
   assign gain_phase = stage_valid[3];
   assign update_phase = stage_valid[4];
+  assign cross_phase = inverse_pending[0];
+  assign scale_phase = inverse_pending[1];
 
   // STAGE S: LANE, TANH, H
   assign lane_npca = npca_data[slot_lane*NPCA_BUS_BITS +: NPCA_BUS_BITS];
@@ -242,7 +255,6 @@ module aeq_rls
   always_ff @(posedge clk_div4) begin
     if (weighting_phase) begin
       denominator <= denominator_next;
-      numerator_cross_difference <= (H_BITS+1)'(numerator[1][0]) - (H_BITS+1)'(numerator[1][1]);
 
       for (int column = 0; column < 2; column++) begin
         for (int part = 0; part < 2; part++) begin
@@ -311,7 +323,7 @@ module aeq_rls
     end
   end
 
-  // STAGE S+5: W, P AND LOCK
+  // STAGE S+5: W AND LOCK
   // w_ij += K_i conj(e_j), where Im(K conj(e)) = (K_I + K_Q)(e_I - e_Q) - K_I e_I + K_Q e_Q
   for (genvar row = 0; row < 2; row++) begin : g_weight_row
     for (genvar column = 0; column < 2; column++) begin : g_weight_column
@@ -337,26 +349,39 @@ module aeq_rls
     end
   end
 
-  // A = P - rnd(K h^H, 14) on the upper triangle, then P' = A + rs(A, k) + rs(A, 2k)
-  for (genvar component = 0; component < 4; component++) begin : g_inverse
-    logic signed [INVERSE_SUM_BITS-1:0] sum;
-    logic signed [INVERSE_WIDE_BITS-1:0] current;
-    logic signed [INVERSE_WIDE_BITS-1:0] difference;
+  // STAGES S+5 TO S+7: P
+  // A = P - rnd(K h^H, 14) on the upper triangle: A11 and A22 on edge s+5 from K_x h_x and K_y h_y,
+  // A12 on edge s+6 from K_x conj(h_y). Each is P - rnd(sum, 14) in one addition, (P 2^14 - sum + 2^13 - 1) >> 14.
+  assign first_sum = INVERSE_SUM_BITS'(big_product[0]) + INVERSE_SUM_BITS'(big_product[1]);
 
-    if (component < 2) begin : g_diagonal
-      assign sum = INVERSE_SUM_BITS'(big_product[2*component]) + INVERSE_SUM_BITS'(big_product[2*component+1]);
-      assign current = INVERSE_WIDE_BITS'(inverse_diagonal[component]);
-    end else if (component == 2) begin : g_cross_real
-      assign sum = INVERSE_SUM_BITS'(big_product[4]) + INVERSE_SUM_BITS'(big_product[5]);
-      assign current = INVERSE_WIDE_BITS'(inverse_cross[0]);
-    end else begin : g_cross_imag
-      assign sum = INVERSE_SUM_BITS'(big_cross_product) - INVERSE_SUM_BITS'(big_product[4]) + INVERSE_SUM_BITS'(big_product[5]);
-      assign current = INVERSE_WIDE_BITS'(inverse_cross[1]);
+  always_comb begin
+    if (cross_phase) begin
+      second_sum = INVERSE_SUM_BITS'(big_product[2]) - INVERSE_SUM_BITS'(big_product[3]);
+      first_difference = INVERSE_WIDE_BITS'(((INVERSE_SUM_BITS'(inverse_cross[0]) <<< 14) - first_sum + INVERSE_SUM_BITS'(2**13 - 1)) >>> 14);
+      second_difference = INVERSE_WIDE_BITS'(((INVERSE_SUM_BITS'(inverse_cross[1]) <<< 14) - second_sum + INVERSE_SUM_BITS'(2**13 - 1)) >>> 14);
+    end else begin
+      second_sum = INVERSE_SUM_BITS'(big_product[2]) + INVERSE_SUM_BITS'(big_product[3]);
+      first_difference = INVERSE_WIDE_BITS'(((INVERSE_SUM_BITS'(inverse_diagonal[0]) <<< 14) - first_sum + INVERSE_SUM_BITS'(2**13 - 1)) >>> 14);
+      second_difference = INVERSE_WIDE_BITS'(((INVERSE_SUM_BITS'(inverse_diagonal[1]) <<< 14) - second_sum + INVERSE_SUM_BITS'(2**13 - 1)) >>> 14);
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (update_phase) begin
+      difference[0] <= first_difference;
+      difference[1] <= second_difference;
     end
 
-    // P - rnd(sum, 14) in one addition: (P 2^14 - sum + 2^13 - 1) >> 14
-    assign difference = INVERSE_WIDE_BITS'(((INVERSE_SUM_BITS'(current) <<< 14) - sum + INVERSE_SUM_BITS'(2**13 - 1)) >>> 14);
-    assign inverse_wide[component] = difference + (difference >>> lambda_shift) + (difference >>> {lambda_shift, 1'b0});
+    if (cross_phase) begin
+      difference[2] <= first_difference;
+      difference[3] <= second_difference;
+    end
+  end
+
+  // P' = A + rs(A, k) + rs(A, 2k)
+  for (genvar component = 0; component < 4; component++) begin : g_inverse
+    assign inverse_wide[component] = difference[component] + (difference[component] >>> lambda_shift)
+                                   + (difference[component] >>> {lambda_shift, 1'b0});
   end
 
   always_comb begin
@@ -390,7 +415,8 @@ module aeq_rls
 
   assign good = error_sum < lock_threshold;
 
-  // A restore on edge s+5 drops the update, and lost blocks the write of W and P.
+  // A restore on edge s+5 drops the update, and lost blocks the write of W and P. A restore on
+  // edge s+6 or s+7 clears inverse_pending and loads P = delta I, so the update's P is dropped too.
   assign write_enable = update_phase && lock_state != LOCK_LOST && !restore;
 
   always_ff @(posedge clk_div4) begin
@@ -421,12 +447,12 @@ module aeq_rls
   end
 
   always_ff @(posedge clk_div4) begin
-    if (!rst_div4_n || restore || (write_enable && inverse_reload)) begin
+    if (!rst_div4_n || restore || (scale_phase && inverse_reload)) begin
       inverse_diagonal[0] <= INVERSE_DELTA;
       inverse_diagonal[1] <= INVERSE_DELTA;
       inverse_cross[0] <= '0;
       inverse_cross[1] <= '0;
-    end else if (write_enable) begin
+    end else if (scale_phase) begin
       inverse_diagonal[0] <= inverse_wide[0][P_BITS-1:0];
       inverse_diagonal[1] <= inverse_wide[1][P_BITS-1:0];
       inverse_cross[0] <= inverse_wide[2][P_BITS-1:0];
@@ -453,24 +479,31 @@ module aeq_rls
   end
 
   // OPERANDS OF THE SHARED MULTIPLIERS
-  // Big ones take h on the right: g h for d, r h for K, and K h^H for P. K_x conj(h_y) needs
-  // three of them, with K_x I h_y I, K_x Q h_y Q and the cross product below.
-  for (genvar n = 0; n < 6; n++) begin : g_big
-    assign big_product[n] = big_left[n] * big_right[n];
+  // Big ones take h on the right: g h for d, r h for K, K_x h_x and K_y h_y for A11 and A22, and
+  // K_x conj(h_y) for A12, whose products 0 to 3 are K_x I h_y I, K_x Q h_y Q, K_x Q h_y I and K_x I h_y Q.
+  always_ff @(posedge clk_div4) begin
+    if (update_phase) begin
+      gain_held[0] <= gain[0][0];
+      gain_held[1] <= gain[0][1];
+    end else begin
+      gain_held[0] <= '0;
+      gain_held[1] <= '0;
+    end
   end
 
-  assign big_cross_product = gain_cross_sum[0] * numerator_cross_difference;
+  for (genvar n = 0; n < 4; n++) begin : g_big
+    localparam int HELD = (n == 0 || n == 3) ? 0 : 1;
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      big_right[n] = numerator[n/2][n%2];
-      big_left[n] = BIG_LEFT_BITS'(activation[n/2][n%2]) | signed'({1'b0, reciprocal}) | BIG_LEFT_BITS'(gain[n/2][n%2]);
+    assign big_left[n] = BIG_LEFT_BITS'(activation[n/2][n%2]) | signed'({1'b0, reciprocal})
+                       | BIG_LEFT_BITS'(gain[n/2][n%2]) | BIG_LEFT_BITS'(gain_held[HELD]);
+
+    if (n < 2) begin : g_switched
+      assign big_right[n] = cross_phase ? numerator[1][n] : numerator[0][n];
+    end else begin : g_fixed
+      assign big_right[n] = numerator[1][n-2];
     end
 
-    big_right[4] = numerator[1][0];
-    big_right[5] = numerator[1][1];
-    big_left[4] = BIG_LEFT_BITS'(gain[0][0]);
-    big_left[5] = BIG_LEFT_BITS'(gain[0][1]);
+    assign big_product[n] = big_left[n] * big_right[n];
   end
 
   // Small ones, per [i][j], form x_I y_I, x_Q y_Q and (x_I + x_Q)(y_I - y_Q): K_i with e_j on

@@ -16,6 +16,8 @@ module aeq_tap_update
   localparam int SUM_BITS = GRAD_BITS + 2;
   localparam int STEP_BITS = SUM_BITS + 8;
   localparam int TOTAL_BITS = STEP_BITS + 1;
+  localparam int LOW_BITS = 12;
+  localparam int HIGH_BITS = TOTAL_BITS - LOW_BITS;
   localparam int TAP_SHIFT = TAP_ACC_BITS - TAP_BITS;     // broadcast tap = rs(acc, 12)
 
   logic [3:0]               hold_count;
@@ -49,24 +51,40 @@ module aeq_tap_update
     logic signed [TAP_ACC_BITS-1:0] accumulator;
 
     logic signed [SUM_BITS-1:0]     pair_sum [2];
+    logic [LOW_BITS:0]              low_total;
+    logic signed [HIGH_BITS-1:0]    high_total [2];
+    logic [1:0]                     high_overflow;
+    logic                           carry;
 
     // GRADIENT CAPTURE
-    // The capture register takes the four-lane sum as a tree of two additions, which leaves the
-    // accumulate stage only the step shift, one addition and the clamp.
+    // The capture register takes the four-lane sum already shifted by the step, formed as a tree of
+    // two additions and the shifter, which leaves the accumulate stage one addition and the clamp.
     for (genvar half = 0; half < 2; half++) begin : g_pair
       assign pair_sum[half] = SUM_BITS'(signed'(grad_data[(2*half)*GRAD_BUS_BITS + GRAD_BITS*j +: GRAD_BITS]))
                             + SUM_BITS'(signed'(grad_data[(2*half+1)*GRAD_BUS_BITS + GRAD_BITS*j +: GRAD_BITS]));
     end
 
+    assign gradient_sum = pair_sum[0] + pair_sum[1];
+    assign scaled_sum = STEP_BITS'(gradient_sum) <<< 8;
+
     always_ff @(posedge clk_div2) begin
-      gradient_sum <= pair_sum[0] + pair_sum[1];
+      step <= scaled_sum >>> mu_shift;
     end
 
-    assign scaled_sum = STEP_BITS'(gradient_sum) <<< 8;
-    assign step = scaled_sum >>> mu_shift;
-    assign total = TOTAL_BITS'(accumulator) + TOTAL_BITS'(step);
+    // ACCUMULATE
+    // Carry select: both upper halves and their overflow are formed while the lower half adds, so
+    // the carry chain is half as long as the accumulator.
+    assign low_total = {1'b0, accumulator[LOW_BITS-1:0]} + {1'b0, step[LOW_BITS-1:0]};
+    assign carry = low_total[LOW_BITS];
 
-    assign overflow = total[TOTAL_BITS-1:TAP_ACC_BITS-1] != {(TOTAL_BITS-TAP_ACC_BITS+1){total[TOTAL_BITS-1]}};
+    for (genvar c = 0; c < 2; c++) begin : g_high
+      assign high_total[c] = HIGH_BITS'(accumulator >>> LOW_BITS) + HIGH_BITS'(step >>> LOW_BITS) + HIGH_BITS'(c);
+      assign high_overflow[c] = high_total[c][HIGH_BITS-1:TAP_ACC_BITS-1-LOW_BITS]
+                             != {(TOTAL_BITS-TAP_ACC_BITS+1){high_total[c][HIGH_BITS-1]}};
+    end
+
+    assign total = {high_total[carry], low_total[LOW_BITS-1:0]};
+    assign overflow = high_overflow[carry];
     assign limited = overflow ? {total[TOTAL_BITS-1], {(TAP_ACC_BITS-1){~total[TOTAL_BITS-1]}}} : total[TAP_ACC_BITS-1:0];
 
     always_ff @(posedge clk_div2) begin

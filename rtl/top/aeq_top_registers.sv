@@ -80,6 +80,22 @@ module aeq_top_registers
     SNAPSHOT_WAIT
   } access_state_type;
 
+  // Sources of a simple read, one bit each
+  localparam int READ_BLOCK_ID = 0;
+  localparam int READ_STATUS = 1;
+  localparam int READ_MU_SHIFT = 2;
+  localparam int READ_LAMBDA_SHIFT = 3;
+  localparam int READ_UPDATE_INTERVAL = 4;
+  localparam int READ_LOCK_THRESHOLD = 5;
+  localparam int READ_CAPTURE_CONTROL = 6;
+  localparam int READ_CAPTURE_POINTER = 7;
+  localparam int READ_CAPTURE_ADDRESS = 8;
+  localparam int READ_SNAPSHOT_POINTER = 9;
+  localparam int READ_SNAPSHOT_INDEX = 10;
+  localparam int READ_TAP_VALUE = 11;
+  localparam int READ_MATRIX_VALUE = 12;
+  localparam int READ_SOURCES = 13;
+
   access_state_type state;
   logic             loss_previous;
   logic [7:0]       loss_count;
@@ -95,8 +111,21 @@ module aeq_top_registers
   logic             tap_value_hit;
   logic             matrix_value_hit;
   logic             register_hit;
-  logic [15:0]      register_value;
+  logic [READ_SOURCES-1:0] read_source;
   logic             writable;
+
+  // DECODED REQUEST
+  logic             request_decoded;      // core_request, one cycle later
+  logic             decoded_register_hit;
+  logic             decoded_writable;
+  logic             decoded_command;
+  logic             decoded_capture_data;
+  logic             decoded_snapshot_data;
+  logic [READ_SOURCES-1:0] decoded_source;
+  logic [3:0]       decoded_tap_word;
+  logic [1:0]       decoded_matrix_word;
+
+  logic [15:0]      register_value;
   logic             accept;
   logic             simple_read;
   logic             configuration_write;
@@ -120,27 +149,27 @@ module aeq_top_registers
 
   always_comb begin
     register_hit = 1'b1;
-    register_value = '0;
+    read_source = '0;
     case (core_address)
-      ADDRESS_BLOCK_ID: register_value = BLOCK_ID;
-      ADDRESS_COMMAND: register_value = '0;
-      ADDRESS_STATUS: register_value = {loss_count, 5'b0, capture_freeze, lock_state};
-      ADDRESS_MU_SHIFT: register_value = {12'b0, mu_shift};
-      ADDRESS_LAMBDA_SHIFT: register_value = {12'b0, lambda_shift};
-      ADDRESS_UPDATE_INTERVAL: register_value = {12'b0, update_interval};
-      ADDRESS_LOCK_THRESHOLD: register_value = lock_threshold;
-      ADDRESS_CAPTURE_CONTROL: register_value = {15'b0, capture_freeze};
-      ADDRESS_CAPTURE_POINTER: register_value = {8'b0, capture_pointer};
-      ADDRESS_CAPTURE_ADDRESS: register_value = {8'b0, capture_address};
-      ADDRESS_SNAPSHOT_POINTER: register_value = {10'b0, snapshot_pointer};
-      ADDRESS_SNAPSHOT_INDEX: register_value = {10'b0, snapshot_index};
+      ADDRESS_BLOCK_ID: read_source[READ_BLOCK_ID] = 1'b1;
+      ADDRESS_COMMAND: read_source = '0;
+      ADDRESS_STATUS: read_source[READ_STATUS] = 1'b1;
+      ADDRESS_MU_SHIFT: read_source[READ_MU_SHIFT] = 1'b1;
+      ADDRESS_LAMBDA_SHIFT: read_source[READ_LAMBDA_SHIFT] = 1'b1;
+      ADDRESS_UPDATE_INTERVAL: read_source[READ_UPDATE_INTERVAL] = 1'b1;
+      ADDRESS_LOCK_THRESHOLD: read_source[READ_LOCK_THRESHOLD] = 1'b1;
+      ADDRESS_CAPTURE_CONTROL: read_source[READ_CAPTURE_CONTROL] = 1'b1;
+      ADDRESS_CAPTURE_POINTER: read_source[READ_CAPTURE_POINTER] = 1'b1;
+      ADDRESS_CAPTURE_ADDRESS: read_source[READ_CAPTURE_ADDRESS] = 1'b1;
+      ADDRESS_SNAPSHOT_POINTER: read_source[READ_SNAPSHOT_POINTER] = 1'b1;
+      ADDRESS_SNAPSHOT_INDEX: read_source[READ_SNAPSHOT_INDEX] = 1'b1;
       default: begin
         if (tap_value_hit) begin
-          register_value = tap_data[16*tap_value_offset[3:0] +: 16];
+          read_source[READ_TAP_VALUE] = 1'b1;
         end else if (matrix_value_hit) begin
-          register_value = mtx_data[16*matrix_value_offset[1:0] +: 16];
+          read_source[READ_MATRIX_VALUE] = 1'b1;
         end else if (matrix_snapshot_hit && !matrix_stored_hit) begin
-          register_value = '0;
+          read_source = '0;
         end else begin
           register_hit = 1'b0;
         end
@@ -161,15 +190,51 @@ module aeq_top_registers
     endcase
   end
 
+  // The decode is registered on the cycle of core_request and the request is taken one cycle later, so
+  // that the read multiplexer starts from registers. This holds because the address stays put until core_done.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      request_decoded <= 1'b0;
+    end else begin
+      request_decoded <= core_request;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    decoded_register_hit <= register_hit;
+    decoded_writable <= writable;
+    decoded_command <= core_address == ADDRESS_COMMAND;
+    decoded_capture_data <= capture_data_hit;
+    decoded_snapshot_data <= tap_snapshot_hit || matrix_stored_hit;
+    decoded_source <= read_source;
+    decoded_tap_word <= tap_value_offset[3:0];
+    decoded_matrix_word <= matrix_value_offset[1:0];
+  end
+
+  // READ MULTIPLEXER
+  assign register_value = ({16{decoded_source[READ_BLOCK_ID]}} & BLOCK_ID)
+                        | ({16{decoded_source[READ_STATUS]}} & {loss_count, 5'b0, capture_freeze, lock_state})
+                        | ({16{decoded_source[READ_MU_SHIFT]}} & {12'b0, mu_shift})
+                        | ({16{decoded_source[READ_LAMBDA_SHIFT]}} & {12'b0, lambda_shift})
+                        | ({16{decoded_source[READ_UPDATE_INTERVAL]}} & {12'b0, update_interval})
+                        | ({16{decoded_source[READ_LOCK_THRESHOLD]}} & lock_threshold)
+                        | ({16{decoded_source[READ_CAPTURE_CONTROL]}} & {15'b0, capture_freeze})
+                        | ({16{decoded_source[READ_CAPTURE_POINTER]}} & {8'b0, capture_pointer})
+                        | ({16{decoded_source[READ_CAPTURE_ADDRESS]}} & {8'b0, capture_address})
+                        | ({16{decoded_source[READ_SNAPSHOT_POINTER]}} & {10'b0, snapshot_pointer})
+                        | ({16{decoded_source[READ_SNAPSHOT_INDEX]}} & {10'b0, snapshot_index})
+                        | ({16{decoded_source[READ_TAP_VALUE]}} & tap_data[16*decoded_tap_word +: 16])
+                        | ({16{decoded_source[READ_MATRIX_VALUE]}} & mtx_data[16*decoded_matrix_word +: 16]);
+
   // REQUEST CLASSES
   // The node raises core_request for one cycle and holds address and data until core_done. A request
   // that falls in no class is answered with an error and has no effect.
-  assign accept = (state == IDLE) && core_request;
-  assign simple_read = accept && !core_write && register_hit;
-  assign configuration_write = accept && core_write && writable;
-  assign command_write = accept && core_write && (core_address == ADDRESS_COMMAND);
-  assign capture_read = accept && !core_write && capture_data_hit && capture_freeze;
-  assign snapshot_read = accept && !core_write && (tap_snapshot_hit || matrix_stored_hit);
+  assign accept = (state == IDLE) && request_decoded;
+  assign simple_read = accept && !core_write && decoded_register_hit;
+  assign configuration_write = accept && core_write && decoded_writable;
+  assign command_write = accept && core_write && decoded_command;
+  assign capture_read = accept && !core_write && decoded_capture_data && capture_freeze;
+  assign snapshot_read = accept && !core_write && decoded_snapshot_data;
 
   // COMMANDS AND SNAPSHOT READS
   assign restore_start = command_write && core_write_data[1];
