@@ -28,17 +28,21 @@ set_output_delay {*}$ring_timing -min 0 [get_ports ring_out_*]
 
 # SCAN CHAINS
 # Lane k has chains 6k to 6k+4 on the core clocks and 6k+5 on clk_ring. The top's own chains are 24 to 30 on the core clocks and 31 on clk_ring.
+# In the functional mode the chains carry no data, since scan_en is low, so their pins get the whole cycle.
+# The shift mode file sets its own budgets before it sources this file.
+if {![info exists scan_input_delay]} {
+  set scan_input_delay 0
+  set scan_output_delay 0
+}
 set ring_chains {5 11 17 23 31}
 for {set index 0} {$index < 32} {incr index} {
   if {$index in $ring_chains} {
     set timing $ring_timing
-    set period $ring_period
   } else {
     set timing $core_timing
-    set period $core_period
   }
-  set_input_delay {*}$timing -max [expr {0.5 * $period}] [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$timing -max $scan_input_delay [get_ports "scan_in\[$index\]"]
   set_input_delay {*}$timing -min 0 [get_ports "scan_in\[$index\]"]
-  set_output_delay {*}$timing -max [expr {0.5 * $period}] [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$timing -max $scan_output_delay [get_ports "scan_out\[$index\]"]
   set_output_delay {*}$timing -min 0 [get_ports "scan_out\[$index\]"]
 }

@@ -9,7 +9,8 @@ foreach flavor {L R SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
   foreach corner {SS TT FF} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      dict lappend corner_libs $corner {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib*]
+      # The kit has a later SIMPLE RVT FF view beside the one the flow uses. The earliest date is the flow's.
+      dict lappend corner_libs $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib*]] 0]
     }
   }
 }

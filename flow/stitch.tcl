@@ -28,6 +28,32 @@ proc may_be_first_stage {inst} {
   return 0
 }
 
+# A net that no longer has a load or a port goes, with every cell that drove only it, back to the tie cell.
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_drivers $input
+  }
+}
+
 proc output_net {inst} {
   global block
   set iterm [$inst findITerm QN]
@@ -88,19 +114,11 @@ dict for {family indices} $chain_plan {
       set previous [output_net $inst]
     }
 
-    # The RTL ties the scan outputs low, so the tie cell goes once the port moves to the chain.
+    # The RTL ties the scan outputs low through a tie cell and a buffer, which go once the port moves to the chain.
     set old_net [$scan_out getNet]
     $scan_out disconnect
     if {$old_net ne "NULL"} {
-      foreach iterm [$old_net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
+      remove_dead_drivers $old_net
     }
     $scan_out connect $previous
     puts "scan chain $index: $family, [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"

@@ -4,7 +4,8 @@ export DESIGN_NICKNAME = aeq_lane
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 RTL_PACKAGE := $(PROJECT_ROOT)/rtl/aeq_pkg.sv
-RTL_SOURCES := $(sort $(shell find $(PROJECT_ROOT)/rtl -name '*.sv' -not -path '$(PROJECT_ROOT)/rtl/models/*'))
+# The lane reads its own units, the ring and the common wrappers only.
+RTL_SOURCES := $(sort $(wildcard $(foreach folder,lane ring common,$(PROJECT_ROOT)/rtl/$(folder)/*.sv)))
 export VERILOG_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(RTL_SOURCES))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/aeq_lane_func.sdc
 export SYNTH_HDL_FRONTEND = slang

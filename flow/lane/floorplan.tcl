@@ -14,13 +14,16 @@ link_design aeq_lane
 set block [ord::get_db_block]
 
 # OUTLINE
-# The core holds the synthesized cell area at 58%, about 1.13 wide for 1 high, in whole rows and sites.
+# The final database holds 58% of the core, about 1.13 wide for 1 high, in whole rows and sites. Scan flops, repair,
+# the clock tree and hold buffers add 12% to the synthesized cell area (the first lane, whose core held its synthesized area
+# at 58%, came to 65.0% after the clock tree).
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
 }
-set core_area [expr {$cell_area / 0.58}]
+set growth 1.12
+set core_area [expr {$cell_area * $growth / 0.58}]
 set row_height 0.27
 set site_width 0.054
 set core_height [expr {$row_height * round(sqrt($core_area / 1.13) / $row_height)}]
