@@ -1,0 +1,195 @@
+# OpenSTA names the message switch differently from OpenROAD.
+if {[info commands suppress_message] eq ""} {
+  proc suppress_message {tool id} {
+    suppress_msg $id
+  }
+}
+source flow/asap7.tcl
+# The ring clock shares no period with the core clocks, which the crossing bounds cover.
+suppress_msg 1010
+
+set design $::env(FLAT_DESIGN)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set netlists $::env(FLAT_NETLISTS)
+set top_spef $::env(FLAT_SPEF)
+set block_spefs [expr {[info exists ::env(FLAT_BLOCK_SPEFS)] ? $::env(FLAT_BLOCK_SPEFS) : {}}]
+set sdc constraints/${design}_${mode}.sdc
+set problems {}
+
+proc problem {message} {
+  global problems
+  lappend problems $message
+  puts "flat problem: $message"
+}
+
+# INPUT FILES
+foreach file [concat $netlists $top_spef [dict values $block_spefs] $sdc] {
+  if {![file readable $file]} {
+    problem "missing $file"
+  }
+}
+
+# LIBRARIES
+# The SRAMs ship one typical view, which the SDC derates by 10%.
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+foreach name $sram_names {
+  set lib $platform_dir/lib/NLDM/$name.lib
+  if {[file readable $lib]} {
+    read_liberty $lib
+  } else {
+    problem "missing $lib"
+  }
+}
+
+# NETLISTS
+# A later module definition replaces an earlier one, so the block netlists come after the top's, which may hold a stub.
+foreach file $netlists {
+  if {[file readable $file]} {
+    read_verilog $file
+  }
+}
+link_design $design
+
+# Tap and filler cells have no Liberty and no pins, so only a black box with connections counts as unlinked.
+set unlinked {}
+foreach inst [get_cells -hierarchical *] {
+  if {![$inst is_leaf] || [$inst liberty_cell] ne "NULL"} {
+    continue
+  }
+  set pins [$inst pin_iterator]
+  if {[$pins has_next]} {
+    lappend unlinked "[get_full_name $inst] ([get_name [$inst cell]])"
+  }
+  $pins finish
+}
+if {[llength $unlinked] > 0} {
+  problem "[llength $unlinked] unlinked instances: [lrange $unlinked 0 4]"
+}
+
+# Every hierarchical instance under the top needs its own block SPEF.
+set blocks {}
+foreach inst [get_cells *] {
+  if {![$inst is_leaf]} {
+    lappend blocks [get_name $inst]
+  }
+}
+foreach inst $blocks {
+  if {![dict exists $block_spefs $inst]} {
+    problem "no SPEF for $inst"
+  }
+  set children [[get_cells $inst] child_iterator]
+  if {![$children has_next]} {
+    problem "$inst is empty"
+  }
+  $children finish
+}
+foreach inst [dict keys $block_spefs] {
+  if {$inst ni $blocks} {
+    problem "SPEF given for $inst, which is not an instance of $design"
+  }
+}
+
+# PARASITICS
+# The SDC's set_load is timed wrongly until the SPEF is read again, so every SPEF is read before and after it.
+proc read_parasitics {} {
+  global top_spef block_spefs
+  if {[file readable $top_spef]} {
+    read_spef $top_spef
+  }
+  dict for {inst spef} $block_spefs {
+    if {[file readable $spef]} {
+      read_spef -path $inst $spef
+    }
+  }
+}
+read_parasitics
+
+# CONSTRAINTS
+set clock_tree_built 1
+if {[file readable $sdc]} {
+  source $sdc
+}
+read_parasitics
+set_propagated_clock [all_clocks]
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  problem "parasitic annotation report not understood"
+} else {
+  puts "flat $mode $corner: $unannotated unannotated and $partial partly annotated drivers"
+  # Extraction may leave out a few port nets, so up to 10 drivers pass. Their names go to the log.
+  if {$unannotated + $partial > 0} {
+    puts [string trim $annotation]
+  }
+  if {$unannotated + $partial > 10} {
+    problem "[expr {$unannotated + $partial}] drivers without full parasitics, at most 10 allowed"
+  }
+}
+
+if {[info exists flat_load_only]} {
+  return
+}
+
+# SLACK BY PATH GROUP
+set reports [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "."}]
+file mkdir $reports
+set totals [dict create]
+foreach {check delay} {setup max hold min} {
+  set worst ""
+  set total 0.0
+  set count 0
+  foreach group [lsort [sta::path_group_names]] {
+    set paths [find_timing_paths -path_delay $delay -path_group [list $group] -group_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set wns [get_property [lindex $paths 0] slack]
+    set failing [find_timing_paths -path_delay $delay -path_group [list $group] -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set tns 0.0
+    foreach path_end $failing {
+      set tns [expr {$tns + [get_property $path_end slack]}]
+    }
+    puts [format "flat %s %s %s %-12s WNS %9.1f ps  TNS %11.1f ps  %6d failing" $mode $corner $check $group $wns $tns [llength $failing]]
+    if {$worst eq "" || $wns < $worst} {
+      set worst $wns
+    }
+    set total [expr {$total + $tns}]
+    incr count [llength $failing]
+  }
+  if {$worst eq ""} {
+    problem "no $check paths"
+    continue
+  }
+  if {[llength [find_timing_paths -path_delay $delay -path_group clk_core -group_path_count 1]] == 0} {
+    problem "no $check paths in clk_core"
+  }
+  set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  puts [format "flat %s %s %s worst path %.1f ps from %s to %s" $mode $corner $check [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  dict set totals $check [list $worst $total $count]
+  if {$count > 0} {
+    problem [format "%s misses at %d endpoints, WNS %.1f ps" $check $count $worst]
+  }
+  report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $reports/${mode}_${corner}_${check}.rpt
+}
+
+# SUMMARY
+set line "flat $mode $corner:"
+dict for {check figures} $totals {
+  lassign $figures worst total count
+  append line [format " %s WNS %.1f ps TNS %.1f ps (%d failing)," $check $worst $total $count]
+}
+puts [string trimright $line ,]
+if {[llength $problems] > 0} {
+  puts "flat timing $mode $corner FAIL"
+  exit 1
+}
+puts "flat timing $mode $corner PASS"
