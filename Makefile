@@ -3,7 +3,8 @@ SIGNOFF ?= signoff
 THREADS ?= 4
 export BUILD THREADS
 
-.PHONY: all ci test bench mutants early divider-phase four-state pictures clean
+.PHONY: all ci test bench mutants early divider-phase four-state scan-shift flat-timing clock-report targets \
+	lane-clock-report own-checks signoff pictures clean
 
 all: lane-place top-place
 
@@ -24,10 +25,57 @@ divider-phase:
 four-state:
 	sim/four_state/run.sh $(BUILD)/sim/four_state
 
+scan-shift: $(LANE)/final.v $(TOP)/final.v
+	sim/scan_shift/run.sh lane $(LANE)/final.v $(BUILD)/sim/scan_shift/aeq_lane
+	sim/scan_shift/run.sh top $(TOP)/final.v $(LANE)/final.v $(BUILD)/sim/scan_shift/aeq_top
+
+# FLAT TIMING, CLOCKS AND TARGETS
+# Read from each level's sign-off run: its final netlist and its extracted parasitics.
+LANE_RUN ?= $(BUILD)/signoff/aeq_lane
+TOP_RUN ?= $(BUILD)/signoff/aeq_top
+
+flat-timing:
+	FLAT_REPORTS=$(BUILD)/flat_timing THREADS=$(THREADS) scripts/flat_timing.sh timing $(TOP_RUN) $(LANE_RUN)
+
+clock-report:
+	FLAT_REPORTS=$(BUILD)/clock_report THREADS=$(THREADS) scripts/flat_timing.sh clocks $(TOP_RUN) $(LANE_RUN)
+
+targets:
+	BUILD=$(BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/targets.tcl
+
+# The lane's trees alone, with parasitics estimated from its placement.
+lane-clock-report: $(LANE)/cts.odb
+	FLAT_DESIGN=aeq_lane FLAT_REPORTS=$(LANE)/clock_report THREADS=$(THREADS) scripts/flat_timing.sh clocks $<
+
+own-checks:
+	@failed=""; for target in flat-timing clock-report targets; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
 # EARLY SIGN-OFF
 early: lane-place top-synth
 	$(SIGNOFF) run signoff/aeq_lane.toml --early $(BUILD)/aeq_lane/placed.odb --out $(BUILD)/signoff/aeq_lane.early
 	$(SIGNOFF) run signoff/aeq_top.toml --early $(BUILD)/aeq_top/synth.v --out $(BUILD)/signoff/aeq_top.early
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command on each level in both modes, and the own checks.
+# The configurations name build/, so this target runs with the default BUILD. Each step runs even when an earlier one
+# fails, and the target fails if any did.
+SIGNOFF_STEPS = \
+	"$(SIGNOFF) run signoff/aeq_lane.toml" \
+	"$(SIGNOFF) run signoff/aeq_top.toml" \
+	"$(MAKE) --no-print-directory divider-phase" \
+	"$(MAKE) --no-print-directory four-state" \
+	"$(MAKE) --no-print-directory scan-shift" \
+	"$(MAKE) --no-print-directory own-checks"
+
+signoff: lane-final lane-abstract top-final
+	@test "$(BUILD)" = build || (echo "make signoff runs with BUILD=build, which the sign-off configurations name"; exit 1)
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; sh -c "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 ci: bench mutants divider-phase four-state lane-place lane-check early
@@ -46,4 +94,10 @@ runs/aeq_lane_placed.png: $(BUILD)/aeq_lane/placed.odb flow/picture.tcl flow/pic
 runs/aeq_top_placed.png: $(BUILD)/aeq_top/placed.odb flow/picture.tcl flow/picture_view.tcl
 	PICTURE_DB=$< PICTURE_PNG=$@ $(PICTURE)
 
-pictures: runs/aeq_lane_placed.png runs/aeq_top_placed.png
+runs/aeq_lane_routed.png: $(BUILD)/aeq_lane/final.odb flow/picture.tcl flow/picture_view.tcl
+	PICTURE_ROUTED=1 PICTURE_DB=$< PICTURE_PNG=$@ $(PICTURE)
+
+runs/aeq_top_routed.png: $(BUILD)/aeq_top/final.odb flow/picture.tcl flow/picture_view.tcl
+	PICTURE_ROUTED=1 PICTURE_DB=$< PICTURE_PNG=$@ $(PICTURE)
+
+pictures: runs/aeq_lane_placed.png runs/aeq_top_placed.png runs/aeq_lane_routed.png runs/aeq_top_routed.png

@@ -470,10 +470,14 @@ east end of the die, and the snapshot SRAMs stand in the strip.
 - Lanes: four ``aeq_lane`` R0 in a row along the north edge, channels of 6 um
   between them (at most 12), 6 um of die margin west of lane 0 and 4 um north
   of the row.
-- Lane outline: the synthesized cell area at 58% utilization, about 1.13:1
-  (width to height). The first estimate was 26,000 cells at 0.15 um²
-  (6,700 um², about 87 x 77 um); the figure from the first synthesis replaces
-  it in the floorplan record.
+- Lane outline: the final cell area at 58% of the core, about 1.13:1 (width
+  to height). Scan flops, repair, the clock tree and hold buffers add about
+  12% to the synthesized area (the first lane, whose core held its
+  synthesized area at 58%, came to 65.0% after its clock tree), so the core
+  is the synthesized 4,190.9 um² times 1.12, over 0.58: 95.8 x 84.5 um, and
+  the die 97.96 x 86.67 um. The routed lane from this outline holds 59.0% of
+  its core. The first estimate was 26,000 cells at 0.15 um² (6,700 um²,
+  about 87 x 77 um).
 - Strip: 50 um tall under the lanes, holding the 64x256 (33.25 x 46.8 um) and
   the 128x64 (16.72 x 21.6 um) upright at the centre with their pins facing
   west toward the RLS and tap update logic, and the top's logic in the band
@@ -481,20 +485,43 @@ east end of the die, and the snapshot SRAMs stand in the strip.
   RLS-NPCA under lanes 1 and 2.
 - Capture bay: the three 256x128 (16.72 x 84 um) upright side by side east of
   lane 3, 4 um halos, pins facing west toward the capture registers.
-- Die: about 6 + 4·87 + 3·6 + 6 + 66 = 444 um wide and 4 + 77 + 50 = 131 um
-  tall, about 3.4:1, derived again from the synthesized lane area at RTL
-  freeze.
+- Die: 6 + 3 x 104.06 + 97.96 + 6 + 66.2 = 488.4 um wide (lane pitch on the
+  0.192 um grid, then the capture bay) and 50 + 86.67 + 4 = 140.7 um tall,
+  about 3.5:1, which is 68,740 um². This outline is fixed at RTL freeze.
 - Pins: ``smp_*`` on the south edge under each lane, ``sym_*`` on the north
   edge over each lane, the ring, resets, test and scan pins on the west edge,
   clk_core at the southwest corner.
 
 Clock distribution: clk_core enters at the southwest corner and runs on a
-buffered trunk along the strip to the hub at the centre, where the three clock
-gates sit together. From the hub each clock fans out to the four lanes' clock
-pins and to the strip. Each lane balances its clk_div2 and clk_div4 trees to
-its clk_core tree, within 30 ps at its pins, and the top balances each clock
-to the latency that the lane's timing view gives. Trees use LVT buffers of
-the BUFx12 class on M5 and M6 with a non-default rule.
+buffered trunk along the strip to the hub, where the three clock gates sit
+together. From the hub each clock fans out to the four lanes' clock pins and
+to the strip. Each lane balances its clk_div2 and clk_div4 trees to its
+clk_core tree, within 30 ps at its pins, and the top balances each clock to
+the latency that the lane's timing view gives. Trees use LVT buffers of the
+BUFx12 class on M5 and M6 with a non-default rule.
+
+The top's clock script builds this structure in steps:
+
+- The hub cells (the three gates, the divider counter, the block clock enable
+  and the reset sequencer, which are all the cells clocked straight from the
+  pin) are placed together at the free point of the strip nearest the middle
+  of the die. The tap snapshot SRAM fills the strip under the middle, so the
+  hub stands just east of it.
+- The trunk is a chain of LVT BUFx12f, one every 100 um, which rises along the
+  west end to the hub's height and then runs east, clear of the SRAMs.
+- The three gates are the same LVT ICGx4, so that the clocks leave the hub
+  with equal delay. An ICGx1 took 156 ps at SS with its load.
+- Each clock reaches the lanes through a branch of its own: a buffer at each
+  lane's clock pin, one under each pair of lanes, and a root. clk_ring feeds
+  its root through a chain from its west pin. The tree builder alone hung two
+  lanes 100 um apart on one leaf, whose wire took 120 ps.
+- The tree builder grows one tree over the top's registers of each clock. The
+  SRAMs' clock pins then join the nearest leaf of their own clock's tree, so
+  that they are clocked with the registers beside them.
+- Each clock is then balanced: the lanes' registers are reached at the arrival
+  on the lane pin plus the lane's own tree from its timing view, and the
+  later side gets delay buffers at its root until the two means agree within
+  15 ps.
 
 .. list-table:: Insertion budget, SS, clk_core (limit 595 ps)
    :header-rows: 1
@@ -573,6 +600,13 @@ twelve products of K·eᴴ all fall in the cycle before edge s+5, so twelve
 multipliers of 18 x 14 class are the floor while W is written on that edge,
 and this flow maps each to about seven cells per partial-product bit. A
 smaller top is open.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 783aed2. The outline above is derived from it and
+fixed with it. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.
 
 Test
 ----

@@ -5,18 +5,31 @@ OPENROAD ?= openroad
 LANE := $(BUILD)/aeq_lane
 TOP := $(BUILD)/aeq_top
 RTL_FILES := $(sort $(shell find rtl -name '*.sv' -not -path 'rtl/models/*'))
+LANE_RTL_FILES := $(sort rtl/aeq_pkg.sv $(wildcard rtl/lane/*.sv rtl/ring/*.sv rtl/common/*.sv))
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+# GDS from the final DEF and the kit's cell layouts. KLayout finds the LEFs relative to the DEF's folder, so the DEF is named by its real path.
+ASAP7_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+ASAP7_GDS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(1)/klayout.lyt --lef-files $(ASAP7_LEFS) $(3) --reference-dir $(1) \
+	&& klayout -zz -rd design_name=$(2) -rd in_def=$$(realpath $(1)/final.def) -rd in_files="$(ASAP7_GDS) $(4)" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
+		-rm $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
+	|| (tail -n 30 $(1)/logs/gds.log; exit 1)
+
 # A stage reruns when the content of its inputs changes: each signature file is rewritten only when its checksums differ.
-signature = @mkdir -p $(dir $(1)) && md5sum $(2) > $(1).new && (cmp -s $(1).new $(1) || mv $(1).new $(1)) && rm -f $(1).new
+# Only the checksums are kept, so a build folder can move.
+signature = @mkdir -p $(dir $(1)) && md5sum $(2) > $(1).sums && cut -d ' ' -f 1 $(1).sums > $(1).new && rm -f $(1).sums \
+	&& (cmp -s $(1).new $(1) || mv $(1).new $(1)) && rm -f $(1).new
 openroad_stage = mkdir -p $(1)/logs && $(4) LEVEL_BUILD=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) $(2) > $(1)/logs/$(3).log 2>&1 \
 	|| (tail -n 30 $(1)/logs/$(3).log; exit 1)
 
-.PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-abstract lane-check \
-	top-synth top-floorplan top-pdn top-scan top-place top-check sram-access
+.PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route lane-final lane-abstract lane-views lane-check \
+	top-synth top-floorplan top-pdn top-scan top-place top-cts top-hold top-route top-final top-views top-check sram-access
 FORCE:
 
 # LANE
@@ -25,10 +38,13 @@ lane-floorplan: $(LANE)/floorplan.odb
 lane-pdn: $(LANE)/pdn.odb
 lane-scan: $(LANE)/scan.odb
 lane-place: $(LANE)/placed.odb
-lane-abstract: $(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_tt.lib $(LANE)/aeq_lane_ff.lib
+lane-cts: $(LANE)/cts.odb
+lane-route: $(LANE)/route.odb
+lane-final: $(LANE)/final.odb $(LANE)/final.gds
+lane-abstract: $(LANE)/aeq_lane.lef $(foreach corner,ss tt ff,$(LANE)/aeq_lane_$(corner).lib $(LANE)/aeq_lane_$(corner).spef)
 
 $(LANE)/synth.sig: FORCE
-	$(call signature,$@,$(RTL_FILES) flow/lane/config.mk)
+	$(call signature,$@,$(LANE_RTL_FILES) flow/lane/config.mk)
 
 $(LANE)/synth.v: $(LANE)/synth.sig
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(LANE)/orfs) \
@@ -65,15 +81,57 @@ $(LANE)/placed.odb: $(LANE)/place.sig
 	$(call openroad_stage,$(LANE),flow/lane/place.tcl,place)
 	@grep "^place\|^timing\|^scan chain" $(LANE)/logs/place.log
 
+$(LANE)/cts.sig: $(LANE)/placed.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/lane/cts.tcl flow/timing_report.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
+
+$(LANE)/cts.odb: $(LANE)/cts.sig
+	$(call openroad_stage,$(LANE),flow/lane/cts.tcl,cts)
+	@grep "^clock\|^timing\|^cts" $(LANE)/logs/cts.log
+
+$(LANE)/route.sig: $(LANE)/cts.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/route.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
+
+$(LANE)/route.odb: $(LANE)/route.sig
+	$(call openroad_stage,$(LANE),flow/route.tcl,route,ROUTE_TOP_LAYER=M6 FLOW_SDC=constraints/aeq_lane_flow.sdc)
+	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(LANE)/logs/route.log
+
+$(LANE)/final.sig: $(LANE)/route.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v &: $(LANE)/final.sig
+	$(call openroad_stage,$(LANE),flow/final.tcl,final,FLOW_SDC=constraints/aeq_lane_flow.sdc)
+	@grep "^final\|^timing\|^clock" $(LANE)/logs/final.log
+
+$(LANE)/final.gds: $(LANE)/final.def
+	$(call stream,$(LANE),aeq_lane)
+
 # One session for each corner, since a session with several corners gives every view the slow clock-to-output.
-$(LANE)/abstract.sig: $(LANE)/placed.odb FORCE
+$(LANE)/abstract.sig: $(LANE)/final.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/lane/abstract.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
 
-$(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib &: $(LANE)/abstract.sig
+$(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ss.spef &: $(LANE)/abstract.sig
 	$(call openroad_stage,$(LANE),flow/lane/abstract.tcl,abstract_ss,CORNER=ss)
 
-$(LANE)/aeq_lane_%.lib: $(LANE)/abstract.sig
+$(LANE)/aeq_lane_%.lib $(LANE)/aeq_lane_%.spef &: $(LANE)/abstract.sig
 	$(call openroad_stage,$(LANE),flow/lane/abstract.tcl,abstract_$*,CORNER=$*)
+
+LANE_VIEWS := $(addprefix $(LANE)/views/,aeq_lane.gds aeq_lane.lef aeq_lane.v \
+	$(foreach corner,ss tt ff,aeq_lane_$(corner).lib aeq_lane_$(corner).spef) \
+	aeq_lane_func.sdc aeq_lane_shift.sdc aeq_lane_ports.sdc)
+
+lane-views: $(LANE_VIEWS)
+
+$(LANE)/views/aeq_lane.gds: $(LANE)/final.gds
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(LANE)/views/aeq_lane.v: $(LANE)/final.v
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(LANE)/views/%: $(LANE)/%
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(LANE)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@) && cp $< $@
 
 lane-check: $(LANE)/placed.odb
 	LEVEL_BUILD=$(LANE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl
@@ -84,6 +142,10 @@ top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-scan: $(TOP)/scan.odb
 top-place: $(TOP)/placed.odb
+top-cts: $(TOP)/cts.odb
+top-hold: $(TOP)/hold.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.sig: FORCE
 	$(call signature,$@,$(RTL_FILES) flow/top/config.mk)
@@ -122,6 +184,56 @@ $(TOP)/place.sig: $(TOP)/scan.odb FORCE
 $(TOP)/placed.odb: $(TOP)/place.sig
 	$(call openroad_stage,$(TOP),flow/top/place.tcl,place)
 	@grep "^place\|^timing\|^scan chain" $(TOP)/logs/place.log
+
+$(TOP)/cts.sig: $(TOP)/placed.odb $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ff.lib FORCE
+	$(call signature,$@,$(filter-out FORCE,$^) flow/asap7.tcl flow/corners.tcl flow/top/cts.tcl flow/timing_report.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/cts.odb: $(TOP)/cts.sig
+	$(call openroad_stage,$(TOP),flow/top/cts.tcl,cts)
+	@grep "^cts\|^timing" $(TOP)/logs/cts.log
+
+$(TOP)/hold.sig: $(TOP)/cts.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/top/hold.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/hold.odb: $(TOP)/hold.sig
+	$(call openroad_stage,$(TOP),flow/top/hold.tcl,hold)
+	@grep "^timing" $(TOP)/logs/hold.log
+
+# The top routes with the slow corner alone: with both loaded, its generated clocks mix their latencies.
+$(TOP)/route.sig: $(TOP)/hold.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/route.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/route.odb: $(TOP)/route.sig
+	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=hold ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(TOP)/logs/route.log
+
+$(TOP)/final.sig: $(TOP)/route.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
+
+# The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.
+$(TOP)/final.gds: export GDS_ALLOW_EMPTY = fakeram.*
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE)/aeq_lane.lef
+	$(call stream,$(TOP),aeq_top,$(foreach name,fakeram_256x128 fakeram7_64x256 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) $(abspath $(LANE)/aeq_lane.lef),$(abspath $(LANE)/final.gds))
+
+TOP_VIEWS := $(addprefix $(TOP)/views/,aeq_top.gds aeq_top.v aeq_top.spef aeq_top_func.sdc aeq_top_shift.sdc aeq_top_ports.sdc)
+
+top-views: $(TOP_VIEWS)
+
+$(TOP)/views/aeq_top.gds: $(TOP)/final.gds
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(TOP)/views/aeq_top.v: $(TOP)/final.v
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(TOP)/views/aeq_top.spef: $(TOP)/final.odb
+	@mkdir -p $(dir $@) && cp $(TOP)/final.spef $@
+
+$(TOP)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@) && cp $< $@
 
 top-check: $(TOP)/placed.odb
 	LEVEL_BUILD=$(TOP) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl

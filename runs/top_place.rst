@@ -129,3 +129,51 @@ What is left, by cause:
   a clk_core period.
 
 The top's placed timing is open.
+
+
+Third top placement
+-------------------
+
+``make top-place`` from the RTL of commit 783aed2 (P written on s+7 over the
+K multipliers, the tap step registered, the split time counter and the
+registered read decode; 70,619 cells of the top's own logic) and the views of
+the lane with the outline for 58% on its final database (97.96 x 86.67 um).
+The die came to 488.4 x 140.7 um.
+
+.. list-table:: Placed timing at SS with OCV and uncertainty
+   :header-rows: 1
+
+   * - clock
+     - second run, WNS (ps)
+     - this run, WNS (ps)
+     - this run, TNS (ps)
+     - failing
+   * - clk_core
+     - −171.9
+     - +37.0
+     - 0
+     - 0
+   * - clk_div2
+     - −179.2
+     - −68.6
+     - −554.3
+     - 14
+   * - clk_div4
+     - −362.5
+     - +96.3
+     - 0
+     - 0
+   * - clk_ring
+     - +4,088
+     - +3,728
+     - 0
+     - 0
+
+81,063 instances, SLVT 16.2% of cells. Every clock is within 5% of its
+period (clk_div2 misses by 3.6%). The one failing class::
+
+    clk_div2 to clk_div2:  -68.6 ps  14 ends  33 stages  u_lane_3/grad_data[*] -> u_tap_update.g_component[*].step[*]
+
+It runs from lane 3's gradient bus, 150 um east of the tap update, through the
+four-lane sum and the step shift. Timing repair after the clock tree sees it
+next.

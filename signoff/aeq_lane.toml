@@ -1,6 +1,9 @@
 include = "signoff/aeq_lane.limits.toml"
 design = "designs/aeq_lane.json"
 
+# The top's hub gates pass every clk_core pulse, every second and every fourth, so the lane's three core clocks rise together.
+related_clocks = [["clk_core", "clk_div2", "clk_div4"]]
+
 [files]
 synth = "build/aeq_lane/synth.v"
 odb = "build/aeq_lane/final.odb"
@@ -19,6 +22,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode low"
+
+# The divider bypass that test_mode selects sits in the top's clock hub, so the lane's port drives nothing.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the divider bypass that test_mode selects is in the top's clock hub; the lane's port, listed among its test controls in the interface, drives nothing"
 
 # The lane is tested where it stands in the top, so the top's SRAMs need models here too.
 [[macro]]
@@ -132,3 +141,41 @@ input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.423]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# CROSSINGS BETWEEN THE RING AND THE CORE SIDE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_frame.request_toggle", "u_ring_node.u_frame.ring_side_hold", "u_ring_node.u_core_port.acknowledge_toggle", "u_ring_node.u_core_port.core_side_hold"]
+reason = "toggle handshake: the request, the acknowledge and each half's hold enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_ring_node.u_frame.u_sync_core_reset.first_stage"]
+reason = "the core reset enters the ring side through a plain two-flop data synchronizer, which the ring half reads as a hold request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_ring_n"]
+to = ["u_ring_node.u_core_port.u_sync_ring_reset.first_stage"]
+reason = "the ring reset enters the core side through a plain two-flop data synchronizer, which the core half reads as a hold request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "within its own domain each reset pin is the top's registered synchronous reset of that clock, timed by the input delay of the lane's constraints; the lane registers rst_core_n again on clk_div2 and clk_div4, which are related to clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_frame.request_address", "u_ring_node.u_frame.request_write"]
+reason = "held by the ring half from the request toggle until the acknowledge returns; the core half takes them when its synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core_port.response_read_data", "u_ring_node.u_core_port.response_error"]
+reason = "held by the core half from the acknowledge toggle until the next request; the ring half takes them when its synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "tied to the lane's index in the top, so it never changes after power-up"

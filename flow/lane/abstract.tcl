@@ -1,21 +1,32 @@
 source flow/asap7.tcl
 set build $::env(LEVEL_BUILD)
 set corner $::env(CORNER)
-read_db $build/placed.odb
+read_db $build/final.odb
 foreach lib [dict get $corner_libs [string toupper $corner]] {
   read_liberty $lib
 }
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_sdc constraints/aeq_lane_func.sdc
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
+# PARASITICS
+# The kit has one set of extraction rules, so the three corners share the same resistance and capacitance. The timer sees them only once the SPEF is read back.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/aeq_lane_$corner.spef
+read_spef $build/aeq_lane_$corner.spef
+
 # TIMING VIEW
-estimate_parasitics -placement
+# The clocks are propagated, so every arc holds the lane's own tree and the top balances to it.
 write_timing_model -library_name aeq_lane_$corner -cell_name aeq_lane $build/aeq_lane_$corner.lib
+foreach clock {clk_core clk_div2 clk_div4 clk_ring} {
+  puts [format "abstract: %s %s mean arrival %.1f ps" $corner $clock [mean_clock_arrival $clock]]
+}
 
 # LEF
-# The lane routes on M1 to M6, so the abstract blocks all six layers over the whole outline, routed or not.
+# The lane routes on M1 to M6, so the abstract blocks all six layers over the whole outline.
 if {$corner eq "ss"} {
   set tech [ord::get_db_tech]
   set die [$block getDieArea]

@@ -1,0 +1,425 @@
+source flow/asap7.tcl
+source flow/corners.tcl
+set build $::env(LEVEL_BUILD)
+set lane_build [file join [file dirname $build] aeq_lane]
+read_db $build/placed.odb
+
+# CORNER
+# The tree and setup repair use the slow corner alone: with both corners loaded a generated clock's latency mixes them, and
+# repair chased clk_div2 paths 335 ps short that met timing at each corner. Hold is repaired at FF in a stage of its own.
+read_corner_views $build ss
+read_sdc constraints/aeq_top_flow.sdc
+source $platform_dir/setRC.tcl
+# Clock wires run on M5, which has a third of the resistance that the platform assumes for clocks, and extract at about
+# two thirds of M5's capacitance (0.115 fF/um, from the first routed lane).
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.115
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set db [ord::get_db]
+set dbu [$tech getDbUnitsPerMicron]
+
+# PORT NET
+# Placement's repair buffered the long net from the clk_core pin to the hub. Those buffers go, and the trunk below replaces them.
+set port_buffers {}
+set net [[$block findBTerm clk_core] getNet]
+while {1} {
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set buffer [[lindex $loads 0] getInst]
+  lappend port_buffers [$buffer getName]
+  set net [[$buffer findITerm Y] getNet]
+}
+if {[llength $port_buffers] > 0} {
+  remove_buffers {*}$port_buffers
+}
+puts "cts: [llength $port_buffers] repair buffers removed from the clk_core pin's net"
+
+# HUB
+# The hub is the set of cells clocked straight from the clk_core pin: the three gates, the divider counter, the block clock enable and the reset sequencer.
+# They stand together at the middle of the strip, so that all three clocks leave the hub from one point.
+set clock_port_net [[$block findBTerm clk_core] getNet]
+set hub_cells {}
+foreach iterm [$clock_port_net getITerms] {
+  lappend hub_cells [$iterm getInst]
+}
+set core [$block getCoreArea]
+set strip_top [[[$block findInst u_lane_0] getBBox] yMin]
+# The hub sits in the strip, at the free point nearest the middle of the die: SRAMs and their halos are searched around.
+set halo [expr {4 * $dbu}]
+set hub_y [expr {([$core yMin] + $strip_top) / 2}]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_names} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set hub_x ""
+for {set offset 0} {$offset < [$core dx] / 2 && $hub_x eq ""} {incr offset $dbu} {
+  foreach x [list [expr {$middle - $offset}] [expr {$middle + $offset}]] {
+    set clear 1
+    foreach box $sram_boxes {
+      if {$x > [$box xMin] - $halo - 6 * $dbu && $x < [$box xMax] + $halo + 6 * $dbu} {
+        if {$hub_y > [$box yMin] - $halo && $hub_y < [$box yMax] + $halo} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      set hub_x $x
+      break
+    }
+  }
+}
+set gates {}
+set others {}
+foreach inst $hub_cells {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend others $inst
+  }
+}
+# The gates drive the roots of the three trees, so each becomes the same LVT ICGx4.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+foreach inst $gates {
+  $inst swapMaster $gate_master
+}
+set row_height [[lindex $hub_cells 0] getMaster]
+set row_height [$row_height getHeight]
+set column 0
+foreach inst $gates {
+  $inst setLocation [expr {$hub_x + $column * 2 * $dbu}] $hub_y
+  $inst setPlacementStatus PLACED
+  incr column
+}
+set column 0
+foreach inst $others {
+  $inst setLocation [expr {$hub_x + ($column % 8) * 2 * $dbu}] [expr {$hub_y - (1 + $column / 8) * $row_height}]
+  $inst setPlacementStatus PLACED
+  incr column
+}
+puts [format "cts: hub at %.1f %.1f um with %d gates and %d other cells" [expr {$hub_x / double($dbu)}] \
+  [expr {$hub_y / double($dbu)}] [llength $gates] [llength $others]]
+
+# TRUNK
+# A chain of LVT BUFx12f from the clk_core pin at the southwest corner to the hub, one buffer every 100 um.
+# It rises along the west end to the hub's height, clear of the SRAMs on the south edge, and then runs east.
+# Each insert_buffer goes between the net named and all of its loads, so the buffers go in from the pin toward the hub.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {[$core yMin] + 2 * $dbu}]
+set trunk_length [expr {($hub_x - $pin_x) + ($hub_y - $pin_y)}]
+set trunk_step [expr {100 * $dbu}]
+set trunk_count [expr {max(1, int(ceil(double($trunk_length) / $trunk_step)))}]
+for {set index 1} {$index <= $trunk_count} {incr index} {
+  set distance [expr {$trunk_length * ($index - 0.5) / $trunk_count}]
+  set rise [expr {$hub_y - $pin_y}]
+  if {$distance <= $rise} {
+    set x $pin_x
+    set y [expr {$pin_y + $distance}]
+  } else {
+    set x [expr {$pin_x + $distance - $rise}]
+    set y $hub_y
+  }
+  insert_buffer -net [$clock_port_net getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_trunk_buffer_$index -net_name clock_trunk_$index
+}
+
+# insert_buffer numbers the names it is given, so the trunk's nets are found by walking it from the pin.
+set trunk_nets [list [[$block findBTerm clk_core] getNet]]
+while {1} {
+  set loads {}
+  foreach iterm [[lindex $trunk_nets end] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clock_trunk_buffer* [[lindex $loads 0] getName]]} {
+    break
+  }
+  lappend trunk_nets [[[lindex $loads 0] findITerm Y] getNet]
+}
+puts "cts: trunk of [expr {[llength $trunk_nets] - 1}] buffers over [expr {$trunk_length / $dbu}] um"
+detailed_placement
+
+# MACRO CLOCK PINS
+# The SRAMs leave the tree builder's macro tree and are hung on a leaf of their own clock's register tree afterwards,
+# so that they are clocked with the registers next to them.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_names} {
+    set iterm [$inst findITerm clk]
+    lappend sram_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# LANE DISTRIBUTION
+# Each clock reaches the four lanes' pins through a branch of its own: a buffer at each lane pin, one under each pair of lanes and one root.
+# The tree builder would hang two lanes 100 um apart on one leaf, whose wire alone took 120 ps.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $sram_names} {
+    lappend lanes [list [lindex [$inst getLocation] 0] $inst]
+  }
+}
+set lanes [lmap entry [lsort -integer -index 0 $lanes] {lindex $entry 1}]
+set lane_buffer BUFx12f_ASAP7_75t_L
+
+proc pin_centre {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc add_buffer {loads x y name} {
+  global lane_buffer
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $lane_buffer -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  return [get_full_name $buffer]
+}
+
+set gate_nets [dict create]
+foreach inst $gates {
+  regexp {u_gate_([a-z0-9]+)} [$inst getName] -> kind
+  dict set gate_nets $kind [[$inst findITerm GCLK] getNet]
+}
+set clock_roots [dict create clk_core [dict get $gate_nets core] clk_div2 [dict get $gate_nets div2] \
+  clk_div4 [dict get $gate_nets div4] clk_ring [[$block findBTerm clk_ring] getNet]]
+set lane_roots [dict create]
+dict for {pin_name root_net} $clock_roots {
+  set lane_inputs {}
+  foreach lane $lanes {
+    lassign [pin_centre [$lane findITerm $pin_name]] x y
+    set name [add_buffer [list [$lane getName]/$pin_name] $x [expr {$y - 2.0}] lane_clock_${pin_name}_[lsearch $lanes $lane]]
+    lappend lane_inputs [list $x $y $name/A]
+  }
+  set pair_inputs {}
+  foreach {west east} $lane_inputs {
+    set x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+    set y [expr {[lindex $west 1] - 4.0}]
+    set name [add_buffer [list [lindex $west 2] [lindex $east 2]] $x $y lane_clock_${pin_name}_pair]
+    lappend pair_inputs [list $x $y $name/A]
+  }
+  set x [expr {([lindex $pair_inputs 0 0] + [lindex $pair_inputs 1 0]) / 2}]
+  set y [expr {[lindex $pair_inputs 0 1] - 2.0}]
+  set name [add_buffer [lmap entry $pair_inputs {lindex $entry 2}] $x $y lane_clock_${pin_name}_root]
+  dict set lane_roots $pin_name $name
+  puts [format "cts: %s reaches the lanes through %s at %.1f %.1f um" $pin_name $name $x $y]
+}
+
+# The clk_ring pin is on the west edge, far from the lanes' root, so a chain of buffers one every 100 um joins them.
+set ring_root [$block findInst [dict get $lane_roots clk_ring]]
+lassign [pin_centre [lindex [[$block findBTerm clk_ring] getBPins] 0]] pin_x pin_y
+lassign [pin_centre [$ring_root findITerm A]] root_x root_y
+set run [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+set count [expr {int(ceil($run / 100.0)) - 1}]
+set load [$ring_root getName]/A
+for {set index $count} {$index >= 1} {incr index -1} {
+  set fraction [expr {double($index) / ($count + 1)}]
+  set name [add_buffer [list $load] [expr {$pin_x + $fraction * ($root_x - $pin_x)}] [expr {$pin_y + $fraction * ($root_y - $pin_y)}] \
+    lane_clock_clk_ring_feed]
+  set load $name/A
+}
+puts "cts: clk_ring feed of $count buffers over [format %.0f $run] um"
+
+# REGISTER TREES
+# The tree builder skips a net that already carries a buffer, so the lanes' branches leave their roots while it grows
+# a tree over each root's registers, and join the roots again afterwards.
+set branch_inputs [dict create]
+dict for {pin_name net} $clock_roots {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match lane_clock_* [[$iterm getInst] getName]]} {
+      dict set branch_inputs $pin_name $iterm
+      $iterm disconnect
+    }
+  }
+}
+set tree_nets [lmap net [dict values $clock_roots] {$net getName}]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load
+create_ndr -name clock_trunk -spacing {M5 0.072 M6 0.096} -width {M5 0.048 M6 0.064}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The register tree's root is the one buffer on each root net outside the lanes' branch.
+set register_roots [dict create]
+# The tree builder replaces the root nets, so they are found again from their drivers.
+proc root_net {pin_name} {
+  global block gates
+  if {$pin_name eq "clk_ring"} {
+    return [[$block findBTerm clk_ring] getNet]
+  }
+  set kind [string map {clk_ ""} $pin_name]
+  foreach inst $gates {
+    if {[string match *u_gate_${kind}.* [$inst getName]]} {
+      return [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+dict for {pin_name iterm} $branch_inputs {
+  $iterm connect [root_net $pin_name]
+}
+foreach pin_name [dict keys $clock_roots] {
+  foreach iterm [[root_net $pin_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match lane_clock_* [$inst getName]]} {
+      dict set register_roots $pin_name [$inst getName]
+    }
+  }
+}
+puts "cts: register tree roots [dict values $register_roots]"
+
+foreach name [dict values $lane_roots] {
+  foreach net [list [[[$block findInst $name] findITerm Y] getNet]] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        assign_ndr -ndr clock_trunk -net [[[[$iterm getInst] findITerm Y] getNet] getName]
+      }
+    }
+  }
+}
+
+# Each SRAM takes the leaf net of its former clock's tree that is driven nearest to its clock pin.
+proc leaf_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match lane_clock_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set below [leaf_drivers $output]
+    if {[llength $below] == 0} {
+      lappend drivers $inst
+    } else {
+      lappend drivers {*}$below
+    }
+  }
+  return $drivers
+}
+
+foreach entry $sram_pins {
+  lassign $entry iterm root_net
+  set sram [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set best ""
+  set best_distance 1e18
+  foreach buffer [leaf_drivers $root_net] {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm Y] getNet]
+  puts [format "cts: %s clock from %s, %.1f um away" [$sram getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Port budgets count from the mean clock arrival, which the constraints measure again once the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/aeq_top_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BALANCE
+# The top's registers of each clock are balanced to the lanes' registers, whose latency is the arrival at the lane pin plus
+# the lane's own tree as its timing view gives it. The later side gets delay buffers at its root until the means agree.
+proc lane_tree_latency {pin_name} {
+  global lane_build
+  set file [open $lane_build/aeq_lane_ss.lib]
+  set text [read $file]
+  close $file
+  set values {}
+  set start [string first "pin(\"$pin_name\")" $text]
+  set block [string range $text $start [expr {[string first "pin(" $text [expr {$start + 5}]] - 1}]]
+  foreach {match value} [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $block] {
+    lappend values $value
+  }
+  if {[llength $values] == 0} {
+    error "no clock tree latency for $pin_name in the lane's timing view"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc lane_mean {pin_name} {
+  global lanes
+  set total 0.0
+  foreach lane $lanes {
+    set total [expr {$total + [get_property [get_pins [$lane getName]/$pin_name] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $lanes] + [lane_tree_latency $pin_name]}]
+}
+
+# One delay buffer is put in and timed first, and the rest of the gap is then closed by as many as the last ones were worth,
+# in at most four rounds.
+set delay_buffer BUFx4_ASAP7_75t_L
+proc clock_gap {pin_name} {
+  estimate_parasitics -placement
+  return [expr {[lane_mean $pin_name] - [mean_clock_arrival $pin_name ss]}]
+}
+
+proc add_delay {pin_name count} {
+  global block dbu delay_buffer register_roots lane_roots
+  for {set index 0} {$index < $count} {incr index} {
+    if {$::gap_sign($pin_name) > 0} {
+      set root [$block findInst [dict get $register_roots $pin_name]]
+    } else {
+      set root [$block findInst [dict get $lane_roots $pin_name]]
+    }
+    lassign [$root getLocation] x y
+    insert_buffer -load_pins [list [$root getName]/A] -buffer_cell $delay_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
+      -buffer_name ${pin_name}_balance -net_name ${pin_name}_balance_net
+  }
+}
+
+foreach pin_name [dict keys $register_roots] {
+  set gap [clock_gap $pin_name]
+  set first_gap $gap
+  set count 0
+  if {abs($gap) >= 15} {
+    set ::gap_sign($pin_name) [expr {$gap > 0 ? 1 : -1}]
+    set added 1
+    add_delay $pin_name 1
+    set count 1
+    for {set round 0} {$round < 4} {incr round} {
+      set after [clock_gap $pin_name]
+      set step [expr {($gap - $after) / $added}]
+      set gap $after
+      if {abs($gap) < 15 || $gap * $::gap_sign($pin_name) < 0 || $step * $::gap_sign($pin_name) <= 0} {
+        break
+      }
+      set added [expr {max(1, int(round($gap / $step)))}]
+      add_delay $pin_name $added
+      incr count $added
+    }
+    set gap [clock_gap $pin_name]
+  }
+  puts [format "cts: %s gap %.1f ps before, %.1f ps after %d balance buffers" $pin_name $first_gap $gap $count]
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
+write_db $build/cts_tree.odb
+
+# REPAIR
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+file mkdir $build/reports
+set report_file $build/reports/cts_timing.rpt
+source flow/timing_report.tcl
+write_db $build/cts.odb
