@@ -436,6 +436,15 @@ at the synchronizer's output, which asserts with the pin and releases two
 edges after it, so a pin reset of 6 edges or more clears the counter. A
 shorter one still resets every domain and leaves the counter running.
 
+The sequencer's record of the reset edges has no reset of its own. At power-up
+the first clear can therefore come on an earlier edge of the reset, or not at
+all, in which case the divider keeps its power-up count. D still falls on a
+clk_div4 edge 18 to 21 edges after the pin, but the power-up state decides
+which one. In a simulation from random initial values, a synchronizer whose
+pin is already low at time zero also keeps its initial value until the first
+clk_core edge. The edge six before the first ``sym_valid`` is D only if the
+beat sampled on D+1 is valid.
+
 Ring reset. ``rst_ring_n`` enters a two-flop reset synchronizer on clk_ring.
 Its registered level resets the ring logic of every node.
 

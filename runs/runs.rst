@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at SS with 5% OCV and
-3% setup uncertainty, before clock trees (ideal clocks). Hold, overflow and
-DRC are not measured before routing.
+One row for each run that decided something. Timing is setup at SS with 5%
+OCV and 3% setup uncertainty; up to placement the clocks are ideal. Hold is
+at FF from the clock tree on. Overflow and DRC are measured from routing on.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +72,70 @@ DRC are not measured before routing.
      - die 466.9 x 136.1 um, SLVT 24.2%
      - ``top_place.rst``
 
-The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4) and
-``aeq_top_placed.png`` (the last top run) are made by ``make pictures`` from
-the placed databases.
+   * - lane, outline for 58% final, commit 7b47cbd
+     - clock tree
+     - −1.0 (all clocks)
+     - −2.5
+     - +13.4
+     - not run
+     - not run
+     - 58.5% of the core, SLVT 20.0%
+     - ``lane_signoff.rst``
+   * - same
+     - global route, repaired
+     - −18.2
+     - −78.9
+     - +15.1
+     - 0
+     - not run
+     - 184,575 um of wire
+     - ``lane_signoff.rst``
+   * - same
+     - final, extracted
+     - +8.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 4,747 um² cells, 59.0% of the core, die 97.96 x 86.67 um
+     - ``lane_signoff.rst``
+   * - same
+     - sign-off, both modes, SS, TT, FF
+     - +8.4
+     - 0
+     - +11.4
+     - 0
+     - 0 beyond stock
+     - IR drop 0.31%, 17.6 mW at TT
+     - ``lane_signoff.rst``
+   * - top, commit 783aed2
+     - placement
+     - clk_core +37.0, clk_div2 −68.6, clk_div4 +96.3
+     - −554.3
+     - not run
+     - not run
+     - not run
+     - die 488.4 x 140.7 um, SLVT 16.2%
+     - ``top_place.rst``
+   * - same
+     - clock tree and hold repair
+     - clk_core −601.6, clk_div2 +23.6, clk_div4 +3.2
+     - −2,930
+     - −179.7
+     - not run
+     - not run
+     - 881 hold buffers
+     - ``top_route.rst``
+   * - same
+     - global route
+     -
+     -
+     -
+     - stopped, ``GRT-0228``; 17,366 of 19,980 markers over the lanes
+     - not run
+     -
+     - ``top_route.rst``
+
+The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
+(the third top run) and ``aeq_lane_routed.png`` (the routed lane above, wiring
+on M4 to M6) are made by ``make pictures``.

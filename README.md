@@ -9,80 +9,103 @@ path, and is placed four times under `aeq_top`, which holds the tap update
 (clk_div2), the RLS-NPCA matrix update (clk_div4), the on-block clock
 dividers, five SRAMs (capture and snapshots) and the control ring.
 
-![placed lane](runs/aeq_lane_placed.png)
+![routed lane](runs/aeq_lane_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
-`doc/design_review.rst`. `runs/` holds the run table and the records.
+`doc/design_review.rst`. `runs/` holds the run table and the records. The RTL
+is frozen at commit 783aed2 (specification, section "RTL freeze").
 
 ## Targets and results
 
-The design is not signed off. Both levels have been placed; clock trees,
-routing, GDS and the full sign-off run have not been done. Figures from the
-bench are from the sign-off tool's runs on the RTL at commit 35d9df5.
+The design is not signed off. The lane has reached GDS and a full sign-off
+run in both modes, which ends OPEN (gate simulation and the record listed in
+`signoff/pending`). The top has been placed and given its clock trees; its
+first global routing stopped on congestion, so the top has no GDS and no
+sign-off run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| symbols per clk_core cycle | 4 | 4.00 | bench `workload` |
+| symbols per clk_core cycle | 4 | 4.00 | bench `workload`, lane sign-off run at 7b47cbd |
 | tap loop | 18 clk_core cycles | 13 | bench `tap_loop` |
 | matrix loop | 10 clk_div4 cycles | 7.5 | bench `matrix_loop` |
-| divider phase over every reset | pass | pass, 5 seeds of 88 resets | `make divider-phase` |
+| divider phase over every reset | pass | pass | `make divider-phase` |
 | four-state reset | no unknown output | pass | `make four-state` |
-| line and branch coverage | 90% | top 98%, lane 100% and 99% | `make mutants` |
-| mutants caught | 26 of 30, 14 of 20 | top 28 and 18, lane 28 and 17 | `make mutants`, `runs/bench.rst` |
-| lane cells | about 26,000 | 34,046 at TAPS = 4 | `runs/synthesis.rst`, commit 2c36263 |
-| top's own cells | about 17,000 | 78,805 (86,959 with the first RLS) | `runs/synthesis.rst`, commit 35d9df5 |
-| lane clk_core WNS after placement, SS | no worse than −47 ps | −28.3 ps | `runs/lane_place.rst`, commit 2c36263 |
-| lane utilization | 58% | 58.0% of the core at floorplan, 62.6% placed | `runs/lane_place.rst` |
-| SLVT share | at most 25% | lane 20.6%, top 24.2% | `runs/lane_place.rst`, `runs/top_place.rst` |
-| top clk_core / clk_div2 / clk_div4 WNS after placement | within 5% | −172 / −179 / −363 ps | `runs/top_place.rst`, commit 35d9df5 |
-| SRAM pin access | routes | upright 0 violations, turned no access | `runs/sram_access.rst` |
-| setup and hold in both modes, SS and FF | met | not run | |
-| skew 100 ps, insertion 595 / 714 ps | met | not run | |
-| static IR drop | 1% lane, 2% top | not run | |
-| DRC, LVS | clean | not run | |
+| line and branch coverage | 90% | lane 100% and 99.2%, top 99.3% and 97.9% | `make mutants` |
+| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 | `make mutants` |
+| lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 38,418 placed | lane sign-off run |
+| top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 70,619 synthesized | `runs/synthesis.rst`, commit 783aed2 |
+| lane setup and hold, both modes, SS, TT, FF | met | setup +8.4 ps (func, SS), hold +11.4 ps (FF) | lane sign-off run |
+| lane utilization | 58% | 59.0% of the core on the final database | lane sign-off run |
+| lane clock skew, divided trees to clk_core | 30 ps | skew 20.6 ps; clk_div2 −8.5 ps, clk_div4 +0.5 ps | lane sign-off run, `runs/lane_signoff.rst` |
+| lane insertion (lane share) | 200 ps | 167 ps clk_core at SS | lane sign-off run |
+| lane static IR drop | 1% | 0.31% | lane sign-off run |
+| lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off run |
+| SLVT share | at most 25% | lane 21.8% final, top 16.2% placed | lane sign-off run, `runs/top_place.rst` |
+| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | +37 / −69 / +96 ps | `runs/top_place.rst`, commit 783aed2 |
+| top setup and hold, skew 100 ps, insertion 595 / 714 ps, IR 2%, DRC, LVS | met | not run: top not routed | `runs/top_route.rst` |
+| flat timing across the hierarchy | met | not run: needs the routed top | |
+| scan shift through every chain | pass | pass: lane final netlist (6 chains, 2,117 flops), top after its clock tree with the four lanes (32 chains, 2,412 flops of its own) | `sim/scan_shift/run.sh` at 7b47cbd |
 
 ## Closed and open
 
-Closed in this state:
+Closed:
 
-- the specification, interface and review table, the bit-accurate model and
-  the self-checking testbench (twelve runs, all passing on the RTL at both
-  levels), coverage and the mutation bars at both levels
-- the divider-phase and four-state simulations
-- synthesis, floorplan, power grid, scan swap and stitching, and placement of
-  the lane within 3% of the clk_core period, with early sign-off passing on
-  it (lock, taps, SDC, constraints, exceptions)
-- the SRAM orientation question: every SRAM stands upright
+- specification, interface, review table, bit-accurate model and the
+  self-checking testbench (twelve runs); coverage and mutation bars at both
+  levels
+- divider-phase, four-state and scan shift simulations, each seen to fail on
+  a bad input
+- the lane from synthesis to GDS with its own clock trees, routing, fill and
+  views (LEF, Liberty for SS, TT and FF each in a session of its own, SPEF,
+  netlist, GDS, SDC), and a full sign-off run in both modes with every check
+  but gate simulation and the record passing, crossings included
+- top placement within 5% of every period, and the top's clock structure as
+  a script (trunk, hub, matched gates, lane branches, register trees, SRAM
+  clock pins on leaves, balance to the lanes' latency)
+- RTL freeze
 
 Open:
 
-- the top's placed timing. The first placement missed by up to 1.1 ns; after
-  the configuration copies, the tap update's capture sum and the shared RLS
-  multipliers the second missed by 363 ps (RLS P update), 179 ps (tap step
-  shift and accumulate) and 172 ps (scan-out ports, time counter), see
-  `runs/top_place.rst`
-- the top's size: the RLS-NPCA now shares 19 multipliers over its stages,
-  but the top's own logic is still 78,805 cells against 17,000
-- the lock criterion: with the default threshold a 45-degree mixed input
-  already counts as good, so lock does not yet show demultiplexing, and the
-  model's acquisition from 45 degrees was slow and incomplete over 60,000
-  cycles
-- three mutants at the top survive with no port-visible effect
-  (`runs/bench.rst`)
-- clock trees, routing, GDS, views, flat timing and every sign-off check
-  after placement
+- The top's routing. Its strip of 50 um could not hold 81,000 instances and
+  their wiring, and the lanes leave only M7 above them; global routing
+  stopped with `GRT-0228`. A strip of 80 um and a hub fixed before placement
+  are the next run (`runs/top_route.rst`). The top's GDS, sign-off run, flat
+  timing and clock report follow from it.
+- The top's hold after its clock tree: −179.7 ps at FF after 881 hold
+  buffers, and a reset synchronizer path at −601.6 ps that the hub move
+  caused (`runs/top_route.rst`).
+- The top's size: 70,619 cells against the limit of 51,000 (34,000 planned
+  times 1.5). Three attempts (a multiplier set for each RLS stage at 86,959
+  cells, 19 shared multipliers at 78,805, P written over three edges on
+  operand-sized multipliers at 70,619) missed it; the twelve K·eᴴ products
+  that must close in one clk_div4 cycle set the floor (specification,
+  section "Size").
+- Lane gate simulation: runs `capture` and `ring_nodes` fail from three of
+  four random power-up states. The bench takes the release edge as the first
+  `sym_valid` less six edges, which is wrong when the beat after the release
+  is not valid; the RTL is not at fault (pure RTL runs from the same starts
+  fail alike).
+- The lock criterion: with the default threshold a 45-degree mixed input
+  already counts as good.
+- The sequencer's record of reset edges has no reset, so at power-up the
+  first divider clear can come early or not at all (specification, "Clocks
+  and resets").
 
 ## Building
 
 Tools that must be installed: the `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`),
-Yosys with read_slang, Verilator and Icarus Verilog. Make `build/` a link to a
-scratch folder first if the checkout should stay small.
+Yosys with read_slang, KLayout with its Python module (`PYTHON_EXE`),
+Verilator and Icarus Verilog. Make `build/` a link to a scratch folder first
+if the checkout should stay small.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, divider-phase and four-state simulations, the lane through placement, the floorplan check, and early sign-off at both levels |
-| `make lane-place`, `make top-place` | synthesis, floorplan, power grid, scan swap and placement of a level |
-| `make lane-check`, `make top-check` | the floorplan and scan targets on the placed database |
-| `make pictures` | the layout pictures in `runs/`, made from the placed databases |
+| `make ci` | the test command: bench, mutants and coverage at both levels, divider-phase and four-state simulations, the lane through placement, the floorplan check, and early sign-off at both levels |
+| `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS |
+| `make lane-views`, `make top-views` | the hand-off views in `build/LEVEL/views` |
+| `make signoff` | every level to GDS, `signoff run` on each level, and the own checks (divider phase, four-state, scan shift, flat timing, clock report, targets); runs with the default `build/` |
+| `make scan-shift`, `make flat-timing`, `make clock-report`, `make targets` | the own checks one at a time |
+| `make lane-check`, `make top-check` | the floorplan and scan targets on a placed database |
+| `make pictures` | the layout pictures in `runs/` |
