@@ -255,10 +255,16 @@ module aeq_tb;
   endtask
 
   // MODEL SYNC AFTER A CORE RESET
+  // The power-up state decides which edge D is, so D is found from the ports. Every beat from the release of
+  // rst_core_n to the sync is driven valid. The beat six edges before the first sym_valid was then valid but not
+  // taken, and the next one was taken, so that edge is D.
   task automatic sync_model(int edge_index);
     int release_delay;
     release_edge = edge_index - 6;
     release_delay = release_edge - reset_rise_edge;
+    if (!driven_valid[release_edge % DEPTH]) begin
+      fail($sformatf("beat at edge %0d before the first sym_valid was not driven valid, so D is not known", release_edge));
+    end
     if (release_delay < 18 || release_delay > 21) begin
       fail($sformatf("release edge D lies %0d clk_core edges after rst_core_n rises", release_delay));
     end
@@ -327,7 +333,7 @@ module aeq_tb;
     next_model_edge = synced ? edge_index - release_edge : -1;
     case (traffic)
       TRAFFIC_CHANNEL: begin
-        valid = valid_percent >= 100 || int'(next_random() % 100) < valid_percent;
+        valid = valid_percent >= 100 || int'(next_random() % 100) < valid_percent || awaiting_release;
         if (valid) begin
           for (int l = 0; l < LANES; l++) begin
             beat[48 * l +: 48] = channel[l].next_beat();
@@ -371,6 +377,7 @@ module aeq_tb;
         beat = random_beat(32);
       end
     endcase
+    valid |= awaiting_release;          // model sync window
     smp_data <= beat;
     smp_valid <= valid;
     driven_data[edge_index % DEPTH] = beat;
