@@ -227,18 +227,18 @@ proc check_chains {} {
 
 if {$design eq "aeq_lane"} {
   # UTILIZATION
-  # The core was sized for the synthesized cell area at 58%.
-  set property [odb::dbDoubleProperty_find $block synth_cell_area_um2]
+  # The core was sized for the final cell area at 58%: the synthesized area times the growth the floorplan allows for.
+  set property [odb::dbDoubleProperty_find $block planned_cell_area_um2]
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] / 1.0e6}]
   if {$property eq "NULL"} {
-    fail "the database does not record the synthesized cell area"
+    fail "the database does not record the planned cell area"
   } else {
     set planned [expr {100 * [$property getValue] / $core_area}]
     if {abs($planned - 58.0) > 1.0} {
-      fail [format "core holds the synthesized cells at %.1f%%, not 58%%" $planned]
+      fail [format "core holds the planned final cells at %.1f%%, not 58%%" $planned]
     } else {
-      pass [format "core holds the synthesized cells at %.1f%%" $planned]
+      pass [format "core holds the planned final cells at %.1f%%" $planned]
     }
   }
   set cell_area 0.0

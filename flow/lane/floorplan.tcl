@@ -35,6 +35,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
+odb::dbDoubleProperty_create $block planned_cell_area_um2 [expr {$cell_area * $growth}]
 puts [format "outline: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $core_width $core_height $die_width $die_height]
 

@@ -38,72 +38,18 @@ if {[llength $port_buffers] > 0} {
 puts "cts: [llength $port_buffers] repair buffers removed from the clk_core pin's net"
 
 # HUB
-# The hub is the set of cells clocked straight from the clk_core pin: the three gates, the divider counter, the block clock enable and the reset sequencer.
-# They stand together at the middle of the strip, so that all three clocks leave the hub from one point.
+# The placement stage fixed the hub cells (the cells clocked straight from the clk_core pin) together in the strip.
 set clock_port_net [[$block findBTerm clk_core] getNet]
-set hub_cells {}
-foreach iterm [$clock_port_net getITerms] {
-  lappend hub_cells [$iterm getInst]
-}
 set core [$block getCoreArea]
-set strip_top [[[$block findInst u_lane_0] getBBox] yMin]
-# The hub sits in the strip, at the free point nearest the middle of the die: SRAMs and their halos are searched around.
-set halo [expr {4 * $dbu}]
-set hub_y [expr {([$core yMin] + $strip_top) / 2}]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $sram_names} {
-    lappend sram_boxes [$inst getBBox]
-  }
-}
-set hub_x ""
-for {set offset 0} {$offset < [$core dx] / 2 && $hub_x eq ""} {incr offset $dbu} {
-  foreach x [list [expr {$middle - $offset}] [expr {$middle + $offset}]] {
-    set clear 1
-    foreach box $sram_boxes {
-      if {$x > [$box xMin] - $halo - 6 * $dbu && $x < [$box xMax] + $halo + 6 * $dbu} {
-        if {$hub_y > [$box yMin] - $halo && $hub_y < [$box yMax] + $halo} {
-          set clear 0
-        }
-      }
-    }
-    if {$clear} {
-      set hub_x $x
-      break
-    }
-  }
-}
 set gates {}
-set others {}
-foreach inst $hub_cells {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  } else {
-    lappend others $inst
+foreach iterm [$clock_port_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
   }
 }
-# The gates drive the roots of the three trees, so each becomes the same LVT ICGx4.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
-foreach inst $gates {
-  $inst swapMaster $gate_master
-}
-set row_height [[lindex $hub_cells 0] getMaster]
-set row_height [$row_height getHeight]
-set column 0
-foreach inst $gates {
-  $inst setLocation [expr {$hub_x + $column * 2 * $dbu}] $hub_y
-  $inst setPlacementStatus PLACED
-  incr column
-}
-set column 0
-foreach inst $others {
-  $inst setLocation [expr {$hub_x + ($column % 8) * 2 * $dbu}] [expr {$hub_y - (1 + $column / 8) * $row_height}]
-  $inst setPlacementStatus PLACED
-  incr column
-}
-puts [format "cts: hub at %.1f %.1f um with %d gates and %d other cells" [expr {$hub_x / double($dbu)}] \
-  [expr {$hub_y / double($dbu)}] [llength $gates] [llength $others]]
+set hub_x [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap inst $gates {lindex [$inst getLocation] 0}]] / double([llength $gates])}]]
+set hub_y [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap inst $gates {lindex [$inst getLocation] 1}]] / double([llength $gates])}]]
+puts [format "cts: hub at %.1f %.1f um" [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}]]
 
 # TRUNK
 # A chain of LVT BUFx12f from the clk_core pin at the southwest corner to the hub, one buffer every 100 um.

@@ -50,7 +50,7 @@ set grid 0.192
 set channel 6.0
 set margin 6.0
 set north_margin 4.0
-set strip_height 50.0
+set strip_height 80.0
 set halo 4.0
 set lane_pitch [expr {$grid * ceil(($lane_width + $channel) / $grid)}]
 set bay_width [expr {$halo + 3 * ($capture_width + $halo)}]

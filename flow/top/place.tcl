@@ -13,6 +13,8 @@ read_sdc constraints/aeq_top_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc cell_area {} {
   global block
@@ -25,6 +27,8 @@ proc cell_area {} {
   }
   return $area
 }
+
+source flow/top/hub.tcl
 
 # GLOBAL PLACEMENT
 # The free area excludes the macros and their keep-outs, and the target density sits 8 points over the cells' share of it.
