@@ -28,11 +28,11 @@ set_output_delay {*}$ring_timing -min 0 [get_ports ring_out_*]
 
 # SCAN CHAINS
 # Lane k has chains 6k to 6k+4 on the core clocks and 6k+5 on clk_ring. The top's own chains are 24 to 30 on the core clocks and 31 on clk_ring.
-# In the functional mode the chains carry no data, since scan_en is low, so their pins get the whole cycle.
-# The shift mode file sets its own budgets before it sources this file.
+# In the functional mode the chains carry no data, since scan_en is low, so their pins get a tenth of a clk_core cycle
+# outside the block and the path from the far end of the die the rest. The shift mode file sets its own budgets first.
 if {![info exists scan_input_delay]} {
-  set scan_input_delay 0
-  set scan_output_delay 0
+  set scan_input_delay 94.1
+  set scan_output_delay 94.1
 }
 set ring_chains {5 11 17 23 31}
 for {set index 0} {$index < 32} {incr index} {

@@ -487,16 +487,20 @@ east end of the die, and the snapshot SRAMs stand in the strip.
   the die 97.96 x 86.67 um. The routed lane from this outline holds 59.0% of
   its core. The first estimate was 26,000 cells at 0.15 um² (6,700 um²,
   about 87 x 77 um).
-- Strip: 50 um tall under the lanes, holding the 64x256 (33.25 x 46.8 um) and
+- Strip: 80 um tall under the lanes, holding the 64x256 (33.25 x 46.8 um) and
   the 128x64 (16.72 x 21.6 um) upright at the centre with their pins facing
   west toward the RLS and tap update logic, and the top's logic in the band
   beside them: ring, resets and test control at the west end, tap update and
-  RLS-NPCA under lanes 1 and 2.
+  RLS-NPCA under lanes 1 and 2. The lanes leave the top only M7 above them,
+  so every horizontal wire of the top runs in the strip, the channels or the
+  north margin. A strip of 50 um could not route the top's 80,000 instances
+  (17,366 of 19,980 congestion markers of its global route lay over the
+  lanes).
 - Capture bay: the three 256x128 (16.72 x 84 um) upright side by side east of
   lane 3, 4 um halos, pins facing west toward the capture registers.
 - Die: 6 + 3 x 104.06 + 97.96 + 6 + 66.2 = 488.4 um wide (lane pitch on the
-  0.192 um grid, then the capture bay) and 50 + 86.67 + 4 = 140.7 um tall,
-  about 3.5:1, which is 68,740 um². This outline is fixed at RTL freeze.
+  0.192 um grid, then the capture bay) and 80 + 86.67 + 4 = 170.7 um tall,
+  about 2.9:1, which is 83,370 um². This outline is fixed at RTL freeze.
 - Pins: ``smp_*`` on the south edge under each lane, ``sym_*`` on the north
   edge over each lane, the ring, resets, test and scan pins on the west edge,
   clk_core at the southwest corner.
@@ -513,13 +517,18 @@ The top's clock script builds this structure in steps:
 
 - The hub cells (the three gates, the divider counter, the block clock enable
   and the reset sequencer, which are all the cells clocked straight from the
-  pin) are placed together at the free point of the strip nearest the middle
-  of the die. The tap snapshot SRAM fills the strip under the middle, so the
-  hub stands just east of it.
+  pin) are fixed together at the free point of the strip nearest the middle
+  of the die before global placement, so that their logic is placed beside
+  them. The tap snapshot SRAM stands under the middle, so the hub is just
+  east of it.
 - The trunk is a chain of LVT BUFx12f, one every 100 um, which rises along the
   west end to the hub's height and then runs east, clear of the SRAMs.
 - The three gates are the same LVT ICGx4, so that the clocks leave the hub
   with equal delay. An ICGx1 took 156 ps at SS with its load.
+- Setup is repaired with the slow corner alone and hold in a stage of its own
+  with the fast corner alone. With both corners in one session the generated
+  clocks mix the corners' latencies, and repair chased a path 335 ps short
+  that met timing at each corner.
 - Each clock reaches the lanes through a branch of its own: a buffer at each
   lane's clock pin, one under each pair of lanes, and a root. clk_ring feeds
   its root through a chain from its west pin. The tree builder alone hung two

@@ -38,17 +38,17 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode low"
 
 # PORT BUDGETS OF THE SCAN CHAINS AND OTHER PINS, FUNCTIONAL MODE
-# scan_en is low in the functional mode, so the chains carry no data and their pins get the whole cycle.
+# scan_en is low in the functional mode, so the chains carry no data and their pins get a tenth of a clk_core cycle outside.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.0941]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0941]
 load_ff = 10
 
 [[timing.port]]

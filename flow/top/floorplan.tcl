@@ -37,7 +37,8 @@ proc microns {dbu} {
 
 # OUTLINE
 # Lanes in a row along the north with 6 um channels, 6 um margins west and east of the row and 4 um north of it.
-# The capture bay holds three upright 256x128 with 4 um halos east of the row, and the strip under the lanes is 50 um.
+# The capture bay holds three upright 256x128 with 4 um halos east of the row, and the strip under the lanes is 80 um,
+# since the lanes leave the top only M7 above them and every horizontal wire of the top runs in the strip.
 set lanes [instances_of aeq_lane]
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
