@@ -238,3 +238,23 @@ Not run or not checked
 The picture ``aeq_lane_routed.png`` (``make runs/aeq_lane_routed.png``) shows
 the wiring on M4 to M6 of this run, with the 642 south pins along the bottom
 edge.
+
+
+Signed off
+----------
+
+The gate simulation's two failing runs traced to the bench: it took the
+release edge as the first ``sym_valid`` less six edges, which is wrong when
+the beat after the release is not valid, and the power-up state moves the
+release edge within its window of 18 to 21 edges. RTL runs from the same
+random starts failed alike. The bench now drives valid beats from the reset
+pin's release until its model is synced and proves the edge it takes (commit
+6f63ddd). The crossings were listed with their schemes and the three core
+clocks declared related.
+
+``signoff run signoff/aeq_lane.toml --record`` at commit 2edf33a, on the same
+lane database::
+
+    SIGNOFF PASS aeq_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The figures are in ``runs/signoff.csv``.

@@ -72,3 +72,51 @@ input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.423]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clocking.u_core_reset_sync.first_stage", "u_clocking.u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through a two-flop reset synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_clocking.u_ring_reset_sync.first_stage", "u_clocking.u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the ring reset pin is asserted asynchronously and released through a two-flop reset synchronizer on clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_frame.request_toggle", "u_ring_node.u_frame.ring_side_hold", "u_ring_node.u_core_port.acknowledge_toggle", "u_ring_node.u_core_port.core_side_hold"]
+reason = "toggle handshake of ring node 0: the request, the acknowledge and each half's hold enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.core_reset_n"]
+to = ["u_ring_node.u_frame.u_sync_core_reset.first_stage"]
+reason = "the core reset enters the ring side of node 0 through a plain two-flop data synchronizer, which the ring half reads as a hold request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.ring_reset_n"]
+to = ["u_ring_node.u_core_port.u_sync_ring_reset.first_stage"]
+reason = "the ring reset enters the core side of node 0 through a plain two-flop data synchronizer, which the core half reads as a hold request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clocking.core_reset_n", "u_clocking.ring_reset_n"]
+to = ["u_lane_*.rst_core_n", "u_lane_*.rst_ring_n"]
+reason = "each lane takes the registered reset of its own domain there and crosses it to its other domain through its own two-flop synchronizer, which the lane's own crossings check covers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_frame.request_address", "u_ring_node.u_frame.request_write", "u_ring_node.u_frame.request_data"]
+reason = "held by the ring half from the request toggle until the acknowledge returns; the core half takes them when its synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core_port.response_read_data", "u_ring_node.u_core_port.response_error"]
+reason = "held by the core half from the acknowledge toggle until the next request; the ring half takes them when its synchronized acknowledge changes"

@@ -18,15 +18,16 @@ is frozen at commit 783aed2 (specification, section "RTL freeze").
 
 ## Targets and results
 
-The design is not signed off. The lane has reached GDS and a full sign-off
-run in both modes, which ends OPEN (gate simulation and the record listed in
-`signoff/pending`). The top has been placed and given its clock trees; its
-first global routing stopped on congestion, so the top has no GDS and no
-sign-off run yet.
+The design is not signed off. The lane is: its full sign-off run in both
+modes at commit 2edf33a ends SIGNOFF PASS (26 checks passed, the figures
+recorded in `runs/signoff.csv`). The top has been placed and given its clock
+trees; its global routing stops on congestion over the lanes, so the top has
+no GDS and no full sign-off run yet. Its early sign-off (placement,
+constraints, exceptions) and its crossings check pass.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| symbols per clk_core cycle | 4 | 4.00 | bench `workload`, lane sign-off run at 7b47cbd |
+| symbols per clk_core cycle | 4 | 4.00 | bench `workload`, lane sign-off run at 2edf33a |
 | tap loop | 18 clk_core cycles | 13 | bench `tap_loop` |
 | matrix loop | 10 clk_div4 cycles | 7.5 | bench `matrix_loop` |
 | divider phase over every reset | pass | pass | `make divider-phase` |
@@ -58,8 +59,9 @@ Closed:
   a bad input
 - the lane from synthesis to GDS with its own clock trees, routing, fill and
   views (LEF, Liberty for SS, TT and FF each in a session of its own, SPEF,
-  netlist, GDS, SDC), and a full sign-off run in both modes with every check
-  but gate simulation and the record passing, crossings included
+  netlist, GDS, SDC), signed off in both modes (SIGNOFF PASS); its gate
+  simulation first failed from random power-up states, which traced to the
+  bench's sync to the release edge, since fixed in the bench
 - top placement within 5% of every period, and the top's clock structure as
   a script (trunk, hub, matched gates, lane branches, register trees, SRAM
   clock pins on leaves, balance to the lanes' latency)
@@ -81,11 +83,6 @@ Open:
   operand-sized multipliers at 70,619) missed it; the twelve K·eᴴ products
   that must close in one clk_div4 cycle set the floor (specification,
   section "Size").
-- Lane gate simulation: runs `capture` and `ring_nodes` fail from three of
-  four random power-up states. The bench takes the release edge as the first
-  `sym_valid` less six edges, which is wrong when the beat after the release
-  is not valid; the RTL is not at fault (pure RTL runs from the same starts
-  fail alike).
 - The lock criterion: with the default threshold a 45-degree mixed input
   already counts as good.
 - The sequencer's record of reset edges has no reset, so at power-up the
