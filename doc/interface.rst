@@ -95,7 +95,7 @@ Top ports
      - 32
      - clk_core or clk_ring
      - west
-     - scan chains, lane k on bits 6k+5..6k, the top's own on 31..24
+     - scan chains, lane k on bits 6k+5..6k, the top's own on 31..24; bits 6k+5 and 31 shift on clk_ring, the rest on clk_core
 
 ``smp_valid`` has no ready: a valid beat is always taken, except while the
 core is in reset, when ``smp_valid`` is ignored. ``sym_data`` carries a result
@@ -193,7 +193,7 @@ Lane ports
      - in, out
      - 6
      - clk_core or clk_ring
-     - the lane's chains
+     - the lane's chains, bits 4..0 on clk_core and bit 5 on clk_ring
 
 The lane's two resets are registered synchronous resets made in the top. The
 lane takes ``rst_core_n`` into its clk_div2 and clk_div4 logic through one

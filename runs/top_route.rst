@@ -61,11 +61,66 @@ They are the strip's own nets (repair and hold buffers, the gradient, tap and
 NPCA buses, the capture data to the east bay) spilling out of a strip that is
 too full: 81,000 instances of the top in a 50 um strip beside two SRAMs.
 
-What follows (run in progress when this was written):
-
-- The strip is raised to 80 um (die 488.4 x 170.7 um, about 2.9:1).
-- The hub cells are fixed at the hub before global placement
-  (``flow/top/hub.tcl``), so their logic is placed beside them.
-
 Not run on this database: detailed routing, GDS, sign-off, flat timing and
 the clock report.
+
+
+Second attempt: 80 um strip, hub fixed before placement
+-------------------------------------------------------
+
+The strip was raised to 80 um (die 488.4 x 170.7 um) and the hub cells were
+fixed at the hub before global placement (commit e8fd934), from the same
+synthesis and lane views.
+
+.. list-table:: Setup at SS and hold at FF, ps
+   :header-rows: 1
+
+   * - stage
+     - clk_core
+     - clk_div2
+     - clk_div4
+     - hold
+   * - placement (20.4% of the free area)
+     - +10.5
+     - +68.6
+     - +111.8
+     - not run
+   * - clock tree and setup repair
+     - +0.5
+     - +53.1
+     - +65.8
+     - not run
+   * - hold repair, FF alone
+     -
+     -
+     -
+     - +9.4
+
+Every clock met setup and hold after the tree. The balance left each clock
+within 15 ps of the lanes' latency::
+
+    cts: clk_core gap 134.2 ps before, 9.6 ps after 5 balance buffers
+    cts: clk_div2 gap 119.1 ps before, 14.5 ps after 4 balance buffers
+    cts: clk_div4 gap 102.2 ps before, -1.7 ps after 4 balance buffers
+    cts: clk_ring gap 30.1 ps before, -7.4 ps after 1 balance buffers
+
+Global routing stopped the same way::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (454, 138) usage=65457 limit=3300
+
+Of 18,000 congestion markers, 15,688 again lie over the lanes, although the
+strip is now at 21% of its free area. The stop is at gcell (454, 138), about
+1.5 um under lane 2's south pins, and the markers over the lanes come in
+steps of 100 per net on edges of no capacity. So the strip's fill was not
+the cause. The likely cause, not yet tested, is the lanes' abstract: it
+blocks M1 to M6 over the whole outline, the pins included, so the top's nets
+to the lanes' 500 south pins have no legal way onto them. The next step is
+an abstract whose blockage stops short of the pin edges, with a matching
+keep-out band in the lane's own routing, so that the top can reach the pins
+and nothing of the lane lies under the band. A trial that tried to shrink
+the blockage in the top's database left the old shapes in place and showed
+nothing.
+
+Not run: detailed routing, GDS and every sign-off check after placement. The
+top's crossings check passes on the netlist after its clock tree (run with
+``--only crossings``), and its early sign-off passes on the placed database.
