@@ -40,8 +40,11 @@ run recorded in ``runs/``.
      - high
      - All three clocks leave the hub through identical clock gates, the
        clk_core gate with a registered enable. Each lane balances its divided
-       trees to its clk_core tree. LVT BUFx12 trees on M5 and M6.
-     - flat timing and the skew and insertion script (not built yet)
+       trees to its clk_core tree. LVT BUFx12 trees on M5 and M6. The top
+       balances each clock to the lanes' latency with delay buffers.
+     - the lane's sign-off run (divided trees within 9 ps of clk_core, skew
+       20.6 ps); the clock report on flat timing (``make clock-report``),
+       not run yet because the top is not routed
    * - R4
      - Clearing the divider counter on the first reset edge can shorten a
        clk_div4 cycle while the div4 logic and the matrix snapshot SRAM are
