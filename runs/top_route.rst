@@ -124,3 +124,28 @@ nothing.
 Not run: detailed routing, GDS and every sign-off check after placement. The
 top's crossings check passes on the netlist after its clock tree (run with
 ``--only crossings``), and its early sign-off passes on the placed database.
+
+
+Third attempt: lane abstract blocking the core only
+---------------------------------------------------
+
+To test the abstract as the cause, a scratch run wrote the lane's LEF with
+the blockage over the core only and the shapes between core and die edge
+bloated by one spacing (``write_abstract_lef -bloat_factor 1``), and took the
+top again from its floorplan (same RTL, 80 um strip). Placement, the clock
+tree and hold repair came out as before (clk_core +1.3, clk_div2 +25.2,
+clk_div4 +9.1 ps after the tree, hold +11.0 ps at FF), and global routing
+stopped the same way::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (478, 137) usage=65445 limit=3300
+
+So the blockage over the pins was not the cause, and the abstract change was
+not kept. The stop is again 2 um under lane 2's south edge. That edge carries
+642 of the lane's pins at a pitch of 0.144 um (four to each gcell column):
+224 ``grad_data``, 128 ``tap_data``, 72 ``npca_data``, 64 ``mtx_data``, 48
+each of ``smp_data`` and ``cap_smp_data``, 32 ``cap_sym_data`` and the
+rest. A usage of 65,445 on one edge is close to the 16-bit limit, which
+points at the router's count wrapping below zero rather than at real demand
+there. Open questions for the next run: route the top's nets to one lane
+alone to find the nets that drive the count, give the south pins a wider
+pitch on two layers, and check the gcell size against the pin pitch.
