@@ -149,3 +149,20 @@ points at the router's count wrapping below zero rather than at real demand
 there. Open questions for the next run: route the top's nets to one lane
 alone to find the nets that drive the count, give the south pins a wider
 pitch on two layers, and check the gcell size against the pin pitch.
+
+
+The trunk rule
+--------------
+
+In a scratch global route of the same database with the clock trunks' rule
+taken off (48 nets), the router passed the stage where every earlier run had
+stopped and went on into its overflow iterations. Each earlier stop lay on
+the path of a rule-bearing net: the branch from a pair buffer to the lane
+buffers, which runs on M6 two um under a lane's south pins. The top's rule
+had double width as well as double spacing, and the kit forbids even
+multiples of the minimum width on M5 and M6. The top now uses the lane's
+rule, double spacing at the minimum width.
+
+The scratch route was still in its overflow iterations at the end of this
+session, at about one a minute, so the top's congestion over the lanes is
+not settled by it; its figures are not recorded.

@@ -190,7 +190,9 @@ set tree_nets [lmap net [dict values $clock_roots] {$net getName}]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load
-create_ndr -name clock_trunk -spacing {M5 0.072 M6 0.096} -width {M5 0.048 M6 0.064}
+# Double spacing at the minimum width, as in the lane: the kit forbids even multiples of the minimum width on M5 and M6,
+# and global routing with double-width trunks stopped on GRT-0228 under the lanes' south pins.
+create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.064} -width {M5 0.024 M6 0.032}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
