@@ -511,7 +511,9 @@ together. From the hub each clock fans out to the four lanes' clock pins and
 to the strip. Each lane balances its clk_div2 and clk_div4 trees to its
 clk_core tree, within 30 ps at its pins, and the top balances each clock to
 the latency that the lane's timing view gives. Trees use LVT buffers of the
-BUFx12 class on M5 and M6 with a non-default rule.
+BUFx12 class on M5 and M6, and their trunks a non-default rule of double
+spacing at the minimum width, since the kit forbids even multiples of the
+minimum width on those layers.
 
 The top's clock script builds this structure in steps:
 

@@ -42,8 +42,9 @@ constraints, exceptions) and its crossings check pass.
 | lane insertion (lane share) | 200 ps | 167 ps clk_core at SS | lane sign-off run |
 | lane static IR drop | 1% | 0.31% | lane sign-off run |
 | lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off run |
-| SLVT share | at most 25% | lane 21.8% final, top 16.2% placed | lane sign-off run, `runs/top_place.rst` |
-| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | +37 / −69 / +96 ps | `runs/top_place.rst`, commit 783aed2 |
+| SLVT share | at most 25% | lane 21.8% final, top 16.4% placed | lane sign-off run, `runs/top_place.rst` |
+| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | +37 / −69 / +96 ps (50 um strip), +10.5 / +68.6 / +111.8 ps (80 um strip) | `runs/top_place.rst` at 783aed2, `runs/top_route.rst` at e8fd934 |
+| top WNS after its clock tree and hold repair | met | setup +0.5 / +53.1 / +65.8 ps, hold +9.4 ps at FF (placement parasitics) | `runs/top_route.rst` at e8fd934 |
 | top setup and hold, skew 100 ps, insertion 595 / 714 ps, IR 2%, DRC, LVS | met | not run: top not routed | `runs/top_route.rst` |
 | flat timing across the hierarchy | met | not run: needs the routed top | |
 | scan shift through every chain | pass | pass: lane final netlist (6 chains, 2,117 flops), top after its clock tree with the four lanes (32 chains, 2,412 flops of its own) | `sim/scan_shift/run.sh` at 7b47cbd |
@@ -69,14 +70,19 @@ Closed:
 
 Open:
 
-- The top's routing. Its strip of 50 um could not hold 81,000 instances and
-  their wiring, and the lanes leave only M7 above them; global routing
-  stopped with `GRT-0228`. A strip of 80 um and a hub fixed before placement
-  are the next run (`runs/top_route.rst`). The top's GDS, sign-off run, flat
-  timing and clock report follow from it.
-- The top's hold after its clock tree: −179.7 ps at FF after 881 hold
-  buffers, and a reset synchronizer path at −601.6 ps that the hub move
-  caused (`runs/top_route.rst`).
+- The top's routing. Global routing stopped with `GRT-0228` in three runs
+  (50 and 80 um strips, and a lane abstract that blocks only the core), each
+  time on the path of a clock branch whose rule doubled the width, which the
+  kit forbids on M5 and M6. The rule is now the lane's (double spacing at the
+  minimum width); a scratch route without it passed that stage but was still
+  removing overflow over the lanes at the end of the session
+  (`runs/top_route.rst`). The top's GDS, sign-off run, flat timing and clock
+  report follow from it.
+- On the 80 um strip with the hub fixed before placement, the top meets setup
+  after its clock tree (clk_core +0.5 ps) and hold after its hold repair
+  (+9.4 ps at FF), on placement parasitics; on the 50 um strip hold had
+  stayed at −179.7 ps and a reset synchronizer path at −601.6 ps
+  (`runs/top_route.rst`).
 - The top's size: 70,619 cells against the limit of 51,000 (34,000 planned
   times 1.5). Three attempts (a multiplier set for each RLS stage at 86,959
   cells, 19 shared multipliers at 78,805, P written over three edges on
