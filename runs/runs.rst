@@ -136,6 +136,43 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      -
      - ``top_route.rst``
 
+   * - top, 80 um strip, hub fixed before placement, commit e8fd934
+     - placement
+     - clk_core +10.5, clk_div2 +68.6, clk_div4 +111.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - die 488.4 x 170.7 um, 21.1% of the free area, SLVT 16.4%
+     - ``top_route.rst``
+   * - same
+     - clock tree and hold repair
+     - clk_core +0.5, clk_div2 +53.1, clk_div4 +65.8
+     - 0
+     - +9.4
+     - not run
+     - not run
+     -
+     - ``top_route.rst``
+   * - same
+     - global route
+     -
+     -
+     -
+     - stopped, ``GRT-0228``; 15,688 of 18,000 markers over the lanes
+     - not run
+     -
+     - ``top_route.rst``
+   * - same, lane abstract blocking the core only (scratch)
+     - global route
+     -
+     -
+     -
+     - stopped, ``GRT-0228``
+     - not run
+     -
+     - ``top_route.rst``
+
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
 (the third top run) and ``aeq_lane_routed.png`` (the routed lane above, wiring
 on M4 to M6) are made by ``make pictures``.
