@@ -21,8 +21,8 @@ is frozen at commit 783aed2 (specification, section "RTL freeze").
 The design is not signed off. The lane is: its full sign-off run in both
 modes at commit 2edf33a ends SIGNOFF PASS (26 checks passed, the figures
 recorded in `runs/signoff.csv`). The top has been placed and given its clock
-trees; its global routing stops on congestion over the lanes, so the top has
-no GDS and no full sign-off run yet. Its early sign-off (placement,
+trees; its global routing has stopped in every run so far (`GRT-0228`), so
+the top has no GDS and no full sign-off run yet. Its early sign-off (placement,
 constraints, exceptions) and its crossings check pass.
 
 | target | limit | measured | run |
