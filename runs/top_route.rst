@@ -163,6 +163,8 @@ had double width as well as double spacing, and the kit forbids even
 multiples of the minimum width on M5 and M6. The top now uses the lane's
 rule, double spacing at the minimum width.
 
-The scratch route was still in its overflow iterations at the end of this
-session, at about one a minute, so the top's congestion over the lanes is
-not settled by it; its figures are not recorded.
+A run of the flow with the new rule (clock tree, hold repair and global
+route on the database of the third attempt) also passed that stage. Both
+routes were still in their overflow iterations at the end of this session,
+at about one a minute, so the top's congestion over the lanes is not settled
+and no figures of theirs are recorded.
