@@ -150,18 +150,36 @@ proc scan_successor {net port_name} {
   return {}
 }
 
-# A flop whose D comes straight from a port or from a flop of the other clock family may be a synchronizer's first stage.
-proc may_be_first_stage {inst ring_net} {
-  set family [expr {[[$inst findITerm CLK] getNet] eq $ring_net}]
-  set net [[$inst findITerm D] getNet]
+# The source of a net behind buffers and inverters: "port", a flop, or "" for logic.
+proc net_source {net} {
   if {[llength [$net getBTerms]] > 0} {
-    return 1
+    return port
   }
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [$driver findITerm CLK] ne "NULL" && ![[$driver getMaster] isBlock]} {
-      return [expr {([[$driver findITerm CLK] getNet] eq $ring_net) != $family}]
+    if {![$iterm isOutputSignal] || [[$driver getMaster] isBlock]} {
+      continue
     }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    if {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return [net_source [[$driver findITerm A] getNet]]
+    }
+  }
+  return ""
+}
+
+# A flop whose D comes from a port or from a flop of the other clock family, through buffers and inverters at most,
+# may be a synchronizer's first stage.
+proc may_be_first_stage {inst ring_net} {
+  set family [expr {[[$inst findITerm CLK] getNet] eq $ring_net}]
+  set source [net_source [[$inst findITerm D] getNet]]
+  if {$source eq "port"} {
+    return 1
+  }
+  if {$source ne ""} {
+    return [expr {([[$source findITerm CLK] getNet] eq $ring_net) != $family}]
   }
   return 0
 }

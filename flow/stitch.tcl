@@ -10,11 +10,10 @@ proc clock_family {inst} {
   return core
 }
 
-# A flop whose D comes straight from a port or from a flop of the other family may be a synchronizer's first stage.
-proc may_be_first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
+# The source of a net behind buffers and inverters: "port", a flop, or "" for logic.
+proc net_source {net} {
   if {[llength [$net getBTerms]] > 0} {
-    return 1
+    return port
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -22,8 +21,24 @@ proc may_be_first_stage {inst} {
     }
     set driver [$iterm getInst]
     if {[[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL"} {
-      return [expr {[clock_family $driver] ne [clock_family $inst]}]
+      return $driver
     }
+    if {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return [net_source [[$driver findITerm A] getNet]]
+    }
+  }
+  return ""
+}
+
+# A flop whose D comes from a port or from a flop of the other family, through buffers and inverters at most, may be a
+# synchronizer's first stage. Synthesis can leave an inverter in front of one, where a toggle is kept inverted.
+proc may_be_first_stage {inst} {
+  set source [net_source [[$inst findITerm D] getNet]]
+  if {$source eq "port"} {
+    return 1
+  }
+  if {$source ne ""} {
+    return [expr {[clock_family $source] ne [clock_family $inst]}]
   }
   return 0
 }
