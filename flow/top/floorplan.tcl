@@ -94,17 +94,21 @@ foreach sram $capture_srams {
   incr index
 }
 
-# The snapshot SRAMs face west toward the tap update and RLS logic under lanes 1 and 2, with a logic channel between them.
+# The matrix snapshot SRAM faces west toward the RLS logic under lanes 1 and 2.
 set row_centre [expr {$margin + 2 * $lane_pitch - $channel / 2}]
 set tap_snapshot [lindex [instances_of fakeram7_64x256] 0]
 set matrix_snapshot [lindex [instances_of fakeram7_128x64] 0]
 set matrix_width [microns [[$matrix_snapshot getMaster] getWidth]]
-place_upright $tap_snapshot [expr {$row_centre + 10}] $core_margin R0
 place_upright $matrix_snapshot [expr {$row_centre - 10 - $matrix_width}] $core_margin R0
+
+# The tap snapshot SRAM blocks M1 to M4 over 47 of the strip's 80 um, so at the middle of the die it left the busiest
+# crossing of the strip only M6 for over half its height. It stands at the west end instead, where few nets cross,
+# mirrored so that its pins face east toward the tap update, and clear of the clk_core pin in the corner.
+place_upright $tap_snapshot [expr {$margin + 8.0}] $core_margin MY
 
 # KEEP-OUTS
 # A hard blockage of one halo around each SRAM keeps cells off its pin edge. The rows are split at the same halo, so that no row end and its end cap lies inside a blockage.
-# The lanes keep only a small halo, so that the channels and the north margin keep their rows for the top's buffers.
+# The lanes keep only a small halo, so that the north margin keeps its rows for the symbol port buffers.
 proc split_rows {left bottom right top} {
   global block
   foreach row [$block getRows] {
@@ -138,6 +142,15 @@ foreach sram [concat $capture_srams [list $tap_snapshot $matrix_snapshot]] {
     [expr {max([$core yMin], [$box yMin] - $halo_dbu)}] \
     [expr {min([$core xMax], [$box xMax] + $halo_dbu)}] \
     [expr {min([$core yMax], [$box yMax] + $halo_dbu)}]]
+  odb::dbBlockage_create $block {*}$keep_out
+  split_rows {*}$keep_out
+}
+
+# Above the lanes the top has only M7, which runs north-south, so a cell in a channel could reach the strip or the next
+# channel only by a wire across a lane. The channels lose their rows and get a hard blockage up to the north core edge.
+set lane_boxes [lsort -index 0 -integer [lmap lane $lanes {set box [$lane getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]
+for {set index 1} {$index < [llength $lane_boxes]} {incr index} {
+  set keep_out [list [lindex $lane_boxes $index-1 2] [lindex $lane_boxes $index 1] [lindex $lane_boxes $index 0] [$core yMax]]
   odb::dbBlockage_create $block {*}$keep_out
   split_rows {*}$keep_out
 }

@@ -42,8 +42,19 @@ foreach inst [$block getInsts] {
 }
 set density [expr {min(0.9, [cell_area] / $free_area + 0.08)}]
 puts [format "place: %.1f%% of the free area before placement, density %.2f" [expr {100 * [cell_area] / $free_area}] $density]
+# The north margin is kept for the symbol port buffers, so it is blocked until the logic is placed.
+set lane_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMax] : 0}}]]
+set north_keep_out [odb::dbBlockage_create $block [$core xMin] $lane_top [$core xMax] [$core yMax]]
 # Each timing reweight runs a virtual repair over some 90,000 cells, so the top takes two of them, not the default six.
 global_placement -density $density -timing_driven -routability_driven -timing_driven_net_reweight_overflow {64 29}
+set margin_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getBBox] yMin] >= $lane_top && [$inst getPlacementStatus] eq "PLACED"} {
+    incr margin_cells
+  }
+}
+puts "place: $margin_cells cells in the north margin after global placement"
+odb::dbBlockage_destroy $north_keep_out
 
 # SCAN CHAINS
 # Chains by clock family, each family's chains on the scan port indices listed.
@@ -58,8 +69,15 @@ foreach name {scan_en test_mode} {
   insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_input_buffer -net_name ${name}_buffered
 }
 repair_design
+# The hub cells were put on the rows without regard to the tap cells, so the legalizer may move them by a few sites.
+foreach inst $hub_cells {
+  $inst setPlacementStatus PLACED
+}
 # Repair buffers on nets that cross a lane can land over it, up to half a lane from the nearest row, so the legalizer may move cells 60 um.
 detailed_placement -max_displacement {60 60}
+foreach inst $hub_cells {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # TIMING
