@@ -43,3 +43,27 @@ A top copy with the tap snapshot SRAM turned to R90::
 
 The chain count at the top covers its own flops; the lanes' chains are
 checked in the lane's database.
+
+Synchronizer behind an inverter
+-------------------------------
+
+A top placement with the tap snapshot SRAM at the west end (commit 1df5137,
+first try) ended chain 31 on ``u_ring_node.u_frame.u_sync_acknowledge.first_stage``,
+and both the stitching and this check let it pass. Synthesis keeps the
+acknowledge toggle inverted, so that flop's D comes from a clk_core flop
+through an inverter, and both rules looked only at the direct driver. Both now
+follow buffers and inverters back to a port or a flop (commit afe89d2).
+
+On the new top placement, with chain 31 ending on ``request_data[3]``::
+
+    ok   chains hold all 2412 scan flops
+    floorplan check: aeq_top passes
+
+On a copy of it made by ``tests/cases/chain_end_on_synchronizer.tcl``, which
+feeds the last flop of chain 31 from the acknowledge toggle::
+
+    FAIL chain 31 ends on u_ring_node.u_frame.request_data\[3\]$_DFFE_PP_, which may be a synchronizer's first stage
+    floorplan check: 1 failures in aeq_top
+
+The placed lane's chains pass the new rule unchanged, so its stitching is the
+same as before.
