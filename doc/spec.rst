@@ -487,15 +487,25 @@ east end of the die, and the snapshot SRAMs stand in the strip.
   the die 97.96 x 86.67 um. The routed lane from this outline holds 59.0% of
   its core. The first estimate was 26,000 cells at 0.15 um² (6,700 um²,
   about 87 x 77 um).
-- Strip: 80 um tall under the lanes, holding the 64x256 (33.25 x 46.8 um) and
-  the 128x64 (16.72 x 21.6 um) upright at the centre with their pins facing
-  west toward the RLS and tap update logic, and the top's logic in the band
+- Strip: 80 um tall under the lanes. The 128x64 (16.72 x 21.6 um) stands
+  upright near the centre with its pins facing west toward the RLS logic, and
+  the 64x256 (33.25 x 46.8 um) stands at the west end, mirrored (MY) so that
+  its pins face east toward the tap update. The top's logic fills the band
   beside them: ring, resets and test control at the west end, tap update and
   RLS-NPCA under lanes 1 and 2. The lanes leave the top only M7 above them,
-  so every horizontal wire of the top runs in the strip, the channels or the
-  north margin. A strip of 50 um could not route the top's 80,000 instances
-  (17,366 of 19,980 congestion markers of its global route lay over the
-  lanes).
+  which runs north-south, so every horizontal wire of the top runs in the
+  strip. A strip of 50 um could not route the top's 80,000 instances (17,366
+  of 19,980 congestion markers of its global route lay over the lanes).
+- Channels and north margin: the channels have no rows and carry a hard
+  blockage up to the north core edge, since a cell there could reach the
+  strip or the next channel only by a wire across a lane. The north margin is
+  blocked while the logic is placed, so that it holds only the symbol port
+  buffers. With cells allowed there, 7,561 of 11,544 units of horizontal
+  overflow lay over the lanes (``runs/top_route.rst``, fourth attempt).
+- Tap snapshot SRAM: at the centre it blocked M1 to M4 over 47 of the strip's
+  80 um in the column that about 2,100 nets cross, and left only M6 there
+  (3,953 units of overflow). At the west end about 500 nets cross, and its
+  buses run 100 to 250 um to the tap update on the clk_div2 clock.
 - Capture bay: the three 256x128 (16.72 x 84 um) upright side by side east of
   lane 3, 4 um halos, pins facing west toward the capture registers.
 - Die: 6 + 3 x 104.06 + 97.96 + 6 + 66.2 = 488.4 um wide (lane pitch on the
@@ -521,8 +531,7 @@ The top's clock script builds this structure in steps:
   and the reset sequencer, which are all the cells clocked straight from the
   pin) are fixed together at the free point of the strip nearest the middle
   of the die before global placement, so that their logic is placed beside
-  them. The tap snapshot SRAM stands under the middle, so the hub is just
-  east of it.
+  them.
 - The trunk is a chain of LVT BUFx12f, one every 100 um, which rises along the
   west end to the hub's height and then runs east, clear of the SRAMs.
 - The three gates are the same LVT ICGx4, so that the clocks leave the hub

@@ -168,3 +168,87 @@ route on the database of the third attempt) also passed that stage. Both
 routes were still in their overflow iterations at the end of this session,
 at about one a minute, so the top's congestion over the lanes is not settled
 and no figures of theirs are recorded.
+
+
+Fourth attempt: channels cleared, tap snapshot SRAM at the west end
+--------------------------------------------------------------------
+
+A short global route (three overflow iterations, trunk rule off) of the third
+attempt's database gave the congestion map that the earlier stops had hidden::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              893167        409554           45.85%             3 /  0 / 12287
+    M4             1314421        545357           41.49%             4 /  1 / 8813
+    M6              936957        380627           40.62%             5 /  0 / 3902
+    Total          6831996       2020626           29.58%            14 /  8 / 25389
+
+Usage was under a third, so the overflow was local, and it had two causes.
+
+- 7,561 of the horizontal overflow lay over the lanes, on edges of no
+  capacity. It came from about 100 nets whose cells stood in the lane
+  channels, the west margin or the north margin at the same height, such as a
+  repair buffer in the channel west of lane 1 driving one in the channel east
+  of it (``place14769`` at 107.7, 126.9 um to ``place14770`` at 210.3,
+  126.6 um). Global placement and repair had put 314 logic cells and 201
+  repair buffers in the channels, where the top has only M7 above the
+  neighbouring lanes.
+- 3,953 lay in the column of the tap snapshot SRAM (x 221 to 254 um). The
+  SRAM blocks M1 to M4 over 47 of the strip's 80 um, so the busiest crossing
+  of the strip (about 2,100 nets span x = 220 um) had only M6 over more than
+  half its height.
+
+Fixes (commit 1df5137): the channels lose their rows and get a hard blockage
+up to the north core edge; the north margin is blocked during global
+placement, so that it takes only the symbol port buffers; and the tap
+snapshot SRAM stands at the west end, mirrored so that its pins face east,
+where about 500 nets cross the strip. The hub cells may now move a few sites
+in legalization, since at the new hub one overlapped a tap cell (DPL-0033 in
+the first try).
+
+Global route of the new placement, before the clock tree (20 overflow
+iterations, ``-allow_congestion`` so that the figures are printed)::
+
+    Total          6837737       2104818           30.78%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1384954 um
+
+A second placement with the target density raised from 0.28 to 0.40 routed
+without overflow as well, with 18% less wire (1,137,700 um), but its setup
+after placement was worse (clk_core −124.6 ps, clk_div2 −87.0 ps, against
+−100.6 and −46.2 ps), so the flow keeps the lower density.
+
+.. list-table:: Top timing on the new floorplan, ps
+   :header-rows: 1
+
+   * - stage
+     - clk_core
+     - clk_div2
+     - clk_div4
+     - hold at FF
+   * - placement
+     - −100.6
+     - −46.2
+     - +141.8
+     - not run
+   * - clock tree and setup repair, SS
+     - +6.2
+     - +16.4
+     - +94.2
+     - not run
+   * - hold repair, FF alone
+     -
+     -
+     -
+     - +12.4
+
+Placement's worst paths run from the ring node's core-side address registers
+to the register read data and the tap snapshot read data, across the strip.
+Setup repair after the tree closed them. The balance left each clock within
+12 ps of the lanes' latency::
+
+    cts: clk_core gap 127.0 ps before, 3.2 ps after 5 balance buffers
+    cts: clk_div2 gap 140.2 ps before, 11.5 ps after 5 balance buffers
+    cts: clk_div4 gap 100.5 ps before, -2.6 ps after 4 balance buffers
+    cts: clk_ring gap 63.2 ps before, 1.5 ps after 2 balance buffers
+
+The lane views used here come from the lane database that was signed off;
+its floorplan script has since gained only the planned-area property.
