@@ -361,6 +361,9 @@ report_clock_latency -include_internal_latency > $build/reports/cts_latency.rpt
 write_db $build/cts_tree.odb
 
 # REPAIR
+# Placement repaired under the functional constraints, which hold scan_en constant, so its net to 2,417 scan flops is
+# buffered here, where the flow's constraints leave it free.
+repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose

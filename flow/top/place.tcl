@@ -62,6 +62,9 @@ set chain_plan [dict create core {24 25 26 27 28 29 30} ring {31}]
 source flow/stitch.tcl
 
 # REPAIR
+# Synthesis hangs loads across the die on one tie cell, so each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 # buffer_ports leaves out inputs under case analysis, so scan_en and test_mode get their buffers by hand.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
