@@ -26,7 +26,12 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top_layer 0.15
 file mkdir $build/reports
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+# A level may stop its overflow iterations early and leave the rest to the detailed router (ROUTE_OVERFLOW_ITERATIONS).
+set overflow_options {-congestion_iterations 50}
+if {[info exists ::env(ROUTE_OVERFLOW_ITERATIONS)]} {
+  set overflow_options [list -congestion_iterations $::env(ROUTE_OVERFLOW_ITERATIONS) -allow_congestion]
+}
+global_route {*}$overflow_options -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route" $corners
 
@@ -39,7 +44,7 @@ if {"ff" in $corners} {
   repair_timing -setup
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental {*}[lrange $overflow_options 2 end] -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_slack "global route, repaired" $corners
 puts [format "route: global route and repair %d s" [expr {[clock seconds] - $start}]]

@@ -172,7 +172,61 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - not run
      -
      - ``top_route.rst``
+   * - same database, trunk rule off (scratch)
+     - global route, 3 iterations
+     -
+     -
+     -
+     - 25,389 (7,561 over the lanes, 3,953 at the tap snapshot SRAM)
+     - not run
+     -
+     - ``top_route.rst``
+   * - top, channels cleared, tap snapshot SRAM at the west end, commit 1df5137
+     - placement
+     - clk_core −100.6, clk_div2 −46.2, clk_div4 +141.8
+     - −1,706
+     - not run
+     - 0 after 20 iterations (placed database, no tree)
+     - not run
+     - 78,299 instances, 21.0% of the free area, SLVT 16.8%
+     - ``top_route.rst``
+   * - same, target density 0.40 (scratch)
+     - placement
+     - clk_core −124.6, clk_div2 −87.0, clk_div4 +176.0
+     - −2,686
+     - not run
+     - 0 after 20 iterations, 18% less wire
+     - not run
+     - 77,031 instances
+     - ``top_route.rst``
+   * - same as 1df5137
+     - clock tree and hold repair
+     - clk_core +6.2, clk_div2 +16.4, clk_div4 +94.2
+     - 0
+     - +12.4
+     - not run
+     - not run
+     - 2,049 hold buffers
+     - ``top_route.rst``
+   * - same, stale scratch lane abstract in the build
+     - global route and repair
+     - −68.2 after repair (−659.3 before)
+     - −114.7
+     - not run
+     - 0 after 37 iterations
+     - ``DRT-0073`` at pin access
+     -
+     - ``top_route.rst``
+   * - same, lane blockage made the full outline
+     - global route
+     -
+     -
+     -
+     - 135 after 50 iterations (M6 beside the SRAM pin edges), ``GRT-0116``
+     - not run
+     -
+     - ``top_route.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
-(the third top run) and ``aeq_lane_routed.png`` (the routed lane above, wiring
+(the top placement of commit 1df5137) and ``aeq_lane_routed.png`` (the routed lane above, wiring
 on M4 to M6) are made by ``make pictures``.

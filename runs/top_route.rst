@@ -252,3 +252,37 @@ Setup repair after the tree closed them. The balance left each clock within
 
 The lane views used here come from the lane database that was signed off;
 its floorplan script has since gained only the planned-area property.
+
+The first detailed route of this database stopped at pin access::
+
+    [ERROR DRT-0073] No access point for u_lane_0/cap_sym_data[17] (aeq_lane).
+
+The build folder had kept the lane abstract of the third attempt's scratch
+run (its shapes bloated by one spacing between core and die edge), since the
+abstract's signature had been renewed by hand when the lane was taken over
+from the signed-off build. A harness with the lane alone and seven of its
+south pins wired to ports showed the cause: with that abstract
+``cap_sym_data[17]``, ``cap_sym_data[18]`` and ``grad_data[0]`` have no access
+point, and with the flow's abstract (``flow/lane/abstract.tcl``, a blockage
+over the whole outline on M1 to M6) all seven route with no DRC marker.
+
+A detailed route of the same global route with the lane master's blockage
+made the full outline passed pin access but reached 114,217 violations at
+60% of its first pass (22 GB). The scratch abstract blocked only the lanes'
+cores, so global routing had used the band of 1.08 um inside each lane's
+edge, which the real abstract blocks. That run was stopped, and the route
+stage was run again from the hold-repaired database with the full-outline
+blockage added to the lane master.
+
+With the full-outline blockage, global routing ended after its 50 overflow
+iterations with 135 units of overflow, 133 of them on M6 in ten gcells beside
+the pin edges of the capture SRAM at x = 426 um and the matrix snapshot SRAM
+at x = 184 um, and the stage stopped::
+
+    M6              910013        329290           36.19%             2 /  0 / 133
+    Total          6644616       2260653           34.02%             4 /  0 / 135
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Each iteration took about a minute. The route stage now takes
+``ROUTE_OVERFLOW_ITERATIONS`` for the top: 30 iterations, and the overflow
+that is left goes to the detailed router.
