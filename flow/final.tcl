@@ -1,7 +1,7 @@
 source flow/asap7.tcl
 source flow/corners.tcl
 set build $::env(LEVEL_BUILD)
-read_db $build/route.odb
+read_db $build/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}].odb
 set block [ord::get_db_block]
 
 # FILL

@@ -29,7 +29,7 @@ openroad_stage = mkdir -p $(1)/logs && $(4) LEVEL_BUILD=$(1) $(OPENROAD) -exit -
 	|| (tail -n 30 $(1)/logs/$(3).log; exit 1)
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route lane-final lane-abstract lane-views lane-check \
-	top-synth top-floorplan top-pdn top-scan top-place top-cts top-hold top-route top-final top-views top-check sram-access
+	top-synth top-floorplan top-pdn top-scan top-place top-cts top-hold top-route top-eco top-final top-views top-check sram-access
 FORCE:
 
 # LANE
@@ -145,6 +145,7 @@ top-place: $(TOP)/placed.odb
 top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.sig: FORCE
@@ -209,11 +210,26 @@ $(TOP)/route.odb: $(TOP)/route.sig
 	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=hold ROUTE_CORNERS=ss ROUTE_OVERFLOW_ITERATIONS=30 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(TOP)/logs/route.log
 
-$(TOP)/final.sig: $(TOP)/route.odb FORCE
+# ECO on the routed database with extracted parasitics: setup at SS, then hold at FF.
+$(TOP)/eco_setup.sig: $(TOP)/route.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/eco_setup.odb: $(TOP)/eco_setup.sig
+	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_setup,ECO_CORNER=ss ECO_FROM=route ECO_TO=eco_setup ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing" $(TOP)/logs/eco_setup.log
+
+$(TOP)/eco.sig: $(TOP)/eco_setup.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/eco.odb: $(TOP)/eco.sig
+	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold,ECO_CORNER=ff ECO_FROM=eco_setup ECO_TO=eco ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing" $(TOP)/logs/eco_hold.log
+
+$(TOP)/final.sig: $(TOP)/eco.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
-	$(call openroad_stage,$(TOP),flow/final.tcl,final,ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
 
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.
