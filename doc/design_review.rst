@@ -158,6 +158,49 @@ run recorded in ``runs/``.
      - medium
      - Writes of ``UPDATE_INTERVAL`` below 8 store 8.
      - bench ``limits`` (writes of 0, 1 and 7 read back 8)
+   * - R18
+     - One TIEHIx1 at x = 318.5 um drives ten loads down to the ring reset
+       synchronizer at x = 11.3 um (slew 1,086 ps at SS), and one TIELOx1
+       drives the tap snapshot SRAM's 96 tied data pins.
+     - low
+     - Each tie load gets its own tie cell after global placement.
+     - sign-off slew check on the top (not run yet)
+   * - R19
+     - One BUFx2 drives all 2,417 scan enables (3,424 fF, 64.8 ns slew at
+       the pins), since placement repairs under the functional constraints,
+       which hold scan_en constant.
+     - high
+     - The tree stage runs repair_design under the flow constraints, which
+       leave scan_en free.
+     - sign-off in shift mode on the top (not run yet)
+   * - R20
+     - Hold repair at FF alone lowers setup at SS: clk_div2 −6.0 ps after
+       hold repair on placement parasitics, +16.4 ps before it.
+     - medium
+     - Setup is repaired again at SS in the routing stage and in the ECO
+       stage on extracted parasitics, and hold at FF after it.
+     - the top's ECO stage and sign-off (not run yet)
+   * - R21
+     - Six repair buffers stand in the north margin, two on lane 3's ring
+       return, with slews up to 346 ps against 320 ps.
+     - low
+     - None yet.
+     - open
+   * - R22
+     - One clk_ring leaf spans 423 um (ring output registers in the west
+       margin and the east bay), so the top's clk_ring latency spreads over
+       231 ps against the 100 ps skew target.
+     - medium
+     - None yet.
+     - clock report on flat timing (not run yet)
+
+R18 to R22 come from a review of the top floorplan change (channels cleared,
+tap snapshot SRAM at the west end), which worked the cases on the placed and
+clock-tree databases of that change. The same review found no fault in the
+tap snapshot SRAM's timing (+114.5 ps setup at SS, +15.0 ps hold at FF on
+placement parasitics), its pin access with the pins facing east (a detailed
+route of the SRAM alone with all 521 pins wired, no violation), its power
+grid, or the ring nets in the channels.
 
 Not reviewed: the south-edge pin count of the lane at TAPS = 7, the
 horizontal routing capacity beside the snapshot SRAMs, the test_mode switch

@@ -491,21 +491,23 @@ east end of the die, and the snapshot SRAMs stand in the strip.
   upright near the centre with its pins facing west toward the RLS logic, and
   the 64x256 (33.25 x 46.8 um) stands at the west end, mirrored (MY) so that
   its pins face east toward the tap update. The top's logic fills the band
-  beside them: ring, resets and test control at the west end, tap update and
-  RLS-NPCA under lanes 1 and 2. The lanes leave the top only M7 above them,
+  beside them. The placer puts the ring, resets and test control at the west
+  end and the tap update's registers under lane 0 beside the tap snapshot
+  SRAM (x 13 to 136 um in the fourth top placement). The lanes leave the top only M7 above them,
   which runs north-south, so every horizontal wire of the top runs in the
   strip. A strip of 50 um could not route the top's 80,000 instances (17,366
   of 19,980 congestion markers of its global route lay over the lanes).
 - Channels and north margin: the channels have no rows and carry a hard
   blockage up to the north core edge, since a cell there could reach the
   strip or the next channel only by a wire across a lane. The north margin is
-  blocked while the logic is placed, so that it holds only the symbol port
-  buffers. With cells allowed there, 7,561 of 11,544 units of horizontal
+  blocked while the logic is placed, so that it holds the symbol port buffers
+  and few others. Repair after placement still put six buffers there, two of
+  them on lane 3's ring return. With cells allowed there, 7,561 of 11,544 units of horizontal
   overflow lay over the lanes (``runs/top_route.rst``, fourth attempt).
 - Tap snapshot SRAM: at the centre it blocked M1 to M4 over 47 of the strip's
   80 um in the column that about 2,100 nets cross, and left only M6 there
-  (3,953 units of overflow). At the west end about 500 nets cross, and its
-  buses run 100 to 250 um to the tap update on the clk_div2 clock.
+  (3,953 units of overflow). At the west end about 500 nets cross it, and the
+  tap update's registers are placed beside it.
 - Capture bay: the three 256x128 (16.72 x 84 um) upright side by side east of
   lane 3, 4 um halos, pins facing west toward the capture registers.
 - Die: 6 + 3 x 104.06 + 97.96 + 6 + 66.2 = 488.4 um wide (lane pitch on the
@@ -533,7 +535,9 @@ The top's clock script builds this structure in steps:
   of the die before global placement, so that their logic is placed beside
   them.
 - The trunk is a chain of LVT BUFx12f, one every 100 um, which rises along the
-  west end to the hub's height and then runs east, clear of the SRAMs.
+  west end to the hub's height and then runs east. The hub sits below the top
+  of the tap snapshot SRAM, so the trunk passes over it on M5 to M7 and its
+  first buffer is legalized west of it (277 um from the pin to the hub).
 - The three gates are the same LVT ICGx4, so that the clocks leave the hub
   with equal delay. An ICGx1 took 156 ps at SS with its load.
 - Setup is repaired with the slow corner alone and hold in a stage of its own
@@ -557,7 +561,7 @@ The top's clock script builds this structure in steps:
 
    * - share
      - ps
-   * - port buffer and trunk, southwest corner to hub (about 220 um)
+   * - port buffer and trunk, southwest corner to hub (about 280 um)
      - 150
    * - hub gate and splitter
      - 50

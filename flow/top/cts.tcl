@@ -53,7 +53,7 @@ puts [format "cts: hub at %.1f %.1f um" [expr {$hub_x / double($dbu)}] [expr {$h
 
 # TRUNK
 # A chain of LVT BUFx12f from the clk_core pin at the southwest corner to the hub, one buffer every 100 um.
-# It rises along the west end to the hub's height, clear of the SRAMs on the south edge, and then runs east.
+# It rises along the west end to the hub's height and then runs east, over the tap snapshot SRAM where the hub is below its top.
 # Each insert_buffer goes between the net named and all of its loads, so the buffers go in from the pin toward the hub.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

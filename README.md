@@ -20,10 +20,12 @@ is frozen at commit 783aed2 (specification, section "RTL freeze").
 
 The design is not signed off. The lane is: its full sign-off run in both
 modes at commit 2edf33a ends SIGNOFF PASS (26 checks passed, the figures
-recorded in `runs/signoff.csv`). The top has been placed and given its clock
-trees; its global routing has stopped in every run so far (`GRT-0228`), so
-the top has no GDS and no full sign-off run yet. Its early sign-off (placement,
-constraints, exceptions) and its crossings check pass.
+recorded in `runs/signoff.csv`). The top now routes globally on a floorplan
+whose lane channels carry no cells and whose tap snapshot SRAM stands at the
+west end (`runs/top_route.rst`, fourth attempt); its detailed routing,
+GDS and sign-off run have not been completed. Its early sign-off on the
+synthesized netlist passes (CI), and its crossings check passed on the netlist
+of an earlier placement after its clock tree.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,10 +44,11 @@ constraints, exceptions) and its crossings check pass.
 | lane insertion (lane share) | 200 ps | 167 ps clk_core at SS | lane sign-off run |
 | lane static IR drop | 1% | 0.31% | lane sign-off run |
 | lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off run |
-| SLVT share | at most 25% | lane 21.8% final, top 16.4% placed | lane sign-off run, `runs/top_place.rst` |
-| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | +37 / −69 / +96 ps (50 um strip), +10.5 / +68.6 / +111.8 ps (80 um strip) | `runs/top_place.rst` at 783aed2, `runs/top_route.rst` at e8fd934 |
-| top WNS after its clock tree and hold repair | met | setup +0.5 / +53.1 / +65.8 ps, hold +9.4 ps at FF (placement parasitics) | `runs/top_route.rst` at e8fd934 |
-| top setup and hold, skew 100 ps, insertion 595 / 714 ps, IR 2%, DRC, LVS | met | not run: top not routed | `runs/top_route.rst` |
+| SLVT share | at most 25% | lane 21.8% final, top 16.8% placed | lane sign-off run, `runs/top_route.rst` (fourth attempt) |
+| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | +37 / −69 / +96 ps (50 um strip, `runs/top_place.rst` at 783aed2); −100.6 / −46.2 / +141.8 ps on the current floorplan | `runs/top_route.rst` at 1df5137 |
+| top WNS after its clock tree and hold repair | met | setup +6.2 / +16.4 / +94.2 ps, hold +12.4 ps at FF (placement parasitics) | `runs/top_route.rst` at 1df5137 |
+| top global route | no overflow | 55 after 30 iterations, left to detailed routing; setup −157.9 ps at SS after repair on global-route parasitics | `runs/top_route.rst` at 970f38d |
+| top setup and hold, skew 100 ps, insertion 595 / 714 ps, IR 2%, DRC, LVS | met | not run: detailed routing not finished | `runs/top_route.rst` |
 | flat timing across the hierarchy | met | not run: needs the routed top | |
 | scan shift through every chain | pass | pass: lane final netlist (6 chains, 2,117 flops), top after its clock tree with the four lanes (32 chains, 2,412 flops of its own) | `sim/scan_shift/run.sh` at 7b47cbd |
 
@@ -70,19 +73,30 @@ Closed:
 
 Open:
 
-- The top's routing. Global routing stopped with `GRT-0228` in three runs
-  (50 and 80 um strips, and a lane abstract that blocks only the core), each
-  time on the path of a clock branch whose rule doubled the width, which the
-  kit forbids on M5 and M6. The rule is now the lane's (double spacing at the
-  minimum width); a scratch route without it passed that stage but was still
-  removing overflow over the lanes at the end of the session
-  (`runs/top_route.rst`). The top's GDS, sign-off run, flat timing and clock
-  report follow from it.
-- On the 80 um strip with the hub fixed before placement, the top meets setup
-  after its clock tree (clk_core +0.5 ps) and hold after its hold repair
-  (+9.4 ps at FF), on placement parasitics; on the 50 um strip hold had
-  stayed at −179.7 ps and a reset synchronizer path at −601.6 ps
-  (`runs/top_route.rst`).
+- The top's routing. The earlier stops came from cells in the lane channels
+  joined by wires across the lanes and from the tap snapshot SRAM blocking
+  the busiest column of the strip; both are fixed in the floorplan. Global
+  routing now ends with 55 units of overflow on M6 beside the SRAM pin edges,
+  which are left to detailed routing, and setup after repair is −157.9 ps at
+  SS on global-route parasitics. The ECO stage (`flow/eco.tcl`, setup at SS,
+  then hold at FF, on extracted parasitics) has not run on the top yet. The
+  top's GDS, sign-off run, flat timing and clock report follow from it.
+- The database routed here took the lane's views from the signed-off lane
+  build, and its global route was redone after a stale scratch abstract of
+  the lane was found in that build (`DRT-0073`, `runs/top_route.rst`).
+- `make signoff` from a clean clone was started once: the lane rebuilt to its
+  final database (setup +2.9 ps at SS, hold +10.8 ps at FF, 0 DRC markers)
+  and the top went through its clock tree and hold repair (setup +0.1 / +0.5
+  / +1.1 ps, hold +13.6 ps) before the run was stopped to free the cores. It
+  has not run end to end.
+- Found in a review of the top floorplan change and not fixed yet: repair
+  buffers in the north margin on lane 3's ring return (slew up to 346 ps
+  against 320 ps at placement), one clk_ring leaf spanning 423 um (231 ps of
+  latency spread at placement, against the 100 ps skew target), and hold
+  repair at FF undoing setup at SS by up to 6 ps, which the routing stage's
+  repair and the ECO stage cover only for setup. The tie cells and the
+  scan_en tree that the same review found are fixed in the flow (commit
+  215db54) but were not yet in the database routed here.
 - The top's size: 70,619 cells against the limit of 51,000 (34,000 planned
   times 1.5). Three attempts (a multiplier set for each RLS stage at 86,959
   cells, 19 shared multipliers at 78,805, P written over three edges on
@@ -106,7 +120,7 @@ if the checkout should stay small.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, divider-phase and four-state simulations, the lane through placement, the floorplan check, and early sign-off at both levels |
-| `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS |
+| `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS (the top through its ECO stage) |
 | `make lane-views`, `make top-views` | the hand-off views in `build/LEVEL/views` |
 | `make signoff` | every level to GDS, `signoff run` on each level, and the own checks (divider phase, four-state, scan shift, flat timing, clock report, targets); runs with the default `build/` |
 | `make scan-shift`, `make flat-timing`, `make clock-report`, `make targets` | the own checks one at a time |
