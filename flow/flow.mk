@@ -225,11 +225,12 @@ $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold,ECO_CORNER=ff ECO_FROM=eco_setup ECO_TO=eco ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing" $(TOP)/logs/eco_hold.log
 
-$(TOP)/final.sig: $(TOP)/eco.odb FORCE
+# The final stage takes the route, not the ECO: on the top the ECO stops with RSZ-0074 (runs/top_route.rst).
+$(TOP)/final.sig: $(TOP)/route.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
-	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=route ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
 
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.

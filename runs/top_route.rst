@@ -286,3 +286,35 @@ at x = 184 um, and the stage stopped::
 Each iteration took about a minute. The route stage now takes
 ``ROUTE_OVERFLOW_ITERATIONS`` for the top: 30 iterations, and the overflow
 that is left goes to the detailed router.
+
+Global routing with 30 iterations, then repair on global-route parasitics and
+detailed routing (14 threads)::
+
+    Total          6644616       2259761           34.01%             3 /  0 / 55
+    timing: global route, setup at SS WNS -1214.6 ps, TNS -158569.8 ps, 495 failing endpoints
+    timing: global route, repaired, setup at SS WNS -157.9 ps, TNS -1359.3 ps, 29 failing endpoints
+    route: global route and repair 1453 s
+    route: detailed route 2521 s, 0 DRC markers
+    route: 0 nets over the antenna rules
+
+Detailed routing went from 21,871 violations after its first pass to 2,755
+after the second and none at the end. The final stage (fill, checks,
+extraction) ran on this route directly, before any ECO::
+
+    final: 939784 filler cells, 0 antenna nets, 0 signal nets without wires
+    timing: final, setup at SS WNS -182.4 ps, TNS -5676.8 ps, 118 failing endpoints
+    clock: final, clk_div2 mean -21.1 ps from clk_core
+    clock: final, clk_div4 mean +13.5 ps from clk_core
+
+So the top is routed, with setup 182 ps short at SS on extracted parasitics.
+Hold at FF on this database was not reported by the flow. The ECO stage
+(``flow/eco.tcl``) was started on it for setup at SS.
+
+The ECO stage stopped at its first setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_100851_/Y' and net '_031461_' at grid (303525, 73245): found route to 2 pins, expected 16
+
+In a fresh session on the routed database, ``global_route -start_incremental``
+leaves the resizer without global routes to estimate changed nets from. The
+worst endpoint at that point was ``u_rls.numerator[1][9]`` (clk_div4), and
+the final stage now takes the route directly until the ECO is mended.

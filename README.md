@@ -78,9 +78,15 @@ Open:
   the busiest column of the strip; both are fixed in the floorplan. Global
   routing now ends with 55 units of overflow on M6 beside the SRAM pin edges,
   which are left to detailed routing, and setup after repair is −157.9 ps at
-  SS on global-route parasitics. The ECO stage (`flow/eco.tcl`, setup at SS,
-  then hold at FF, on extracted parasitics) has not run on the top yet. The
-  top's GDS, sign-off run, flat timing and clock report follow from it.
+  SS on global-route parasitics. Detailed routing then finished with no DRC
+  marker and no antenna violation, and the final stage (fill, extraction,
+  GDS) ran on the route: setup at SS is −182.4 ps (118 failing endpoints, the
+  worst in the RLS at clk_div4). The ECO stage (`flow/eco.tcl`, setup at SS,
+  then hold at FF, on extracted parasitics) stopped with `RSZ-0074` on its
+  first repair, because a fresh session's incremental global route has no
+  routes to build trees from, so it is out of the final stage's chain until
+  that is fixed. The top's full sign-off run, flat timing and clock report
+  have not run.
 - The database routed here took the lane's views from the signed-off lane
   build, and its global route was redone after a stale scratch abstract of
   the lane was found in that build (`DRT-0073`, `runs/top_route.rst`).
@@ -120,7 +126,8 @@ if the checkout should stay small.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, divider-phase and four-state simulations, the lane through placement, the floorplan check, and early sign-off at both levels |
-| `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS (the top through its ECO stage) |
+| `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS |
+| `make top-eco` | the top's ECO stage on its routed database (setup at SS, then hold at FF); it stops with `RSZ-0074` so far, and the final stage takes the route |
 | `make lane-views`, `make top-views` | the hand-off views in `build/LEVEL/views` |
 | `make signoff` | every level to GDS, `signoff run` on each level, and the own checks (divider phase, four-state, scan shift, flat timing, clock report, targets); runs with the default `build/` |
 | `make scan-shift`, `make flat-timing`, `make clock-report`, `make targets` | the own checks one at a time |
