@@ -226,7 +226,16 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - not run
      -
      - ``top_route.rst``
+   * - same, lane blockage made the full outline, 30 iterations, commit 970f38d
+     - detailed route and final (no ECO)
+     - −182.4 at SS (npca_data to the RLS, clk_div4)
+     - −5,677
+     - −406.3 at FF (sign-off)
+     - 55 after global route
+     - 0 markers, 0 antenna nets
+     - 81,786 instances, 9,447 um² of cells
+     - ``top_route.rst``, ``top_signoff.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
 (the top placement of commit 1df5137) and ``aeq_lane_routed.png`` (the routed lane above, wiring
-on M4 to M6) are made by ``make pictures``.
+on M4 to M6) and ``aeq_top_routed.png`` (the routed top of commit 970f38d) are made by ``make pictures``.

@@ -1,0 +1,78 @@
+First sign-off checks on the routed top
+=======================================
+
+``signoff run signoff/aeq_top.toml --only timing,placement,macros,routing,antenna``
+(SIGNOFF FAIL, 6 checks passed, 29 minutes at ``-j 4``) on the top routed at commit 1e2c253 (fourth attempt in ``top_route.rst``), with
+the lane's views from its signed-off build. This is a partial run: the
+function, logic, power, drop, DRC and LVS checks were not run on the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - class
+     - figure and cause
+   * - placement
+     - pass
+     -
+     - 4 of 4 items
+   * - corners, parasitics, constrained, exceptions, sdc
+     - pass
+     -
+     - 11, 3, 19, 3 and 21 items
+   * - slack, setup
+     - fail
+     - setup
+     - −182.4 ps at SS, 118 of 6,521 endpoints, worst from
+       ``u_lane_0/npca_data[44]`` to ``u_rls.numerator[1][9]`` (clk_div4).
+       No ECO ran after routing.
+   * - slack, hold
+     - fail
+     - hold
+     - −406.3 ps at FF in func (177 endpoints) and −411.5 ps in shift (391),
+       worst from ``ring_out_valid`` to the scan input of
+       ``ring_out_data[11]``. Hold was repaired before routing only, and the
+       ring output registers hang on one clk_ring leaf of 423 um.
+   * - clocks
+     - fail
+     - skew, slew
+     - clk_ring port skew 587.5 ps at SS against 500 ps (9 of 64 port
+       registers) and clock slew 2,082 ps at TT against 60 ps on the same
+       leaf (124 of 2,416 clock pins)
+   * - electrical
+     - fail
+     - slew
+     - 450 pins over the slew limit at SS, worst 20.8 ns at
+       ``u_clocking.u_hub.u_core_enable/D`` on one tie cell that spans the
+       die (the flow gives each tie load its own cell since commit 215db54,
+       after this placement); two repair buffers at 95.7 fF against
+       92.16 fF
+   * - macros
+     - fail
+     - LVS (abstract)
+     - ``lef/aeq_lane``: the database's lane master carries the blockages of
+       a stale scratch abstract under the full outline added before routing,
+       so it differs from the lane's LEF in twelve layers
+   * - routing
+     - fail
+     - routing
+     - 5 of 6 items; 4 shorts of VDD and VSS to the M6 blockage of lanes 0
+       and 1 near their west edges (6.2 to 111.2 um, y 82 um). The
+       full-outline blockage went onto the lane master after the power grid
+       had been built on the scratch abstract.
+   * - antenna
+     - not applicable
+     -
+     - the kit has no antenna rules
+
+Each miss stands in ``signoff/pending``. The clk_ring leaf, the tie cells and
+the hold after routing were already listed by the review of the floorplan
+change (design review R18, R20 and R22). Next: a top run from its floorplan
+with the tie and scan_en fixes, the clk_ring ring output registers on a leaf
+of their own, hold repair after routing, and the ECO stage mended.
+
+Scan shift on the final top netlist with the signed-off lane's final netlist
+(``sim/scan_shift/run.sh top``) passes on all 32 chains (2,316 core and 96
+ring flops of the top's own), and fails as it must on the copy with one flop
+left out of its chain.

@@ -9,7 +9,7 @@ path, and is placed four times under `aeq_top`, which holds the tap update
 (clk_div2), the RLS-NPCA matrix update (clk_div4), the on-block clock
 dividers, five SRAMs (capture and snapshots) and the control ring.
 
-![routed lane](runs/aeq_lane_routed.png)
+![routed top](runs/aeq_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -20,10 +20,12 @@ is frozen at commit 783aed2 (specification, section "RTL freeze").
 
 The design is not signed off. The lane is: its full sign-off run in both
 modes at commit 2edf33a ends SIGNOFF PASS (26 checks passed, the figures
-recorded in `runs/signoff.csv`). The top now routes globally on a floorplan
-whose lane channels carry no cells and whose tap snapshot SRAM stands at the
-west end (`runs/top_route.rst`, fourth attempt); its detailed routing,
-GDS and sign-off run have not been completed. Its early sign-off on the
+recorded in `runs/signoff.csv`). The top is now routed (no DRC marker from
+the router) and streamed to GDS on a floorplan whose lane channels carry no
+cells and whose tap snapshot SRAM stands at the west end
+(`runs/top_route.rst`, fourth attempt). A partial sign-off run on it fails
+on setup, hold, one clk_ring leaf, slew and four supply shorts
+(`runs/top_signoff.rst`), and its full sign-off run has not been made. Its early sign-off on the
 synthesized netlist passes (CI), and its crossings check passed on the netlist
 of an earlier placement after its clock tree.
 
@@ -48,9 +50,12 @@ of an earlier placement after its clock tree.
 | top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | +37 / −69 / +96 ps (50 um strip, `runs/top_place.rst` at 783aed2); −100.6 / −46.2 / +141.8 ps on the current floorplan | `runs/top_route.rst` at 1df5137 |
 | top WNS after its clock tree and hold repair | met | setup +6.2 / +16.4 / +94.2 ps, hold +12.4 ps at FF (placement parasitics) | `runs/top_route.rst` at 1df5137 |
 | top global route | no overflow | 55 after 30 iterations, left to detailed routing; setup −157.9 ps at SS after repair on global-route parasitics | `runs/top_route.rst` at 970f38d |
-| top setup and hold, skew 100 ps, insertion 595 / 714 ps, IR 2%, DRC, LVS | met | not run: detailed routing not finished | `runs/top_route.rst` |
+| top routing | no DRC marker, no open | 0 DRC markers from the router, 0 antenna nets; sign-off routing: 4 supply shorts to a lane blockage | `runs/top_signoff.rst` |
+| top setup and hold, both modes | met | setup −182.4 ps at SS, hold −406.3 ps at FF (no ECO, no hold repair after routing) | partial sign-off run, `runs/top_signoff.rst` |
+| top clocks and electrical | met | clk_ring port skew 587.5 ps (limit 500), clock slew 2,082 ps on one clk_ring leaf, 450 slew misses (worst a tie net) | partial sign-off run, `runs/top_signoff.rst` |
+| top skew 100 ps, insertion 595 / 714 ps, IR 2%, DRC, LVS | met | not run | |
 | flat timing across the hierarchy | met | not run: needs the routed top | |
-| scan shift through every chain | pass | pass: lane final netlist (6 chains, 2,117 flops), top after its clock tree with the four lanes (32 chains, 2,412 flops of its own) | `sim/scan_shift/run.sh` at 7b47cbd |
+| scan shift through every chain | pass | pass: lane final netlist (6 chains, 2,117 flops), routed top's final netlist with the four lanes (32 chains, 2,412 flops of its own) | `sim/scan_shift/run.sh`, `runs/top_signoff.rst` |
 
 ## Closed and open
 
@@ -83,10 +88,12 @@ Open:
   GDS) ran on the route: setup at SS is −182.4 ps (118 failing endpoints, the
   worst in the RLS at clk_div4). The ECO stage (`flow/eco.tcl`, setup at SS,
   then hold at FF, on extracted parasitics) stopped with `RSZ-0074` on its
-  first repair, because a fresh session's incremental global route has no
-  routes to build trees from, so it is out of the final stage's chain until
-  that is fixed. The top's full sign-off run, flat timing and clock report
-  have not run.
+  first repair, because the global routes that a fresh session loads from the
+  routed database are incomplete for some nets (route to 2 of 16 pins), so
+  it is out of the final stage's chain until that is fixed. The top's full sign-off run, flat timing and clock report
+  have not run; a partial sign-off run (timing, placement, macros, routing)
+  fails on setup, hold, the clk_ring leaf, slew and four supply shorts, each
+  listed in `signoff/pending` (`runs/top_signoff.rst`).
 - The database routed here took the lane's views from the signed-off lane
   build, and its global route was redone after a stale scratch abstract of
   the lane was found in that build (`DRT-0073`, `runs/top_route.rst`).
