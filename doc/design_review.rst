@@ -43,8 +43,10 @@ run recorded in ``runs/``.
        trees to its clk_core tree. LVT BUFx12 trees on M5 and M6. The top
        balances each clock to the lanes' latency with delay buffers.
      - the lane's sign-off run (divided trees within 9 ps of clk_core, skew
-       20.6 ps); the clock report on flat timing (``make clock-report``),
-       not run yet because the top is not routed
+       20.6 ps); the clock report on flat timing of the routed top, which
+       misses: clk_core skew 450.5 ps at SS from the hub's own registers and
+       the SRAM clock pins, while lane and top registers at crossings stand
+       within 72.3 ps (``runs/top_signoff.rst``)
    * - R4
      - Clearing the divider counter on the first reset edge can shorten a
        clk_div4 cycle while the div4 logic and the matrix snapshot SRAM are

@@ -76,3 +76,56 @@ Scan shift on the final top netlist with the signed-off lane's final netlist
 (``sim/scan_shift/run.sh top``) passes on all 32 chains (2,316 core and 96
 ring flops of the top's own), and fails as it must on the copy with one flop
 left out of its chain.
+
+Flat timing and the clock report
+--------------------------------
+
+``scripts/flat_timing.sh timing`` and ``clocks`` on the partial run's
+netlist and parasitics of the top and the signed-off lane's run (each lane
+copy with its own SPEF), every driver annotated::
+
+    flat func SS: setup WNS -187.1 ps TNS -14104.8 ps (510 failing), hold WNS -335.2 ps TNS -7279.0 ps (358 failing)
+    flat func FF: setup WNS 186.2 ps TNS 0.0 ps (0 failing), hold WNS -406.3 ps TNS -17076.2 ps (1046 failing)
+    flat shift SS: setup WNS 3150.8 ps TNS 0.0 ps (0 failing), hold WNS -335.2 ps TNS -4850.5 ps (125 failing)
+
+By clock at SS in func mode, setup misses by 45.4 ps on clk_core (388
+endpoints), 26.4 ps on clk_div2 (16) and 187.1 ps on clk_div4 (105). Flat
+timing sees more clk_core misses than the top alone (118 endpoints in all),
+since it times the paths into the lanes' registers with both levels' wires.
+
+.. list-table:: Clock report, func mode, SS (FF in brackets), ps
+   :header-rows: 1
+
+   * - clock
+     - insertion min / mean / max
+     - limit
+     - skew (limit 100)
+   * - clk_core
+     - 149.1 / 513.8 / 656.1 (106.0 / 332.6 / 418.2)
+     - 595
+     - 450.5 (275.0)
+   * - clk_div2
+     - 478.6 / 529.4 / 605.1
+     - 714
+     - 49.9 (32.7)
+   * - clk_div4
+     - 472.1 / 552.1 / 962.9
+     - 714
+     - 397.1 (322.3)
+   * - clk_ring
+     - 390.5 / 615.8 / 1160.1
+     -
+     - 678.0 (660.1)
+
+At crossings, lane and top registers of clk_div2 and clk_div4 stand within
+29.5 and 72.3 ps of clk_core at SS. The misses come from the hub's own
+registers, which take clk_core straight from the pin (the core reset
+synchronizer against the snapshot SRAMs' clock pins: 399.4 and 424.4 ps),
+from the snapshot SRAMs' clock pins on clk_div4 (962.9 ps) and from the
+clk_ring leaf above. The divided clocks' insertion is met; clk_core's
+worst register is 61 ps over its limit. The design review's R3 stays open on
+these figures.
+
+Not run on the top: bench, coverage, mutants and gate simulation on its
+netlists, equivalence, the RTL match, structure and crossings on the final
+netlist, power, IR drop, DRC and LVS.

@@ -53,8 +53,9 @@ of an earlier placement after its clock tree.
 | top routing | no DRC marker, no open | 0 DRC markers from the router, 0 antenna nets; sign-off routing: 4 supply shorts to a lane blockage | `runs/top_signoff.rst` |
 | top setup and hold, both modes | met | setup −182.4 ps at SS, hold −406.3 ps at FF (no ECO, no hold repair after routing) | partial sign-off run, `runs/top_signoff.rst` |
 | top clocks and electrical | met | clk_ring port skew 587.5 ps (limit 500), clock slew 2,082 ps on one clk_ring leaf, 450 slew misses (worst a tie net) | partial sign-off run, `runs/top_signoff.rst` |
-| top skew 100 ps, insertion 595 / 714 ps, IR 2%, DRC, LVS | met | not run | |
-| flat timing across the hierarchy | met | not run: needs the routed top | |
+| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 450.5 ps and insertion 656.1 ps at SS (hub registers and SRAM clock pins); clk_div2 49.9 ps, clk_div4 397.1 ps, clk_ring 678.0 ps; lane to top crossings within 72.3 ps | `scripts/flat_timing.sh clocks` on the partial run, `runs/top_signoff.rst` |
+| top IR 2%, DRC, LVS | met | not run | |
+| flat timing across the hierarchy | met | setup −187.1 ps at SS (clk_core −45.4, clk_div2 −26.4, clk_div4 −187.1), hold −406.3 ps at FF | `scripts/flat_timing.sh timing` on the partial run, `runs/top_signoff.rst` |
 | scan shift through every chain | pass | pass: lane final netlist (6 chains, 2,117 flops), routed top's final netlist with the four lanes (32 chains, 2,412 flops of its own) | `sim/scan_shift/run.sh`, `runs/top_signoff.rst` |
 
 ## Closed and open
