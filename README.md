@@ -75,11 +75,14 @@ Closed:
 - top placement within 5% of every period, and the top's clock structure as
   a script (trunk, hub, matched gates, lane branches, register trees, SRAM
   clock pins on leaves, balance to the lanes' latency)
+- the top routed on its current floorplan with no DRC marker from the router,
+  fill, extraction and GDS; scan shift through all 32 chains of its final
+  netlist; flat timing and the clock report run on it (both still miss)
 - RTL freeze
 
 Open:
 
-- The top's routing. The earlier stops came from cells in the lane channels
+- The top's timing closure and full sign-off. The earlier routing stops came from cells in the lane channels
   joined by wires across the lanes and from the tap snapshot SRAM blocking
   the busiest column of the strip; both are fixed in the floorplan. Global
   routing now ends with 55 units of overflow on M6 beside the SRAM pin edges,
