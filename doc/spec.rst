@@ -551,6 +551,13 @@ The top's clock script builds this structure in steps:
 - The tree builder grows one tree over the top's registers of each clock. The
   SRAMs' clock pins then join the nearest leaf of their own clock's tree, so
   that they are clocked with the registers beside them.
+- The leaves are then tidied. Registers that the tree builder hung on an
+  upper level get a leaf buffer of their own, a leaf whose registers spread
+  over more than 100 um is split into sibling leaves fed from the same net,
+  each leaf buffer stands at the centre of its registers, and a tree branch
+  longer than 100 um gets repeaters on its own input. The tree builder had
+  left the nine clk_ring port registers of ``ring_out_data`` on a leaf 400 um
+  from its buffer, with a clock slew of 760 ps at SS on placement parasitics.
 - Each clock is then balanced: the lanes' registers are reached at the arrival
   on the lane pin plus the lane's own tree from its timing view, and the
   later side gets delay buffers at its root until the two means agree within

@@ -273,6 +273,164 @@ foreach entry $sram_pins {
   puts [format "cts: %s clock from %s, %.1f um away" [$sram getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# LEAVES
+# Where a clock has few registers the tree builder clusters them coarsely: one clk_ring leaf spanned 423 um, and single
+# registers hung on the tree's upper levels, a buffer early. Registers on a net that also drives tree buffers get a leaf
+# buffer of their own, and a leaf whose registers spread over more than 100 um is split into sibling leaves fed from its
+# driver's input.
+set leaf_span_limit 100.0
+proc tree_loads {net} {
+  set sinks {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+proc sink_span {sinks} {
+  global dbu
+  set xs [lmap iterm $sinks {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [pin_centre $iterm] 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc sink_groups {sinks} {
+  global leaf_span_limit
+  lassign [sink_span $sinks] width height
+  if {[llength $sinks] < 2 || $width + $height <= $leaf_span_limit} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [pin_centre $a] $axis] < [lindex [pin_centre $b] $axis] ? -1 : 1}
+  }} $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
+proc group_centre {group} {
+  set xs [lmap iterm $group {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $group {lindex [pin_centre $iterm] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc group_load_pins {group} {
+  return [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+estimate_parasitics -placement
+set tree_drivers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]
+set own_leaves 0
+foreach name $tree_drivers {
+  set driver [$block findInst $name]
+  set net [[$driver findITerm Y] getNet]
+  lassign [tree_loads $net] sinks buffers
+  if {[llength $sinks] == 0 || [llength $buffers] == 0} {
+    continue
+  }
+  lassign [group_centre $sinks] x y
+  insert_buffer -load_pins [group_load_pins $sinks] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name clock_leaf -net_name clock_leaf_net
+  incr own_leaves
+}
+puts "cts: $own_leaves registers' groups moved from upper tree levels to leaves of their own"
+
+set split_leaves 0
+set sibling_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match clock_leaf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  lassign [tree_loads $net] sinks buffers
+  if {[llength $sinks] < 2 || [llength $buffers] > 0} {
+    continue
+  }
+  set groups [sink_groups $sinks]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr split_leaves
+  set input_net [[$inst findITerm A] getNet]
+  lassign [lmap value [$inst getLocation] {expr {$value / double($dbu)}}] driver_x driver_y
+  set nearest [lindex [lsort -real -index 0 [lmap group $groups {
+    lassign [group_centre $group] x y
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $group
+  }]] 0 1]
+  foreach group $groups {
+    if {$group eq $nearest} {
+      continue
+    }
+    lassign [group_centre $group] x y
+    set sibling [insert_buffer -load_pins [group_load_pins $group] -buffer_cell [[$inst getMaster] getName] \
+      -location [list $x $y] -buffer_name clock_sibling -net_name clock_sibling_net]
+    set sibling_input [[$block findInst [get_full_name $sibling]] findITerm A]
+    $sibling_input disconnect
+    $sibling_input connect $input_net
+    incr sibling_leaves
+  }
+}
+puts "cts: $split_leaves leaves over $leaf_span_limit um split, $sibling_leaves sibling leaves added"
+
+# A leaf driver stands at its registers' centre, and a tree buffer more than 100 um from its driver gets repeaters
+# on its own input: the tree builder left one clk_ring leaf 400 um from its nine registers, with a clock slew of 760 ps.
+set moved_drivers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clock_leaf|clock_sibling)} [$inst getName]]} {
+    continue
+  }
+  lassign [tree_loads [[$inst findITerm Y] getNet]] sinks buffers
+  if {[llength $sinks] == 0 || [llength $buffers] > 0} {
+    continue
+  }
+  lassign [group_centre $sinks] x y
+  lassign [lmap value [$inst getLocation] {expr {$value / double($dbu)}}] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 50} {
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr moved_drivers
+  }
+}
+
+estimate_parasitics -placement
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clock_leaf|clock_sibling)} [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set parent ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq ""} {
+    continue
+  }
+  lassign [lmap value [$parent getLocation] {expr {$value / double($dbu)}}] from_x from_y
+  lassign [lmap value [$inst getLocation] {expr {$value / double($dbu)}}] to_x to_y
+  set run [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($run / 100.0)) - 1}]
+  set load [$inst getName]/A
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set name [add_buffer [list $load] [expr {$from_x + $fraction * ($to_x - $from_x)}] \
+      [expr {$from_y + $fraction * ($to_y - $from_y)}] clock_repeater]
+    set load $name/A
+    incr repeaters
+  }
+}
+puts "cts: $moved_drivers leaf drivers moved to their registers, $repeaters repeaters on long tree branches"
+
 # Port budgets count from the mean clock arrival, which the constraints measure again once the tree is built.
 set ::clock_tree_built 1
 read_sdc constraints/aeq_top_flow.sdc
