@@ -2,16 +2,16 @@ name,figure,value
 aeq_lane,bench_matrix_loop_cycles,7.5
 aeq_lane,bench_symbols_per_cycle,4
 aeq_lane,bench_tap_loop_cycles,13
-aeq_lane,cell_area_um2,4747.35
+aeq_lane,cell_area_um2,4745.64
 aeq_lane,core_area_um2,8095.72
 aeq_lane,die_area_um2,8489.85
 aeq_lane,excepted_endpoints,244
 aeq_lane,exceptions,10
-aeq_lane,hold_slack_ns,0.011378
+aeq_lane,hold_slack_ns,0.011602
 aeq_lane,max_delays_ns,10.941
 aeq_lane,period_ns,0.941
-aeq_lane,power_mw,17.5901
-aeq_lane,setup_slack_ns,0.008358
+aeq_lane,power_mw,17.5787
+aeq_lane,setup_slack_ns,0.002908
 aeq_lane,synth_cells,34046
 aeq_lane,timed_endpoints,9338
-aeq_lane,wire_length_um,133682
+aeq_lane,wire_length_um,133692
