@@ -4,6 +4,7 @@ set build $::env(LEVEL_BUILD)
 set corner $::env(ECO_CORNER)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
+set top_layer $::env(ROUTE_TOP_LAYER)
 read_db $build/$from.odb
 set block [ord::get_db_block]
 
@@ -15,31 +16,78 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal M2-$::env(ROUTE_TOP_LAYER) -clock M5-$::env(ROUTE_TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 # EXTRACTED PARASITICS
+# Placement estimates are loaded first and then overwritten by the extraction, so that the resizer estimates
+# only the nets it changes, from placement.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/${to}_before.spef
+estimate_parasitics -placement
 read_spef $build/${to}_before.spef
 report_slack "eco $corner, before" $corner
 
-# REPAIR
-# Cells are recorded first, so that every net on a new, moved or resized cell can be routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# NETLIST SNAPSHOT
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
 }
-global_route -start_incremental
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+# repair_timing takes the changed nets of a routed design from global routes that a fresh session rebuilds
+# from the guides, and those stop short of some pins here (RSZ-0074). It is made to see the design as placed,
+# so that it estimates them from placement and keeps the extraction for every other net.
+set start [clock seconds]
+global_route -start_incremental -allow_congestion
+rename design_is_routed design_is_routed_db
+proc design_is_routed {args} {
+  return 0
+}
 if {$corner eq "ss"} {
   repair_timing -setup -setup_margin 5
 } else {
   repair_timing -hold -hold_margin 10
 }
+rename design_is_routed {}
+rename design_is_routed_db design_is_routed
+
+# Unchanged cells are locked during legalization, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+report_slack "eco $corner, repaired on estimates" $corner
+
+# CHANGED NETS
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -49,24 +97,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![dict exists $changed_nets $name]
+      && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set changed_nets $name $net
+  }
+}
 foreach net [dict values $changed_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $changed_nets] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_iterations 30
+puts [format "eco: %d nets routed again, repair and global route %d s" [dict size $changed_nets] [expr {[clock seconds] - $start}]]
 
 # DETAILED ROUTE
+# The router passes over the whole die again, however few nets have changed, so on the top this takes at least
+# the time and memory of the route stage's own detailed route.
 set start [clock seconds]
 detailed_route -output_drc $build/reports/${to}_drc.rpt -verbose 1
-set markers 0
-if {[file exists $build/reports/${to}_drc.rpt]} {
-  set report [open $build/reports/${to}_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-}
+set report [open $build/reports/${to}_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
 puts [format "eco: detailed route %d s, %d DRC markers" [expr {[clock seconds] - $start}] $markers]
+set antenna_nets [check_antennas -report_file $build/reports/${to}_antenna.rpt]
+puts "eco: $antenna_nets nets over the antenna rules"
 write_db $build/$to.odb
 
 # EXTRACTED TIMING AFTER

@@ -318,3 +318,85 @@ In a fresh session on the routed database, ``global_route -start_incremental``
 leaves the resizer without global routes to estimate changed nets from. The
 worst endpoint at that point was ``u_rls.numerator[1][9]`` (clk_div4), and
 the final stage now takes the route directly until the ECO is mended.
+
+
+ECO stage
+---------
+
+The repair in ``flow/eco.tcl`` now keeps the extracted parasitics for every
+net it leaves alone and estimates the nets it changes from placement.
+``repair_timing`` takes a routed database's changed nets from global routes
+that a fresh session rebuilds from the guides, and those stop short of some
+pins on the top (the RSZ-0074 above). The stage therefore loads placement
+estimates, overwrites them with the extraction and hides the routed state
+from ``repair_timing`` for the repair. Unchanged cells are locked while the
+new and resized ones are legalized. A net counts as changed when a cell on it
+is new, resized or moved, or when its pins differ, which also catches nets
+merged by buffer removal and pin swaps. Their wires are destroyed and
+``global_route -end_incremental`` routes them with ``-allow_congestion``, as
+the route stage does.
+
+The setup round at SS on the routed database, at 4 threads::
+
+    timing: eco ss, before, setup at SS WNS -182.4 ps, TNS -5676.8 ps, 118 failing endpoints
+    timing: eco ss, repaired on estimates, setup at SS WNS 5.2 ps, TNS 0.0 ps, 0 failing endpoints
+    eco: 152 nets routed again, repair and global route 35 s
+
+The repair removed 2 buffers, inserted 6, resized 52 cells (42 of them to a
+faster Vt) and swapped pins on 12. The session up to this point took 2.3
+minutes and 3 GB.
+
+Detailed routing of those 152 nets was tried three ways, all at 4 threads.
+
+.. list-table:: Detailed routing after the setup repair
+   :header-rows: 1
+
+   * - trial
+     - progress
+     - peak memory
+     - outcome
+   * - ``detailed_route`` on the repaired database
+     - 10% of the first pass in 4 min 21 s
+     - 32.5 GB after 15 min
+     - stopped, memory still rising
+   * - guides of the unchanged nets removed
+     - 10% of the first pass in 3 min 49 s
+     - 27.8 GB after 11.5 min
+     - stopped, memory still rising
+   * - unchanged nets held as special nets
+     - finished in 44 min, 2 markers
+     - 21.8 GB
+     - crashed before writing the database
+
+A routed database is routed again as a whole, since the router's first pass
+works through every net of the die. Removing the guides of the unchanged nets
+took them out of track assignment but not out of the first pass. In the third
+trial the 79,307 unchanged nets had their wires copied into special wires and
+were marked special for the run (23 s), so the router saw only 161 regular
+nets. Each full pass still took about 12 minutes. The passes went from 514
+violations to 41, 24 and then 2 M2 shorts, each between a rerouted net and a
+held one (``net19461`` against ``_031717_``, ``net19466`` against
+``_045497_``). Held wires cannot move, so those two stayed to the last
+iteration. The router then stopped with a segmentation fault in
+``drt::io::Writer::updateDbAccessPoints`` while writing access points back to
+the database, and nothing was saved. The stage keeps the plain
+``detailed_route``, which on the top needs at least the time and memory of
+the route stage's own detailed route.
+
+The hold round at FF was run up to its incremental global route on the
+setup-repaired database before detailed routing (the 152 changed nets
+without wires, so estimated from placement)::
+
+    timing: eco ff, before, hold at FF WNS -410.0 ps, TNS -8492.9 ps, 176 failing endpoints
+    timing: eco ff, repaired on estimates, hold at FF WNS 10.0 ps, TNS 0.0 ps, 0 failing endpoints
+    eco: 1913 nets routed again, repair and global route 31 s
+
+It inserted 885 hold buffers, legalized with up to 21.4 um of displacement.
+
+Not run: detailed routing to the end of either round, and with it the
+extraction and slack after each round, the antenna check and the DRC count of
+a completed ECO. Setup at SS after the hold buffers was not checked, since
+the hold round loads FF alone. DRT-1231 did not occur. The final stage still
+takes the route. Two ways on remain. One is the plain route with the route
+stage's threads and memory. The other is the held-net route, with the nets
+near changed cells released as well and the crash at write-back avoided.
