@@ -523,9 +523,14 @@ together. From the hub each clock fans out to the four lanes' clock pins and
 to the strip. Each lane balances its clk_div2 and clk_div4 trees to its
 clk_core tree, within 30 ps at its pins, and the top balances each clock to
 the latency that the lane's timing view gives. Trees use LVT buffers of the
-BUFx12 class on M5 and M6, and their trunks a non-default rule of double
-spacing at the minimum width, since the kit forbids even multiples of the
-minimum width on those layers.
+BUFx12 class on M5 and M6. The tree stage gives the trunks a non-default
+rule of double spacing at the minimum width, since the kit forbids even
+multiples of the minimum width on those layers. At the top the rule is taken
+off every clock net before global routing, because the global router drops
+such rules one congested net at a time and repeats its 30 overflow
+iterations after each (GRT-0273, 30 minutes a net on the top). The top's
+trunk therefore routes at the default spacing, which misses the plan's
+shielding intent for it.
 
 The top's clock script builds this structure in steps:
 

@@ -202,12 +202,14 @@ $(TOP)/hold.odb: $(TOP)/hold.sig
 
 # The top routes with the slow corner alone: with both loaded, its generated clocks mix their latencies.
 $(TOP)/route.sig: $(TOP)/hold.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/route.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/top/route_rules.tcl flow/route.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 # The top's global route ends with overflow on M6 beside the SRAMs' pin edges (135 units after 50 iterations, runs/top_route.rst),
 # so it stops after 30 and leaves the rest to the detailed router.
 $(TOP)/route.odb: $(TOP)/route.sig
-	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=hold ROUTE_CORNERS=ss ROUTE_OVERFLOW_ITERATIONS=30 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/top/route_rules.tcl,route_rules)
+	@grep "^route" $(TOP)/logs/route_rules.log
+	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=route_ready ROUTE_CORNERS=ss ROUTE_OVERFLOW_ITERATIONS=30 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(TOP)/logs/route.log
 
 # ECO on the routed database with extracted parasitics: setup at SS, then hold at FF.
