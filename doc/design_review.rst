@@ -181,7 +181,8 @@ run recorded in ``runs/``.
      - medium
      - Setup is repaired again at SS in the routing stage and in the ECO
        stage on extracted parasitics, and hold at FF after it.
-     - the top's ECO stage and sign-off (not run yet)
+     - the ECO stage's repair runs on the routed top; its detailed route has
+       not finished there, so the final stage still takes the route
    * - R21
      - Six repair buffers stand in the north margin, two on lane 3's ring
        return, with slews up to 346 ps against 320 ps.
@@ -193,8 +194,12 @@ run recorded in ``runs/``.
        margin and the east bay), so the top's clk_ring latency spreads over
        231 ps against the 100 ps skew target.
      - medium
-     - None yet.
-     - clock report on flat timing (not run yet)
+     - The tree stage tidies the leaves after the tree builder: leaves over
+       100 um are split, leaf buffers stand at their registers' centre and
+       long branches get repeaters. On placement parasitics clk_ring skew
+       fell from 257.7 to 212.5 ps, still over the target.
+     - clock report on flat timing of the tree database; not yet on a
+       routed top
 
 R18 to R22 come from a review of the top floorplan change (channels cleared,
 tap snapshot SRAM at the west end), which worked the cases on the placed and

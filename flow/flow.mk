@@ -227,7 +227,7 @@ $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold,ECO_CORNER=ff ECO_FROM=eco_setup ECO_TO=eco ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing" $(TOP)/logs/eco_hold.log
 
-# The final stage takes the route, not the ECO: on the top the ECO stops with RSZ-0074 (runs/top_route.rst).
+# The final stage takes the route, not the ECO: the ECO's detailed route has not finished on the top (runs/top_route.rst, ECO stage).
 $(TOP)/final.sig: $(TOP)/route.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 

@@ -235,6 +235,60 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers, 0 antenna nets
      - 81,786 instances, 9,447 um² of cells
      - ``top_route.rst``, ``top_signoff.rst``
+   * - same database, full sign-off run (commit 03617c7 configuration)
+     - sign-off
+     - −182.4 at SS (setup), 118 endpoints
+     - −5,677
+     - −335.2 at SS, −406 at FF (sign-off)
+     -
+     - see ``top_signoff.rst``
+     - 66,551 cells counted by the size check
+     - ``top_signoff.rst``
+   * - lane built by make at 10 threads, commit 521bb20 flow
+     - final and sign-off
+     - +2.9 at SS
+     - 0
+     - +11.6 (sign-off)
+     -
+     - 0 markers, SIGNOFF PASS
+     - 4,745.6 um² of cells
+     - ``runs/signoff.csv``
+   * - top, fifth attempt, clean rebuild, commit 27af37d
+     - placement
+     - clk_core −19.1, clk_div2 −224.1, clk_div4 −238.8
+     - −7,326
+     - not run
+     - not run
+     - not run
+     - 79,089 instances, 1,158,569 um of wire at global placement
+     - ``top_route.rst``
+   * - same
+     - clock tree and hold repair
+     - clk_core +7.8, clk_div2 +1.1, clk_div4 +0.8
+     - 0
+     - +8.6
+     - not run
+     - not run
+     -
+     - ``top_route.rst``
+   * - same, rules off the clock nets, commit 73ab2b6
+     - global route
+     - −2,702.5 before repair
+     - −600,785
+     - not run
+     - 386 after 30 iterations (east bay); repair stopped after 35 minutes
+     - not run
+     - 1,728,042 um of global routes
+     - ``top_route.rst``
+   * - same flow, signed-off lane build's Liberty (scratch)
+     - placement to global route
+     - placed −46.5 / −9.9 / +213.2; tree 0.0 / +3.6 / +176.7
+     - −421
+     - +11.9
+     - 0 after global route
+     - not run
+     - 962,547 um of wire at global placement, 1,401,773 um of global routes
+     - ``top_route.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
 (the top placement of commit 1df5137) and ``aeq_lane_routed.png`` (the routed lane above, wiring

@@ -400,3 +400,79 @@ the hold round loads FF alone. DRT-1231 did not occur. The final stage still
 takes the route. Two ways on remain. One is the plain route with the route
 stage's threads and memory. The other is the held-net route, with the nets
 near changed cells released as well and the crash at write-back avoided.
+
+
+Fifth attempt: clean rebuild with the tie, scan_en and clock-leaf fixes
+-----------------------------------------------------------------------
+
+The lane and the top were built again by ``make`` in an empty build folder
+(lane at 10 threads, top to its hold stage at 10, route at 12), with the tie
+cells and the scan_en tree of commit 215db54 and the clock-leaf step of commit
+27af37d. The lane came out as before (setup +2.9 ps at SS, hold +10.8 ps at
+FF, 0 DRC markers) and its sign-off run passes (``runs/signoff.csv``). The
+top's placement matched a 4-thread build of the same commit to the
+picosecond, but it is slower than the fourth attempt's::
+
+    timing: clk_core WNS -19.1 ps, TNS -31.8 ps, 3 failing endpoints
+    timing: clk_div2 WNS -224.1 ps, TNS -1499.8 ps, 24 failing endpoints
+    timing: clk_div4 WNS -238.8 ps, TNS -5794.6 ps, 63 failing endpoints
+
+After the tree and hold repair, setup was +7.8 / +1.1 / +0.8 ps and hold
++8.6 ps at FF on placement parasitics. The clock-leaf step split two leaves,
+gave three registers hung on upper tree levels a leaf of their own, moved six
+leaf buffers to their registers and added 20 repeaters. On flat timing with
+placement parasitics (``scripts/flat_timing.sh clocks`` on the tree database
+and the lane's final database), clk_ring skew went from 257.7 to 212.5 ps and
+the clk_ring port registers' leaf no longer runs 400 um at a clock slew of
+760 ps. clk_div2 skew rose from 103.1 to 140.3 ps, from two tap-update
+registers that now sit behind repeaters.
+
+Global routing first stalled. After its 30 overflow iterations the router
+took the non-default rule off ``div4_clock`` and ran 30 more, then did the
+same for ``clk_ring`` (``GRT-0273``), at about a minute an iteration. The run
+was stopped, and the route stage now takes the rules off all 46 clock nets
+first (``flow/top/route_rules.tcl``). Global routing then finished in
+26 minutes, but far worse than in the fourth attempt:
+
+.. list-table:: Global route, fourth and fifth attempts
+   :header-rows: 1
+
+   * - figure
+     - fourth
+     - fifth
+   * - overflow after 30 iterations
+     - 55 (M6 53)
+     - 386 (M6 242, M5 64, M3 35, M7 29)
+   * - wire length
+     - 1,484,077 um
+     - 1,728,042 um
+   * - setup at SS before repair
+     - −1,214.6 ps
+     - −2,702.5 ps, 795 endpoints
+
+Every overflow box lies in the east bay (x 400 to 440 um, y 20 to 80 um).
+Against the fourth attempt's database after hold repair, the bay holds 900
+more logic cells, 224 long-wire buffers (6 before), 55 slew buffers (1
+before) and 1,890 um² of cells instead of 1,700. The top now has 139 tie cells
+where it had 2. Which change moved the logic into the bay was not found. The
+cause is the lane's timing view. The same placement stage on the same
+netlist, with only the lane's Liberty taken from the signed-off lane build,
+placed with 962,547 um of wire and setup of −46.5 / −9.9 / +213.2 ps, close
+to the fourth attempt. The two views differ by little: the lane's clock
+tree latencies agree within 1 ps and the largest change in a data arc is
+75 ps on ``cap_smp_data[30]``. The global placements are identical up to the
+first timing-driven iteration and part there, since the resizer changes that
+the timing-driven placement keeps depend on the view. The top's placement is
+therefore unstable: a small change in the lane's view moved its wire by 20%
+and its placed setup by 200 ps. The fourth attempt's placement was one such
+draw. The tie cells are not the cause, since the trial above has them.
+
+That trial was taken on through the tree, hold repair and global routing in
+a scratch folder, with the same flow as the fifth attempt. Its tree stage
+gave setup of 0.0 / +3.6 / +176.7 ps and hold of +11.9 ps at FF, and global
+routing finished in 17 minutes with no overflow and 1,401,773 um of wire
+(setup −1,271.0 ps at SS before repair). It mixes the two lane builds'
+views, so it is a diagnosis only and no layout of it was kept. The resizer's repair_design on these global routes did
+not finish its first pass in 35 minutes, so the run was stopped there. This
+attempt has no detailed route, and the routed database of the fourth attempt
+stays the top's latest layout.

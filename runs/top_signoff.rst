@@ -1,5 +1,97 @@
-First sign-off checks on the routed top
-=======================================
+Sign-off runs on the routed top
+===============================
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/aeq_top.toml -j 3`` (SIGNOFF FAIL, 22 checks passed,
+97 minutes) on the top routed at commit 1e2c253 (fourth attempt in
+``top_route.rst``), with the lane's views from its signed-off build, from a
+clone of commit 03617c7. Every check ran, in both modes at SS, TT and FF.
+The clone had no lock folder beside it, so ``lock`` reads not applicable in
+this run; the limits it would compare are the ones in ``signoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - class
+     - figure and cause
+   * - design, structure, placement, equiv, rtl, bench, gatesim, coverage, mutants, crossings, grid, power, ir, parasitics, corners, constrained, exceptions, sdc, levels, goals
+     - pass
+     -
+     - IR drop 0.83% of the top's share; mutants pass with five survivors
+       (below)
+   * - lvs
+     - pass
+     -
+     - the kit has no LVS deck; the GDS's metal and vias were traced to the
+       cells' pins, the lanes traced to their pins only
+   * - drc
+     - pass
+     -
+     - 177 of the die's 882 windows; 70,414 markers in 16 rules that stock
+       blocks break too are not judged
+   * - slack
+     - open
+     - setup, hold
+     - setup −182.4 ps at SS in func (118 endpoints, ``u_lane_0/npca_data[44]``
+       to ``u_rls.numerator[1][9]``); hold −406.3 ps at FF in func (177
+       endpoints) and −411.5 ps in shift (391), worst on the clk_ring leaf
+       of the ring output registers
+   * - clocks
+     - open
+     - skew, slew
+     - clk_ring port skew 587.5 ps at SS against 500 ps (9 of 64 port
+       registers), clock slew 2,082 ps at TT against 60 ps (124 of 2,416
+       pins), both modes
+   * - electrical
+     - open
+     - slew
+     - 450 pins over the slew limit at SS (worst 20.8 ns on the tie net to
+       ``u_clocking.u_hub.u_core_enable/D``), two repair buffers at 95.7 fF
+       against 92.16 fF
+   * - macros
+     - open
+     - LVS (abstract)
+     - ``lef/aeq_lane``: the lane master carries a scratch abstract's
+       blockages
+   * - routing
+     - open
+     - routing
+     - 4 shorts of VDD and VSS to the lanes' M6 blockage
+   * - size
+     - open
+     - size
+     - 66,551 cells without buffers and ties against 51,000
+   * - record
+     - error
+     -
+     - ``runs/signoff.csv`` has no row for the top, since no run of it was
+       made with ``--record``
+
+The misses are the same as in the partial run below, and each stands in
+``signoff/pending``. The record row is listed there too. The mutants that
+survive are the four listed in ``bench.rst`` and one more, bit 13 of the time
+counter's low word stuck at 0 (``rtl/top/aeq_time_counter.sv``). The bench
+does not detect it, and a check of time stamps past 8,192 cycles has not
+been written. Why the bench misses it was not traced.
+
+Flat timing, the clock report and the targets script ran on this run's
+netlist and parasitics, with the signed-off lane run for each copy, and
+repeat the partial run's figures (below). The targets script gives::
+
+    target lane utilization       58.6% (4747 of 8096 um2)  (58% +-2 points)  PASS
+    target lane channels          6.11, 6.11, 6.11 um  (at most 12 um)  PASS
+    target lane SLVT              22.4% of 38418 cells  (at most 25%)  PASS
+    target top SLVT               17.4% of 76772 cells  (at most 25%)  PASS
+    target total SLVT             20.7% of 230444 cells  (at most 25%)  PASS
+    target placed cells           230444 = 76772 + 4 x 38418, 1.90 of 121,000  (at most 1.5 times 121,000)  FAIL
+    target IR drop                lane 0.31% + top 0.83% = 1.14%  (lane plus top at most 3%)  PASS
+
+First partial run
+-----------------
 
 ``signoff run signoff/aeq_top.toml --only timing,placement,macros,routing,antenna``
 (SIGNOFF FAIL, 6 checks passed, 29 minutes at ``-j 4``) on the top routed at commit 1e2c253 (fourth attempt in ``top_route.rst``), with
@@ -78,7 +170,7 @@ ring flops of the top's own), and fails as it must on the copy with one flop
 left out of its chain.
 
 Flat timing and the clock report
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/flat_timing.sh timing`` and ``clocks`` on the partial run's
 netlist and parasitics of the top and the signed-off lane's run (each lane
