@@ -471,8 +471,11 @@ That trial was taken on through the tree, hold repair and global routing in
 a scratch folder, with the same flow as the fifth attempt. Its tree stage
 gave setup of 0.0 / +3.6 / +176.7 ps and hold of +11.9 ps at FF, and global
 routing finished in 17 minutes with no overflow and 1,401,773 um of wire
-(setup −1,271.0 ps at SS before repair). It mixes the two lane builds'
-views, so it is a diagnosis only and no layout of it was kept. The resizer's repair_design on these global routes did
+(setup −1,271.0 ps at SS before repair). Its timing repair on the global
+routes then stopped with ``GRT-0228`` (horizontal edge usage 65,534 against
+a limit of 3,300 at grid (103, 25)), the error that double-width trunks had
+caused before. It mixes the two lane builds' views, so it is a diagnosis
+only and no layout of it was kept. The resizer's repair_design on these global routes did
 not finish its first pass in 35 minutes, so the run was stopped there. This
 attempt has no detailed route, and the routed database of the fourth attempt
 stays the top's latest layout.

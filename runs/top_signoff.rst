@@ -75,8 +75,12 @@ The misses are the same as in the partial run below, and each stands in
 ``signoff/pending``. The record row is listed there too. The mutants that
 survive are the four listed in ``bench.rst`` and one more, bit 13 of the time
 counter's low word stuck at 0 (``rtl/top/aeq_time_counter.sv``). The bench
-does not detect it, and a check of time stamps past 8,192 cycles has not
-been written. Why the bench misses it was not traced.
+read capture stamps only before edge 8,192. Its capture run now freezes the
+buffer again past that edge and checks the newest stamp. On a copy of the RTL
+whose low word never sets bit 13, ``signoff run --only bench`` fails that run
+(``late capture stamp 1267 outside the freeze write, edges 17612 to
+17771``), and on the design all 16 runs pass. The mutants check was not run
+again after the change.
 
 Flat timing, the clock report and the targets script ran on this run's
 netlist and parasitics, with the signed-off lane run for each copy, and

@@ -1413,6 +1413,28 @@ module aeq_tb;
       fail($sformatf("STATUS %h still shows capture frozen", value));
     end
     expect_error(int'(FRAME_READ), 0, CAPTURE_DATA_ADDRESS + 5, 0, "capture read after the buffer was released");
+
+    // stamp past edge 8,192, so that the upper bits of the time counter's low word are seen
+    wait_model_edge(8400);
+    freeze_start = model.edge_count;
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 1);
+    freeze_end = model.edge_count;
+    read_register(0, CAPTURE_POINTER_ADDRESS, pointer);
+    write_register(0, CAPTURE_ADDRESS_ADDRESS, (int'(pointer) + 255) % 256);
+    begin
+      logic [15:0] low_word;
+      logic [15:0] high_word;
+      int stamp;
+      read_register(0, CAPTURE_DATA_ADDRESS + 22, low_word);
+      read_register(0, CAPTURE_DATA_ADDRESS + 23, high_word);
+      stamp = int'({high_word, low_word});
+      if (stamp < freeze_start || stamp > freeze_end) begin
+        fail($sformatf("late capture stamp %0d outside the freeze write, edges %0d to %0d", stamp, freeze_start,
+                       freeze_end));
+      end
+      $display("NOTE capture: late stamp %0d checked", stamp);
+    end
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 0);
     wait_edges(200);
   endtask
 

@@ -118,9 +118,12 @@ Open:
   operand-sized multipliers at 70,619) missed it; the twelve K·eᴴ products
   that must close in one clk_div4 cycle set the floor (specification,
   section "Size").
-- A fifth mutant survives at the top in the full run: bit 13 of the time
-  counter's low word stuck at 0. The bench does not detect it, and a check
-  of time stamps past 8,192 cycles has not been written.
+- A fifth mutant survived at the top in the full run: bit 13 of the time
+  counter's low word stuck at 0. The bench's capture run now freezes the
+  buffer a second time past edge 8,192 and checks the newest stamp. On a
+  copy of the RTL with that bit held at 0 the run fails (stamp 1,267 against
+  a freeze at edges 17,612 to 17,771), and on the design it passes. The
+  sign-off mutants check has not been run again since.
 - The lock criterion: with the default threshold a 45-degree mixed input
   already counts as good.
 - The sequencer's record of reset edges has no reset, so at power-up the
