@@ -134,8 +134,8 @@ run recorded in ``runs/``.
      - Each foreign reset passes a two-flop synchronizer in the receiving
        clock before any logic uses it, and each handshake half stays in
        reset until the other is known to be clear.
-     - bench ``core_reset`` and ``ring_reset``; crossings check at sign-off
-       (not run yet)
+     - bench ``core_reset`` and ``ring_reset``; crossings check in the
+       sign-off runs of both levels (pass)
    * - R15
      - ASAP7 is a FinFET process: fins and gates run one way over the die, so
        an SRAM turned by 90 degrees cannot be built, although its abstract
@@ -166,7 +166,8 @@ run recorded in ``runs/``.
        drives the tap snapshot SRAM's 96 tied data pins.
      - low
      - Each tie load gets its own tie cell after global placement.
-     - sign-off slew check on the top (not run yet)
+     - sign-off slew check on the top; not yet on a routed database with
+       the fix (the fourth attempt's still fails on the old tie net)
    * - R19
      - One BUFx2 drives all 2,417 scan enables (3,424 fF, 64.8 ns slew at
        the pins), since placement repairs under the functional constraints,
@@ -174,7 +175,8 @@ run recorded in ``runs/``.
      - high
      - The tree stage runs repair_design under the flow constraints, which
        leave scan_en free.
-     - sign-off in shift mode on the top (not run yet)
+     - sign-off in shift mode on the top; not yet on a routed database with
+       the fix
    * - R20
      - Hold repair at FF alone lowers setup at SS: clk_div2 −6.0 ps after
        hold repair on placement parasitics, +16.4 ps before it.

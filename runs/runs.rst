@@ -285,9 +285,18 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - placed −46.5 / −9.9 / +213.2; tree 0.0 / +3.6 / +176.7
      - −421
      - +11.9
-     - 0 after global route
+     - 0 after global route; repair stopped with ``GRT-0228``
      - not run
      - 962,547 um of wire at global placement, 1,401,773 um of global routes
+     - ``top_route.rst``
+   * - same flow, resizer changes not kept in timing-driven placement (scratch)
+     - placement
+     - clk_core −361.6, clk_div2 −569.5, clk_div4 −1,682.2
+     - −231,352
+     - not run
+     - not run
+     - not run
+     - 82,462 instances, 1,547,458 um of wire at global placement
      - ``top_route.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``

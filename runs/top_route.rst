@@ -475,7 +475,15 @@ routing finished in 17 minutes with no overflow and 1,401,773 um of wire
 routes then stopped with ``GRT-0228`` (horizontal edge usage 65,534 against
 a limit of 3,300 at grid (103, 25)), the error that double-width trunks had
 caused before. It mixes the two lane builds' views, so it is a diagnosis
-only and no layout of it was kept. The resizer's repair_design on these global routes did
+only and no layout of it was kept.
+
+A second trial, on this build's own lane views, kept none of the resizer's
+changes during timing-driven placement (``-keep_resize_below_overflow 0``).
+It placed far worse: 1,547,458 um of wire, setup −361.6 / −569.5 /
+−1,682.2 ps and 82,462 instances. Keeping the changes is therefore not the
+fault in itself, and it was not taken into the flow. A placement that
+stays near the fourth attempt's for small changes of the lane's view is
+still to be found. The resizer's repair_design on these global routes did
 not finish its first pass in 35 minutes, so the run was stopped there. This
 attempt has no detailed route, and the routed database of the fourth attempt
 stays the top's latest layout.

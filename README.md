@@ -102,6 +102,8 @@ Open:
   The same stage with the signed-off lane build's Liberty placed with
   962,547 um. A few picoseconds in the lane's view thus decide the top's
   placement, through the resizer changes that timing-driven placement keeps.
+  Keeping none of them placed far worse (1,547,458 um), so a stable
+  placement is still to be found.
 - The global router of this OpenROAD drops a clock net's non-default rule
   under congestion and repeats its overflow iterations each time
   (`GRT-0273`). The route stage now takes the rules off every clock net
