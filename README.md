@@ -37,7 +37,7 @@ an unstable timing-driven placement.
 | divider phase over every reset | pass | pass | `make divider-phase` |
 | four-state reset | no unknown output | pass | `make four-state` |
 | line and branch coverage | 90% | lane 100% and 99.2%, top 99.3% and 97.9% | `make mutants` |
-| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 (`make mutants`); top 27 of 30 and 18 of 20 in its full sign-off run, the new survivor since covered by the bench | `make mutants`, top full sign-off run |
+| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 (`make mutants`); top 27 of 30 and 18 of 20 in its full sign-off run; a bench check for the new survivor was added since and fails on a hand-made copy of it | `make mutants`, top full sign-off run |
 | lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 38,418 placed | lane sign-off run |
 | top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 70,619 synthesized | `runs/synthesis.rst`, commit 783aed2 |
 | lane setup and hold, both modes, SS, TT, FF | met | setup +2.9 ps (func, SS), hold +11.6 ps (FF) | lane sign-off run at 3f52804 |
