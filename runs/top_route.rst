@@ -487,3 +487,80 @@ still to be found. The resizer's repair_design on these global routes did
 not finish its first pass in 35 minutes, so the run was stopped there. This
 attempt has no detailed route, and the routed database of the fourth attempt
 stays the top's latest layout.
+
+
+Sixth attempt: target density of the top's placement
+----------------------------------------------------
+
+The fifth attempt's placement logs show where the two lane builds part. Both
+runs kept nearly the same resizer changes at the first timing reweight
+(72.9 um² of repair each) and reached the second reweight at about the same
+wire (965,984 and 967,460 um at overflow 0.28). They part in the last spreading
+phase: the fifth attempt spread from overflow 0.28 to 0.10 and its wire grew
+from 966,000 to 1,132,000 um, while the trial with the other lane build
+diverged (``GPL-0324``) and reverted to a snapshot at overflow 0.216 with
+950,000 um. Both runs also ended their routability phase with
+"could not reach target" (``GPL-0089``). The top's own logic fills 20.3% of
+the free area, and the target density was 8 points over that share (0.28),
+so the placer had to spread the logic evenly over the whole strip and bay,
+and where it stopped was a matter of chance.
+
+Placement trials from the fifth attempt's scan database, each with the lane
+views of this build (b7) and of the signed-off lane build of the fourth
+attempt (b5). Placement is the flow's stage with only the density or the
+timing option changed (scratch scripts, 2 threads; placement was seen to be
+the same at 4 and 10 threads). Wire is the global placement's HPWL, timing
+is setup at SS after the stage's repair_design on placement parasitics:
+
+.. list-table:: Top placement trials
+   :header-rows: 1
+
+   * - trial
+     - lane views
+     - wire (um)
+     - clk_core / clk_div2 / clk_div4 (ps)
+     - instances
+     - reverted on divergence
+   * - density 0.28, timing-driven (flow until now)
+     - b7 / b5
+     - 1,158,569 / 962,547
+     - −19.1 / −224.1 / −238.8 and −46.5 / −9.9 / +213.2
+     - 79,089 / 78,450
+     - no / yes
+   * - density 0.28, not timing-driven
+     - b7 / b5
+     - 1,004,891 / 1,004,890
+     - −285.6 / −98.6 / −220.2 (both)
+     - 79,670 / 79,668
+     - yes / yes
+   * - density 0.45, not timing-driven
+     - b7
+     - 785,483
+     - −349.8 / −121.5 / −215.0
+     - 78,501
+     - no
+   * - density 0.45, timing-driven
+     - b7 / b5
+     - 758,103 / 759,395
+     - −153.1 / −48.0 / +275.7 and −91.0 / +13.7 / +198.0
+     - 76,812 / 76,866
+     - no / no
+   * - density 0.60, timing-driven
+     - b7 / b5
+     - 695,193 / 694,483
+     - −121.8 / −52.8 / +179.4 and −136.1 / −30.4 / +209.5
+     - 76,310 / 76,342
+     - no / no
+
+Without timing-driven placement the result does not depend on the lane's view
+at all, but the wire is longer and setup worse. With a target density of 0.45
+or 0.60 the timing-driven placement converges to overflow 0.10 without a
+revert, and the two lane builds give the same wire within 0.2%. A global
+route of each b7 placement, with the route stage's layers and adjustments
+and no clock tree (scratch, 3 threads), took 3.5 minutes with no overflow::
+
+    density 0.45: 1,089,867 um of global routes, 24.65% of the capacity, 0 overflow
+    density 0.60: 1,027,242 um of global routes, 22.92% of the capacity, 0 overflow
+
+The placement stage now takes a target density of 0.60, near the lane's own
+utilization (58%).

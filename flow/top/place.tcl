@@ -31,7 +31,10 @@ proc cell_area {} {
 source flow/top/hub.tcl
 
 # GLOBAL PLACEMENT
-# The free area excludes the macros and their keep-outs, and the target density sits 8 points over the cells' share of it.
+# The free area excludes the macros and their keep-outs. The top's logic fills a fifth of it, and with a target density
+# near that share (0.28) the placer spread the logic over the whole strip and did not converge: it reverted to
+# snapshots, and two lane builds a few picoseconds apart placed the top with 962,547 and 1,158,569 um of wire. At 0.60,
+# near the lane's own utilization, it converged with 695,193 and 694,483 um from the same two builds.
 set core [$block getCoreArea]
 set free_area [expr {[$core dx] * [$core dy] / 1.0e6}]
 foreach inst [$block getInsts] {
@@ -40,7 +43,7 @@ foreach inst [$block getInsts] {
     set free_area [expr {$free_area - [$box getDX] * [$box getDY] / 1.0e6}]
   }
 }
-set density [expr {min(0.9, [cell_area] / $free_area + 0.08)}]
+set density 0.60
 puts [format "place: %.1f%% of the free area before placement, density %.2f" [expr {100 * [cell_area] / $free_area}] $density]
 # The north margin is kept for the symbol port buffers, so it is blocked until the logic is placed.
 set lane_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMax] : 0}}]]
