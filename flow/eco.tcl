@@ -104,6 +104,16 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
+# A round without detailed routing leaves its changed nets without wires, so the next round routes them as changed too.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [net_pins $net]] > 1
+      && ![dict exists $changed_nets [$net getName]]} {
+    dict set changed_nets [$net getName] $net
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets without wires from an earlier round"
 foreach net [dict values $changed_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -114,19 +124,25 @@ puts [format "eco: %d nets routed again, repair and global route %d s" [dict siz
 
 # DETAILED ROUTE
 # The router passes over the whole die again, however few nets have changed, so on the top this takes at least
-# the time and memory of the route stage's own detailed route.
-set start [clock seconds]
-detailed_route -output_drc $build/reports/${to}_drc.rpt -verbose 1
-set report [open $build/reports/${to}_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
-puts [format "eco: detailed route %d s, %d DRC markers" [expr {[clock seconds] - $start}] $markers]
-set antenna_nets [check_antennas -report_file $build/reports/${to}_antenna.rpt]
-puts "eco: $antenna_nets nets over the antenna rules"
-write_db $build/$to.odb
+# the time and memory of the route stage's own detailed route. A round may therefore leave it to the next
+# (ECO_DETAILED_ROUTE=0): its changed nets keep their global routes, and the next round's extraction sees them unrouted.
+if {[info exists ::env(ECO_DETAILED_ROUTE)] && !$::env(ECO_DETAILED_ROUTE)} {
+  write_db $build/$to.odb
+  puts "eco: detailed route left to the next round"
+} else {
+  set start [clock seconds]
+  detailed_route -output_drc $build/reports/${to}_drc.rpt -verbose 1
+  set report [open $build/reports/${to}_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+  puts [format "eco: detailed route %d s, %d DRC markers" [expr {[clock seconds] - $start}] $markers]
+  set antenna_nets [check_antennas -report_file $build/reports/${to}_antenna.rpt]
+  puts "eco: $antenna_nets nets over the antenna rules"
+  write_db $build/$to.odb
 
-# EXTRACTED TIMING AFTER
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/${to}_after.spef
-read_spef $build/${to}_after.spef
-report_slack "eco $corner, after" $corner
+  # EXTRACTED TIMING AFTER
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/${to}_after.spef
+  read_spef $build/${to}_after.spef
+  report_slack "eco $corner, after" $corner
+}

@@ -212,12 +212,13 @@ $(TOP)/route.odb: $(TOP)/route.sig
 	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=route_ready ROUTE_CORNERS=ss ROUTE_OVERFLOW_ITERATIONS=30 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(TOP)/logs/route.log
 
-# ECO on the routed database with extracted parasitics: setup at SS, then hold at FF.
+# ECO on the routed database with extracted parasitics: setup at SS, then hold at FF. A detailed route takes the whole
+# die on the top (runs/top_route.rst, ECO stage), so the setup round leaves its nets to the hold round's detailed route.
 $(TOP)/eco_setup.sig: $(TOP)/route.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 $(TOP)/eco_setup.odb: $(TOP)/eco_setup.sig
-	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_setup,ECO_CORNER=ss ECO_FROM=route ECO_TO=eco_setup ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_setup,ECO_CORNER=ss ECO_FROM=route ECO_TO=eco_setup ECO_DETAILED_ROUTE=0 ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing" $(TOP)/logs/eco_setup.log
 
 $(TOP)/eco.sig: $(TOP)/eco_setup.odb FORCE
@@ -227,12 +228,11 @@ $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold,ECO_CORNER=ff ECO_FROM=eco_setup ECO_TO=eco ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing" $(TOP)/logs/eco_hold.log
 
-# The final stage takes the route, not the ECO: the ECO's detailed route has not finished on the top (runs/top_route.rst, ECO stage).
-$(TOP)/final.sig: $(TOP)/route.odb FORCE
+$(TOP)/final.sig: $(TOP)/eco.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
-	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=route ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
 
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.
