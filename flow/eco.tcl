@@ -130,6 +130,14 @@ if {[info exists ::env(ECO_DETAILED_ROUTE)] && !$::env(ECO_DETAILED_ROUTE)} {
   write_db $build/$to.odb
   puts "eco: detailed route left to the next round"
 } else {
+  # A fresh session's detailed route takes every net's guide and routes it again over its old wires: on the top that
+  # gave 3.7 million violations in the first pass and a crash. Every signal wire is destroyed first and the guides
+  # are kept, so the router routes the whole die once from them.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set start [clock seconds]
   detailed_route -output_drc $build/reports/${to}_drc.rpt -verbose 1
   set report [open $build/reports/${to}_drc.rpt]

@@ -564,3 +564,67 @@ and no clock tree (scratch, 3 threads), took 3.5 minutes with no overflow::
 
 The placement stage now takes a target density of 0.60, near the lane's own
 utilization (58%).
+
+The lane and the top up to the hold stage were taken from the fifth
+attempt's build, and ``make`` rebuilt the top from placement onward at
+14 threads. Its placement equals the 2-thread trial at 0.60 to the
+picosecond::
+
+    place: 76310 instances, 20.6% of the free area, SLVT 17.2% of cells
+    timing: clk_core WNS -121.8 ps, clk_div2 WNS -52.8 ps, clk_div4 WNS 179.4 ps (placement parasitics)
+    tree and repair: clk_core +2.0 ps, clk_div2 +7.1 ps, clk_div4 +134.4 ps; hold at FF +9.6 ps
+    cts: 3 leaves over 100.0 um split, 8 sibling leaves added
+    cts: 1 leaf drivers moved to their registers, 10 repeaters on long tree branches
+
+Global routing finished without overflow in its first pass, and detailed
+routing converged from 22,887 violations through 3,984 and 3,114 to none::
+
+    Total          6642800       1547706           23.30%             0 /  0 /  0
+    timing: global route, setup at SS WNS -73.8 ps, TNS -2156.6 ps, 63 failing endpoints
+    timing: global route, repaired, setup at SS WNS 0.5 ps, TNS 0.0 ps, 0 failing endpoints
+    route: global route and repair 361 s
+    route: detailed route 2318 s, 0 DRC markers
+    route: 0 nets over the antenna rules
+    route: 79254 instances, 9079 um2 of cells, 11.0% of the core
+
+The global routes total 1,045,889 um (1,728,042 in the fifth attempt,
+1,484,077 in the fourth) and the detailed routes 893,980 um. Peak memory of
+the detailed route was 31.4 GB.
+
+ECO on the sixth attempt's route (``make top-final``, 14 threads). The setup
+round at SS repaired on extracted parasitics and left its 28 nets to the
+hold round, which found them without wires and routed them with its own::
+
+    timing: eco ss, before, setup at SS WNS -24.8 ps, TNS -133.5 ps, 12 failing endpoints
+    timing: eco ss, repaired on estimates, setup at SS WNS 5.6 ps, TNS 0.0 ps, 0 failing endpoints
+    eco: 28 nets routed again, repair and global route 18 s
+    timing: eco ff, before, hold at FF WNS -62.7 ps, TNS -6652.8 ps, 263 failing endpoints
+    timing: eco ff, repaired on estimates, hold at FF WNS 10.1 ps, TNS 0.0 ps, 0 failing endpoints
+    eco: 28 nets without wires from an earlier round
+    eco: 1511 nets routed again, repair and global route 23 s
+
+The first hold round's detailed route ran on the database with its wires in
+place. Its track assignment took every net's guide (361,504 vertical and
+252,405 horizontal wires), the first pass reached 3,700,264 violations, and
+the router then stopped with a segmentation fault. The old wires and the
+new routes of the same nets overlapped. The stage now destroys every signal
+wire before the detailed route and keeps the guides, so the router routes
+the whole die once from them, as in the route stage.
+
+With the wires destroyed, the hold round's detailed route went from 23,447
+violations through 4,093 and 3,221 to none in 36 minutes (peak 32.4 GB),
+and the final stage ran on its database::
+
+    eco: detailed route 2149 s, 0 DRC markers
+    eco: 0 nets over the antenna rules
+    timing: eco ff, after, hold at FF WNS -3.0 ps, TNS -8.4 ps, 5 failing endpoints
+    final: 80144 cells, 49234 um2, 59.6% of the core, SLVT 16.5% of cells
+    final: 946969 filler cells, 0 antenna nets, 0 signal nets without wires
+    timing: final, setup at SS WNS -2.8 ps, TNS -5.9 ps, 3 failing endpoints
+    clock: final, clk_div2 mean -9.8 ps from clk_core
+    clock: final, clk_div4 mean -9.4 ps from clk_core
+
+The cells line counts the four lanes' area with the top's own cells. So the
+sixth attempt is routed with 3 ps of setup and hold left at SS and FF, against
+182 and 406 ps in the fourth. A second ECO round was not run: it would cost
+another whole-die detailed route of about 36 minutes.
