@@ -299,6 +299,43 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 82,462 instances, 1,547,458 um of wire at global placement
      - ``top_route.rst``
 
+   * - top placement trials: density 0.28 / 0.45 / 0.60, timing-driven or not, two lane builds (scratch)
+     - placement
+     - see ``top_route.rst``, sixth attempt
+     -
+     - not run
+     - 0 at global route for 0.45 and 0.60 (no tree)
+     - not run
+     - 1,158,569 / 962,547 um at 0.28; 758,103 / 759,395 at 0.45; 695,193 / 694,483 at 0.60
+     - ``top_route.rst``
+   * - top, sixth attempt (density 0.60), ``make`` at 14 threads
+     - placement, tree
+     - placed −121.8 / −52.8 / +179.4; tree +2.0 / +7.1 / +134.4
+     - −1,675 placed
+     - +9.6
+     - not run
+     - not run
+     - 76,310 instances, 695,193 um of wire
+     - ``top_route.rst``
+   * - same
+     - route
+     - −73.8 at global route, +0.5 repaired; −24.8 extracted
+     - −133.5 extracted
+     - −62.7 extracted
+     - 0 after the first global route pass
+     - 0 markers, 0 antenna nets
+     - 1,045,889 um of global routes, 893,980 um routed
+     - ``top_route.rst``
+   * - same
+     - ECO (setup at SS, hold at FF, one detailed route), final
+     - −2.8 at SS
+     - −5.9
+     - −3.0 at FF
+     - not run
+     - 0 markers, 0 antenna nets
+     - 80,144 cells, 59.6% of the core with the lanes
+     - ``top_route.rst``
+
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
-(the top placement of commit 1df5137) and ``aeq_lane_routed.png`` (the routed lane above, wiring
-on M4 to M6) and ``aeq_top_routed.png`` (the routed top of commit 970f38d) are made by ``make pictures``.
+(the top placement of the sixth attempt, commit 2de1313) and ``aeq_lane_routed.png`` (the routed lane above, wiring
+on M4 to M6) and ``aeq_top_routed.png`` (the sixth attempt's final database, commit 5a8dcec) are made by ``make pictures``.
