@@ -6,7 +6,13 @@ set_load 10 [all_outputs]
 set_load 5 [get_ports ring_out_*]
 
 # SAMPLES AND SYMBOLS
-set core_timing [at_mean_arrival clk_core]
+# Core ports count from the mean arrival at the registers of the clk_core tree. In shift mode the hub gate's output is a
+# clock of its own (clk_core_hub), and clk_core keeps only the hub's few registers on the pin, 470 ps ahead of the tree,
+# so the shift mode file names clk_core_hub as the reference.
+if {![info exists core_reference]} {
+  set core_reference clk_core
+}
+set core_timing [at_mean_arrival $core_reference]
 set core_period [get_property [get_clocks clk_core] period]
 set_input_delay {*}$core_timing -max 376 [get_ports smp_*]
 set_input_delay {*}$core_timing -min 0 [get_ports smp_*]

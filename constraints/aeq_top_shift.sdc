@@ -29,7 +29,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # PORTS
-# Shift gives the scan pins the same budgets as the sample and symbol pins.
+# Shift gives the scan pins the same budgets as the sample and symbol pins, counted from the register tree's clock.
+set core_reference clk_core_hub
 set scan_input_delay 376
 set scan_output_delay 423
 source [file join [file dirname [info script]] aeq_top_ports.sdc]
