@@ -166,8 +166,8 @@ run recorded in ``runs/``.
        drives the tap snapshot SRAM's 96 tied data pins.
      - low
      - Each tie load gets its own tie cell after global placement.
-     - sign-off slew check on the top; not yet on a routed database with
-       the fix (the fourth attempt's still fails on the old tie net)
+     - sign-off slew check on the sixth attempt's routed top (commit
+       eeba526): no tie net among its slew misses
    * - R19
      - One BUFx2 drives all 2,417 scan enables (3,424 fF, 64.8 ns slew at
        the pins), since placement repairs under the functional constraints,
@@ -175,16 +175,17 @@ run recorded in ``runs/``.
      - high
      - The tree stage runs repair_design under the flow constraints, which
        leave scan_en free.
-     - sign-off in shift mode on the top; not yet on a routed database with
-       the fix
+     - sign-off slew check in shift mode on the sixth attempt's routed top
+       (commit eeba526): no scan enable net among its slew misses
    * - R20
      - Hold repair at FF alone lowers setup at SS: clk_div2 −6.0 ps after
        hold repair on placement parasitics, +16.4 ps before it.
      - medium
      - Setup is repaired again at SS in the routing stage and in the ECO
        stage on extracted parasitics, and hold at FF after it.
-     - the ECO stage's repair runs on the routed top; its detailed route has
-       not finished there, so the final stage still takes the route
+     - the ECO stage on the sixth attempt's routed top: setup −24.8 ps and
+       hold −62.7 ps on extraction before, −2.8 ps at SS and −3.0 ps at FF
+       after one round (``runs/top_route.rst``)
    * - R21
      - Six repair buffers stand in the north margin, two on lane 3's ring
        return, with slews up to 346 ps against 320 ps.
@@ -200,8 +201,9 @@ run recorded in ``runs/``.
        100 um are split, leaf buffers stand at their registers' centre and
        long branches get repeaters. On placement parasitics clk_ring skew
        fell from 257.7 to 212.5 ps, still over the target.
-     - clock report on flat timing of the tree database; not yet on a
-       routed top
+     - sign-off clocks check on the sixth attempt's routed top (commit
+       eeba526): clk_ring port skew passes; the clock report still gives
+       clk_ring 148.7 ps of skew at SS
 
 R18 to R22 come from a review of the top floorplan change (channels cleared,
 tap snapshot SRAM at the west end), which worked the cases on the placed and

@@ -89,3 +89,11 @@ mutants,coverage`` after that check, at commit 2de1313, caught 28 of 30 and
 Survivors at the lane (28 of 30, 17 of 20 before the new checks): the
 handshake confirmation flag, the request toggle and the error-window counter
 of the ring node.
+
+The lane's full sign-off run at commit 5a8dcec caught 28 of 30 and 18 of 20
+(lines 100%, branches 99.2%). Its survivors, all in the ring node's frame
+logic: ``core_hold_seen`` held at 1 in the ``round_done`` logic (number 1),
+``take_data`` held at 1 for the request data register (16), the
+``core_confirmed`` clear (90) and the request toggle inverted (101). The
+last two are the handshake flag and request toggle above; the first two
+have no bench check and no worked reason yet.

@@ -335,6 +335,15 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers, 0 antenna nets
      - 80,144 cells, 59.6% of the core with the lanes
      - ``top_route.rst``
+   * - top, sixth attempt, full sign-off run (``--record``, commit eeba526)
+     - sign-off
+     - −2.8 at SS in func
+     - −5.9
+     - −7.9 at FF in func, −3.0 in shift
+     -
+     - DRC and routing checks pass
+     - 66,551 cells by the sign-off count
+     - ``top_signoff.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
 (the top placement of the sixth attempt, commit 2de1313) and ``aeq_lane_routed.png`` (the routed lane above, wiring

@@ -1,8 +1,106 @@
 Sign-off runs on the routed top
 ===============================
 
-Full sign-off run
------------------
+Sixth attempt: full sign-off run
+--------------------------------
+
+``signoff run signoff/aeq_top.toml --record -j 12`` at commit eeba526, on
+the top built by ``make`` at commit 5a8dcec (sixth attempt in
+``top_route.rst``: density 0.60, one ECO round) with the lane built by
+``make`` beside it. Every check ran, in both modes at SS, TT and FF, in
+36 minutes. It ends SIGNOFF OPEN: 25 checks pass, and
+size, slack, clocks and electrical are open, each miss on a row of the
+pending list; record wrote 16 figures to ``signoff.csv``.
+
+A full run at commit 3751ac3 on the same database gave the same results,
+but failed macros, routing, clocks and record only because four rows of the
+pending list named misses of the fourth attempt that this database no
+longer has (the lane master's scratch abstract, four supply shorts, the
+clk_ring port skew, the missing record). Those rows were removed (commit
+eeba526) and the run was repeated; the figures below are the repeat's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure and cause
+   * - lock, design, structure, bench, coverage, equiv, placement, gatesim, grid, mutants, crossings, rtl, lvs, parasitics, corners, drc, power, constrained, exceptions, sdc, ir, macros, routing, levels, goals
+     - pass
+     - mutants 28 of 30 and 18 of 20 (survivors 9, 13, 99 and 105, listed
+       in ``bench.rst``); DRC 0 on 177 of the die's 882 windows (84,164
+       markers in 17 rules that stock blocks break too, not judged); LVS by
+       tracing metal and vias to the cells' pins (the kit has no deck); IR
+       drop 0.83% (5.82 mV, in lane 1); the lane's abstract and the routing
+       check pass, so the fourth attempt's scratch blockages and supply
+       shorts are gone
+   * - slack
+     - open
+     - setup −2.8 ps at SS in func (3 of 6,521 endpoints,
+       ``u_lane_3/grad_data[126]`` to ``u_tap_update.g_component[9].step[7]``);
+       hold −7.9 ps at FF in func (37 endpoints, ``smp_data[63]`` to
+       ``u_lane_1/smp_data[15]``) and −3.0 ps at FF in shift (1 endpoint)
+   * - clocks
+     - open
+     - clock slew 127.5 ps at TT against 60 ps on 28 of 2,416 clock pins
+       (worst ``u_capture.word_smp_data[41]``); the clk_ring port skew of the
+       fourth attempt (587.5 ps) is gone
+   * - electrical
+     - open
+     - 498 pins over the slew limit at SS: worst 1.27 ns on the test_mode
+       net to the hub's three clock gate test enables, a constant in both
+       modes that repair_design leaves alone; then long nets of placement
+       buffers and of lane outputs, up to 0.43 ns after extraction. Two
+       placement buffers at 96.3 and 93.6 fF against 92.16 fF. The ECO
+       round repairs timing only.
+   * - size
+     - open
+     - 66,551 cells by the sign-off count against 51,000
+
+The first start of this run, on the shift mode constraints of commit
+5a8dcec, failed hold in shift at every corner: −362.6 ps at SS on 223
+endpoints, from ``scan_in[26]`` to the first stage of a ring synchronizer and
+from ``smp_data`` into the lanes. The ports' budgets counted from the mean
+arrival of clk_core, which in shift mode clocks only the hub's own registers
+on the pin (0.167 ns), while the registers behind the hub gate, a clock of
+their own in that mode (clk_core_hub), see the clock at about 0.64 ns. With
+clk_core_hub as the reference (commit 3751ac3), ``signoff run --only
+sdc,slack`` on the same database gave shift hold −3.0 ps at FF on one
+endpoint and met at SS and TT, and the sdc check passed. That start was
+stopped; this run is the one recorded.
+
+Own checks on the same database (``make scan-shift``, ``make
+divider-phase`` and ``make four-state`` on the build; ``make flat-timing``
+and ``make clock-report`` on the netlist and extraction of the first full
+run, which are the same database's; ``make targets`` on this run's report).
+The tie and scan enable nets are among none of the slew misses (their
+drivers were listed from the func and shift SS slew reports):
+
+- scan shift passes on both final netlists: the lane's 6 chains and the
+  top's 32 (2,316 core and 96 ring flops of its own, with the four lanes);
+  the broken copy fails as it should
+- divider phase and four-state pass
+- flat timing fails: setup −73.2 ps at SS (176 endpoints, worst inside
+  lane 1 from ``u_matrix.matrix_coefficients[49]`` to
+  ``u_butterfly.product_real[1][18]``) and hold −73.6 ps at FF (1,009
+  endpoints, worst inside lane 1 from ``u_taps.tap_coefficients[119]`` to
+  the scan input of ``u_npca_sample.npca_data[14]``). These paths run
+  between clk_core and a divided clock inside a lane, so they depend on how
+  the top delivers the clocks to each lane's pins, which the hierarchical
+  run does not see.
+- the clock report fails: clk_core skew 531.3 ps at SS and mean insertion
+  642.8 ps (limits 100 and 595), from the hub's own registers on the pin at
+  165 ps; clk_div2 79.5 ps, clk_div4 116.5 ps, clk_ring 148.7 ps; the
+  crossing from clk_core to clk_div2 418.7 ps (the core reset synchronizer
+  to the tap snapshot SRAM's clock pin)
+- targets (``make targets``): placed cells 228,774 (75,130 top and 4 x
+  38,411), 1.89 times 121,000, fails; lane utilization 58.6%, channels
+  6.11 um, SLVT 22.4% / 17.6% / 20.8% and IR drop 1.15% (lane 0.32% plus
+  top 0.83%) pass
+
+
+Fourth attempt: full sign-off run
+---------------------------------
 
 ``signoff run signoff/aeq_top.toml -j 3`` (SIGNOFF FAIL, 22 checks passed,
 97 minutes) on the top routed at commit 1e2c253 (fourth attempt in
