@@ -24,9 +24,11 @@ eeba526) and the run was repeated; the figures below are the repeat's.
 
    * - check
      - result
+     - class
      - figure and cause
    * - lock, design, structure, bench, coverage, equiv, placement, gatesim, grid, mutants, crossings, rtl, lvs, parasitics, corners, drc, power, constrained, exceptions, sdc, ir, macros, routing, levels, goals
      - pass
+     -
      - mutants 28 of 30 and 18 of 20 (survivors 9, 13, 99 and 105, listed
        in ``bench.rst``); DRC 0 on 177 of the die's 882 windows (84,164
        markers in 17 rules that stock blocks break too, not judged); LVS by
@@ -36,17 +38,20 @@ eeba526) and the run was repeated; the figures below are the repeat's.
        shorts are gone
    * - slack
      - open
+     - setup, hold
      - setup −2.8 ps at SS in func (3 of 6,521 endpoints,
        ``u_lane_3/grad_data[126]`` to ``u_tap_update.g_component[9].step[7]``);
        hold −7.9 ps at FF in func (37 endpoints, ``smp_data[63]`` to
        ``u_lane_1/smp_data[15]``) and −3.0 ps at FF in shift (1 endpoint)
    * - clocks
      - open
+     - slew (clock)
      - clock slew 127.5 ps at TT against 60 ps on 28 of 2,416 clock pins
        (worst ``u_capture.word_smp_data[41]``); the clk_ring port skew of the
        fourth attempt (587.5 ps) is gone
    * - electrical
      - open
+     - slew, capacitance
      - 498 pins over the slew limit at SS: worst 1.27 ns on the test_mode
        net to the hub's three clock gate test enables, a constant in both
        modes that repair_design leaves alone; then long nets of placement
@@ -55,6 +60,7 @@ eeba526) and the run was repeated; the figures below are the repeat's.
        round repairs timing only.
    * - size
      - open
+     - size
      - 66,551 cells by the sign-off count against 51,000
 
 The first start of this run, on the shift mode constraints of commit
