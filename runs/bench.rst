@@ -95,5 +95,10 @@ The lane's full sign-off run at commit 5a8dcec caught 28 of 30 and 18 of 20
 logic: ``core_hold_seen`` held at 1 in the ``round_done`` logic (number 1),
 ``take_data`` held at 1 for the request data register (16), the
 ``core_confirmed`` clear (90) and the request toggle inverted (101). The
-last two are the handshake flag and request toggle above; the first two
-have no bench check and no worked reason yet.
+last two are the handshake flag and request toggle above. Read from the
+RTL, not proven: number 16 is the top's survivor 105 seen from the lane's
+own draw (the request data register, used only by writes, which lanes
+refuse). Number 1 keeps the per-round flag set until a ring reset, so a
+second hold of the core side within one ring reset would not put the ring
+side on hold again; no bench run makes two core-side holds in one ring
+reset while a lane's ring node is busy, so this one needs a new check.
