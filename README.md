@@ -122,10 +122,10 @@ Open:
   under congestion and repeats its overflow iterations each time
   (`GRT-0273`). The route stage takes the rules off every clock net first,
   so the top's trunk routes at the default spacing.
-- Four mutants survive at each level (`runs/bench.rst`); those at the top
-  are listed with the reason none changes a port, the lane's new ones
-  (a hold flag in the ring node's round logic, its request data register)
-  with no reason worked yet.
+- Four mutants survive at each level (`runs/bench.rst`). Those at the top
+  are listed with the reason none changes a port. At the lane, the ring
+  node's per-round hold flag needs a new bench run (two core-side holds in
+  one ring reset); the other three are read as the top's.
 - The lock criterion: with the default threshold a 45-degree mixed input
   already counts as good.
 - The sequencer's record of reset edges has no reset, so at power-up the
