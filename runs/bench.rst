@@ -82,7 +82,7 @@ at. Four survivors remain, and none of them changes a port:
 The top's full sign-off run later left a fifth survivor (bit 13 of the time
 counter's low word), and the capture run gained a check for it (a stamp past
 edge 8,192). A run of ``signoff run signoff/aeq_top.toml --only
-mutants,coverage`` after that check, at commit 2de1313, caught 28 of 30 and
+mutants,coverage`` after that check, at commit f851bf1, caught 28 of 30 and
 18 of 20 (lines 99.3%, branches 98.1%); its survivors are the four above
 (numbers 9, 13, 99 and 105 of the draw).
 

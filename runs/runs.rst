@@ -346,5 +346,5 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - ``top_signoff.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
-(the top placement of the sixth attempt, commit 2de1313) and ``aeq_lane_routed.png`` (the routed lane above, wiring
+(the top placement of the sixth attempt, commit f851bf1) and ``aeq_lane_routed.png`` (the routed lane above, wiring
 on M4 to M6) and ``aeq_top_routed.png`` (the sixth attempt's final database, commit 5a8dcec) are made by ``make pictures``.

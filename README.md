@@ -38,7 +38,7 @@ listed in `signoff/pending`, and the run's figures are recorded in
 | matrix loop | 10 clk_div4 cycles | 7.5 | bench `matrix_loop` |
 | divider phase over every reset | pass | pass | `make divider-phase` |
 | four-state reset | no unknown output | pass | `make four-state` |
-| line and branch coverage | 90% | lane 100% and 99.2%, top 99.3% and 98.1% | `make mutants`, top mutants run at 2de1313 |
+| line and branch coverage | 90% | lane 100% and 99.2%, top 99.3% and 98.1% | `make mutants`, top mutants run at f851bf1 |
 | mutants caught | 85% and 70% | lane 28 of 30 and 18 of 20, top 28 of 30 and 18 of 20 in the sixth attempt's full sign-off runs (four survivors at each level, listed in `runs/bench.rst`) | lane full sign-off run at 5a8dcec, top at eeba526 |
 | lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 38,418 placed | lane sign-off run |
 | top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 70,619 synthesized | `runs/synthesis.rst`, commit 783aed2 |
@@ -49,9 +49,9 @@ listed in `signoff/pending`, and the run's figures are recorded in
 | lane static IR drop | 1% | 0.31% | lane sign-off run |
 | lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off run |
 | SLVT share | at most 25% | lane 22.4%, top 17.6%, both levels 20.8% of placed cells | `make targets` on the sixth attempt's runs |
-| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −121.8 / −52.8 / +179.4 ps (sixth attempt, density 0.60; the same placement from either lane build within 0.2% of wire); earlier attempts in `runs/top_route.rst` | `runs/top_route.rst` at 2de1313 |
-| top WNS after its clock tree and hold repair | met | setup +2.0 / +7.1 / +134.4 ps, hold +9.6 ps at FF (placement parasitics, sixth attempt) | `runs/top_route.rst` at 2de1313 |
-| top global route | no overflow | 0 overflow in the first pass, 1,045,889 um; setup −73.8 ps before and +0.5 ps after repair on global-route parasitics (sixth attempt) | `runs/top_route.rst` at 2de1313 |
+| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −121.8 / −52.8 / +179.4 ps (sixth attempt, density 0.60; the same placement from either lane build within 0.2% of wire); earlier attempts in `runs/top_route.rst` | `runs/top_route.rst` at f851bf1 |
+| top WNS after its clock tree and hold repair | met | setup +2.0 / +7.1 / +134.4 ps, hold +9.6 ps at FF (placement parasitics, sixth attempt) | `runs/top_route.rst` at f851bf1 |
+| top global route | no overflow | 0 overflow in the first pass, 1,045,889 um; setup −73.8 ps before and +0.5 ps after repair on global-route parasitics (sixth attempt) | `runs/top_route.rst` at f851bf1 |
 | top routing | no DRC marker, no open | 0 DRC markers from the router after the route and after the ECO, 0 antenna nets; sign-off routing check passes | top full sign-off run at eeba526, `runs/top_signoff.rst` |
 | top setup and hold, both modes | met | setup −2.8 ps at SS (3 endpoints), hold −7.9 ps at FF in func (37 endpoints) and −3.0 ps in shift (1) after one ECO round | top full sign-off run at eeba526 |
 | top clocks and electrical | met | clock slew 127.5 ps at TT on 28 of 2,416 clock pins (limit 60); 498 slew misses at SS (worst 1.27 ns on the test_mode net, constant in both modes), 2 capacitance misses (96.3 fF against 92.16); clk_ring port skew passes | top full sign-off run at eeba526 |
