@@ -38,3 +38,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# OUTLINE AT RTL FREEZE
+# 97.956 x 86.67 um: the synthesized lane at 58% of the core after the growth of scan, clock tree and repair.
+[[goal]]
+figure = "die_area_um2"
+max = 8490

@@ -73,3 +73,9 @@ max = 18
 [[goal]]
 figure = "bench_matrix_loop_cycles"
 max = 10
+
+# OUTLINE AT RTL FREEZE
+# 488.4 x 170.7 um: four lanes and three channels in a row, the 80 um strip under them, and the capture bay east of lane 3.
+[[goal]]
+figure = "die_area_um2"
+max = 83373
