@@ -517,3 +517,83 @@ snapshot write, then ring read. A lower request waits for the port, so every
 request completes, and a ring read that waits behind a snapshot write of the
 same index returns the new word. The outcome of a restore and a snapshot of
 the same index in one command is the old word, because restore acts first.
+
+Scan chains
+-----------
+
+Every flop of both levels is a mux-D scan flop on a chain, except the four
+flops of the top's two reset synchronizers. The chains shift while
+``test_mode`` and ``scan_en`` are 1, at up to 100 MHz. A clk_core chain also
+holds the flops of clk_div2 and clk_div4, which ``test_mode`` turns into
+copies of clk_core. Chain j of lane k is on the lane's ``scan_in[j]`` and
+``scan_out[j]`` and reaches the top's pins 6k+j through buffers only, so it
+keeps its length there.
+
+.. list-table:: Chains by level
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clk_core chains
+     - clk_ring chains
+     - scan flops
+   * - ``aeq_lane``
+     - 6
+     - 0 to 4, 2,039 flops
+     - 5, 78 flops
+     - 2,117
+   * - ``aeq_top``, own logic
+     - 8
+     - 24 to 30, 2,316 flops
+     - 31, 96 flops
+     - 2,412
+   * - ``aeq_top`` with its four lanes
+     - 32
+     - 27 chains, 10,472 flops
+     - 5, 11, 17, 23 and 31, 408 flops
+     - 10,880
+
+.. list-table:: Chains at the pins of ``aeq_top``
+   :header-rows: 1
+
+   * - pins
+     - chain
+     - clock
+     - flops
+     - inverts
+   * - 6k, k = 0 to 3
+     - lane k, chain 0
+     - clk_core
+     - 407
+     - yes
+   * - 6k+1 to 6k+4
+     - lane k, chains 1 to 4
+     - clk_core
+     - 408 each
+     - no
+   * - 6k+5
+     - lane k, chain 5
+     - clk_ring
+     - 78
+     - no
+   * - 24
+     - top
+     - clk_core
+     - 330
+     - no
+   * - 25 to 30
+     - top
+     - clk_core
+     - 331 each
+     - yes
+   * - 31
+     - top
+     - clk_ring
+     - 96
+     - no
+
+An inverting chain returns on ``scan_out`` the complement of what entered
+``scan_in``. The chains are stitched by location after placement, so the
+lengths and polarities above are those of the sixth attempt's final
+netlists, as the scan shift simulation measured them, and can change with a
+new placement.

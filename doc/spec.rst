@@ -603,6 +603,88 @@ with ``set_false_path -hold``. Port budgets: 376 ps of input delay on
 from the mean clock arrival at the port registers. Scan shift runs at 100 MHz
 on clk_core and clk_ring with the dividers bypassed.
 
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane is closed alone, so each port that faces the top gets a share of
+its own clock's period as an external delay. Like the block's budgets, the
+delay counts from the mean arrival of that clock at the lane's registers.
+The lane keeps the period less the external delay and the clock's setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - outside the lane
+     - left to the lane
+     - lane's worst setup slack at SS
+   * - ``tap_data``
+     - in
+     - clk_div2, 1,882 ps
+     - 1/2, 941 ps
+     - 884.5 ps
+     - +692.4 ps
+   * - ``grad_data``
+     - out
+     - clk_div2
+     - 1/2, 941 ps
+     - 884.5 ps
+     - +601.5 ps
+   * - ``mtx_data``
+     - in
+     - clk_div4, 3,764 ps
+     - 1/2, 1,882 ps
+     - 1,769 ps
+     - +1,578.5 ps
+   * - ``npca_data``, ``npca_valid``
+     - out
+     - clk_div4
+     - 3/4, 2,823 ps
+     - 828 ps
+     - +533.2 ps
+   * - ``cap_*``
+     - out
+     - clk_core, 941 ps
+     - 1/2, 470.5 ps
+     - 442.2 ps
+     - +190.0 ps
+
+The slack is that of the lane's sign-off run at commit 5a8dcec. The shares
+follow from what stands on each side of the boundary:
+
+- ``tap_data`` and ``mtx_data`` run from the top's broadcast registers to the
+  lane's tap and matrix registers, which take the pins with nothing before
+  them but their synchronous reset. Each side has only wire and buffers,
+  and on the top's side each register drives all four lanes (the taps from
+  the tap update under lane 0). An even split of the period is the plain
+  choice, and it leaves the lane far more than its register needs.
+- ``grad_data`` leaves the lane straight from its clk_div2 register. On the
+  top's side the four lanes' buses are summed and shifted by μ into the tap
+  update's register in the same cycle, across the die from lane 3, so the
+  top gets half the period. That path is the top's worst in setup in its
+  sign-off run at commit eeba526 (``u_lane_3/grad_data[126]``, −2.8 ps at
+  SS).
+- ``npca_data`` also leaves the lane straight from its clk_div4 register,
+  but the top feeds it through the lane select and the tanh table into
+  h = P·g, all before edge s of the RLS pipeline. The top gets three
+  quarters of the clk_div4 period, and the lane keeps one clk_core period
+  less the uncertainty.
+- ``cap_*`` are registered copies of the lane's beats, and the top's capture
+  word registers take them on the next clk_core edge, so each side gets
+  half a clk_core period.
+
+The shares are written as fractions of the period, so in shift mode, where
+every clock runs at 10 ns, they give 5 ns (7.5 ns on ``npca_*``). The
+sample, symbol and ring ports keep the block's budgets, ``rst_core_n`` and
+``lane_id`` the sample budget of 376 ps, ``rst_ring_n`` 376 ps of clk_ring,
+and the scan pins half a period of their chain's clock. The top times its
+side through the lane's timing view, whose arcs carry the lane's real
+delays, so these shares bind the lane's own closure and the top's run
+judges the rest.
+
 Size
 ----
 
