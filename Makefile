@@ -4,7 +4,7 @@ THREADS ?= 4
 export BUILD THREADS
 
 .PHONY: all ci test bench mutants early divider-phase four-state scan-shift flat-timing clock-report targets \
-	lane-clock-report own-checks signoff pictures clean
+	lane-clock-report own-checks views-check signoff pictures clean
 
 all: lane-place top-place
 
@@ -52,6 +52,18 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# HAND-OFF VIEWS
+# Each mode file as written is read back in sta on the final netlist and SPEF (flow/check_views.tcl), at SS and FF.
+VIEWS_CHECK_CORNERS := ss ff
+views-check: views
+	@failed=""; for level in $(LANE) $(TOP); do for mode in func shift; do for corner in $(VIEWS_CHECK_CORNERS); do \
+	  log=$$level/logs/views_check_$${mode}_$$corner.log; \
+	  LEVEL_BUILD=$$level SDC_MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads $(THREADS) -exit flow/check_views.tcl > $$log 2>&1; \
+	  status=$$?; grep "^views" $$log || tail -n 5 $$log; \
+	  [ $$status -eq 0 ] || failed="$$failed $$log"; \
+	done; done; done; \
+	if [ -n "$$failed" ]; then echo "views check failed:$$failed"; exit 1; fi
 
 # EARLY SIGN-OFF
 early: lane-place top-synth

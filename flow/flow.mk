@@ -115,9 +115,10 @@ $(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ss.spef &: $(LANE)
 $(LANE)/aeq_lane_%.lib $(LANE)/aeq_lane_%.spef &: $(LANE)/abstract.sig
 	$(call openroad_stage,$(LANE),flow/lane/abstract.tcl,abstract_$*,CORNER=$*)
 
-LANE_VIEWS := $(addprefix $(LANE)/views/,aeq_lane.gds aeq_lane.lef aeq_lane.v \
-	$(foreach corner,ss tt ff,aeq_lane_$(corner).lib aeq_lane_$(corner).spef) \
-	aeq_lane_func.sdc aeq_lane_shift.sdc aeq_lane_ports.sdc)
+# Hand-off views. The abstract stage gives the LEF, Liberty and SPEF, and each mode's constraints are written again on
+# the final database so that they read alone (flow/write_sdc.tcl).
+LANE_COPIES := $(addprefix $(LANE)/views/,aeq_lane.lef $(foreach corner,ss tt ff,aeq_lane_$(corner).lib aeq_lane_$(corner).spef))
+LANE_VIEWS := $(LANE_COPIES) $(addprefix $(LANE)/views/,aeq_lane.gds aeq_lane.v aeq_lane_pg.v aeq_lane_func.sdc aeq_lane_shift.sdc)
 
 lane-views: $(LANE_VIEWS)
 
@@ -127,11 +128,16 @@ $(LANE)/views/aeq_lane.gds: $(LANE)/final.gds
 $(LANE)/views/aeq_lane.v: $(LANE)/final.v
 	@mkdir -p $(dir $@) && cp $< $@
 
-$(LANE)/views/%: $(LANE)/%
+$(LANE_COPIES): $(LANE)/views/%: $(LANE)/%
 	@mkdir -p $(dir $@) && cp $< $@
 
-$(LANE)/views/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@) && cp $< $@
+$(LANE)/views/aeq_lane_pg.v: $(LANE)/final.odb flow/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	$(call openroad_stage,$(LANE),flow/write_netlist.tcl,views_netlist)
+
+$(LANE)/views/aeq_lane_%.sdc: $(LANE)/final.odb constraints/aeq_lane_%.sdc constraints/aeq_lane_ports.sdc flow/write_sdc.tcl
+	$(call openroad_stage,$(LANE),flow/write_sdc.tcl,views_sdc_$*,SDC_MODE=$*)
+	@grep "^views" $(LANE)/logs/views_sdc_$*.log
 
 lane-check: $(LANE)/placed.odb
 	LEVEL_BUILD=$(LANE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl
@@ -145,7 +151,7 @@ top-place: $(TOP)/placed.odb
 top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
-top-eco: $(TOP)/eco.odb
+top-eco: $(TOP)/eco2.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.sig: FORCE
@@ -212,27 +218,44 @@ $(TOP)/route.odb: $(TOP)/route.sig
 	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=route_ready ROUTE_CORNERS=ss ROUTE_OVERFLOW_ITERATIONS=30 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(TOP)/logs/route.log
 
-# ECO on the routed database with extracted parasitics: setup at SS, then hold at FF. A detailed route takes the whole
-# die on the top (runs/top_route.rst, ECO stage), so the setup round leaves its nets to the hold round's detailed route.
+# ECO on the routed database with extracted parasitics, in two rounds: electrical repair and setup at SS, then hold at FF.
+# A detailed route takes the whole die on the top (runs/top_route.rst, ECO stage), so each setup step leaves its nets to
+# the hold step's detailed route. The second round repairs on the extraction of the first round's wires.
+ECO_INPUTS = flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc
+eco_setup_stage = $(call openroad_stage,$(TOP),flow/eco.tcl,$(2),ECO_CORNER=ss ECO_FROM=$(1) ECO_TO=$(2) ECO_DETAILED_ROUTE=0 ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc) \
+	&& grep "^eco\|^timing\|^electrical" $(TOP)/logs/$(2).log
+eco_hold_stage = $(call openroad_stage,$(TOP),flow/eco.tcl,$(3),ECO_CORNER=ff ECO_FROM=$(1) ECO_TO=$(2) ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc) \
+	&& grep "^eco\|^timing" $(TOP)/logs/$(3).log
+
 $(TOP)/eco_setup.sig: $(TOP)/route.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+	$(call signature,$@,$< $(ECO_INPUTS))
 
 $(TOP)/eco_setup.odb: $(TOP)/eco_setup.sig
-	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_setup,ECO_CORNER=ss ECO_FROM=route ECO_TO=eco_setup ECO_DETAILED_ROUTE=0 ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
-	@grep "^eco\|^timing" $(TOP)/logs/eco_setup.log
+	$(call eco_setup_stage,route,eco_setup)
 
 $(TOP)/eco.sig: $(TOP)/eco_setup.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+	$(call signature,$@,$< $(ECO_INPUTS))
 
 $(TOP)/eco.odb: $(TOP)/eco.sig
-	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold,ECO_CORNER=ff ECO_FROM=eco_setup ECO_TO=eco ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
-	@grep "^eco\|^timing" $(TOP)/logs/eco_hold.log
+	$(call eco_hold_stage,eco_setup,eco,eco_hold)
 
-$(TOP)/final.sig: $(TOP)/eco.odb FORCE
+$(TOP)/eco2_setup.sig: $(TOP)/eco.odb FORCE
+	$(call signature,$@,$< $(ECO_INPUTS))
+
+$(TOP)/eco2_setup.odb: $(TOP)/eco2_setup.sig
+	$(call eco_setup_stage,eco,eco2_setup)
+
+$(TOP)/eco2.sig: $(TOP)/eco2_setup.odb FORCE
+	$(call signature,$@,$< $(ECO_INPUTS))
+
+$(TOP)/eco2.odb: $(TOP)/eco2.sig
+	$(call eco_hold_stage,eco2_setup,eco2,eco2_hold)
+
+$(TOP)/final.sig: $(TOP)/eco2.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
-	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco2 ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
 
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.
@@ -240,7 +263,9 @@ $(TOP)/final.gds: export GDS_ALLOW_EMPTY = fakeram.*
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE)/aeq_lane.lef
 	$(call stream,$(TOP),aeq_top,$(foreach name,fakeram_256x128 fakeram7_64x256 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) $(abspath $(LANE)/aeq_lane.lef),$(abspath $(LANE)/final.gds))
 
-TOP_VIEWS := $(addprefix $(TOP)/views/,aeq_top.gds aeq_top.v aeq_top.spef aeq_top_func.sdc aeq_top_shift.sdc aeq_top_ports.sdc)
+# Hand-off views. The final GDS already holds the lanes' layout.
+TOP_VIEWS := $(addprefix $(TOP)/views/,aeq_top.gds aeq_top.lef aeq_top.v aeq_top_pg.v \
+	$(foreach corner,ss tt ff,aeq_top_$(corner).lib aeq_top_$(corner).spef) aeq_top_func.sdc aeq_top_shift.sdc)
 
 top-views: $(TOP_VIEWS)
 
@@ -250,11 +275,37 @@ $(TOP)/views/aeq_top.gds: $(TOP)/final.gds
 $(TOP)/views/aeq_top.v: $(TOP)/final.v
 	@mkdir -p $(dir $@) && cp $< $@
 
-$(TOP)/views/aeq_top.spef: $(TOP)/final.odb
+# The kit has one set of extraction rules, so every corner takes the final stage's SPEF.
+$(TOP)/views/aeq_top_%.spef: $(TOP)/final.odb
 	@mkdir -p $(dir $@) && cp $(TOP)/final.spef $@
 
-$(TOP)/views/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@) && cp $< $@
+$(TOP)/views/aeq_top_pg.v: $(TOP)/final.odb flow/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	$(call openroad_stage,$(TOP),flow/write_netlist.tcl,views_netlist)
+
+# The timing views read the functional constraints without a driver on the clock ports (timing_model.sdc).
+$(TOP)/views/aeq_top_func.sdc $(TOP)/timing_model.sdc &: $(TOP)/final.odb constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc flow/write_sdc.tcl
+	$(call openroad_stage,$(TOP),flow/write_sdc.tcl,views_sdc_func,SDC_MODE=func MODEL_SDC=$(TOP)/timing_model.sdc)
+	@grep "^views" $(TOP)/logs/views_sdc_func.log
+
+$(TOP)/views/aeq_top_shift.sdc: $(TOP)/final.odb constraints/aeq_top_shift.sdc constraints/aeq_top_ports.sdc flow/write_sdc.tcl
+	$(call openroad_stage,$(TOP),flow/write_sdc.tcl,views_sdc_shift,SDC_MODE=shift)
+	@grep "^views" $(TOP)/logs/views_sdc_shift.log
+
+# One session for each corner, as for the lane. The SS session also writes the LEF.
+$(TOP)/views/aeq_top.lef $(TOP)/views/aeq_top_ss.lib &: $(TOP)/timing_model.sdc $(LANE)/aeq_lane_ss.lib flow/top/abstract.tcl
+	$(call openroad_stage,$(TOP),flow/top/abstract.tcl,abstract_ss,CORNER=ss)
+	@grep "^abstract" $(TOP)/logs/abstract_ss.log
+
+$(TOP)/views/aeq_top_%.lib: $(TOP)/timing_model.sdc $(LANE)/aeq_lane_%.lib flow/top/abstract.tcl
+	$(call openroad_stage,$(TOP),flow/top/abstract.tcl,abstract_$*,CORNER=$*)
+	@grep "^abstract" $(TOP)/logs/abstract_$*.log
+
+# VIEWS
+# To write the views of a build as it stands, without rerunning the stages behind it, mark the last signatures old:
+# make views -o BUILD/aeq_lane/final.sig -o BUILD/aeq_lane/abstract.sig -o BUILD/aeq_top/final.sig
+.PHONY: views
+views: lane-views top-views
 
 top-check: $(TOP)/placed.odb
 	LEVEL_BUILD=$(TOP) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl
