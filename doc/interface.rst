@@ -269,8 +269,10 @@ cycles with ``ring_*_valid`` high, a header and then a data word.
 A node passes on every frame that is not a request to itself, delayed by one
 clk_ring cycle a word. A request to itself is taken off the ring and answered
 by one response frame with the same node and address. The data word of a
-response holds the read data, or the written data for a write. An error
-response has data 0.
+response holds the read data, or for a write the data word of the request as
+sent, even where the register stores another value (a clamped
+``LAMBDA_SHIFT`` or ``UPDATE_INTERVAL``, or unused bits). An error response
+has data 0.
 
 The host keeps at most one request on the ring and waits for its response
 before it sends the next. A request to a node that does not exist comes back
@@ -502,12 +504,22 @@ with the time stamp in the word after it, and advances the pointer modulo 64.
      - content
    * - tap snapshot, bits 32·TAPS−1..0
      - taps as on ``tap_data``
+   * - tap snapshot, bits 223..32·TAPS
+     - 0
    * - tap snapshot, bits 255..224
      - time stamp
    * - matrix snapshot, word 2k
      - W as on ``mtx_data``
    * - matrix snapshot, word 2k+1
      - bits 31..0 time stamp, bits 63..32 zero
+
+The time stamp T counts clk_core edges from the release edge, as in the
+capture buffer, and is the same in both SRAMs. Node 0 acts on the ``COMMAND``
+write on edge T + 1, and ``SNAPSHOT_POINTER`` advances there. The tap
+snapshot stores ``tap_data`` as it stands before the first clk_div2 edge after
+T + 1, and the matrix snapshot stores ``mtx_data`` as it stands before the
+first clk_div4 edge after T + 1. A snapshot in the same command as a restore
+stores the restored taps and W.
 
 A restore loads the taps and W of snapshot ``SNAPSHOT_INDEX``, sets P = δ·I,
 drops the tap and matrix updates in flight and enters the acquire state.

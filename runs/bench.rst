@@ -1,7 +1,7 @@
 Testbench, coverage and mutants
 ===============================
 
-The top-level testbench has eleven runs, each built by Verilator through
+The top-level testbench has twelve runs, each built by Verilator through
 ``signoff run --only lock,design,bench`` on both levels (the lane is tested
 where it stands, as ``dut.u_lane_0`` to ``u_lane_3``). All runs pass at
 TAPS = 4 and TAPS = 5.
@@ -22,7 +22,8 @@ TAPS = 4 and TAPS = 5.
      - 7.5
      - ``matrix_loop``
    * - RTL simulation, all runs
-     - 55 to 60 s in the sign-off tool, 2.4 s of simulation
+     - bench step 39 s (lane) and 54 s (top) in the sign-off tool, about
+       1.1 s of simulation
      -
 
 The first bench run against the RTL failed ``ring_reset``: a read whose
@@ -100,5 +101,165 @@ RTL, not proven: number 16 is the top's survivor 105 seen from the lane's
 own draw (the request data register, used only by writes, which lanes
 refuse). Number 1 keeps the per-round flag set until a ring reset, so a
 second hold of the core side within one ring reset would not put the ring
-side on hold again; no bench run makes two core-side holds in one ring
-reset while a lane's ring node is busy, so this one needs a new check.
+side on hold again.
+
+Two core resets in one ring reset
+---------------------------------
+
+``ring_reset`` now ends with a ring reset alone and then two core resets
+with no ring reset between them, once for node 1 and once for node 4. Each
+core reset asserts while a read of the lane node is in flight, and the node
+is read again from the first clk_ring cycle after ``rst_core_n`` rises until
+it answers normally. The specification ("Clocks and resets", crossings
+between the ring and core sides) gives the outcome that is checked: the read
+in flight is answered once, reads are refused with an error response until
+the core side is back, and then ``LANE_ID`` and ``SYMBOL_COUNT`` read as the
+model has them, after the first core reset and after the second. In all
+four core resets the read in flight came back as an error response, and one
+error answer came before the normal one.
+
+The run passes on the design. It also passes on a scratch copy of the RTL
+outside the repository in which ``core_hold_seen`` is held at 1 in the
+``round_done`` logic of the lanes' ring nodes (survivor 1), and on a copy
+with the same change in node 0 as well. All twelve runs pass on the first
+copy, and ``ring_reset``, ``core_reset`` and ``ring_nodes`` on the second.
+The copies here and below were built by Verilator outside the sign-off
+tool, with plain models of the kit's clock gate and flop and of the capture
+SRAM. The new run cannot kill this mutant, and no run of this bench can:
+
+- The ring half puts itself on hold for a core reset through
+  ``handshake_clear``, which is the synchronized ``rst_core_n``, whatever
+  ``round_done`` holds. ``round_done`` matters only when the core side holds
+  and the ring half never sees ``rst_core_n`` low.
+- The ring half samples ``rst_core_n`` on every clk_ring edge, so it misses
+  a core reset only if the reset is shorter than one clk_ring period
+  (10 ns). The lane's ``rst_core_n`` is the top's sequencer level, which is
+  held for at least 16 clk_core cycles (15.1 ns) even for the shortest pin
+  reset. The shortest in the bench's runs was 16.9 ns, in ``core_reset``,
+  measured by a monitor bound to the lanes in a scratch build.
+  ``core_side_hold`` rises one clk_core edge after ``rst_core_n`` falls, so
+  the ring half sees the reset no later than the hold.
+
+A scratch harness that drives one ``aeq_ring_node`` directly confirms the
+reading. A core reset of 3 ns between two clk_ring edges, after a first hold
+round, leaves the mutant node without an answer to its next read, while the
+design answers. That stimulus is outside what the top can apply, so the
+survivor stays. Either the lane's interface states the shortest core reset
+at its pin, or the lane's sign-off gets a bench of its own that applies a
+short one.
+
+Interface points checked
+------------------------
+
+Three points that the interface note left open were read from the RTL,
+stated in the note, and given a check. Each check fails on a scratch copy of
+the RTL that behaves otherwise and passes on the design. The bench without
+these checks passes ``snapshot_restore`` and ``limits`` on each copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - the RTL
+     - check
+     - copy that behaves otherwise
+     - result on the copy
+   * - edge of a snapshot's time stamp
+     - the stamp T is the time counter as it stands when node 0 acts on the
+       command, on edge T + 1
+     - ``snapshot_restore``: six snapshots with a step of 2^−2, so the taps
+       move on most clk_div2 edges; each is held to the model's ``tap_data``
+       before the first clk_div2 edge after T + 1 and ``mtx_data`` before the
+       first clk_div4 edge after it
+     - stamp of edge T + 1
+     - 5 errors, one for each snapshot with an even stamp (an odd T names
+       the same clk_div2 edge either way)
+   * -
+     -
+     -
+     - tap stamp taken on the clk_div2 edge that writes the SRAM
+     - 15 errors in ``snapshot_restore``, 1 in ``core_reset`` (tap and matrix
+       stamps differ)
+   * - tap snapshot bits 223..32·TAPS
+     - written as 0
+     - every snapshot read back (``core_reset``, ``snapshot_restore``)
+     - W written into bits 191..128
+     - 36 errors in ``snapshot_restore``, 4 in ``core_reset``
+   * - write response of a clamped register
+     - the ring node answers with the data word of the request
+     - ``limits``: writes of 0, 1, 7 and 0xFFF8 to ``UPDATE_INTERVAL`` and of
+       0 and 0x0010 to ``LAMBDA_SHIFT`` must be answered with the data sent
+     - the stored value returned
+     - 6 errors in ``limits``
+
+All six snapshots of the stamp check fell where the taps differed on the
+clk_div2 edges on both sides of the one named, and the run fails if fewer
+than half do. W moves only once every U clk_div4 cycles, so its edge is
+checked only where an update happens to fall near a snapshot.
+
+Resets
+------
+
+Each reset is applied alone, in traffic, with an access in the first cycle
+after it ends. The lane's two resets are the top's, so the lane is covered
+through its ring node (nodes 1 to 4) and its sample port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - run, applied alone in traffic
+     - first access after it ends
+   * - ``rst_core_n``, top
+     - ``core_reset``: a snapshot command in flight, then short resets with
+       a write in flight
+     - the beat sampled on D + 1 is the first one taken, with D predicted
+       from the reset's start and checked; a read of node 0 from the first
+       clk_ring cycle after the pin rises (errors, then the default)
+   * - ``rst_core_n``, lane
+     - ``core_reset``, ``ring_reset`` (two core resets in one ring reset)
+     - a read of every node at the last clk_ring edge less than four cycles
+       after D (refused) and at the first edge five or more cycles after D
+       (served); reads of nodes 1 and 4 from the first clk_ring cycle after
+       the pin rises; the lane's sample port as for the top
+   * - ``rst_ring_n``, top
+     - ``ring_reset``: a snapshot command or a ``MU_SHIFT`` write in flight,
+       ``sym_data`` compared throughout
+     - a read of node 0 whose header meets the ring on the fourth clk_ring
+       edge after the pin rises, the first edge on which it takes words
+   * - ``rst_ring_n``, lane
+     - ``ring_reset`` (new part)
+     - a read of ``LANE_ID`` of node 1, and in a second pass node 4, with the
+       header on that same fourth edge
+
+No run sends a request on the one clk_ring edge between those two, four to
+five cycles after D.
+
+Runs of this revision
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``signoff run signoff/aeq_lane.toml --only lock,design,bench``
+     - PASS, 12 of 12 runs
+   * - ``signoff run signoff/aeq_top.toml --only lock,design,bench``
+     - PASS, 12 of 12 runs
+   * - ``signoff run signoff/aeq_lane.toml --only mutants,coverage``
+     - PASS, 28 of 30 and 17 of 20, lines 100%, branches 99.2%
+   * - ``signoff run signoff/aeq_top.toml --only mutants,coverage``
+     - PASS, 28 of 30 and 18 of 20, lines 99.3%, branches 98.1%
+   * - the twelve runs on the survivor 1 copy
+     - all pass (survivor stands)
+
+Both levels give symbols per cycle 4.00, tap loop 13 and matrix loop 7.5, as
+before. These runs used three cores while other jobs loaded the machine.
+
+The lane's draw has five survivors: 1, 16, 90 and 101 as above, and 106
+(bit 2 of ``recover_count`` inverted in its decrement). The lane's full
+sign-off run at commit 5a8dcec proved that 106 changes no output and drew
+110 in its place, which was caught. Here the proof was still undecided after
+its time limit, so 106 counts as a survivor, and no bench run was changed
+because of it. The top's survivors are 9, 13, 99 and 105, as before.

@@ -125,6 +125,10 @@ module aeq_tb;
   int clamp_probe[4];                     // its centre sample, X I, X Q, Y I, Y Q
   int clamp_partner[4];                   // centre sample of the two partner lanes, past the clamp
 
+  bit trace_broadcast = 0;                // record the model's broadcast taps and W at every edge
+  logic [TAP_BUS_BITS-1:0] tap_trace[DEPTH];
+  logic [MTX_BUS_BITS-1:0] matrix_trace[DEPTH];
+
   int taps_moved = -1;                    // RLS updates after the release edge when the taps first moved
   int matrix_moved = -1;
 
@@ -308,6 +312,10 @@ module aeq_tb;
     if (synced) begin
       model.step(driven_data[e % DEPTH], driven_valid[e % DEPTH]);
       lock_trace[e % DEPTH] = model.lock_state;
+      if (trace_broadcast) begin
+        tap_trace[e % DEPTH] = model_tap_bus();
+        matrix_trace[e % DEPTH] = model_matrix_bus();
+      end
       check_output(e);
       if (taps_moved < 0 && !model_taps_at_reset()) begin
         taps_moved = model.update_count;
@@ -503,18 +511,20 @@ module aeq_tb;
 
   // Access in the first clk_ring cycle after a ring reset. It is retried once when dropped, so that the rest of the
   // run still checks something.
-  task automatic read_after_ring_reset(int address, output logic [15:0] value);
+  task automatic read_after_ring_reset(int node, int address, output logic [15:0] value);
     logic [15:0] answer;
     bit answered;
     // The ring reset ends on the third clk_ring edge after the pin rises, so the header lands on the fourth.
     repeat (3) @(posedge clk_ring);
-    u_host.transfer(header(int'(FRAME_READ), 0, address), 16'd0, answer, value, answered);
+    u_host.transfer(header(int'(FRAME_READ), node, address), 16'd0, answer, value, answered);
     if (!answered) begin
-      fail($sformatf("no answer to a read of %h in the first clk_ring cycle after the ring reset", address));
+      fail($sformatf("no answer to a read of node %0d address %h in the first clk_ring cycle after the ring reset", node,
+                     address));
       repeat (8) @(posedge clk_ring);
-      read_register(0, address, value);
-    end else if (answer !== header(int'(FRAME_RESPONSE), 0, address)) begin
-      fail($sformatf("read of %h in the first clk_ring cycle after the ring reset answered %h %h", address, answer, value));
+      read_register(node, address, value);
+    end else if (answer !== header(int'(FRAME_RESPONSE), node, address)) begin
+      fail($sformatf("read of node %0d address %h in the first clk_ring cycle after the ring reset answered %h %h", node,
+                     address, answer, value));
     end
   endtask
 
@@ -598,6 +608,25 @@ module aeq_tb;
         && model.matrix_word(3) == 16'h0040;
   endfunction
 
+  // tap_data and mtx_data as the model has them after the current edge
+  function automatic logic [TAP_BUS_BITS-1:0] model_tap_bus();
+    logic [TAP_BUS_BITS-1:0] bus;
+    for (int i = 0; i < TAPS; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        bus[32 * i + 16 * p +: 16] = model.tap_word(i, p);
+      end
+    end
+    return bus;
+  endfunction
+
+  function automatic logic [MTX_BUS_BITS-1:0] model_matrix_bus();
+    logic [MTX_BUS_BITS-1:0] bus;
+    for (int k = 0; k < 4; k++) begin
+      bus[16 * k +: 16] = model.matrix_word(k);
+    end
+    return bus;
+  endfunction
+
   task automatic read_snapshot(output logic [15:0] tap_words[16], output logic [15:0] matrix_words[8]);
     for (int k = 0; k < 16; k++) begin
       read_register(0, TAP_SNAPSHOT_ADDRESS + k, tap_words[k]);
@@ -624,8 +653,22 @@ module aeq_tb;
         fail($sformatf("MATRIX_SNAPSHOT word %0d reads %h, model %h", k, matrix_words[k], expected));
       end
     end
+    check_snapshot_layout(tap_words, matrix_words);
+  endtask
+
+  // Words that hold neither taps, W nor the stamp read 0, and both SRAMs hold the same stamp.
+  task automatic check_snapshot_layout(logic [15:0] tap_words[16], logic [15:0] matrix_words[8]);
+    for (int k = 2 * TAPS; k < 14; k++) begin
+      if (tap_words[k] !== 16'd0) begin
+        fail($sformatf("TAP_SNAPSHOT word %0d, between the taps and the stamp, reads %h", k, tap_words[k]));
+      end
+    end
     if (matrix_words[6] !== 16'd0 || matrix_words[7] !== 16'd0) begin
       fail($sformatf("MATRIX_SNAPSHOT words 6 and 7 read %h %h", matrix_words[6], matrix_words[7]));
+    end
+    if (tap_words[14] !== matrix_words[4] || tap_words[15] !== matrix_words[5]) begin
+      fail($sformatf("tap snapshot stamp %h%h, matrix snapshot stamp %h%h", tap_words[15], tap_words[14],
+                     matrix_words[5], matrix_words[4]));
     end
   endtask
 
@@ -1082,7 +1125,7 @@ module aeq_tb;
       u_host.abandon();
       #(1.0);
       rst_ring_n = 1;
-      read_after_ring_reset(SNAPSHOT_POINTER_ADDRESS, pointer_after);
+      read_after_ring_reset(0, SNAPSHOT_POINTER_ADDRESS, pointer_after);
       repeat (20) @(posedge clk_ring);
       read_register(0, SNAPSHOT_POINTER_ADDRESS, pointer_again);
       if (((pointer_after - pointer_before) & 16'h3F) > 1) begin
@@ -1106,7 +1149,7 @@ module aeq_tb;
       u_host.abandon();
       #(1.0);
       rst_ring_n = 1;
-      read_after_ring_reset(MU_SHIFT_ADDRESS, value);
+      read_after_ring_reset(0, MU_SHIFT_ADDRESS, value);
       if (value !== 16'(model.mu_shift) && value !== 16'(mu_values[k])) begin
         fail($sformatf("MU_SHIFT reads %0d after a ring reset, neither %0d nor %0d", value, model.mu_shift, mu_values[k]));
       end
@@ -1120,6 +1163,92 @@ module aeq_tb;
     // both resets overlapping, in each order of assertion and release
     for (int order = 0; order < 4; order++) begin
       overlapping_resets(order[0], order[1]);
+    end
+
+    lane_core_holds(1);
+    lane_core_holds(LANES);
+  endtask
+
+  // One ring reset, then two core resets with no ring reset between them, each with a read of a lane node in flight
+  // when it asserts and a read of the same node in the first clk_ring cycle after the pin rises. Every request is
+  // answered once. Reads get error answers until the core side is out of reset and four clk_ring cycles more, and
+  // then normal ones, after each of the two core resets.
+  task automatic lane_core_holds(int node);
+    logic [15:0] answer;
+    logic [15:0] value;
+    int refused;
+    bit normal;
+
+    // ring reset alone, lane node read in its first cycle
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(300);
+    @(posedge clk_ring);
+    #(1.0);
+    rst_ring_n = 0;
+    repeat (3) @(posedge clk_ring);
+    #(1.0);
+    rst_ring_n = 1;
+    read_after_ring_reset(node, LANE_ID_ADDRESS, value);
+    if (value !== LANE_ID_BASE + 16'(node - 1)) begin
+      fail($sformatf("LANE_ID of node %0d reads %h in the first cycle after the ring reset", node, value));
+    end
+
+    for (int hold = 0; hold < 2; hold++) begin
+      traffic = TRAFFIC_CHANNEL;
+      wait_edges(300);
+
+      // read in flight, refused while queued or dropped while handed over
+      fork
+        begin
+          ring_request(int'(FRAME_READ), node, SYMBOL_COUNT_ADDRESS, 0, answer, value);
+          if (answer !== header(int'(FRAME_ERROR), node, SYMBOL_COUNT_ADDRESS)
+              && answer !== header(int'(FRAME_RESPONSE), node, SYMBOL_COUNT_ADDRESS)) begin
+            fail($sformatf("read of node %0d in flight over core reset %0d answered %h %h", node, hold + 1, answer,
+                           value));
+          end
+          $display("NOTE ring_reset: node %0d, read in flight over core reset %0d answered %h %h", node, hold + 1, answer,
+                   value);
+        end
+        begin
+          repeat (2 + 2 * hold + node) @(posedge clk_ring);
+          #(1.3);
+          core_reset_assert();
+        end
+      join
+      wait_edges(30);
+
+      @(posedge clk_ring);
+      #(1.0);
+      core_reset_release();
+      refused = 0;
+      normal = 0;
+      for (int attempt = 0; attempt < 16 && !normal; attempt++) begin
+        ring_request(int'(FRAME_READ), node, LANE_ID_ADDRESS, 0, answer, value);
+        if (answer === header(int'(FRAME_ERROR), node, LANE_ID_ADDRESS) && value === 16'd0) begin
+          refused++;
+        end else if (answer === header(int'(FRAME_RESPONSE), node, LANE_ID_ADDRESS)) begin
+          normal = 1;
+          if (value !== LANE_ID_BASE + 16'(node - 1)) begin
+            fail($sformatf("LANE_ID of node %0d reads %h after core reset %0d", node, value, hold + 1));
+          end
+        end else begin
+          fail($sformatf("read of node %0d after core reset %0d answered %h %h", node, hold + 1, answer, value));
+        end
+      end
+      if (refused == 0) begin
+        fail($sformatf("no error answer from node %0d in the first clk_ring cycle after core reset %0d", node, hold + 1));
+      end
+      if (!normal) begin
+        fail($sformatf("no normal answer from node %0d after core reset %0d", node, hold + 1));
+      end
+      wait_synced();
+      traffic = TRAFFIC_CHANNEL;
+      wait_edges(200);
+      quiesce();
+      expect_register(node, SYMBOL_COUNT_ADDRESS, 16'(model.symbol_count[node - 1]),
+                      $sformatf("SYMBOL_COUNT of node %0d after core reset %0d", node, hold + 1));
+      $display("NOTE ring_reset: node %0d, core reset %0d in one ring reset, %0d error answers before a normal one", node,
+               hold + 1, refused);
     end
   endtask
 
@@ -1557,6 +1686,85 @@ module aeq_tb;
     check_snapshot_words(2, third_taps, third_matrix);
     traffic = TRAFFIC_CHANNEL;
     wait_edges(800);
+
+    check_snapshot_stamps();
+  endtask
+
+  // Snapshots taken while the taps move, each read back and held to its own stamp T. Node 0 acts on the command on
+  // edge T + 1, the tap snapshot stores tap_data as it stands before the first clk_div2 edge after that, and the
+  // matrix snapshot mtx_data before the first clk_div4 edge after it. A step of 2^-2 moves the broadcast taps on
+  // most clk_div2 edges, so a stamp taken on another edge would name other taps.
+  task automatic check_snapshot_stamps();
+    localparam int COUNT = 6;
+    logic [15:0] tap_words[16];
+    logic [15:0] matrix_words[8];
+    int first_index;
+    int window_start[COUNT];
+    int window_end[COUNT];
+    int telling;
+
+    configure(MU_SHIFT_ADDRESS, 2);
+    trace_broadcast = 1;
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(200);
+    first_index = model.snapshot_pointer;
+    for (int k = 0; k < COUNT; k++) begin
+      window_start[k] = model.edge_count;
+      write_register(0, COMMAND_ADDRESS, COMMAND_SNAPSHOT);
+      window_end[k] = model.edge_count;
+      // the model's copy keeps the pointer in step; the contents are checked against the trace
+      model.take_snapshot();
+      wait_edges(7 * k + 3);
+    end
+    quiesce();
+
+    telling = 0;
+    for (int k = 0; k < COUNT; k++) begin
+      int index;
+      int stamp;
+      int tap_edge;
+      int matrix_edge;
+      logic [TAP_BUS_BITS-1:0] taps;
+      logic [MTX_BUS_BITS-1:0] weights;
+      index = (first_index + k) % 64;
+      configure(SNAPSHOT_INDEX_ADDRESS, index);
+      read_snapshot(tap_words, matrix_words);
+      stamp = int'({tap_words[15], tap_words[14]});
+      if (stamp < window_start[k] || stamp > window_end[k]) begin
+        fail($sformatf("snapshot %0d stamp %0d outside its command, edges %0d to %0d", index, stamp, window_start[k],
+                       window_end[k]));
+        continue;
+      end
+      tap_edge = stamp + 2 + stamp % 2;
+      matrix_edge = 4 * ((stamp + 1) / 4 + 1);
+      for (int w = 0; w < 2 * TAPS; w++) begin
+        taps[16 * w +: 16] = tap_words[w];
+      end
+      for (int w = 0; w < 4; w++) begin
+        weights[16 * w +: 16] = matrix_words[w];
+      end
+      if (taps !== tap_trace[(release_edge + tap_edge - 1) % DEPTH]) begin
+        fail($sformatf("snapshot %0d with stamp %0d holds taps %h, tap_data before edge %0d was %h", index, stamp, taps,
+                       tap_edge, tap_trace[(release_edge + tap_edge - 1) % DEPTH]));
+      end
+      if (weights !== matrix_trace[(release_edge + matrix_edge - 1) % DEPTH]) begin
+        fail($sformatf("snapshot %0d with stamp %0d holds W %h, mtx_data before edge %0d was %h", index, stamp, weights,
+                       matrix_edge, matrix_trace[(release_edge + matrix_edge - 1) % DEPTH]));
+      end
+      check_snapshot_layout(tap_words, matrix_words);
+      if (tap_trace[(release_edge + tap_edge - 1) % DEPTH] !== tap_trace[(release_edge + tap_edge - 3) % DEPTH]
+          && tap_trace[(release_edge + tap_edge - 1) % DEPTH] !== tap_trace[(release_edge + tap_edge + 1) % DEPTH]) begin
+        telling++;
+      end
+      $display("NOTE snapshot_restore: snapshot %0d stamp %0d, taps of edge %0d, W of edge %0d", index, stamp,
+               tap_edge, matrix_edge);
+    end
+    trace_broadcast = 0;
+    $display("NOTE snapshot_restore: %0d of %0d snapshots fell where the taps moved on the clk_div2 edges on both sides",
+             telling, COUNT);
+    if (telling < COUNT / 2) begin
+      fail($sformatf("only %0d of %0d snapshots fell on moving taps, so the stamp edge was not tested", telling, COUNT));
+    end
   endtask
 
   // Valid gap, R7
@@ -1690,29 +1898,35 @@ module aeq_tb;
   task automatic run_limits();
     logic [15:0] answer;
     logic [15:0] value;
-    int intervals[3];
+    int intervals[4];
+    int lambda_values[2];
     int reloads;
     int updates;
-    intervals = '{0, 1, 7};
+    intervals = '{0, 1, 7, 'hFFF8};
+    lambda_values = '{0, 'h0010};
 
     power_on(TRAFFIC_CHANNEL);
     wait_edges(500);
     quiesce();
+    // A write is answered with the data sent, also where the register stores another value.
     foreach (intervals[k]) begin
       ring_request(int'(FRAME_WRITE), 0, UPDATE_INTERVAL_ADDRESS, intervals[k], answer, value);
-      if (answer !== header(int'(FRAME_RESPONSE), 0, UPDATE_INTERVAL_ADDRESS)
-          || (value !== 16'(intervals[k]) && value !== 16'd8)) begin
-        fail($sformatf("write of %0d to UPDATE_INTERVAL answered %h %h", intervals[k], answer, value));
+      if (answer !== header(int'(FRAME_RESPONSE), 0, UPDATE_INTERVAL_ADDRESS) || value !== 16'(intervals[k])) begin
+        fail($sformatf("write of %h to UPDATE_INTERVAL answered %h %h", 16'(intervals[k]), answer, value));
       end
       model.write_update_interval(intervals[k]);
-      expect_register(0, UPDATE_INTERVAL_ADDRESS, 16'd8, $sformatf("UPDATE_INTERVAL after a write of %0d", intervals[k]));
+      expect_register(0, UPDATE_INTERVAL_ADDRESS, 16'd8, $sformatf("UPDATE_INTERVAL after a write of %h",
+                                                                    16'(intervals[k])));
     end
-    ring_request(int'(FRAME_WRITE), 0, LAMBDA_SHIFT_ADDRESS, 0, answer, value);
-    if (answer !== header(int'(FRAME_RESPONSE), 0, LAMBDA_SHIFT_ADDRESS) || (value !== 16'd0 && value !== 16'd1)) begin
-      fail($sformatf("write of 0 to LAMBDA_SHIFT answered %h %h", answer, value));
+    foreach (lambda_values[k]) begin
+      ring_request(int'(FRAME_WRITE), 0, LAMBDA_SHIFT_ADDRESS, lambda_values[k], answer, value);
+      if (answer !== header(int'(FRAME_RESPONSE), 0, LAMBDA_SHIFT_ADDRESS) || value !== 16'(lambda_values[k])) begin
+        fail($sformatf("write of %h to LAMBDA_SHIFT answered %h %h", 16'(lambda_values[k]), answer, value));
+      end
+      model.write_lambda_shift(lambda_values[k]);
+      expect_register(0, LAMBDA_SHIFT_ADDRESS, 16'd1, $sformatf("LAMBDA_SHIFT after a write of %h",
+                                                                 16'(lambda_values[k])));
     end
-    model.write_lambda_shift(0);
-    expect_register(0, LAMBDA_SHIFT_ADDRESS, 16'd1, "LAMBDA_SHIFT after a write of 0");
     traffic = TRAFFIC_CHANNEL;
     wait_edges(600);
 
