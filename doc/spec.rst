@@ -460,9 +460,9 @@ synchronizer. A half leaves its hold only once it has seen the other half
 hold, and the request toggle and the acknowledge are cleared one cycle after
 the hold begins, so either reset clears both halves and a request can neither
 run twice nor be replayed. Holding each half only while the other reset is
-seen was not enough: a short core reset let a held write run twice in our
-ring soak test. A request pending on the ring side when the core reset is seen completes with an
-error response. The ring half answers with an error for four clk_ring cycles
+seen is not enough, because a core reset shorter than the synchronizer delay
+can then let a held write run twice. A request pending on the ring side when
+the core reset is seen completes with an error response. The ring half answers with an error for four clk_ring cycles
 after the core reset is no longer seen, which covers the core half's own
 synchronizer delay.
 
