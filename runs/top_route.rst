@@ -628,3 +628,38 @@ The cells line counts the four lanes' area with the top's own cells. So the
 sixth attempt is routed with 3 ps of setup and hold left at SS and FF, against
 182 and 406 ps in the fourth. A second ECO round was not run: it would cost
 another whole-die detailed route of about 36 minutes.
+
+ECO with electrical repair (trial on the sixth attempt's route)
+---------------------------------------------------------------
+
+The sixth attempt's ECO repaired timing only, and its sign-off run kept 498
+slew and 2 capacitance misses. A copy of its build was taken through an ECO
+stage that runs repair_design on the extraction before the setup repair, with
+test_mode's case analysis lifted for that repair, and with margins of 20 ps
+for setup and 25 ps for hold (commit f6c6436 without its clock-net block,
+which was added while the run went on). Eight threads::
+
+    timing: eco ss, before, setup at SS WNS -24.8 ps, TNS -133.5 ps, 12 failing endpoints
+    electrical: eco ss, before, 508 slew, 2 capacitance, 0 fanout violations
+    electrical: eco ss, repaired on estimates, 44 slew, 0 capacitance, 0 fanout violations
+    timing: eco ss, repaired on estimates, setup at SS WNS 20.1 ps, TNS 0.0 ps, 0 failing endpoints
+    timing: eco ff, before, hold at FF WNS -60.0 ps, TNS -7131.7 ps, 341 failing endpoints
+    [INFO RSZ-0032] Inserted 1261 hold buffers.
+    timing: eco ff, repaired on estimates, hold at FF WNS 25.0 ps, TNS 0.0 ps, 0 failing endpoints
+    eco: detailed route 3194 s, 0 DRC markers
+    timing: eco ff, after, hold at FF WNS -1.6 ps, TNS -5.4 ps, 4 failing endpoints
+
+The second round's setup step read the result on its own extraction::
+
+    timing: eco ss, before, setup at SS WNS -102.5 ps, TNS -3518.0 ps, 88 failing endpoints
+    electrical: eco ss, before, 155 slew, 0 capacitance, 0 fanout violations
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Three things went wrong. The hold step runs at FF alone and cannot see setup
+at SS, so 1,261 hold buffers at a margin of 25 ps took setup from +20.1 to
+−102.5 ps. The whole-die route moved hold by 26.6 ps from the estimates.
+And 155 slew misses (up to 548 ps) were back after the route, on nets that
+repair_design had judged on placement estimates. The second round's
+repeaters on routed clock nets then stopped the incremental global route
+(GRT-0703). The trial's database is not taken. The sixth attempt's database
+and its sign-off run stay the top's result.
