@@ -190,8 +190,12 @@ run recorded in ``runs/``.
      - Six repair buffers stand in the north margin, two on lane 3's ring
        return, with slews up to 346 ps against 320 ps.
      - low
-     - None yet.
-     - open
+     - The north margin is blocked during global placement, and the sixth
+       attempt's placement and repair left only the output buffers there.
+     - the sixth attempt's final database: the north margin holds 129 cells,
+       all BUFx2 output buffers of ``sym_data`` and ``sym_valid``, and none of
+       their pins is among the slew misses of its sign-off run at SS, TT or FF
+       (commit eeba526)
    * - R22
      - One clk_ring leaf spans 423 um (ring output registers in the west
        margin and the east bay), so the top's clk_ring latency spreads over
