@@ -149,14 +149,17 @@ top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.sig: FORCE
-	$(call signature,$@,$(RTL_FILES) flow/top/config.mk)
+	$(call signature,$@,$(RTL_FILES) flow/top/config.mk flow/top/synth.tcl flow/top/adders.v)
 
+# ORFS does not track its synthesis script, so its netlist is removed first.
 $(TOP)/synth.v: $(TOP)/synth.sig
+	rm -f $(TOP)/orfs/results/asap7/aeq_top/base/1_2_yosys.v
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(TOP)/orfs) \
 		$(abspath $(TOP)/orfs)/results/asap7/aeq_top/base/1_2_yosys.v > $(TOP)/synth.log 2>&1 \
 		|| (tail -n 30 $(TOP)/synth.log; exit 1)
 	cp $(TOP)/orfs/results/asap7/aeq_top/base/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/asap7/aeq_top/base/synth_stat.txt $(TOP)/synth_stat.txt
+	cp $(TOP)/orfs/reports/asap7/aeq_top/base/synth_stat_units.txt $(TOP)/synth_stat_units.txt
 	@grep -m1 "cells$$" $(TOP)/synth_stat.txt
 
 $(TOP)/floorplan.sig: $(TOP)/synth.v $(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib FORCE

@@ -22,3 +22,5 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
+# The top's own script maps the divided-clock arithmetic for area and the rest as set above.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/top/synth.tcl
