@@ -725,8 +725,18 @@ synthesizes to 70,619 cells (``make top-synth``, TAPS = 4). That is still
 four times the estimate and over the sign-off limit of 51,000 cells. The
 twelve products of K·eᴴ all fall in the cycle before edge s+5, so twelve
 multipliers of 18 x 14 class are the floor while W is written on that edge,
-and this flow maps each to about seven cells per partial-product bit. A
-smaller top is open.
+and the lane's recipe maps each to about seven cells per partial-product bit.
+
+The top's synthesis therefore maps its divided-clock arithmetic for area. The
+tap update (clk_div2) and the RLS-NPCA with its reciprocal (clk_div4) take
+radix-4 Booth multipliers, carry-save trees on the kit's full adder and area
+mapping in ABC, while the clk_core logic keeps its mapping for 941 ps. No
+clk_core path runs through these units. The top's own logic then
+synthesizes to 49,730 cells and 6,075 um² of cell area, SRAMs aside
+(``make top-synth``, TAPS = 4). Without buffers and ties that is 47,135
+cells, within the sign-off limit of 51,000 and still about 2.8 times the
+estimate of 17,000. The RLS-NPCA holds 32,375 of these cells, the tap update
+8,156 and the reciprocal 4,642 (``runs/synthesis.rst``).
 
 RTL freeze
 ----------
