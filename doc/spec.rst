@@ -414,19 +414,30 @@ registered enable and start with the same delay. Every rising edge of
 clk_div4 is then a rising edge of clk_div2 and of clk_core. In test_mode the
 gates' test enable (SE) passes clk_core on all three outputs.
 
-Core reset. ``rst_core_n`` enters a two-flop reset synchronizer on clk_core
-(asynchronous assertion, synchronous release). A sequencer on clk_core drives
-one reset level that each domain registers on its own clock (clk_core,
-clk_div2, clk_div4), so every domain sees a registered synchronous reset while
-the divided clocks keep running. The sequencer:
+The divider counter and the block clock enable are the hub's root registers.
+They take clk_core from the pin, beside the gates' clock pins, because they set
+the gates' enables. Every other register of the block is on its own clock's
+tree, the reset synchronizers and the sequencer among them, and is clocked
+some 400 ps (SS) after the root. A path from a root register into the tree
+would fail hold by about that much, so no tree register reads the root
+registers, and a scan chain ends on them. The sequencer keeps its own copy of
+the divider count for that reason. The clock report checks the root registers
+against the gates' clock pins and lists them apart from the clk_core domain.
+
+Core reset. ``rst_core_n`` enters a two-flop reset synchronizer on the
+clk_core tree (asynchronous assertion, synchronous release). A sequencer on
+the clk_core tree drives one reset level that each domain registers on its own
+clock (clk_core, clk_div2, clk_div4), so every domain sees a registered
+synchronous reset while the divided clocks keep running. The sequencer:
 
 - asserts the level on the first clk_core edge of the reset,
 - clears the divider counter on the 8th clk_core edge of the reset, when every
   domain already holds its reset; a clear to 0 only lengthens the current
-  divided cycle, so no domain sees a short one,
+  divided cycle, so no domain sees a short one. Its copy of the count is
+  cleared on the same edge and then counts with the divider,
 - after the synchronizer releases (two edges after the pin), counts 14
-  clk_core edges and then releases the level on the next edge that brings the
-  counter to 3, so that the domain registers release together on the
+  clk_core edges and then releases the level on the next edge that brings its
+  copy of the count to 3, so that the domain registers release together on the
   following edge D, which is a rising edge of clk_div4.
 
 D lies 18 to 21 clk_core edges after ``rst_core_n`` rises. The chip enables of
@@ -438,12 +449,14 @@ shorter one still resets every domain and leaves the counter running.
 
 The sequencer's record of the reset edges has no reset of its own. At power-up
 the first clear can therefore come on an earlier edge of the reset, or not at
-all, in which case the divider keeps its power-up count. D still falls on a
-clk_div4 edge 18 to 21 edges after the pin, but the power-up state decides
-which one. In a simulation from random initial values, a synchronizer whose
-pin is already low at time zero also keeps its initial value until the first
-clk_core edge. The edge six before the first ``sym_valid`` is D only if the
-beat sampled on D+1 is valid.
+all. While the reset lasts, the sequencer also clears the counter on every
+edge on which its copy stands at 3. That changes nothing once the two agree,
+and after power-up it brings the counter to the copy within four edges of the
+reset. D still falls on a clk_div4 edge 18 to 21 edges after the pin, but the
+power-up state decides which one. In a simulation from random initial values,
+a synchronizer whose pin is already low at time zero also keeps its initial
+value until the first clk_core edge. The edge six before the first
+``sym_valid`` is D only if the beat sampled on D+1 is valid.
 
 Ring reset. ``rst_ring_n`` enters a two-flop reset synchronizer on clk_ring.
 Its registered level resets the ring logic of every node.
@@ -518,44 +531,56 @@ east end of the die, and the snapshot SRAMs stand in the strip.
   clk_core at the southwest corner.
 
 Clock distribution: clk_core enters at the southwest corner and runs on a
-buffered trunk along the strip to the hub, where the three clock gates sit
-together. From the hub each clock fans out to the four lanes' clock pins and
-to the strip. Each lane balances its clk_div2 and clk_div4 trees to its
-clk_core tree, within 30 ps at its pins, and the top balances each clock to
-the latency that the lane's timing view gives. Trees use LVT buffers of the
-BUFx12 class on M5 and M6. The tree stage gives the trunks a non-default
-rule of double spacing at the minimum width, since the kit forbids even
-multiples of the minimum width on those layers. At the top the rule is taken
-off every clock net before global routing, because the global router drops
-such rules one congested net at a time and repeats its 30 overflow
-iterations after each (GRT-0273, 30 minutes a net on the top). The top's
-trunk therefore routes at the default spacing, which misses the plan's
-shielding intent for it.
+buffered trunk along the strip to the hub under the middle of the lane row,
+where the three clock gates sit together. From the hub each clock fans out to
+the four lanes' clock pins and to the strip, so the route from the pin to the
+farthest lane runs east and north only. The top delivers clk_core, clk_div2
+and clk_div4 to each lane's pins within 20 ps of each other at SS and at FF.
+Each lane balances its clk_div2 and clk_div4 trees to its clk_core tree,
+within 30 ps at its pins, and the top balances its own registers of each
+clock to the latency that the lane's timing view gives. Trees use LVT
+buffers of the BUFx12 class on M5 and M6. The tree stage gives the trunks a
+non-default rule of double spacing at the minimum width, since the kit
+forbids even multiples of the minimum width on those layers. At the top the
+rule is taken off every clock net before global routing, because the global
+router drops such rules one congested net at a time and repeats its 30
+overflow iterations after each (GRT-0273, 30 minutes a net on the top). The
+top's trunk therefore routes at the default spacing, which misses the plan's
+shielding intent for it. Kept on the trunk and the lanes' branches alone
+(17 nets), the rule held through a trial global route without GRT-0273, but
+the route stage does not use that yet.
 
 The top's clock script builds this structure in steps:
 
-- The hub cells (the three gates, the divider counter, the block clock enable
-  and the reset sequencer, which are all the cells clocked straight from the
-  pin) are fixed together at the free point of the strip nearest the middle
-  of the die before global placement, so that their logic is placed beside
-  them.
-- The trunk is a chain of LVT BUFx12f, one every 100 um, which rises along the
-  west end to the hub's height and then runs east. The hub sits below the top
-  of the tap snapshot SRAM, so the trunk passes over it on M5 to M7 and its
-  first buffer is legalized west of it (277 um from the pin to the hub).
+- The hub cells (the three gates, the divider counter and the block clock
+  enable, which are all the cells clocked straight from the pin) are fixed
+  together in the strip below the middle of the lanes' clock pins (x 206 um),
+  where the lanes' branches start, before global placement. Placed at the
+  middle of the die (x 244 um), the hub made the route to lane 0 run east to
+  the hub and back west.
+- The trunk is a chain of LVT BUFx12f, the first at the pin and then one
+  every 100 um, which rises west of the tap snapshot SRAM to the hub's height
+  and then runs east (239 um from the pin to the hub). The port's driver is a
+  BUFx2, and a first buffer 46 um from the pin left it a wire of 23 ps at SS.
 - The three gates are the same LVT ICGx4, so that the clocks leave the hub
   with equal delay. An ICGx1 took 156 ps at SS with its load.
 - Setup is repaired with the slow corner alone and hold in a stage of its own
   with the fast corner alone. With both corners in one session the generated
   clocks mix the corners' latencies, and repair chased a path 335 ps short
   that met timing at each corner.
-- Each clock reaches the lanes through a branch of its own: a buffer at each
-  lane's clock pin, one under each pair of lanes, and a root. clk_ring feeds
-  its root through a chain from its west pin. The tree builder alone hung two
-  lanes 100 um apart on one leaf, whose wire took 120 ps.
-- The tree builder grows one tree over the top's registers of each clock. The
-  SRAMs' clock pins then join the nearest leaf of their own clock's tree, so
-  that they are clocked with the registers beside them.
+- Each clock reaches the lanes through a branch of its own: a buffer under
+  each pair of lanes, which drives the two lanes' clock pins, and two at the
+  middle of the row, one for each pair. clk_ring feeds its two through a chain
+  from its west pin. The tree builder alone hung two lanes 100 um apart on one
+  leaf, whose wire took 120 ps. One middle buffer for both pairs left a 208 um
+  net that the router laid over 402 um, which took 127 ps at SS, and a buffer
+  at each lane pin added 28 ps in front of the lane's own port buffer.
+- The tree builder grows one tree over the top's registers of each clock.
+  Each tree takes its clock through a buffer beside its gate, so that every
+  gate drives only that buffer and the lanes' two branch buffers. With the
+  tree's root on the gate's net, 100 um west of the hub for clk_div2, that
+  clock reached lanes 0 and 1 about 25 ps after clk_core on global-route
+  parasitics.
 - The leaves are then tidied. Registers that the tree builder hung on an
   upper level get a leaf buffer of their own, a leaf whose registers spread
   over more than 100 um is split into sibling leaves fed from the same net,
@@ -563,26 +588,40 @@ The top's clock script builds this structure in steps:
   longer than 100 um gets repeaters on its own input. The tree builder had
   left the nine clk_ring port registers of ``ring_out_data`` on a leaf 400 um
   from its buffer, with a clock slew of 760 ps at SS on placement parasitics.
+  Each SRAM clock pin (25 fF) then gets a leaf buffer of its own beside it,
+  fed from the net of the nearest leaf of its clock's tree, so that it is
+  clocked with the registers beside it. On a shared leaf, the capture SRAM
+  at the east end took its clock 102 ps after that leaf's input and set the
+  worst clk_core insertion of the sixth attempt (756.5 ps at SS).
+- The leaves added after the tree builder spread each tree again, so every
+  leaf more than 20 ps ahead of the latest leaf of its clock gets delay
+  buffers in front of it.
+- At each lane, a clock that arrives more than 15 ps ahead of the latest of
+  the three gets a delay buffer in front of that lane's pin.
 - Each clock is then balanced: the lanes' registers are reached at the arrival
-  on the lane pin plus the lane's own tree from its timing view, and the
-  later side gets delay buffers at its root until the two means agree within
-  15 ps.
+  on the lane pin plus the lane's own tree from its timing view. Where the
+  lanes are later, the top's tree gets delay buffers at its root until the two
+  means agree within 15 ps. The lanes are never delayed to meet a slower top
+  tree, because their latency sets the insertion.
 
 .. list-table:: Insertion budget, SS, clk_core (limit 595 ps)
    :header-rows: 1
 
    * - share
      - ps
-   * - port buffer and trunk, southwest corner to hub (about 280 um)
+   * - port buffer and trunk, southwest corner to hub (about 240 um)
      - 150
-   * - hub gate and splitter
+   * - hub gate
      - 50
-   * - top distribution, hub to a lane pin (at most 200 um)
+   * - top distribution, hub to a lane pin (about 200 um to lane 0 or lane 3)
      - 150
    * - lane tree
      - 200
    * - total
      - 550
+
+On the fixed outline the route from the pin to lane 3's clock pin is about
+440 um, and it never turns back.
 
 Power: lanes have M1 rails and M5 and M6 straps, with supply pins on M6. The
 top adds M7 straps over everything and macro grids for the SRAMs. The

@@ -1,5 +1,10 @@
 # CLOCK FAMILIES
 set ring_clock_net [[$block findBTerm clk_ring] getNet]
+# Where clock gates hang on the clk_core pin's net, the flops beside them on that net are the hub's root registers.
+set root_clock_net [[$block findBTerm clk_core] getNet]
+if {[lsearch -glob [lmap iterm [$root_clock_net getITerms] {[[$iterm getInst] getMaster] getName}] ICG*] < 0} {
+  set root_clock_net ""
+}
 
 proc clock_family {inst} {
   global ring_clock_net
@@ -120,6 +125,14 @@ dict for {family indices} $chain_plan {
       set order [linsert [lreplace $order $position $position] end $moved]
     }
 
+    # The divider counter and the block clock enable take clk_core straight from the pin at the hub, some 400 ps (SS)
+    # ahead of the tree, so a link from one of them to a tree flop would fail hold by about that much. The chain ends on
+    # them instead, and only the scan output port follows them.
+    set root_flops [lmap inst $order {expr {[[$inst findITerm CLK] getNet] eq $root_clock_net ? $inst : [continue]}}]
+    if {[llength $root_flops] > 0} {
+      set order [concat [lmap inst $order {expr {$inst in $root_flops ? [continue] : $inst}}] $root_flops]
+    }
+
     set index [lindex $indices $chain]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -136,6 +149,7 @@ dict for {family indices} $chain_plan {
       remove_dead_drivers $old_net
     }
     $scan_out connect $previous
-    puts "scan chain $index: $family, [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    puts "scan chain $index: $family, [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]\
+      ([llength $root_flops] on the pin's clock at the end)"
   }
 }

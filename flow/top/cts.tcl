@@ -53,16 +53,18 @@ puts [format "cts: hub at %.1f %.1f um" [expr {$hub_x / double($dbu)}] [expr {$h
 
 # TRUNK
 # A chain of LVT BUFx12f from the clk_core pin at the southwest corner to the hub, one buffer every 100 um.
-# It rises along the west end to the hub's height and then runs east, over the tap snapshot SRAM where the hub is below its top.
+# It rises along the west end to the hub's height and then runs east, west of the tap snapshot SRAM and then over the strip.
+# The first buffer stands at the pin, since the port's driver is a BUFx2: with the first one 46 um away, that wire took
+# 23 ps at SS. The last one stands at least 30 um short of the hub.
 # Each insert_buffer goes between the net named and all of its loads, so the buffers go in from the pin toward the hub.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[$core yMin] + 2 * $dbu}]
 set trunk_length [expr {($hub_x - $pin_x) + ($hub_y - $pin_y)}]
 set trunk_step [expr {100 * $dbu}]
-set trunk_count [expr {max(1, int(ceil(double($trunk_length) / $trunk_step)))}]
+set trunk_count [expr {max(1, int(ceil(double($trunk_length - 30 * $dbu) / $trunk_step)))}]
 for {set index 1} {$index <= $trunk_count} {incr index} {
-  set distance [expr {$trunk_length * ($index - 0.5) / $trunk_count}]
+  set distance [expr {($index - 1) * $trunk_step}]
   set rise [expr {$hub_y - $pin_y}]
   if {$distance <= $rise} {
     set x $pin_x
@@ -94,7 +96,7 @@ puts "cts: trunk of [expr {[llength $trunk_nets] - 1}] buffers over [expr {$trun
 detailed_placement
 
 # MACRO CLOCK PINS
-# The SRAMs leave the tree builder's macro tree and are hung on a leaf of their own clock's register tree afterwards,
+# The SRAMs leave the tree builder's macro tree and get a leaf of their own in their clock's register tree afterwards,
 # so that they are clocked with the registers next to them.
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -106,8 +108,11 @@ foreach inst [$block getInsts] {
 }
 
 # LANE DISTRIBUTION
-# Each clock reaches the four lanes' pins through a branch of its own: a buffer at each lane pin, one under each pair of lanes and one root.
-# The tree builder would hang two lanes 100 um apart on one leaf, whose wire alone took 120 ps.
+# Each clock reaches the four lanes' pins through a branch of its own: a buffer under each pair of lanes, which drives the
+# two lanes' pins, and two side by side at the middle of the row, one for each pair. The tree builder would hang two
+# lanes 100 um apart on one leaf, whose wire alone took 120 ps. A single middle buffer for both pairs left a 208 um net
+# that routed over 402 um and took 127 ps at SS, so each pair has a net of its own. A buffer at each lane pin added
+# 28 ps in front of the lane's own port buffer, so the pair buffers drive the pins.
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $sram_names} {
@@ -142,8 +147,7 @@ dict for {pin_name root_net} $clock_roots {
   set lane_inputs {}
   foreach lane $lanes {
     lassign [pin_centre [$lane findITerm $pin_name]] x y
-    set name [add_buffer [list [$lane getName]/$pin_name] $x [expr {$y - 2.0}] lane_clock_${pin_name}_[lsearch $lanes $lane]]
-    lappend lane_inputs [list $x $y $name/A]
+    lappend lane_inputs [list $x $y [$lane getName]/$pin_name]
   }
   set pair_inputs {}
   foreach {west east} $lane_inputs {
@@ -154,23 +158,24 @@ dict for {pin_name root_net} $clock_roots {
   }
   set x [expr {([lindex $pair_inputs 0 0] + [lindex $pair_inputs 1 0]) / 2}]
   set y [expr {[lindex $pair_inputs 0 1] - 2.0}]
-  set name [add_buffer [lmap entry $pair_inputs {lindex $entry 2}] $x $y lane_clock_${pin_name}_root]
-  dict set lane_roots $pin_name $name
-  puts [format "cts: %s reaches the lanes through %s at %.1f %.1f um" $pin_name $name $x $y]
+  foreach side {west east} pair $pair_inputs {
+    dict lappend lane_roots $pin_name [add_buffer [list [lindex $pair 2]] $x $y lane_clock_${pin_name}_$side]
+  }
+  puts [format "cts: %s reaches the lanes through %s at %.1f %.1f um" $pin_name [dict get $lane_roots $pin_name] $x $y]
 }
 
-# The clk_ring pin is on the west edge, far from the lanes' root, so a chain of buffers one every 100 um joins them.
-set ring_root [$block findInst [dict get $lane_roots clk_ring]]
+# The clk_ring pin is on the west edge, far from the lanes' branch, so a chain of buffers one every 100 um joins them.
+set ring_roots [dict get $lane_roots clk_ring]
 lassign [pin_centre [lindex [[$block findBTerm clk_ring] getBPins] 0]] pin_x pin_y
-lassign [pin_centre [$ring_root findITerm A]] root_x root_y
+lassign [pin_centre [[$block findInst [lindex $ring_roots 0]] findITerm A]] root_x root_y
 set run [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
 set count [expr {int(ceil($run / 100.0)) - 1}]
-set load [$ring_root getName]/A
+set load [lmap name $ring_roots {string cat $name /A}]
 for {set index $count} {$index >= 1} {incr index -1} {
   set fraction [expr {double($index) / ($count + 1)}]
-  set name [add_buffer [list $load] [expr {$pin_x + $fraction * ($root_x - $pin_x)}] [expr {$pin_y + $fraction * ($root_y - $pin_y)}] \
+  set name [add_buffer $load [expr {$pin_x + $fraction * ($root_x - $pin_x)}] [expr {$pin_y + $fraction * ($root_y - $pin_y)}] \
     lane_clock_clk_ring_feed]
-  set load $name/A
+  set load [list $name/A]
 }
 puts "cts: clk_ring feed of $count buffers over [format %.0f $run] um"
 
@@ -181,7 +186,7 @@ set branch_inputs [dict create]
 dict for {pin_name net} $clock_roots {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match lane_clock_* [[$iterm getInst] getName]]} {
-      dict set branch_inputs $pin_name $iterm
+      dict lappend branch_inputs $pin_name $iterm
       $iterm disconnect
     }
   }
@@ -212,8 +217,10 @@ proc root_net {pin_name} {
     }
   }
 }
-dict for {pin_name iterm} $branch_inputs {
-  $iterm connect [root_net $pin_name]
+dict for {pin_name iterms} $branch_inputs {
+  foreach iterm $iterms {
+    $iterm connect [root_net $pin_name]
+  }
 }
 foreach pin_name [dict keys $clock_roots] {
   foreach iterm [[root_net $pin_name] getITerms] {
@@ -225,7 +232,18 @@ foreach pin_name [dict keys $clock_roots] {
 }
 puts "cts: register tree roots [dict values $register_roots]"
 
-foreach name [dict values $lane_roots] {
+# The register tree's root stands at its registers' centre, for clk_div2 some 100 um west of the hub, and that wire on
+# the gate's own net made clk_div2 reach lanes 0 and 1 about 25 ps after clk_core on global-route parasitics. Each gate
+# therefore drives the lanes' two branch buffers and one buffer beside it that feeds its register tree.
+estimate_parasitics -placement
+foreach inst $gates {
+  regexp {u_gate_([a-z0-9]+)} [$inst getName] -> kind
+  lassign [lmap value [$inst getLocation] {expr {$value / double($dbu)}}] x y
+  insert_buffer -load_pins [list [dict get $register_roots clk_$kind]/A] -buffer_cell BUFx12f_ASAP7_75t_L \
+    -location [list $x [expr {$y + 1.0}]] -buffer_name clock_tree_feed_$kind -net_name clock_tree_feed_${kind}_net
+}
+
+foreach name [concat {*}[dict values $lane_roots]] {
   foreach net [list [[[$block findInst $name] findITerm Y] getNet]] {
     assign_ndr -ndr clock_trunk -net [$net getName]
     foreach iterm [$net getITerms] {
@@ -234,43 +252,6 @@ foreach name [dict values $lane_roots] {
       }
     }
   }
-}
-
-# Each SRAM takes the leaf net of its former clock's tree that is driven nearest to its clock pin.
-proc leaf_drivers {net} {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match lane_clock_* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set below [leaf_drivers $output]
-    if {[llength $below] == 0} {
-      lappend drivers $inst
-    } else {
-      lappend drivers {*}$below
-    }
-  }
-  return $drivers
-}
-
-foreach entry $sram_pins {
-  lassign $entry iterm root_net
-  set sram [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set best ""
-  set best_distance 1e18
-  foreach buffer [leaf_drivers $root_net] {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  $iterm connect [[$best findITerm Y] getNet]
-  puts [format "cts: %s clock from %s, %.1f um away" [$sram getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # LEAVES
@@ -381,6 +362,47 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $split_leaves leaves over $leaf_span_limit um split, $sibling_leaves sibling leaves added"
 
+# Each SRAM clock pin (25 fF) gets a leaf buffer of its own beside it, fed from the same net as the leaf of its clock's
+# tree that stands nearest. On a shared leaf, the capture SRAM at the east end took its clock 102 ps after the leaf's input.
+proc leaf_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+        || [regexp {^(lane_clock_|clock_leaf_sram)} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set below [leaf_drivers $output]
+    if {[llength $below] == 0} {
+      lappend drivers $inst
+    } else {
+      lappend drivers {*}$below
+    }
+  }
+  return $drivers
+}
+
+foreach entry $sram_pins {
+  lassign $entry iterm root_net
+  set sram [$iterm getInst]
+  lassign [pin_centre $iterm] pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach buffer [leaf_drivers $root_net] {
+    lassign [lmap value [$buffer getLocation] {expr {$value / double($dbu)}}] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm A] getNet]
+  insert_buffer -load_pins [list [$sram getName]/clk] -buffer_cell BUFx12f_ASAP7_75t_L -location [list $pin_x $pin_y] \
+    -buffer_name clock_leaf_sram -net_name clock_leaf_sram_net
+  puts [format "cts: %s clock from a leaf of its own beside %s, %.1f um away" [$sram getName] [$best getName] $best_distance]
+}
+
 # A leaf driver stands at its registers' centre, and a tree buffer more than 100 um from its driver gets repeaters
 # on its own input: the tree builder left one clk_ring leaf 400 um from its nine registers, with a clock slew of 760 ps.
 set moved_drivers 0
@@ -437,9 +459,104 @@ read_sdc constraints/aeq_top_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set delay_buffer BUFx4_ASAP7_75t_L
+
+# LEAF BALANCE
+# The tree builder balances its own sinks, but the leaves added after it (split leaves, repeaters, the SRAMs' own leaves)
+# spread each tree again: in the first trial the capture SRAMs at the east end came 70 ps after the earliest clk_core
+# leaf. Every leaf more than 20 ps ahead of the latest leaf of its clock gets delay buffers in front of it, each worth
+# about 26 ps at SS, so that the balance below moves a tree of narrow spread.
+proc leaf_times {} {
+  global block
+  estimate_parasitics -placement
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clock_leaf|clock_sibling)} [$inst getName]]} {
+      continue
+    }
+    lassign [tree_loads [[$inst findITerm Y] getNet]] sinks buffers
+    if {[llength $sinks] == 0 || [llength $buffers] > 0} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/Y]
+    dict lappend found [get_name [lindex [get_property $pin clocks] 0]] [list [$inst getName] [get_property $pin arrival_max_rise]]
+  }
+  return $found
+}
+
+set leaf_step 26.0
+dict for {clock leaves} [leaf_times] {
+  set times [lmap entry $leaves {lindex $entry 1}]
+  set latest [tcl::mathfunc::max {*}$times]
+  set first_spread [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+  set padded 0
+  set added 0
+  foreach entry $leaves {
+    lassign $entry name time
+    set count [expr {int(floor(($latest - $time) / $leaf_step + 0.3))}]
+    if {$latest - $time <= 20 || $count == 0} {
+      continue
+    }
+    lassign [lmap value [[$block findInst $name] getLocation] {expr {$value / double($dbu)}}] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [list $name/A] -buffer_cell $delay_buffer -location [list $x [expr {$y + 1.0}]] \
+        -buffer_name clock_leaf_delay -net_name clock_leaf_delay_net
+    }
+    incr padded
+    incr added $count
+  }
+  set times [lmap entry [dict get [leaf_times] $clock] {lindex $entry 1}]
+  puts [format "cts: %s %d leaves spread over %.1f ps, %d of them with %d delay buffers, now over %.1f ps" $clock \
+    [llength $leaves] $first_spread $padded $added [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+# LANE ALIGNMENT
+# The three core clocks must reach each lane's pins within 20 ps of each other, since the lane's constraints allow for no
+# more between them. Where a clock comes over 15 ps ahead of the latest at one lane, a delay buffer goes in front of that
+# lane's pin, for as long as that brings them closer.
+proc lane_pin_times {lane} {
+  estimate_parasitics -placement
+  set times [dict create]
+  foreach pin_name {clk_core clk_div2 clk_div4} {
+    dict set times $pin_name [get_property [get_pins [$lane getName]/$pin_name] arrival_max_rise]
+  }
+  return $times
+}
+
+proc spread {times} {
+  return [expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}]
+}
+
+foreach lane $lanes {
+  set times [lane_pin_times $lane]
+  set first [spread $times]
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set early [lindex [lsort -real -stride 2 -index 1 $times] 0]
+    if {$latest - [dict get $times $early] <= 15} {
+      break
+    }
+    lassign [pin_centre [$lane findITerm $early]] x y
+    set delay [insert_buffer -load_pins [list [$lane getName]/$early] -buffer_cell $delay_buffer \
+      -location [list $x [expr {$y - 2.0}]] -buffer_name lane_clock_${early}_delay -net_name lane_clock_${early}_delay_net]
+    set after [lane_pin_times $lane]
+    if {[spread $after] >= [spread $times]} {
+      remove_buffers [get_full_name $delay]
+      break
+    }
+    set times $after
+    incr added
+  }
+  set times [lane_pin_times $lane]
+  puts [format "cts: %s pins clk_core %.1f, clk_div2 %.1f, clk_div4 %.1f ps at SS, spread %.1f ps before and %.1f ps after %d delay buffers" \
+    [$lane getName] [dict get $times clk_core] [dict get $times clk_div2] [dict get $times clk_div4] $first [spread $times] $added]
+}
+
 # BALANCE
 # The top's registers of each clock are balanced to the lanes' registers, whose latency is the arrival at the lane pin plus
-# the lane's own tree as its timing view gives it. The later side gets delay buffers at its root until the means agree.
+# the lane's own tree as its timing view gives it. Where the lanes are later, the top's tree gets delay buffers at its root
+# until the means agree. The lanes are never delayed to meet a slow top tree, since their latency sets the insertion.
 proc lane_tree_latency {pin_name} {
   global lane_build
   set file [open $lane_build/aeq_lane_ss.lib]
@@ -468,20 +585,15 @@ proc lane_mean {pin_name} {
 
 # One delay buffer is put in and timed first, and the rest of the gap is then closed by as many as the last ones were worth,
 # in at most four rounds.
-set delay_buffer BUFx4_ASAP7_75t_L
 proc clock_gap {pin_name} {
   estimate_parasitics -placement
   return [expr {[lane_mean $pin_name] - [mean_clock_arrival $pin_name ss]}]
 }
 
 proc add_delay {pin_name count} {
-  global block dbu delay_buffer register_roots lane_roots
+  global block dbu delay_buffer register_roots
   for {set index 0} {$index < $count} {incr index} {
-    if {$::gap_sign($pin_name) > 0} {
-      set root [$block findInst [dict get $register_roots $pin_name]]
-    } else {
-      set root [$block findInst [dict get $lane_roots $pin_name]]
-    }
+    set root [$block findInst [dict get $register_roots $pin_name]]
     lassign [$root getLocation] x y
     insert_buffer -load_pins [list [$root getName]/A] -buffer_cell $delay_buffer \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
@@ -493,8 +605,7 @@ foreach pin_name [dict keys $register_roots] {
   set gap [clock_gap $pin_name]
   set first_gap $gap
   set count 0
-  if {abs($gap) >= 15} {
-    set ::gap_sign($pin_name) [expr {$gap > 0 ? 1 : -1}]
+  if {$gap >= 15} {
     set added 1
     add_delay $pin_name 1
     set count 1
@@ -502,7 +613,7 @@ foreach pin_name [dict keys $register_roots] {
       set after [clock_gap $pin_name]
       set step [expr {($gap - $after) / $added}]
       set gap $after
-      if {abs($gap) < 15 || $gap * $::gap_sign($pin_name) < 0 || $step * $::gap_sign($pin_name) <= 0} {
+      if {$gap < 15 || $step <= 0} {
         break
       }
       set added [expr {max(1, int(round($gap / $step)))}]
@@ -512,6 +623,9 @@ foreach pin_name [dict keys $register_roots] {
     set gap [clock_gap $pin_name]
   }
   puts [format "cts: %s gap %.1f ps before, %.1f ps after %d balance buffers" $pin_name $first_gap $gap $count]
+  if {$gap <= -15} {
+    puts [format "cts: %s top registers %.1f ps later than the lanes, left so" $pin_name [expr {-$gap}]]
+  }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # HUB
-# The hub is the set of cells clocked straight from the clk_core pin: the three gates, the divider counter, the block clock enable and the reset sequencer.
-# They stand together in the strip near the middle of the die, so that all three clocks leave the hub from one point.
+# The hub is the set of cells clocked straight from the clk_core pin: the three gates, the divider counter and the block
+# clock enable. It stands in the strip under the middle of the lane row, where the lanes' clock branches start, so that
+# the clock runs from the pin in the southwest corner through the hub to the farthest lane without turning back.
 set clock_port_net [[$block findBTerm clk_core] getNet]
 set hub_cells {}
 foreach iterm [$clock_port_net getITerms] {
@@ -8,10 +9,18 @@ foreach iterm [$clock_port_net getITerms] {
 }
 set core [$block getCoreArea]
 set strip_top [[[$block findInst u_lane_0] getBBox] yMin]
-# The hub sits in the strip, at the free point nearest the middle of the die: SRAMs and their halos are searched around.
-set halo [expr {4 * $dbu}]
 set hub_y [expr {([$core yMin] + $strip_top) / 2}]
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $sram_names} {
+    set box [[$inst findITerm clk_core] getBBox]
+    lappend lane_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set middle [expr {[tcl::mathop::+ {*}$lane_pins] / [llength $lane_pins]}]
+
+# Where an SRAM or its halo is in the way, the hub moves west, toward the pin, to the first free point.
+set halo [expr {4 * $dbu}]
 set sram_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $sram_names} {
@@ -19,20 +28,17 @@ foreach inst [$block getInsts] {
   }
 }
 set hub_x ""
-for {set offset 0} {$offset < [$core dx] / 2 && $hub_x eq ""} {incr offset $dbu} {
-  foreach x [list [expr {$middle - $offset}] [expr {$middle + $offset}]] {
-    set clear 1
-    foreach box $sram_boxes {
-      if {$x > [$box xMin] - $halo - 6 * $dbu && $x < [$box xMax] + $halo + 6 * $dbu} {
-        if {$hub_y > [$box yMin] - $halo && $hub_y < [$box yMax] + $halo} {
-          set clear 0
-        }
+for {set x $middle} {$x > [$core xMin] && $hub_x eq ""} {incr x -$dbu} {
+  set clear 1
+  foreach box $sram_boxes {
+    if {$x > [$box xMin] - $halo - 6 * $dbu && $x < [$box xMax] + $halo + 6 * $dbu} {
+      if {$hub_y > [$box yMin] - $halo && $hub_y < [$box yMax] + $halo} {
+        set clear 0
       }
     }
-    if {$clear} {
-      set hub_x $x
-      break
-    }
+  }
+  if {$clear} {
+    set hub_x $x
   }
 }
 set gates {}

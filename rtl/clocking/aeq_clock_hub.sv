@@ -3,15 +3,15 @@ module aeq_clock_hub (
   input  logic       clk_core,
   input  logic       test_mode,
   input  logic       counter_clear,
-  output logic [1:0] divider_count,
   output logic       core_clock,
   output logic       div2_clock,
   output logic       div4_clock
 );
 
-  logic core_enable;
-  logic div2_enable;
-  logic div4_enable;
+  logic [1:0] divider_count;
+  logic       core_enable;
+  logic       div2_enable;
+  logic       div4_enable;
 
   // DIVIDER COUNTER
   // Keep the clear in the else branch. A four-state simulation that starts in

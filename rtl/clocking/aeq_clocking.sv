@@ -15,24 +15,24 @@ module aeq_clocking (
   output logic sram_enable
 );
 
-  logic       core_sync_n;
-  logic       ring_sync_n;
-  logic       counter_clear;
-  logic [1:0] divider_count;
-  logic       reset_level_n;
+  logic core_sync_n;
+  logic ring_sync_n;
+  logic counter_clear;
+  logic reset_level_n;
 
   // CORE RESET SEQUENCE
+  // Only the hub's divider counter and clock enable take clk_core from the pin. The synchronizer and the sequencer are
+  // on the clk_core tree with the logic they reset.
   aeq_reset_sync u_core_reset_sync (
-    .clk         (clk_core),
+    .clk         (core_clock),
     .rst_async_n (rst_core_n),
     .test_mode   (test_mode),
     .rst_sync_n  (core_sync_n)
   );
 
   aeq_reset_control u_reset_control (
-    .clk_core      (clk_core),
+    .clk_core      (core_clock),
     .core_sync_n   (core_sync_n),
-    .divider_count (divider_count),
     .counter_clear (counter_clear),
     .reset_level_n (reset_level_n)
   );
@@ -42,7 +42,6 @@ module aeq_clocking (
     .clk_core      (clk_core),
     .test_mode     (test_mode),
     .counter_clear (counter_clear),
-    .divider_count (divider_count),
     .core_clock    (core_clock),
     .div2_clock    (div2_clock),
     .div4_clock    (div4_clock)

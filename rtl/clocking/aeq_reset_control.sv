@@ -1,15 +1,16 @@
 // Core reset sequencer that clears the divider and releases on a clk_div4 edge.
 module aeq_reset_control (
-  input  logic       clk_core,
-  input  logic       core_sync_n,      // from the core reset synchronizer
-  input  logic [1:0] divider_count,
-  output logic       counter_clear,
-  output logic       reset_level_n     // 0 = domains in reset
+  input  logic clk_core,               // the clk_core tree, after the hub gate
+  input  logic core_sync_n,            // from the core reset synchronizer
+  output logic counter_clear,
+  output logic reset_level_n           // 0 = domains in reset
 );
 
   localparam int RELEASE_EDGES = 14;   // with the synchronizer, 16 edges from the pin
 
   logic [7:0] entry_history;           // bit k: reset seen k + 1 edges ago
+  logic       entry_clear;
+  logic [1:0] phase_count;             // copy of the divider count
   logic [3:0] release_count;
   logic       release_slot;
 
@@ -19,7 +20,22 @@ module aeq_reset_control (
   end
 
   // Clear on the 8th edge of the reset, when every domain holds its reset
-  assign counter_clear = !core_sync_n && (&entry_history[6:0]) && !entry_history[7];
+  assign entry_clear = (&entry_history[6:0]) && !entry_history[7];
+
+  // While the reset lasts, the divider is also cleared whenever the copy stands at 3. That changes nothing once the two
+  // agree, and it brings them together after a power-up in which the entry history never gives the 8th edge.
+  assign counter_clear = !core_sync_n && (entry_clear || phase_count == 2'd3);
+
+  // DIVIDER COPY
+  // The divider counter is clocked at the hub's root, some 400 ps ahead of this tree, so nothing here reads it. The copy
+  // counts the same edges from the same clear, in the same form, so that both load 0 from an unknown clear.
+  always_ff @(posedge clk_core) begin
+    if (!counter_clear) begin
+      phase_count <= phase_count + 2'd1;
+    end else begin
+      phase_count <= 2'd0;
+    end
+  end
 
   // RESET RELEASE
   always_ff @(posedge clk_core) begin
@@ -32,7 +48,7 @@ module aeq_reset_control (
 
   // The level rises on the edge that brings the counter to 3, so the domain
   // registers release on the next edge, which is a clk_div4 rising edge
-  assign release_slot = (release_count == 4'(RELEASE_EDGES)) && (divider_count == 2'd2);
+  assign release_slot = (release_count == 4'(RELEASE_EDGES)) && (phase_count == 2'd2);
 
   always_ff @(posedge clk_core) begin
     if (!core_sync_n) begin
