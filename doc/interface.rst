@@ -359,7 +359,7 @@ are ignored on write.
    * - 0x04
      - ``LAMBDA_SHIFT``
      - RW
-     - 6
+     - 3
      - bits 3..0, k with λ = 1 − 2^−k; a write of 0 stores 1
    * - 0x05
      - ``UPDATE_INTERVAL``
@@ -369,8 +369,8 @@ are ignored on write.
    * - 0x06
      - ``LOCK_THRESHOLD``
      - RW
-     - 512
-     - unsigned code of 1/1024
+     - 24
+     - limit on abs(a − b) + abs(c − d) of the lock judgement, unsigned, in E_out codes of 1/64 (specification, section "Arithmetic")
    * - 0x07
      - ``CAPTURE_CONTROL``
      - RW

@@ -102,10 +102,10 @@ conj() negates the Q part.
      - 20
      - 2^−18
      - broadcast tap = rs(acc, 12)
-   * - g = tanh(E_out)
+   * - g = 0.5 · tanh(4 · E_out)
      - 8
      - 2^−7
-     -
+     - largest code 64
    * - P components
      - 18
      - 2^−12
@@ -177,7 +177,8 @@ polarizations (acc = 2^18) and every other accumulator to 0.
 
 RLS-NPCA, with λ = 1 − 2^−k (k = ``LAMBDA_SHIFT``), λ's code
 L = 4096 − rs(4096, k), and the tanh table
-TANH(v) = floor(128 · tanh(v/64) + 0.5) for every 8-bit code v:
+TANH(v) = floor(64 · tanh(v/16) + 0.5) for every 8-bit code v, which is
+g = 0.5 · tanh(4 · E_out) with the largest code 64:
 
     g = TANH of each E_out component
     h_x = rnd(P11 · g_x + P12 · g_y, 7)
@@ -201,8 +202,15 @@ d below λ. d is never below L, so r never exceeds 2^18 − 1 and never
 saturates in practice. Reset sets W = I (w_xx = w_yy = 16384 in I, others 0)
 and P = δ·I.
 
-Lock. Each RLS update gives err = the sum of the magnitudes of the four
-components of e. The update is good if err < ``LOCK_THRESHOLD``.
+Lock. Each RLS update judges the E_out of its own symbol, the value from
+``npca_data`` that the tanh tables read. With a = abs(I_x), b = abs(Q_x),
+c = abs(I_y) and d = abs(Q_y) in codes of 1/64, the update is good if
+a + b ≥ 32, c + d ≥ 32 and abs(a − b) + abs(c − d) < ``LOCK_THRESHOLD``.
+The sums and the distance are exact (9 bits), and the distance is compared
+with all 16 bits of the register. The update's decision product is
+z = csgn(E_out,x) · conj(csgn(E_out,y)), where csgn takes the sign of I and
+of Q (+1 for a code of zero or more). Re z and Im z are each −2, 0 or +2,
+and exactly one of them is zero.
 
 Pipeline
 --------
@@ -260,7 +268,7 @@ and the lock state is not lost. Counted in clk_div4 edges from the start s:
    * - clk_div4 edge
      - register
    * - s
-     - g, h, and E_mid taken straight from the lane's ``npca_data``
+     - g, h, the lock judgement (good and z), and E_mid taken straight from the lane's ``npca_data``
    * - s+1
      - d, and Wᴴg
    * - s+2
@@ -361,15 +369,50 @@ Adaptation control
 ------------------
 
 The lock state has three values. Acquire is entered at reset, by a restore
-and by the acquire command. Both loops adapt in acquire and in locked. After
-64 good updates in a row in acquire the state becomes locked. After 16 updates
-in a row that are not good in locked the state becomes lost, and the
-loss-of-lock count increments. In lost, no RLS update starts and the tap
-accumulators hold. Only a restore or the acquire command leaves lost.
+and by the acquire command. Both loops adapt in acquire and in locked.
+
+- In acquire the decision products of the current run of good updates are
+  summed into S. An update that is not good clears the run and S. After 64
+  good updates in a row the state becomes locked if
+  abs(Re S) + abs(Im S) < 64, and otherwise the run and S start again.
+- In locked, the decision products of every update, good or not, are summed
+  into S over blocks of 256 updates counted from the lock. The state becomes
+  lost after 16 updates in a row that are not good, or at the end of a block
+  with abs(Re S) + abs(Im S) ≥ 256, and the loss-of-lock count increments.
+  S is cleared at the end of every block.
+- In lost, no RLS update starts and the tap accumulators hold. Only a
+  restore or the acquire command leaves lost, and both clear the run and S.
+
+The S that is tested includes the 64th update of the run, or the last update
+of the block. A restore or the acquire command clears the run and S in any
+state.
 
 Adaptation is not held in acquire, so the loops can converge from the reset
 values and from a restored snapshot even when the channel has moved since,
 and the block reaches lock without any earlier good state.
+
+A QPSK tributary alone on an output has I and Q of equal magnitude, up to
+noise. A residual mixture with amplitude ratio ε moves both magnitudes of
+each output by ±εA on their own (A is about 33 codes at lock), so half of
+the symbols give a distance near 4εA. With ``LOCK_THRESHOLD`` = 24 a run of
+64 good updates therefore does not occur for ε above 0.18, a crosstalk of
+−15 dB, noise aside. A 45-degree mixture gives distances near 90. Two
+outputs carrying one tributary pass the distance test, but their decisions
+follow each other and abs(Re S) + abs(Im S) reaches 128 in 64 updates, where
+two independent tributaries give a random walk with a standard deviation of
+11 in each part. Each limit on S is half of its largest value. The check
+assumes independent data on the two tributaries.
+
+The good flag and z are formed from ``npca_data`` and ``LOCK_THRESHOLD`` as
+they stand before edge s and registered on that edge, and the lock state
+reads them on edge s+5, where it is written. One update is in flight at a
+time, so the register holds until then, and a write of ``LOCK_THRESHOLD``
+applies from the next update that starts. The judgement takes four absolute
+values, two differences and a few adders on 8-bit codes, and the sign
+products are XORs of sign bits. There is no multiplier. The lock state keeps
+S in two 11-bit accumulators and counts the block in 8 bits. Each update
+moves abs(Re S) + abs(Im S) by 2 at most, so S stays within ±512 and needs
+no clamp.
 
 Gradients and RLS updates are formed only from valid symbols. A long run of
 invalid beats therefore leaves taps, W and P unchanged. P can still grow by
@@ -381,6 +424,85 @@ the snapshot, sets P = δ·I and enters acquire. The top drops the RLS update
 in flight and ignores the ``grad_data`` buses for 8 clk_div2 cycles after the
 load, so that no gradient formed with the old taps is added to the restored
 ones.
+
+Acquisition
+-----------
+
+From reset, with every beat valid, the block reaches lock within 16,384
+clk_core cycles (512 RLS updates at U = 8, 15.4 us). At lock each output
+carries a different tributary with crosstalk below −15 dB and EVM below
+20%, and 20,000 cycles later below −20 dB and 15%, without a loss of lock.
+Crosstalk and EVM are taken over 1,024 cycles (4,096 symbols of each output)
+from a least-squares fit of each output on both transmitted tributaries at
+the best symbol delay. Crosstalk is the power of the other tributary's term
+against the own term, and EVM the rms of the output less its own term,
+against the own term.
+
+The bound is the worst case of the reference model over the channels below,
+with a margin. It is not shown for other channels. Every channel has QPSK
+components of ±0.5 (16 input codes), Gaussian noise of σ = 0.02 per
+component before quantization, a T/2 dispersion of j·0.05 on both
+neighbours of each sample, and the same Jones matrix on all four lanes,
+
+    e^(jθ) [cos φ e^(jξ), −sin φ e^(jη); sin φ e^(−jη), cos φ e^(−jξ)]
+
+with seeds 1 to 8 and the reset configuration (``MU_SHIFT`` 10,
+``LAMBDA_SHIFT`` 3, ``UPDATE_INTERVAL`` 8, ``LOCK_THRESHOLD`` 24). Angles
+are in degrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - φ
+     - ξ
+     - η
+     - θ
+   * - identity
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 45 degrees
+     - 45
+     - 0
+     - 0
+     - 0
+   * - 45 degrees, polarizations in quadrature
+     - 45
+     - 0
+     - −90
+     - 0
+   * - random, seed 11
+     - 26.64
+     - 52.02
+     - 81.38
+     - 177.99
+   * - random, seed 22
+     - 39.49
+     - −154.74
+     - −174.10
+     - −19.94
+   * - random, seed 33
+     - 16.19
+     - 158.05
+     - −157.02
+     - −79.57
+   * - rotating
+     - 1.59·10^−4 rad per symbol (5.4 Mrad/s at 34 GBd)
+     - 0
+     - 0
+     - 0
+
+With W held at rows (1, 0) and (1, 0) on the identity channel, so that both
+outputs carry one tributary, the block must never lock. W can be held so
+only in the model. The model's worst time to lock over the list is 10,296
+cycles. Outside the list the limits do not all hold. At σ = 0.04 one run in
+56 never locked and another took 50,488 cycles, and at twice the listed
+rotation rate the crosstalk 20,000 cycles after lock reached −18.5 dB.
+``sim/acquisition/run.sh`` runs the list against the model and fails any run
+that misses a limit. The runs and their figures are in the record
+"Acquisition and lock of the reference model".
 
 Clocks and resets
 -----------------

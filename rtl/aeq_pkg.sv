@@ -18,7 +18,7 @@ package aeq_pkg;
   localparam int TERM_BITS = 13;              // sign-data term, LSB 2^-10
   localparam int GRAD_BITS = 14;              // pair sum, LSB 2^-10
   localparam int TAP_ACC_BITS = 20;           // LSB 2^-18
-  localparam int TANH_BITS = 8;               // LSB 2^-7
+  localparam int TANH_BITS = 8;               // g, LSB 2^-7, largest code 64
   localparam int P_BITS = 18;                 // LSB 2^-12
   localparam int H_BITS = 20;                 // LSB 2^-12
   localparam int D_BITS = 21;                 // unsigned, LSB 2^-12
@@ -41,14 +41,17 @@ package aeq_pkg;
   localparam int P_DELTA = 4096;              // delta = 1.0 at LSB 2^-12
   localparam int LOCK_GOOD_RUN = 64;
   localparam int LOCK_BAD_RUN = 16;
+  localparam int LOCK_LEVEL_MIN = 32;         // abs(I) + abs(Q) of each output, E_out codes
+  localparam int LOCK_BLOCK_UPDATES = 256;    // updates per decision check while locked
+  localparam int LOCK_SUM_BITS = 11;          // decision sum S, I and Q
   localparam int RESTORE_GRAD_HOLD = 8;       // clk_div2 cycles of ignored gradients after a restore
   localparam int UPDATE_INTERVAL_MIN = 8;
 
   // CONFIGURATION DEFAULTS
   localparam logic [3:0] MU_SHIFT_DEFAULT = 4'd10;
-  localparam logic [3:0] LAMBDA_SHIFT_DEFAULT = 4'd6;
+  localparam logic [3:0] LAMBDA_SHIFT_DEFAULT = 4'd3;
   localparam logic [3:0] UPDATE_INTERVAL_DEFAULT = 4'd8;
-  localparam logic [15:0] LOCK_THRESHOLD_DEFAULT = 16'd512;
+  localparam logic [15:0] LOCK_THRESHOLD_DEFAULT = 16'd24;
 
   // RING
   localparam logic [1:0] FRAME_READ = 2'd0;

@@ -35,7 +35,7 @@ module aeq_rls
   localparam int WEIGHT_WIDE_BITS = WEIGHT_SUM_BITS - 10 + 2;
   localparam int INVERSE_SUM_BITS = BIG_PRODUCT_BITS + 3;
   localparam int INVERSE_WIDE_BITS = 26;     // |A| < 2^24 and |P'| < 1.75 |A| + 2
-  localparam int ERROR_MAGNITUDE_BITS = 16;
+  localparam int DISTANCE_BITS = SYMBOL_BITS + 1;
 
   localparam logic [D_BITS-1:0] DENOMINATOR_MAX = '1;
   localparam logic signed [W_ACC_BITS-1:0] WEIGHT_ONE = W_ACC_BITS'(2**14);
@@ -72,6 +72,8 @@ module aeq_rls
   logic signed [W_ACC_BITS-1:0] weight [2][2][2];            // W accumulator
   logic signed [P_BITS-1:0] inverse_diagonal [2];            // P11, P22
   logic signed [P_BITS-1:0] inverse_cross [2];               // P12
+  logic lock_good;                                           // lock judgement of the update's symbol
+  logic signed [2:0] lock_cross [2];                         // z
 
   // STAGE RESULTS
   logic [NPCA_BUS_BITS-1:0] lane_npca;
@@ -95,8 +97,13 @@ module aeq_rls
   logic signed [INVERSE_WIDE_BITS-1:0] second_difference;
   logic signed [INVERSE_WIDE_BITS-1:0] inverse_wide [4];     // P11', P22', P12' I and Q
   logic inverse_reload;
-  logic [ERROR_MAGNITUDE_BITS-1:0] error_sum;
-  logic good;
+  logic [SYMBOL_BITS-1:0] level [2][2];                      // a, b, c, d
+  logic [SYMBOL_BITS:0] level_sum [2];
+  logic [SYMBOL_BITS-1:0] level_spread [2];
+  logic [DISTANCE_BITS-1:0] distance;
+  logic good_next;
+  logic negative [2][2];                                     // csgn of E_out, 1 for -1
+  logic signed [2:0] cross_next [2];
 
   // MULTIPLIERS
   logic signed [BIG_LEFT_BITS-1:0] big_left [4];
@@ -225,6 +232,52 @@ module aeq_rls
     end
   end
 
+  // STAGE S: LOCK JUDGEMENT
+  // Read on edge s+5 by the lock state, and held until then because the next update starts on s+8 at the earliest.
+  for (genvar pol = 0; pol < 2; pol++) begin : g_level_pol
+    for (genvar part = 0; part < 2; part++) begin : g_level_part
+      logic signed [SYMBOL_BITS-1:0] symbol;
+
+      assign symbol = lane_npca[4*EMID_BITS+SYMBOL_BITS*(2*pol+part) +: SYMBOL_BITS];
+      assign negative[pol][part] = symbol < 0;
+      assign level[pol][part] = negative[pol][part] ? SYMBOL_BITS'(-symbol) : SYMBOL_BITS'(symbol);
+    end
+
+    assign level_sum[pol] = (SYMBOL_BITS+1)'(level[pol][0]) + (SYMBOL_BITS+1)'(level[pol][1]);
+    assign level_spread[pol] = level[pol][0] > level[pol][1] ? level[pol][0] - level[pol][1] : level[pol][1] - level[pol][0];
+  end
+
+  assign distance = DISTANCE_BITS'(level_spread[0]) + DISTANCE_BITS'(level_spread[1]);
+  assign good_next = level_sum[0] >= (SYMBOL_BITS+1)'(LOCK_LEVEL_MIN) && level_sum[1] >= (SYMBOL_BITS+1)'(LOCK_LEVEL_MIN)
+                   && 16'(distance) < lock_threshold;
+
+  // z = csgn(E_out,x) conj(csgn(E_out,y)): Re = sI_x sI_y + sQ_x sQ_y and Im = sQ_x sI_y - sI_x sQ_y
+  always_comb begin
+    if ((negative[0][0] ^ negative[1][0]) != (negative[0][1] ^ negative[1][1])) begin
+      cross_next[0] = 3'sd0;
+    end else if (negative[0][0] ^ negative[1][0]) begin
+      cross_next[0] = -3'sd2;
+    end else begin
+      cross_next[0] = 3'sd2;
+    end
+
+    if ((negative[0][1] ^ negative[1][0]) == (negative[0][0] ^ negative[1][1])) begin
+      cross_next[1] = 3'sd0;
+    end else if (negative[0][1] ^ negative[1][0]) begin
+      cross_next[1] = -3'sd2;
+    end else begin
+      cross_next[1] = 3'sd2;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (start) begin
+      lock_good <= good_next;
+      lock_cross[0] <= cross_next[0];
+      lock_cross[1] <= cross_next[1];
+    end
+  end
+
   // STAGE S+1: D AND W^H G
   assign q_sum = Q_SUM_BITS'(big_product[0]) + Q_SUM_BITS'(big_product[1]) + Q_SUM_BITS'(big_product[2]) + Q_SUM_BITS'(big_product[3]);
   assign q_rounded = (Q_SUM_BITS-7)'((q_sum + Q_SUM_BITS'(64)) >>> 7);
@@ -323,7 +376,7 @@ module aeq_rls
     end
   end
 
-  // STAGE S+5: W AND LOCK
+  // STAGE S+5: W
   // w_ij += K_i conj(e_j), where Im(K conj(e)) = (K_I + K_Q)(e_I - e_Q) - K_I e_I + K_Q e_Q
   for (genvar row = 0; row < 2; row++) begin : g_weight_row
     for (genvar column = 0; column < 2; column++) begin : g_weight_column
@@ -398,23 +451,6 @@ module aeq_rls
     end
   end
 
-  // lock judgement
-  always_comb begin
-    error_sum = '0;
-
-    for (int pol = 0; pol < 2; pol++) begin
-      for (int part = 0; part < 2; part++) begin
-        if (error[pol][part] < 0) begin
-          error_sum = error_sum + ERROR_MAGNITUDE_BITS'(-error[pol][part]);
-        end else begin
-          error_sum = error_sum + ERROR_MAGNITUDE_BITS'(error[pol][part]);
-        end
-      end
-    end
-  end
-
-  assign good = error_sum < lock_threshold;
-
   // A restore on edge s+5 drops the update, and lost blocks the write of W and P. A restore on
   // edge s+6 or s+7 clears inverse_pending and loads P = delta I, so the update's P is dropped too.
   assign write_enable = update_phase && lock_state != LOCK_LOST && !restore;
@@ -464,7 +500,9 @@ module aeq_rls
     .clk_div4      (clk_div4),
     .rst_div4_n    (rst_div4_n),
     .evaluate      (update_phase && !restore),
-    .good          (good),
+    .good          (lock_good),
+    .cross_real    (lock_cross[0]),
+    .cross_imag    (lock_cross[1]),
     .enter_acquire (acquire || restore),
     .lock_state    (lock_state),
     .loss_of_lock  (loss_of_lock)
