@@ -25,6 +25,11 @@ divider-phase:
 four-state:
 	sim/four_state/run.sh $(BUILD)/sim/four_state
 
+# The reference model from reset over the specification's list of channels, and two wrong lock rules that must fail.
+.PHONY: acquisition
+acquisition:
+	BUILD_DIR=$(BUILD)/sim/acquisition JOBS=$(THREADS) sim/acquisition/run.sh
+
 scan-shift: $(LANE)/final.v $(TOP)/final.v
 	sim/scan_shift/run.sh lane $(LANE)/final.v $(BUILD)/sim/scan_shift/aeq_lane
 	sim/scan_shift/run.sh top $(TOP)/final.v $(LANE)/final.v $(BUILD)/sim/scan_shift/aeq_top
@@ -78,7 +83,7 @@ signoff: lane-final lane-abstract top-final
 	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants divider-phase four-state lane-place lane-check early
+ci: bench mutants divider-phase four-state acquisition lane-place lane-check early
 
 test: ci
 

@@ -14,9 +14,13 @@ in dB) and its EVM against its own tributary alone. Icarus 13 cannot compile
 the model ("Subroutine ports with unpacked dimensions are not yet
 supported"), so the harness uses Verilator only.
 
-``run.sh present`` runs the model as it stands. ``run.sh proposed`` applies
-``lock_rule.patch`` to a copy and writes the proposed settings (below). The
-whole list, 64 runs and three builds, takes about 30 s on 3 cores.
+The study below found the lock rule and two settings at fault. The
+specification has since taken the proposed rule, the tanh table and the
+reset values, and the model follows it. ``run.sh`` now runs the model as it
+stands, from its reset configuration, and ``make acquisition`` runs it as a
+step of ``make ci``. The whole list, 64 runs and three builds, takes 40 s on
+3 cores. ``SETTINGS`` can replace the configuration for a study, but the
+limits are stated only for the reset configuration.
 
 Channel list
 ------------
@@ -101,19 +105,21 @@ is never lost. Cycles are also symbols per lane, since every beat is valid.
 Results
 -------
 
-Worst case of each channel over the eight seeds (``run.sh present`` and
-``run.sh proposed``):
+Worst case of each channel over the eight seeds. "Before" is the model
+ahead of the change (commit cb2ca5d). "Now" is ``make acquisition`` on the
+model that carries the rule, which gave the same 64 results, line for line,
+as the study's patched copy with the proposed settings:
 
 .. list-table::
    :header-rows: 1
 
    * - channel
-     - cycles to lock, present
-     - crosstalk at lock (dB), present
-     - EVM at lock, present
-     - cycles to lock, proposed
-     - crosstalk at lock / later (dB), proposed
-     - EVM at lock / later, proposed
+     - cycles to lock, before
+     - crosstalk at lock (dB), before
+     - EVM at lock, before
+     - cycles to lock, now
+     - crosstalk at lock / later (dB), now
+     - EVM at lock / later, now
    * - ``identity``
      - 2,072
      - −25.3
@@ -171,9 +177,9 @@ Worst case of each channel over the eight seeds (``run.sh present`` and
      -
      -
 
-The present model fails 56 of 64 runs, the proposed one passes all 64. In
-the present model every run locks after exactly 64 RLS updates, the least
-that the lock rule allows, whatever the channel:
+The model before the change failed 56 of 64 runs, and it passes all 64
+now. Before, every run locked after exactly 64 RLS updates, the least that
+the lock rule allows, whatever the channel:
 
 ::
 
@@ -181,19 +187,24 @@ that the lock rule allows, whatever the channel:
    AT_LOCK rotation_45_1 xt_x -0.2 xt_y -0.4 evm_x 140.2 evm_y 135.3 own 10 delay 6 6
    LATER rotation_45_1 edge 22072 xt_x -6.4 xt_y -6.4 evm_x 48.7 evm_y 48.7 own 01 delay 6 6
 
-With the proposed settings the same run locks on separated outputs:
+Now the same run locks on separated outputs, and the slowest run of the
+list is ``random_22`` with seed 2:
 
 ::
 
    LOCK rotation_45_1 edge 6648 updates 207 symbols_per_lane 6648
-   AT_LOCK rotation_45_1 xt_x -36.2 xt_y -34.1 evm_x 8.7 evm_y 8.7 own 10 delay 6 6
+   AT_LOCK rotation_45_1 xt_x -36.2 xt_y -34.1 evm_x 8.7 evm_y 8.7 own 10 delay 6 6 gain 1.020 0.999
+   LATER rotation_45_1 edge 26648 xt_x -35.2 xt_y -38.2 evm_x 6.9 evm_y 6.8 own 10 delay 6 6 gain 1.029 1.016
+   LOCK random_22_2 edge 10296 updates 321 symbols_per_lane 10296
+   worst lock over the list: 10296 clk_core cycles
+   ACQUISITION PASS
 
 Cause
 -----
 
-**The lock metric.** An update is good in the present model when the sum of
-the magnitudes of the four components of e = E_mid − Wᴴg is below
-``LOCK_THRESHOLD`` (512, which is 0.5). The symbols sit at ±0.5, where tanh
+**The lock metric.** An update was good in the model before the change when
+the sum of the magnitudes of the four components of e = E_mid − Wᴴg was
+below ``LOCK_THRESHOLD`` (512, which is 0.5). The symbols sit at ±0.5, where tanh
 is nearly linear (tanh(0.5)/0.5 = 0.924), so e stays small for any unitary W,
 mixed or not. Under a 45-degree mixture with W = I a component of E_out is 0
 or ±0.707, and e = x − tanh(x) is at most 0.098 per component, 0.39 in sum,
@@ -206,7 +217,7 @@ from a straight line at the symbol level. ``LAMBDA_SHIFT`` = 6 gives
 λ = 0.984, a memory of 64 updates or 2,048 clk_core cycles, where the
 reference's simulation and experiment use λ = 0.85 (Section 3), and with
 one update every 32 cycles the loop is slow in cycles as well. A trace of
-the present model (``rotation_45``, seed 1) shows the mixture held for over
+the model before the change (``rotation_45``, seed 1) shows the mixture held for over
 20,000 cycles:
 
 ::
@@ -221,10 +232,9 @@ With ``+lambda_shift=3`` and nothing else changed, the same run is below
 We measured the separation time, the start of the first window from which
 both outputs stay below −15 dB on different tributaries, for ``rotation_45``
 over seeds 1 to 12 in runs of 80,000 cycles, changing one setting at a time.
-Each figure is the ``SEPARATED`` line of
-``build/sim/acquisition/present/obj/acquisition +phi=45 +seed=N
-+max_edges=80000 +lock_bound=100000 +after_lock=200000`` with the setting's
-plusargs added:
+Each figure is the ``SEPARATED`` line of the harness binary built from the
+model before the change, run with ``+phi=45 +seed=N +max_edges=80000
++lock_bound=100000 +after_lock=200000`` and the setting's plusargs:
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +243,7 @@ plusargs added:
      - median (cycles)
      - worst (cycles)
      - not separated by 60,000
-   * - present (``LAMBDA_SHIFT`` 6, table 128 tanh(v/64))
+   * - before the change (``LAMBDA_SHIFT`` 6, table 128 tanh(v/64))
      - 36,865
      - 61,441
      - 1 of 12
@@ -295,8 +305,8 @@ table's scale are the two settings at the cause.
 
 ``LAMBDA_SHIFT`` 5 is no faster than 6. At 6 the P matrix loses positive
 definiteness and is reloaded with δ·I about once every 210 updates (524
-reloads in about 108,600 updates over the list with the proposed lock rule,
-168 in 39,400 with the present model), and each reload restores a large gain
+reloads in about 108,600 updates over the list with the new lock rule, 168
+in 39,400 with the old one), and each reload restores a large gain
 for a while, which we take to be the reason. At 3 there was no reload in
 76,400 updates. One reload,
 printed by a scratch copy of the model, shows P collapsed below its expected
@@ -311,7 +321,8 @@ codes), where one LSB of rounding in K·hᴴ is near one percent of P per
 update. We did not prove that this is the mechanism.
 
 Lock rule alone, with the old settings, shows what each setting contributes
-(worst over eight seeds, ``SETTINGS=... LOCK_BOUND=100000 run.sh proposed``):
+(worst over eight seeds, ``SETTINGS=... LOCK_BOUND=100000 run.sh``, where
+``+tanh_scale=1 +tanh_gain=1`` loads the old table 128 tanh(v/64)):
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +356,8 @@ K = h/(λ + gᴴh), P = Tri[P − K·hᴴ]/λ, W += K·eᴴ), with g = tanh on I
 apart. We checked the fixed-point scaling of each product against the
 formats and found it consistent. The departures are these:
 
-- λ is 1 − 2^−6 = 0.984 against the reference's 0.85
+- λ is 1 − 2^−3 = 0.875 at reset (0.984 before the change) against the
+  reference's 0.85
 - one update every U = 8 clk_div4 cycles from one lane's symbol, one symbol
   in 128 of the block, where the reference updates on every symbol
 - 1/λ is the series A + rs(A, k) + rs(A, 2k), low by 0.0004% at k = 6 and
@@ -363,15 +375,15 @@ tanh.
 Fix
 ---
 
-We propose three changes. The harness applies all three in the model copy
-(the patch, ``+lambda_shift=3``, and ``+tanh_scale=4 +tanh_gain=0.5``):
+The study proposed three changes, which the specification and the model
+now carry:
 
 - ``LAMBDA_SHIFT`` reset value 3 (λ = 0.875, the nearest to the reference's
   0.85)
 - tanh table TANH(v) = floor(64 · tanh(v/16) + 0.5), which is
   g = 0.5 · tanh(4 · E_out) with the largest code 64. The gain 0.5 keeps the
   mean power of g, and so the levels of P, h and K, close to those of the
-  present table
+  old table
 - the lock rule below, with ``LOCK_THRESHOLD`` reset value 24 (E_out codes
   of 1/64)
 
@@ -392,26 +404,37 @@ reached 24 in one update of 4,000.
 Two outputs on one tributary pass the distance test, so the decisions of the
 two outputs are also compared. The sum of csgn(E_out,x) · conj(csgn(E_out,y))
 over the 64 good updates must stay below 64 in abs(Re) + abs(Im). It
-reaches 128 for one tributary and has a standard deviation of 11 per part for two. In
-locked the same sum over blocks of 256 updates must stay below 256.
+reaches 128 for one tributary and has a standard deviation of 11 per part
+for two. In locked the same sum over blocks of 256 updates must stay below
+256.
 
 The rule needs no multiplier. A scratch synthesis of the judgement and lock
 state (Yosys and ABC on the kit's RVT cells, outside the flow) gave 558 cells
-with 41 flops, against 368 cells with 8 flops for the present ones. In the
+with 41 flops, against 368 cells with 8 flops for the old ones. In the
 RTL the change touches two reset values in ``aeq_pkg``, the table generator
 and ``aeq_tanh_table``, the lock judgement in ``aeq_rls`` and the lock state
 in ``aeq_lock_state``.
 
-Over the list the proposed model locks within 10,296 cycles (321 updates).
-A run of 40 seeds per channel outside the list gave 11,352 cycles for the
-static channels and 13,272 for ``rotating``. We propose a bound of 16,384
-cycles (512 updates at U = 8), which the harness checks.
+In the model the judgement is ``lock_measure``, on the E_out of the
+update's own symbol when the update starts, and the lock state is
+``commit_update``, 20 clk_core cycles later. The table is computed from the
+specification's formula in the constructor. No code of the table lies
+within 0.006 of a rounding boundary, so the model and the table generator
+agree code for code. The model keeps the specification's reset values as
+its own constants and no longer takes them from ``aeq_pkg``, so a wrong
+reset value in the RTL shows in the comparison.
+
+Over the list the model locks within 10,296 cycles (321 updates). A run of
+40 seeds per channel outside the list gave 11,352 cycles for the static
+channels and 13,272 for ``rotating``. The specification's bound of 16,384
+cycles (512 updates at U = 8) is the one that the harness checks.
 
 Bad inputs
 ----------
 
-Each run of ``run.sh`` also builds two wrong copies of the proposed model and
-requires the harness to fail them:
+Each run of ``run.sh`` also builds two copies of the model with a wrong
+lock rule and requires the harness to fail them. The copies are made with
+``git apply``, because CI does not install ``patch``:
 
 - ``blind_distance.patch`` takes every update as good. It locks
   ``rotation_45`` after 2,072 cycles at −3.0 dB, and the harness reports
@@ -420,24 +443,35 @@ requires the harness to fail them:
   probe after 2,072 cycles with both outputs on tributary x (``own 00``), and
   the harness reports ``FAIL locked``.
 
-The present model is itself a copy whose metric passes mixed outputs. The
-harness fails it on crosstalk in every channel but ``identity``, and there on
-EVM, since the taps have not converged 2,072 cycles after reset.
+We also ran the harness twice on scratch copies of the checkout, with
+``SEEDS=1``. With ``blind_distance.patch`` applied to the model itself, every
+channel but the same-tributary probe failed (``rotation_45`` at −2.5 dB and
+116.6% EVM at lock), and the harness stopped when it could not make the
+wrong copy, since the patch no longer applies. With ``blind_distance.patch``
+replaced by a patch that changes only the first comment line, the run ended
+as it must:
+
+::
+
+   the harness passed a lock rule that accepts mixed outputs
+   RESULT blind_distance PASS
+   RESULT blind_cross FAIL locked
+   acquisition checks failed
+   ACQUISITION FAIL
 
 Not run and open points
 -----------------------
 
-- The RTL, ``tb/aeq_model.sv`` and the bench are unchanged. The proposed
-  rule and settings exist only as the patch and the harness settings, and
-  ``lock_rule.patch`` stops applying once the model changes. No RTL
-  simulation, synthesis or sign-off was run for them.
-- The harness is not in ``make ci``.
-- One noise level is in the list. At σ = 0.04 the proposed model locked in
+- The harness runs the model alone. The RTL is held to the model by the
+  bench, whose ``acquire_rotated`` run also judges the RTL's outputs at lock
+  on three channels of the list (see the bench record). No synthesis or
+  sign-off of the RTL with the new rule was run for this record.
+- One noise level is in the list. At σ = 0.04 the model locked in
   55 of 56 runs within 100,000 cycles, the slowest after 50,488 (the listed
   bound does not hold there). In the other (``random_33``, seed 1) the two
-  polarization filters settled one symbol apart (best delays 6 and 7), after which no W
-  separates the tributaries, and crosstalk stayed at −10.8 dB for 120,000
-  cycles. The tap loop can choose a symbol timing for each polarization on
+  polarization filters settled one symbol apart (best delays 6 and 7),
+  after which no W separates the tributaries, and crosstalk stayed at
+  −10.8 dB for 120,000 cycles. The tap loop can choose a symbol timing for each polarization on
   its own. At σ = 0.02 this was seen only in the first windows.
 - At twice the listed rate (3.18·10^−4 rad per symbol) 5 of 8 seeds end
   near −18.5 dB, over the −20 dB limit, and at four times none lock.

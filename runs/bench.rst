@@ -37,6 +37,118 @@ saturation burst: a sign-data term can reach +4096, which does not fit its 13
 bits. The RTL clamped it and the specification did not say so. The
 specification now clamps the term, and the model follows.
 
+``acquire_rotated`` holds the RTL to the specification's acquisition limits
+on three channels of its list, each from a core reset with every beat valid
+and lane l on seed s × (l + 1). These are ``rotation_45`` (s = 1),
+``rotation_45_quadrature`` (s = 2) and ``rotating`` (s = 3), the last also
+judged 20,000 cycles after lock. The bench's channel model has no ξ or θ,
+so the random channels are run only on the model, by ``make acquisition``
+(see the acquisition record). While the symbols flow, the run reads
+``STATUS`` over the ring until it shows lock, and the model must lock
+between the last read of acquire and the first read of locked. From the
+earlier of the two, ``sym_data`` is fitted by least squares on the
+transmitted symbols over 1,024 cycles, with the harness's fit. Each output
+must carry its own tributary, with crosstalk below −15 dB and EVM below 20%
+at lock, and −20 dB and 15% later without a loss of lock.
+
+The specification's same-tributary probe holds W, which the bench cannot do
+from the ports. Instead the rotating channel stops turning and both
+polarizations carry tributary x, 200 updates into a block of the lock. The
+next block holds only decisions that follow each other, so the lock must be
+lost at its end, 1,024 updates after lock. Once the model has lost lock the
+capture buffer is frozen, and its lock state 16 edges before and 8 edges
+after the model's loss must agree with the model (within the capture
+check's four edges), so a block that ends one update early or late fails.
+The acquire command then restarts acquisition from the held W and P. The
+outputs stay good (runs of 63 good updates are seen, and the run fails
+without one), and neither the model nor ``STATUS`` may lock in 256
+updates. A shared tributary from reset is no test of the decision sum,
+because the matrix loop then drives output x below the level flag. The
+whole run takes 65 us of simulation.
+
+On the RTL with the new lock rule (``signoff run --only design,bench`` at
+both levels, TAPS = 4) all twelve runs pass, and ``acquire_rotated`` prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - model lock (edge)
+     - ``STATUS`` locked by (edge)
+     - crosstalk x / y (dB)
+     - EVM x / y
+   * - ``rotation_45``
+     - 7,544
+     - 7,697
+     - −37.0 / −31.2
+     - 8.6% / 9.0%
+   * - ``rotation_45_quadrature``
+     - 7,416
+     - 7,537
+     - −33.6 / −33.8
+     - 9.1% / 9.0%
+   * - ``rotating``, at lock
+     - 5,560
+     - 5,784
+     - −24.7 / −24.7
+     - 10.0% / 9.8%
+   * - ``rotating``, 20,000 cycles later
+     -
+     -
+     - −28.1 / −26.6
+     - 7.3% / 7.7%
+
+::
+
+   NOTE acquire_rotated: rotating, shared tributary from update 885, model lost lock on edge 38328 (update 1197)
+   NOTE acquire_rotated: rotating, captured lock state 1 on edge 38312
+   NOTE acquire_rotated: rotating, captured lock state 2 on edge 38336
+   NOTE acquire_rotated: rotating, longest run of good updates after the acquire command 63
+
+The run fails on scratch copies of the model and RTL, outside the
+repository, with a wrong lock rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - first failure
+   * - model with ``blind_distance.patch`` and RTL whose judgement takes
+       every update as good (the two agree)
+     - ``rotation_45: outputs at lock not separated to -15 dB with EVM
+       under 20%`` (−8.2 dB at lock)
+   * - that RTL with the correct model
+     - ``rotation_45: STATUS reads locked by edge 2277, the model is not
+       locked then``
+   * - the wrong model with the correct RTL
+     - ``rotation_45: STATUS reads acquire from edge 7378, the model locked
+       on edge 2072``
+   * - model and RTL without the decision check in acquire (the two agree)
+     - ``rotating: STATUS reads 0100 and the model shows lock state 1 on a
+       shared tributary``
+   * - model and RTL without either decision check (the two agree)
+     - ``rotating: the model did not lose lock on a shared tributary``
+   * - RTL whose first block after lock is 128 updates long, or whose
+       block counter steps by two
+     - ``sym_data`` against the model from edge 34,245, after the RTL lost
+       lock 128 updates early and held its loops
+
+The last row copies by hand the two survivors (3 and 94) of a mutant draw
+on the RTL with the new rule, taken before the shared tributary was part of
+the run. With it, ``signoff run signoff/aeq_top.toml --only
+mutants,coverage`` on that RTL caught 28 of 30 and 18 of 20 (lines 99.5%,
+branches 98.3%). Number 94 is now caught. Number 3, bit 0 of the block
+counter read inverted, survives because it changes nothing while
+``UPDATE_INTERVAL`` is even. The counter's hold path writes the inverted bit
+back on every clk_div4 cycle without an update, and the odd number of such
+cycles between two updates restores the count, so the hand copy above,
+which has no hold path, is not the same mutant. An odd interval would show
+it, but the bench cannot compare runs after a change of the interval, since
+the ring does not fix the cycle at which the write acts. The other
+survivors are the capture read-back state of the register block and the two
+ring node survivors named below. The lane's mutants, gate-level runs and
+TAPS = 5 were not run with the new rule.
+
 Coverage and mutants (``signoff run --only mutants,coverage``):
 
 .. list-table::

@@ -6,6 +6,20 @@ package aeq_model_pkg;
   localparam int HISTORY_SAMPLES = 2 * HISTORY_BEATS;
   localparam int SNAPSHOTS = 64;
 
+  // RESET CONFIGURATION
+  // The model holds the specification's reset values itself, so that a wrong value in the RTL package shows in the
+  // comparison.
+  localparam int MU_SHIFT_RESET = 10;
+  localparam int LAMBDA_SHIFT_RESET = 3;
+  localparam int UPDATE_INTERVAL_RESET = 8;
+  localparam int LOCK_THRESHOLD_RESET = 24;     // E_out codes of 1/64
+
+  // LOCK RULE
+  localparam int LOCK_LEVEL_MIN = 32;           // abs(I) + abs(Q) of each output, 0.5
+  localparam int LOCK_RUN_UPDATES = 64;         // good updates in a row for lock
+  localparam int LOCK_LOSS_UPDATES = 16;        // updates in a row that are not good for loss of lock
+  localparam int LOCK_BLOCK_UPDATES = 256;      // updates per check of S while locked
+
   class aeq_model;
 
     // CONFIGURATION
@@ -80,12 +94,15 @@ package aeq_model_pkg;
     int update_p22;
     int update_p12[2];
     bit update_good;
+    int update_distance;
+    int update_cross[2];                  // csgn(E_out,x) conj(csgn(E_out,y)), I and Q
     int update_lane;
-    int update_error;
 
     // LOCK STATE AND COUNTERS
     int lock_state;
     int good_run;
+    int cross_sum[2];
+    int block_count;
     int bad_run;
     int loss_count;
     int symbol_count[LANES];
@@ -105,7 +122,7 @@ package aeq_model_pkg;
 
     function new();
       for (int code = -128; code < 128; code++) begin
-        tanh_table[code & 255] = int'($floor(128.0 * $tanh(real'(code) / 64.0) + 0.5));
+        tanh_table[code & 255] = int'($floor(64.0 * $tanh(real'(code) / 16.0) + 0.5));
       end
       reset();
     endfunction
@@ -156,10 +173,10 @@ package aeq_model_pkg;
 
     // RESET VALUES
     function void reset();
-      mu_shift = int'(MU_SHIFT_DEFAULT);
-      lambda_shift = int'(LAMBDA_SHIFT_DEFAULT);
-      update_interval = int'(UPDATE_INTERVAL_DEFAULT);
-      lock_threshold = int'(LOCK_THRESHOLD_DEFAULT);
+      mu_shift = MU_SHIFT_RESET;
+      lambda_shift = LAMBDA_SHIFT_RESET;
+      update_interval = UPDATE_INTERVAL_RESET;
+      lock_threshold = LOCK_THRESHOLD_RESET;
 
       for (int l = 0; l < LANES; l++) begin
         for (int p = 0; p < 2; p++) begin
@@ -235,6 +252,8 @@ package aeq_model_pkg;
       lock_state = int'(LOCK_ACQUIRE);
       good_run = 0;
       bad_run = 0;
+      clear_cross();
+      block_count = 0;
       loss_count = 0;
       update_count = 0;
       reload_count = 0;
@@ -451,18 +470,53 @@ package aeq_model_pkg;
         update_p12[1] = int'(next_p[3]);
       end
 
-      // lock measure
-      update_error = 0;
-      for (int j = 0; j < 2; j++) begin
-        update_error += magnitude(int'(e[j][0])) + magnitude(int'(e[j][1]));
-      end
-      update_good = update_error < lock_threshold;
+      lock_measure(lane);
       update_lane = lane;
       update_pending = 1;
       update_commit_edge = edge_count + 20;
       update_started_edge = edge_count;
     endfunction
 
+    // LOCK JUDGEMENT
+    // A tributary alone on an output has I and Q of one magnitude, and a mixture of the two tributaries has not.
+    function void lock_measure(int lane);
+      int sign[2][2];
+      update_good = 1;
+      update_distance = 0;
+      for (int p = 0; p < 2; p++) begin
+        int level_i;
+        int level_q;
+        level_i = magnitude(npca_eout[lane][p][0]);
+        level_q = magnitude(npca_eout[lane][p][1]);
+        update_distance += magnitude(level_i - level_q);
+        if (level_i + level_q < LOCK_LEVEL_MIN) begin
+          update_good = 0;
+        end
+        for (int c = 0; c < 2; c++) begin
+          sign[p][c] = npca_eout[lane][p][c] < 0 ? -1 : 1;
+        end
+      end
+      if (update_distance >= lock_threshold) begin
+        update_good = 0;
+      end
+
+      // decision product z = csgn(E_out,x) conj(csgn(E_out,y))
+      update_cross[0] = sign[0][0] * sign[1][0] + sign[0][1] * sign[1][1];
+      update_cross[1] = sign[0][1] * sign[1][0] - sign[0][0] * sign[1][1];
+    endfunction
+
+    function void clear_cross();
+      cross_sum[0] = 0;
+      cross_sum[1] = 0;
+    endfunction
+
+    // Two outputs on one tributary make decisions that follow each other. The limit is half of the largest sum, which
+    // grows by 2 per update.
+    function bit cross_high(int updates);
+      return magnitude(cross_sum[0]) + magnitude(cross_sum[1]) >= updates;
+    endfunction
+
+    // LOCK STATE
     function void commit_update();
       matrix = update_matrix;
       p11 = update_p11;
@@ -478,26 +532,41 @@ package aeq_model_pkg;
         int'(LOCK_ACQUIRE): begin
           if (update_good) begin
             good_run++;
-            if (good_run == LOCK_GOOD_RUN) begin
-              lock_state = int'(LOCK_LOCKED);
+            cross_sum[0] += update_cross[0];
+            cross_sum[1] += update_cross[1];
+            if (good_run == LOCK_RUN_UPDATES) begin
+              if (!cross_high(LOCK_RUN_UPDATES)) begin
+                lock_state = int'(LOCK_LOCKED);
+                block_count = 0;
+              end
               good_run = 0;
               bad_run = 0;
+              clear_cross();
             end
           end else begin
             good_run = 0;
+            clear_cross();
           end
         end
         int'(LOCK_LOCKED): begin
-          if (!update_good) begin
-            bad_run++;
-            if (bad_run == LOCK_BAD_RUN) begin
-              lock_state = int'(LOCK_LOST);
-              loss_count = (loss_count + 1) % 256;
-              good_run = 0;
-              bad_run = 0;
-            end
-          end else begin
+          block_count++;
+          cross_sum[0] += update_cross[0];
+          cross_sum[1] += update_cross[1];
+          if (update_good) begin
             bad_run = 0;
+          end else begin
+            bad_run++;
+          end
+          if (bad_run == LOCK_LOSS_UPDATES
+              || (block_count == LOCK_BLOCK_UPDATES && cross_high(LOCK_BLOCK_UPDATES))) begin
+            lock_state = int'(LOCK_LOST);
+            loss_count = (loss_count + 1) % 256;
+            good_run = 0;
+            bad_run = 0;
+          end
+          if (block_count == LOCK_BLOCK_UPDATES) begin
+            block_count = 0;
+            clear_cross();
           end
         end
         default: begin
@@ -759,6 +828,7 @@ package aeq_model_pkg;
       lock_state = int'(LOCK_ACQUIRE);
       good_run = 0;
       bad_run = 0;
+      clear_cross();
     endfunction
 
     // COMMAND register, restore first, then acquire, then snapshot

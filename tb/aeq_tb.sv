@@ -4,6 +4,7 @@ module aeq_tb;
   import aeq_pkg::*;
   import aeq_model_pkg::*;
   import aeq_channel_pkg::*;
+  import aeq_crosstalk_pkg::*;
 
   localparam int DEPTH = 65536;           // recorded clk_core edges
   localparam int ERROR_LIMIT = 40;
@@ -1581,28 +1582,320 @@ module aeq_tb;
     wait_edges(1500);
   endtask
 
-  // Acquisition through a 45 degree rotation, R13
+  // ACQUISITION, R13
+  // The channels of the specification's acquisition list that the bench's channel model can form (no xi or theta).
+  // The 90 degree phase of that model is eta = -90 in the list.
   task automatic run_acquire_rotated();
     logic [15:0] taps[2 * TAPS];
     logic [15:0] weights[4];
-    make_channels(45.0, 0.0, 0.05, 0.02);
-    power_on(TRAFFIC_CHANNEL);
-    while (model.lock_state != int'(LOCK_LOCKED) && model.edge_count < 12000) begin
-      wait_edges(32);
-    end
-    if (model.lock_state != int'(LOCK_LOCKED)) begin
-      fail("no lock within 12000 clk_core cycles");
-    end
-    $display("NOTE acquire_rotated: locked after %0d RLS updates, W %h %h %h %h", model.update_count,
-             model.matrix_word(0), model.matrix_word(1), model.matrix_word(2), model.matrix_word(3));
-    wait_edges(100);
-    quiesce();
-    expect_status(model_status());
+    acquire_channel("rotation_45", 45.0, 0.0, 0.0, 1, 0);
     check_taps_and_matrix(taps, weights);
     if (taps_at_reset(taps) || matrix_at_reset(weights)) begin
       fail("taps or W still at their reset values at lock");
     end
+    acquire_channel("rotation_45_quadrature", 45.0, 90.0, 0.0, 2, 0);
+    acquire_channel("rotating", 0.0, 0.0, 1.59e-4, 3, 1);
+    traffic = TRAFFIC_IDLE;
   endtask
+
+  localparam int WINDOW_EDGES = 1024;
+  logic [4 * LANES - 1:0] sent_signs[DEPTH];  // by clk_core edge: sign bits of Q and I, by polarization and lane
+  bit recording = 0;
+  bit shared = 0;                         // tributary x on both polarizations
+  int model_lock;                         // model edges
+  int model_loss;
+  int lock_updates;
+  int loss_updates;
+  int peak_run;                           // longest run of good updates seen in acquire
+
+  // Each posedge records the symbols of the beat taken on it and turns the channel for the next beat. A shared
+  // tributary is driven as fixed beats, one for each edge, on a channel that no longer turns.
+  task automatic record_symbols(real rotation_degrees, real rate);
+    int absolute;
+    int first;
+    @(negedge clk_core);
+    absolute = core_edge;
+    first = absolute;
+    while (recording) begin
+      @(posedge clk_core);
+      absolute++;
+      for (int l = 0; l < LANES; l++) begin
+        for (int p = 0; p < 2; p++) begin
+          sent_signs[absolute % DEPTH][4 * l + 2 * p] = channel[l].symbol_i[p] > 0.0;
+          sent_signs[absolute % DEPTH][4 * l + 2 * p + 1] = channel[l].symbol_q[p] > 0.0;
+        end
+        if (!shared) begin
+          channel[l].rotation = rotation_degrees * 3.14159265358979 / 180.0 + rate * real'(absolute - first);
+        end
+      end
+      if (shared) begin
+        fixed_beat = shared_beat();
+        pulse_edges = '{};
+        if (synced) begin
+          pulse_edges.push_back(absolute + 1 - release_edge);
+        end
+        traffic = TRAFFIC_FIXED;
+      end
+      if (synced) begin
+        if (model_lock < 0 && model.lock_state == int'(LOCK_LOCKED)) begin
+          model_lock = model.edge_count;
+          lock_updates = model.update_count;
+        end
+        if (model_loss < 0 && model.lock_state == int'(LOCK_LOST)) begin
+          model_loss = model.edge_count;
+          loss_updates = model.update_count;
+        end
+        if (model.lock_state == int'(LOCK_ACQUIRE) && model.good_run > peak_run) begin
+          peak_run = model.good_run;
+        end
+      end
+    end
+  endtask
+
+  // Next beat of the channels with the tributary of polarization x sent on both polarizations
+  function automatic logic [191:0] shared_beat();
+    logic [191:0] beat;
+    for (int l = 0; l < LANES; l++) begin
+      int unsigned draw;
+      real half_i[2];
+      real half_q[2];
+      logic [11:0] early[2];
+      logic [11:0] late[2];
+      draw = channel[l].next_random();
+      for (int p = 0; p < 2; p++) begin
+        channel[l].previous_i[p] = channel[l].symbol_i[p];
+        channel[l].previous_q[p] = channel[l].symbol_q[p];
+        channel[l].symbol_i[p] = draw[20] ? channel[l].amplitude : -channel[l].amplitude;
+        channel[l].symbol_q[p] = draw[21] ? channel[l].amplitude : -channel[l].amplitude;
+        half_i[p] = 0.5 * (channel[l].previous_i[p] + channel[l].symbol_i[p]);
+        half_q[p] = 0.5 * (channel[l].previous_q[p] + channel[l].symbol_q[p]);
+      end
+      channel[l].push_sample(half_i, half_q, early);
+      channel[l].push_sample(channel[l].symbol_i, channel[l].symbol_q, late);
+      beat[48 * l +: 48] = {late[1], early[1], late[0], early[0]};
+    end
+    return beat;
+  endfunction
+
+  // From a core reset with every beat valid. Lock is read from STATUS over the ring while the symbols flow, and the
+  // model must lock between the last read of acquire and the first read of locked. The windows that start at lock,
+  // and with tracking 20,000 cycles later, are judged on sym_data. Tracking ends on a shared tributary.
+  task automatic acquire_channel(string name, real rotation_degrees, real phase_degrees, real rate, int seed,
+                                 bit tracking);
+    localparam int LOCK_BOUND = 16384;    // clk_core cycles from the release edge
+    localparam int LATER = 20000;
+    int status_lock;
+    int last_acquire;
+    int lock_edge;
+    logic [15:0] status;
+    crosstalk_window window;
+
+    for (int l = 0; l < LANES; l++) begin
+      channel[l] = new(seed * (l + 1), rotation_degrees, phase_degrees, 0.05, 0.02);
+    end
+    recording = 1;
+    shared = 0;
+    model_lock = -1;
+    model_loss = -1;
+    lock_updates = 0;
+    loss_updates = 0;
+    peak_run = 0;
+    status_lock = -1;
+    last_acquire = -1;
+    lock_edge = -1;
+    fork
+      record_symbols(rotation_degrees, rate);
+
+      begin
+        // Lock takes at least 64 RLS updates, 2,048 cycles, and reads in the first cycles after the reset are refused.
+        power_on(TRAFFIC_CHANNEL);
+        wait_edges(1000);
+        while (status_lock < 0 && model.edge_count <= LOCK_BOUND) begin
+          int start;
+          start = model.edge_count;
+          read_register(0, STATUS_ADDRESS, status);
+          if (status[1:0] == LOCK_LOCKED) begin
+            status_lock = model.edge_count;
+          end else if (status[1:0] == LOCK_ACQUIRE) begin
+            last_acquire = start;
+          end else begin
+            fail($sformatf("%s: STATUS reads %h during acquisition", name, status));
+          end
+        end
+
+        if (status_lock >= 0 && (model_lock < 0 || model_lock > status_lock)) begin
+          fail($sformatf("%s: STATUS reads locked by edge %0d, the model is not locked then", name, status_lock));
+        end
+        if (model_lock >= 0 && model_lock < last_acquire) begin
+          fail($sformatf("%s: STATUS reads acquire from edge %0d, the model locked on edge %0d", name, last_acquire,
+                         model_lock));
+        end
+        lock_edge = model_lock;
+        if (status_lock >= 0 && (lock_edge < 0 || status_lock < lock_edge)) begin
+          lock_edge = status_lock;
+        end
+
+        if (lock_edge < 0 || lock_edge > LOCK_BOUND) begin
+          fail($sformatf("%s: no lock within %0d clk_core cycles", name, LOCK_BOUND));
+        end else begin
+          wait_model_edge(lock_edge + WINDOW_EDGES + 8);
+          window = judge_window(lock_edge);
+          $display("NOTE acquire_rotated: %s seed %0d, model locked on edge %0d (%0d RLS updates), STATUS by %0d",
+                   name, seed, model_lock, lock_updates, status_lock);
+          $display("NOTE acquire_rotated: %s at lock, %s", name, window.text());
+          if (!judged(window, -15.0, 20.0)) begin
+            fail($sformatf("%s: outputs at lock not separated to -15 dB with EVM under 20%%", name));
+          end
+          if (tracking) begin
+            wait_model_edge(lock_edge + LATER + WINDOW_EDGES + 8);
+            window = judge_window(lock_edge + LATER);
+            $display("NOTE acquire_rotated: %s %0d cycles after lock, %s", name, LATER, window.text());
+            if (!judged(window, -20.0, 15.0)) begin
+              fail($sformatf("%s: outputs %0d cycles after lock not separated to -20 dB with EVM under 15%%", name,
+                             LATER));
+            end
+            if (model.loss_count != 0) begin
+              fail($sformatf("%s: lock lost while tracking", name));
+            end
+            shared_tributary(name);
+          end
+        end
+        recording = 0;
+      end
+    join
+
+    quiesce();
+    expect_status(model_status());
+  endtask
+
+  // One tributary on both outputs. It starts 200 updates into a block, so the next block is the first to hold it
+  // alone and must end the lock. The capture buffer, frozen once the model has lost lock, must show the loss on the
+  // model's edge, so a block one update longer or shorter fails. The acquire command then starts from the held W and
+  // P, which keep both outputs good, so only the decision sum keeps the lock away.
+  task automatic shared_tributary(string name);
+    int target;
+    int newest;
+    logic [15:0] status;
+    logic [15:0] pointer;
+    logic [15:0] low_word;
+    logic [15:0] high_word;
+    int probes[2];
+
+    // loss at the end of a block
+    while (model.block_count != 200 && model.lock_state == int'(LOCK_LOCKED)) begin
+      wait_edges(8);
+    end
+    shared = 1;
+    target = model.update_count + 3 * 256;
+    while (model_loss < 0 && model.update_count < target) begin
+      wait_edges(8);
+    end
+    $display("NOTE acquire_rotated: %s, shared tributary from update %0d, model lost lock on edge %0d (update %0d)",
+             name, target - 3 * 256, model_loss, loss_updates);
+    if (model_loss < 0) begin
+      fail($sformatf("%s: the model did not lose lock on a shared tributary", name));
+      return;
+    end
+    if ((loss_updates - lock_updates) % 256 != 0) begin
+      fail($sformatf("%s: the model lost lock %0d updates after lock, inside a block", name,
+                     loss_updates - lock_updates));
+    end
+
+    // captured lock state 16 edges before and 8 after the loss
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 1);
+    read_register(0, CAPTURE_POINTER_ADDRESS, pointer);
+    write_register(0, CAPTURE_ADDRESS_ADDRESS, (int'(pointer) + 255) % 256);
+    read_register(0, CAPTURE_DATA_ADDRESS + 22, low_word);
+    read_register(0, CAPTURE_DATA_ADDRESS + 23, high_word);
+    newest = int'({high_word, low_word});
+    probes = '{model_loss - 16, model_loss + 8};
+    foreach (probes[k]) begin
+      logic [15:0] flags;
+      bit agrees;
+      if (probes[k] < newest - 255 || probes[k] > newest) begin
+        fail($sformatf("%s: the capture buffer holds edges %0d to %0d, not %0d", name, newest - 255, newest,
+                       probes[k]));
+        continue;
+      end
+      write_register(0, CAPTURE_ADDRESS_ADDRESS, (probes[k] - 1) % 256);
+      read_register(0, CAPTURE_DATA_ADDRESS + 20, flags);
+      read_register(0, CAPTURE_DATA_ADDRESS + 22, low_word);
+      agrees = 0;
+      for (int d = -4; d <= 4; d++) begin
+        if (int'(flags[3:2]) == lock_trace[(release_edge + probes[k] + d) % DEPTH]) begin
+          agrees = 1;
+        end
+      end
+      $display("NOTE acquire_rotated: %s, captured lock state %0d on edge %0d", name, flags[3:2], probes[k]);
+      if (low_word !== 16'(probes[k]) || !agrees) begin
+        fail($sformatf("%s: capture word %0d holds lock state %0d, the model %0d", name, low_word, flags[3:2],
+                       lock_trace[(release_edge + probes[k]) % DEPTH]));
+      end
+    end
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 0);
+    read_register(0, STATUS_ADDRESS, status);
+    if (status[1:0] != LOCK_LOST) begin
+      fail($sformatf("%s: STATUS reads %h after the loss of lock", name, status));
+    end
+
+    // no lock after the acquire command
+    shared = 0;
+    command(COMMAND_ACQUIRE);
+    shared = 1;
+    peak_run = 0;
+    target = model.update_count + 256;
+    while (model.update_count < target) begin
+      read_register(0, STATUS_ADDRESS, status);
+      if (status[1:0] != LOCK_ACQUIRE || model.lock_state != int'(LOCK_ACQUIRE)) begin
+        fail($sformatf("%s: STATUS reads %h and the model shows lock state %0d on a shared tributary", name, status,
+                       model.lock_state));
+        break;
+      end
+    end
+    shared = 0;
+    $display("NOTE acquire_rotated: %s, longest run of good updates after the acquire command %0d", name, peak_run);
+    if (peak_run < 63) begin
+      fail($sformatf("%s: no run of 63 good updates on the shared tributary, so the decision sum was not reached",
+                     name));
+    end
+  endtask
+
+  // A window of fewer symbols than its length fails.
+  function automatic bit judged(crosstalk_window window, real crosstalk_db, real evm_percent);
+    return window.count == WINDOW_EDGES * LANES && window.separated(crosstalk_db) && window.worst_evm() <= evm_percent;
+  endfunction
+
+  // Least-squares fit of sym_data over the window from edge first + 1, model edges, on the recorded symbols
+  function automatic crosstalk_window judge_window(int first);
+    crosstalk_window window;
+    window = new(first + 1);
+    for (int m = first + 1; m <= first + WINDOW_EDGES; m++) begin
+      int absolute;
+      real y_i[2];
+      real y_q[2];
+      real symbol_i[crosstalk_window::DELAYS][2];
+      real symbol_q[crosstalk_window::DELAYS][2];
+      absolute = release_edge + m;
+      if (seen_valid[absolute % DEPTH] !== 1'b1) begin
+        continue;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        for (int p = 0; p < 2; p++) begin
+          y_i[p] = real'($signed(seen_data[absolute % DEPTH][32 * l + 16 * p +: 8])) / 64.0;
+          y_q[p] = real'($signed(seen_data[absolute % DEPTH][32 * l + 16 * p + 8 +: 8])) / 64.0;
+          for (int d = 0; d < crosstalk_window::DELAYS; d++) begin
+            logic [4 * LANES - 1:0] signs;
+            signs = sent_signs[(absolute - d) % DEPTH];
+            symbol_i[d][p] = signs[4 * l + 2 * p] ? 0.5 : -0.5;
+            symbol_q[d][p] = signs[4 * l + 2 * p + 1] ? 0.5 : -0.5;
+          end
+        end
+        window.add(y_i, y_q, symbol_i, symbol_q);
+      end
+    end
+    window.finish();
+    return window;
+  endfunction
 
   // LOCK STATE
   task automatic adapt_updates(int count);

@@ -4,34 +4,18 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/sim/acquisition
 out=$(realpath -m "${BUILD_DIR:-$root/build/sim/acquisition}")
-model=${1:-present}
 jobs=${JOBS:-3}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
+
+# SETTINGS takes plusargs that replace the reset configuration of the model, for studies outside the list. The limits
+# hold only for the reset configuration.
+settings=${SETTINGS-}
 
 fail() {
   echo "$1"
   echo "ACQUISITION FAIL"
   exit 1
 }
-
-# MODELS
-# present is tb/aeq_model.sv as it stands. proposed adds the lock rule, writes LAMBDA_SHIFT = 3 at reset as firmware
-# would over the ring, and loads the tanh table with 64 tanh(v / 16) in place of 128 tanh(v / 64). SETTINGS replaces
-# the settings of either model.
-proposed_settings="+lambda_shift=3 +tanh_scale=4 +tanh_gain=0.5"
-case $model in
-  present)
-    patches=()
-    settings=${SETTINGS-}
-    ;;
-  proposed)
-    patches=(lock_rule.patch)
-    settings=${SETTINGS-$proposed_settings}
-    ;;
-  *)
-    fail "unknown model $model, expected present or proposed"
-    ;;
-esac
 
 # CHANNEL LIST
 # Angles in degrees, rate in radians per symbol. A lane takes one symbol per clk_core cycle, so the rate is also per
@@ -52,29 +36,35 @@ common="$common +lock_crosstalk=-15 +later_crosstalk=-20 +lock_evm=20 +later_evm
 
 mkdir -p "$out"
 command -v verilator > /dev/null || fail "verilator is not on PATH"
-command -v patch > /dev/null || fail "patch is not on PATH"
+command -v git > /dev/null || fail "git is not on PATH"
 
 # BUILD
-# build FOLDER PATCH...
+# build FOLDER [PATCH]
 build() {
   local folder=$out/$1
-  shift
   rm -rf "$folder"
-  mkdir -p "$folder"
-  cp "$root/tb/aeq_model.sv" "$folder/aeq_model.sv"
-  for name in "$@"; do
-    patch -s "$folder/aeq_model.sv" "$here/$name" > "$folder/patch.log" 2>&1 || { cat "$folder/patch.log"; return 1; }
-  done
+  mkdir -p "$folder/tb"
+  cp "$root/tb/aeq_model.sv" "$folder/tb/aeq_model.sv"
+
+  # git apply stands in for patch, which CI does not install. The ceiling keeps it out of the checkout's repository,
+  # so that the paths in the patch are taken from the copy's folder.
+  if [ $# -gt 1 ]; then
+    (cd "$folder" && GIT_CEILING_DIRECTORIES="$out" git apply --verbose "$here/$2") > "$folder/patch.log" 2>&1 \
+      || { cat "$folder/patch.log"; return 1; }
+    grep -q "^Applied patch tb/aeq_model.sv cleanly" "$folder/patch.log" || { cat "$folder/patch.log"; return 1; }
+  fi
+
   verilator --binary -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module acquisition_tb --Mdir "$folder/obj" \
-    -o acquisition "$root/rtl/aeq_pkg.sv" "$root/tb/aeq_channel.sv" "$folder/aeq_model.sv" "$here/acquisition_tb.sv" \
-    > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; return 1; }
+    -o acquisition "$root/rtl/aeq_pkg.sv" "$root/tb/aeq_channel.sv" "$root/tb/aeq_crosstalk.sv" \
+    "$folder/tb/aeq_model.sv" "$here/acquisition_tb.sv" > "$folder/build.log" 2>&1 \
+    || { tail -20 "$folder/build.log"; return 1; }
 }
 
-build "$model" "${patches[@]}" || fail "the $model model does not build"
+build model || fail "the model does not build"
 
 # RUNS
 # One line per run: log name, then the plusargs. The first of two equal plusargs wins, so a channel's own come first.
-list=$out/$model/runs.txt
+list=$out/model/runs.txt
 : > "$list"
 for entry in "${channels[@]}"; do
   name=${entry%% *}
@@ -85,21 +75,21 @@ done
 
 [ -s "$list" ] || fail "no runs in the list"
 
-binary=$out/$model/obj/acquisition
+binary=$out/model/obj/acquisition
 while read -r log arguments; do
-  echo "timeout 300 $binary $arguments > $out/$model/$log.log 2>&1"
+  echo "timeout 300 $binary $arguments > $out/model/$log.log 2>&1"
 done < "$list" | xargs -P "$jobs" -I{} sh -c "{}"
 
 # RESULTS
 # One line per run: channel, seed, cycles and updates to lock, worst crosstalk (dB) and EVM (%) of the two outputs
 # at lock and 20,000 cycles later, result
-results=$out/$model/results.txt
+results=$out/model/results.txt
 : > "$results"
 status=0
 while read -r log arguments; do
-  file=$out/$model/$log.log
+  file=$out/model/$log.log
   result=$(awk '/^RESULT / { reasons = $4; for (i = 5; i <= NF; i++) reasons = reasons "," $i
-                              print ($3 == "PASS") ? "PASS" : "FAIL(" reasons ")" }' "$file")
+                              print ($3 == "PASS") ? "PASS" : "FAIL(" reasons ")" }' "$file" 2> /dev/null)
   [ -n "$result" ] || result="FAIL(no_result_line)"
   [ "$result" = PASS ] || status=1
   awk -v run="$log" -v result="$result" '
@@ -114,7 +104,7 @@ while read -r log arguments; do
       sub(/_[0-9]+$/, "", channel)
       seed = substr(run, length(channel) + 2)
       print channel, seed, lock, updates, lx, le, tx, te, result
-    }' "$file" >> "$results"
+    }' "$file" 2> /dev/null >> "$results" || echo "$log - - - - - - - $result" >> "$results"
 done < "$list"
 
 printf "%-24s %4s %7s %7s %7s %6s %7s %6s  %s\n" channel seed cycles updates xt_lock evm xt_later evm result
@@ -142,22 +132,22 @@ worst=$(awk '$1 != "same_tributary" && $3 != "none" && $3 + 0 > w { w = $3 + 0 }
 echo "worst lock over the list: $worst clk_core cycles"
 
 # BAD INPUTS
-# The harness must reject a lock rule blind to mixing and one blind to a shared tributary.
-build blind_distance lock_rule.patch blind_distance.patch || fail "the blind_distance model does not build"
-"$out/blind_distance/obj/acquisition" +case=blind_distance +phi=45 +seed=1 $common $proposed_settings \
-  > "$out/blind_distance/run.log" 2>&1
+# Two copies of the model with a wrong lock rule, one blind to mixing and one blind to a shared tributary. The
+# harness must fail both.
+build blind_distance blind_distance.patch || fail "the blind_distance copy does not apply or build"
+"$out/blind_distance/obj/acquisition" +case=blind_distance +phi=45 +seed=1 $common > "$out/blind_distance/run.log" 2>&1
 grep -q '^RESULT blind_distance FAIL.*mixed_at_lock' "$out/blind_distance/run.log" || {
   status=1
   echo "the harness passed a lock rule that accepts mixed outputs"
 }
-build blind_cross lock_rule.patch blind_cross.patch || fail "the blind_cross model does not build"
+build blind_cross blind_cross.patch || fail "the blind_cross copy does not apply or build"
 "$out/blind_cross/obj/acquisition" +case=blind_cross +phi=0 +seed=1 +hold_singular +on_symbol +dispersion=0 \
-  +mu_shift=15 +expect_no_lock $common $proposed_settings > "$out/blind_cross/run.log" 2>&1
+  +mu_shift=15 +expect_no_lock $common > "$out/blind_cross/run.log" 2>&1
 grep -q '^RESULT blind_cross FAIL.*locked' "$out/blind_cross/run.log" || {
   status=1
   echo "the harness passed a lock rule that accepts one tributary on both outputs"
 }
 grep -h '^RESULT' "$out/blind_distance/run.log" "$out/blind_cross/run.log"
 
-[ $status -eq 0 ] || fail "acquisition checks failed for the $model model"
+[ $status -eq 0 ] || fail "acquisition checks failed"
 echo "ACQUISITION PASS"
