@@ -25,6 +25,11 @@ divider-phase:
 four-state:
 	sim/four_state/run.sh $(BUILD)/sim/four_state
 
+# The lock state alone against the specification's rules, and a copy that ignores the decision sum, which must fail.
+.PHONY: lock-state
+lock-state:
+	sim/lock_state/run.sh $(BUILD)/sim/lock_state
+
 # The reference model from reset over the specification's list of channels, and two wrong lock rules that must fail.
 .PHONY: acquisition
 acquisition:
@@ -95,7 +100,7 @@ signoff: lane-final lane-abstract top-final
 	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants divider-phase four-state acquisition lane-place lane-check early
+ci: bench mutants divider-phase four-state lock-state acquisition lane-place lane-check early
 
 test: ci
 
