@@ -345,6 +345,34 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 66,551 cells by the sign-off count
      - ``top_signoff.rst``
 
+   * - top, sixth attempt's route, ECO with electrical repair (margins 20 and 25 ps, commit f6c6436)
+     - ECO round 1, then round 2's setup step
+     - +20.1 on estimates, −102.5 after the hold step's route
+     - −3,518.0
+     - −1.6 at FF (1,261 hold buffers)
+     - not run
+     - 0 markers after round 1; round 2 stopped (GRT-0703)
+     - 508 slew misses before, 44 on estimates, 155 after the route
+     - ``top_route.rst``
+   * - top, synthesis for area (commit aed4f85)
+     - placement, density 0.60
+     - clk_core −71.6, clk_div2 −4.8, clk_div4 −0.8
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 49,730 cells synthesized, 47,135 by the sign-off count
+     - ``synthesis.rst``
+   * - top, new clock structure (commit 033b624, old synthesis)
+     - clock tree
+     - −0.2 / +1.5 / +98.6 after repair
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - clk_core skew 71.8 ps at SS, worst insertion 627.5 ps, clock slew at TT 44.0 ps
+     - ``top_clock_tree.rst``
+
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
 (the top placement of the sixth attempt, commit f851bf1) and ``aeq_lane_routed.png`` (the routed lane above, wiring
 on M4 to M6) and ``aeq_top_routed.png`` (the sixth attempt's final database, commit 5a8dcec) are made by ``make pictures``.
