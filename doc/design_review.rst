@@ -209,6 +209,74 @@ run recorded in ``runs/``.
        eeba526): clk_ring port skew passes; the clock report still gives
        clk_ring 148.7 ps of skew at SS
 
+   * - C1
+     - The three core clocks part at the hub's gates, so flat timing derates
+       their separate paths to a lane's registers (about 48 ps at SS against
+       17 ps for the lane's own trees), and the top delivers them to a lane's
+       pins up to 50.7 ps apart. Flat timing failed by 73 ps inside lane 1,
+       from a clk_div4 matrix register to a butterfly product and from a
+       clk_div2 tap register to a clk_core register.
+     - high
+     - The lane's arithmetic reads taps and W from clk_core copies of the
+       divided-clock registers, the lane's constraints carry an allowance
+       between clk_core and each divided clock, and the top's clock script
+       brings the three clocks to each lane's pins within 20 ps.
+     - LANE_C1_COVER
+   * - C2
+     - With the default ``LOCK_THRESHOLD`` a 45-degree mixed output counted
+       as good, and acquisition from 45 degrees was slow and incomplete. The
+       tap loop's error on the summed power does not see a unitary mixture.
+     - high
+     - Each RLS update is judged on its own outputs' constellation (level
+       and distance) and the lock state sums their decision products, so a
+       mixed output and two outputs on one tributary do not lock; λ shift 3
+       and a steeper tanh table (specification, sections "Adaptation
+       control" and "Acquisition").
+     - ``make acquisition``: the reference model over eight channels and
+       eight seeds, 64 of 64 pass, worst lock 10,296 cycles against 16,384,
+       and two wrong lock rules fail (``runs/acquisition.rst``); bench
+       ``acquire_rotated`` on the 45-degree, quadrature and rotating channels
+       with crosstalk limits at lock and after; ``make lock-state``
+   * - C3
+     - The route from the clk_core pin to the farthest lane register doubled
+       back: east to the hub at 254 um, then west to lane 0, and the single
+       208 um net to both lane pair buffers took 126.7 ps once routed.
+     - medium
+     - The hub stands below the middle of the lanes' clock pins, the trunk
+       starts with a buffer at the pin, and each lane pair gets a middle
+       buffer; the insertion table gives the fixed outline's lengths.
+     - tree-stage trial of the new clock script (``runs/top_clock_tree.rst``):
+       clk_core skew 71.8 ps at SS, worst insertion 627.5 ps on the east
+       capture SRAM against 595 (594.3 ps on global-route parasitics); not
+       yet routed
+   * - C4
+     - The top copied the lane's synthesis settings, chosen for 941 ps, for
+       arithmetic that runs on clk_div2 and clk_div4, and its own logic was
+       66,551 cells against 51,000.
+     - medium
+     - The divided-clock units are mapped for area (Booth multipliers,
+       carry-save trees on the kit's full adder, ABC area script), the
+       clk_core logic keeps its recipe.
+     - ``make top-synth`` and placement (``runs/synthesis.rst``): 47,135
+       cells by the sign-off count; placed at SS clk_core −71.6, clk_div2
+       −4.8, clk_div4 −0.8 ps
+   * - C5
+     - The hub's own registers (reset synchronizer, sequencer) sat on the
+       clk_core pin 470 ps ahead of the tree, and eight tree registers read
+       them, which put 531.3 ps of skew into clk_core.
+     - high
+     - Only the divider counter and the clk_core gate's enable register stay
+       at the root with the gates; the sequencer keeps its own count and a
+       scan chain ends on the root registers.
+     - ``make clock-report``: it lists the root registers apart and fails if
+       a tree register reads them (seen to fail on the sixth attempt's
+       database with 8 such registers); the tree-stage trial has 3 root
+       registers within 0.4 ps of the gates and none read; ``make
+       divider-phase`` and ``make four-state`` pass
+
+C1 to C5 come from a closure review of the plan against the first full pass
+of both levels. Each was worked on the sixth attempt's databases and runs.
+
 R18 to R22 come from a review of the top floorplan change (channels cleared,
 tap snapshot SRAM at the west end), which worked the cases on the placed and
 clock-tree databases of that change. The same review found no fault in the

@@ -14,30 +14,28 @@ link_design aeq_lane
 set block [ord::get_db_block]
 
 # OUTLINE
-# The final database holds 58% of the core, about 1.13 wide for 1 high, in whole rows and sites. Scan flops, repair,
-# the clock tree and hold buffers add 12% to the synthesized cell area (the first lane, whose core held its synthesized area
-# at 58%, came to 65.0% after the clock tree).
+# The outline is fixed at RTL freeze at 97.956 x 86.67 um, which the top's floorplan places four times. It was derived
+# then for 58% of the core on the final database: the synthesized cell area grows by 12% through scan, repair, the
+# clock tree and hold buffers (the first lane, whose core held its synthesized area at 58%, came to 65.0% after the
+# clock tree). The planned utilization of the netlist at hand is reported against it.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
 }
 set growth 1.12
-set core_area [expr {$cell_area * $growth / 0.58}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area / 1.13) / $row_height)}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set die_width 97.956
+set die_height 86.67
 set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 odb::dbDoubleProperty_create $block synth_cell_area_um2 $cell_area
 odb::dbDoubleProperty_create $block planned_cell_area_um2 [expr {$cell_area * $growth}]
-puts [format "outline: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area * $growth / ($core_width * $core_height)}]]
 
 source $platform_dir/openRoad/make_tracks.tcl
 
