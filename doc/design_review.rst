@@ -217,11 +217,11 @@ run recorded in ``runs/``.
        from a clk_div4 matrix register to a butterfly product and from a
        clk_div2 tap register to a clk_core register.
      - high
-     - The lane's arithmetic reads taps and W from clk_core copies of the
-       divided-clock registers, the lane's constraints carry an allowance
-       between clk_core and each divided clock, and the top's clock script
-       brings the three clocks to each lane's pins within 20 ps.
-     - LANE_C1_COVER
+     - The top's clock script brings the three clocks to each lane's pins
+       within 20 ps. Open: the lane's arithmetic is to read taps and W from
+       clk_core copies of the divided-clock registers, with an allowance
+       between clk_core and each divided clock in the lane's constraints.
+     - open: a lane trial with the copies and the allowance (``runs/lane_crossings.rst``) ended SIGNOFF FAIL (bench model edges, setup −35.7 ps, die grown) and is not taken; the clock report checks the 20 ps alignment, met at the tree stage (1.9 ps) and missed on global-route parasitics (22.1 ps); flat timing not run on a new top
    * - C2
      - With the default ``LOCK_THRESHOLD`` a 45-degree mixed output counted
        as good, and acquisition from 45 degrees was slow and incomplete. The
