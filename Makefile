@@ -90,6 +90,7 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory divider-phase" \
 	"$(MAKE) --no-print-directory four-state" \
 	"$(MAKE) --no-print-directory scan-shift" \
+	"$(MAKE) --no-print-directory views-check" \
 	"$(MAKE) --no-print-directory own-checks"
 
 signoff: lane-final lane-abstract top-final
