@@ -29,7 +29,7 @@ Lane (``aeq_lane``), one symbol per clk_core cycle:
 - FIR of TAPS complex taps per polarization, one output per cycle (decimation
   by 2), giving E_mid
 - butterfly E_out = W · E_mid, rounded and saturated to 8-bit I/Q on ``sym_``
-- CMA error ε = R − (|E_mid,x|² + |E_mid,y|²) and ε · E_mid
+- CMA error ε = R − (\|E_mid,x\|² + \|E_mid,y\|²) and ε · E_mid
 - sign-data gradient terms, summed over two clk_core cycles into ``grad_data``
   on clk_div2
 - NPCA sample register on clk_div4, capture copies, and the lane's ring node
