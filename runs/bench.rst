@@ -143,11 +143,10 @@ counter read inverted, survives because it changes nothing while
 ``UPDATE_INTERVAL`` is even. The counter's hold path writes the inverted bit
 back on every clk_div4 cycle without an update, and the odd number of such
 cycles between two updates restores the count, so the hand copy above,
-which has no hold path, is not the same mutant. An odd interval would show
-it, but the bench cannot compare runs after a change of the interval, since
-the ring does not fix the cycle at which the write acts. The other
-survivors are the capture read-back state of the register block and the two
-ring node survivors named below. The lane's mutants, gate-level runs and
+which has no hold path, is not the same mutant. An odd interval shows it,
+and ``acquire_rotated`` now runs one (see "Mutants on the present RTL").
+The other survivors are the capture read-back state of the register block
+and the two ring node survivors named below. The lane's mutants, gate-level runs and
 TAPS = 5 were not run with the new rule.
 
 Coverage and mutants (``signoff run --only mutants,coverage``):
@@ -375,3 +374,126 @@ sign-off run at commit 5a8dcec proved that 106 changes no output and drew
 110 in its place, which was caught. Here the proof was still undecided after
 its time limit, so 106 counts as a survivor, and no bench run was changed
 because of it. The top's survivors are 9, 13, 99 and 105, as before.
+
+Mutants on the present RTL
+--------------------------
+
+The top's mutant run on the present RTL (``signoff run
+signoff/aeq_top.toml -j 3 --only mutants,coverage``) passed its bars with 28
+of 30 and 18 of 20 and left four survivors: 3, 10, 100 and 106. We read 3
+and 10 again from the RTL and from the netlist of the draw.
+
+Number 3 inverts bit 0 of the lock state's block counter at the flop
+output, so the counter's readers and its own hold path all see the inverted
+bit. On every clk_div4 cycle without an update, the hold path writes the
+inverted value back. An update therefore finds the true count only when an
+even number of clk_div4 cycles has passed since the last one. Updates start
+on slots U clk_div4 cycles apart, so at the default U of 8 no port can show
+the mutant. With an odd U and an update in every slot, the counter reads
+only odd values after lock. The block then ends every 128 updates, and the
+decision sum of half a block is held to the limit of a whole one.
+
+``acquire_rotated`` now has a fourth channel, ``rotation_45_interval_9``
+(45° rotation, seed 4). After the core reset the beats stay idle, U is set
+to 9, and the channel then acquires and is tracked and ended by a shared
+tributary, as ``rotating`` is. The design takes a new U on a clk_core edge
+that the ring does not fix, and its slot phase and slot lane follow from
+that edge. The bench therefore copies the model once for each phase and
+lane the design can hold (27 copies at U = 9) and steps every copy on the
+same beats. A copy is dropped on the first edge where its ``sym_data`` or
+``sym_valid`` differs from the ports. Exactly one copy must remain within
+4,000 edges, and it becomes the model. On the design the phase is found
+after 73 edges, and the new channel prints:
+
+::
+
+   NOTE acquire_rotated: U set to 9, slot phase 7 found after 73 edges
+   NOTE acquire_rotated: rotation_45_interval_9 seed 4, model locked on edge 8248 (196 RLS updates), STATUS by 8399
+   NOTE acquire_rotated: rotation_45_interval_9 at lock, xt_x -34.9 xt_y -47.1 evm_x 8.3 evm_y 8.2 ...
+   NOTE acquire_rotated: rotation_45_interval_9 20000 cycles after lock, xt_x -40.9 xt_y -35.9 evm_x 6.6 evm_y 6.6 ...
+   NOTE acquire_rotated: rotation_45_interval_9, shared tributary from update 908, model lost lock on edge 45112 (update 1220)
+
+The run now takes 118 us of simulation (2.3 s), and all twelve runs
+together 4.7 s.
+
+Mutant 3 was written out by hand in a scratch copy of the RTL, outside the
+repository. The flop keeps the count with bit 0 inverted at its output, and
+the hold path writes the inverted value back. Built with Verilator outside
+the sign-off tool, as for the copies above, ``acquire_rotated`` on that copy
+passes with the bench before this change and fails with the new one:
+
+::
+
+   ERROR acquire_rotated: sym_data 2322e31fdfe123df1fe0242322e22121, model 2321e31fdfe123df1fdf252222e22121 at model edge 40523
+
+The first error falls about 20 edges after update 1,092 of the new channel,
+where the mutant's blocks of 128 updates would end the lock (the design
+ends it at update 1,220). That fits a lock lost 128 updates early, with the
+loops then held, but the copy's ``STATUS`` was not read at that point.
+
+Number 10 sticks at 0 the match of ``CAPTURE_RESULT`` in the response case
+of the register block, and only in the logic of ``state``. In the netlist,
+``core_done`` and ``core_read_data`` decode the state through comparators of
+their own, which the mutant leaves alone, so a capture read still returns
+``capture_read_data``. In ``CAPTURE_RESULT`` the mutant's state takes the
+default arm, which goes to ``IDLE`` while ``snapshot_busy`` is low and
+otherwise stays put. The mutant therefore differs from the design only if
+``snapshot_busy`` is high in ``CAPTURE_RESULT``, and no input sequence from
+reset leads there:
+
+- ``snapshot_busy`` is high only while a request toggle of the snapshot
+  block differs from its acknowledge. A toggle changes only on a command
+  write or a snapshot read, both accepted in ``IDLE``, after which the
+  register block waits in ``SNAPSHOT_WAIT`` until ``snapshot_busy`` is low.
+  An acknowledge only copies its toggle, so the two stay equal until the
+  next request.
+- A capture read is accepted only in ``IDLE`` and goes through
+  ``CAPTURE_READ`` to ``CAPTURE_RESULT``, where no request is accepted.
+- The toggles, the acknowledges and the state are all reset from the
+  sequencer's one reset level, and ``capture_freeze`` resets to 0. No
+  capture read is accepted until a later ring write sets it, by which time
+  the acknowledges have long been cleared.
+
+A scratch copy with this mutant written out (``CAPTURE_RESULT`` goes to
+``IDLE`` only while ``snapshot_busy`` is low), plus an ``$error`` whenever
+``snapshot_busy`` is high in ``CAPTURE_RESULT``, passed all twelve runs, and
+the ``$error`` never fired. No bench check can kill number 10. The sign-off
+tool's proof did not reach a verdict within its time limit, so the mutant
+stays a survivor.
+
+Numbers 100 and 106 are the ring node survivors described above, and both
+were read from the RTL, not proven. Number 100 is the ``core_confirmed``
+clear stuck at 1, which lets the ring half of node 0 leave its hold one
+clk_ring cycle earlier and changes only the answer latency. Number 106 is
+``take_data`` held at 1 in the frame of ``u_lane_2``, whose request data
+register is used only by writes, which lanes refuse. It is the lane's
+survivor 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``signoff run signoff/aeq_top.toml -j 3 --only lock,design,bench``
+     - PASS, 12 of 12 runs (bench step 101 s); symbols per cycle 4.00, tap
+       loop 13, matrix loop 7.5
+   * - ``signoff run signoff/aeq_lane.toml -j 1 --only lock,design,bench``
+     - PASS, 12 of 12 runs through ``dut.u_lane_0`` to ``u_lane_3`` (bench
+       step 152 s); the same three figures
+   * - ``signoff run signoff/aeq_top.toml -j 3 --only mutants,coverage``
+     - PASS, 29 of 30 and 18 of 20 (1 set aside by rule), lines 99.5%,
+       branches 98.3%
+   * - ``acquire_rotated`` on the copy with mutant 3, bench before and after
+       this change
+     - PASS before, FAIL after (40 errors, the first above)
+   * - the twelve runs on the copy with mutant 10
+     - all pass, and the ``$error`` never fires (survivor stands)
+
+In that mutant run, number 3 is caught by ``acquire_rotated`` with the same
+first error as the hand copy, and the survivors are 10, 100 and 106. The
+draw is the same as before, since the RTL did not change. The phase search
+was also seen to fail. A scratch copy of the bench that leaves out the
+phase the design holds stops with ``0 slot phases match the ports 69 edges
+after U was set to 9``. Not run with this change: gate-level runs, the
+lane's mutants and TAPS = 5. The new channel checks only U = 9 and only one
+seed, and no run changes U while the loops are locked.

@@ -135,6 +135,8 @@ module aeq_tb;
 
   bit mask_data = 0;
   int mask_until = 0;
+  aeq_model phase_candidates[$];          // copies of the model, one for each slot phase after a change of U
+  bit phase_search = 0;
   int snapshot_index = 0;
   longint symbols_out = 0;
 
@@ -318,6 +320,9 @@ module aeq_tb;
         matrix_trace[e % DEPTH] = model_matrix_bus();
       end
       check_output(e);
+      if (phase_search) begin
+        follow_phases(e);
+      end
       if (taps_moved < 0 && !model_taps_at_reset()) begin
         taps_moved = model.update_count;
       end
@@ -553,6 +558,59 @@ module aeq_tb;
     mask_until = model.edge_count + 32;
     mask_data = 0;
   endtask
+
+  // SLOT PHASE AFTER A CHANGE OF U
+  // The design takes a new U on a clk_core edge that the ring does not fix, and the slot phase and slot lane follow
+  // from that edge. The model is copied once for each phase and lane it may hold, and the one copy that matches the
+  // ports on every edge carries on.
+  task automatic change_interval(int value);
+    localparam int SEARCH_EDGES = 4000;
+    int waited;
+    quiesce();
+    mask_data = 1;
+    write_register(0, UPDATE_INTERVAL_ADDRESS, value);
+    model.write_update_interval(value);
+    phase_candidates = {};
+    for (int count = 0; count < model.update_interval; count++) begin
+      for (int shift = -1; shift <= 1; shift++) begin
+        aeq_model candidate;
+        candidate = new model;
+        candidate.slot_count = count;
+        candidate.slot_number = model.slot_number + LANES + shift;
+        phase_candidates.push_back(candidate);
+      end
+    end
+    phase_search = 1;
+    traffic = TRAFFIC_CHANNEL;
+    waited = 0;
+    while (phase_candidates.size() > 1 && waited < SEARCH_EDGES) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    phase_search = 0;
+    if (phase_candidates.size() != 1) begin
+      fail($sformatf("%0d slot phases match the ports %0d edges after U was set to %0d", phase_candidates.size(),
+                     waited, value));
+    end else begin
+      model = phase_candidates[0];
+      $display("NOTE %s: U set to %0d, slot phase %0d found after %0d edges", test_name, value, model.slot_count,
+               waited);
+    end
+    phase_candidates = {};
+    mask_data = 0;
+  endtask
+
+  function automatic void follow_phases(int edge_index);
+    aeq_model kept[$];
+    foreach (phase_candidates[k]) begin
+      phase_candidates[k].step(driven_data[edge_index % DEPTH], driven_valid[edge_index % DEPTH]);
+      if (seen_valid[edge_index % DEPTH] === phase_candidates[k].sym_valid()
+          && seen_data[edge_index % DEPTH] === phase_candidates[k].sym_data()) begin
+        kept.push_back(phase_candidates[k]);
+      end
+    end
+    phase_candidates = kept;
+  endfunction
 
   // STATUS, TAPS AND MATRIX
   function automatic logic [15:0] model_status();
@@ -1796,13 +1854,17 @@ module aeq_tb;
   task automatic run_acquire_rotated();
     logic [15:0] taps[2 * TAPS];
     logic [15:0] weights[4];
-    acquire_channel("rotation_45", 45.0, 0.0, 0.0, 1, 0);
+    acquire_channel("rotation_45", 45.0, 0.0, 0.0, 1, 0, UPDATE_INTERVAL_DEFAULT);
     check_taps_and_matrix(taps, weights);
     if (taps_at_reset(taps) || matrix_at_reset(weights)) begin
       fail("taps or W still at their reset values at lock");
     end
-    acquire_channel("rotation_45_quadrature", 45.0, 90.0, 0.0, 2, 0);
-    acquire_channel("rotating", 0.0, 0.0, 1.59e-4, 3, 1);
+    acquire_channel("rotation_45_quadrature", 45.0, 90.0, 0.0, 2, 0, UPDATE_INTERVAL_DEFAULT);
+    acquire_channel("rotating", 0.0, 0.0, 1.59e-4, 3, 1, UPDATE_INTERVAL_DEFAULT);
+
+    // An odd U puts an odd number of clk_div4 edges between updates. With an even U, a fault that inverts the lowest
+    // bit of the lock state's block counter is undone between updates and no port shows it.
+    acquire_channel("rotation_45_interval_9", 45.0, 0.0, 0.0, 4, 1, 9);
     traffic = TRAFFIC_IDLE;
   endtask
 
@@ -1885,11 +1947,12 @@ module aeq_tb;
     return beat;
   endfunction
 
-  // From a core reset with every beat valid. Lock is read from STATUS over the ring while the symbols flow, and the
-  // model must lock between the last read of acquire and the first read of locked. The windows that start at lock,
-  // and with tracking 20,000 cycles later, are judged on sym_data. Tracking ends on a shared tributary.
+  // From a core reset with every beat valid, or with idle beats until a U other than the default is set. Lock is read
+  // from STATUS over the ring while the symbols flow, and the model must lock between the last read of acquire and the
+  // first read of locked. The windows that start at lock, and with tracking 20,000 cycles later, are judged on
+  // sym_data. Tracking ends on a shared tributary.
   task automatic acquire_channel(string name, real rotation_degrees, real phase_degrees, real rate, int seed,
-                                 bit tracking);
+                                 bit tracking, int interval);
     localparam int LOCK_BOUND = 16384;    // clk_core cycles from the release edge
     localparam int LATER = 20000;
     int status_lock;
@@ -1916,8 +1979,11 @@ module aeq_tb;
 
       begin
         // Lock takes at least 64 RLS updates, 2,048 cycles, and reads in the first cycles after the reset are refused.
-        power_on(TRAFFIC_CHANNEL);
+        power_on(interval == UPDATE_INTERVAL_DEFAULT ? TRAFFIC_CHANNEL : TRAFFIC_IDLE);
         wait_edges(1000);
+        if (interval != UPDATE_INTERVAL_DEFAULT) begin
+          change_interval(interval);
+        end
         while (status_lock < 0 && model.edge_count <= LOCK_BOUND) begin
           int start;
           start = model.edge_count;
