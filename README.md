@@ -61,7 +61,7 @@ bench, coverage and mutant steps on the present RTL.
 | divider phase over every reset | pass | pass | `make divider-phase` at f7a8e66 |
 | four-state reset | no unknown output | pass | `make four-state` at f7a8e66 |
 | line and branch coverage | 90% | lane 100% and 99.2%, top 99.5% and 98.3% | bench at f7a8e66 |
-| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20 (survivors in `runs/bench.rst`) | bench at f7a8e66 |
+| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20 (bench at f7a8e66), top 29 of 30 and 18 of 20 (at 9fcd454); survivors with their reasons in `runs/bench.rst` | sign-off mutant steps |
 | lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 38,418 placed | lane sign-off run, sixth attempt |
 | top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 47,135 by the sign-off count (49,730 synthesized); the sixth attempt had 66,551 | `make top-synth` at aed4f85 |
 | lane setup and hold, both modes, SS, TT, FF | met | setup +2.9 ps (func, SS), hold +11.6 ps (FF) | lane sign-off runs at 3f52804 and 5a8dcec |
