@@ -50,22 +50,6 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Margins (ps, and percent of the Liberty limits). The sixth attempt's round at 5 ps of setup and 10 ps of hold margin
-# lost 8.4 ps of setup and 13.1 ps of hold from the estimates to the extraction after its detailed route, and sign-off
-# read hold 4.9 ps below the flow's figure (runs/top_route.rst, ECO stage): the margins cover both with room.
-set setup_margin 20
-set hold_margin 25
-set slew_margin 10
-set cap_margin 10
-set clock_buffer BUFx12f_ASAP7_75t_L
-set dbu [$block getDbUnitsPerMicron]
-proc electrical_report {title path} {
-  sta::redirect_file_begin $path
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  sta::redirect_file_end
-  puts [format "electrical: %s, %d slew, %d capacitance, %d fanout violations" $title \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-}
 # repair_timing takes the changed nets of a routed design from global routes that a fresh session rebuilds
 # from the guides, and those stop short of some pins here (RSZ-0074). It is made to see the design as placed,
 # so that it estimates them from placement and keeps the extraction for every other net.
@@ -76,61 +60,9 @@ proc design_is_routed {args} {
   return 0
 }
 if {$corner eq "ss"} {
-  # ELECTRICAL
-  # Slew, capacitance and fanout are repaired on the extraction before timing. test_mode is a constant in both modes,
-  # so its net has no slew in a timed session and repair_design passes it by; its case analysis is lifted for this
-  # repair alone, so that it gets a buffer tree like any other input. scan_en is already free in the flow's constraints.
-  unset_case_analysis [get_ports test_mode]
-
-  # CLOCK NETS
-  # repair_design leaves clock nets alone. After extraction, the hub's root buffers drive the lane pair buffers about
-  # 105 um away on each side (up to 374 ps of slew at SS), and the clk_ring port drives two roots 238 um apart (483 ps).
-  # A clock port with more than one load gets a buffer at its pin, and each load of a trunk root or of such a port
-  # buffer more than 90 um from its driver gets a repeater halfway. Every trunk is treated alike, so the core clocks
-  # stay matched at the lanes.
-  set clock_nets {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] eq "CLOCK" && [$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] > 1} {
-      set box [$bterm getBBox]
-      set buffer [insert_buffer -buffer_cell $clock_buffer -net [$net getName] -buffer_name eco_clock_port_buffer \
-        -net_name eco_clock_port_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
-      lappend clock_nets [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
-    }
-  }
-  foreach net [$block getNets] {
-    if {[string match lane_clock_*_root_net* [$net getName]]} {
-      lappend clock_nets $net
-    }
-  }
-  set repeaters 0
-  foreach net $clock_nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getBBox]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$driver xMin]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$driver yMin]) / 2.0 / $dbu}]
-      set distance [expr {(abs([$box xMin] - [$driver xMin]) + abs([$box yMin] - [$driver yMin])) / double($dbu)}]
-      if {[$iterm isInputSignal] && $distance > 90} {
-        insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-          -buffer_name eco_clock_repeater -net_name eco_clock_repeater_net -location [list $x $y]
-        incr repeaters
-      }
-    }
-  }
-  puts "eco: [llength $clock_nets] clock nets, $repeaters repeaters"
-  electrical_report "eco $corner, before" $build/reports/${to}_electrical_before.rpt
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  electrical_report "eco $corner, repaired on estimates" $build/reports/${to}_electrical_after.rpt
-  # The flow's constraints time the functional mode, which holds test_mode low.
-  set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin 5
 } else {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin 10
 }
 rename design_is_routed {}
 rename design_is_routed_db design_is_routed

@@ -151,7 +151,7 @@ top-place: $(TOP)/placed.odb
 top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
-top-eco: $(TOP)/eco2.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.sig: FORCE
@@ -221,44 +221,27 @@ $(TOP)/route.odb: $(TOP)/route.sig
 	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=route_ready ROUTE_CORNERS=ss ROUTE_OVERFLOW_ITERATIONS=30 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(TOP)/logs/route.log
 
-# ECO on the routed database with extracted parasitics, in two rounds: electrical repair and setup at SS, then hold at FF.
-# A detailed route takes the whole die on the top (runs/top_route.rst, ECO stage), so each setup step leaves its nets to
-# the hold step's detailed route. The second round repairs on the extraction of the first round's wires.
-ECO_INPUTS = flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc
-eco_setup_stage = $(call openroad_stage,$(TOP),flow/eco.tcl,$(2),ECO_CORNER=ss ECO_FROM=$(1) ECO_TO=$(2) ECO_DETAILED_ROUTE=0 ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc) \
-	&& grep "^eco\|^timing\|^electrical" $(TOP)/logs/$(2).log
-eco_hold_stage = $(call openroad_stage,$(TOP),flow/eco.tcl,$(3),ECO_CORNER=ff ECO_FROM=$(1) ECO_TO=$(2) ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc) \
-	&& grep "^eco\|^timing" $(TOP)/logs/$(3).log
-
+# ECO on the routed database with extracted parasitics: setup at SS, then hold at FF. A detailed route takes the whole
+# die on the top (runs/top_route.rst, ECO stage), so the setup round leaves its nets to the hold round's detailed route.
 $(TOP)/eco_setup.sig: $(TOP)/route.odb FORCE
-	$(call signature,$@,$< $(ECO_INPUTS))
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 $(TOP)/eco_setup.odb: $(TOP)/eco_setup.sig
-	$(call eco_setup_stage,route,eco_setup)
+	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_setup,ECO_CORNER=ss ECO_FROM=route ECO_TO=eco_setup ECO_DETAILED_ROUTE=0 ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing" $(TOP)/logs/eco_setup.log
 
 $(TOP)/eco.sig: $(TOP)/eco_setup.odb FORCE
-	$(call signature,$@,$< $(ECO_INPUTS))
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 $(TOP)/eco.odb: $(TOP)/eco.sig
-	$(call eco_hold_stage,eco_setup,eco,eco_hold)
+	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold,ECO_CORNER=ff ECO_FROM=eco_setup ECO_TO=eco ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing" $(TOP)/logs/eco_hold.log
 
-$(TOP)/eco2_setup.sig: $(TOP)/eco.odb FORCE
-	$(call signature,$@,$< $(ECO_INPUTS))
-
-$(TOP)/eco2_setup.odb: $(TOP)/eco2_setup.sig
-	$(call eco_setup_stage,eco,eco2_setup)
-
-$(TOP)/eco2.sig: $(TOP)/eco2_setup.odb FORCE
-	$(call signature,$@,$< $(ECO_INPUTS))
-
-$(TOP)/eco2.odb: $(TOP)/eco2.sig
-	$(call eco_hold_stage,eco2_setup,eco2,eco2_hold)
-
-$(TOP)/final.sig: $(TOP)/eco2.odb FORCE
+$(TOP)/final.sig: $(TOP)/eco.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
-	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco2 ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
 
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.

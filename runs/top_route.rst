@@ -663,3 +663,8 @@ repair_design had judged on placement estimates. The second round's
 repeaters on routed clock nets then stopped the incremental global route
 (GRT-0703). The trial's database is not taken. The sixth attempt's database
 and its sign-off run stay the top's result.
+
+The ECO stage of commit f6c6436 (electrical repair, clock repeaters, margins
+of 20 and 25 ps, a second round) was taken back to the sixth attempt's
+stage, which repairs timing only in one round, since that stage's result
+(setup −2.8 ps, hold −3.0 ps in the flow) is the best measured.

@@ -40,7 +40,6 @@ only in trials of the stages they change, not yet by one `make signoff`:
   gate's enable register at the hub's root, the hub under the lanes' clock
   pins, branch and SRAM leaf buffers, and balance and alignment steps
   (`runs/top_clock_tree.rst`, tree stage only)
-- the ECO stage (electrical repair and two rounds, `runs/top_route.rst`)
 - the lane's floorplan holding the outline fixed at RTL freeze
 - the hand-off views and their readback (`make views`, `make views-check`)
 
@@ -120,9 +119,11 @@ Open:
 - The top's clocks: the alignment at the lanes' pins must be held after the
   global route, and the east capture SRAM's insertion is 32 ps over 595 at
   the tree stage.
-- The top's setup, hold, slew and capacitance after the ECO on the next
-  build. An ECO trial with electrical repair on the sixth attempt's route
-  lost setup to its hold buffers (`runs/top_route.rst`).
+- The top's setup, hold, slew and capacitance after the ECO. The ECO stage
+  repairs timing only. A trial that added electrical repair and larger
+  margins on the sixth attempt's route lost setup to its hold buffers and
+  brought slew misses back after the whole-die route, so the stage stays
+  as it was (`runs/top_route.rst`).
 - Release 1.0 waits for closure's final run.
 - Bench survivors at both levels (`runs/bench.rst`). The lane's survivor 1
   cannot be killed from the top bench, since the lane's core reset always
@@ -148,7 +149,7 @@ sixth attempt, 4 and 10 for the fifth).
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, divider-phase, four-state, lock-state and acquisition simulations, the lane through placement, the floorplan check, and early sign-off at both levels |
 | `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS |
-| `make top-eco` | the top's ECO stage on its routed database, two rounds of electrical and setup repair at SS and hold repair at FF, each round with one detailed route of the whole die; the final stage takes its database |
+| `make top-eco` | the top's ECO stage on its routed database: setup at SS, then hold at FF, and one detailed route of the whole die for both; the final stage takes its database |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, and each mode's SDC written to read alone) |
 | `make views-check` | each written SDC read back in sta on the final netlist and SPEF, at SS and FF |
 | `make acquisition`, `make lock-state` | the reference model over the channel list, and the lock state's unit testbench |
