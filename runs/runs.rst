@@ -354,6 +354,15 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers after round 1; round 2 stopped (GRT-0703)
      - 508 slew misses before, 44 on estimates, 155 after the route
      - ``top_route.rst``
+   * - top, sixth attempt's ECO database with a Vt-swap round (no wire moved)
+     - ECO round 2, final
+     - +20.1 at SS
+     - 0.0
+     - +0.5 at FF in the flow, −4.6 by the sign-off slack check (20 endpoints)
+     - not run
+     - wires of the sixth attempt
+     - 497 slew and 2 capacitance misses at SS (flow)
+     - ``top_route.rst``
    * - top, synthesis for area (commit aed4f85)
      - placement, density 0.60
      - clk_core −71.6, clk_div2 −4.8, clk_div4 −0.8

@@ -668,3 +668,173 @@ The ECO stage of commit f6c6436 (electrical repair, clock repeaters, margins
 of 20 and 25 ps, a second round) was taken back to the sixth attempt's
 stage, which repairs timing only in one round, since that stage's result
 (setup −2.8 ps, hold −3.0 ps in the flow) is the best measured.
+
+ECO rework: where the drift came from, and a round that keeps every wire
+-------------------------------------------------------------------------
+
+The electrical-repair trial above lost 122 ps of setup between its estimates
+and its extraction. Before changing the stage we measured where that came
+from, on the trial's database read at SS with its own extraction and on the
+sixth attempt's route read the same way.
+
+* Of the trial's 88 failing endpoints, 87 have a long-wire buffer from
+  repair_design (``wire*``) on their worst path, and none has a hold buffer.
+  The hold step at FF did not cost the setup.
+* The worst path (``u_lane_3/grad_data[210]`` to
+  ``u_tap_update.g_component[15].step[8]``) had +3.2 ps on the route. Its
+  arrival grew from 2,373.7 to 2,488.2 ps at two such buffers. The net from
+  ``wire13696`` to ``_070961_/A`` (70 um) was estimated at 12.2 fF of wire and
+  extracted at 38.0 fF, and the slew at ``_070961_/A`` went from 50 to 332 ps.
+  The next one (``net13531``) went from 12.1 to 36.0 fF.
+* The trial's database reads −52.3 ps and 2 slew misses with every net on
+  placement estimates, and −102.5 ps and 163 misses with its extraction.
+* Over a sample of the route's nets, the extraction holds 1.31 times the
+  estimated wire capacitance and 1.42 times the estimated wire delay. The
+  platform's wire RC comes from other designs.
+* Between the route and the trial, the clock arrivals at the 2,440 clock pins
+  moved by −15.1 to +21.6 ps (the lanes' clock pins 16.5 to 21.6 ps later),
+  although the trial changed no clock net. The whole-die route moves every
+  clock wire, and hold moves with it.
+
+Two ways to keep wires through the ECO's detailed route were tried at 8
+threads and dropped. With only the changed nets' guides kept, the first pass
+stood at 1,191,529 violations a third of the way through (34.5 GB) and was
+stopped. With the 371 unchanged clock nets' wires held and their guides
+removed, the first pass ended at 62,712 violations (27,373 with nothing held),
+and the router stopped with DRT-0206 on eight held clock nets that it had left
+open. No database was written.
+
+Changes to ``flow/eco.tcl`` and the ECO part of ``flow/flow.mk``:
+
+* Each session scales the platform's signal and clock wire RC to its own
+  extraction before any repair: capacitance by the ratio of the sums over a
+  sample of routed nets, resistance by that of the wire delay.
+* Round 1 repairs hold at FF first, without routing. The SS session then adds
+  the clock port buffer and the trunk repeaters before
+  ``global_route -start_incremental``, with those nets' wires destroyed
+  first, runs repair_design at 20% slew and capacitance margins, repairs setup
+  at 20 ps without buffer removal, and routes the whole die.
+* Round 2 changes only Vt flavors. The L, R and SL layouts of a cell differ
+  only in their implant layers, so no wire moves and the first round's
+  extraction stays exact. The sessions read ``eco_after.spef`` instead of
+  extracting, since extraction drops the router's patches from the wires
+  (140,265 patch rectangles on the sixth attempt) and these sessions write
+  their database. At SS, ``repair_timing -sequence vt_swap`` repairs setup and
+  each cell's worst setup slack is written out. At FF, cells on paths short of
+  the hold margin, flip-flops included, move to a slower flavor while that
+  slack allows, each swap charged at twice its gain at FF.
+* A last session extracts the final wires again and reports hold at FF. The
+  final stage takes the last round's database (``ECO_LAST``, ``eco2`` by
+  default).
+
+Round 1 on the sixth attempt's route (FF session at 4 threads, SS session
+at 8). The repair on estimates went as planned, and GRT-0703 did not occur::
+
+    eco: signal wire RC from 7612 nets, capacitance x1.33, resistance x1.10
+    eco: clock wire RC from 375 nets, capacitance x1.41, resistance x0.76
+    timing: eco ff, before, hold at FF WNS -62.7 ps, TNS -6654.5 ps, 263 failing endpoints
+    [INFO RSZ-0032] Inserted 515 hold buffers.
+    timing: eco ff, repaired on estimates, hold at FF WNS 20.0 ps, TNS 0.0 ps, 0 failing endpoints
+    timing: eco ss, before, setup at SS WNS -21.7 ps, TNS -98.3 ps, 8 failing endpoints
+    eco: 5 clock nets, 9 repeaters
+    electrical: eco ss, before, 487 slew, 2 capacitance, 0 fanout violations
+    electrical: eco ss, repaired on estimates, 1 slew, 0 capacitance, 0 fanout violations
+    timing: eco ss, repaired on estimates, setup at SS WNS 21.1 ps, TNS 0.0 ps, 0 failing endpoints
+    eco: 5021 nets routed again, repair and global route 266 s
+
+The whole-die route then took 5,554 s on a loaded machine and left no
+marker, but the result is unusable::
+
+    Total wire length = 1022583 um.
+    eco: detailed route 5554 s, 0 DRC markers
+    timing: eco ss, after, setup at SS WNS -1506.9 ps, TNS -236374.9 ps, 462 failing endpoints
+    electrical: eco ss, after, 341 slew, 16 capacitance, 0 fanout violations
+
+The detailed routes total 1,022,583 um, against 922,501 in the trial and
+893,980 in the sixth attempt, and the extracted capacitance 196.4 pF against
+173.4. The worst slews (up to 3.28 ns) are at the inputs of repair_design's
+long-wire buffers (``wire15900/A``). The new nets' global routes cross the
+die: ``net15890`` joins two buffers 71 um apart on one row (y = 77 um), and its
+254 guides span x = 107 to 314 um and y = 20 to 170 um. The other worst new
+nets (``net15403``, ``net15448``, ``net15741``, 0.1 to 0.2 pF each) look the
+same. On the routed database, 333 nets have guides reaching more than 60 um
+beyond their pins' bounding box, against 16 in the trial, while the FF
+session's global route of its 3,013 nets had none. The SS session's
+incremental global route (``-allow_congestion``) thus detoured the changed
+nets, and nothing checked their guides before the detailed route. Why it did
+so here and not in the trial was not found in the time left. Hold at FF after this route was not measured, and the
+database is not taken.
+
+Round 2 was run on the sixth attempt's ECO database instead, whose wires
+stay, first from copies of the script, then by ``make top-final`` at 8
+threads (route and first round marked up to date by ``make -o``). The second
+run wrote both databases byte for byte as the first, so its final stage and
+GDS (``make top-final`` at 4 threads) stand::
+
+    timing: eco ss, before, setup at SS WNS -2.8 ps, TNS -5.9 ps, 3 failing endpoints
+    [INFO RSZ-0051] Resized 65 instances: 0 up, 0 up match, 0 down, 65 VT
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+    timing: eco ss, after, setup at SS WNS 20.1 ps, TNS 0.0 ps, 0 failing endpoints
+    electrical: eco ss, after, 497 slew, 2 capacitance, 0 fanout violations
+    timing: eco ff, before, hold at FF WNS -3.0 ps, TNS -8.4 ps, 5 failing endpoints
+    eco: 1095 cells swapped to a slower flavor for hold
+    timing: eco ff, after, hold at FF WNS 0.5 ps, TNS 0.0 ps, 0 failing endpoints
+    timing: eco ff, check, hold at FF WNS 0.5 ps, TNS 0.0 ps, 0 failing endpoints
+    final: 80144 cells, 49234 um2, 59.6% of the core, SLVT 16.6% of cells
+    final: 946969 filler cells, 0 antenna nets, 0 signal nets without wires
+    timing: final, setup at SS WNS 20.1 ps, TNS 0.0 ps, 0 failing endpoints
+
+A sign-off run of the slack check alone on this final database read setup
++20.1 ps and hold −4.6 ps at FF in the functional mode (20 endpoints, −26.3 ps
+in all, ``smp_data[63]`` to ``u_lane_1/smp_data[15]``). Shift-mode hold at FF
+passed. The worst hold paths run from an ``smp_data`` port through a hold
+buffer and an input buffer, both already in the slowest flavor, into a lane,
+so a swap cannot lend them more.
+
+.. list-table:: Top ECO results, ps
+   :header-rows: 1
+
+   * - run
+     - setup at SS (flow)
+     - hold at FF (flow)
+     - hold at FF (sign-off)
+     - slew / capacitance misses at SS
+   * - sixth attempt, one round
+     - −2.8
+     - −3.0
+     - −7.9
+     - 498 / 2 (sign-off)
+   * - electrical-repair trial
+     - −102.5
+     - −1.6
+     - not run
+     - 155 / 0 (flow)
+   * - round 1 of this stage
+     - −1,506.9
+     - not measured
+     - not run
+     - 341 / 16 (flow)
+   * - sixth attempt with round 2
+     - +20.1
+     - +0.5
+     - −4.6
+     - 497 / 2 (flow)
+
+The sixth attempt with round 2 is the best database so far, and it has not
+converged. Setup now has 20 ps, but hold at sign-off misses by 4.6 ps, and
+the 497 slew and 2 capacitance misses of the sixth attempt remain, since
+round 2 moves no wire. The full sign-off run, the clock slew check and the
+DRC and LVS decks were not run on it. Its wires are those of the sixth
+attempt, which passed DRC and LVS, but the implants of the swapped cells (68
+at SS, 1,095 at FF) were not checked by a deck. Closing hold with margin and
+the electrical misses needs a first round that routes well. Its changed nets'
+guides should be measured against their pins' bounding boxes at global route,
+and the round stopped there when they detour, before another whole-die
+detailed route.
+
+The stage in the flow stays the sixth attempt's. The reworked stage's first
+round failed after its route, and its second round, which keeps every wire,
+did not close hold at sign-off. What carries to the next build: scale the
+wire RC to the extraction before any repair, check the changed nets' guides
+against their pins before a detailed route, and use Vt swaps, which move no
+wire, for the last picoseconds.
