@@ -123,7 +123,9 @@ Open:
   repairs timing only. A trial that added electrical repair and larger
   margins on the sixth attempt's route lost setup to its hold buffers and
   brought slew misses back after the whole-die route, so the stage stays
-  as it was (`runs/top_route.rst`).
+  as it was. A round of Vt swaps alone, which moves no wire, took the sixth
+  attempt's top to setup +20.1 ps and hold −4.6 ps by the sign-off slack
+  check, with the slew misses still there (`runs/top_route.rst`).
 - Release 1.0 waits for closure's final run.
 - Bench survivors at both levels (`runs/bench.rst`). The lane's survivor 1
   cannot be killed from the top bench, since the lane's core reset always
