@@ -29,7 +29,7 @@ openroad_stage = mkdir -p $(1)/logs && $(4) LEVEL_BUILD=$(1) $(OPENROAD) -exit -
 	|| (tail -n 30 $(1)/logs/$(3).log; exit 1)
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route lane-final lane-abstract lane-views lane-check \
-	top-synth top-floorplan top-pdn top-scan top-place top-cts top-hold top-route top-eco top-final top-views top-check sram-access
+	top-synth top-floorplan top-pdn top-scan top-place top-cts top-hold top-route top-eco top-eco-swap top-final top-views top-check sram-access
 FORCE:
 
 # LANE
@@ -152,6 +152,7 @@ top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-eco-swap: $(TOP)/eco_swap.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.sig: FORCE
@@ -237,11 +238,26 @@ $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold,ECO_CORNER=ff ECO_FROM=eco_setup ECO_TO=eco ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing" $(TOP)/logs/eco_hold.log
 
-$(TOP)/final.sig: $(TOP)/eco.odb FORCE
+# Vt swaps on the hold round's wires, which move no wire (flow/eco_swap.tcl): setup at SS, then hold at FF.
+$(TOP)/eco_swap_setup.sig: $(TOP)/eco.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco_swap.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/eco_swap_setup.odb: $(TOP)/eco_swap_setup.sig
+	$(call openroad_stage,$(TOP),flow/eco_swap.tcl,eco_swap_setup,ECO_CORNER=ss ECO_FROM=eco ECO_TO=eco_swap_setup FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing\|^electrical" $(TOP)/logs/eco_swap_setup.log
+
+$(TOP)/eco_swap.sig: $(TOP)/eco_swap_setup.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco_swap.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/eco_swap.odb: $(TOP)/eco_swap.sig
+	$(call openroad_stage,$(TOP),flow/eco_swap.tcl,eco_swap,ECO_CORNER=ff ECO_FROM=eco_swap_setup ECO_TO=eco_swap FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing" $(TOP)/logs/eco_swap.log
+
+$(TOP)/final.sig: $(TOP)/eco_swap.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
-	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco_swap ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
 
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.

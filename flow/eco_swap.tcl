@@ -1,0 +1,183 @@
+source flow/asap7.tcl
+source flow/corners.tcl
+set build $::env(LEVEL_BUILD)
+set corner $::env(ECO_CORNER)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $build/$from.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $build/reports
+
+# VT SWAPS ON THE ROUTED DATABASE
+# A round that changes only the Vt flavor of cells. The L, R and SL layouts of a cell differ only in their implant
+# layers and share pins and metal, so no wire moves, nothing is routed and the routed extraction stays exact. It
+# follows the ECO stage's hold round, whose detailed route moves every wire: a round that routes again cannot keep
+# the last picoseconds (record "First top clock tree and routing", section "ECO rework"). At SS, repair_timing may
+# only swap to faster flavors, and each cell's worst setup slack is written for the FF session. At FF, cells on
+# paths short of the hold margin, flip-flops included, move to a slower flavor while their setup slack allows.
+# Each swap is charged at twice its gain at FF against the setup slack of every cell on its path, since a cell takes
+# about twice as long at SS.
+
+# One corner a session, as in the other repair stages.
+read_corner_views $build $corner
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# MARGINS (ps)
+# Sign-off read hold 4.6 to 4.9 ps below the flow's figure on the sixth attempt, on paths from the ports into a lane,
+# where flat timing reads a lane's hold 4 to 6 ps worse than its timing view does.
+set setup_margin 20
+set hold_margin 20
+set setup_guard 10
+
+# PARASITICS
+# The hold round's extraction of these wires. Extraction drops the router's patches from the wires, and this session
+# writes its database, so it reads that file instead of extracting.
+set spef $build/eco_after.spef
+estimate_parasitics -placement
+read_spef $spef
+report_slack "eco swap $corner, before" $corner
+
+proc flavor_step {master direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavor]} {
+    return {}
+  }
+  set index [expr {[lsearch {SL L R} $flavor] + $direction}]
+  if {$index < 0 || $index > 2} {
+    return {}
+  }
+  return ${base}_ASAP7_75t_[lindex {SL L R} $index]
+}
+
+proc electrical_report {title path} {
+  unset_case_analysis [get_ports test_mode]
+  sta::redirect_file_begin $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
+  puts [format "electrical: %s, %d slew, %d capacitance, %d fanout misses" $title \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+if {$corner eq "ss"} {
+  # SETUP
+  # repair_timing estimates the nets of a swapped cell from placement, so the extraction is read again after each
+  # pass and the second pass repairs on it.
+  rename design_is_routed design_is_routed_db
+  proc design_is_routed {args} {
+    return 0
+  }
+  foreach pass {1 2} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+    read_spef $spef
+  }
+  rename design_is_routed {}
+  rename design_is_routed_db design_is_routed
+
+  # Each cell's worst setup slack, for the FF session's budget.
+  set slack_file [open $build/reports/${to}_cell_slack.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    puts $slack_file "[$inst getName] $worst"
+  }
+  close $slack_file
+} else {
+  # HOLD
+  proc cell_budget {budget name} {
+    expr {[dict exists $budget $name] ? [dict get $budget $name] : -1e9}
+  }
+  # The swappable cells of the worst hold path to an endpoint.
+  proc path_cells {endpoint} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -to $endpoint -format full -digits 2
+    set text [sta::redirect_string_end]
+    set cells {}
+    foreach {- inst cell} [regexp -all -inline -line {^\s+\S+\s+\S+ [v^] (\S+)/\S+ \((\S+)\)$} $text] {
+      if {![string match ICG* $cell] && [flavor_step $cell 1] ne {}} {
+        # The database keeps the escapes of flattened names, and the report drops them.
+        if {[[ord::get_db_block] findInst $inst] eq "NULL"} {
+          set inst [string map {[ \\[ ] \\]} $inst]
+        }
+        lappend cells $inst
+      }
+    }
+    lsort -unique $cells
+  }
+  set budget [dict create]
+  set slack_file [open $build/reports/${from}_cell_slack.txt]
+  # Names keep their escapes, so the lines are split as text and not as Tcl lists.
+  foreach line [split [read $slack_file] \n] {
+    if {[regexp {^(\S+) (\S+)$} $line -> name slack]} {
+      dict set budget $name $slack
+    }
+  }
+  close $slack_file
+  set swaps 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # Path ends are invalid once a cell is swapped, so the endpoints are taken by name first.
+    set short [lmap path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {get_full_name [get_property $path_end endpoint]}]
+    foreach endpoint_name $short {
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {$endpoint eq {}} {
+        set endpoint [get_ports $endpoint_name]
+      }
+      set cells [lsort -real -decreasing -index 1 [lmap inst [path_cells $endpoint] {list $inst [cell_budget $budget $inst]}]]
+      foreach entry $cells {
+        set slack [get_property $endpoint slack_min]
+        if {$slack >= $hold_margin} {
+          break
+        }
+        set name [lindex $entry 0]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "cell $name of a hold path is not in the database"
+        }
+        set master [[$inst getMaster] getName]
+        set slower [flavor_step $master 1]
+        if {[cell_budget $budget $name] < $setup_guard || $slower eq {}} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $slower]
+        set gain [expr {[get_property $endpoint slack_min] - $slack}]
+        set cost [expr {2.0 * max($gain, 0.5)}]
+        set fits [expr {$gain > 0}]
+        foreach other $cells {
+          if {[cell_budget $budget [lindex $other 0]] - $cost < $setup_guard} {
+            set fits 0
+          }
+        }
+        if {!$fits} {
+          $inst swapMaster [$db findMaster $master]
+          continue
+        }
+        foreach other $cells {
+          dict set budget [lindex $other 0] [expr {[cell_budget $budget [lindex $other 0]] - $cost}]
+        }
+        incr swaps
+      }
+    }
+  }
+  puts "eco: $swaps cells swapped to a slower flavor for hold"
+}
+
+write_db $build/$to.odb
+report_slack "eco swap $corner, after" $corner
+if {$corner eq "ss"} {
+  electrical_report "eco swap $corner, after" $build/reports/${to}_electrical.rpt
+}
