@@ -382,6 +382,52 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - clk_core skew 71.8 ps at SS, worst insertion 627.5 ps, clock slew at TT 44.0 ps
      - ``top_clock_tree.rst``
 
+   * - both levels, seventh attempt: ``make -j2 signoff THREADS=12`` from a clean clone (commits ae050ea to 79e6db5)
+     - lane, all stages
+     - +2.9 at SS (database identical to the sixth attempt's)
+     - 0.0
+     - +11.6 at FF
+     - 0
+     - 0 markers
+     - 34,046 cells synthesized
+     - ``clean_build.rst``
+   * - same, top
+     - placement, tree
+     - placed −142.1 / +0.6 / +158.9; tree −0.3 / +16.1 / +144.8
+     - −1,232.7 placed
+     - +15.0
+     - not run
+     - not run
+     - 49,430 cells synthesized, 60,581 instances placed, lane pins within 1.3 ps
+     - ``clean_build.rst``
+   * - same, first route with electrical repair before the global route (commit 8865cdd)
+     - route
+     - −154.7 at global route
+     - −7,887.1
+     - not run
+     - 0
+     - stopped with GRT-0229 in the repair's incremental global route
+     - 273 slew misses on the scaled wire model before, 0 after
+     - ``clean_build.rst``
+   * - same, route as before (commit cd07c31)
+     - route
+     - −227.7 at global route, −26.8 repaired, −64.6 extracted
+     - −434.8 extracted
+     - −84.5 extracted
+     - 0
+     - 0 markers, 0 antenna nets
+     - 904,639 um of global routes, 784,646 um routed
+     - ``clean_build.rst``
+   * - same
+     - ECO (setup, hold with one detailed route, Vt swaps), final
+     - −41.3 after the hold route, +7.7 after the setup swaps, −23.7 final
+     - −60.1
+     - +0.1 after the hold route, +9.7 after the hold swaps
+     - not run
+     - 0 markers, 0 antenna nets
+     - 63,167 cells, 57.2% of the core, SLVT 10.7%; 98 hold buffers, 1,289 cells slowed
+     - ``clean_build.rst``
+
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
-(the top placement of the sixth attempt, commit f851bf1) and ``aeq_lane_routed.png`` (the routed lane above, wiring
-on M4 to M6) and ``aeq_top_routed.png`` (the sixth attempt's final database, commit 5a8dcec) are made by ``make pictures``.
+(the top placement of the seventh attempt) and ``aeq_lane_routed.png`` (the routed lane above, wiring
+on M4 to M6) and ``aeq_top_routed.png`` (the seventh attempt's final database) are made by ``make pictures``.
