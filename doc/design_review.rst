@@ -221,7 +221,7 @@ run recorded in ``runs/``.
        within 20 ps. Open: the lane's arithmetic is to read taps and W from
        clk_core copies of the divided-clock registers, with an allowance
        between clk_core and each divided clock in the lane's constraints.
-     - open: a lane trial with the copies and the allowance (``runs/lane_crossings.rst``) ended SIGNOFF FAIL (bench model edges, setup −35.7 ps, die grown) and is not taken; the clock report checks the 20 ps alignment, met at the tree stage (1.9 ps) and missed on global-route parasitics (22.1 ps); flat timing not run on a new top
+     - open: two lane trials with the copies and the allowance (``runs/lane_crossings.rst``) are not taken (the first ended SIGNOFF FAIL; the second closes the lane's timing but outgrows the fixed outline's plan); the clock report checks the 20 ps alignment, met on the seventh attempt (7.2 to 16.4 ps at SS); flat timing of the seventh attempt fails by −22.6 ps hold inside the lanes (``runs/clean_build.rst``)
    * - C2
      - With the default ``LOCK_THRESHOLD`` a 45-degree mixed output counted
        as good, and acquisition from 45 degrees was slow and incomplete. The
@@ -247,8 +247,10 @@ run recorded in ``runs/``.
        buffer; the insertion table gives the fixed outline's lengths.
      - tree-stage trial of the new clock script (``runs/top_clock_tree.rst``):
        clk_core skew 71.8 ps at SS, worst insertion 627.5 ps on the east
-       capture SRAM against 595 (594.3 ps on global-route parasitics); not
-       yet routed
+       capture SRAM against 595 (594.3 ps on global-route parasitics); the
+       seventh attempt's clock report after routing: clk_core skew 141.6 ps
+       and worst insertion 616.4 ps at SS on the capture register leaves
+       (``runs/clean_build.rst``), open
    * - C4
      - The top copied the lane's synthesis settings, chosen for 941 ps, for
        arithmetic that runs on clk_div2 and clk_div4, and its own logic was
@@ -259,7 +261,8 @@ run recorded in ``runs/``.
        clk_core logic keeps its recipe.
      - ``make top-synth`` and placement (``runs/synthesis.rst``): 47,135
        cells by the sign-off count; placed at SS clk_core −71.6, clk_div2
-       −4.8, clk_div4 −0.8 ps
+       −4.8, clk_div4 −0.8 ps; the seventh attempt's size check passes at
+       49,421 cells
    * - C5
      - The hub's own registers (reset synchronizer, sequencer) sat on the
        clk_core pin 470 ps ahead of the tree, and eight tree registers read
@@ -272,7 +275,10 @@ run recorded in ``runs/``.
        a tree register reads them (seen to fail on the sixth attempt's
        database with 8 such registers); the tree-stage trial has 3 root
        registers within 0.4 ps of the gates and none read; ``make
-       divider-phase`` and ``make four-state`` pass
+       divider-phase`` and ``make four-state`` pass; on the seventh attempt
+       the root registers stand within 0.7 ps of the gates, but the chain
+       that ends on ``divider_count[0]`` fails sign-off's clk_core port skew
+       (380 ps at SS), so a lock-up latch must follow them instead (open)
 
 C1 to C5 come from a closure review of the plan against the first full pass
 of both levels. Each was worked on the sixth attempt's databases and runs.

@@ -133,3 +133,146 @@ swaps, which gives back the swaps on failing paths, is the next step.
    * - final cells, SLVT share
      - 79,254, 16.6%
      - 63,167, 10.7%
+
+A give-back session at SS, run on this database from a scratch copy, returns
+the hold swaps on paths short of 5 ps of setup to their earlier flavor. It
+gave back one (``core_address[4]``, R to L)::
+
+    timing: eco swap ss, before, setup at SS WNS -23.7 ps, TNS -60.1 ps, 3 failing endpoints
+    eco: 1 hold swaps given back for setup
+    timing: eco swap ss, after, setup at SS WNS 7.8 ps, TNS 0.0 ps, 0 failing endpoints
+    timing: hold check eco_giveback, hold at FF WNS 6.4 ps, TNS 0.0 ps, 0 failing endpoints
+
+Of the 1,289 hold swaps, 1,114 were SDFHx1 flops. The session is a stage on
+the local branch ``eco-giveback`` and was not built by ``make`` or judged by
+sign-off.
+
+Sign-off runs
+-------------
+
+In the ``make signoff`` run the lane's sign-off ended SIGNOFF FAIL on
+gatesim alone, and the top's on gatesim, clocks, electrical, levels and
+record, with slack open. The top's record check failed on figures that the
+new synthesis and route changed (synthesized cells 49,421 against 70,610
+recorded, wire 783,600 um against 894,960), and its electrical check on the
+capacitance row, under which nothing failed any more. The pending rows were
+then renewed from that run (commit e8d7b2e) and both runs repeated on the
+same databases, the top's with ``--record``.
+
+Gate simulation failed at both levels on one run::
+
+    fail synth/test=acquire_rotated: fails from seed3, ones: BENCH FAIL 1 errors, after: ERROR acquire_rotated: rotating: no run of 63 good updates on the shared tributary, so the decision sum was not reached (model edge 48537, time 63593370)
+
+The probe needs the rotating channel to give 63 good updates in a row before
+the decision sum can reject two outputs on one tributary. With the RTL
+bench's seed it does; with the gate simulation's seeds 2 and 3 and the
+all-ones start it does not, and no wrong lock is reported. The check stays
+as written and is listed.
+
+The top's misses in the ``make signoff`` run::
+
+    fail setup/func/SS: -0.02373 ns (at least 0), u_ring_node.u_core_port.core_address[4]$_SDFFE_PN0P_/QN to u_registers.core_read_data[6]$_SDFFE_PN0P_/D; 3 of 6593 endpoints miss
+    fail hold/func/FF: -0.013666 ns (at least 0), scan_in[24] to u_snapshot.tap_read_data[6]$_DFFE_PP_/SI; 1 of 6585 endpoints miss
+    fail hold/shift/FF: -0.002527 ns (at least 0), scan_in[24] to u_snapshot.tap_read_data[6]$_DFFE_PP_/SI; 1 of 6583 endpoints miss
+    fail port_skew/func/SS/clk_core: 0.37991 ns (at most 0.04705), u_clocking.u_hub.divider_count[0]$_SDFF_PP0_/CLK at 0.1111, mean 0.491; 1 of 5 port registers over
+    fail slew/func/TT: 115.22 ps (at most 60), u_capture.word_stamp[6]$_DFF_P_/CLK; 8 of 2452 pins over
+    fail slew/func/SS: 377 pins over; worst u_clocking.u_hub.u_gate_core.u_icg/SE 1.577 ns (at most 0.32)
+
+- Setup: the path above, after the hold swaps (see ECO).
+- Hold: ``scan_in[24]`` reaches a clk_div2 register whose clock arrives
+  61 ps after the clk_core register that the port's budget counts from. The
+  flow's hold session read +9.7 ps at FF on the same wires and extraction,
+  and the cause of the difference was not traced.
+- Port skew: a scan chain ends on ``divider_count[0]``, which stands at the
+  hub's root with the gates' clock pins, so the register drives a
+  ``scan_out`` pin 380 ps earlier than the other port registers of
+  clk_core. The chain must pass a lock-up latch after the root registers.
+- Clock slew: the capture register leaves behind two delay buffers.
+- Slew: the test_mode net to the hub's three gate test enables (1.58 ns),
+  then placement buffers on long nets (up to 0.45 ns). 99 of the 377 pins
+  are placement buffers' outputs.
+
+The repeat runs end::
+
+    SIGNOFF OPEN aeq_lane (not signed off): 26 passed; open: gatesim; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN aeq_top (not signed off): 23 passed; open: gatesim, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lane's figures equal those recorded at 5a8dcec, so its record check
+passed without ``--record``. The top's levels check is open because the
+lane's verdict is.
+
+Own checks
+----------
+
+Divider phase, four-state, scan shift (lane 6 chains of 2,117 flops, top 32
+of 2,448, each with a damaged copy that fails), the views readback (both
+levels, both modes, SS and FF) and the targets script passed. Flat timing
+and the clock report failed::
+
+    flat func SS setup worst path -119.9 ps from u_clocking.core_reset_n$_DFF_P_/QN to u_lane_3/u_ring_node.u_core_port.response_read_data[11]$_DFFE_PP_/D
+    flat func FF: setup WNS 216.1 ps TNS 0.0 ps (0 failing), hold WNS -22.6 ps TNS -1935.9 ps (387 failing)
+    flat problem: 154 drivers without full parasitics, at most 10 allowed
+    clock SS clk_core: 6845 registers, insertion 405.0 / 456.6 / 616.4 ps (min early, mean, max late), limit 595 ps, skew 141.6 ps, limit 100
+    clock SS lane u_lane_2 pins: clk_core 282.7, clk_div2 274.9, clk_div4 266.2 ps, spread 16.4 ps, limit 20
+    clock SS hub root: 3 registers at 110.3 to 111.1 ps, 3 gate clock pins at 110.5 to 111.1 ps, skew 0.7 ps, limit 100 (kept out of clk_core: they set the gates' enables)
+
+- Flat setup: the core reset leaves the top's synchronizer through one
+  BUFx16f whose net reaches lane 3's ``rst_core_n`` pin after 409 ps of
+  wire. The lane times ``rst_core_n`` by ``set_max_delay`` alone, so its
+  timing view has no setup arc on that pin and the top's repair never saw
+  the path. The sixth attempt's worst flat setup path was a lane crossing
+  (−73.2 ps).
+- Flat hold: inside the lanes between clk_core and the divided clocks
+  (``npca_data`` to ``sign_stage``, ``matrix_coefficients`` to
+  ``cma_error``), review row C1, and ``scan_in[24]`` as above.
+- Unannotated drivers: 154 full adders of the top's carry-save trees with
+  all three inputs tied high, whose CON outputs have no load, so their nets
+  are not in the SPEF. They cost area and tie cells (1,301 tie cells in the
+  final netlist) and point at the adder map leaving constant bits.
+- The clock report: the lanes' pins now stand within 7.2 to 16.4 ps of each
+  other at SS, and the hub's root registers within 0.7 ps of the gates.
+  clk_core's skew and worst insertion come from the capture register leaves
+  (``u_capture.word_stamp[6]`` latest at 616.4 ps, ``word_stamp[16]``
+  earliest at FF).
+
+.. list-table:: Top sign-off, before and after
+   :header-rows: 1
+
+   * - figure
+     - sixth attempt (eeba526)
+     - seventh attempt
+   * - setup, func SS
+     - −2.8 ps, 3 endpoints
+     - −23.7 ps, 3 endpoints
+   * - hold, func FF
+     - −7.9 ps, 37 endpoints
+     - −13.7 ps, 1 endpoint
+   * - slew misses at SS, capacitance misses
+     - 498, 2
+     - 377, 0
+   * - clock slew at TT over 60 ps
+     - 28 pins, 127.5 ps
+     - 8 pins, 115.2 ps
+   * - clk_core skew, worst insertion at SS
+     - 531.3 ps, 642.8 ps mean
+     - 141.6 ps, 616.4 ps worst, 456.6 ps mean
+   * - lane pin spread at SS
+     - 60 ps (clk_div2 to clk_div4, lane 1)
+     - 7.2 to 16.4 ps
+   * - flat setup, flat hold
+     - −73.2 ps, −73.6 ps
+     - −119.9 ps, −22.6 ps
+   * - top's own cells (sign-off count)
+     - 66,551
+     - 49,421
+
+Not checked
+-----------
+
+- The give-back session and any fix of the misses above were not built
+  by ``make``.
+- The top's DRC deck ran on 177 of the die's 882 windows, as sign-off draws
+  them.
+- The implants of the 1,300 swapped cells are judged only by the DRC deck's
+  windows above.
