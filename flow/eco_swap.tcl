@@ -33,6 +33,7 @@ set_dont_use $dont_use_cells
 set setup_margin 20
 set hold_margin 20
 set setup_guard 10
+set give_back_margin 5
 
 # PARASITICS
 # The hold round's extraction of these wires. Extraction drops the router's patches from the wires, and this session
@@ -63,7 +64,55 @@ proc electrical_report {title path} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-if {$corner eq "ss"} {
+if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
+  # GIVE-BACK
+  # The hold session charges each swap twice its gain at FF, which undercharges a flop's clock-to-output at SS
+  # (91.8 to 123.5 ps from L to R on the seventh attempt). Cells it slowed on paths now short of the setup margin get
+  # their earlier flavor back, launch flops included.
+  set earlier [dict create]
+  set file [open $build/reports/${from}_swapped.txt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) (\S+)$} $line -> name master]} {
+      dict set earlier $name $master
+    }
+  }
+  close $file
+  proc give_back {name} {
+    upvar earlier earlier
+    global block db
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set name [string map {[ \\[ ] \\]} $name]
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL" || ![dict exists $earlier $name] || [[$inst getMaster] getName] eq [dict get $earlier $name]} {
+      return 0
+    }
+    $inst swapMaster [$db findMaster [dict get $earlier $name]]
+    return 1
+  }
+  set given 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set short [lmap path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $give_back_margin] {get_full_name [get_property $path_end endpoint]}]
+    foreach endpoint_name $short {
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {$endpoint eq {}} {
+        set endpoint [get_ports $endpoint_name]
+      }
+      sta::redirect_string_begin
+      report_checks -path_delay max -to $endpoint -format full -digits 2
+      set text [sta::redirect_string_end]
+      foreach {- name} [regexp -all -inline -line {^\s+\S+\s+\S+ [v^] (\S+)/\S+ \(\S+\)$} $text] {
+        if {[get_property $endpoint slack_max] >= $give_back_margin} {
+          break
+        }
+        incr given [give_back $name]
+      }
+    }
+  }
+  puts "eco: $given hold swaps given back for setup"
+} elseif {$corner eq "ss"} {
   # SETUP
   # repair_timing estimates the nets of a swapped cell from placement, so the extraction is read again after each
   # pass and the second pass repairs on it.
@@ -128,6 +177,7 @@ if {$corner eq "ss"} {
   }
   close $slack_file
   set swaps 0
+  set swapped [open $build/reports/${to}_swapped.txt w]
   for {set pass 1} {$pass <= 3} {incr pass} {
     # Path ends are invalid once a cell is swapped, so the endpoints are taken by name first.
     set short [lmap path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -169,10 +219,12 @@ if {$corner eq "ss"} {
         foreach other $cells {
           dict set budget [lindex $other 0] [expr {[cell_budget $budget [lindex $other 0]] - $cost}]
         }
+        puts $swapped "$name $master"
         incr swaps
       }
     }
   }
+  close $swapped
   puts "eco: $swaps cells swapped to a slower flavor for hold"
 }
 

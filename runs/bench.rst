@@ -214,6 +214,63 @@ refuse). Number 1 keeps the per-round flag set until a ring reset, so a
 second hold of the core side within one ring reset would not put the ring
 side on hold again.
 
+Shared-tributary probe at other seeds
+-------------------------------------
+
+Sign-off's gate simulation runs the bench with Verilator's random start
+values and seeds. With ``+verilator+rand+reset+1``, and with
+``+verilator+rand+reset+2`` at seed 3, the rotating channel's probe failed
+at both levels (``no run of 63 good updates on the shared tributary``), and
+the RTL bench failed the same way with the same arguments. Updates printed
+from a scratch copy of the bench showed the cause. The bench clears
+``shared`` around the acquire command, so that the ring command sees idle
+beats, and the channel turned whenever ``shared`` was low. Its angle is
+taken from the absolute edge count, so during the command it jumped by
+about 12,290 edges × 1.59e-4 rad, some 112 degrees, and the probe after the
+command ran on a channel that the held W no longer matched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - angle at the stop
+     - angle after the command
+     - output levels after the command (x, y)
+     - longest good run
+   * - rand+reset+2, seed 3, before
+     - 255.6°
+     - 367.5°
+     - 90, 38 (level floor 32)
+     - 39, fail
+   * - rand+reset+2, seed 1, before
+     - 259.1°
+     - 370.9°
+     - 46, 95
+     - 63
+   * - rand+reset+2, seed 3, after
+     - 255.6°
+     - 255.6°
+     - 62, 69
+     - 63, first bad update at #121
+
+The start values pick one of two acquisition paths, and on one of them the
+weaker output after the jump sat a few codes above the level floor. The
+model and the RTL agreed on every edge, so the design was not the cause.
+The channel now stays stopped from the first shared beat until the probe
+ends (``held`` in the bench), and no check or bound changed. Over
+``+verilator+rand+reset+0``, ``+1`` and ``+2`` with seeds 1 to 20 (62 runs of
+the RTL bench), 26 runs failed before and none after. Each run lands on one
+of the two acquisition paths, so the sweep is two distinct stimuli and not
+62.
+
+The fix also makes the probe stronger. A scratch copy of the RTL with only
+the first hunk of ``tests/cases/lock_state_ignores_sum.patch`` (a run end
+locks without looking at the decision sum) was missed by the rotating
+channel's probe at the same 26 combinations before and is caught at all 62
+after (``rotating: STATUS reads 0101 and the model shows lock state 0 on a
+shared tributary``). With the whole patch every run fails on ``sym_data``
+after the block-end loss that the patch removes.
+
 Two core resets in one ring reset
 ---------------------------------
 

@@ -1872,6 +1872,7 @@ module aeq_tb;
   logic [4 * LANES - 1:0] sent_signs[DEPTH];  // by clk_core edge: sign bits of Q and I, by polarization and lane
   bit recording = 0;
   bit shared = 0;                         // tributary x on both polarizations
+  bit held = 0;                           // channel stopped for the shared tributary
   int model_lock;                         // model edges
   int model_loss;
   int lock_updates;
@@ -1879,7 +1880,8 @@ module aeq_tb;
   int peak_run;                           // longest run of good updates seen in acquire
 
   // Each posedge records the symbols of the beat taken on it and turns the channel for the next beat. A shared
-  // tributary is driven as fixed beats, one for each edge, on a channel that no longer turns.
+  // tributary is driven as fixed beats, one for each edge, on a channel that stops at its first beat. It stays
+  // stopped while shared is cleared for the acquire command, because the probe after that command needs the held W.
   task automatic record_symbols(real rotation_degrees, real rate);
     int absolute;
     int first;
@@ -1894,7 +1896,7 @@ module aeq_tb;
           sent_signs[absolute % DEPTH][4 * l + 2 * p] = channel[l].symbol_i[p] > 0.0;
           sent_signs[absolute % DEPTH][4 * l + 2 * p + 1] = channel[l].symbol_q[p] > 0.0;
         end
-        if (!shared) begin
+        if (!held) begin
           channel[l].rotation = rotation_degrees * 3.14159265358979 / 180.0 + rate * real'(absolute - first);
         end
       end
@@ -1966,6 +1968,7 @@ module aeq_tb;
     end
     recording = 1;
     shared = 0;
+    held = 0;
     model_lock = -1;
     model_loss = -1;
     lock_updates = 0;
@@ -2060,6 +2063,7 @@ module aeq_tb;
       wait_edges(8);
     end
     shared = 1;
+    held = 1;
     target = model.update_count + 3 * 256;
     while (model_loss < 0 && model.update_count < target) begin
       wait_edges(8);
