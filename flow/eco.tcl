@@ -11,9 +11,6 @@ set block [ord::get_db_block]
 # CORNER
 # One corner a session, as in the repair stages before routing: setup at SS, then hold at FF on the result.
 read_corner_views $build $corner
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
@@ -28,6 +25,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/${to}_before.spef
 estimate_parasitics -placement
 read_spef $build/${to}_before.spef
+
+# CONSTRAINTS
+# The port budgets take the register nearest the mean clock arrival when the constraints are read, so they are read
+# on the extraction, as sign-off reads them. Read before it, they took another register, and the flow read +9.7 ps of
+# hold on scan_in[24] where sign-off read -13.7 ps (seventh attempt).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_slack "eco $corner, before" $corner
 
 # NETLIST SNAPSHOT
@@ -60,6 +65,37 @@ proc design_is_routed {args} {
   return 0
 }
 if {$corner eq "ss"} {
+  # CLOCK LEAVES
+  # Leaf drivers whose registers see over 70 ps of clock slew at SS (about 62 ps at TT) are sized up. Two capture
+  # leaves read 130 ps at SS and 115 ps at TT after routing on the seventh attempt.
+  set leaf_masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set larger BUFx16f_ASAP7_75t_L
+  set sized_leaves 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf_leaf_* [$inst getName]] || $master ni $leaf_masters} {
+      continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]]] {
+      if {[get_property $pin direction] eq "input"} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > 70} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      puts [format "eco: %s %s to %s, clock slew %.1f ps" [$inst getName] $master $larger $worst]
+      incr sized_leaves
+    }
+  }
+  puts "eco: $sized_leaves clock leaf drivers sized up"
+  # A master swapped in the database leaves the timer's parasitics inconsistent (EST-0104 in the repair), so they are
+  # estimated and read back from the extraction again. The leaves' wires have not changed.
+  if {$sized_leaves > 0} {
+    estimate_parasitics -placement
+    read_spef $build/${to}_before.spef
+  }
+
   repair_timing -setup -setup_margin 5
 } else {
   repair_timing -hold -hold_margin 10

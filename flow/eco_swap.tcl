@@ -21,9 +21,6 @@ file mkdir $build/reports
 
 # One corner a session, as in the other repair stages.
 read_corner_views $build $corner
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -41,6 +38,11 @@ set give_back_margin 5
 set spef $build/eco_after.spef
 estimate_parasitics -placement
 read_spef $spef
+
+# The port budgets take their reference register on the extraction, as in the ECO stage.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_slack "eco swap $corner, before" $corner
 
 proc flavor_step {master direction} {

@@ -58,14 +58,15 @@ write_verilog $build/final.v
 # A level with generated clocks reports with the slow corner alone (ROUTE_CORNERS=ss), as it is routed.
 set corners [expr {[info exists ::env(ROUTE_CORNERS)] ? $::env(ROUTE_CORNERS) : "ss ff"}]
 read_corner_views $build $corners
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-# The timer sees extracted parasitics only once they are read back from SPEF.
+# The timer sees extracted parasitics only once they are read back from SPEF. The constraints follow them, so that
+# the port budgets take the reference register that sign-off takes.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_slack final $corners
 
 # CLOCK INSERTION

@@ -253,11 +253,19 @@ $(TOP)/eco_swap.odb: $(TOP)/eco_swap.sig
 	$(call openroad_stage,$(TOP),flow/eco_swap.tcl,eco_swap,ECO_CORNER=ff ECO_FROM=eco_swap_setup ECO_TO=eco_swap FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing" $(TOP)/logs/eco_swap.log
 
-$(TOP)/final.sig: $(TOP)/eco_swap.odb FORCE
+# The hold swaps checked at SS: those on paths short of setup are given back.
+$(TOP)/eco_swap_check.sig: $(TOP)/eco_swap.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco_swap.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/eco_swap_check.odb: $(TOP)/eco_swap_check.sig
+	$(call openroad_stage,$(TOP),flow/eco_swap.tcl,eco_swap_check,ECO_CORNER=ss ECO_GIVE_BACK=1 ECO_FROM=eco_swap ECO_TO=eco_swap_check FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing\|^electrical" $(TOP)/logs/eco_swap_check.log
+
+$(TOP)/final.sig: $(TOP)/eco_swap_check.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
-	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco_swap ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco_swap_check ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
 
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.
