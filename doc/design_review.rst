@@ -221,7 +221,7 @@ run recorded in ``runs/``.
        within 20 ps. Open: the lane's arithmetic is to read taps and W from
        clk_core copies of the divided-clock registers, with an allowance
        between clk_core and each divided clock in the lane's constraints.
-     - open: two lane trials with the copies and the allowance (``runs/lane_crossings.rst``) are not taken (the first ended SIGNOFF FAIL; the second closes the lane's timing but outgrows the fixed outline's plan); the clock report checks the 20 ps alignment, met on the seventh attempt (7.2 to 16.4 ps at SS); flat timing of the seventh attempt fails by −22.6 ps hold inside the lanes (``runs/clean_build.rst``)
+     - open: two lane trials with the copies and the allowance (``runs/lane_crossings.rst``) are not taken (the first ended SIGNOFF FAIL; the second closes the lane's timing but outgrows the fixed outline's plan); the clock report checks the 20 ps alignment, met on the seventh attempt (7.2 to 16.4 ps at SS); flat timing of the seventh attempt fails by −22.6 ps hold inside the lanes (``runs/clean_build.rst``), and by −14.3 ps after the ECO restart (``runs/top_eco_restart.rst``)
    * - C2
      - With the default ``LOCK_THRESHOLD`` a 45-degree mixed output counted
        as good, and acquisition from 45 degrees was slow and incomplete. The
@@ -236,7 +236,9 @@ run recorded in ``runs/``.
        eight seeds, 64 of 64 pass, worst lock 10,296 cycles against 16,384,
        and two wrong lock rules fail (``runs/acquisition.rst``); bench
        ``acquire_rotated`` on the 45-degree, quadrature and rotating channels
-       with crosstalk limits at lock and after; ``make lock-state``
+       with crosstalk limits at lock and after, and its shared-tributary
+       probe at 62 seed combinations of the RTL bench and in gate
+       simulation at both levels (``runs/bench.rst``); ``make lock-state``
    * - C3
      - The route from the clk_core pin to the farthest lane register doubled
        back: east to the hub at 254 um, then west to lane 0, and the single
@@ -250,7 +252,9 @@ run recorded in ``runs/``.
        capture SRAM against 595 (594.3 ps on global-route parasitics); the
        seventh attempt's clock report after routing: clk_core skew 141.6 ps
        and worst insertion 616.4 ps at SS on the capture register leaves
-       (``runs/clean_build.rst``), open
+       (``runs/clean_build.rst``); after the ECO restart 111.3 ps and
+       578.4 ps, with clock slew within 60 ps (``runs/top_eco_restart.rst``),
+       skew open
    * - C4
      - The top copied the lane's synthesis settings, chosen for 941 ps, for
        arithmetic that runs on clk_div2 and clk_div4, and its own logic was
@@ -278,7 +282,10 @@ run recorded in ``runs/``.
        divider-phase`` and ``make four-state`` pass; on the seventh attempt
        the root registers stand within 0.7 ps of the gates, but the chain
        that ends on ``divider_count[0]`` fails sign-off's clk_core port skew
-       (380 ps at SS), so a lock-up latch must follow them instead (open)
+       (380 ps at SS), so a lock-up latch must follow them instead; a
+       stitching with the latch ahead of the chain's last tree flop passes
+       placement and the clock tree stage (``runs/scan_lockup.rst``), not yet
+       built to sign-off (open)
 
 C1 to C5 come from a closure review of the plan against the first full pass
 of both levels. Each was worked on the sixth attempt's databases and runs.

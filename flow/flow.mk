@@ -152,7 +152,7 @@ top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
-top-eco-swap: $(TOP)/eco_swap.odb
+top-eco-swap: $(TOP)/eco_swap_check.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.sig: FORCE

@@ -427,6 +427,24 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers, 0 antenna nets
      - 63,167 cells, 57.2% of the core, SLVT 10.7%; 98 hold buffers, 1,289 cells slowed
      - ``clean_build.rst``
+   * - top, seventh attempt's route database, ECO with an electrical repair on the extraction
+     - ECO (setup, hold with one detailed route, Vt swaps)
+     - +5.3 repaired on estimates, −999.2 after the hold route
+     - −165,434.8 after the hold route
+     - −31.2 after the hold route
+     - not run
+     - 0 markers; final stopped on 3 overlapping cells (DPL-0033)
+     - 300 repair buffers, 70 cells resized, 740 nets routed again
+     - ``top_eco_restart.rst``
+   * - same database, ECO without the electrical repair, constraints read after the extraction, two clock leaves sized up, give-back session (commit e45998c)
+     - ECO, Vt swaps, give-back, final
+     - +5.3 repaired on estimates, −38.5 after the hold route, +1.0 after the setup swaps, −15.7 after the hold swaps, +1.2 after the give-back and final
+     - 0.0 final
+     - −5.3 after the hold route, +1.0 after the hold swaps
+     - not run
+     - 0 markers, 0 antenna nets
+     - 63,089 cells, 57.2% of the core, SLVT 10.8%; 1,200 cells slowed, 2 given back
+     - ``top_eco_restart.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
 (the top placement of the seventh attempt) and ``aeq_lane_routed.png`` (the routed lane above, wiring

@@ -21,67 +21,73 @@ acquisition record) and the hub's registers (the clock report).
 
 ## Status
 
-The design is not signed off. The seventh attempt built both levels to GDS
-with one `make -j2 signoff THREADS=12` in a clean clone of main, with every
-stage's inputs as at commit e8d7b2e (`runs/clean_build.rst`). In that run
-each level's sign-off ended SIGNOFF FAIL: the lane on gatesim alone, the
-top on gatesim, clocks, electrical, levels and record, with slack open.
-Divider phase, four-state, scan shift, the views readback and the targets
-script passed; flat timing and the clock report failed. The pending rows
-were then renewed from that run, and the sign-off runs repeated at e8d7b2e
-on the same databases end:
+The design is not signed off. `aeq_lane` reads SIGNOFF PASS, and
+`aeq_top` reads SIGNOFF OPEN on two checks, clocks (the clk_core port skew)
+and electrical (slew). Flat timing and the clock report, two of the
+project's own checks, fail.
 
-- `aeq_lane`: SIGNOFF OPEN, 26 checks pass, gatesim open. The bench's
-  shared-tributary probe in `acquire_rotated` needs a run of 63 good updates
-  on the rotating channel, which the gate simulation's seeds never give.
-  The lane's database is byte for byte the one signed off at 5a8dcec.
-- `aeq_top`: SIGNOFF OPEN, 23 checks pass; gatesim (as for the lane),
-  slack, clocks, electrical and levels open; the run was recorded
-  (`runs/signoff.csv`).
+- `aeq_lane`: SIGNOFF PASS, 28 checks, at commit e45998c. The database is
+  the seventh attempt's (`runs/clean_build.rst`), byte for byte the one
+  signed off at 5a8dcec. Gate simulation passes since the bench's
+  shared-tributary probe keeps its channel stopped through the acquire
+  command (`runs/bench.rst`).
+- `aeq_top`: SIGNOFF OPEN at commit 6677b9c, 27 checks pass, recorded in
+  `runs/signoff.csv`. Its stages after routing were built again from the
+  seventh attempt's routed database with the present ECO, Vt-swap,
+  give-back and final stages, at 12 threads (the ECO restart,
+  `runs/top_eco_restart.rst`). Setup and hold are met in both modes
+  (+1.2 ps at SS, +1.0 ps at FF), gate simulation and the level check pass.
+  Open: the clk_core port skew of the scan chain that ends on the hub's
+  root registers, and 365 slew misses at SS.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
-waits for closure.
+waits for closure. The top has not been rebuilt from synthesis with the
+present stages; the seventh attempt is the last run of both levels from a
+clean clone.
 
 ## Targets and results
 
 Each figure names the run that made it. "Seventh attempt" is the
-`make signoff` run of both levels from a clean clone, with the sign-off runs
-repeated at e8d7b2e on its databases (`runs/clean_build.rst`). "Bench at
-f7a8e66" is the acquisition harness on the present RTL.
+`make signoff` run of both levels from a clean clone (`runs/clean_build.rst`).
+"ECO restart" is the top's stages after routing built again on that
+attempt's routed database at e45998c, with the sign-off runs of both levels
+and the own checks at e45998c and 6677b9c on the same databases
+(`runs/top_eco_restart.rst`). "Bench at f7a8e66" is the acquisition harness
+on the present RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| symbols per clk_core cycle | 4 | 4.00 | sign-off bench, seventh attempt |
-| tap loop | 18 clk_core cycles | 13 | sign-off bench, seventh attempt |
-| matrix loop | 10 clk_div4 cycles | 7.5 | sign-off bench, seventh attempt |
+| symbols per clk_core cycle | 4 | 4.00 | sign-off bench, ECO restart |
+| tap loop | 18 clk_core cycles | 13 | sign-off bench, ECO restart |
+| matrix loop | 10 clk_div4 cycles | 7.5 | sign-off bench, ECO restart |
 | acquisition from reset over the specification's channel list | lock within 16,384 cycles; crosstalk below −15 dB at lock and −20 dB 20,000 cycles later | 64 of 64 runs pass, worst lock 10,296 cycles; two wrong lock rules fail | `make acquisition` at f7a8e66 |
-| lock on demultiplexed outputs in the bench | as above | `acquire_rotated` passes in the RTL bench; in gate simulation the rotating channel's shared-tributary probe fails with seeds 2, 3 and the all-ones start (listed miss) | sign-off bench and gatesim, seventh attempt |
-| divider phase over every reset | pass | pass | `make divider-phase`, seventh attempt |
-| four-state reset | no unknown output | pass | `make four-state`, seventh attempt |
-| line and branch coverage | 90% | lane 100% and 99.2%, top 99.5% and 98.3% | sign-off coverage, seventh attempt |
-| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20; survivors with their reasons in `runs/bench.rst` | sign-off mutants, seventh attempt |
-| lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 38,411 placed | lane sign-off, seventh attempt |
-| top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 49,421 by the sign-off count (49,430 synthesized), within the size check's limit of 51,000; the sixth attempt had 66,551 | top sign-off, seventh attempt |
-| lane setup and hold, both modes, SS, TT, FF | met | setup +2.9 ps (func, SS), hold +11.6 ps (FF) | lane sign-off, seventh attempt |
-| lane utilization | 58% | 58.6% of the core | `make targets`, seventh attempt |
+| lock on demultiplexed outputs in the bench | as above | `acquire_rotated` passes in the RTL bench at 62 seed combinations and in gate simulation at both levels; a lock rule that ignores the decision sum fails at all 62 | `runs/bench.rst`; sign-off bench and gatesim, ECO restart |
+| divider phase over every reset | pass | pass | `make divider-phase`, ECO restart |
+| four-state reset | no unknown output | pass | `make four-state`, ECO restart |
+| line and branch coverage | 90% | lane 100% and 99.2%, top 99.4% and 98.1% | sign-off coverage, ECO restart |
+| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20; survivors with their reasons in `runs/bench.rst` | sign-off mutants, ECO restart |
+| lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 38,411 placed | lane sign-off, ECO restart |
+| top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 49,421 by the sign-off count (49,430 synthesized), within the size check's limit of 51,000; the sixth attempt had 66,551 | top sign-off, ECO restart |
+| lane setup and hold, both modes, SS, TT, FF | met | setup +2.9 ps (func, SS), hold +11.6 ps (FF) | lane sign-off, ECO restart |
+| lane utilization | 58% | 58.6% of the core | `make targets`, ECO restart |
 | lane clock skew, divided trees to clk_core | 30 ps | skew 20.6 ps; clk_div2 −8.5 ps, clk_div4 +0.5 ps | lane sign-off at 5a8dcec on the same database, `runs/lane_signoff.rst` |
 | lane insertion (lane share) | 200 ps | 167 ps clk_core at SS | as above |
-| lane static IR drop | 1% | 0.32% | `make targets`, seventh attempt |
-| lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, seventh attempt |
-| SLVT share | at most 25% | lane 22.4%, top 11.7%, both levels 19.5% of placed cells | `make targets`, seventh attempt |
+| lane static IR drop | 1% | 0.32% | `make targets`, ECO restart |
+| lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, ECO restart |
+| SLVT share | at most 25% | lane 22.4%, top 11.7%, both levels 19.5% of placed cells | `make targets`, ECO restart |
 | top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −142.1 / +0.6 / +158.9 ps | seventh attempt |
 | top WNS after its clock tree and repair | met | −0.3 / +16.1 / +144.8 ps, hold +15.0 ps after the hold stage | seventh attempt |
 | top global route | no overflow | 0 overflow; setup −227.7 ps, −26.8 ps after repair | seventh attempt |
-| top routing | no DRC marker, no open | 0 DRC markers, 0 antenna nets; sign-off routing check passes | seventh attempt |
-| top setup and hold, both modes | met | setup −23.7 ps at SS in func (3 endpoints); hold −13.7 ps at FF in func and −2.5 ps in shift, one endpoint (`scan_in[24]`) | top sign-off, seventh attempt |
-| top clocks and electrical | met | clock slew 115.2 ps at TT on 8 of 2,452 clock pins; clk_core port skew 380 ps at SS (the chain ending on the hub's divider count); 377 slew misses at SS, worst 1.58 ns on the test_mode net | top sign-off, seventh attempt |
-| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 141.6 ps at SS and 102.0 ps at FF, worst insertion 616.4 ps (a capture register leaf); clk_div2 and clk_div4 skew 76.4 and 75.2 ps, insertion within 544 ps | `make clock-report`, seventh attempt |
-| clocks aligned at each lane's pins | 20 ps | 7.2 to 16.4 ps at SS, 8.4 to 15.2 ps at FF | `make clock-report`, seventh attempt |
-| top IR 2%, DRC, LVS | met | IR 0.83% of the top's share (1.15% with the lane's), DRC and LVS pass | top sign-off and `make targets`, seventh attempt |
-| placed cells, both levels | about 121,000 (an estimate) | 211,797 (58,153 top and 4 x 38,411), 1.75 times, reported | `make targets`, seventh attempt |
-| flat timing across the hierarchy | met | setup −119.9 ps at SS (the top's core reset net into lane 3, untimed by the lane's view), hold −22.6 ps at FF (inside the lanes between clk_core and the divided clocks, 387 endpoints) | `make flat-timing`, seventh attempt |
-| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own | `make scan-shift`, seventh attempt |
-| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF; three damaged copies fail | `make views-check`, seventh attempt |
+| top routing | no DRC marker, no open | 0 DRC markers, 0 antenna nets after the ECO's detailed route; sign-off routing check passes | ECO restart |
+| top setup and hold, both modes | met | setup +1.2 ps at SS, hold +1.0 ps at FF | top sign-off, ECO restart |
+| top clocks and electrical | met | clock slew within 60 ps at TT; clk_core port skew 380 ps at SS (the chain ending on the hub's root registers); 365 slew misses at SS, worst 1.58 ns on the test_mode net | top sign-off, ECO restart |
+| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 111.3 ps at SS and 73.4 ps at FF, worst insertion 578.4 ps; clk_div2 and clk_div4 skew 76.1 and 76.2 ps, insertion within 546 ps | `make clock-report`, ECO restart |
+| clocks aligned at each lane's pins | 20 ps | 5.6 to 9.4 ps at SS | `make clock-report`, ECO restart |
+| top IR 2%, DRC, LVS | met | IR 0.83% of the top's share (1.15% with the lane's), DRC and LVS pass | top sign-off and `make targets`, ECO restart |
+| placed cells, both levels | about 121,000 (an estimate) | 211,719 (58,075 top and 4 x 38,411), 1.75 times, reported | `make targets`, ECO restart |
+| flat timing across the hierarchy | met | setup −126.9 ps at SS (the top's core reset into lane 3, with 813 ps of slew at the lane pin), hold −14.3 ps at FF in func (inside the lanes between clk_core and the divided clocks, 328 endpoints) and −8.0 ps in shift | `make flat-timing`, ECO restart |
+| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own | `make scan-shift`, ECO restart |
+| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, ECO restart |
 
 ## Closed and open
 
@@ -94,51 +100,45 @@ Closed:
   simulations, each seen to fail on a bad input
 - the lock rule: a 45-degree mixture, a rotating channel and two outputs on
   one tributary are judged on the demultiplexed outputs, in the reference
-  model over the channel list and in the RTL bench
+  model over the channel list, in the RTL bench and in gate simulation
 - the top's size by synthesis: 49,421 cells of its own logic by the sign-off
   count against 51,000, and the size check passes
+- the lane: SIGNOFF PASS in both modes
 - both levels from a clean clone to GDS by one `make signoff`, with the
-  sign-off runs and own checks (seventh attempt)
-- the interface note's loose points (snapshot time stamp edge, tap snapshot
-  bits 223 to 128, write echo), each with a bench check
+  sign-off runs and own checks (seventh attempt, before the present ECO
+  stages)
+- the top's setup and hold in both modes at SS, TT and FF, and its clock
+  slew: the ECO stages now read the constraints after the extraction, so
+  the port budgets take sign-off's reference register, two clock leaves
+  are sized up, and a give-back session returns hold swaps that cost setup
 - the hand-off views by `make views`, read back by `make views-check`
 - R21: the north margin holds only the symbol output buffers
 
 Open, each with its row in `signoff/pending`:
 
-- Gate simulation of `acquire_rotated` at both levels: the rotating
-  channel gives no run of 63 good updates with the gate simulation's seeds,
-  so the shared-tributary probe fails before the lock rule is judged. The
-  check stays as written.
-- The top's setup, −23.7 ps at SS on one ring-node to register-file path.
-  The Vt-swap round's hold session slowed both flops, and its cost model
-  undercharges a flop's clock-to-output at SS. A give-back session at SS
-  after it, tried on this database on the local branch `eco-giveback`,
-  returned one swap and read +7.8 ps setup and +6.4 ps hold in the flow; it
-  is not yet built by `make`.
-- The top's hold, −13.7 ps at FF on `scan_in[24]` into a clk_div2 register
-  whose clock arrives 61 ps after the port's reference register. The flow
-  read +9.7 ps on the same wires, and the difference was not traced.
-- The top's electrical misses: 377 pins over the slew limit at SS, worst on
-  the test_mode net. An electrical repair on a scaled wire model before the
-  global route cleared them on that model but made the global route's
-  incremental update stop (GRT-0229) and was taken out
-  (`runs/clean_build.rst`).
-- The top's clocks: clock slew over 60 ps at TT on 8 capture register
-  pins; the clk_core port skew of the scan chain that ends on the hub's
-  divider count, which needs a lock-up latch after the root registers
-  instead; clk_core skew 141.6 ps and insertion 616.4 ps at SS on the
-  capture register leaves behind the balance delay buffers.
-- Flat timing: setup −119.9 ps on the top's core reset net into lane 3,
-  which the lane's timing view leaves untimed because the lane times
-  `rst_core_n` by `set_max_delay` alone; hold −22.6 ps inside the lanes
-  between clk_core and the divided clocks (review row C1). A second lane
-  trial with copies loaded between the divided clocks' edges closes the
-  lane's timing but grows its cells 8% past the fixed outline's plan and
-  widened a bench check, and is not taken (`runs/lane_crossings.rst`,
-  local branch `lane-crossings-2`). The flat check also counts 154
-  unannotated drivers: constant full adders of the top's carry-save trees
-  whose carry outputs have no load.
+- The top's clk_core port skew, 380 ps at SS: a scan chain ends on the
+  hub's root registers, which take clk_core from the pin's net. A stitching
+  that puts them ahead of the chain's last tree flop behind a lock-up latch
+  is on the local branch `lockup-latch`, tried through placement and the
+  clock tree (`runs/scan_lockup.rst`); it needs a top build from placement.
+- The top's electrical misses: 365 pins over the slew limit at SS, worst on
+  the test_mode net. Two electrical repairs have been tried and taken out:
+  on a scaled wire model before the global route (GRT-0229 in its
+  incremental update, `runs/clean_build.rst`), and on the extraction in the
+  ECO stage (setup −999 ps after routing, `runs/top_eco_restart.rst`).
+- Flat timing: setup −126.9 ps on the top's core reset into lane 3. The
+  net reaches the lane pin with 813 ps of slew, and the lane's view gives
+  `rst_core_n` scalar constraints, so the top's own check reads +1.2 ps on
+  the same path; the net needs buffering at the top, with the electrical
+  misses. Hold −14.3 ps inside the lanes between clk_core and the divided
+  clocks (review row C1). A second lane trial with copies loaded between the
+  divided clocks' edges closes the lane's timing but grows its cells 8%
+  past the fixed outline's plan and widened a bench check, and is not taken
+  (`runs/lane_crossings.rst`, local branch `lane-crossings-2`). The flat
+  check also counts 154 unannotated drivers: constant full adders of the
+  top's carry-save trees whose carry outputs have no load.
+- The clock report: clk_core skew 111.3 ps at SS against 100, from the
+  lanes' earliest registers to the capture register leaves.
 - Release 1.0 waits for closure.
 - Bench survivors at both levels (`runs/bench.rst`). The lane's survivor 1
   cannot be killed from the top bench, since the lane's core reset always
@@ -155,14 +155,14 @@ OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`),
 Yosys with read_slang, KLayout with its Python module (`PYTHON_EXE`),
 Verilator and Icarus Verilog. Make `build/` a link to a scratch folder first
 if the checkout should stay small. The layout stages repeat exactly only at
-a fixed thread count: the seventh attempt ran with `THREADS=12` throughout,
+a fixed thread count: the seventh attempt and the ECO restart ran with `THREADS=12` throughout,
 and its lane came out byte for byte as the sixth attempt's at 10 threads.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, divider-phase, four-state, lock-state and acquisition simulations, the lane through placement, the floorplan check, and early sign-off at both levels |
 | `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS |
-| `make top-eco`, `make top-eco-swap` | the top's ECO stage on its routed database: setup at SS, then hold at FF, and one detailed route of the whole die for both; then a round of Vt swaps that moves no wire (setup at SS, hold at FF), whose database the final stage takes |
+| `make top-eco`, `make top-eco-swap` | the top's ECO stage on its routed database: setup at SS with the clock leaves' drivers sized up where their slew is high, then hold at FF, and one detailed route of the whole die for both; then a round of Vt swaps that moves no wire (setup at SS, hold at FF) and a session at SS that gives back hold swaps costing setup, whose database the final stage takes |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, and each mode's SDC written to read alone) |
 | `make views-check` | each written SDC read back in sta on the final netlist and SPEF, at SS and FF |
 | `make acquisition`, `make lock-state` | the reference model over the channel list, and the lock state's unit testbench |
