@@ -190,7 +190,7 @@ $(TOP)/scan.odb: $(TOP)/scan.sig
 	@grep "^scan" $(TOP)/logs/scan.log
 
 $(TOP)/place.sig: $(TOP)/scan.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/top/place.tcl flow/top/hub.tcl flow/stitch.tcl flow/timing_report.tcl constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/top/place.tcl flow/top/hub.tcl flow/stitch.tcl flow/top/lockup.tcl flow/timing_report.tcl constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 $(TOP)/placed.odb: $(TOP)/place.sig
 	$(call openroad_stage,$(TOP),flow/top/place.tcl,place)

@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latch after the hub's root registers, which take clk_core from the pin ahead of the tree; open while clk_core is low, it holds their shift data for the chain's last tree flop; its output reaches only that flop's scan input, which functional mode deselects with scan_en low"
+
 # PORT BUDGETS OF THE SCAN CHAINS AND OTHER PINS, FUNCTIONAL MODE
 # scan_en is low in the functional mode, so the chains carry no data and their pins get a tenth of a clk_core cycle outside.
 [[timing.port]]

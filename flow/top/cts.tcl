@@ -634,8 +634,8 @@ write_db $build/cts_tree.odb
 
 # REPAIR
 # Placement repaired under the functional constraints, which hold scan_en constant, so its net to 2,417 scan flops is
-# buffered here, where the flow's constraints leave it free.
-repair_design
+# buffered here, where the flow's constraints leave it free. Wire length and slew margin as in placement.
+repair_design -max_wire_length 100 -slew_margin 30
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose

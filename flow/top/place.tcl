@@ -63,6 +63,7 @@ odb::dbBlockage_destroy $north_keep_out
 # Chains by clock family, each family's chains on the scan port indices listed.
 set chain_plan [dict create core {24 25 26 27 28 29 30} ring {31}]
 source flow/stitch.tcl
+source flow/top/lockup.tcl
 
 # REPAIR
 # Synthesis hangs loads across the die on one tie cell, so each load gets a tie cell of its own beside it.
@@ -74,7 +75,14 @@ buffer_ports -inputs -outputs
 foreach name {scan_en test_mode} {
   insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${name}_input_buffer -net_name ${name}_buffered
 }
-repair_design
+# repair_design leaves a net alone while a case analysis holds it constant, and so left test_mode's 320 um net to the
+# hub's clock gates on its input buffer (1.58 ns of slew at SS). Both test controls are freed for the repair alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+# Placement estimates fell short of the extraction on long nets: a 211 um reset net into two lanes read 813 ps of slew
+# at SS once routed, and placement buffers driving 200 um read up to 0.44 ns against the limit of 0.32. Wires are cut
+# at 100 um, a quarter of that net's RC, and slew is repaired to 30% under the limit.
+repair_design -max_wire_length 100 -slew_margin 30
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The hub cells were put on the rows without regard to the tap cells, so the legalizer may move them by a few sites.
 foreach inst $hub_cells {
   $inst setPlacementStatus PLACED
