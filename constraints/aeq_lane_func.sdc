@@ -10,6 +10,7 @@ set_clock_uncertainty -setup 56.5 [get_clocks clk_div2]
 set_clock_uncertainty -setup 113 [get_clocks clk_div4]
 set_clock_uncertainty -setup 300 [get_clocks clk_ring]
 set_clock_uncertainty -hold 10 [all_clocks]
+source [file join [file dirname [info script]] aeq_lane_crossings.sdc]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

@@ -7,6 +7,7 @@ create_clock -name clk_ring -period 10000 -waveform {0 5000} [get_ports clk_ring
 
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+source [file join [file dirname [info script]] aeq_lane_crossings.sdc]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

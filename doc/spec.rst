@@ -764,6 +764,21 @@ with ``set_false_path -hold``. Port budgets: 376 ps of input delay on
 from the mean clock arrival at the port registers. Scan shift runs at 100 MHz
 on clk_core and clk_ring with the dividers bypassed.
 
+Hold between two core clocks in the lane. The lane is closed alone, with its
+four clock pins as ideal sources, but at the top the three core clocks part
+at the hub's gates and reach each lane's pins through branches of their own.
+Flat timing of the top then sees two things that the lane alone does not:
+the clocks' offsets at the lane's pins, held by the top to 20 ps, and the
+early and late derates of the separate branches from the hub to the pins,
+5% each of about 150 ps at FF, about 15 ps. The lane's constraints therefore
+carry an allowance of 35 ps on hold between any two different core clocks,
+on top of the 10 ps of hold uncertainty, in both modes and at every corner.
+On the seventh attempt's databases, before the allowance, flat timing read
+29 ps less hold slack than the lane alone on the same scan links (from a
+clk_div4 register to a clk_div2 tap register's scan input, +14.2 ps in the
+lane and −14.3 ps flat at FF). Setup takes no allowance: flat timing met
+setup on every path between two core clocks inside the lanes at SS.
+
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 

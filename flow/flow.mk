@@ -75,21 +75,21 @@ $(LANE)/scan.odb: $(LANE)/scan.sig
 	@grep "^scan" $(LANE)/logs/scan.log
 
 $(LANE)/place.sig: $(LANE)/scan.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/lane/place.tcl flow/stitch.tcl flow/timing_report.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/lane/place.tcl flow/stitch.tcl flow/timing_report.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc)
 
 $(LANE)/placed.odb: $(LANE)/place.sig
 	$(call openroad_stage,$(LANE),flow/lane/place.tcl,place)
 	@grep "^place\|^timing\|^scan chain" $(LANE)/logs/place.log
 
 $(LANE)/cts.sig: $(LANE)/placed.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/lane/cts.tcl flow/timing_report.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/lane/cts.tcl flow/timing_report.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc)
 
 $(LANE)/cts.odb: $(LANE)/cts.sig
 	$(call openroad_stage,$(LANE),flow/lane/cts.tcl,cts)
 	@grep "^clock\|^timing\|^cts" $(LANE)/logs/cts.log
 
 $(LANE)/route.sig: $(LANE)/cts.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/route.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/route.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc)
 
 $(LANE)/route.odb: $(LANE)/route.sig
 	$(call openroad_stage,$(LANE),flow/route.tcl,route,ROUTE_TOP_LAYER=M6 FLOW_SDC=constraints/aeq_lane_flow.sdc)
@@ -107,7 +107,7 @@ $(LANE)/final.gds: $(LANE)/final.def
 
 # One session for each corner, since a session with several corners gives every view the slow clock-to-output.
 $(LANE)/abstract.sig: $(LANE)/final.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/lane/abstract.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/lane/abstract.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc)
 
 $(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ss.spef &: $(LANE)/abstract.sig
 	$(call openroad_stage,$(LANE),flow/lane/abstract.tcl,abstract_ss,CORNER=ss)
@@ -135,7 +135,7 @@ $(LANE)/views/aeq_lane_pg.v: $(LANE)/final.odb flow/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	$(call openroad_stage,$(LANE),flow/write_netlist.tcl,views_netlist)
 
-$(LANE)/views/aeq_lane_%.sdc: $(LANE)/final.odb constraints/aeq_lane_%.sdc constraints/aeq_lane_ports.sdc flow/write_sdc.tcl
+$(LANE)/views/aeq_lane_%.sdc: $(LANE)/final.odb constraints/aeq_lane_%.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc flow/write_sdc.tcl
 	$(call openroad_stage,$(LANE),flow/write_sdc.tcl,views_sdc_$*,SDC_MODE=$*)
 	@grep "^views" $(LANE)/logs/views_sdc_$*.log
 

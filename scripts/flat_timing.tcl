@@ -157,6 +157,19 @@ foreach {check delay} {setup max hold min} {
       set tns [expr {$tns + [get_property $path_end slack]}]
     }
     puts [format "flat %s %s %s %-12s WNS %9.1f ps  TNS %11.1f ps  %6d failing" $mode $corner $check $group $wns $tns [llength $failing]]
+    # The failing endpoints by launch clock, endpoint pin and instance level, to show where they lie.
+    set kinds [dict create]
+    foreach path_end $failing {
+      set start_clock [get_property $path_end startpoint_clock]
+      set start_clock [expr {$start_clock eq "" ? "none" : [get_name $start_clock]}]
+      set endpoint [get_property $path_end endpoint]
+      set pin [expr {[$endpoint is_top_level_port] ? "port" : [get_name $endpoint]}]
+      set where [expr {[regexp {^(u_lane_[0-9]+)/} [get_full_name $endpoint] -> lane] ? "lane" : "top"}]
+      dict incr kinds "from $start_clock to $pin in $where"
+    }
+    dict for {kind number} $kinds {
+      puts [format "flat %s %s %s %-12s %6d failing %s" $mode $corner $check $group $number $kind]
+    }
     if {$worst eq "" || $wns < $worst} {
       set worst $wns
     }
