@@ -605,7 +605,11 @@ keeps its length there.
      - no
 
 An inverting chain returns on ``scan_out`` the complement of what entered
-``scan_in``. The chains are stitched by location after placement, so the
+``scan_in``. The top's clk_core chain that holds the hub's root registers
+(the divider counter and the block clock enable) passes a lock-up latch,
+``scan_lockup_N`` for the chain on pin N, between them and the chain's last
+flop; the latch is open while clk_core is low, adds no shift stage and does
+not invert. The chains are stitched by location after placement, so the
 lengths and polarities above are those of the sixth attempt's final
 netlists, as the scan shift simulation measured them, and can change with a
 new placement.

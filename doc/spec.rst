@@ -542,8 +542,15 @@ the gates' enables. Every other register of the block is on its own clock's
 tree, the reset synchronizers and the sequencer among them, and is clocked
 some 400 ps (SS) after the root. A path from a root register into the tree
 would fail hold by about that much, so no tree register reads the root
-registers, and a scan chain ends on them. The sequencer keeps its own copy of
-the divider count for that reason. The clock report checks the root registers
+registers. The sequencer keeps its own copy of the divider count for that
+reason. The scan chain that holds them passes them just before its end: the
+last root register feeds a lock-up latch (``scan_lockup_N``, a DLLx1 on the
+pin's clock, open while clk_core is low), and the latch feeds the chain's
+last flop, a tree register, which drives the scan output. The latch hands the
+root registers' shift data on half a clk_core period later, so the link into
+the tree holds, and the scan output follows a tree register, as its port
+budget assumes. In functional mode the latch's output reaches only that
+flop's scan input. The clock report checks the root registers
 against the gates' clock pins and lists them apart from the clk_core domain.
 
 Core reset. ``rst_core_n`` enters a two-flop reset synchronizer on the
