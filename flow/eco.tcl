@@ -96,7 +96,8 @@ if {$corner eq "ss"} {
     read_spef $build/${to}_before.spef
   }
 
-  repair_timing -setup -setup_margin 5
+  # Buffer removal stays off, as in the route stage's repair, so the repeaters that cut long wires stay.
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
 } else {
   repair_timing -hold -hold_margin 10
 }

@@ -219,7 +219,7 @@ $(TOP)/route.sig: $(TOP)/hold.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.sig
 	$(call openroad_stage,$(TOP),flow/top/route_rules.tcl,route_rules)
 	@grep "^route" $(TOP)/logs/route_rules.log
-	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=route_ready ROUTE_CORNERS=ss ROUTE_OVERFLOW_ITERATIONS=30 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/route.tcl,route,ROUTE_TOP_LAYER=M7 ROUTE_FROM=route_ready ROUTE_CORNERS=ss ROUTE_OVERFLOW_ITERATIONS=30 ROUTE_KEEP_BUFFERS=1 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(TOP)/logs/route.log
 
 # ECO on the routed database with extracted parasitics: setup at SS, then hold at FF. A detailed route takes the whole

@@ -36,12 +36,19 @@ estimate_parasitics -global_routing
 report_slack "global route" $corners
 
 # REPAIR ON ROUTED ESTIMATES
+# A level may keep the buffers of its earlier repairs (ROUTE_KEEP_BUFFERS=1). On the top, whose placement cuts wires
+# with repeaters, this repair stopped in its first move, buffer removal, with the incremental global route's usage
+# wrapped below zero (GRT-0228, usage 65535).
+set timing_options {}
+if {[info exists ::env(ROUTE_KEEP_BUFFERS)]} {
+  set timing_options {-skip_buffer_removal}
+}
 global_route -start_incremental
 repair_design
 if {"ff" in $corners} {
-  repair_timing -setup -hold -hold_margin 15
+  repair_timing -setup -hold -hold_margin 15 {*}$timing_options
 } else {
-  repair_timing -setup
+  repair_timing -setup {*}$timing_options
 }
 detailed_placement
 global_route -end_incremental {*}[lrange $overflow_options 2 end] -congestion_report_file $build/reports/congestion_repair.rpt
