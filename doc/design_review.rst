@@ -221,7 +221,7 @@ run recorded in ``runs/``.
        within 20 ps. Open: the lane's arithmetic is to read taps and W from
        clk_core copies of the divided-clock registers, with an allowance
        between clk_core and each divided clock in the lane's constraints.
-     - open: two lane trials with the copies and the allowance (``runs/lane_crossings.rst``) are not taken (the first ended SIGNOFF FAIL; the second closes the lane's timing but outgrows the fixed outline's plan); the clock report checks the 20 ps alignment, met on the seventh attempt (7.2 to 16.4 ps at SS); flat timing of the seventh attempt fails by −22.6 ps hold inside the lanes (``runs/clean_build.rst``), and by −14.3 ps after the ECO restart (``runs/top_eco_restart.rst``)
+     - open: two lane trials with the copies and the allowance (``runs/lane_crossings.rst``) are not taken (the first ended SIGNOFF FAIL; the second closes the lane's timing but outgrows the fixed outline's plan); flat timing after the ECO restart failed hold by −14.3 ps inside the lanes, all on scan links between two core clocks, 29 ps short of the lane's own reading; the lane now carries 35 ps of hold allowance between the core clocks (specification, section "Timing"), and on the rebuild (``runs/closure_rebuild.rst``) no flat miss runs from clk_core into a divided clock; but the top delivered clk_core 42 to 51 ps after the divided clocks to the lanes' pins at SS (clock report), and flat timing fails by −51.4 ps setup at SS and −13.7 ps hold at FF on the crossings that this offset hurts
    * - C2
      - With the default ``LOCK_THRESHOLD`` a 45-degree mixed output counted
        as good, and acquisition from 45 degrees was slow and incomplete. The
@@ -253,8 +253,10 @@ run recorded in ``runs/``.
        seventh attempt's clock report after routing: clk_core skew 141.6 ps
        and worst insertion 616.4 ps at SS on the capture register leaves
        (``runs/clean_build.rst``); after the ECO restart 111.3 ps and
-       578.4 ps, with clock slew within 60 ps (``runs/top_eco_restart.rst``),
-       skew open
+       578.4 ps, with clock slew within 60 ps (``runs/top_eco_restart.rst``);
+       on the rebuild 103.6 ps and 618.3 ps at SS, with clock slew 100.1 ps
+       at TT on six capture register pins (``runs/closure_rebuild.rst``),
+       skew and insertion open
    * - C4
      - The top copied the lane's synthesis settings, chosen for 941 ps, for
        arithmetic that runs on clk_div2 and clk_div4, and its own logic was
@@ -273,22 +275,24 @@ run recorded in ``runs/``.
        them, which put 531.3 ps of skew into clk_core.
      - high
      - Only the divider counter and the clk_core gate's enable register stay
-       at the root with the gates; the sequencer keeps its own count and a
-       scan chain ends on the root registers.
+       at the root with the gates; the sequencer keeps its own count, and
+       the scan chain that holds the root registers passes a lock-up latch
+       after them and ends on a tree flop.
      - ``make clock-report``: it lists the root registers apart and fails if
        a tree register reads them (seen to fail on the sixth attempt's
-       database with 8 such registers); the tree-stage trial has 3 root
-       registers within 0.4 ps of the gates and none read; ``make
-       divider-phase`` and ``make four-state`` pass; on the seventh attempt
-       the root registers stand within 0.7 ps of the gates, but the chain
-       that ends on ``divider_count[0]`` fails sign-off's clk_core port skew
-       (380 ps at SS), so a lock-up latch must follow them instead; a
-       stitching with the latch ahead of the chain's last tree flop passes
-       placement and the clock tree stage (``runs/scan_lockup.rst``), not yet
-       built to sign-off (open)
+       database with 8 such registers); ``make divider-phase`` and ``make
+       four-state`` pass; the chain that ended on ``divider_count[0]``
+       failed sign-off's clk_core port skew (380 ps at SS) on the seventh
+       attempt, so the rebuild (``runs/closure_rebuild.rst``) puts a
+       lock-up latch after the root registers and ends the chain on a tree
+       flop: sign-off's port skew passes, scan shift passes through the
+       latch, and the clock report finds the three root registers and the
+       latch within 0.8 ps of the gates at SS, none of them read by a tree
+       register (closed)
 
 C1 to C5 come from a closure review of the plan against the first full pass
-of both levels. Each was worked on the sixth attempt's databases and runs.
+of both levels. Each was first worked on the sixth attempt's databases and
+runs; the last column names the latest run of each.
 
 R18 to R22 come from a review of the top floorplan change (channels cleared,
 tap snapshot SRAM at the west end), which worked the cases on the placed and

@@ -544,7 +544,11 @@ Open items
 ----------
 
 The block is not signed off. These items stand open in this release, from
-the pending list and the README's open list.
+the pending list and the README's open list. Their figures come from the
+rebuild (lane rebuilt under its hold allowance, top rebuilt from its
+floorplan, run record "Lane hold allowance, lock-up latch and wire-length
+repair"); the other sections of this note still give the sixth attempt's
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -552,41 +556,32 @@ the pending list and the README's open list.
    * - item
      - figure
      - source
-   * - top setup
-     - −2.8 ps at SS, 3 endpoints (``u_lane_3/grad_data[126]`` to the tap update)
-     - top's sign-off run, commit eeba526
-   * - top hold
-     - −7.9 ps at FF in func (37 endpoints, 36 of them ``smp_data`` pins), −3.0 ps in shift (1)
+   * - slew and capacitance
+     - 195 pins over the slew limit at SS (worst 0.443 ns), one pin at 23.56 fF against 23.04 fF
+     - top's sign-off run, rebuild
+   * - a short of two nets
+     - ``_02885_`` and ``net18843`` at the M1 pins of ``_54931_`` (421.4 x 3.6 um), failing lvs, routing and parasitics
      - same run
    * - clock slew
-     - 127.5 ps at TT against 60 ps on 28 of 2,416 clock pins
-     - same run
-   * - slew and capacitance
-     - 498 pins over the slew limit at SS (worst 1.27 ns on the ``test_mode`` net), 2 buffers at 96.3 and 93.6 fF against 92.16 fF
-     - same run
-   * - size
-     - 66,551 cells of the top's own against 51,000
+     - 100.1 ps at TT against 60 ps on 6 of 2,453 clock pins
      - same run
    * - flat timing across both levels
-     - setup −73.2 ps at SS and hold −73.6 ps at FF, inside ``u_lane_1`` between clk_core and a divided clock
-     - ``make flat-timing`` on the sixth attempt's runs
-   * - clock skew and insertion
-     - clk_core skew 531.3 ps and mean insertion 642.8 ps at SS, clk_div4 skew 116.5 ps and insertion 716.4 ps, clk_ring skew 148.7 ps, clk_core to clk_div2 crossing 418.7 ps
-     - ``make clock-report`` on the same runs
+     - setup −51.4 ps at SS and hold −13.7 ps at FF inside the lanes, between clk_core and the divided clocks
+     - ``make flat-timing``, rebuild
+   * - clocks at the lanes' pins, skew and insertion
+     - clk_core 42 to 51 ps after the divided clocks at SS (target 20 ps); clk_core skew 103.6 ps and insertion 618.3 ps at SS against 100 and 595
+     - ``make clock-report``, rebuild
    * - placed cells of both levels
-     - 228,774, 1.89 times the plan's 121,000 (limit 1.5 times)
-     - ``make targets`` on the same runs
+     - 219,976, 1.82 times the plan's estimate of 121,000 (reported, not a limit)
+     - ``make targets``, rebuild
    * - the whole sign-off
-     - ``make signoff`` has not run as one command, its steps ran one at a time
+     - the rebuild ran stage by stage; the last ``make signoff`` from a clean clone is the seventh attempt's
      - README
    * - clock trunk
      - routes at the default spacing, because the global router drops its rule under congestion (GRT-0273)
      - README, specification section "Floorplan"
    * - bench
-     - four mutants survive at each level, one lane survivor needs a new bench run
-     - README
-   * - lock criterion
-     - with the default threshold a 45-degree mixed input counts as good
+     - five mutants survive at the lane and three at the top (``runs/bench.rst``); the lane's survivor 1 cannot be killed from the top bench
      - README
    * - power-up divider clear
      - the sequencer's record of reset edges has no reset

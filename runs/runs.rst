@@ -445,7 +445,26 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers, 0 antenna nets
      - 63,089 cells, 57.2% of the core, SLVT 10.8%; 1,200 cells slowed, 2 given back
      - ``top_eco_restart.rst``
+   * - lane with 35 ps of hold allowance between the core clocks (commit f308288)
+     - placement to final
+     - −4.1 after the tree, −12.0 at global route after repair, +7.0 final (sign-off +7.0)
+     - 0.0 final
+     - +11.2 after the tree, −0.9 final on one endpoint (sign-off +1.6)
+     - 0
+     - 0 markers, 0 antenna nets
+     - 40,915 cells, 60.3% of the core, SLVT 21.1%; 1,276 hold buffers at the tree
+     - ``closure_rebuild.rst``
+   * - top on that lane, lock-up latch, wires cut at 100 um at placement (commits f308288, 177184c)
+     - floorplan to final
+     - −130.9 / −40.2 / +170.6 placed; +0.2 / +0.7 / +168.2 after the tree; −27.9 at global route after repair; −55.3 on the extraction, +3.1 after the Vt swaps, +4.1 final (sign-off +4.1)
+     - 0.0 final
+     - +10.4 after the hold stage, −4.3 after the hold route, +5.3 after the hold swaps (sign-off +5.3)
+     - 0
+     - 0 markers in the flow; sign-off finds a short of two nets at one cell's M1 pins
+     - 65,722 cells, 57.8% of the core, SLVT 10.3%; 2,415 placement buffers, 1,181 + 212 hold buffers, 1,239 cells slowed, 1 given back
+     - ``closure_rebuild.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
-(the top placement of the seventh attempt) and ``aeq_lane_routed.png`` (the routed lane above, wiring
-on M4 to M6) and ``aeq_top_routed.png`` (the seventh attempt's final database) are made by ``make pictures``.
+(the top placement of the rebuild in ``closure_rebuild.rst``) and ``aeq_lane_routed.png`` (the routed lane of
+that rebuild, wiring on M4 to M6) and ``aeq_top_routed.png`` (that rebuild's final database) are made by
+``make pictures``.

@@ -22,72 +22,72 @@ acquisition record) and the hub's registers (the clock report).
 ## Status
 
 The design is not signed off. `aeq_lane` reads SIGNOFF PASS, and
-`aeq_top` reads SIGNOFF OPEN on two checks, clocks (the clk_core port skew)
-and electrical (slew). Flat timing and the clock report, two of the
-project's own checks, fail.
+`aeq_top` reads SIGNOFF OPEN: setup and hold are met in both modes, and
+five checks stand open: electrical, clocks (clock slew), and lvs, routing
+and parasitics, which all fail on a short of two nets. Flat timing and the clock report, two of
+the project's own checks, fail.
 
-- `aeq_lane`: SIGNOFF PASS, 28 checks, at commit e45998c. The database is
-  the seventh attempt's (`runs/clean_build.rst`), byte for byte the one
-  signed off at 5a8dcec. Gate simulation passes since the bench's
-  shared-tributary probe keeps its channel stopped through the acquire
-  command (`runs/bench.rst`).
-- `aeq_top`: SIGNOFF OPEN at commit 6677b9c, 27 checks pass, recorded in
-  `runs/signoff.csv`. Its stages after routing were built again from the
-  seventh attempt's routed database with the present ECO, Vt-swap,
-  give-back and final stages, at 12 threads (the ECO restart,
-  `runs/top_eco_restart.rst`). Setup and hold are met in both modes
-  (+1.2 ps at SS, +1.0 ps at FF), gate simulation and the level check pass.
-  Open: the clk_core port skew of the scan chain that ends on the hub's
-  root registers, and 365 slew misses at SS.
+- `aeq_lane`: SIGNOFF PASS, 28 checks, at commit e998c0f. The lane's
+  constraints now carry 35 ps of hold allowance between any two core
+  clocks (specification, section "Timing"), and the lane was rebuilt from
+  placement under it (`runs/closure_rebuild.rst`).
+- `aeq_top`: SIGNOFF OPEN, recorded in `runs/signoff.csv`, on the top
+  rebuilt from its floorplan on that lane at 12 threads, with the lock-up
+  latch after the hub's root registers and wires cut at 100 um at
+  placement. Setup +4.1 ps at SS, hold +5.3 ps at FF; the clk_core port
+  skew passes; 195 slew misses at SS remain (365 before, the test_mode net
+  now buffered); a detailed route left two nets shorted at one cell's pins.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
-waits for closure. The top has not been rebuilt from synthesis with the
-present stages; the seventh attempt is the last run of both levels from a
-clean clone.
+waits for closure. The rebuild ran stage by stage from the copied build
+folder of the ECO restart (lane from placement, top from its floorplan);
+the seventh attempt is the last run of both levels from a clean clone.
 
 ## Targets and results
 
 Each figure names the run that made it. "Seventh attempt" is the
 `make signoff` run of both levels from a clean clone (`runs/clean_build.rst`).
 "ECO restart" is the top's stages after routing built again on that
-attempt's routed database at e45998c, with the sign-off runs of both levels
-and the own checks at e45998c and 6677b9c on the same databases
-(`runs/top_eco_restart.rst`). "Bench at f7a8e66" is the acquisition harness
-on the present RTL.
+attempt's routed database at e45998c (`runs/top_eco_restart.rst`).
+"Rebuild" is the lane rebuilt from placement under its hold allowance and
+the top rebuilt from its floorplan on it, with the sign-off runs of both
+levels and the own checks on those databases (`runs/closure_rebuild.rst`;
+lane at e998c0f, top with the pending rows of the commit that records it).
+"Bench at f7a8e66" is the acquisition harness on the present RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| symbols per clk_core cycle | 4 | 4.00 | sign-off bench, ECO restart |
-| tap loop | 18 clk_core cycles | 13 | sign-off bench, ECO restart |
-| matrix loop | 10 clk_div4 cycles | 7.5 | sign-off bench, ECO restart |
+| symbols per clk_core cycle | 4 | 4.00 | sign-off bench, rebuild |
+| tap loop | 18 clk_core cycles | 13 | sign-off bench, rebuild |
+| matrix loop | 10 clk_div4 cycles | 7.5 | sign-off bench, rebuild |
 | acquisition from reset over the specification's channel list | lock within 16,384 cycles; crosstalk below −15 dB at lock and −20 dB 20,000 cycles later | 64 of 64 runs pass, worst lock 10,296 cycles; two wrong lock rules fail | `make acquisition` at f7a8e66 |
-| lock on demultiplexed outputs in the bench | as above | `acquire_rotated` passes in the RTL bench at 62 seed combinations and in gate simulation at both levels; a lock rule that ignores the decision sum fails at all 62 | `runs/bench.rst`; sign-off bench and gatesim, ECO restart |
-| divider phase over every reset | pass | pass | `make divider-phase`, ECO restart |
-| four-state reset | no unknown output | pass | `make four-state`, ECO restart |
-| line and branch coverage | 90% | lane 100% and 99.2%, top 99.4% and 98.1% | sign-off coverage, ECO restart |
-| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20; survivors with their reasons in `runs/bench.rst` | sign-off mutants, ECO restart |
-| lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 38,411 placed | lane sign-off, ECO restart |
-| top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 49,421 by the sign-off count (49,430 synthesized), within the size check's limit of 51,000; the sixth attempt had 66,551 | top sign-off, ECO restart |
-| lane setup and hold, both modes, SS, TT, FF | met | setup +2.9 ps (func, SS), hold +11.6 ps (FF) | lane sign-off, ECO restart |
-| lane utilization | 58% | 58.6% of the core | `make targets`, ECO restart |
-| lane clock skew, divided trees to clk_core | 30 ps | skew 20.6 ps; clk_div2 −8.5 ps, clk_div4 +0.5 ps | lane sign-off at 5a8dcec on the same database, `runs/lane_signoff.rst` |
-| lane insertion (lane share) | 200 ps | 167 ps clk_core at SS | as above |
-| lane static IR drop | 1% | 0.32% | `make targets`, ECO restart |
-| lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, ECO restart |
-| SLVT share | at most 25% | lane 22.4%, top 11.7%, both levels 19.5% of placed cells | `make targets`, ECO restart |
-| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −142.1 / +0.6 / +158.9 ps | seventh attempt |
-| top WNS after its clock tree and repair | met | −0.3 / +16.1 / +144.8 ps, hold +15.0 ps after the hold stage | seventh attempt |
-| top global route | no overflow | 0 overflow; setup −227.7 ps, −26.8 ps after repair | seventh attempt |
-| top routing | no DRC marker, no open | 0 DRC markers, 0 antenna nets after the ECO's detailed route; sign-off routing check passes | ECO restart |
-| top setup and hold, both modes | met | setup +1.2 ps at SS, hold +1.0 ps at FF | top sign-off, ECO restart |
-| top clocks and electrical | met | clock slew within 60 ps at TT; clk_core port skew 380 ps at SS (the chain ending on the hub's root registers); 365 slew misses at SS, worst 1.58 ns on the test_mode net | top sign-off, ECO restart |
-| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 111.3 ps at SS and 73.4 ps at FF, worst insertion 578.4 ps; clk_div2 and clk_div4 skew 76.1 and 76.2 ps, insertion within 546 ps | `make clock-report`, ECO restart |
-| clocks aligned at each lane's pins | 20 ps | 5.6 to 9.4 ps at SS | `make clock-report`, ECO restart |
-| top IR 2%, DRC, LVS | met | IR 0.83% of the top's share (1.15% with the lane's), DRC and LVS pass | top sign-off and `make targets`, ECO restart |
-| placed cells, both levels | about 121,000 (an estimate) | 211,719 (58,075 top and 4 x 38,411), 1.75 times, reported | `make targets`, ECO restart |
-| flat timing across the hierarchy | met | setup −126.9 ps at SS (the top's core reset into lane 3, with 813 ps of slew at the lane pin), hold −14.3 ps at FF in func (inside the lanes between clk_core and the divided clocks, 328 endpoints) and −8.0 ps in shift | `make flat-timing`, ECO restart |
-| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own | `make scan-shift`, ECO restart |
-| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, ECO restart |
+| lock on demultiplexed outputs in the bench | as above | `acquire_rotated` passes in the RTL bench at 62 seed combinations and in gate simulation at both levels; a lock rule that ignores the decision sum fails at all 62 | `runs/bench.rst`; sign-off bench and gatesim, rebuild |
+| divider phase over every reset | pass | pass | `make divider-phase`, rebuild |
+| four-state reset | no unknown output | pass | `make four-state`, rebuild |
+| line and branch coverage | 90% | lane 100% and 99.2%, top 99.4% and 98.1% | sign-off coverage, rebuild |
+| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20; survivors with their reasons in `runs/bench.rst` | sign-off mutants, rebuild |
+| lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 39,817 placed (38,411 before the hold allowance) | lane sign-off and `make targets`, rebuild |
+| top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 49,421 by the sign-off count (49,430 synthesized), within the size check's limit of 51,000; the sixth attempt had 66,551 | top sign-off, rebuild |
+| lane setup and hold, both modes, SS, TT, FF | met | setup +7.0 ps (func, SS), hold +1.6 ps (FF), with 35 ps of hold allowance between the core clocks | lane sign-off, rebuild |
+| lane utilization | 58% | 59.9% of the core (58.6% before the hold allowance) | `make targets`, rebuild |
+| lane clock skew, divided trees to clk_core | 30 ps | clk_core 168.6 to 193.1 ps at SS (24.5 ps); clk_div2 mean −5.9 ps, clk_div4 +2.0 ps from clk_core | lane final stage log, rebuild (sign-off's clocks check passes) |
+| lane insertion (lane share) | 200 ps | mean 179.3 ps, max 193.1 ps clk_core at SS | lane final stage log, rebuild |
+| lane static IR drop | 1% | 0.32% | `make targets`, rebuild |
+| lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, rebuild |
+| SLVT share | at most 25% | lane 21.7%, top 11.2%, both levels 18.8% of placed cells | `make targets`, rebuild |
+| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −130.9 / −40.2 / +170.6 ps | rebuild |
+| top WNS after its clock tree and repair | met | +0.2 / +0.7 / +168.2 ps, hold +10.4 ps after the hold stage | rebuild |
+| top global route | no overflow | 0 overflow; setup −159.0 ps, −27.9 ps after repair | rebuild |
+| top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing check finds nets `_02885_` and `net18843` shorted at the pins of `_54931_` | rebuild |
+| top setup and hold, both modes | met | setup +4.1 ps at SS, hold +5.3 ps at FF | top sign-off, rebuild |
+| top clocks and electrical | met | clk_core port skew passes (lock-up latch); clock slew 100.1 ps at TT on 6 capture register pins; 195 slew misses at SS, worst 0.443 ns, and one capacitance miss (23.56 against 23.04 fF) | top sign-off, rebuild |
+| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 103.6 ps at SS and 75.7 ps at FF, worst insertion 618.3 ps; clk_div2 and clk_div4 skew 63.9 and 61.5 ps, insertion within 578 ps; clk_core to clk_div2 crossing 112.0 ps | `make clock-report`, rebuild |
+| clocks aligned at each lane's pins | 20 ps | 42.0 to 50.8 ps at SS, clk_core late (5.6 to 9.4 ps on the ECO restart) | `make clock-report`, rebuild |
+| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC passes, LVS fails on the two shorted nets | top sign-off and `make targets`, rebuild |
+| placed cells, both levels | about 121,000 (an estimate) | 219,976 (60,708 top and 4 x 39,817), 1.82 times, reported | `make targets`, rebuild |
+| flat timing across the hierarchy | met | setup −51.4 ps at SS in func (97 endpoints inside the lanes between clk_core and the divided clocks), hold −13.7 ps at FF in func (282, inside the lanes, divided clocks to clk_core) and −4.2 ps in shift; the core reset miss of the ECO restart (−126.9 ps) is gone | `make flat-timing`, rebuild |
+| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, rebuild |
+| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, rebuild |
 
 ## Closed and open
 
@@ -113,32 +113,43 @@ Closed:
   are sized up, and a give-back session returns hold swaps that cost setup
 - the hand-off views by `make views`, read back by `make views-check`
 - R21: the north margin holds only the symbol output buffers
+- the top's clk_core port skew: the chain that holds the hub's root
+  registers passes a lock-up latch and ends on a tree flop
+  (`flow/top/lockup.tcl`); scan shift passes through it
+- the core reset's flat setup miss and the test_mode slew: placement cuts
+  wires at 100 um and repairs test_mode and scan_en free of their case
+  analysis
+- flat hold from clk_core into the divided clocks inside the lanes: the
+  lane's 35 ps hold allowance
 
 Open, each with its row in `signoff/pending`:
 
-- The top's clk_core port skew, 380 ps at SS: a scan chain ends on the
-  hub's root registers, which take clk_core from the pin's net. A stitching
-  that puts them ahead of the chain's last tree flop behind a lock-up latch
-  is on the local branch `lockup-latch`, tried through placement and the
-  clock tree (`runs/scan_lockup.rst`); it needs a top build from placement.
-- The top's electrical misses: 365 pins over the slew limit at SS, worst on
-  the test_mode net. Two electrical repairs have been tried and taken out:
-  on a scaled wire model before the global route (GRT-0229 in its
-  incremental update, `runs/clean_build.rst`), and on the extraction in the
-  ECO stage (setup −999 ps after routing, `runs/top_eco_restart.rst`).
-- Flat timing: setup −126.9 ps on the top's core reset into lane 3. The
-  net reaches the lane pin with 813 ps of slew, and the lane's view gives
-  `rst_core_n` scalar constraints, so the top's own check reads +1.2 ps on
-  the same path; the net needs buffering at the top, with the electrical
-  misses. Hold −14.3 ps inside the lanes between clk_core and the divided
-  clocks (review row C1). A second lane trial with copies loaded between the
-  divided clocks' edges closes the lane's timing but grows its cells 8%
-  past the fixed outline's plan and widened a bench check, and is not taken
-  (`runs/lane_crossings.rst`, local branch `lane-crossings-2`). The flat
-  check also counts 154 unannotated drivers: constant full adders of the
-  top's carry-save trees whose carry outputs have no load.
-- The clock report: clk_core skew 111.3 ps at SS against 100, from the
-  lanes' earliest registers to the capture register leaves.
+- The top's electrical misses: 195 pins over the slew limit at SS (worst
+  0.443 ns) and one capacitance miss. Two electrical repairs after
+  placement have been tried and taken out: on a scaled wire model before
+  the global route (GRT-0229, `runs/clean_build.rst`), and on the
+  extraction in the ECO stage (setup −999 ps after routing,
+  `runs/top_eco_restart.rst`).
+- A short of nets `_02885_` and `net18843` at the M1 pins of `_54931_`,
+  left by a detailed route that reported no marker: lvs, routing and
+  parasitics fail on these two nets alone. They need their wires routed
+  again in a scripted stage.
+- Clock slew 100.1 ps at TT on six capture register pins.
+- The clocks at the lanes' pins: clk_core arrives 42 to 51 ps after the
+  divided clocks at SS, where the tree stage's estimate had 1.3 ps; not
+  traced yet. Flat timing fails on it inside the lanes (setup −51.4 ps
+  at SS from clk_core to clk_div2, hold −13.7 ps at FF from the divided
+  clocks to clk_core), and so does the clock report (with clk_core
+  insertion 618.3 ps against 595 and skew 103.6 ps against 100). A lane
+  trial with clk_core copies of the divided registers closed the lane's
+  crossings with allowances on setup and hold but grew its cells 8% past
+  the fixed outline's plan, and is not taken (`runs/lane_crossings.rst`,
+  local branch `lane-crossings-2`). The flat check also counts 154
+  unannotated drivers: constant full adders of the top's carry-save trees
+  whose carry outputs have no load.
+- The top's route stage repairs with buffer removal off: with it, the
+  repair stopped in the incremental global route (GRT-0228,
+  `runs/closure_rebuild.rst`).
 - Release 1.0 waits for closure.
 - Bench survivors at both levels (`runs/bench.rst`). The lane's survivor 1
   cannot be killed from the top bench, since the lane's core reset always
@@ -155,8 +166,9 @@ OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`),
 Yosys with read_slang, KLayout with its Python module (`PYTHON_EXE`),
 Verilator and Icarus Verilog. Make `build/` a link to a scratch folder first
 if the checkout should stay small. The layout stages repeat exactly only at
-a fixed thread count: the seventh attempt and the ECO restart ran with `THREADS=12` throughout,
-and its lane came out byte for byte as the sixth attempt's at 10 threads.
+a fixed thread count: the seventh attempt, the ECO restart and the rebuild
+ran with `THREADS=12` throughout, and the seventh attempt's lane came out
+byte for byte as the sixth attempt's at 10 threads.
 
 | command | what it does |
 |---|---|
