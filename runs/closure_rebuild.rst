@@ -255,8 +255,39 @@ timing follows the lanes' clock pins: clk_core now reaches them 42 to 51 ps
 after the divided clocks at SS, so paths from a divided clock into clk_core
 lose hold and paths from clk_core into clk_div2 lose setup. The clock
 structure from the hub gates to the lanes' pins is the same buffer for
-buffer as in the tree stage, where the pins stood within 1.3 ps. Why the
-routed clk_core branch is later was not traced in this build.
+buffer as in the tree stage, where the pins stood within 1.3 ps. Timed on
+the final database with the final stage's extraction at SS (our own
+session, capture clock paths to lane 0's pins), the three branches differ
+in one stage, the net from the branch's west buffer at the hub to the
+buffer under lanes 0 and 1, about 104 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - hub gate output
+     - west buffer output (load)
+     - pair buffer output, with the net before it
+     - lane 0 pin
+   * - clk_core
+     - 1097.7 ps
+     - 1134.3 ps (39.5 fF)
+     - 1263.1 ps (+128.9)
+     - 1274.0 ps
+   * - clk_div2
+     - 2038.2 ps
+     - 2073.7 ps (33.0 fF)
+     - 2162.5 ps (+88.8)
+     - 2177.2 ps
+   * - clk_div4
+     - 3918.4 ps
+     - 3951.4 ps (36.3 fF)
+     - 4043.3 ps (+91.9)
+     - 4054.5 ps
+
+(times count from each clock's own edge: 941, 1,882 and 3,764 ps). The
+clk_core net takes about 40 ps more than the divided clocks' nets of the
+same length. Its routed layers and length were not read in this build.
 
 Not done in this build
 ----------------------

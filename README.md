@@ -136,8 +136,10 @@ Open, each with its row in `signoff/pending`:
   again in a scripted stage.
 - Clock slew 100.1 ps at TT on six capture register pins.
 - The clocks at the lanes' pins: clk_core arrives 42 to 51 ps after the
-  divided clocks at SS, where the tree stage's estimate had 1.3 ps; not
-  traced yet. Flat timing fails on it inside the lanes (setup −51.4 ps
+  divided clocks at SS, where the tree stage's estimate had 1.3 ps. Its
+  routed branch net from the hub to the buffer under lanes 0 and 1 takes
+  about 40 ps more than the divided clocks' nets of the same length; why
+  has not been traced. Flat timing fails on it inside the lanes (setup −51.4 ps
   at SS from clk_core to clk_div2, hold −13.7 ps at FF from the divided
   clocks to clk_core), and so does the clock report (with clk_core
   insertion 618.3 ps against 595 and skew 103.6 ps against 100). A lane
