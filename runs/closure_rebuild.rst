@@ -287,7 +287,10 @@ buffer under lanes 0 and 1, about 104 um:
 
 (times count from each clock's own edge: 941, 1,882 and 3,764 ps). The
 clk_core net takes about 40 ps more than the divided clocks' nets of the
-same length. Its routed layers and length were not read in this build.
+same length. Summed from the final DEF's segments (vias left out), the three
+west nets run 146.6, 137.8 and 166.2 um, of which 63.4, 49.6 and 28.4 um lie
+on M2 to M4, although the route stage gives clock nets M5 to M7; that alone
+does not account for 40 ps, and the cause was not traced further.
 
 Not done in this build
 ----------------------
