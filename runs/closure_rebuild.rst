@@ -292,6 +292,16 @@ west nets run 146.6, 137.8 and 166.2 um, of which 63.4, 49.6 and 28.4 um lie
 on M2 to M4, although the route stage gives clock nets M5 to M7; that alone
 does not account for 40 ps, and the cause was not traced further.
 
+Clock slew at TT
+----------------
+
+Our own timing session at TT on the final database and the final stage's
+extraction: ``clkbuf_leaf_28_core_clock`` (a BUFx16f, sized up by the ECO)
+drives seven capture registers at x 273 to 294 um and
+``u_capture.word_stamp[13]`` at x 211 um, over 30.5 fF of wire, and its
+output slew reads 100.1 ps. The tree stage splits a leaf only when its
+registers spread over more than 100 um, and these spread over 83 um.
+
 Not done in this build
 ----------------------
 

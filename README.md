@@ -134,7 +134,8 @@ Open, each with its row in `signoff/pending`:
   left by a detailed route that reported no marker: lvs, routing and
   parasitics fail on these two nets alone. They need their wires routed
   again in a scripted stage.
-- Clock slew 100.1 ps at TT on six capture register pins.
+- Clock slew 100.1 ps at TT on six capture register pins: one clk_core
+  leaf drives a register 62 um west of its other seven.
 - The clocks at the lanes' pins: clk_core arrives 42 to 51 ps after the
   divided clocks at SS, where the tree stage's estimate had 1.3 ps. Its
   routed branch net from the hub to the buffer under lanes 0 and 1 takes
