@@ -7,6 +7,14 @@ set to $::env(ECO_TO)
 read_db $build/$from.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+# Each pin's net as read, for the check ahead of the write.
+set connections [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    dict set connections "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$net eq "NULL" ? {} : [$net getName]}]
+  }
+}
 file mkdir $build/reports
 
 # VT SWAPS ON THE ROUTED DATABASE
@@ -123,7 +131,7 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
     return 0
   }
   foreach pass {1 2} {
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap
     read_spef $spef
   }
   rename design_is_routed {}
@@ -229,6 +237,25 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
   close $swapped
   puts "eco: $swaps cells swapped to a slower flavor for hold"
 }
+
+# No wire moves in this stage, so no cell may change the net on any pin. repair_timing swaps commutative input pins
+# even with a move sequence of Vt swaps alone ("Swapped pins on 1 instances" at SS on the rebuild): the wires then
+# reached the pins in their earlier order and the final database shorted two nets at one cell's M1 pins.
+set moved {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set key "[$inst getName]/[[$iterm getMTerm] getName]"
+    set name [expr {$net eq "NULL" ? {} : [$net getName]}]
+    if {![dict exists $connections $key] || [dict get $connections $key] ne $name} {
+      lappend moved $key
+    }
+  }
+}
+if {[llength $moved] > 0} {
+  error "eco swap: [llength $moved] pins changed net in a stage that moves no wire: [lrange $moved 0 9]"
+}
+puts "eco: no pin changed net"
 
 write_db $build/$to.odb
 report_slack "eco swap $corner, after" $corner
