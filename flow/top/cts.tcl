@@ -159,7 +159,13 @@ dict for {pin_name root_net} $clock_roots {
   set x [expr {([lindex $pair_inputs 0 0] + [lindex $pair_inputs 1 0]) / 2}]
   set y [expr {[lindex $pair_inputs 0 1] - 2.0}]
   foreach side {west east} pair $pair_inputs {
-    dict lappend lane_roots $pin_name [add_buffer [list [lindex $pair 2]] $x $y lane_clock_${pin_name}_$side]
+    # A repeater halfway to the pair buffer. The side buffer's 104 um net alone ran along the lanes' south edge, where
+    # the global router took it down to M2 to M4 and 45 um south: clk_core's west net took 40 ps more than the divided
+    # clocks' nets at SS on the routed rebuild, and all three reached the pins 50 to 95 ps later than estimated here.
+    lassign $pair pair_x pair_y pair_pin
+    set middle [add_buffer [list $pair_pin] [expr {($x + $pair_x) / 2}] [expr {($y + $pair_y) / 2}] \
+      lane_clock_${pin_name}_${side}_middle]
+    dict lappend lane_roots $pin_name [add_buffer [list $middle/A] $x $y lane_clock_${pin_name}_$side]
   }
   puts [format "cts: %s reaches the lanes through %s at %.1f %.1f um" $pin_name [dict get $lane_roots $pin_name] $x $y]
 }
@@ -243,23 +249,20 @@ foreach inst $gates {
     -location [list $x [expr {$y + 1.0}]] -buffer_name clock_tree_feed_$kind -net_name clock_tree_feed_${kind}_net
 }
 
-foreach name [concat {*}[dict values $lane_roots]] {
-  foreach net [list [[[$block findInst $name] findITerm Y] getNet]] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        assign_ndr -ndr clock_trunk -net [[[[$iterm getInst] findITerm Y] getNet] getName]
-      }
-    }
+# The lanes' branches, from the side buffers to the lanes' pins.
+foreach inst [$block getInsts] {
+  if {[regexp {^lane_clock_clk_[a-z0-9]+_(west|east|pair)} [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
   }
 }
 
 # LEAVES
 # Where a clock has few registers the tree builder clusters them coarsely: one clk_ring leaf spanned 423 um, and single
 # registers hung on the tree's upper levels, a buffer early. Registers on a net that also drives tree buffers get a leaf
-# buffer of their own, and a leaf whose registers spread over more than 100 um is split into sibling leaves fed from its
-# driver's input.
-set leaf_span_limit 100.0
+# buffer of their own, and a leaf whose registers spread over more than 60 um (width plus height) is split into sibling
+# leaves fed from its driver's input. At 100 um, a clk_core leaf kept one capture register 62 um west of its other
+# seven (83 um in all), and the routed rebuild read 100.1 ps of clock slew at TT on its pins, against 60.
+set leaf_span_limit 60.0
 proc tree_loads {net} {
   set sinks {}
   set buffers {}
