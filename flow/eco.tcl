@@ -96,6 +96,98 @@ if {$corner eq "ss"} {
     read_spef $build/${to}_before.spef
   }
 
+  # ELECTRICAL: DRIVERS SIZED UP
+  # Nets that pass on placement estimates miss the slew limit once extracted: sign-off read 195 slew misses at SS on
+  # the rebuild, the worst 443 ps against 320 at the pins of an x1 cell's net. A repair_design here once buffered long
+  # nets on placement estimates that extracted at up to three times their capacitance (record "ECO restart"), so the
+  # drivers of pins over 90% of the slew limit or over the capacitance limit are only sized up, within their family
+  # and flavor, on the extraction, in up to two rounds. No net is added, and the hold round routes the sized cells'
+  # nets. test_mode's constant is lifted, since sign-off times its net.
+  proc drive_strength {token} {
+    regexp {^x(\d+)f?$} $token -> value
+    return $value
+  }
+  proc larger_master {master} {
+    global dont_use_cells
+    if {![regexp {^(.+?)(x\d+f?)_ASAP7_75t_(SL|L|R)$} $master -> base token flavor]} {
+      return {}
+    }
+    set own [drive_strength $token]
+    set best {}
+    set best_strength 1e9
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavor] {
+      set name [get_name $cell]
+      if {![regexp {^(.+?)(x\d+f?)_ASAP7_75t_(SL|L|R)$} $name -> other_base other_token] || $other_base ne $base} {
+        continue
+      }
+      # A family that the repairs may not add (the scan flops) may still be sized where the design has it.
+      set excluded 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name] && ![string match $pattern $master]} {
+          set excluded 1
+        }
+      }
+      set strength [drive_strength $other_token]
+      if {!$excluded && $strength > $own && $strength < $best_strength} {
+        set best $name
+        set best_strength $strength
+      }
+    }
+    return $best
+  }
+  # The database instances that drive the nets of the pins over the limits.
+  proc electrical_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$pin eq {}} {
+        # A port: nothing to size.
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {![[$inst getMaster] isBlock]} {
+          dict set drivers [$inst getName] $inst
+        }
+      }
+    }
+    return [dict values $drivers]
+  }
+  set_max_transition [expr {0.9 * 320}] [current_design]
+  unset_case_analysis [get_ports test_mode]
+  set sized_drivers 0
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers [electrical_drivers]
+    set sized_round 0
+    foreach inst $drivers {
+      set larger [larger_master [[$inst getMaster] getName]]
+      if {$larger ne {}} {
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        incr sized_round
+      }
+    }
+    puts [format "eco: electrical round %d, %d drivers short of the limits, %d sized up" $round [llength $drivers] $sized_round]
+    incr sized_drivers $sized_round
+    if {$sized_round == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    read_spef $build/${to}_before.spef
+  }
+  set_max_transition 1000 [current_design]
+  puts [format "electrical: eco %s, drivers sized, %d slew, %d capacitance misses at the library limits" $corner \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports test_mode]
+
   # Buffer removal stays off, as in the route stage's repair, so the repeaters that cut long wires stay.
   repair_timing -setup -setup_margin 5 -skip_buffer_removal
 } else {
