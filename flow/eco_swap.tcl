@@ -7,9 +7,11 @@ set to $::env(ECO_TO)
 read_db $build/$from.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
-# Each pin's net as read, for the check ahead of the write.
+# Each pin's net and each cell's master as read, for the check ahead of the write.
 set connections [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     dict set connections "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$net eq "NULL" ? {} : [$net getName]}]
@@ -62,6 +64,16 @@ proc flavor_step {master direction} {
     return {}
   }
   return ${base}_ASAP7_75t_[lindex {SL L R} $index]
+}
+
+proc flavor_base {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
+
+proc flavor_of {master} {
+  regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavor
+  return $flavor
 }
 
 proc electrical_report {title path} {
@@ -130,8 +142,27 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
   proc design_is_routed {args} {
     return 0
   }
+  # repair_timing also sizes cells up with a move sequence of Vt swaps alone ("Resized 13 instances: 2 up, 11 VT" on
+  # the rebuild), which changes a cell's footprint under fixed wires: sign-off then read an open at a BUFx6f sized to
+  # BUFx12f and M1 width and area rule misses. Each such cell gets its own size back, in the flavor the repair chose.
   foreach pass {1 2} {
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap
+    set undone 0
+    foreach inst [$block getInsts] {
+      set before [dict get $masters [$inst getName]]
+      set after [[$inst getMaster] getName]
+      if {$after eq $before || [flavor_base $after] eq [flavor_base $before]} {
+        continue
+      }
+      set master [$db findMaster [flavor_base $before]_ASAP7_75t_[flavor_of $after]]
+      if {$master eq "NULL"} {
+        set master [$db findMaster $before]
+      }
+      $inst swapMaster $master
+      incr undone
+    }
+    puts "eco: pass $pass, $undone size changes taken back"
+    estimate_parasitics -placement
     read_spef $spef
   }
   rename design_is_routed {}
@@ -255,7 +286,16 @@ foreach inst [$block getInsts] {
 if {[llength $moved] > 0} {
   error "eco swap: [llength $moved] pins changed net in a stage that moves no wire: [lrange $moved 0 9]"
 }
-puts "eco: no pin changed net"
+set resized {}
+foreach inst [$block getInsts] {
+  if {[flavor_base [[$inst getMaster] getName]] ne [flavor_base [dict get $masters [$inst getName]]]} {
+    lappend resized [$inst getName]
+  }
+}
+if {[llength $resized] > 0} {
+  error "eco swap: [llength $resized] cells changed more than their flavor: [lrange $resized 0 9]"
+}
+puts "eco: no pin changed net and no cell more than its flavor"
 
 write_db $build/$to.odb
 report_slack "eco swap $corner, after" $corner
