@@ -545,10 +545,10 @@ Open items
 
 The block is not signed off. These items stand open in this release, from
 the pending list and the README's open list. Their figures come from the
-rebuild (lane rebuilt under its hold allowance, top rebuilt from its
-floorplan, run record "Lane hold allowance, lock-up latch and wire-length
-repair"); the other sections of this note still give the sixth attempt's
-figures.
+top's build from its clock tree stage on the rebuild's placement and lane
+(run record "Top rebuilt from its clock tree: pin swaps, lane branches,
+leaves and driver sizing"); the other sections of this note still give the
+sixth attempt's figures.
 
 .. list-table::
    :header-rows: 1
@@ -556,26 +556,23 @@ figures.
    * - item
      - figure
      - source
-   * - slew and capacitance
-     - 195 pins over the slew limit at SS (worst 0.443 ns), one pin at 23.56 fF against 23.04 fF
-     - top's sign-off run, rebuild
-   * - a short of two nets
-     - ``_02885_`` and ``net18843`` at the M1 pins of ``_54931_`` (421.4 x 3.6 um), failing lvs, routing and parasitics
-     - same run
+   * - slew
+     - 81 pins over the slew limit at SS (worst 0.407 ns), 30 at TT and at FF; capacitance met
+     - top's sign-off run, branch rebuild
    * - clock slew
-     - 100.1 ps at TT against 60 ps on 6 of 2,453 clock pins
+     - 84.8 ps at TT against 60 ps on 1 of 2,453 clock pins
      - same run
    * - flat timing across both levels
-     - setup −51.4 ps at SS and hold −13.7 ps at FF inside the lanes, between clk_core and the divided clocks
-     - ``make flat-timing``, rebuild
-   * - clocks at the lanes' pins, skew and insertion
-     - clk_core 42 to 51 ps after the divided clocks at SS (target 20 ps); clk_core skew 103.6 ps and insertion 618.3 ps at SS against 100 and 595
-     - ``make clock-report``, rebuild
+     - setup −32.7 ps at SS inside the lanes between clk_core and the divided clocks (131 endpoints); hold met
+     - ``make flat-timing``, branch rebuild
+   * - clocks at the lanes' pins
+     - 23.4 and 23.9 ps apart at lanes 2 and 3 at SS (target 20 ps, clk_div2 early); clk_core skew 94.7 ps and insertion 586.7 ps at SS, within 100 and 595
+     - ``make clock-report``, branch rebuild
    * - placed cells of both levels
-     - 219,976, 1.82 times the plan's estimate of 121,000 (reported, not a limit)
-     - ``make targets``, rebuild
+     - 219,836, 1.82 times the plan's estimate of 121,000 (reported, not a limit)
+     - ``make targets``, branch rebuild
    * - the whole sign-off
-     - the rebuild ran stage by stage; the last ``make signoff`` from a clean clone is the seventh attempt's
+     - the rebuild and the branch rebuild ran stage by stage; the last ``make signoff`` from a clean clone is the seventh attempt's
      - README
    * - clock trunk
      - routes at the default spacing, because the global router drops its rule under congestion (GRT-0273)

@@ -703,7 +703,12 @@ The top's clock script builds this structure in steps:
   from its west pin. The tree builder alone hung two lanes 100 um apart on one
   leaf, whose wire took 120 ps. One middle buffer for both pairs left a 208 um
   net that the router laid over 402 um, which took 127 ps at SS, and a buffer
-  at each lane pin added 28 ps in front of the lane's own port buffer.
+  at each lane pin added 28 ps in front of the lane's own port buffer. A
+  repeater stands halfway along each middle buffer's net to its pair buffer,
+  so that no branch net spans more than about 52 um: the 104 um nets ran
+  along the lanes' south edge, where the global router took clk_core's net
+  45 um south on M2 to M4, and clk_core reached lanes 0 and 1 40 to 55 ps
+  after the divided clocks.
 - The tree builder grows one tree over the top's registers of each clock.
   Each tree takes its clock through a buffer beside its gate, so that every
   gate drives only that buffer and the lanes' two branch buffers. With the
@@ -712,7 +717,9 @@ The top's clock script builds this structure in steps:
   parasitics.
 - The leaves are then tidied. Registers that the tree builder hung on an
   upper level get a leaf buffer of their own, a leaf whose registers spread
-  over more than 100 um is split into sibling leaves fed from the same net,
+  over more than 60 um (width plus height) is split into sibling leaves fed
+  from the same net (at 100 um, one leaf kept a register 62 um from its other
+  seven and read 100 ps of clock slew at TT),
   each leaf buffer stands at the centre of its registers, and a tree branch
   longer than 100 um gets repeaters on its own input. The tree builder had
   left the nine clk_ring port registers of ``ring_out_data`` on a leaf 400 um

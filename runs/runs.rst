@@ -463,8 +463,17 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers in the flow; sign-off finds a short of two nets at one cell's M1 pins
      - 65,722 cells, 57.8% of the core, SLVT 10.3%; 2,415 placement buffers, 1,181 + 212 hold buffers, 1,239 cells slowed, 1 given back
      - ``closure_rebuild.rst``
+   * - top from its clock tree stage on the rebuild's placement: a repeater halfway along each lane branch, leaves split above 60 um, drivers sized on the extraction, Vt-swap stage without pin swaps or size changes (commits ea571ee to d66e030)
+     - clock tree to final
+     - +0.7 / −0.0 / +156.5 after the tree; −149.6 at global route, −5.8 after repair; −80.7 on the extraction, +14.1 after sizing and repair on estimates, −16.7 after the hold route, +17.9 after the Vt swaps, +5.8 final (sign-off +5.8)
+     - 0.0 final
+     - +10.4 after the hold stage, −9.7 after the hold route, +1.6 after the hold swaps (sign-off +1.6)
+     - 0
+     - 0 markers; sign-off's routing, lvs, parasitics and DRC pass
+     - 65,582 cells, 57.8% of the core, SLVT 10.3%; 1,256 + 88 hold buffers, 138 drivers sized, 1,105 cells slowed
+     - ``top_branch_rebuild.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
 (the top placement of the rebuild in ``closure_rebuild.rst``) and ``aeq_lane_routed.png`` (the routed lane of
-that rebuild, wiring on M4 to M6) and ``aeq_top_routed.png`` (that rebuild's final database) are made by
-``make pictures``.
+that rebuild, wiring on M4 to M6) and ``aeq_top_routed.png`` (the final database of the top's branch rebuild in
+``top_branch_rebuild.rst``) are made by ``make pictures``.

@@ -23,25 +23,30 @@ acquisition record) and the hub's registers (the clock report).
 
 The design is not signed off. `aeq_lane` reads SIGNOFF PASS, and
 `aeq_top` reads SIGNOFF OPEN: setup and hold are met in both modes, and
-five checks stand open: electrical, clocks (clock slew), and lvs, routing
-and parasitics, which all fail on a short of two nets. Flat timing and the clock report, two of
-the project's own checks, fail.
+two checks stand open, electrical (slew) and clocks (clock slew at TT on
+one pin). Flat timing and the clock report, two of the project's own
+checks, fail.
 
 - `aeq_lane`: SIGNOFF PASS, 28 checks, at commit e998c0f. The lane's
-  constraints now carry 35 ps of hold allowance between any two core
-  clocks (specification, section "Timing"), and the lane was rebuilt from
+  constraints carry 35 ps of hold allowance between any two core clocks
+  (specification, section "Timing"), and the lane was rebuilt from
   placement under it (`runs/closure_rebuild.rst`).
 - `aeq_top`: SIGNOFF OPEN, recorded in `runs/signoff.csv`, on the top
-  rebuilt from its floorplan on that lane at 12 threads, with the lock-up
-  latch after the hub's root registers and wires cut at 100 um at
-  placement. Setup +4.1 ps at SS, hold +5.3 ps at FF; the clk_core port
-  skew passes; 195 slew misses at SS remain (365 before, the test_mode net
-  now buffered); a detailed route left two nets shorted at one cell's pins.
+  built again from its clock tree stage on the rebuild's placement and
+  lane at 12 threads ("branch rebuild", `runs/top_branch_rebuild.rst`):
+  a repeater halfway along each lane branch, leaves split above 60 um,
+  drivers sized on the extraction in the ECO stage, and a Vt-swap stage
+  that no longer swaps pins or sizes cells under fixed wires. Setup
+  +5.8 ps at SS, hold +1.6 ps at FF; lvs, routing, parasitics and DRC
+  pass (the rebuild's short is gone, and its cause found); capacitance
+  met; 81 slew misses at SS (195 before); clock slew 84.8 ps at TT on
+  one pin (six at 100.1 ps before).
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
-waits for closure. The rebuild ran stage by stage from the copied build
-folder of the ECO restart (lane from placement, top from its floorplan);
-the seventh attempt is the last run of both levels from a clean clone.
+waits for closure. The branch rebuild ran stage by stage from a copy of the
+rebuild's build folder (the lane's databases and sign-off run copied, the
+top from its clock tree stage); the seventh attempt is the last run of both
+levels from a clean clone.
 
 ## Targets and results
 
@@ -53,7 +58,11 @@ attempt's routed database at e45998c (`runs/top_eco_restart.rst`).
 the top rebuilt from its floorplan on it, with the sign-off runs of both
 levels and the own checks on those databases (`runs/closure_rebuild.rst`;
 lane at e998c0f, top with the pending rows of the commit that records it).
-"Bench at f7a8e66" is the acquisition harness on the present RTL.
+"Branch rebuild" is the top built again from its clock tree stage on the
+rebuild's placement and lane, with its sign-off run and the own checks on
+that database (`runs/top_branch_rebuild.rst`; top with the pending rows of
+the commit that records it). "Bench at f7a8e66" is the acquisition harness
+on the present RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -74,20 +83,20 @@ lane at e998c0f, top with the pending rows of the commit that records it).
 | lane insertion (lane share) | 200 ps | mean 179.3 ps, max 193.1 ps clk_core at SS | lane final stage log, rebuild |
 | lane static IR drop | 1% | 0.32% | `make targets`, rebuild |
 | lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, rebuild |
-| SLVT share | at most 25% | lane 21.7%, top 11.2%, both levels 18.8% of placed cells | `make targets`, rebuild |
+| SLVT share | at most 25% | lane 21.7%, top 11.2%, both levels 18.8% of placed cells | `make targets`, branch rebuild |
 | top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −130.9 / −40.2 / +170.6 ps | rebuild |
-| top WNS after its clock tree and repair | met | +0.2 / +0.7 / +168.2 ps, hold +10.4 ps after the hold stage | rebuild |
-| top global route | no overflow | 0 overflow; setup −159.0 ps, −27.9 ps after repair | rebuild |
-| top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing check finds nets `_02885_` and `net18843` shorted at the pins of `_54931_` | rebuild |
-| top setup and hold, both modes | met | setup +4.1 ps at SS, hold +5.3 ps at FF | top sign-off, rebuild |
-| top clocks and electrical | met | clk_core port skew passes (lock-up latch); clock slew 100.1 ps at TT on 6 capture register pins; 195 slew misses at SS, worst 0.443 ns, and one capacitance miss (23.56 against 23.04 fF) | top sign-off, rebuild |
-| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 103.6 ps at SS and 75.7 ps at FF, worst insertion 618.3 ps; clk_div2 and clk_div4 skew 63.9 and 61.5 ps, insertion within 578 ps; clk_core to clk_div2 crossing 112.0 ps | `make clock-report`, rebuild |
-| clocks aligned at each lane's pins | 20 ps | 42.0 to 50.8 ps at SS, clk_core late (5.6 to 9.4 ps on the ECO restart) | `make clock-report`, rebuild |
-| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC passes, LVS fails on the two shorted nets | top sign-off and `make targets`, rebuild |
-| placed cells, both levels | about 121,000 (an estimate) | 219,976 (60,708 top and 4 x 39,817), 1.82 times, reported | `make targets`, rebuild |
-| flat timing across the hierarchy | met | setup −51.4 ps at SS in func (97 endpoints inside the lanes between clk_core and the divided clocks), hold −13.7 ps at FF in func (282, inside the lanes, divided clocks to clk_core) and −4.2 ps in shift; the core reset miss of the ECO restart (−126.9 ps) is gone | `make flat-timing`, rebuild |
-| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, rebuild |
-| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, rebuild |
+| top WNS after its clock tree and repair | met | +0.7 / −0.0 / +156.5 ps, hold +10.4 ps after the hold stage | branch rebuild |
+| top global route | no overflow | 0 overflow; setup −149.6 ps, −5.8 ps after repair | branch rebuild |
+| top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing, lvs and parasitics checks pass (the rebuild's short came from a pin swap after the last detailed route) | top sign-off, branch rebuild |
+| top setup and hold, both modes | met | setup +5.8 ps at SS, hold +1.6 ps at FF | top sign-off, branch rebuild |
+| top clocks and electrical | met | clk_core port skew passes (lock-up latch); clock slew 84.8 ps at TT on 1 capture register pin (6 at 100.1 ps on the rebuild); 81 slew misses at SS, worst 0.407 ns, 30 at TT and FF (195 at SS on the rebuild); capacitance met | top sign-off, branch rebuild |
+| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 94.7 ps at SS and 75.5 ps at FF, worst insertion 586.7 ps (618.3 on the rebuild); clk_div2 and clk_div4 skew 61.8 and 57.2 ps, insertion within 552 ps; worst crossing skew 57.7 ps (112.0 on the rebuild) | `make clock-report`, branch rebuild |
+| clocks aligned at each lane's pins | 20 ps | 10.7, 5.1, 23.4 and 23.9 ps at SS at lanes 0 to 3 (clk_div2 early at lanes 2 and 3), 4.8 to 21.2 ps at FF; 42.0 to 50.8 ps on the rebuild | `make clock-report`, branch rebuild |
+| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC and LVS pass | top sign-off and `make targets`, branch rebuild |
+| placed cells, both levels | about 121,000 (an estimate) | 219,836 (60,568 top and 4 x 39,817), 1.82 times, reported | `make targets`, branch rebuild |
+| flat timing across the hierarchy | met | setup −32.7 ps at SS in func (131 endpoints inside the lanes between clk_core and the divided clocks; −51.4 ps on the rebuild); hold met at SS and FF in both modes (+1.6 ps func, +4.5 ps shift at FF); the check also fails on 154 unannotated drivers (constant full adders) | `make flat-timing`, branch rebuild |
+| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, branch rebuild |
+| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, branch rebuild |
 
 ## Closed and open
 
@@ -120,40 +129,51 @@ Closed:
   wires at 100 um and repairs test_mode and scan_en free of their case
   analysis
 - flat hold from clk_core into the divided clocks inside the lanes: the
-  lane's 35 ps hold allowance
+  lane's 35 ps hold allowance; on the branch rebuild flat hold is met in
+  both modes at SS and FF
+- the short of two nets at one cell's pins: the Vt-swap stage swapped a
+  cell's commutative inputs after the last detailed route; it now skips pin
+  swaps, takes back any size change, and stops if a pin changes net or a
+  cell changes more than its flavor (each check seen to stop the stage on
+  the rebuild's database); lvs, routing, parasitics and DRC pass
+- clk_core's late arrival at the lanes: a repeater halfway along each lane
+  branch; clk_core insertion (586.7 ps) and skew (94.7 ps) and every
+  crossing's skew are within their limits
+- the top's capacitance miss: the ECO stage sizes up drivers on the
+  extraction
 
 Open, each with its row in `signoff/pending`:
 
-- The top's electrical misses: 195 pins over the slew limit at SS (worst
-  0.443 ns) and one capacitance miss. Two electrical repairs after
-  placement have been tried and taken out: on a scaled wire model before
-  the global route (GRT-0229, `runs/clean_build.rst`), and on the
-  extraction in the ECO stage (setup −999 ps after routing,
-  `runs/top_eco_restart.rst`).
-- A short of nets `_02885_` and `net18843` at the M1 pins of `_54931_`,
-  left by a detailed route that reported no marker: lvs, routing and
-  parasitics fail on these two nets alone. They need their wires routed
-  again in a scripted stage.
-- Clock slew 100.1 ps at TT on six capture register pins: one clk_core
-  leaf drives a register 62 um west of its other seven.
-- The clocks at the lanes' pins: clk_core arrives 42 to 51 ps after the
-  divided clocks at SS, where the tree stage's estimate had 1.3 ps. Its
-  routed branch net from the hub to the buffer under lanes 0 and 1 takes
-  about 40 ps more than the divided clocks' nets of the same length; why
-  has not been traced. Flat timing fails on it inside the lanes (setup −51.4 ps
-  at SS from clk_core to clk_div2, hold −13.7 ps at FF from the divided
-  clocks to clk_core), and so does the clock report (with clk_core
-  insertion 618.3 ps against 595 and skew 103.6 ps against 100). A lane
-  trial with clk_core copies of the divided registers closed the lane's
-  crossings with allowances on setup and hold but grew its cells 8% past
-  the fixed outline's plan, and is not taken (`runs/lane_crossings.rst`,
-  local branch `lane-crossings-2`). The flat check also counts 154
-  unannotated drivers: constant full adders of the top's carry-save trees
-  whose carry outputs have no load.
+- The top's slew misses: 81 pins at SS (worst 0.407 ns), 30 at TT and
+  at FF, behind 20 drivers, 16 of them at the top of their family; they
+  need buffers judged on a wire model close to the extraction. Two electrical repairs that buffer have been
+  tried and taken out: on a scaled wire model before the global route
+  (GRT-0229, `runs/clean_build.rst`), and on the extraction in the ECO
+  stage (setup −999 ps after routing, `runs/top_eco_restart.rst`).
+- Clock slew 84.8 ps at TT on one capture register pin: its leaf drives it
+  36 um away in the channel under the lanes.
+- The clocks at the lanes' pins: 23.4 and 23.9 ps apart at lanes 2 and 3
+  at SS (clk_div2 early), against 20. The route moves them after the tree
+  stage's alignment; a step that aligns them again after global route is
+  not written.
+- Flat timing: setup −32.7 ps at SS inside the lanes between clk_core and
+  the divided clocks (131 endpoints, both directions). The lane's
+  constraints carry a hold allowance between the core clocks but no setup
+  allowance; a lane trial with clk_core copies of the divided registers
+  closed the lane's crossings with allowances on setup and hold but grew
+  its cells 8% past the fixed outline's plan, and is not taken
+  (`runs/lane_crossings.rst`, local branch `lane-crossings-2`). The flat
+  check also counts 154 unannotated drivers: constant full adders of the
+  top's carry-save trees whose carry outputs have no load.
 - The top's route stage repairs with buffer removal off: with it, the
   repair stopped in the incremental global route (GRT-0228,
   `runs/closure_rebuild.rst`).
 - Release 1.0 waits for closure.
+- `flow/route.tcl` changed for the top alone (its keep-buffers branch), so
+  a fresh `make` runs the lane's route stage again; both builds since ran
+  with the lane's databases of the rebuild (`make -o
+  build/aeq_lane/route.sig`), and the lane routed by the present script has
+  not been compared with them.
 - Bench survivors at both levels (`runs/bench.rst`). The lane's survivor 1
   cannot be killed from the top bench, since the lane's core reset always
   outlasts a clk_ring period.
