@@ -96,6 +96,90 @@ if {$corner eq "ss"} {
     read_spef $build/${to}_before.spef
   }
 
+  # CLOCK PINS FAR FROM THEIR LEAF
+  # A register that its leaf reaches over more than 25 um of wire with over 70 ps of slew at SS moves to the nearest
+  # other leaf of the same tree, if that stands at most half as far. On the branch rebuild, clkbuf_leaf_30_core_clock,
+  # sized up here to BUFx16f, still gave 84.8 ps at TT at sign-off on u_capture.word_sym_data[53], 36 um west of it in
+  # the channel under the lanes, where its two other registers read 9.7 and 21.4 ps. The leaves are balanced, so
+  # another leaf's arrival is close to its own. Where no leaf is near enough, a clock buffer halfway along drives the
+  # register alone.
+  set leaf_points [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict set leaf_points [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / (2.0 * [$block getDbUnitsPerMicron])}] \
+        [expr {([$box yMin] + [$box yMax]) / (2.0 * [$block getDbUnitsPerMicron])}]]
+    }
+  }
+  # The timer's pin for a database pin. Names with brackets are escaped in the database and matched either way here.
+  proc iterm_pin {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    foreach pattern [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+      set pin [get_pins -quiet $pattern]
+      if {[llength $pin] == 1} {
+        return $pin
+      }
+    }
+    error "eco: no timer pin for $name"
+  }
+  set moved_pins 0
+  set clock_buffers {}
+  dict for {leaf_name leaf_point} $leaf_points {
+    set leaf [$block findInst $leaf_name]
+    regexp {^clkbuf_leaf_\d+_(.+)$} $leaf_name -> tree
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm getInst] eq $leaf || ![$iterm isInputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / (2.0 * [$block getDbUnitsPerMicron])}] [expr {([$box yMin] + [$box yMax]) / (2.0 * [$block getDbUnitsPerMicron])}]]
+      set here [expr {abs([lindex $point 0] - [lindex $leaf_point 0]) + abs([lindex $point 1] - [lindex $leaf_point 1])}]
+      set slew [get_property [iterm_pin $iterm] slew_max]
+      if {$here <= 25 || $slew <= 70} {
+        continue
+      }
+      set best {}
+      set best_distance $here
+      dict for {other other_point} $leaf_points {
+        if {$other eq $leaf_name || ![string match clkbuf_leaf_*_$tree $other]} {
+          continue
+        }
+        set there [expr {abs([lindex $point 0] - [lindex $other_point 0]) + abs([lindex $point 1] - [lindex $other_point 1])}]
+        if {$there < $best_distance} {
+          set best $other
+          set best_distance $there
+        }
+      }
+      if {$best eq {} || $best_distance > $here / 2.0} {
+        # No leaf near enough: a clock buffer halfway along drives the register alone.
+        set at [list [expr {([lindex $point 0] + [lindex $leaf_point 0]) / 2.0}] \
+          [expr {([lindex $point 1] + [lindex $leaf_point 1]) / 2.0}]]
+        lappend clock_buffers [list [iterm_pin $iterm] $at]
+        puts [format "eco: %s/%s on %s (%.1f um, clock slew %.1f ps; nearest other leaf %.1f um) to get a buffer at %.1f %.1f um" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $leaf_name $here $slew $best_distance {*}$at]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[[$block findInst $best] findITerm Y] getNet]
+      puts [format "eco: %s/%s from %s (%.1f um, clock slew %.1f ps) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $leaf_name $here $slew $best $best_distance]
+      incr moved_pins
+    }
+  }
+  # The moves are made in the database, so the parasitics are estimated and read back before the buffers go in.
+  if {$moved_pins > 0} {
+    estimate_parasitics -placement
+    read_spef $build/${to}_before.spef
+  }
+  foreach entry $clock_buffers {
+    lassign $entry pin at
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list $pin] -location $at \
+      -buffer_name eco_clock_$moved_pins -net_name eco_clock_net_$moved_pins
+    incr moved_pins
+  }
+  puts "eco: $moved_pins clock pins moved to a nearer leaf or given a buffer of their own"
+
   # ELECTRICAL: DRIVERS SIZED UP
   # Nets that pass on placement estimates miss the slew limit once extracted: sign-off read 195 slew misses at SS on
   # the rebuild, the worst 443 ps against 320 at the pins of an x1 cell's net. A repair_design here once buffered long
@@ -183,8 +267,138 @@ if {$corner eq "ss"} {
     estimate_parasitics -placement
     read_spef $build/${to}_before.spef
   }
+  puts [format "electrical: eco %s, drivers sized, %d slew, %d capacitance misses over 90%% of the library limits" $corner \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+  # ELECTRICAL: BUFFERS
+  # The 81 slew misses that the sizing left on the branch rebuild (its ECO counted 81 here and sign-off 81 at SS) sat
+  # behind 20 drivers: cells at the top of their family (XOR2x2, AOI21x1, OAI21x1, AO21x2) on 34 to 97 um, long-wire
+  # repeaters (BUFx24) whose own slew was 19 to 24 ps and whose wire of about 100 um brought 340 ps at its far end, a
+  # BUFx8 with 39 loads over 64 um, and the clk_ring port, whose driver drives a 162 um net to two buffers. Each such
+  # net gets one BUFx12f. A cell driver within 60 um of its far pins gets it at its own output, driving every load; a
+  # buffer, a port or a longer net gets it halfway between the driver and the pins over the limit, driving the loads
+  # nearer to it than to the driver, so that each half carries at most about half the wire. The new nets are
+  # estimated from placement; each is at most half of a net that extracted within 30% of the limit's double.
+  proc electrical_nets {} {
+    global block
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$pin ne {}} {
+        set net [get_nets -of_objects $pin]
+      } else {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+          error "eco: no pin or port for the electrical miss at $name"
+        }
+        set net [get_nets [[$bterm getNet] getName]]
+      }
+      dict set nets [get_full_name $net] net $net
+      if {$pin ne {} && [get_property $pin direction] eq "input"} {
+        dict lappend nets [get_full_name $net] loads $pin
+      }
+    }
+    return $nets
+  }
+  proc pin_point {pin} {
+    global block
+    set units [$block getDbUnitsPerMicron]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    # A block's bus pins are escaped in the database: the instance's own box then stands for the pin.
+    set box [expr {$iterm eq "NULL" ? [$inst getBBox] : [$iterm getBBox]}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+  proc port_point {bterm} {
+    global block
+    set units [$block getDbUnitsPerMicron]
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+  proc eco_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+  set buffered 0
+  dict for {name entry} [electrical_nets] {
+    set net [dict get $entry net]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set ports {}
+    foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+      set db_net [$block findNet $pattern]
+      if {$db_net ne "NULL"} {
+        foreach bterm [$db_net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            lappend ports $bterm
+          }
+        }
+        break
+      }
+    }
+    if {$db_net eq "NULL"} {
+      error "eco: no database net for $name"
+    }
+    set sinks [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $drivers] + [llength $ports] != 1 || [llength $sinks] == 0} {
+      puts "eco: $name left, [llength $drivers] drivers, [llength $ports] ports, [llength $sinks] loads"
+      continue
+    }
+    if {[llength $drivers] == 1} {
+      set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+      set master [[$driver_inst getMaster] getName]
+      if {[[$driver_inst getMaster] isBlock]} {
+        puts "eco: $name left, driven by the block $master"
+        continue
+      }
+      set from [pin_point $drivers]
+    } else {
+      set master port
+      set from [port_point [lindex $ports 0]]
+    }
+    set loads [expr {[dict exists $entry loads] ? [dict get $entry loads] : $sinks}]
+    set far 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $loads {
+      set point [pin_point $pin]
+      set far [expr {max($far, [eco_distance $from $point])}]
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    if {$master ne "port" && ![string match BUF* $master] && $far <= 60} {
+      set at $from
+      set moved $sinks
+      set mode "at the driver"
+    } else {
+      set at [list [expr {([lindex $from 0] + $sum_x / [llength $loads]) / 2.0}] \
+        [expr {([lindex $from 1] + $sum_y / [llength $loads]) / 2.0}]]
+      set moved $loads
+      foreach pin $sinks {
+        if {[eco_distance $at [pin_point $pin]] < [eco_distance $from [pin_point $pin]]} {
+          lappend moved $pin
+        }
+      }
+      set moved [lsort -unique $moved]
+      set mode "halfway"
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $moved -location $at \
+      -buffer_name eco_electrical_$buffered -net_name eco_electrical_net_$buffered
+    puts [format "eco: %s (%s, %d loads, far pin %.1f um) buffered %s at %.1f %.1f um for %d loads" $name $master \
+      [llength $sinks] $far $mode {*}$at [llength $moved]]
+    incr buffered
+  }
+  puts [format "electrical: eco %s, %d nets buffered, %d slew, %d capacitance misses over 90%% of the library limits" \
+    $corner $buffered [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set_max_transition 1000 [current_design]
-  puts [format "electrical: eco %s, drivers sized, %d slew, %d capacitance misses at the library limits" $corner \
+  puts [format "electrical: eco %s, %d slew, %d capacitance misses at the library limits" $corner \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set_case_analysis 0 [get_ports test_mode]
 
