@@ -472,6 +472,15 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers; sign-off's routing, lvs, parasitics and DRC pass
      - 65,582 cells, 57.8% of the core, SLVT 10.3%; 1,256 + 88 hold buffers, 138 drivers sized, 1,105 cells slowed
      - ``top_branch_rebuild.rst``
+   * - top from its ECO setup round on the branch rebuild's route database: one buffer on each net still short of the slew limit after sizing, far clock pins moved or buffered (commit 8a9dcf7)
+     - ECO to final
+     - −80.7 on the extraction, +7.1 after sizing, buffers and repair on estimates, −20.6 after the hold route, +3.0 after the Vt swaps and final (sign-off +3.0)
+     - 0.0 final
+     - −10.0 after the hold route, +1.3 after the hold swaps (sign-off +1.3)
+     - 0
+     - 0 markers
+     - 65,627 cells, 57.8% of the core, SLVT 10.3%; 45 slew buffers, 90 hold buffers, 1,106 cells slowed
+     - ``top_electrical_eco.rst``
 
 The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
 (the top placement of the rebuild in ``closure_rebuild.rst``) and ``aeq_lane_routed.png`` (the routed lane of

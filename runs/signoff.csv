@@ -18,16 +18,16 @@ aeq_lane,wire_length_um,140661
 aeq_top,bench_matrix_loop_cycles,7.5
 aeq_top,bench_symbols_per_cycle,4
 aeq_top,bench_tap_loop_cycles,13
-aeq_top,cell_area_um2,7489.21
+aeq_top,cell_area_um2,7500.93
 aeq_top,core_area_um2,82635.1
 aeq_top,die_area_um2,83372.2
 aeq_top,excepted_endpoints,276
 aeq_top,exceptions,16
-aeq_top,hold_slack_ns,0.001563
+aeq_top,hold_slack_ns,0.001268
 aeq_top,max_delays_ns,10.941
 aeq_top,period_ns,0.941
-aeq_top,power_mw,112.214
-aeq_top,setup_slack_ns,0.005845
+aeq_top,power_mw,112.219
+aeq_top,setup_slack_ns,0.002977
 aeq_top,synth_cells,49421
 aeq_top,timed_endpoints,13550
-aeq_top,wire_length_um,816799
+aeq_top,wire_length_um,814885

@@ -22,25 +22,22 @@ acquisition record) and the hub's registers (the clock report).
 ## Status
 
 The design is not signed off. `aeq_lane` reads SIGNOFF PASS, and
-`aeq_top` reads SIGNOFF OPEN: setup and hold are met in both modes, and
-two checks stand open, electrical (slew) and clocks (clock slew at TT on
-one pin). Flat timing and the clock report, two of the project's own
-checks, fail.
+`aeq_top` reads SIGNOFF OPEN on one check, electrical (8 slew pins at
+SS). Flat timing and the clock report, two of the project's own checks,
+fail (figures of the branch rebuild; not run on the latest top build).
 
 - `aeq_lane`: SIGNOFF PASS, 28 checks, at commit e998c0f. The lane's
   constraints carry 35 ps of hold allowance between any two core clocks
   (specification, section "Timing"), and the lane was rebuilt from
   placement under it (`runs/closure_rebuild.rst`).
-- `aeq_top`: SIGNOFF OPEN, recorded in `runs/signoff.csv`, on the top
-  built again from its clock tree stage on the rebuild's placement and
-  lane at 12 threads ("branch rebuild", `runs/top_branch_rebuild.rst`):
-  a repeater halfway along each lane branch, leaves split above 60 um,
-  drivers sized on the extraction in the ECO stage, and a Vt-swap stage
-  that no longer swaps pins or sizes cells under fixed wires. Setup
-  +5.8 ps at SS, hold +1.6 ps at FF; lvs, routing, parasitics and DRC
-  pass (the rebuild's short is gone, and its cause found); capacitance
-  met; 81 slew misses at SS (195 before); clock slew 84.8 ps at TT on
-  one pin (six at 100.1 ps before).
+- `aeq_top`: SIGNOFF OPEN, recorded in `runs/signoff.csv`, 28 checks
+  pass, on the top run again from its ECO setup round at commit 8a9dcf7
+  (`runs/top_electrical_eco.rst`): one buffer on each net still short of
+  the slew limit after sizing (44 nets and the clk_ring port net), far
+  clock pins moved to a nearer leaf or given a buffer. Setup +3.0 ps at
+  SS, hold +1.3 ps at FF; clocks now pass; 8 slew pins at SS (81 before),
+  behind two scan flops that the hold Vt swaps slowed from LVT to RVT.
+  The branch rebuild before it is in `runs/top_branch_rebuild.rst`.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
 waits for closure. The branch rebuild ran stage by stage from a copy of the
@@ -89,7 +86,7 @@ on the present RTL.
 | top global route | no overflow | 0 overflow; setup −149.6 ps, −5.8 ps after repair | branch rebuild |
 | top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing, lvs and parasitics checks pass (the rebuild's short came from a pin swap after the last detailed route) | top sign-off, branch rebuild |
 | top setup and hold, both modes | met | setup +5.8 ps at SS, hold +1.6 ps at FF | top sign-off, branch rebuild |
-| top clocks and electrical | met | clk_core port skew passes (lock-up latch); clock slew 84.8 ps at TT on 1 capture register pin (6 at 100.1 ps on the rebuild); 81 slew misses at SS, worst 0.407 ns, 30 at TT and FF (195 at SS on the rebuild); capacitance met | top sign-off, branch rebuild |
+| top clocks and electrical | met | clocks pass (clock slew at TT within 60 ps on every pin; 84.8 ps on one pin on the branch rebuild); 8 slew pins at SS, worst 0.347 ns, none at TT and FF (81 at SS on the branch rebuild); capacitance met | top sign-off, commit 8a9dcf7 (`runs/top_electrical_eco.rst`) |
 | top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 94.7 ps at SS and 75.5 ps at FF, worst insertion 586.7 ps (618.3 on the rebuild); clk_div2 and clk_div4 skew 61.8 and 57.2 ps, insertion within 552 ps; worst crossing skew 57.7 ps (112.0 on the rebuild) | `make clock-report`, branch rebuild |
 | clocks aligned at each lane's pins | 20 ps | 10.7, 5.1, 23.4 and 23.9 ps at SS at lanes 0 to 3 (clk_div2 early at lanes 2 and 3), 4.8 to 21.2 ps at FF; 42.0 to 50.8 ps on the rebuild | `make clock-report`, branch rebuild |
 | top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC and LVS pass | top sign-off and `make targets`, branch rebuild |
@@ -144,14 +141,13 @@ Closed:
 
 Open, each with its row in `signoff/pending`:
 
-- The top's slew misses: 81 pins at SS (worst 0.407 ns), 30 at TT and
-  at FF, behind 20 drivers, 16 of them at the top of their family; they
-  need buffers judged on a wire model close to the extraction. Two electrical repairs that buffer have been
+- The top's slew misses: 8 pins at SS (worst 0.347 ns), behind two scan
+  flops that the hold Vt swaps slowed; the swap stage does not yet refuse
+  a hold swap that breaks a slew limit (81 pins before the ECO's buffers,
+  `runs/top_electrical_eco.rst`). Two electrical repairs that buffer have been
   tried and taken out: on a scaled wire model before the global route
   (GRT-0229, `runs/clean_build.rst`), and on the extraction in the ECO
   stage (setup −999 ps after routing, `runs/top_eco_restart.rst`).
-- Clock slew 84.8 ps at TT on one capture register pin: its leaf drives it
-  36 um away in the channel under the lanes.
 - The clocks at the lanes' pins: 23.4 and 23.9 ps apart at lanes 2 and 3
   at SS (clk_div2 early), against 20. The route moves them after the tree
   stage's alignment; a step that aligns them again after global route is
