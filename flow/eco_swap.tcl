@@ -41,6 +41,11 @@ set setup_margin 20
 set hold_margin 20
 set setup_guard 10
 set give_back_margin 5
+# Share of the slew limit at SS above which a cell's output net takes no hold swap. The two flops that the hold swaps
+# moved from L to R took their nets from under the limit to 0.347 ns at SS (record "Top ECO: buffers on the slew
+# misses, far clock pins"). From the kit's SS views, one flavor slower raises the output transition of an SDFHx1,
+# an INVx2 and a BUFx4f by 16 to 23% (12 to 24 fF loads, 40 ps input), so nets under 80% of the limit stay within it.
+set slew_guard 0.8
 
 # PARASITICS
 # The hold round's extraction of these wires. Extraction drops the router's patches from the wires, and this session
@@ -74,6 +79,27 @@ proc flavor_base {master} {
 proc flavor_of {master} {
   regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavor
   return $flavor
+}
+
+# The worst slew at SS on the net that each output of a cell drives, in ps, with test_mode free as in the electrical
+# report, against the limit at the worst pin of the design.
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      # Names as the database keeps them, as in the cell slack file below.
+      set pin [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
 }
 
 proc electrical_report {title path} {
@@ -134,6 +160,23 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
     }
   }
   puts "eco: $given hold swaps given back for setup"
+
+  # A hold swap whose cell now drives a net over the slew limit at SS is given back as well, whatever its hold gain:
+  # the hold session at FF refuses cells over the guard, and this catches what the guard misses.
+  unset_case_analysis [get_ports test_mode]
+  set limit [sta::max_slew_check_limit]
+  set slew_given 0
+  foreach name [dict keys $earlier] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco swap: swapped cell $name is not in the database"
+    }
+    if {[output_slew $inst] > $limit} {
+      incr slew_given [give_back $name]
+    }
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  puts "eco: $slew_given hold swaps given back for slew"
 } elseif {$corner eq "ss"} {
   # SETUP
   # repair_timing estimates the nets of a swapped cell from placement, so the extraction is read again after each
@@ -186,6 +229,26 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
     puts $slack_file "[$inst getName] $worst"
   }
   close $slack_file
+
+  # Cells whose output net is over the slew guard at SS, for the FF session, which cannot see slews at SS.
+  unset_case_analysis [get_ports test_mode]
+  set limit [sta::max_slew_check_limit]
+  puts [format "eco: slew limit %.1f ps at the worst pin, hold swaps refused above %.1f ps" $limit [expr {$slew_guard * $limit}]]
+  set tight 0
+  set slew_file [open $build/reports/${to}_cell_slew.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slew [output_slew $inst]
+    if {$slew > $slew_guard * $limit} {
+      puts $slew_file "[$inst getName] $slew"
+      incr tight
+    }
+  }
+  close $slew_file
+  set_case_analysis 0 [get_ports test_mode]
+  puts "eco: $tight cells drive a net over the slew guard at SS"
 } else {
   # HOLD
   proc cell_budget {budget name} {
@@ -217,6 +280,15 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
     }
   }
   close $slack_file
+  set tight [dict create]
+  set slew_file [open $build/reports/${from}_cell_slew.txt]
+  foreach line [split [read $slew_file] \n] {
+    if {[regexp {^(\S+) (\S+)$} $line -> name slew]} {
+      dict set tight $name $slew
+    }
+  }
+  close $slew_file
+  set refused [dict create]
   set swaps 0
   set swapped [open $build/reports/${to}_swapped.txt w]
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -244,6 +316,10 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
         if {[cell_budget $budget $name] < $setup_guard || $slower eq {}} {
           continue
         }
+        if {[dict exists $tight $name]} {
+          dict set refused $name 1
+          continue
+        }
         $inst swapMaster [$db findMaster $slower]
         set gain [expr {[get_property $endpoint slack_min] - $slack}]
         set cost [expr {2.0 * max($gain, 0.5)}]
@@ -267,6 +343,7 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
   }
   close $swapped
   puts "eco: $swaps cells swapped to a slower flavor for hold"
+  puts "eco: [dict size $refused] cells refused a hold swap for their slew at SS"
 }
 
 # No wire moves in this stage, so no cell may change the net on any pin. repair_timing swaps commutative input pins
