@@ -81,6 +81,20 @@ proc flavor_of {master} {
   return $flavor
 }
 
+# A file of lines "cell value", as the stages of this script write them, as a dictionary. Names keep their escapes,
+# so the lines are split as text and not as Tcl lists.
+proc read_cell_values {path} {
+  set values [dict create]
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) (\S+)$} $line -> name value]} {
+      dict set values $name $value
+    }
+  }
+  close $file
+  return $values
+}
+
 # The worst slew at SS on the net that each output of a cell drives, in ps, with test_mode free as in the electrical
 # report, against the limit at the worst pin of the design.
 proc output_slew {inst} {
@@ -117,14 +131,7 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
   # The hold session charges each swap twice its gain at FF, which undercharges a flop's clock-to-output at SS
   # (91.8 to 123.5 ps from L to R on the seventh attempt). Cells it slowed on paths now short of the setup margin get
   # their earlier flavor back, launch flops included.
-  set earlier [dict create]
-  set file [open $build/reports/${from}_swapped.txt]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+) (\S+)$} $line -> name master]} {
-      dict set earlier $name $master
-    }
-  }
-  close $file
+  set earlier [read_cell_values $build/reports/${from}_swapped.txt]
   proc give_back {name} {
     upvar earlier earlier
     global block db
@@ -271,23 +278,8 @@ if {[info exists ::env(ECO_GIVE_BACK)] && $::env(ECO_GIVE_BACK)} {
     }
     lsort -unique $cells
   }
-  set budget [dict create]
-  set slack_file [open $build/reports/${from}_cell_slack.txt]
-  # Names keep their escapes, so the lines are split as text and not as Tcl lists.
-  foreach line [split [read $slack_file] \n] {
-    if {[regexp {^(\S+) (\S+)$} $line -> name slack]} {
-      dict set budget $name $slack
-    }
-  }
-  close $slack_file
-  set tight [dict create]
-  set slew_file [open $build/reports/${from}_cell_slew.txt]
-  foreach line [split [read $slew_file] \n] {
-    if {[regexp {^(\S+) (\S+)$} $line -> name slew]} {
-      dict set tight $name $slew
-    }
-  }
-  close $slew_file
+  set budget [read_cell_values $build/reports/${from}_cell_slack.txt]
+  set tight [read_cell_values $build/reports/${from}_cell_slew.txt]
   set refused [dict create]
   set swaps 0
   set swapped [open $build/reports/${to}_swapped.txt w]
