@@ -193,7 +193,7 @@ byte for byte as the sixth attempt's at 10 threads.
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, divider-phase, four-state, lock-state and acquisition simulations, the lane through placement, the floorplan check, and early sign-off at both levels |
 | `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS |
-| `make top-eco`, `make top-eco-swap` | the top's ECO stage on its routed database: setup at SS with the clock leaves' drivers sized up where their slew is high, then hold at FF, and one detailed route of the whole die for both; then a round of Vt swaps that moves no wire (setup at SS, hold at FF) and a session at SS that gives back hold swaps costing setup, whose database the final stage takes |
+| `make top-eco`, `make top-eco-swap` | the top's ECO stage on its routed database: setup at SS with the clock leaves' drivers sized up where their slew is high, then hold at FF, and one detailed route of the whole die for both; then a round of Vt swaps that moves no wire (setup at SS, hold at FF, with no hold swap on a cell whose output net is over 80% of the slew limit at SS) and a session at SS that gives back hold swaps costing setup or taking a net over the slew limit, whose database the final stage takes |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, and each mode's SDC written to read alone) |
 | `make views-check` | each written SDC read back in sta on the final netlist and SPEF, at SS and FF |
 | `make acquisition`, `make lock-state` | the reference model over the channel list, and the lock state's unit testbench |
