@@ -481,8 +481,16 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers
      - 65,627 cells, 57.8% of the core, SLVT 10.3%; 45 slew buffers, 90 hold buffers, 1,106 cells slowed
      - ``top_electrical_eco.rst``
+   * - eighth attempt: both levels by ``make signoff`` from a clean checkout, with the Vt-swap round's slew guard (commits up to 099cee0)
+     - synthesis to sign-off
+     - lane +7.0 (sign-off); top −149.6 at global route, −5.8 repaired, −80.7 at the ECO, +3.0 final (sign-off +3.0); flat −31.1 inside the lanes
+     - 0.0 final
+     - lane +1.6, top +1.3 (sign-off, FF)
+     - 0
+     - 0 markers
+     - lane 40,915 cells, 60.3%; top 65,627 cells, 57.8%; 1,104 hold swaps, 5 refused for slew; SIGNOFF PASS at both levels
+     - ``clean_build_8.rst``
 
-The pictures ``aeq_lane_placed.png`` (lane at TAPS = 4), ``aeq_top_placed.png``
-(the top placement of the rebuild in ``closure_rebuild.rst``) and ``aeq_lane_routed.png`` (the routed lane of
-that rebuild, wiring on M4 to M6) and ``aeq_top_routed.png`` (the final database of the top's branch rebuild in
-``top_branch_rebuild.rst``) are made by ``make pictures``.
+The pictures ``aeq_lane_placed.png``, ``aeq_top_placed.png``, ``aeq_lane_routed.png`` (wiring on M4 to M6) and
+``aeq_top_routed.png`` are made by ``make pictures`` from the databases of the eighth attempt
+(``clean_build_8.rst``).
