@@ -181,7 +181,9 @@ these figures.
 Release
 -------
 
-Not made. Both levels pass sign-off and the lane passes its release bars,
-but flat timing and the clock report fail, and closure asks for both. At
-the top a ``--release`` run was started on the same build; its verdict is
-in the run table.
+Not made. ``signoff run --release`` on the same build, each in an output
+folder of its own, gave SIGNOFF PASS at both levels (lane 28 checks, top
+30 checks, the release bars applied; the top's pending file then held only
+the project's own rows for flat timing and the clock report). Flat timing
+and the clock report fail, and closure asks for both, so no release is
+named.

@@ -29,7 +29,8 @@ timing and the clock report, fail, and release 1.0 is not made.
 - `aeq_lane`: SIGNOFF PASS, 28 checks, and SIGNOFF PASS with the release
   bars (`--release`). The lane's constraints carry 35 ps of hold allowance
   between any two core clocks (specification, section "Timing").
-- `aeq_top`: SIGNOFF PASS, 30 checks; setup +3.0 ps at SS, hold +1.3 ps at
+- `aeq_top`: SIGNOFF PASS, 30 checks, and SIGNOFF PASS with the release
+  bars (`--release`); setup +3.0 ps at SS, hold +1.3 ps at
   FF, no slew or capacitance miss at any corner, clock slew at TT 59.9 ps
   against 60. The Vt-swap round now refuses hold swaps on cells whose net
   is near the slew limit at SS, which removed the 8 slew pins of the build
@@ -41,7 +42,8 @@ timing and the clock report, fail, and release 1.0 is not made.
   and the same drivers.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
-waits for closure.
+waits for closure: sign-off's release bars pass at both levels, but the two
+own checks above do not.
 
 ## Targets and results
 
