@@ -20,6 +20,32 @@ read_verilog $build/synth.v
 link_design aeq_top
 set block [ord::get_db_block]
 
+# UNLOADED OUTPUTS
+# Synthesis maps the divided-clock units' full adders to cells before its later passes find some of their inputs
+# constant, so the carry (or sum) of some adders ends on a net with no load, which is never routed and so has no
+# parasitics: the eighth attempt's flat timing listed 154 such drivers (149 CON and 5 SN pins of FAx1 cells). Those
+# nets go, and the output pins stay open. The lanes' unread outputs keep their nets, which the lanes' own parasitics
+# cover.
+set open_outputs 0
+set open_masters {}
+foreach net [$block getNets] {
+  if {[$net getBTermCount] != 0 || [$net getITermCount] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+    lappend open_masters [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    $iterm disconnect
+    odb::dbNet_destroy $net
+    incr open_outputs
+  }
+}
+set counts [dict create]
+foreach pin $open_masters {
+  dict incr counts $pin
+}
+puts "floorplan: $open_outputs output pins without a load left open: $counts"
+
 proc instances_of {master_name} {
   global block
   set found {}
