@@ -65,8 +65,84 @@ proc design_is_routed {args} {
   return 0
 }
 if {$corner eq "ss"} {
+  # LANE PIN ALIGNMENT
+  # The lanes' constraints allow for the core clocks reaching a lane's pins up to 20 ps apart. The tree stage aligns
+  # them on placement parasitics, and the route can move them: on the eighth attempt the net from clk_core's east pair
+  # buffer to lanes 2 and 3 ran 49 um on M4 and M3 south of the lanes, took about 28 ps against about 10 ps for
+  # clk_div2's, and the clock report read 22.4 and 23.5 ps at lanes 2 and 3 at SS. Here, on the extraction, a clock
+  # more than 10 ps ahead of the latest at a lane gets a delay buffer in front of that lane's pin, kept only if the
+  # spread then narrows, in at most two rounds a lane. The new nets are estimated from placement.
+  set align_buffer BUFx4_ASAP7_75t_L
+  set aligned_lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "aeq_lane"} {
+      lappend aligned_lanes $inst
+    }
+  }
+  if {[llength $aligned_lanes] != 4} {
+    error "eco: [llength $aligned_lanes] lanes found, 4 expected"
+  }
+  proc lane_pin_times {lane} {
+    set times [dict create]
+    foreach pin_name {clk_core clk_div2 clk_div4} {
+      dict set times $pin_name [get_property [get_pins [$lane getName]/$pin_name] arrival_max_rise]
+    }
+    return $times
+  }
+  proc pin_spread {times} {
+    return [expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}]
+  }
+  proc reload_parasitics {} {
+    global build to
+    estimate_parasitics -placement
+    read_spef $build/${to}_before.spef
+  }
+  set align_count 0
+  foreach lane $aligned_lanes {
+    set times [lane_pin_times $lane]
+    set first $times
+    set added 0
+    for {set round 0} {$round < 2} {incr round} {
+      set latest [tcl::mathfunc::max {*}[dict values $times]]
+      set early [lindex [lsort -real -stride 2 -index 1 $times] 0]
+      if {$latest - [dict get $times $early] <= 10} {
+        break
+      }
+      set iterm [$lane findITerm $early]
+      set box [$iterm getBBox]
+      set units [$block getDbUnitsPerMicron]
+      set at [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {[$box yMin] / double($units) - 2.0}]]
+      set source_net [$iterm getNet]
+      set delay [$block findInst [get_full_name [insert_buffer -load_pins [list [$lane getName]/$early] \
+        -buffer_cell $align_buffer -location $at -buffer_name eco_lane_clock_${early}_delay \
+        -net_name eco_lane_clock_${early}_delay_net]]]
+      reload_parasitics
+      set after [lane_pin_times $lane]
+      if {[pin_spread $after] >= [pin_spread $times]} {
+        # Taken back by hand: the lane's pin returns to its branch, and the buffer and its net go.
+        set delay_net [[$delay findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $source_net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        reload_parasitics
+        break
+      }
+      set times $after
+      incr added
+    }
+    set times [lane_pin_times $lane]
+    puts [format "eco: %s pins clk_core %.1f, clk_div2 %.1f, clk_div4 %.1f ps at SS, spread %.1f ps before and %.1f ps after %d delay buffers" \
+      [$lane getName] [dict get $times clk_core] [dict get $times clk_div2] [dict get $times clk_div4] \
+      [pin_spread $first] [pin_spread $times] $added]
+    incr align_count $added
+  }
+  puts "eco: $align_count delay buffers in front of lane clock pins"
+
   # CLOCK LEAVES
-  # Leaf drivers whose registers see over 70 ps of clock slew at SS (about 62 ps at TT) are sized up. Two capture
+  # Leaf drivers whose registers see over 60 ps of clock slew at SS (about 53 ps at TT, against sign-off's 60 ps at TT)
+  # are sized up. At 70 ps the eighth attempt's final SPEF still read 69.5 ps at SS on u_capture.word_smp_data[57],
+  # and sign-off read 59.9 ps at TT on it against 60. Two capture
   # leaves read 130 ps at SS and 115 ps at TT after routing on the seventh attempt.
   set leaf_masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   set larger BUFx16f_ASAP7_75t_L
@@ -82,7 +158,7 @@ if {$corner eq "ss"} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if {$worst > 70} {
+    if {$worst > 60} {
       $inst swapMaster [[ord::get_db] findMaster $larger]
       puts [format "eco: %s %s to %s, clock slew %.1f ps" [$inst getName] $master $larger $worst]
       incr sized_leaves
@@ -97,7 +173,7 @@ if {$corner eq "ss"} {
   }
 
   # CLOCK PINS FAR FROM THEIR LEAF
-  # A register that its leaf reaches over more than 25 um of wire with over 70 ps of slew at SS moves to the nearest
+  # A register that its leaf reaches over more than 25 um of wire with over 60 ps of slew at SS moves to the nearest
   # other leaf of the same tree, if that stands at most half as far. On the branch rebuild, clkbuf_leaf_30_core_clock,
   # sized up here to BUFx16f, still gave 84.8 ps at TT at sign-off on u_capture.word_sym_data[53], 36 um west of it in
   # the channel under the lanes, where its two other registers read 9.7 and 21.4 ps. The leaves are balanced, so
@@ -136,7 +212,7 @@ if {$corner eq "ss"} {
       set point [list [expr {([$box xMin] + [$box xMax]) / (2.0 * [$block getDbUnitsPerMicron])}] [expr {([$box yMin] + [$box yMax]) / (2.0 * [$block getDbUnitsPerMicron])}]]
       set here [expr {abs([lindex $point 0] - [lindex $leaf_point 0]) + abs([lindex $point 1] - [lindex $leaf_point 1])}]
       set slew [get_property [iterm_pin $iterm] slew_max]
-      if {$here <= 25 || $slew <= 70} {
+      if {$here <= 25 || $slew <= 60} {
         continue
       }
       set best {}
