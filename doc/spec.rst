@@ -734,6 +734,15 @@ The top's clock script builds this structure in steps:
   buffers in front of it.
 - At each lane, a clock that arrives more than 15 ps ahead of the latest of
   the three gets a delay buffer in front of that lane's pin.
+- The route can move the pins apart again: on the eighth attempt the net
+  from clk_core's east pair buffer to lanes 2 and 3 ran 49 um on M3 and M4
+  south of the lanes and took about 28 ps, against about 10 ps for
+  clk_div2's, and the pins stood 22.4 and 23.5 ps apart at SS. The ECO
+  stage's setup round therefore measures the pins again on the extraction
+  at SS, and a clock more than 10 ps ahead of the latest at a lane gets a
+  BUFx4 delay buffer in front of that lane's pin, kept only where the spread
+  narrows, at most two a lane. On the eighth attempt's routed database this
+  took lanes 2 and 3 to 3.6 and 5.7 ps, estimated, with three buffers.
 - Each clock is then balanced: the lanes' registers are reached at the arrival
   on the lane pin plus the lane's own tree from its timing view. Where the
   lanes are later, the top's tree gets delay buffers at its root until the two
@@ -790,8 +799,23 @@ on top of the 10 ps of hold uncertainty, in both modes and at every corner.
 On the seventh attempt's databases, before the allowance, flat timing read
 29 ps less hold slack than the lane alone on the same scan links (from a
 clk_div4 register to a clk_div2 tap register's scan input, +14.2 ps in the
-lane and −14.3 ps flat at FF). Setup takes no allowance: flat timing met
-setup on every path between two core clocks inside the lanes at SS.
+lane and −14.3 ps flat at FF).
+
+Setup takes no allowance, and flat timing misses setup on the crossings
+inside the lanes. Read on the eighth attempt's sign-off databases in a flat
+session at SS, the top's branch from a hub gate's clock input to a lane's
+first clock cell spreads by up to 26.7 ps between its late and early
+arrivals (209.2 and 182.5 ps, clk_core to lane 1), so a crossing at one lane
+carries about 27 ps of derate between its launch and capture branches, and
+the worst flat setup at lanes 0 and 1, whose pins were within 8.5 ps, was
+−20.9 ps. A setup allowance of 43 ps (a 16 ps alignment target and that
+derate) was tried on the lane: the route stage left it 16.0 ps short at SS
+on 10 endpoints, and an ECO setup round on the extraction 4.9 ps short on
+2, all from the divided-clock tap and matrix registers into the filter's and
+the butterfly's products, with the hold allowance's buffers on the tap
+registers' outputs. Those are the paths that the architecture's clk_core
+copies of the tap and matrix registers take off the crossings; that RTL
+change is not made (record "Lane crossings off the arithmetic").
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
