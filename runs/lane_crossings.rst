@@ -278,4 +278,57 @@ the planned utilization, its SLVT share is over 25%, and its bench passes only
 because the check on the shared tributary was widened from each tracking
 channel to the two together. That check must stay as it was, with the
 rotating channel's run of 50 good updates listed as a miss, before the change
-can be taken. The work is on the local branch ``lane-crossings-2``.
+can be taken. The work was on a local branch, ``lane-crossings-2``, of an
+earlier checkout; that checkout did not survive the machine's replacement, and
+the branch is not in the repository.
+
+Third trial: the setup allowance alone
+--------------------------------------
+
+The allowance was tried alone on the present RTL, without copies.
+The derate was measured on the eighth attempt's sign-off databases in a flat
+session at SS (the flat-timing script's loading, top's functional
+constraints), from each hub gate's clock input to the first clock cell of
+each lane. The late and early arrivals of one branch lie 23.1 to 26.7 ps
+apart (209.2 and 182.5 ps for clk_core to lane 1), so a crossing at one lane
+carries about 27 ps of derate between its launch and capture branches; the
+worst flat setup at lanes 0 and 1, whose pins were within 8.5 ps of each
+other, was −20.9 ps (clk_div2 to clk_core, lane 1). With a 16 ps alignment
+target the allowance is 43 ps. The lane's functional constraints took it on
+setup between every two different core clocks, on top of the capture
+clock's own uncertainty (71.3, 99.5 and 156 ps into clk_core, clk_div2 and
+clk_div4). The lane was built again from placement at 12 threads, with the
+eighth attempt's synthesis, floorplan, grid and scan stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - eighth attempt
+     - with the setup allowance
+   * - placement
+     - 37,399 instances, 56.3%, SLVT 20.3%
+     - 37,865 instances, 56.8%, SLVT 20.1%
+   * - clock tree, setup at SS
+     - −4.1 ps, 6 endpoints
+     - −12.2 ps, 29 endpoints (60.2%, SLVT 21.6%)
+   * - global route, repaired, setup at SS
+     - −12.0 ps, 34 endpoints
+     - −29.2 ps, 60 endpoints
+   * - final, setup at SS (flow)
+     - +7.0 ps
+     - −16.0 ps, 10 endpoints; hold −0.1 ps at FF; 41,322 cells, 60.8%,
+       SLVT 23.4%
+
+The ten endpoints are products of the filter and the butterfly, launched by
+the divided-clock tap and matrix registers; the worst ran from
+``u_taps.tap_coefficients[72]`` (clk_div2) to ``u_fir.product_imag[0][29]``
+(clk_core), with two hold buffers (72 ps at SS) on the tap register's output
+that the 35 ps hold allowance put there, and with most of its cells already
+SLVT. An ECO setup round on the extraction (``flow/eco.tcl`` at SS, as on the
+top) took the lane to −4.9 ps on 2 endpoints on estimates, and the trial was
+stopped there, before its hold round. These are the crossings that the
+architecture's clk_core copies take off the arithmetic, so the allowance
+cannot be carried without that RTL change. The lane stays as it was, with no
+setup allowance.
+
