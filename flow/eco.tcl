@@ -315,7 +315,10 @@ if {$corner eq "ss"} {
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        if {![[$inst getMaster] isBlock]} {
+        # A buffer is left to the buffer step below. On the ninth attempt the sizing took the repeater wire23419 from
+        # BUFx16f to BUFx24, legalization moved it, and the hold round's route of its 87 um net ran 40 um south on M2
+        # and M3: 333 ps at SS at wire23418/A against 320. A buffer halfway leaves each half about half the wire.
+        if {![[$inst getMaster] isBlock] && ![string match BUF* [[$inst getMaster] getName]]} {
           dict set drivers [$inst getName] $inst
         }
       }
