@@ -139,6 +139,52 @@ if {$corner eq "ss"} {
   }
   puts "eco: $align_count delay buffers in front of lane clock pins"
 
+  # HUB FEED
+  # The trunk's last buffer stands some 36 um west of the hub cells (the three gates, the divider counter, the block
+  # clock enable and the scan lock-up latch), and the route lays that net as it finds room: on the ninth attempt it
+  # ran on M2 to M4 with M2 runs among the hub cells, and sign-off read 70.7 ps of clock slew at TT on their pins
+  # against 60 (the buffer's own output 17.8 ps). Where their pins read over 60 ps at SS on the extraction, the buffer
+  # moves to their centre, which leaves its input net from the trunk's previous buffer the long one, with a single
+  # load. The stage count of every core clock stays the same.
+  set hub_net [[[$block findInst u_clocking.u_hub.u_gate_core.u_icg] findITerm CLK] getNet]
+  set hub_driver {}
+  set hub_sinks {}
+  foreach iterm [$hub_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set hub_driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend hub_sinks $iterm
+    }
+  }
+  if {$hub_driver eq {} || ![string match clock_trunk_buffer* [$hub_driver getName]]} {
+    error "eco: the hub's clock net [$hub_net getName] is not driven by the trunk"
+  }
+  set hub_slew 0.0
+  set units [$block getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $hub_sinks {
+    set hub_slew [expr {max($hub_slew, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {$hub_slew > 60} {
+    # Placed, not fixed, so that legalization below finds it a free site beside the fixed hub cells.
+    $hub_driver setPlacementStatus PLACED
+    lassign [$hub_driver getLocation] old_x old_y
+    set new_x [expr {round($sum_x / [llength $hub_sinks])}]
+    set new_y [expr {round($sum_y / [llength $hub_sinks])}]
+    $hub_driver setLocation $new_x $new_y
+    puts [format "eco: %s moved from %.1f %.1f to %.1f %.1f um, hub clock pins at %.1f ps at SS" [$hub_driver getName] \
+      [expr {$old_x / double($units)}] [expr {$old_y / double($units)}] [expr {$new_x / double($units)}] \
+      [expr {$new_y / double($units)}] $hub_slew]
+    estimate_parasitics -placement
+    read_spef $build/${to}_before.spef
+  } else {
+    puts [format "eco: hub clock pins at %.1f ps at SS, trunk left as placed" $hub_slew]
+  }
+
   # CLOCK LEAVES
   # Leaf drivers whose registers see over 60 ps of clock slew at SS (about 53 ps at TT, against sign-off's 60 ps at TT)
   # are sized up. At 70 ps the eighth attempt's final SPEF still read 69.5 ps at SS on u_capture.word_smp_data[57],
