@@ -535,12 +535,14 @@ if {$corner eq "ss"} {
 rename design_is_routed {}
 rename design_is_routed_db design_is_routed
 
-# Unchanged cells are locked during legalization, so that only new and resized cells move.
+# Unchanged cells are locked during legalization, so that only new, resized and moved cells move. A cell moved by
+# location alone (the hub feed above) was locked while only the master was compared, and the final stage stopped on
+# it (DPL-0033, site alignment).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
