@@ -490,7 +490,16 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers
      - lane 40,915 cells, 60.3%; top 65,627 cells, 57.8%; 1,104 hold swaps, 5 refused for slew; SIGNOFF PASS at both levels
      - ``clean_build_8.rst``
+   * - ninth attempt: top from its floorplan (open adder outputs, lane pins aligned in the ECO), restarted from the ECO setup round at 92c998e (buffer drivers buffered, trunk's last buffer at the hub)
+     - floorplan to sign-off
+     - top −123.5 at global route, +0.1 repaired, −47.6 at the ECO, +6.7 final (sign-off +6.7); flat −20.1 inside the lanes
+     - 0.0 final
+     - top +6.9 (sign-off, FF)
+     - 0
+     - 0 markers
+     - top 65,429 cells, 57.8%; 1,252 hold swaps; lane pins within 17.8 ps at SS; SIGNOFF PASS at both levels
+     - ``clean_build_9.rst``
 
 The pictures ``aeq_lane_placed.png``, ``aeq_top_placed.png``, ``aeq_lane_routed.png`` (wiring on M4 to M6) and
 ``aeq_top_routed.png`` are made by ``make pictures`` from the databases of the eighth attempt
-(``clean_build_8.rst``).
+(``clean_build_8.rst``); ``aeq_top_routed.png`` from the ninth attempt's restart (``clean_build_9.rst``).

@@ -21,29 +21,32 @@ acquisition record) and the hub's registers (the clock report).
 
 ## Status
 
-Both levels read SIGNOFF PASS, in both modes, from one `make signoff` of a
-clean checkout (the eighth attempt, `runs/clean_build_8.rst`; commits up to
-099cee0). The design is not closed: two of the project's own checks, flat
-timing and the clock report, fail, and release 1.0 is not made.
+The ninth attempt (`runs/clean_build_9.rst`) rebuilt the top from its
+floorplan by `make signoff` and then, after two sign-off misses, from its
+ECO setup round at commit 92c998e. The design is not closed: two of the
+project's own checks, flat timing and the clock report, fail, and release
+1.0 is not made.
 
-- `aeq_lane`: SIGNOFF PASS, 28 checks, and SIGNOFF PASS with the release
-  bars (`--release`). The lane's constraints carry 35 ps of hold allowance
-  between any two core clocks (specification, section "Timing").
-- `aeq_top`: SIGNOFF PASS, 30 checks, and SIGNOFF PASS with the release
-  bars (`--release`); setup +3.0 ps at SS, hold +1.3 ps at
-  FF, no slew or capacitance miss at any corner, clock slew at TT 59.9 ps
-  against 60. The Vt-swap round now refuses hold swaps on cells whose net
-  is near the slew limit at SS, which removed the 8 slew pins of the build
-  before it (`runs/top_electrical_eco.rst`).
-- Own checks: divider phase, four-state, scan shift, views readback and
-  targets pass; flat timing fails on setup at SS inside the lanes
-  (−31.1 ps) and on 154 unannotated drivers; the clock report fails on the
-  clock pins of lanes 2 and 3 (22.4 and 23.5 ps apart at SS against 20)
-  and the same drivers.
+- `aeq_lane`: SIGNOFF PASS, 28 checks (ninth attempt's make; the lane is
+  the eighth attempt's, unchanged). The lane's constraints carry 35 ps of
+  hold allowance between any two core clocks and no setup allowance
+  (specification, section "Timing").
+- `aeq_top`: SIGNOFF PASS, 30 checks, on the ninth attempt's restart
+  (setup +6.7 ps at SS, hold +6.9 ps at FF, worst slew 0.313 ns at SS
+  against 0.32, clock slew 53.3 ps at TT against 60). The release bars
+  were not run on this database.
+- Own checks: divider phase, four-state and scan shift pass; views
+  readback and targets pass; flat timing fails on setup at SS inside the
+  lanes (−20.1 ps, the derate of the top's separate clock branches); the clock report fails
+  on clk_core's insertion at SS (595.5 ps against 595) and on 154
+  unannotated drivers: the floorplan now leaves the unloaded full-adder
+  outputs open, but OpenSTA still lists an output pin without a net as an
+  unannotated driver. The clocks now reach each lane's pins within 17.8 ps
+  at SS and 7.4 ps at FF (22.4 and 23.5 ps at lanes 2 and 3 on the eighth
+  attempt), after the ECO's new alignment step.
 
 Every miss stands in `signoff/pending` with its figure and cause. Release 1.0
-waits for closure: sign-off's release bars pass at both levels, but the two
-own checks above do not.
+waits for closure.
 
 ## Targets and results
 
@@ -54,6 +57,11 @@ runs and the own checks on its databases (`runs/clean_build_8.rst`).
 of the eighth attempt equals the rebuild's lane at e998c0f
 (`runs/closure_rebuild.rst`) in every figure below, and its top repeats
 the branch rebuild (`runs/top_branch_rebuild.rst`) up to the ECO.
+"Ninth attempt" is the top rebuilt from its floorplan on the eighth
+attempt's lane and synthesis, and restarted from its ECO setup round at
+92c998e, with the sign-off run and own checks on that database
+(`runs/clean_build_9.rst`); rows that name the eighth attempt were not
+measured again.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -76,17 +84,17 @@ the branch rebuild (`runs/top_branch_rebuild.rst`) up to the ECO.
 | lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, eighth attempt |
 | SLVT share | at most 25% | lane 21.7%, top 11.2%, both levels 18.8% of placed cells | `make targets`, eighth attempt |
 | top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −130.9 / −40.2 / +170.6 ps | eighth attempt |
-| top WNS after its clock tree and repair | met | +0.7 / −0.0 / +156.5 ps, hold +10.4 ps after the hold stage | eighth attempt |
-| top global route | no overflow | 0 overflow; setup −149.6 ps, −5.8 ps after repair | eighth attempt |
+| top WNS after its clock tree and repair | met | clk_core +1.0 ps, hold +14.1 ps after the hold stage | ninth attempt |
+| top global route | no overflow | 0 overflow; setup −123.5 ps, +0.1 ps after repair | ninth attempt |
 | top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing, lvs, parasitics and drc checks pass | top sign-off, eighth attempt |
-| top setup and hold, both modes | met | setup +3.0 ps at SS, hold +1.3 ps at FF | top sign-off, eighth attempt |
-| top clocks and electrical | met | clocks pass (clock slew at TT 59.9 ps on the worst pin, against 60); no slew miss at SS, TT or FF (worst 0.309 ns at SS, 0.313 ns at FF; 8 pins at SS on the build before, 81 on the branch rebuild); capacitance met | top sign-off, eighth attempt |
-| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 93.9 ps at SS and 74.8 ps at FF, worst insertion 586.1 ps; clk_div2 and clk_div4 skew 62.8 and 60.1 ps, insertion within 551 ps; worst crossing skew 56.9 ps | `make clock-report`, eighth attempt |
-| clocks aligned at each lane's pins | 20 ps | 8.5, 1.4, 22.4 and 23.5 ps at SS at lanes 0 to 3 (clk_div2 early at lanes 2 and 3), 1.5 to 20.3 ps at FF | `make clock-report`, eighth attempt |
-| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC and LVS pass | top sign-off and `make targets`, eighth attempt |
+| top setup and hold, both modes | met | setup +6.7 ps at SS, hold +6.9 ps at FF | top sign-off, ninth attempt (restart at 92c998e) |
+| top clocks and electrical | met | clocks pass (clock slew at TT 53.3 ps on the worst pin, against 60; 70.7 ps on the hub before the trunk fix); no slew miss at SS, TT or FF (worst 0.313 ns at SS, 0.276 ns at FF); capacitance met | top sign-off, ninth attempt (restart at 92c998e) |
+| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 93.5 ps at SS and 53.5 ps at FF; worst clk_core insertion 595.5 ps at SS, 0.5 ps over (586.1 on the eighth attempt); clk_div2 and clk_div4 within 714 | `make clock-report`, ninth attempt (restart at 92c998e) |
+| clocks aligned at each lane's pins | 20 ps | 17.8, 8.1, 7.4 and 4.2 ps at SS at lanes 0 to 3, 3.5 to 7.4 ps at FF (eighth attempt: 22.4 and 23.5 ps at lanes 2 and 3) | `make clock-report`, ninth attempt (restart at 92c998e) |
+| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC and LVS pass | top sign-off and `make targets`, ninth attempt (restart at 92c998e) |
 | placed cells, both levels | about 121,000 (an estimate) | 219,881 (60,613 top and 4 x 39,817), 1.82 times, reported | `make targets`, eighth attempt |
-| flat timing across the hierarchy | met | setup −31.1 ps at SS in func (147 endpoints inside the lanes between clk_core and the divided clocks; −32.7 ps on the branch rebuild); hold met at SS and FF in both modes (+1.3 ps func, +7.8 ps shift at FF); the check also fails on 154 unannotated drivers (constant full adders) | `make flat-timing`, eighth attempt |
-| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, eighth attempt |
+| flat timing across the hierarchy | met | setup −20.1 ps at SS in func (169 endpoints inside the lanes between clk_core and the divided clocks, the derate of the top's separate branches; −31.1 ps on the eighth attempt); hold met at SS and FF in both modes (+3.4 ps func, +9.9 ps shift at FF); the check also fails on 154 listed drivers (FAx1 output pins left without a net) | `make flat-timing`, ninth attempt (restart at 92c998e) |
+| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, ninth attempt (restart at 92c998e) |
 | hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, eighth attempt |
 
 ## Closed and open
@@ -136,29 +144,35 @@ Closed:
   crossing's skew are within their limits (eighth attempt)
 - the top's capacitance miss: the ECO stage sizes up drivers on the
   extraction
+- the clocks at the lanes' pins: the ECO setup round aligns them again on
+  the extraction, within 17.8 ps at SS on the ninth attempt
+- the hub's clock slew on the ninth attempt's route (70.7 ps at TT): the
+  ECO moves the trunk's last buffer to the hub cells; and the slew miss
+  that the ECO's own sizing of a long-wire repeater caused: buffer drivers
+  are buffered halfway instead (`runs/clean_build_9.rst`)
 
 Open, each with its row in `signoff/pending`:
 
-- The clocks at the lanes' pins: 22.4 and 23.5 ps apart at lanes 2 and 3
-  at SS (clk_div2 early), 20.3 and 20.0 ps at FF, against 20. The route moves them after the tree
-  stage's alignment; a step that aligns them again after global route is
-  not written.
-- Flat timing: setup −31.1 ps at SS inside the lanes between clk_core and
-  the divided clocks (147 endpoints, both directions). The lane's
-  constraints carry a hold allowance between the core clocks but no setup
-  allowance; a lane trial with clk_core copies of the divided registers
-  closed the lane's crossings with allowances on setup and hold but grew
-  its cells 8% past the fixed outline's plan, and is not taken
-  (`runs/lane_crossings.rst`, local branch `lane-crossings-2`). The flat
-  check also counts 154 unannotated drivers: constant full adders of the
-  top's carry-save trees whose carry outputs have no load.
+- Flat timing: setup −20.1 ps at SS inside the lanes between clk_core and
+  the divided clocks (169 endpoints, ninth attempt). The pins are now
+  aligned, so this is the derate of the top's separate branches from the
+  hub (about 27 ps a crossing at SS). The lane carries a hold allowance but
+  no setup allowance: a 43 ps allowance alone left the lane 4.9 ps short
+  after an ECO round, on the tap and matrix crossings into the products
+  (`runs/lane_crossings.rst`, third trial), and the architecture's clk_core
+  copies of those registers, whose earlier trial grew the lane 8% past the
+  fixed outline's plan, are not in the RTL.
+- The clock report: clk_core's insertion reads 595.5 ps at SS against 595
+  on the ninth attempt (586.1 on the eighth); not traced to a stage.
+- Both checks list 154 unannotated drivers. The floorplan now leaves the
+  unloaded full-adder outputs without a net, but OpenSTA's annotation
+  report still lists an output pin without a net; the checks count it.
 - The top's route stage repairs with buffer removal off: with it, the
   repair stopped in the incremental global route (GRT-0228,
   `runs/closure_rebuild.rst`).
 - Release 1.0 waits for closure.
-- The top's slew margin is thin: the worst slew pin reads 0.309 ns at SS
-  and 0.313 ns at FF against 0.32, and the worst clock pin 59.9 ps at TT
-  against 60 (eighth attempt).
+- The top's slew margin is thin: the worst slew pin reads 0.313 ns at SS
+  against 0.32 (ninth attempt, `u_clocking.u_hub.u_core_enable/SI`).
 - Bench survivors at both levels (`runs/bench.rst`). The lane's survivor 1
   cannot be killed from the top bench, since the lane's core reset always
   outlasts a clk_ring period.
