@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 THREADS ?= 4
 export BUILD THREADS
 
-.PHONY: all ci test bench mutants early divider-phase four-state scan-shift flat-timing clock-report targets \
+.PHONY: all ci test bench mutants early divider-phase four-state scan-shift flat-timing clock-report flat-annotation-test targets \
 	lane-clock-report own-checks views-check signoff pictures clean
 
 all: lane-place top-place
@@ -50,6 +50,10 @@ flat-timing:
 clock-report:
 	FLAT_REPORTS=$(BUILD)/clock_report THREADS=$(THREADS) scripts/flat_timing.sh clocks $(TOP_RUN) $(LANE_RUN)
 
+# The parasitic count of both checks above, on the sign-off runs' SPEF and on a copy with 20 nets cut out, which must fail.
+flat-annotation-test:
+	THREADS=$(THREADS) scripts/flat_annotation_test.sh $(TOP_RUN) $(LANE_RUN) $(BUILD)/flat_annotation_test
+
 targets:
 	BUILD=$(BUILD) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/targets.tcl
 
@@ -58,7 +62,7 @@ lane-clock-report: $(LANE)/cts.odb
 	FLAT_DESIGN=aeq_lane FLAT_REPORTS=$(LANE)/clock_report THREADS=$(THREADS) scripts/flat_timing.sh clocks $<
 
 own-checks:
-	@failed=""; for target in flat-timing clock-report targets; do \
+	@failed=""; for target in flat-timing clock-report flat-annotation-test targets; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -302,6 +302,63 @@ if {$corner eq "ss"} {
   }
   puts "eco: $moved_pins clock pins moved to a nearer leaf or given a buffer of their own"
 
+  # LATE LEAVES
+  # The tree stage pads early leaves with delay buffers on placement parasitics, and after routing a padded leaf can
+  # end up the latest of its tree: on the ninth attempt clkbuf_leaf_26_core_clock, behind two delay buffers, gave
+  # u_capture.word_smp_data[95] 595.5 ps of late clock arrival at SS in the clock report, against the specification's
+  # clk_core insertion limit of 595 ps. Here a padded top leaf whose registers read within 12 ps of the limit on the
+  # extraction, after the sizing and moves above, loses the delay buffer next to it (about 25 ps at SS). The hold round
+  # below repairs any hold this costs.
+  set insertion_limits {clk_core 595 clk_div2 714 clk_div4 714}
+  set insertion_margin 12.0
+  set trimmed_leaves 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set leaf_pin [get_pins [$inst getName]/Y]
+    set clocks [get_property $leaf_pin clocks]
+    if {[llength $clocks] != 1 || ![dict exists $insertion_limits [get_name $clocks]]} {
+      continue
+    }
+    set limit [dict get $insertion_limits [get_name $clocks]]
+    set latest 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $leaf_pin]] {
+      if {[get_property $pin direction] eq "input"} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+    if {$latest <= $limit - $insertion_margin} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set padding {}
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_leaf_delay* [[$iterm getInst] getName]]} {
+        set padding [$iterm getInst]
+      }
+    }
+    if {$padding eq {}} {
+      puts [format "eco: %s registers at %.1f ps at SS against %d, no delay buffer to take out" [$inst getName] $latest $limit]
+      continue
+    }
+    set upstream [[$padding findITerm A] getNet]
+    set padding_name [$padding getName]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $upstream
+    [$padding findITerm A] disconnect
+    odb::dbInst_destroy $padding
+    odb::dbNet_destroy $input_net
+    puts [format "eco: %s registers at %.1f ps at SS against %d, delay buffer %s taken out" [$inst getName] $latest \
+      $limit $padding_name]
+    incr trimmed_leaves
+  }
+  if {$trimmed_leaves > 0} {
+    estimate_parasitics -placement
+    read_spef $build/${to}_before.spef
+  }
+  puts "eco: $trimmed_leaves delay buffers taken out in front of late clock leaves"
+
   # ELECTRICAL: DRIVERS SIZED UP
   # Nets that pass on placement estimates miss the slew limit once extracted: sign-off read 195 slew misses at SS on
   # the rebuild, the worst 443 ps against 320 at the pins of an x1 cell's net. A repair_design here once buffered long

@@ -118,14 +118,65 @@ set_propagated_clock [all_clocks]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+# The report gives a count line for each list and then the driver pins of that list, one to a line. An output pin
+# without a net (synthesis leaves some full-adder outputs unloaded, and the floorplan leaves them open) is listed
+# too but has no wire to annotate; such pins are listed apart and not counted. Any other line is not understood.
+proc pin_by_name {name} {
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  return {}
+}
+set listed [dict create unannotated {} partial {}]
+set stated [dict create]
+set open_pins {}
+set list_name ""
+foreach line [split $annotation \n] {
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  if {[regexp {^Found (\d+) unannotated drivers\.?$} $line -> count]} {
+    set list_name unannotated
+    dict set stated $list_name $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.?$} $line -> count]} {
+    set list_name partial
+    dict set stated $list_name $count
+  } elseif {$list_name eq "" || [llength $line] != 1} {
+    problem "parasitic annotation report line not understood: $line"
+  } elseif {[set pin [pin_by_name $line]] eq {}} {
+    problem "parasitic annotation report names $line, which is not a pin"
+  } elseif {[$pin net] eq "NULL"} {
+    lappend open_pins $line
+  } else {
+    dict lappend listed $list_name $line
+  }
+}
+if {![dict exists $stated unannotated] || ![dict exists $stated partial]} {
   problem "parasitic annotation report not understood"
 } else {
-  puts "flat $mode $corner: $unannotated unannotated and $partial partly annotated drivers"
+  set unannotated [llength [dict get $listed unannotated]]
+  set partial [llength [dict get $listed partial]]
+  if {[dict get $stated unannotated] + [dict get $stated partial] != $unannotated + $partial + [llength $open_pins]} {
+    problem "parasitic annotation report lists [expr {$unannotated + $partial + [llength $open_pins]}] pins against its counts of [dict get $stated unannotated] and [dict get $stated partial]"
+  }
+  puts "flat $mode $corner: $unannotated unannotated and $partial partly annotated drivers on nets,\
+[llength $open_pins] listed output pins without a net not counted"
+  if {[llength $open_pins] > 0} {
+    set masters [dict create]
+    foreach name $open_pins {
+      dict incr masters [get_name [[[pin_by_name $name] instance] cell]]/[lindex [split $name /] end]
+    }
+    puts "flat $mode $corner: pins without a net by cell and pin: $masters"
+  }
   # Extraction may leave out a few port nets, so up to 10 drivers pass. Their names go to the log.
-  if {$unannotated + $partial > 0} {
-    puts [string trim $annotation]
+  foreach list_name {unannotated partial} {
+    foreach name [dict get $listed $list_name] {
+      puts "flat $mode $corner: $list_name driver $name"
+    }
   }
   if {$unannotated + $partial > 10} {
     problem "[expr {$unannotated + $partial}] drivers without full parasitics, at most 10 allowed"
