@@ -221,7 +221,7 @@ run recorded in ``runs/``.
        within 20 ps. Open: the lane's arithmetic is to read taps and W from
        clk_core copies of the divided-clock registers, with an allowance
        between clk_core and each divided clock in the lane's constraints.
-     - open: two lane trials with the copies and the allowance (``runs/lane_crossings.rst``) are not taken (the first ended SIGNOFF FAIL; the second closes the lane's timing but outgrows the fixed outline's plan); flat timing after the ECO restart failed hold by −14.3 ps inside the lanes, all on scan links between two core clocks, 29 ps short of the lane's own reading; the lane now carries 35 ps of hold allowance between the core clocks (specification, section "Timing"), and on the rebuild (``runs/closure_rebuild.rst``) no flat miss runs from clk_core into a divided clock; but the top delivered clk_core 42 to 51 ps after the divided clocks to the lanes' pins at SS (clock report), and flat timing failed by −51.4 ps setup at SS and −13.7 ps hold at FF on the crossings that this offset hurts; on the branch rebuild (a repeater halfway along each lane branch, ``runs/top_branch_rebuild.rst``) the pins are 5.1 to 23.9 ps apart at SS (lanes 2 and 3 over 20, clk_div2 early), flat hold is met in both modes, and flat setup fails by −32.7 ps at SS in both directions between clk_core and the divided clocks inside the lanes, for which the lane has no setup allowance; the ECO setup round now aligns the pins again on the extraction (``runs/clean_build_9.rst``); the derate of the top's separate branches, read flat at SS, is about 27 ps a crossing, and a 43 ps setup allowance alone left the lane 4.9 ps short after an ECO round on the tap and matrix crossings into the products (``runs/lane_crossings.rst``, third trial), so flat setup stays open until those crossings leave the arithmetic
+     - open: two lane trials with the copies and the allowance (``runs/lane_crossings.rst``) are not taken (the first ended SIGNOFF FAIL; the second closes the lane's timing but outgrows the fixed outline's plan); flat timing after the ECO restart failed hold by −14.3 ps inside the lanes, all on scan links between two core clocks, 29 ps short of the lane's own reading; the lane now carries 35 ps of hold allowance between the core clocks (specification, section "Timing"), and on the rebuild (``runs/closure_rebuild.rst``) no flat miss runs from clk_core into a divided clock; but the top delivered clk_core 42 to 51 ps after the divided clocks to the lanes' pins at SS (clock report), and flat timing failed by −51.4 ps setup at SS and −13.7 ps hold at FF on the crossings that this offset hurts; on the branch rebuild (a repeater halfway along each lane branch, ``runs/top_branch_rebuild.rst``) the pins are 5.1 to 23.9 ps apart at SS (lanes 2 and 3 over 20, clk_div2 early), flat hold is met in both modes, and flat setup fails by −32.7 ps at SS in both directions between clk_core and the divided clocks inside the lanes, for which the lane has no setup allowance; the ECO setup round now aligns the pins again on the extraction (``runs/clean_build_9.rst``); the derate of the top's separate branches, read flat at SS, is about 27 ps a crossing, and a 43 ps setup allowance alone left the lane 4.9 ps short after an ECO round on the tap and matrix crossings into the products (``runs/lane_crossings.rst``, third trial), so flat setup stays open until those crossings leave the arithmetic; a fourth trial of the copies on the present RTL (``runs/lane_crossings.rst``) added 8.6% of cell area, which the fixed outline holds only at 63.0% planned against the specification's 58%, and the rotating channel of ``acquire_rotated`` no longer reached the decision sum, so the copies are not taken; on the tenth attempt (``runs/clean_build_10.rst``) the pins are within 17.0 ps at SS and flat setup fails by −19.8 ps at SS inside the lanes
    * - C2
      - With the default ``LOCK_THRESHOLD`` a 45-degree mixed output counted
        as good, and acquisition from 45 degrees was slow and incomplete. The

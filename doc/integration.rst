@@ -8,17 +8,20 @@ the north edge, both on clk_core at 1.0625 GHz, and is controlled over a ring
 on clk_ring at 100 MHz from the west edge. It routes on M1 to M7 and offers
 its supplies as M7 straps.
 
-The figures below come from the sixth attempt's build: the top built by
-``make`` at commit 5a8dcec, its full sign-off run at commit eeba526, the
-lane's sign-off run at commit 5a8dcec, and our own checks on those runs
-(``make clock-report``, ``make flat-timing``, ``make scan-shift``). Pin and
-strap positions were read from the top's final database and the lane's LEF
-of that build. Clock arrivals at the lanes' pins come from a timing session
-of ours on the same final database with its own extraction and the
-functional constraints. Its mean clk_core arrival (599.7 ps at SS) equals
-the sign-off run's to 0.1 ps. The block is not signed off (section "Open
-items"), and every figure that rests on an SRAM is an estimate (section
-"SRAM views").
+The figures below come from the tenth attempt, one ``make signoff`` from a
+clean clone at commit 857a23b. That run built both levels from synthesis to
+GDS, ran the sign-off command on each level and then our own checks,
+among them the clock report and flat timing (``make clock-report``,
+``make flat-timing``) on its two sign-off runs. Pin and strap positions
+were read from the top's final database and the lane's LEF of that build.
+Clock arrivals at the hub, the lanes' pins and the SRAMs come
+from a flat timing session of ours that loads both sign-off runs' netlists
+and extracted parasitics with the functional constraints, in the same way
+as flat timing. Averaged over early and late, its arrivals at the lanes'
+pins equal the clock report's to 0.1 ps. This build is release 1.0. Both
+levels read SIGNOFF PASS, and flat timing across them stays open (section
+"Open items"). Every figure that rests on an SRAM is an
+estimate (section "SRAM views").
 
 Placement in the receiver
 -------------------------
@@ -51,7 +54,10 @@ transient of two symbols.
 Outline and pins
 ----------------
 
-.. list-table:: Outline (top's final database, sixth attempt)
+The floorplan fixes the outline and the pin placement, and the tenth
+attempt's final database confirms both.
+
+.. list-table:: Outline (top's final database, tenth attempt)
    :header-rows: 1
 
    * - item
@@ -59,9 +65,9 @@ Outline and pins
    * - outline
      - 488.448 x 170.688 um (83,372 um²), origin at the southwest corner
    * - rows
-     - core 0.54 um inside the outline on every side
+     - core from (0.540, 0.540) to (487.890, 170.100) um, so 0.54 um inside the outline on the west and south edges, 0.558 um on the east edge and 0.588 um on the north edge
    * - layers
-     - signals M1 to M7 (10,680 um of M7 signal wire), supply pins on M7, nothing on M8 and M9
+     - signals M1 to M7 (16,400 um of M7 signal wire), supply pins on M7, nothing on M8 and M9
    * - lanes
      - four ``aeq_lane`` of 97.956 x 86.67 um, R0, origins at x = 6.144, 110.208, 214.272 and 318.336 um, y = 79.872 um
    * - SRAMs
@@ -71,7 +77,7 @@ Every pin is a rectangle that touches the outline: 0.024 x 0.096 um on M5 on
 the south and north edges, 0.096 x 0.024 um on M4 on the west edge. The
 positions are pin centres. The east edge has no pins.
 
-.. list-table:: Pins of ``aeq_top`` by edge (top's final database, sixth attempt)
+.. list-table:: Pins of ``aeq_top`` by edge (top's final database, tenth attempt)
    :header-rows: 1
 
    * - edge
@@ -135,7 +141,7 @@ third M5 track), so the chip must bring 48 wires a lane onto M5 at that pitch.
 
 For reference, the lane's own abstract, which is part of the hand-off:
 
-.. list-table:: Pins of ``aeq_lane`` by edge (lane LEF, sixth attempt's build)
+.. list-table:: Pins of ``aeq_lane`` by edge (lane LEF, tenth attempt)
    :header-rows: 1
 
    * - edge
@@ -176,14 +182,17 @@ Clocks
 ------
 
 Our port budgets count from the mean clock arrival at the block's
-registers, not from the pin. The top's sign-off run puts the mean clk_core
-arrival 599.7 ps after the ``clk_core`` pin at SS. The chip must therefore
-bring clk_core to the block's pin that much earlier than to its own
-registers on the ``smp_*`` and ``sym_*`` paths. To the chip's tree builder
-the pin is a sink with an insertion delay of 599.7 ps at SS, 458.6 ps at TT
-and 379.7 ps at FF. clk_ring alike counts from 608.5, 453.8 and 376.1 ps.
+registers, not from the pin. The top's sign-off run of the tenth attempt
+puts the mean clk_core arrival 515.6 ps after the ``clk_core`` pin at SS.
+The chip must therefore bring clk_core to the block's pin that much earlier
+than to its own registers on the ``smp_*`` and ``sym_*`` paths. To the
+chip's tree builder the pin is a sink with an insertion delay of 515.6 ps
+at SS, 394.8 ps at TT and 325.7 ps at FF. clk_ring alike counts from 408.0,
+310.8 and 255.4 ps. The written constraints count from one register near
+that mean (section "Hand-off views"), which for clk_core at SS is
+``u_capture.word_sym_data[67]`` at 518.0 ps.
 
-.. list-table:: Mean arrival at the registers that the port budgets count from (top's sign-off run, commit eeba526), ps
+.. list-table:: Mean arrival at the registers that the port budgets count from (top's sign-off run, tenth attempt), ps
    :header-rows: 1
 
    * - clock
@@ -191,28 +200,30 @@ and 379.7 ps at FF. clk_ring alike counts from 608.5, 453.8 and 376.1 ps.
      - TT
      - FF
    * - clk_core (functional mode)
-     - 599.7
-     - 458.6
-     - 379.7
+     - 515.6
+     - 394.8
+     - 325.7
    * - clk_core_hub (shift mode, the register tree behind the hub gate)
-     - 611.2
-     - 467.5
-     - 386.8
+     - 517.9
+     - 396.5
+     - 327.1
    * - clk_div2
-     - 571.1
-     - 438.3
-     - 363.7
+     - 498.0
+     - 382.1
+     - 314.5
    * - clk_div4
-     - 571.4
-     - 430.6
-     - 351.0
+     - 513.8
+     - 395.1
+     - 327.1
    * - clk_ring
-     - 608.5
-     - 453.8
-     - 376.1
+     - 408.0
+     - 310.8
+     - 255.4
 
-``clk_core`` drives one LVT BUFx12f at the pin, the first of a trunk of three
-buffers over 277 um to the hub at (246.4, 40.2) um. ``clk_ring`` drives a
+``clk_core`` drives one LVT BUFx12f at the pin, the first of a trunk of
+three BUFx12f over 239 um (clock tree stage) to the hub at (208.4, 40.2) um.
+The ECO moved the last of them beside the hub's cells. ``clk_ring`` drives one BUFx12f, which
+the ECO placed halfway along the pin's net, and that buffer drives a
 BUFx12f and a BUFx4. The constraints take a BUFx2_ASAP7_75t_R as the driver
 of both pins and a 50% duty cycle. The divided clocks are single clk_core
 pulses, so the high time of clk_core is also theirs. The setup uncertainty
@@ -220,12 +231,16 @@ of 28.3 ps on clk_core (3% of the period) is all that the block allows for
 the jitter of the incoming clock.
 
 The three core clocks leave the hub through matched clock gates and reach
-each lane's pins through branches of their own. The lane adds its own tree,
-whose timing views (sixth attempt's build) give mean arrivals of 157.4,
-149.6, 157.7 and 91.9 ps at SS (clk_core, clk_div2, clk_div4, clk_ring) and
-96.9, 90.8, 96.1 and 57.8 ps at FF.
+each lane's pins through branches of their own. The lane adds its own tree.
+Its timing views of the tenth attempt give mean arrivals of 157.7, 151.6,
+158.2 and 92.2 ps at SS (clk_core, clk_div2, clk_div4, clk_ring), 119.2,
+114.0, 118.8 and 70.4 ps at TT, and 97.1, 93.0, 96.4 and 57.9 ps at FF.
+These means are the ones that the lane's abstract stage prints when it
+writes each Liberty view. The Liberty views themselves carry only the
+shortest and longest clock tree path (144.9 and 174.2 ps on clk_core at SS,
+rising).
 
-.. list-table:: Late clock arrival after the ``clk_core`` or ``clk_ring`` pin at SS, FF in brackets (our timing session on the sixth attempt's final database), ps
+.. list-table:: Late clock arrival after the ``clk_core`` or ``clk_ring`` pin at SS, FF in brackets (our timing session on the tenth attempt's sign-off runs), ps
    :header-rows: 1
 
    * - point
@@ -233,95 +248,103 @@ whose timing views (sixth attempt's build) give mean arrivals of 157.4,
      - clk_div2
      - clk_div4
      - clk_ring
-   * - hub gate input
-     - 193.8 (136.2)
+   * - hub gate inputs
+     - 148.4 to 148.9 (102.9 to 103.5)
      -
      -
      -
    * - hub gate outputs
-     - 245.1 (160.7)
-     - 249.1 (159.5)
-     - 245.2 (159.4)
+     - 189.0 (122.3)
+     - 188.4 (122.2)
+     - 187.0 (122.6)
      -
    * - ``u_lane_0`` pins
-     - 506.7 (356.5)
-     - 489.3 (333.9)
-     - 532.4 (376.2)
-     - 592.4 (381.5)
+     - 345.7 (231.6)
+     - 348.6 (234.4)
+     - 363.9 (238.1)
+     - 363.7 (244.7)
    * - ``u_lane_1`` pins
-     - 502.9 (352.8)
-     - 477.4 (322.7)
-     - 540.9 (383.8)
-     - 601.6 (389.6)
+     - 358.4 (243.6)
+     - 355.2 (240.8)
+     - 366.3 (240.6)
+     - 362.2 (243.2)
    * - ``u_lane_2`` pins
-     - 531.1 (378.7)
-     - 514.8 (358.8)
-     - 485.6 (333.7)
-     - 551.0 (344.2)
+     - 321.9 (212.1)
+     - 326.5 (215.4)
+     - 329.9 (220.5)
+     - 346.9 (233.9)
    * - ``u_lane_3`` pins
-     - 537.1 (384.4)
-     - 517.6 (361.5)
-     - 486.4 (334.5)
-     - 550.6 (343.7)
+     - 325.1 (215.2)
+     - 323.0 (211.9)
+     - 326.1 (216.7)
+     - 341.8 (229.1)
    * - capture SRAM clock pins
-     - 744.6 to 756.5 (468.3 to 480.4)
+     - 523.8 to 533.2 (332.9 to 338.5)
      -
      -
      -
    * - snapshot SRAM clock pins
      -
-     - 639.7 (408.9)
-     - 632.4 (386.3)
+     - 538.2 (338.9)
+     - 563.1 (359.5)
      -
 
-At a lane's pins the divided clocks stand up to 50.7 ps from clk_core
-(``u_lane_3``, clk_div4 at SS). The lane's own timing assumes them aligned,
-and flat timing through both levels fails for this reason (section "Open
-items").
+A lane's pin here is the first cell input on that clock's net inside the
+lane (its port buffer for clk_core and clk_ring, its balance buffer for the
+divided clocks). At a lane's pins the divided clocks stand up to 18.2 ps
+from clk_core at SS (``u_lane_0``, clk_div4) and up to 8.4 ps at FF
+(``u_lane_2``, clk_div4). The clock report holds the same spread to 20 ps
+on the mean of the early and late arrivals, and reads at most 17.0 ps at SS
+and 7.9 ps at FF. The lane's constraints carry 35 ps of hold allowance
+between any two core clocks but none for setup (specification, section
+"Timing"), so flat timing through both levels still misses setup inside the
+lanes (section "Open items").
 
-.. list-table:: Insertion over all registers of both levels (``make clock-report`` on the sixth attempt's sign-off runs), ps
+.. list-table:: Insertion over all registers of both levels (``make clock-report`` in the tenth attempt's make), ps
    :header-rows: 1
 
    * - clock
      - registers
-     - SS min / mean / max
+     - SS early min / mean / late max
      - SS skew
-     - FF min / mean / max
+     - FF early min / mean / late max
      - FF skew
      - limit
    * - clk_core
-     - 6,846
-     - 165.0 / 642.8 / 756.5
-     - 531.3
-     - 115.6 / 437.7 / 498.2
-     - 342.2
+     - 6,845
+     - 430.7 / 494.0 / 590.8
+     - 89.6
+     - 278.4 / 319.8 / 376.0
+     - 54.8
      - 595 insertion, 100 skew
    * - clk_div2
      - 2,147
-     - 524.5 / 603.7 / 685.6
-     - 79.5
-     - 334.5 / 397.5 / 465.1
-     - 77.4
+     - 427.5 / 488.3 / 544.8
+     - 48.5
+     - 272.6 / 313.5 / 359.3
+     - 44.1
      - 714, 100
    * - clk_div4
-     - 1,486
-     - 518.4 / 597.2 / 716.4
-     - 116.5
-     - 320.2 / 381.6 / 491.0
-     - 119.0
+     - 1,520
+     - 443.2 / 506.0 / 577.4
+     - 63.7
+     - 281.6 / 323.2 / 371.5
+     - 46.8
      - 714, 100
    * - clk_ring
      - 410
-     - 533.7 / 629.9 / 760.8
-     - 148.7
-     - 328.1 / 397.5 / 478.0
-     - 102.7
+     - 368.4 / 433.7 / 503.3
+     - 79.9
+     - 227.8 / 282.5 / 337.9
+     - 75.5
      - 100 skew
 
-The clk_core minimum belongs to the hub's own registers (divider counter,
-clock enable, reset sequencer and synchronizer), which take clk_core from the
-pin about 430 ps ahead of the tree at SS. They are what sets the clk_core
-skew.
+The hub's root registers (the two divider counter flops, the clock enable
+and the lock-up latch of scan chain 28) are clocked from the trunk with the
+gates' clock pins, 137.9 to 138.4 ps after the pin at SS, because they set
+the gates' enables. The clock report lists them apart and leaves them out of
+the clk_core figures above. Every clock meets its insertion and skew limits
+in this report, at SS and FF.
 
 Port budgets
 ------------
@@ -332,7 +355,7 @@ must reach the pin no later than the maximum after that edge and change no
 earlier than the minimum. For an output, the maximum is what the chip may
 spend from the pin to its capture register, setup included.
 
-.. list-table:: Port budgets of ``aeq_top`` (constraints/aeq_top_ports.sdc and the two mode files)
+.. list-table:: Port budgets of ``aeq_top`` (the top's port constraints and its two mode files at 857a23b)
    :header-rows: 1
 
    * - ports
@@ -380,7 +403,7 @@ spend from the pin to its capture register, setup included.
    * - ``rst_core_n``, ``rst_ring_n``
      - both
      - asynchronous
-     - 941 ps to the reset synchronizers, clock latency ignored
+     - one clk_core period to the reset synchronizers (941 ps, or 10 ns in shift), clock latency ignored
      - no hold check
      - BUFx2_ASAP7_75t_R
    * - ``test_mode``, ``scan_en``
@@ -395,10 +418,10 @@ budgets carry over from the functional mode with wide margins. The scan
 pins carry no data in the functional mode, which is why they get only a
 tenth of a clk_core cycle outside the block there.
 
-The sixth attempt misses hold at FF on 36 ``smp_data`` pins by up to 7.9 ps
-(``smp_data[63]`` into ``u_lane_1``, top's sign-off run). Until that is
-repaired, the chip's shortest path to those pins must be at least 8 ps long
-after the reference edge at FF, not 0.
+The top's sign-off run of the tenth attempt meets hold at FF on every
+``smp_data`` pin, with at least 23.3 ps to spare (``smp_data[87]`` into
+``u_lane_1``). The minimum of 0 in the table therefore holds as it stands,
+and the chip needs no extra delay on those pins.
 
 Power
 -----
@@ -407,7 +430,7 @@ Power
 pitch of 10.8 um for each net. Forty-five straps of each net run the full
 height (y = 0.531 to 170.109 um), with left edges at x = 2.268 + 10.8i (VSS)
 and x = 3.132 + 10.8i (VDD) for i = 0 to 44. Three shorter straps stand over
-the lane channels (VSS at x = 107.328 and 211.264 um, VDD at x = 106.432 um,
+the lane channels (VSS at x = 106.432 and 211.264 um, VDD at x = 107.328 um,
 from y = 76.509 um). The chip joins them from M8. Below M7 the top has M5 and
 M6 straps at 5.4 um and M1 and M2 rails, meets the lanes' M6 straps, and
 feeds the SRAMs' M4 bars through M5.
@@ -418,7 +441,7 @@ source, so the 3% runs from the M7 straps down, and the chip's own drop up to
 the straps is not part of it. The chip must budget that drop apart from the
 block's 3%.
 
-.. list-table:: Static drop at TT, 0.7 V
+.. list-table:: Static drop at TT, 0.7 V (tenth attempt)
    :header-rows: 1
 
    * - level
@@ -428,21 +451,23 @@ block's 3%.
    * - lane
      - 1%
      - 0.32% (2.22 mV, VSS)
-     - lane's sign-off run, commit 5a8dcec
+     - lane's sign-off run
    * - top
      - 2%
-     - 0.83% (5.82 mV, VSS, in ``u_lane_1``)
-     - top's sign-off run, commit eeba526
+     - 0.85% (5.92 mV, VSS, in ``u_lane_1``)
+     - top's sign-off run
    * - both levels
      - 3%
-     - 1.15%
+     - 1.16%
      - ``make targets`` on those runs
 
-The same top run gives 112 mW at TT on its sustained workload, about 160 mA
-at 0.7 V. Of that, 96.9 mW is counted on macros: each lane at the 17.6 mW of
-its own run, and the SRAMs by their abstract views and the assumed 4 mW for
-each 256x128 and 1.5 mW for each other SRAM. Both the power and the drop are
-therefore estimates.
+The same top run gives 112.0 mW at TT on its sustained workload, about
+160 mA at 0.7 V. Of that, 98.0 mW is counted on macros: 71.5 mW for the
+lanes at the 17.9 mW of the lane's own run, 11.5 mW for the SRAMs by their
+abstract views, and 15.0 mW more for the assumed 4 mW for each 256x128 and
+1.5 mW for each other SRAM. The assumed figures are therefore added to the
+abstract views' power, not put in its place. Both the power and the drop
+are estimates.
 
 Reset and test mode
 -------------------
@@ -479,18 +504,21 @@ The block has 32 mux-D scan chains, all on the west edge. Pins 6k to 6k+5
 belong to lane k, pins 24 to 31 to the top's own logic, and the chains on
 pins 5, 11, 17, 23 and 31 shift on clk_ring, the others on clk_core. The
 lanes' chains reach the top's pins through buffers only, so each keeps the
-length it has in the lane. The longest chain holds 408 flops, which is
-4.08 us a load at 100 MHz. The interface note gives each chain's length and
-polarity (section "Scan chains").
+length it has in the lane. In the tenth attempt's build the longest chain
+holds 408 flops (chains 1 to 4 of each lane), which is 4.08 us a load at
+100 MHz. The top's own core chains hold 336 flops each and its ring chain
+96. The interface note gives each chain's length and polarity (section
+"Scan chains").
 
 Shift runs at 100 MHz on clk_core and clk_ring with ``test_mode`` and
-``scan_en`` at 1. The sign-off runs time the shift mode at that rate, and
-it meets at the lane and misses hold by 3.0 ps at FF at the top. The scan
-shift simulation (sixth attempt's final netlists, both resets held high,
-clk_ring a quarter period after clk_core) passes through all 32 chains and
-fails on a copy with one flop taken out of its chain. Capture has not been
-simulated, and there is no at-speed test mode. The four flops of the two
-reset synchronizers have an asynchronous reset and stand on no chain.
+``scan_en`` at 1. The sign-off runs of the tenth attempt time the shift mode
+at that rate and meet it at both levels, with hold at FF +1.6 ps at the lane
+and +6.6 ps at the top. The scan shift simulation of the tenth attempt
+(``make scan-shift`` on its final netlists, both resets held high, clk_ring
+a quarter period after clk_core) passes through all 32 chains, and at each
+level a copy with one flop taken out of its chain fails. Capture has not
+been simulated, and there is no at-speed test mode. The four flops of the
+two reset synchronizers have an asynchronous reset and stand on no chain.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -501,8 +529,11 @@ Keep-outs and routing over the block
   M8 over the block couple to its M7 wires and supply straps, which the
   block's timing does not include. The chip's own extraction must cover them,
   or the chip keeps signals off M8 over the block.
-- The block's rows stop 0.54 um inside its outline, and its DRC run saw
-  nothing outside it. Spacing between the block and the chip's own cells has
+- The block's rows stop at least 0.54 um inside its outline (section
+  "Outline and pins"). The top's DRC run of the tenth attempt covered a
+  sample of 177 of the die's 882 windows and found no marker beyond the
+  rules that stock blocks break too, so the block's edges have not been
+  checked in full. Spacing between the block and the chip's own cells has
   not been checked.
 - Inside the block, each SRAM has a 4 um hard keep-out, the lane channels
   are blocked from the strip to the north edge, and the lanes' abstracts
@@ -514,14 +545,11 @@ SRAM views
 The five SRAMs are ``fakeram`` abstracts of the ASAP7 platform: a LEF, one
 typical Liberty view, and no layout. We time them with a derate of 10% early
 and late in place of slow and fast views, the GDS holds empty cells for
-them, DRC and LVS take them as black boxes, and their power is the assumed
-figure above. Every figure that rests on them is an estimate:
+them, DRC and LVS take them as black boxes, and their power is that of the
+abstract views plus the assumed figure (section "Power"). Every figure that rests on them is an estimate:
 
-- setup and hold on paths to and from the SRAMs, among them the shift-mode
-  hold miss of 3.0 ps into ``u_capture.u_sram_1``
-- the clock arrival at the SRAM clock pins, and the clock report's crossing
-  skews that end there (418.7 ps at SS from the core reset synchronizer to
-  the tap snapshot SRAM)
+- setup and hold on paths to and from the SRAMs
+- the clock arrival at the SRAM clock pins (section "Clocks")
 - power and static drop
 
 A chip that takes real memories in their place must run timing, drop, DRC
@@ -530,25 +558,58 @@ and LVS again with their views.
 Hand-off views
 --------------
 
-The sixth attempt's ``make top-views`` gave the GDS (lanes merged, SRAM cells
-empty), the netlist, one SPEF and the constraints of both modes with their
-ports file. ``make lane-views`` gives the lane's GDS, LEF, Liberty at SS,
-TT and FF, SPEF, netlist and constraints. That build has no LEF and no
-timing view of ``aeq_top`` itself, so a chip flow that needs them must make
-them from the GDS or the final database. The ports file sources the
-``at_mean_arrival`` procedure from the sign-off command's SDC library. A
-chip's timer without it must count each budget from the clock pin instead
-and add the mean arrival given in section "Clocks".
+``make views`` writes the hand-off views of each level from its final
+database into that level's ``views`` folder of the build. For both levels
+these are the GDS, the LEF, Liberty timing views at SS, TT and FF, the
+netlist with and without supply pins, SPEF under the three corner names,
+and the constraints of the functional and the shift mode.
+
+- ``aeq_lane``: the LEF blocks M1 to M6 over the whole outline. Each
+  Liberty view is written in a session of its own corner with propagated
+  clocks, so every arc holds the lane's own tree. Each corner's SPEF comes
+  from an extraction in that session, with the kit's one set of extraction
+  rules.
+- ``aeq_top``: the GDS holds the lanes' layout and empty SRAM cells. The LEF
+  is an abstract of the final database written in the SS session. The
+  Liberty views are timing models of the final database under the
+  functional constraints, with no driver on the clock ports. Their mean
+  register arrivals are therefore a little earlier than the sign-off run's
+  (clk_core 501.3, 385.3 and 319.0 ps at SS, TT and FF, clk_ring 366.1,
+  285.9 and 239.4 ps, as the top's abstract stage of the tenth attempt
+  prints them). The final stage's SPEF is copied under all three corner
+  names, since the kit has one set of extraction rules.
+
+Each mode's constraints are written again on the final database so that
+they read alone. Every constraint of the mode file is evaluated and written
+with its values substituted, files that it sources are written inline, and
+each budget's reference to the mean clock arrival is written as the
+register clock pin that it resolved to at SS, with that pin's arrival and
+the register mean as a comment. A chip's timer therefore needs no procedure
+of the sign-off command to read them.
+
+``make views-check`` of the tenth attempt read each written mode file back on
+the final netlist and SPEF at SS and FF, for both levels and both modes, and
+passed: every constraint read without a message and every endpoint was
+constrained. At SS the readback repeats the sign-off runs' setup WNS (7.0 ps
+at the lane and 8.5 ps at the top in the functional mode, 4,115.5 ps at the
+top in the shift mode). In the top's shift file the comment on the
+reference register gives 342.5 ps for clk_core_hub, where the sign-off run
+gives a mean of 517.9 ps from the pin. The difference, 175.4 ps, matches
+the arrival at the hub gate's output in our timing session (175.6 ps at SS,
+the mean of early and late), so the comment appears to count from the
+gate's output. The timing is not affected, as the readback shows, but that
+figure must not be taken as the insertion delay.
 
 Open items
 ----------
 
-The block is not signed off. These items stand open in this release, from
-the pending list and the README's open list. Their figures come from the
-top's build from its clock tree stage on the rebuild's placement and lane
-(run record "Top rebuilt from its clock tree: pin swaps, lane branches,
-leaves and driver sizing"); the other sections of this note still give the
-sixth attempt's figures.
+Release 1.0 is signed off at each level, with flat timing across the levels
+open. The tenth attempt's ``make signoff`` failed in one step, the own
+checks, and there only flat timing failed. Every other step
+passed: SIGNOFF PASS at the lane (28 checks) and at the top (30 checks), the
+divider phase, four-state and scan shift simulations, the views readback,
+the clock report, the parasitic count test and the targets. These items
+stand open on the tenth attempt.
 
 .. list-table::
    :header-rows: 1
@@ -556,30 +617,31 @@ sixth attempt's figures.
    * - item
      - figure
      - source
-   * - slew
-     - 81 pins over the slew limit at SS (worst 0.407 ns), 30 at TT and at FF; capacitance met
-     - top's sign-off run, branch rebuild
-   * - clock slew
-     - 84.8 ps at TT against 60 ps on 1 of 2,453 clock pins
-     - same run
    * - flat timing across both levels
-     - setup −32.7 ps at SS inside the lanes between clk_core and the divided clocks (131 endpoints); hold met
-     - ``make flat-timing``, branch rebuild
-   * - clocks at the lanes' pins
-     - 23.4 and 23.9 ps apart at lanes 2 and 3 at SS (target 20 ps, clk_div2 early); clk_core skew 94.7 ps and insertion 586.7 ps at SS, within 100 and 595
-     - ``make clock-report``, branch rebuild
-   * - placed cells of both levels
-     - 219,836, 1.82 times the plan's estimate of 121,000 (reported, not a limit)
-     - ``make targets``, branch rebuild
-   * - the whole sign-off
-     - the rebuild and the branch rebuild ran stage by stage; the last ``make signoff`` from a clean clone is the seventh attempt's
-     - README
-   * - clock trunk
-     - routes at the default spacing, because the global router drops its rule under congestion (GRT-0273)
-     - README, specification section "Floorplan"
+     - setup −19.8 ps at SS in the functional mode, 165 endpoints inside the lanes (89 from clk_div2 and 64 from clk_div4 into clk_core, 7 within clk_core, 5 from clk_core into clk_div2), worst from a matrix coefficient into a butterfly product in ``u_lane_2``. Hold is met at SS and FF in both modes (worst +2.9 ps, functional mode at FF).
+     - ``make flat-timing`` in the tenth attempt's make
+   * - the top's final netlist against its RTL
+     - 873 of 9,377 compare points (among them ``u_rls.denominator``) rest on 20,000 random cycles and are not proved. At both levels the netlists are compared only with ``scan_en`` and ``test_mode`` at 0.
+     - top's sign-off run
+   * - DRC coverage
+     - the deck ran on 177 of the top's 882 windows and 36 of the lane's 90
+     - both sign-off runs
    * - bench
-     - five mutants survive at the lane and three at the top (``runs/bench.rst``); the lane's survivor 1 cannot be killed from the top bench
-     - README
-   * - power-up divider clear
-     - the sequencer's record of reset edges has no reset
-     - specification, section "Clocks and resets"
+     - five mutants survive at the lane and three at the top, although every mutant bar is met
+     - both sign-off runs
+   * - clock routing
+     - the top's clock nets route at the default spacing, since the route stage takes the non-default rule off all 53 of them
+     - top's route rules stage, tenth attempt
+
+The flat setup misses come from the derate of the top's separate clock
+branches. In our timing session at SS, each branch from a hub gate's clock
+input to a lane's first clock cell spreads by 22.5 to 27.4 ps between its
+late and early arrival, while the clocks at the lanes' pins stand within
+18.2 ps of each other. The lane alone does not see that spread, and its
+constraints carry no setup allowance between the core clocks. The
+architecture's clk_core copies of the tap and matrix registers would take
+these paths off the crossings, but they are not in the RTL. With them the
+lane's cells no longer fit the fixed outline at 58% utilization (63.0%
+planned on their fourth trial, run record "Lane crossings off the
+arithmetic (trial)").
+

@@ -815,7 +815,13 @@ on 10 endpoints, and an ECO setup round on the extraction 4.9 ps short on
 the butterfly's products, with the hold allowance's buffers on the tap
 registers' outputs. Those are the paths that the architecture's clk_core
 copies of the tap and matrix registers take off the crossings; that RTL
-change is not made (record "Lane crossings off the arithmetic").
+change is not made (record "Lane crossings off the arithmetic"). Its fourth
+trial on the present RTL added 8.6% of cell area, which the lane outline
+fixed at RTL freeze holds only at 63% planned utilization against the 58%
+required, and the longer loops kept the rotating channel from the decision
+sum. Flat setup inside the lanes therefore stays open until the outline or
+the utilization target is changed, or the area is found elsewhere in the
+lane.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -332,3 +332,72 @@ architecture's clk_core copies take off the arithmetic, so the allowance
 cannot be carried without that RTL change. The lane stays as it was, with no
 setup allowance.
 
+
+Fourth trial: the copies again, on the present RTL
+--------------------------------------------------
+
+The second trial's RTL was written again from this record on the present
+lane, in a clone at 857a23b, and taken through the bench, synthesis and
+placement at one thread. A clk_core toggle set by the core reset loads the
+tap and matrix copies, the pair sums behind ``grad_data`` (224 flops in
+place of the 208 that held the previous terms) and a sample copy behind
+``npca_data`` only on the odd edges D+1, D+3 and so on. The functional
+constraints move those four groups' hold checks back one clk_core period
+(128, 64, 224 and 73 data pins on the synthesized netlist), and the shift
+constraints drop their data inputs' hold checks. A copy of the RTL whose
+toggle starts in the wrong phase failed all twelve bench runs at once::
+
+    [92000] %Error: aeq_lane.sv:85: Assertion failed in aeq_tb.dut.u_lane_0: clk_core copies load on a clk_div2 edge
+
+The bench's model reads taps and W through the copies. Eleven of the twelve
+lane runs compare clean, with a tap loop of 14 clk_core cycles and a matrix
+loop of 7.75 clk_div4 cycles. The check on the shared tributary was kept as
+it is, and ``acquire_rotated`` fails at both levels::
+
+    ERROR acquire_rotated: rotation_45_interval_9: no run of 63 good updates on the shared tributary, so the decision sum was not reached (model edge 56582, time 118203370)
+
+The longest run of good updates after the acquire command is 45 (63 on the
+present RTL with the same tools and seeds). The extra cycle in each loop
+slows the tracking of the rotating channel, so the copies also need the
+tracking settings looked at again, which was not done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - present lane
+     - fourth trial
+   * - synthesized cells, cell area
+     - 34,046, 4,190.9 um²
+     - 37,212, 4,552.8 um² (+8.6%)
+   * - flops
+     - 2,117
+     - 2,399
+   * - placed instances, utilization
+     - 37,399, 56.3%
+     - 40,606, 61.1%
+   * - placement setup at SS, clk_core
+     - −47.3 ps, 82 endpoints
+     - −39.7 ps, 99 endpoints
+   * - placement setup at SS, clk_div2 and clk_div4
+     - +126.4 and +285.4 ps
+     - +299.9 and +277.9 ps
+   * - floorplan check
+     - planned final cells at 58.0%
+     - fails, 63.0% against 58%
+   * - bench, lane and top
+     - 12 of 12
+     - 11 of 12 (``acquire_rotated``)
+
+Both columns were built the same way (``make lane-place`` at one thread),
+so the placement figures differ from the twelve-thread builds above. At
+placement no failing endpoint of the trial crosses between clocks; the
+present lane's placement has 5 (clk_div4 into the butterfly, −4.1 ps). The
+trial's new clk_core paths, ``ge_data`` into the pair sums (−17.4 ps) and the
+matrix copies into the butterfly's products (−26.9 ps), are among its
+failures. The clock tree, routing, sign-off and any top build were not run.
+
+Not taken: the copies' cell area does not fit the outline fixed at RTL
+freeze at the specification's 58% utilization, and the rotating channel no
+longer reaches the decision sum. The trial's commits are kept outside the
+repository.

@@ -499,7 +499,43 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers
      - top 65,429 cells, 57.8%; 1,252 hold swaps; lane pins within 17.8 ps at SS; SIGNOFF PASS at both levels
      - ``clean_build_9.rst``
+   * - lane crossings, fourth trial: clk_core copies of the tap and matrix registers on the present RTL, one thread
+     - placement
+     - clk_core −39.7, clk_div2 +299.9, clk_div4 +277.9 (present lane at one thread: −47.3, +126.4, +285.4)
+     - −1,180.4
+     - not run
+     - not run
+     - not run
+     - 37,212 cells synthesized, 4,552.8 um² (+8.6%); 61.1% placed; floorplan check 63.0% against 58%; ``acquire_rotated`` fails
+     - ``lane_crossings.rst``
+   * - lane synthesis settings for area, nine settings on the present RTL (branch commits 7126715 to d03cd56, not in the repository)
+     - synthesis to placement
+     - clk_core −47.3 now; −508.8 and −581.3 with full-adder trees; −47.1 to −114.8 with fractional drives; −69.0 on d03cd56 (clk_div2 +118.0, clk_div4 +304.2)
+     - −921 now, −2,236 on d03cd56
+     - not run
+     - global route 0 on the present and on d86890a (scratch)
+     - not run
+     - 4,191 um² now; 3,377 to 3,605 um² with fractional drives; d03cd56 3,587 um², 49.7% placed, SLVT 23.8%
+     - ``lane_synthesis_area.rst``
+   * - lane clock tree on the present settings, d03cd56 and 2e217b9
+     - clock tree
+     - −4.1 / −39.8 / −2.6
+     - −10.3 / −721.9 / −9.3
+     - +11.2 / +12.1 / −18.0
+     - not run
+     - not run
+     - 59.8% SLVT 19.3% / 53.8% SLVT 22.7% / 52.7% SLVT 27.3%
+     - ``lane_synthesis_area.rst``
+   * - tenth attempt: one ``make signoff`` from a clean clone at 857a23b (late padded leaves trimmed in the ECO, annotation count on nets only)
+     - synthesis to sign-off, both levels
+     - lane +7.0 (sign-off); top −123.5 at global route, +0.1 repaired, −47.6 at the ECO, +8.5 final (sign-off +8.5); flat −19.8 inside the lanes
+     - 0.0 final
+     - lane +1.6, top +6.6 (sign-off, FF)
+     - 0
+     - 0 markers
+     - top 65,396 cells, 57.8%; 7 leaf delay buffers taken out; clk_core insertion 590.8 ps at SS; SIGNOFF PASS at both levels, also with the release bars; release 1.0
+     - ``clean_build_10.rst``
 
 The pictures ``aeq_lane_placed.png``, ``aeq_top_placed.png``, ``aeq_lane_routed.png`` (wiring on M4 to M6) and
-``aeq_top_routed.png`` are made by ``make pictures`` from the databases of the eighth attempt
-(``clean_build_8.rst``); ``aeq_top_routed.png`` from the ninth attempt's restart (``clean_build_9.rst``).
+``aeq_top_routed.png`` are made by ``make pictures`` from the databases of the tenth attempt
+(``clean_build_10.rst``).
