@@ -19,6 +19,9 @@ mutants:
 	$(SIGNOFF) run signoff/aeq_lane.toml --only mutants,coverage --out $(BUILD)/signoff/aeq_lane.mutants
 	$(SIGNOFF) run signoff/aeq_top.toml --only mutants,coverage --out $(BUILD)/signoff/aeq_top.mutants
 
+# The five clock gate sets of the block against clk_core over every reset, test_mode and a long run, each lane's
+# grad_data against its own clk_div2, and two copies that must fail: lanes that take the divider phase a cycle late,
+# and a lane whose grad_data register is on clk_core.
 divider-phase:
 	BUILD_DIR=$(BUILD)/sim/divider_phase sim/divider_phase/run.sh
 

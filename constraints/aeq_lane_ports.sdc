@@ -1,16 +1,22 @@
 source /opt/signoff/sdc.tcl
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_* smp_* tap_data* mtx_data* ring_in_* lane_id* test_mode scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_* smp_* tap_data* mtx_data* div_phase* ring_in_* lane_id* test_mode scan_en scan_in*}]
 # write_timing_model would count a clock driver into every arc, so the session that writes the lane's views sets ::abstract_view to leave them out.
 if {![info exists ::abstract_view]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_div2 clk_div4 clk_ring}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ring}]
 }
 set_load 10 [all_outputs]
 set_load 5 [get_ports ring_out_*]
 
 # SAMPLES AND SYMBOLS
-set core_timing [at_mean_arrival clk_core]
+# Core ports count from the mean arrival at the registers of the clk_core tree. In shift mode the root gate's output is a
+# clock of its own (clk_core_lane), and clk_core keeps only the root registers on the pin, so the shift mode file names
+# clk_core_lane as the reference.
+if {![info exists core_reference]} {
+  set core_reference clk_core
+}
+set core_timing [at_mean_arrival $core_reference]
 set_input_delay {*}$core_timing -max 376 [get_ports smp_*]
 set_input_delay {*}$core_timing -min 0 [get_ports smp_*]
 set_output_delay {*}$core_timing -max 423 [get_ports sym_*]
@@ -30,13 +36,18 @@ set_output_delay {*}$div2_timing -max [expr {0.5 * $div2_period}] [get_ports gra
 set_output_delay {*}$div2_timing -min 0 [get_ports grad_data*]
 
 # MATRIX AND NPCA SAMPLES
-# The top feeds npca_data straight into its h = P*g stage, so the lane keeps a quarter of the cycle.
+# The lane keeps a quarter of the cycle for npca_, and the top takes it into a register of its own.
 set div4_timing [at_mean_arrival clk_div4]
 set div4_period [get_property [get_clocks clk_div4] period]
 set_input_delay {*}$div4_timing -max [expr {0.5 * $div4_period}] [get_ports mtx_data*]
 set_input_delay {*}$div4_timing -min 0 [get_ports mtx_data*]
 set_output_delay {*}$div4_timing -max [expr {0.75 * $div4_period}] [get_ports npca_*]
 set_output_delay {*}$div4_timing -min 0 [get_ports npca_*]
+
+# DIVIDER PHASE
+# div_phase comes from a register on the top's clk_core tree and goes to one register on the lane's tree.
+set_input_delay {*}$core_timing -max [expr {0.5 * $core_period}] [get_ports div_phase*]
+set_input_delay {*}$core_timing -min 0 [get_ports div_phase*]
 
 # RESETS AND LANE NUMBER
 # Both resets come from top registers and also enter the other domain's synchronizers, which the crossing bound of one clk_core period covers, so they get the sample budget.

@@ -1,12 +1,27 @@
 # CLOCKS
 # test_mode holds the test enable of every hub gate high, and OpenSTA passes no rising edge through a gate held open that way, so each gate output gets its own copy of the shift clock.
+# In flat timing the lanes' root gates, listed in flat_lanes, get the same copies, their clk_core gate as clk_core_lane.
 create_clock -name clk_core -period 10000 -waveform {0 5000} [get_ports clk_core]
 create_generated_clock -name clk_core_hub -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -combinational \
   [get_pins {u_clocking.u_hub.u_gate_core.u_icg/GCLK}]
+set div2_gates [get_pins {u_clocking.u_hub.u_gate_div2.u_icg/GCLK}]
+set div4_gates [get_pins {u_clocking.u_hub.u_gate_div4.u_icg/GCLK}]
+set core_clocks {clk_core clk_core_hub clk_div2 clk_div4}
+if {[info exists flat_lanes]} {
+  set lane_gates {}
+  foreach lane $flat_lanes {
+    set lane_gates [concat $lane_gates [get_pins $lane/u_clock_root.u_gate_core.u_icg/GCLK]]
+    set div2_gates [concat $div2_gates [get_pins $lane/u_clock_root.u_gate_div2.u_icg/GCLK]]
+    set div4_gates [concat $div4_gates [get_pins $lane/u_clock_root.u_gate_div4.u_icg/GCLK]]
+  }
+  create_generated_clock -name clk_core_lane -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -combinational \
+    $lane_gates
+  lappend core_clocks clk_core_lane
+}
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -combinational \
-  [get_pins {u_clocking.u_hub.u_gate_div2.u_icg/GCLK}]
+  $div2_gates
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -master_clock clk_core -divide_by 1 -combinational \
-  [get_pins {u_clocking.u_hub.u_gate_div4.u_icg/GCLK}]
+  $div4_gates
 create_clock -name clk_ring -period 10000 -waveform {0 5000} [get_ports clk_ring]
 
 set_clock_uncertainty -setup 300 [all_clocks]
@@ -37,7 +52,7 @@ source [file join [file dirname [info script]] aeq_top_ports.sdc]
 
 # RING CROSSINGS
 # Ring and core logic meet only in two-flop synchronizers and toggle handshakes, so each crossing is bounded to one clk_core period without clock latency and has no hold check.
-set core_clocks [get_clocks {clk_core clk_core_hub clk_div2 clk_div4}]
+set core_clocks [get_clocks $core_clocks]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to $core_clocks
 # Same bound from the core side into the ring synchronizers.
 set_max_delay $core_period -ignore_clock_latency -from $core_clocks -to [get_clocks clk_ring]

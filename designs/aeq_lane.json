@@ -14,16 +14,6 @@
       "target_ns": 0.941
     },
     {
-      "port": "clk_div2",
-      "period_ns": 1.882,
-      "target_ns": 1.882
-    },
-    {
-      "port": "clk_div4",
-      "period_ns": 3.764,
-      "target_ns": 3.764
-    },
-    {
       "port": "clk_ring",
       "period_ns": 10.0,
       "target_ns": 10.0

@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan went through two reviews, each working concrete cases through it
-from the requirements and the plan alone. Each finding below was checked
-against the plan before it was accepted, and the cases R13 to R17 were each
-run on the design as it stands. The covering test is a run of the
-top-level testbench (``+test=NAME``), one of our own simulations, or a flow
-run recorded in ``runs/``.
+from the requirements and the plan alone. The closure decisions and two
+later changes went through reviews of their own (C1 to C9, R18 to R22).
+Each finding below was checked against the plan before it was accepted,
+and the cases R13 to R17 were each run on the design as it stands. The
+covering test is a run of the top-level testbench (``+test=NAME``), one of
+our own simulations, or a flow run recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +40,11 @@ run recorded in ``runs/``.
        skew fails or clk_core needs padding past its insertion limit.
      - high
      - All three clocks leave the hub through identical clock gates, the
-       clk_core gate with a registered enable. Each lane balances its divided
-       trees to its clk_core tree. LVT BUFx12 trees on M5 and M6. The top
-       balances each clock to the lanes' latency with delay buffers.
+       clk_core gate with a registered enable, and since the lane clocks
+       (C1) each lane makes its own three through gates of the same cell.
+       Each lane balances its divided trees to its clk_core tree. LVT
+       BUFx12 trees on M5 and M6. The top balances its register trees to
+       the lanes' tree latency with delay buffers.
      - the lane's sign-off run (divided trees within 9 ps of clk_core, skew
        20.6 ps); the clock report on flat timing of the routed top, which
        misses: clk_core skew 450.5 ps at SS from the hub's own registers and
@@ -217,11 +220,29 @@ run recorded in ``runs/``.
        from a clk_div4 matrix register to a butterfly product and from a
        clk_div2 tap register to a clk_core register.
      - high
-     - The top's clock script brings the three clocks to each lane's pins
-       within 20 ps. Open: the lane's arithmetic is to read taps and W from
-       clk_core copies of the divided-clock registers, with an allowance
-       between clk_core and each divided clock in the lane's constraints.
-     - open: two lane trials with the copies and the allowance (``runs/lane_crossings.rst``) are not taken (the first ended SIGNOFF FAIL; the second closes the lane's timing but outgrows the fixed outline's plan); flat timing after the ECO restart failed hold by −14.3 ps inside the lanes, all on scan links between two core clocks, 29 ps short of the lane's own reading; the lane now carries 35 ps of hold allowance between the core clocks (specification, section "Timing"), and on the rebuild (``runs/closure_rebuild.rst``) no flat miss runs from clk_core into a divided clock; but the top delivered clk_core 42 to 51 ps after the divided clocks to the lanes' pins at SS (clock report), and flat timing failed by −51.4 ps setup at SS and −13.7 ps hold at FF on the crossings that this offset hurts; on the branch rebuild (a repeater halfway along each lane branch, ``runs/top_branch_rebuild.rst``) the pins are 5.1 to 23.9 ps apart at SS (lanes 2 and 3 over 20, clk_div2 early), flat hold is met in both modes, and flat setup fails by −32.7 ps at SS in both directions between clk_core and the divided clocks inside the lanes, for which the lane has no setup allowance; the ECO setup round now aligns the pins again on the extraction (``runs/clean_build_9.rst``); the derate of the top's separate branches, read flat at SS, is about 27 ps a crossing, and a 43 ps setup allowance alone left the lane 4.9 ps short after an ECO round on the tap and matrix crossings into the products (``runs/lane_crossings.rst``, third trial), so flat setup stays open until those crossings leave the arithmetic; a fourth trial of the copies on the present RTL (``runs/lane_crossings.rst``) added 8.6% of cell area, which the fixed outline holds only at 63.0% planned against the specification's 58%, and the rotating channel of ``acquire_rotated`` no longer reached the decision sum, so the copies are not taken; on the tenth attempt (``runs/clean_build_10.rst``) the pins are within 17.0 ps at SS and flat setup fails by −19.8 ps at SS inside the lanes
+     - Lane clocks: each lane has one core clock pin and makes clk_div2 and
+       clk_div4 at its root, through gates matched to the hub's and enabled
+       from ``div_phase``, so every path inside a lane shares its clock path
+       up to the lane's gates. The crossings at the lane boundary run from
+       register to register, the top registers ``npca_data`` before the tanh
+       table, and the lane's 35 ps hold allowance between core clocks is
+       removed. This replaces the earlier fixes: the three clocks aligned at
+       each lane's pins within 20 ps, allowances in the lane's constraints,
+       and clk_core copies of the tap and matrix registers.
+     - addressed by the lane clocks, pending flat timing of the new build in
+       both modes at SS and FF (open). Before the change, on release 1.0
+       (record "Tenth attempt: one make signoff from a clean clone at
+       857a23b"), the pins stood within 17.0 ps at SS and flat setup failed
+       by −19.8 ps at SS inside the lanes, from a derate of the top's
+       separate branches of about 27 ps a crossing. The copies' fourth trial
+       added 8.6% of lane cell area (63.0% planned utilization against the
+       specification's 58%) and failed ``acquire_rotated``, so they were not
+       taken (record "Lane crossings off the arithmetic (trial)"). The
+       earlier allowances, rebuilds and pin alignments are in the records
+       "Lane hold allowance, lock-up latch and wire-length repair: both
+       levels rebuilt", "Top rebuilt from its clock tree: pin swaps, lane
+       branches, leaves and driver sizing" and "Ninth attempt: open
+       full-adder outputs, lane pins aligned again in the ECO".
    * - C2
      - With the default ``LOCK_THRESHOLD`` a 45-degree mixed output counted
        as good, and acquisition from 45 degrees was slow and incomplete. The
@@ -245,8 +266,10 @@ run recorded in ``runs/``.
        208 um net to both lane pair buffers took 126.7 ps once routed.
      - medium
      - The hub stands below the middle of the lanes' clock pins, the trunk
-       starts with a buffer at the pin, and each lane pair gets a middle
-       buffer; the insertion table gives the fixed outline's lengths.
+       starts with a buffer at the pin, and the insertion table gives the
+       fixed outline's lengths. Since the lane clocks the lanes' clk_core
+       branches leave the trunk beside the hub and not behind its gates,
+       and the table budgets the route to lane 3's pin (C7).
      - tree-stage trial of the new clock script (``runs/top_clock_tree.rst``):
        clk_core skew 71.8 ps at SS, worst insertion 627.5 ps on the east
        capture SRAM against 595 (594.3 ps on global-route parasitics); the
@@ -292,10 +315,65 @@ run recorded in ``runs/``.
        latch, and the clock report finds the three root registers and the
        latch within 0.8 ps of the gates at SS, none of them read by a tree
        register (closed)
+   * - C6
+     - If the registers that set a lane's gate enables took ``div_phase``
+       straight from the port, they would be port registers clocked about
+       250 ps (SS) ahead of the lane's other port registers. Skew at the
+       lane's port registers would fail, and the lane's latency at its pin
+       would no longer be one figure for the top to balance to. Balancing to
+       the mean would put some 125 ps of hold delay on each of the 768 tap
+       and matrix nets.
+     - medium
+     - ``div_phase`` is captured by an ordinary register of the lane's
+       clk_core tree (``phase_capture``), the root registers load from it,
+       and the top sends the divider count two edges ahead to cover both
+       stages. The top balances its registers to the lanes' tree latency in
+       ps.
+     - open until the new build runs: the lane's sign-off (skew at port
+       registers), the divider-phase simulation over all five gate sets,
+       and the clock report (lane root registers listed apart, no tree
+       register reading them)
+   * - C7
+     - Lane 3's clk_core pin is about 447 um of route from the southwest
+       port, against the 360 um that the plan's insertion table covered
+       (190 um of trunk and at most 170 um of distribution). At the table's
+       rates the top's share to lane 3 is 353 to 377 ps, which puts lane 3's
+       registers at 600 to 630 ps against 595.
+     - medium
+     - The table budgets the path to lane 3's clk_core pin at 345 ps (about
+       0.77 ps/um), with the trunk's layer and repeater spacing chosen from
+       the rates measured on release 1.0 (specification, section
+       "Floorplan").
+     - open until the new build runs: the clock report's insertion at SS,
+       per lane
+   * - C8
+     - The ``npca_data`` return fed the lane select and the tanh table
+       straight from the lane port, so that crossing carried logic, and the
+       lane's timing view states the port against clk_core, so the top
+       would time the tanh table and P·g in one clk_core period.
+     - low
+     - A clk_div4 register in the top (the top's NPCA register) before the
+       tanh table. The matrix loop becomes at most 9.25 clk_div4 cycles,
+       within 10.
+     - open until the new build runs: the bench's matrix loop figure
+       (``FIGURE matrix_loop_cycles``) and the top's sign-off
+   * - C9
+     - Wording: the plan's floorplan said that only clk_core enters a lane,
+       while the lane also has its clk_ring pin.
+     - low
+     - Fixed in the plan and in the specification (section "Floorplan":
+       only clk_core and clk_ring enter a lane).
+     - wording only, open until the new build's lane LEF shows the two
+       clock pins
 
 C1 to C5 come from a closure review of the plan against the first full pass
 of both levels. Each was first worked on the sixth attempt's databases and
 runs; the last column names the latest run of each.
+
+C6 to C9 come from a review of the lane clocks after release 1.0, which
+worked the change against the plan's floorplan and loop tables. Each
+finding was checked against those tables before it was taken, and each
+stays open until the new build runs.
 
 R18 to R22 come from a review of the top floorplan change (channels cleared,
 tap snapshot SRAM at the west end), which worked the cases on the placed and

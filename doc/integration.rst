@@ -8,20 +8,26 @@ the north edge, both on clk_core at 1.0625 GHz, and is controlled over a ring
 on clk_ring at 100 MHz from the west edge. It routes on M1 to M7 and offers
 its supplies as M7 straps.
 
-The figures below come from the tenth attempt, one ``make signoff`` from a
-clean clone at commit 857a23b. That run built both levels from synthesis to
-GDS, ran the sign-off command on each level and then our own checks,
-among them the clock report and flat timing (``make clock-report``,
-``make flat-timing``) on its two sign-off runs. Pin and strap positions
-were read from the top's final database and the lane's LEF of that build.
-Clock arrivals at the hub, the lanes' pins and the SRAMs come
-from a flat timing session of ours that loads both sign-off runs' netlists
-and extracted parasitics with the functional constraints, in the same way
-as flat timing. Averaged over early and late, its arrivals at the lanes'
-pins equal the clock report's to 0.1 ps. This build is release 1.0. Both
-levels read SIGNOFF PASS, and flat timing across them stays open (section
-"Open items"). Every figure that rests on an SRAM is an
-estimate (section "SRAM views").
+Since release 1.0 each lane makes its divided clocks itself from its one
+clk_core pin, and the top feeds the lanes' clk_core pins straight from its
+trunk (section "Clocks"). The block's pins, outline and port budgets do not
+change with that. This build has not run yet, so the figures below are
+those of release 1.0 wherever they are not marked as the new build's, and
+cells marked "[pending: new build]" are filled from its ``make signoff``.
+
+Release 1.0 is the tenth attempt, one ``make signoff`` from a clean clone at
+commit 857a23b. That run built both levels from synthesis to GDS, ran the
+sign-off command on each level and then our own checks, among them the
+clock report and flat timing (``make clock-report``, ``make flat-timing``)
+on its two sign-off runs. Pin and strap positions were read from the top's
+final database and the lane's LEF of that build. Clock arrivals at the hub,
+the lanes' pins and the SRAMs come from a flat timing session of ours that
+loads both sign-off runs' netlists and extracted parasitics with the
+functional constraints, in the same way as flat timing. Averaged over early
+and late, its arrivals at the lanes' pins equal the clock report's to
+0.1 ps. Both levels of release 1.0 read SIGNOFF PASS, and flat timing
+across them stays open (section "Open items"). Every figure that rests on
+an SRAM is an estimate (section "SRAM views").
 
 Placement in the receiver
 -------------------------
@@ -176,131 +182,152 @@ For reference, the lane's own abstract, which is part of the hand-off:
      - 5.4
 
 The lane's LEF blocks M1 to M6 over its whole outline and leaves M7 to the
-top.
+top. In the new build the lane's south group of clock pins holds
+``div_phase[1:0]``, ``clk_ring`` and ``clk_core`` in place of the four
+clocks, so the south edge keeps 642 pins. Their positions come from the
+new build's LEF.
 
 Clocks
 ------
 
+The chip sees two clocks, ``clk_core`` at the southwest corner and
+``clk_ring`` on the west edge. Inside the block, clk_core runs on a
+buffered trunk of LVT BUFx12f along the strip to the clock hub. The hub
+stands among the strip's registers under the middle of the lane row,
+because its three gates clock only the top's own registers. Each lane's
+clk_core pin is fed from the trunk by a branch that leaves it beside the
+hub, so no lane clock passes the hub's gates, and the route from the pin to
+the farthest lane pin (lane 3's, about 450 um) runs east and north only.
+Each lane has two clock pins, clk_core and clk_ring, and makes clk_div2 and
+clk_div4 at its own root from its clk_core pin, with gates matched to the
+hub's and enabled from the divider phase that the top sends on
+``div_phase`` (interface note, section "Lane ports"). No divided clock
+passes from the top into a lane, and the chip sees none of them.
+
+The lane's timing views state every core port against the lane's clk_core
+pin, and their clock arcs include the lane's gate and tree. That latency,
+from the lane's clk_core pin to its registers, is the one figure that the
+top balances to. The top brings each of its register trees, behind the
+hub's gates, to the lanes' tree latency in ps, which is the arrival at a
+lane's clk_core pin plus the latency in the lane's view, and never delays a
+lane to meet a slower top tree. The lanes' root registers, which set their
+gate enables and take clk_core at the pin, are no part of that latency.
+The shares of the insertion limit between the top's route, the lane's gate
+and the lane's tree are given in the specification (section "Floorplan").
+
 Our port budgets count from the mean clock arrival at the block's
-registers, not from the pin. The top's sign-off run of the tenth attempt
-puts the mean clk_core arrival 515.6 ps after the ``clk_core`` pin at SS.
-The chip must therefore bring clk_core to the block's pin that much earlier
-than to its own registers on the ``smp_*`` and ``sym_*`` paths. To the
-chip's tree builder the pin is a sink with an insertion delay of 515.6 ps
-at SS, 394.8 ps at TT and 325.7 ps at FF. clk_ring alike counts from 408.0,
-310.8 and 255.4 ps. The written constraints count from one register near
-that mean (section "Hand-off views"), which for clk_core at SS is
+registers, not from the pin, so the chip must bring clk_core to the
+block's pin that much earlier than to its own registers on the ``smp_*``
+and ``sym_*`` paths. To the chip's tree builder the pin is a sink with an
+insertion delay of that mean arrival. The written constraints count from
+one register near that mean (section "Hand-off views"). The top's
+registers now follow the lanes' tree latency, so the new build changes
+these figures. At release 1.0 (tenth attempt) the mean clk_core arrival was
+515.6 ps after the pin at SS, and the written constraints counted from
 ``u_capture.word_sym_data[67]`` at 518.0 ps.
 
-.. list-table:: Mean arrival at the registers that the port budgets count from (top's sign-off run, tenth attempt), ps
+.. list-table:: Mean arrival at the registers that the port budgets count from, ps
    :header-rows: 1
 
    * - clock
-     - SS
-     - TT
-     - FF
+     - release 1.0, SS
+     - release 1.0, TT
+     - release 1.0, FF
+     - new build, SS / TT / FF
    * - clk_core (functional mode)
      - 515.6
      - 394.8
      - 325.7
+     - [pending: new build]
    * - clk_core_hub (shift mode, the register tree behind the hub gate)
      - 517.9
      - 396.5
      - 327.1
+     - [pending: new build]
    * - clk_div2
      - 498.0
      - 382.1
      - 314.5
+     - [pending: new build]
    * - clk_div4
      - 513.8
      - 395.1
      - 327.1
+     - [pending: new build]
    * - clk_ring
      - 408.0
      - 310.8
      - 255.4
+     - [pending: new build]
 
-``clk_core`` drives one LVT BUFx12f at the pin, the first of a trunk of
-three BUFx12f over 239 um (clock tree stage) to the hub at (208.4, 40.2) um.
-The ECO moved the last of them beside the hub's cells. ``clk_ring`` drives one BUFx12f, which
-the ECO placed halfway along the pin's net, and that buffer drives a
-BUFx12f and a BUFx4. The constraints take a BUFx2_ASAP7_75t_R as the driver
-of both pins and a 50% duty cycle. The divided clocks are single clk_core
-pulses, so the high time of clk_core is also theirs. The setup uncertainty
-of 28.3 ps on clk_core (3% of the period) is all that the block allows for
-the jitter of the incoming clock.
+The release 1.0 figures come from the top's sign-off run of the tenth
+attempt, and the new build's from its top sign-off run. At release 1.0
+each clock pin drove one LVT BUFx12f: for clk_core the first of the trunk's
+three, for clk_ring one that the ECO placed halfway along the pin's net and
+that drives a BUFx12f and a BUFx4. The constraints take a
+BUFx2_ASAP7_75t_R as the driver of both clock pins and a 50% duty
+cycle. The divided clocks are single clk_core pulses, so the high time of
+clk_core is also theirs. The setup uncertainty of 28.3 ps on clk_core (3%
+of the period) is all that the block allows for the jitter of the incoming
+clock.
 
-The three core clocks leave the hub through matched clock gates and reach
-each lane's pins through branches of their own. The lane adds its own tree.
-Its timing views of the tenth attempt give mean arrivals of 157.7, 151.6,
-158.2 and 92.2 ps at SS (clk_core, clk_div2, clk_div4, clk_ring), 119.2,
-114.0, 118.8 and 70.4 ps at TT, and 97.1, 93.0, 96.4 and 57.9 ps at FF.
-These means are the ones that the lane's abstract stage prints when it
-writes each Liberty view. The Liberty views themselves carry only the
-shortest and longest clock tree path (144.9 and 174.2 ps on clk_core at SS,
-rising).
-
-.. list-table:: Late clock arrival after the ``clk_core`` or ``clk_ring`` pin at SS, FF in brackets (our timing session on the tenth attempt's sign-off runs), ps
+.. list-table:: clk_core by lane at SS, ps
    :header-rows: 1
 
-   * - point
-     - clk_core
-     - clk_div2
-     - clk_div4
-     - clk_ring
-   * - hub gate inputs
-     - 148.4 to 148.9 (102.9 to 103.5)
-     -
-     -
-     -
-   * - hub gate outputs
-     - 189.0 (122.3)
-     - 188.4 (122.2)
-     - 187.0 (122.6)
-     -
-   * - ``u_lane_0`` pins
-     - 345.7 (231.6)
-     - 348.6 (234.4)
-     - 363.9 (238.1)
-     - 363.7 (244.7)
-   * - ``u_lane_1`` pins
-     - 358.4 (243.6)
-     - 355.2 (240.8)
-     - 366.3 (240.6)
-     - 362.2 (243.2)
-   * - ``u_lane_2`` pins
-     - 321.9 (212.1)
-     - 326.5 (215.4)
-     - 329.9 (220.5)
-     - 346.9 (233.9)
-   * - ``u_lane_3`` pins
-     - 325.1 (215.2)
-     - 323.0 (211.9)
-     - 326.1 (216.7)
-     - 341.8 (229.1)
-   * - capture SRAM clock pins
-     - 523.8 to 533.2 (332.9 to 338.5)
-     -
-     -
-     -
-   * - snapshot SRAM clock pins
-     -
-     - 538.2 (338.9)
-     - 563.1 (359.5)
-     -
+   * - lane
+     - pin arrival, release 1.0 (late, through the hub's gate)
+     - pin arrival, new build (budget 345 to lane 3)
+     - latest register, new build (limit 595)
+   * - ``u_lane_0``
+     - 345.7
+     - [pending: new build]
+     - [pending: new build]
+   * - ``u_lane_1``
+     - 358.4
+     - [pending: new build]
+     - [pending: new build]
+   * - ``u_lane_2``
+     - 321.9
+     - [pending: new build]
+     - [pending: new build]
+   * - ``u_lane_3``
+     - 325.1
+     - [pending: new build]
+     - [pending: new build]
 
-A lane's pin here is the first cell input on that clock's net inside the
-lane (its port buffer for clk_core and clk_ring, its balance buffer for the
-divided clocks). At a lane's pins the divided clocks stand up to 18.2 ps
-from clk_core at SS (``u_lane_0``, clk_div4) and up to 8.4 ps at FF
-(``u_lane_2``, clk_div4). The clock report holds the same spread to 20 ps
-on the mean of the early and late arrivals, and reads at most 17.0 ps at SS
-and 7.9 ps at FF. The lane's constraints carry 35 ps of hold allowance
-between any two core clocks but none for setup (specification, section
-"Timing"), so flat timing through both levels still misses setup inside the
-lanes (section "Open items").
+A lane's pin here is the first cell input on the clk_core net inside the
+lane, its port buffer. The release 1.0 column comes from our flat timing
+session on the tenth attempt's sign-off runs, in which the hub's gate took
+40.6 ps at SS, and the new build's columns from the clock report of that
+build. At release 1.0 the lane had four clock pins, and the three core
+clocks left the hub's gates and reached each lane's pins within 17.0 ps of
+each other at SS in the clock report. Those pins and their alignment are
+gone.
 
-.. list-table:: Insertion over all registers of both levels (``make clock-report`` in the tenth attempt's make), ps
+.. list-table:: Lane's mean clock latency from its pin to its registers, as its abstract stage prints it, ps
+   :header-rows: 1
+
+   * - build
+     - clk_core, SS / TT / FF
+     - clk_div2, SS / TT / FF
+     - clk_div4, SS / TT / FF
+     - clk_ring, SS / TT / FF
+   * - release 1.0 (tenth attempt), from separate pins
+     - 157.7 / 119.2 / 97.1
+     - 151.6 / 114.0 / 93.0
+     - 158.2 / 118.8 / 96.4
+     - 92.2 / 70.4 / 57.9
+   * - new build, all three from the clk_core pin through the lane's gates
+     - [pending: new build]
+     - [pending: new build]
+     - [pending: new build]
+     - [pending: new build]
+
+The Liberty views carry only the shortest and longest clock tree path,
+not the mean (at release 1.0, 144.9 and 174.2 ps on clk_core at SS,
+rising).
+
+.. list-table:: Insertion over all registers of both levels (``make clock-report`` in the tenth attempt's make, release 1.0), ps
    :header-rows: 1
 
    * - clock
@@ -339,12 +366,17 @@ lanes (section "Open items").
      - 75.5
      - 100 skew
 
-The hub's root registers (the two divider counter flops, the clock enable
-and the lock-up latch of scan chain 28) are clocked from the trunk with the
-gates' clock pins, 137.9 to 138.4 ps after the pin at SS, because they set
-the gates' enables. The clock report lists them apart and leaves them out of
-the clk_core figures above. Every clock meets its insertion and skew limits
-in this report, at SS and FF.
+At release 1.0 every clock met its insertion and skew limits in this
+report, at SS and FF. The hub's root registers (the two divider counter
+flops, the clock enable and the lock-up latch of scan chain 28) were
+clocked from the trunk with the gates' clock pins, 137.9 to 138.4 ps after
+the pin at SS, because they set the gates' enables. The clock report lists
+them apart and leaves them out of the clk_core figures, and in the new
+build it does the same with each lane's root registers. At release 1.0 the
+capture SRAM clock pins took clk_core 523.8 to 533.2 ps after the pin at SS
+(332.9 to 338.5 ps at FF), and the snapshot SRAMs' clk_div2 and clk_div4
+pins 538.2 and 563.1 ps (338.9 and 359.5 ps at FF). These rest on the SRAMs'
+abstract views (section "SRAM views").
 
 Port budgets
 ------------
@@ -476,21 +508,24 @@ Reset and test mode
   order between them. Each resets its side alone (interface note, section
   "Resets").
 - clk_core must run while ``rst_core_n`` is low, because every domain takes
-  the reset on its own clock. A pin reset of at least 6 clk_core cycles
-  also clears the divider counter. The logic leaves reset 18 to 21 clk_core
-  cycles after the pin rises, on an edge that is a clk_div4 edge, and the
-  first beat taken is the one sampled on the next edge.
+  the reset on its own clock. A pin reset of at least 4 clk_core cycles
+  also clears the divider counter. The lanes' divided clocks keep running
+  in step with the hub's through the reset. The logic leaves reset 18 to
+  21 clk_core cycles after the pin rises, on an edge that is a clk_div4
+  edge, and the first beat taken is the one sampled on the next edge.
 - At power-up the sequencer's record of reset edges is unknown, so the first
-  divider clear may come early or not at all (specification, section
-  "Clocks and resets"). The release still falls on a clk_div4 edge.
+  divider clear may come early or not at all, and the lanes' clock gates
+  pass the hub's pulses only from a few edges into the first core reset
+  (specification, section "Clocks and resets"). The release still falls on
+  a clk_div4 edge.
 - A ring reset ends on the third clk_ring edge after ``rst_ring_n`` rises.
   clk_ring must run during it.
 - SRAM contents survive a core reset. Snapshots taken before it can be read
   back and restored.
-- ``test_mode`` is 0 in functional operation. At 1 it opens all three hub
-  gates, so clk_div2 and clk_div4 become copies of clk_core, and it takes
-  both reset synchronizers out of the path, so the pins reach the domain
-  resets directly. The constraints hold it constant in each mode, and no
+- ``test_mode`` is 0 in functional operation. At 1 it opens the three hub
+  gates and the three gates in each lane, so clk_div2 and clk_div4 become
+  copies of clk_core, and it takes both reset synchronizers out of the
+  path, so the pins reach the domain resets directly. The constraints hold it constant in each mode, and no
   path from it is timed. It must therefore change only while clk_core is
   stopped or ``rst_core_n`` is held low, followed by a full core reset.
 - ``scan_en`` is 0 in functional operation and 1 in scan shift. It is held
@@ -504,11 +539,14 @@ The block has 32 mux-D scan chains, all on the west edge. Pins 6k to 6k+5
 belong to lane k, pins 24 to 31 to the top's own logic, and the chains on
 pins 5, 11, 17, 23 and 31 shift on clk_ring, the others on clk_core. The
 lanes' chains reach the top's pins through buffers only, so each keeps the
-length it has in the lane. In the tenth attempt's build the longest chain
-holds 408 flops (chains 1 to 4 of each lane), which is 4.08 us a load at
-100 MHz. The top's own core chains hold 336 flops each and its ring chain
-96. The interface note gives each chain's length and polarity (section
-"Scan chains").
+length it has in the lane. In the tenth attempt's build (release 1.0) the
+longest chain holds 408 flops (chains 1 to 4 of each lane), which is
+4.08 us a load at 100 MHz. The top's own core chains hold 336 flops each
+and its ring chain 96. In the new build a lane's chains also hold its
+clock root's registers, and the chain with the root registers ends them
+behind a lock-up latch, as the top's chain with the hub's does. The
+interface note gives each chain's length and polarity (section "Scan
+chains").
 
 Shift runs at 100 MHz on clk_core and clk_ring with ``test_mode`` and
 ``scan_en`` at 1. The sign-off runs of the tenth attempt time the shift mode
@@ -566,7 +604,10 @@ and the constraints of the functional and the shift mode.
 
 - ``aeq_lane``: the LEF blocks M1 to M6 over the whole outline. Each
   Liberty view is written in a session of its own corner with propagated
-  clocks, so every arc holds the lane's own tree. Each corner's SPEF comes
+  clocks, so every arc holds the lane's own tree. In the new build the view
+  has two clock pins, clk_core and clk_ring, and states every core port,
+  those on the lane's divided clocks included, against clk_core, with the
+  lane's gate and tree in the arc. Each corner's SPEF comes
   from an extraction in that session, with the kit's one set of extraction
   rules.
 - ``aeq_top``: the GDS holds the lanes' layout and empty SRAM cells. The LEF
@@ -609,7 +650,8 @@ checks, and there only flat timing failed. Every other step
 passed: SIGNOFF PASS at the lane (28 checks) and at the top (30 checks), the
 divider phase, four-state and scan shift simulations, the views readback,
 the clock report, the parasitic count test and the targets. These items
-stand open on the tenth attempt.
+stand open on release 1.0 (tenth attempt). The new build has not run, so
+none of them is known to be closed.
 
 .. list-table::
    :header-rows: 1
@@ -633,15 +675,19 @@ stand open on the tenth attempt.
      - the top's clock nets route at the default spacing, since the route stage takes the non-default rule off all 53 of them
      - top's route rules stage, tenth attempt
 
-The flat setup misses come from the derate of the top's separate clock
-branches. In our timing session at SS, each branch from a hub gate's clock
-input to a lane's first clock cell spreads by 22.5 to 27.4 ps between its
-late and early arrival, while the clocks at the lanes' pins stand within
-18.2 ps of each other. The lane alone does not see that spread, and its
-constraints carry no setup allowance between the core clocks. The
-architecture's clk_core copies of the tap and matrix registers would take
-these paths off the crossings, but they are not in the RTL. With them the
-lane's cells no longer fit the fixed outline at 58% utilization (63.0%
-planned on their fourth trial, run record "Lane crossings off the
+The flat setup misses of release 1.0 come from the derate of the top's
+separate clock branches. In our timing session at SS, each branch from a
+hub gate's clock input to a lane's first clock cell spreads by 22.5 to
+27.4 ps between its late and early arrival, while the clocks at the lanes'
+pins stand within 18.2 ps of each other. The lane alone does not see that
+spread. The lane clocks answer this: the three clocks now part at each
+lane's own gates, so every path inside a lane shares its clock path up to
+them, and the lane's hold allowance between core clocks is removed
+(specification, sections "Clocks and resets" and "Timing"). Whether flat
+timing closes is known only once the new build runs. The architecture's
+earlier fix, clk_core copies of the tap and matrix registers, was not
+taken. On its fourth trial the lane's cells no longer fit the fixed
+outline at 58% utilization (63.0% planned, +8.6% of cell area), and the
+bench's ``acquire_rotated`` run failed (run record "Lane crossings off the
 arithmetic (trial)").
 

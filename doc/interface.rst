@@ -83,7 +83,7 @@ Top ports
      - 1
      - static
      - west
-     - 1 bypasses the dividers (all three clocks are clk_core)
+     - 1 bypasses the dividers at the hub and in every lane (every gate passes clk_core)
    * - ``scan_en``
      - in
      - 1
@@ -114,11 +114,16 @@ Lane ports
      - width
      - clock
      - meaning
-   * - ``clk_core``, ``clk_div2``, ``clk_div4``, ``clk_ring``
+   * - ``clk_core``, ``clk_ring``
      - in
      - 1 each
      -
-     - the four clocks, from the top
+     - the lane's two clock pins, from the top
+   * - ``div_phase``
+     - in
+     - 2
+     - clk_core
+     - the hub's divider count, two clk_core edges ahead
    * - ``rst_core_n``
      - in
      - 1
@@ -142,22 +147,22 @@ Lane ports
    * - ``tap_data``
      - in
      - 32·TAPS
-     - clk_div2
+     - the lane's clk_div2
      - broadcast taps
    * - ``grad_data``
      - out
      - 56·TAPS
-     - clk_div2
+     - the lane's clk_div2
      - gradient pair sums, 14 bits each
    * - ``mtx_data``
      - in
      - 64
-     - clk_div4
+     - the lane's clk_div4
      - broadcast matrix W
    * - ``npca_data``, ``npca_valid``
      - out
      - 72, 1
-     - clk_div4
+     - the lane's clk_div4
      - E_mid and E_out of one symbol
    * - ``cap_smp_data``, ``cap_smp_valid``
      - out
@@ -194,6 +199,30 @@ Lane ports
      - 6
      - clk_core or clk_ring
      - the lane's chains, bits 4..0 on clk_core and bit 5 on clk_ring
+
+The lane makes clk_div2 and clk_div4 itself, at its clock root, from its
+clk_core pin. Three clock gates of the hub's cell take clk_core from the pin.
+The clk_core gate is enabled by a flop that holds 1, and the divided gates
+from a two-bit count at the root, decoded as in the hub, which loads from
+``div_phase`` through one register on the lane's clk_core tree. Outputs on the lane's clk_div2 or clk_div4
+change only on that clock's rising edges, and inputs on them are sampled
+only on those edges. In test_mode all three gates pass clk_core.
+
+``div_phase`` holds, during the clk_core cycle after edge t, the value that
+the hub's divider count holds after edge t + 2. Its two register stages in
+the lane use up that lead, so the lane's clk_div2 gate is enabled exactly
+while the hub's count is odd, and its clk_div4 gate exactly while the count
+stands at 3, as the hub's gates are. The top drives ``div_phase`` from a
+register on its clk_core tree, and the lane takes it into one register on
+its clk_core tree (``phase_capture``), with wire only between them.
+
+The lane's clock root has no reset, and ``rst_core_n`` does not affect it.
+``div_phase`` keeps counting through a core reset, and its clear in the reset
+runs two edges ahead of the divider's, so once the lane's gates pass the
+hub's pulses they keep doing so through every core reset. After power-up the lane's gate enables are unknown until two clk_core edges after
+the first clear of the top's lead count, which comes within four edges of the
+start of the first core reset (specification, section "Clocks and resets").
+``div_phase`` carries no transfer and has no valid.
 
 The lane's two resets are registered synchronous resets made in the top. The
 lane takes ``rst_core_n`` into its clk_div2 and clk_div4 logic through one
@@ -605,11 +634,14 @@ keeps its length there.
      - no
 
 An inverting chain returns on ``scan_out`` the complement of what entered
-``scan_in``. The top's clk_core chain that holds the hub's root registers
-(the divider counter and the block clock enable) passes a lock-up latch,
-``scan_lockup_N`` for the chain on pin N, between them and the chain's last
-flop; the latch is open while clk_core is low, adds no shift stage and does
-not invert. The chains are stitched by location after placement, so the
-lengths and polarities above are those of the sixth attempt's final
-netlists, as the scan shift simulation measured them, and can change with a
-new placement.
+``scan_in``. In each level the clk_core chain that holds the root registers
+(at the top the hub's divider counter and block clock enable, in a lane its
+two-bit count and ``u_core_enable``) passes a lock-up latch,
+``scan_lockup_N`` for the chain on the level's scan pin N, between them and
+the chain's last flop. The latch is open while clk_core is low, adds no
+shift stage and does not invert. The chains are stitched by location after
+placement, so the lengths and polarities above are those of the sixth
+attempt's final netlists, as the scan shift simulation measured them, and
+can change with a new placement. Those netlists predate the lane clocks, so
+the lane's chains of the new build also hold the clock root's registers and
+will differ.

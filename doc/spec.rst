@@ -33,14 +33,19 @@ Lane (``aeq_lane``), one symbol per clk_core cycle:
 - sign-data gradient terms, summed over two clk_core cycles into ``grad_data``
   on clk_div2
 - NPCA sample register on clk_div4, capture copies, and the lane's ring node
+- clock root: three clock gates matched to the hub's, fed by the lane's
+  clk_core pin and enabled from the divider phase on ``div_phase``, with the
+  scan bypass
 
 Top (``aeq_top``):
 
-- clock hub (divider counter and three clock gates with the scan bypass) and
-  reset synchronizers
+- clock hub (divider counter and three clock gates with the scan bypass),
+  the lead count that the lanes receive on ``div_phase``, and reset
+  synchronizers
 - tap update on clk_div2: sum of the four ``grad_data`` buses, step μ, tap
   accumulators, restore from a snapshot
-- RLS-NPCA on clk_div4: tanh table, h = P·g, d = λ + gᴴh, one reciprocal,
+- RLS-NPCA on clk_div4: a register on the four ``npca_data`` buses, tanh
+  table, h = P·g, d = λ + gᴴh, one reciprocal,
   K = h/d, e = E_mid − Wᴴg, W += K·eᴴ, P = Tri[P − K·hᴴ]/λ, one update every
   U clk_div4 cycles, each from one lane in turn
 - lock state, configuration and status
@@ -255,20 +260,27 @@ hold exceeds.
 
 On clk_div2 the top registers the sum of the four ``grad_data`` buses, already
 shifted by ``MU_SHIFT``, on the next edge, accumulates it on the edge after,
-and the lane's tap register takes the new taps on the third. On clk_div4 an
-update starts on an edge that is a slot. The slot counter is 0 after reset,
-and on every clk_div4 edge it steps to (count + 1) modulo U. An edge at which
-the count stood at 0 is a slot. Slot m (m = 0, 1, 2, ... counted from reset)
-takes lane m modulo 4, and starts an update if that lane's ``npca_valid`` is 1
-and the lock state is not lost. Counted in clk_div4 edges from the start s:
+and the lane's tap register takes the new taps on the third.
+
+On every clk_div4 edge the top registers the four lanes' ``npca_data`` and
+``npca_valid`` (the top's NPCA register, whose valid bits are cleared while
+the clk_div4 logic is in reset), and the RLS-NPCA reads only that
+register. An update starts on an edge that is a slot. The slot counter is 0
+after reset, and on every clk_div4 edge it steps to (count + 1) modulo U. An
+edge at which the count stood at 0 is a slot. Slot m (m = 0, 1, 2, ...
+counted from reset) takes lane m modulo 4, and starts an update if that
+lane's valid in the top's NPCA register is 1 and the lock state is not lost.
+Counted in clk_div4 edges from the start s:
 
 .. list-table:: RLS pipeline
    :header-rows: 1
 
    * - clk_div4 edge
      - register
+   * - s−1
+     - the top's NPCA register takes the lanes' ``npca_data`` and ``npca_valid``
    * - s
-     - g, h, the lock judgement (good and z), and E_mid taken straight from the lane's ``npca_data``
+     - g, h, the lock judgement (good and z), and E_mid, from the top's NPCA register
    * - s+1
      - d, and Wᴴg
    * - s+2
@@ -330,6 +342,8 @@ the new W.
      - cycles
    * - ``npca_data`` register at the next clk_div4 edge
      - 0.25 to 1
+   * - the top's NPCA register
+     - 1
    * - tanh table and h = P·g
      - 1
    * - d
@@ -345,7 +359,11 @@ the new W.
    * - first butterfly product with the new W
      - 0.25
    * - total
-     - at most 8.25
+     - at most 9.25
+
+The top's NPCA register came with the lane clocks (section "Clocks and
+resets"). It keeps the ``npca_data`` crossing free of logic, and it costs
+one clk_div4 cycle of the matrix loop, which leaves 0.75 of the limit.
 
 The loops are measured from the ports as follows. ``sym_data`` shows the
 filter and butterfly result of every beat, valid or not, so a change of taps
@@ -403,9 +421,9 @@ two independent tributaries give a random walk with a standard deviation of
 11 in each part. Each limit on S is half of its largest value. The check
 assumes independent data on the two tributaries.
 
-The good flag and z are formed from ``npca_data`` and ``LOCK_THRESHOLD`` as
-they stand before edge s and registered on that edge, and the lock state
-reads them on edge s+5, where it is written. One update is in flight at a
+The good flag and z are formed from the top's NPCA register and
+``LOCK_THRESHOLD`` as they stand before edge s and registered on that edge,
+and the lock state reads them on edge s+5, where it is written. One update is in flight at a
 time, so the register holds until then, and a write of ``LOCK_THRESHOLD``
 applies from the next update that starts. The judgement takes four absolute
 values, two differences and a few adders on 8-bit codes, and the sign
@@ -515,13 +533,13 @@ Clocks and resets
      - source
    * - clk_core
      - 0.941 ns
-     - port, southwest corner
+     - port, southwest corner, and each lane's clk_core pin
    * - clk_div2
      - 1.882 ns
-     - hub clock gate, counts 0 and 2
+     - clock gate passing counts 0 and 2, the hub's for the top's registers and each lane's own for the lane's
    * - clk_div4
      - 3.764 ns
-     - hub clock gate, count 0
+     - clock gate passing count 0, at the hub and in each lane
    * - clk_ring
      - 10 ns
      - port, asynchronous to the others
@@ -534,24 +552,80 @@ that bring it to 0 and 2. The clk_core gate is enabled by a register that
 holds 1, so that all three clocks leave the hub through the same cell with a
 registered enable and start with the same delay. Every rising edge of
 clk_div4 is then a rising edge of clk_div2 and of clk_core. In test_mode the
-gates' test enable (SE) passes clk_core on all three outputs.
+gates' test enable (SE) passes clk_core on all three outputs. The hub's
+gates clock only the top's own registers.
 
-The divider counter and the block clock enable are the hub's root registers.
-They take clk_core from the pin, beside the gates' clock pins, because they set
-the gates' enables. Every other register of the block is on its own clock's
-tree, the reset synchronizers and the sequencer among them, and is clocked
-some 400 ps (SS) after the root. A path from a root register into the tree
-would fail hold by about that much, so no tree register reads the root
-registers. The sequencer keeps its own copy of the divider count for that
-reason. The scan chain that holds them passes them just before its end: the
-last root register feeds a lock-up latch (``scan_lockup_N``, a DLLx1 on the
-pin's clock, open while clk_core is low), and the latch feeds the chain's
-last flop, a tree register, which drives the scan output. The latch hands the
-root registers' shift data on half a clk_core period later, so the link into
-the tree holds, and the scan output follows a tree register, as its port
-budget assumes. In functional mode the latch's output reaches only that
-flop's scan input. The clock report checks the root registers
-against the gates' clock pins and lists them apart from the clk_core domain.
+Each lane has two clock pins, clk_core and clk_ring, and makes its divided
+clocks itself. The top feeds every lane's clk_core pin straight from its
+clk_core trunk, not through the hub's gates. The lane's clock root
+(``u_clock_root``) holds three gates of the same cell as the hub's, fed by
+the lane's clk_core pin, with the scan bypass on test_mode. Its clk_core
+gate takes its enable from a flop that holds 1 (``u_core_enable``), as in the
+hub, and its divided gates take theirs from the divider phase:
+
+- ``div_phase`` carries the hub's divider count two clk_core edges ahead.
+  It comes from the lead count (``lane_phase``) in the top's reset
+  sequencer, a register on the top's clk_core tree.
+- The lane registers ``div_phase`` on an ordinary register of its clk_core
+  tree (``phase_capture``), so no port of the lane is captured at its root.
+- On the next edge a two-bit register at the root (``divider_count``) loads
+  ``phase_capture``, and the gate enables are decoded from it as in the hub
+  (clk_div2 from bit 0, clk_div4 where it stands at 3).
+
+These two stages use up the lead, so during every clk_core cycle the lane's
+enables equal the hub's, and all five gate sets of the block pass the same
+clk_core pulses.
+
+Root registers. The hub's divider counter and block clock enable, and in
+each lane the two bits of its count and ``u_core_enable``, take clk_core at
+the pin (the lane's own pin in a lane) beside the gates' clock pins, because
+they set the gates' enables. Every other register is on its own clock's
+tree, the reset synchronizers, the sequencer and ``phase_capture`` among
+them. The top's tree registers are clocked some 400 ps (SS) after the hub's
+root, and a lane's tree registers after the lane's root by its gate and tree
+(up to 250 ps at SS by the insertion budget). A path from a root register
+into the tree would fail hold by about that much, so no tree register reads
+a root register. The sequencer keeps its own copy of the divider count for
+that reason, and the lane's enables reach only its gates. In both levels
+the scan chain that holds root registers passes them just before its end:
+the last root register feeds a lock-up latch (``scan_lockup_N``, a DLLx1 on
+the pin's clock, open while clk_core is low), and the latch feeds the
+chain's last flop, a tree register, which drives the scan output. The latch
+hands the root registers' shift data on half a clk_core period later, so
+the link into the tree holds, and the scan output follows a tree register,
+as its port budget assumes. In functional mode the latch's output reaches
+only that flop's scan input. The clock report checks the root registers
+against the gates' clock pins and lists them apart from the clk_core
+domain.
+
+Why the divided clocks are made in the lanes. Up to release 1.0 the three
+core clocks left the hub's gates and reached each lane on three pins
+through branches of their own, and the top brought them to each lane's pins
+within 20 ps. The lane was closed alone with its pins as ideal sources, but
+in flat timing every crossing inside a lane between clk_core and a divided
+clock also carried the derate of the top's separate branches from the hub
+to the pins. On release 1.0's sign-off databases, read flat at SS, each
+branch spread by 22.5 to 27.4 ps between its late and early arrivals, about
+27 ps a crossing, which the lane alone never sees. Flat timing failed setup
+by 19.8 ps at SS inside the lanes (tenth attempt, 165 endpoints, worst from
+a matrix coefficient into a butterfly product in ``u_lane_2``), although
+the clock report held the three clocks within 17.0 ps at each lane's pins.
+The clocks therefore now part inside the lane. Every path inside a lane
+shares its clock path up to the lane's gates, so flat timing inside a lane
+is the lane's own timing, and no allowance for the top's pin offsets is
+needed at either edge. Only the crossings at the lane boundary still see
+separate branches (section "Timing").
+
+The architecture's earlier fix was taken no further. It kept three clock
+pins and moved the tap and matrix crossings off the arithmetic with
+clk_core copies of the tap and matrix registers. The copies' fourth trial
+added 8.6% of lane cell area, which the lane outline fixed at RTL freeze
+holds only at 63.0% planned utilization against the specification's 58%,
+and their extra loop cycle kept the rotating channel of the bench's
+``acquire_rotated`` run from reaching the decision sum (record "Lane
+crossings off the arithmetic (trial)"). The lane clocks leave the lane's
+datapath, the tap loop and the outline as they were, and add the top's
+NPCA register to the matrix loop (section "Loop budgets").
 
 Core reset. ``rst_core_n`` enters a two-flop reset synchronizer on the
 clk_core tree (asynchronous assertion, synchronous release). A sequencer on
@@ -560,10 +634,12 @@ clock (clk_core, clk_div2, clk_div4), so every domain sees a registered
 synchronous reset while the divided clocks keep running. The sequencer:
 
 - asserts the level on the first clk_core edge of the reset,
-- clears the divider counter on the 8th clk_core edge of the reset, when every
-  domain already holds its reset; a clear to 0 only lengthens the current
-  divided cycle, so no domain sees a short one. Its copy of the count is
-  cleared on the same edge and then counts with the divider,
+- clears the lead count on the 6th clk_core edge of the reset. The divider
+  counter takes that clear through two registers and is cleared on the 8th
+  edge, when every domain already holds its reset. A clear to 0 only
+  lengthens the current divided cycle, so no domain sees a short one. The
+  sequencer's copy of the count is cleared on the same edge as the divider
+  and then counts with it,
 - after the synchronizer releases (two edges after the pin), counts 14
   clk_core edges and then releases the level on the next edge that brings its
   copy of the count to 3, so that the domain registers release together on the
@@ -573,19 +649,29 @@ D lies 18 to 21 clk_core edges after ``rst_core_n`` rises. The chip enables of
 all SRAMs are forced off from the synchronizer's output, so no SRAM is
 written from the first cycle of the reset. The edges of a reset are counted
 at the synchronizer's output, which asserts with the pin and releases two
-edges after it, so a pin reset of 6 edges or more clears the counter. A
+edges after it, so a pin reset of 4 edges or more clears the counter. A
 shorter one still resets every domain and leaves the counter running.
+
+The lanes' clock roots have no reset. Their capture register and count
+follow ``div_phase`` on every edge, in a core reset and out of it, and the
+lead count keeps its distance of two edges through every clear. During a
+core reset the lanes' gates therefore keep passing the same pulses as the
+hub's, and the lanes' divided-clock logic takes its reset on them.
 
 The sequencer's record of the reset edges has no reset of its own. At power-up
 the first clear can therefore come on an earlier edge of the reset, or not at
-all. While the reset lasts, the sequencer also clears the counter on every
-edge on which its copy stands at 3. That changes nothing once the two agree,
-and after power-up it brings the counter to the copy within four edges of the
-reset. D still falls on a clk_div4 edge 18 to 21 edges after the pin, but the
-power-up state decides which one. In a simulation from random initial values,
-a synchronizer whose pin is already low at time zero also keeps its initial
-value until the first clk_core edge. The edge six before the first
-``sym_valid`` is D only if the beat sampled on D+1 is valid.
+all. While the reset lasts, the sequencer also clears the lead count on
+every edge on which it stands at 3, and the divider takes each such clear
+two edges later. That changes nothing once the two agree, and after
+power-up it clears the lead count within four edges of the reset and the
+divider two edges after that. The lanes' enables are unknown after power-up
+until two edges after the lead count's first clear, and from then on the
+lanes' gates pass the hub's pulses. D still falls on a clk_div4 edge 18 to
+21 edges after the pin, but the power-up state decides which one. In a
+simulation from random initial values, a synchronizer whose pin is already
+low at time zero also keeps its initial value until the first clk_core
+edge. The edge six before the first ``sym_valid`` is D only if the beat
+sampled on D+1 is valid.
 
 Ring reset. ``rst_ring_n`` enters a two-flop reset synchronizer on clk_ring.
 Its registered level resets the ring logic of every node.
@@ -660,113 +746,105 @@ east end of the die, and the snapshot SRAMs stand in the strip.
   clk_core at the southwest corner.
 
 Clock distribution: clk_core enters at the southwest corner and runs on a
-buffered trunk along the strip to the hub under the middle of the lane row,
-where the three clock gates sit together. From the hub each clock fans out to
-the four lanes' clock pins and to the strip, so the route from the pin to the
-farthest lane runs east and north only. The top delivers clk_core, clk_div2
-and clk_div4 to each lane's pins within 20 ps of each other at SS and at FF.
-Each lane balances its clk_div2 and clk_div4 trees to its clk_core tree,
-within 30 ps at its pins, and the top balances its own registers of each
-clock to the latency that the lane's timing view gives. Trees use LVT
-buffers of the BUFx12 class on M5 and M6. The tree stage gives the trunks a
-non-default rule of double spacing at the minimum width, since the kit
-forbids even multiples of the minimum width on those layers. At the top the
-rule is taken off every clock net before global routing, because the global
-router drops such rules one congested net at a time and repeats its 30
-overflow iterations after each (GRT-0273, 30 minutes a net on the top). The
-top's trunk therefore routes at the default spacing, which misses the plan's
-shielding intent for it. Kept on the trunk and the lanes' branches alone
-(17 nets), the rule held through a trial global route without GRT-0273, but
-the route stage does not use that yet.
-
-The top's clock script builds this structure in steps:
-
-- The hub cells (the three gates, the divider counter and the block clock
-  enable, which are all the cells clocked straight from the pin) are fixed
-  together in the strip below the middle of the lanes' clock pins (x 206 um),
-  where the lanes' branches start, before global placement. Placed at the
-  middle of the die (x 244 um), the hub made the route to lane 0 run east to
-  the hub and back west.
-- The trunk is a chain of LVT BUFx12f, the first at the pin and then one
-  every 100 um, which rises west of the tap snapshot SRAM to the hub's height
-  and then runs east (239 um from the pin to the hub). The port's driver is a
-  BUFx2, and a first buffer 46 um from the pin left it a wire of 23 ps at SS.
-- The three gates are the same LVT ICGx4, so that the clocks leave the hub
-  with equal delay. An ICGx1 took 156 ps at SS with its load.
-- Setup is repaired with the slow corner alone and hold in a stage of its own
-  with the fast corner alone. With both corners in one session the generated
-  clocks mix the corners' latencies, and repair chased a path 335 ps short
-  that met timing at each corner.
-- Each clock reaches the lanes through a branch of its own: a buffer under
-  each pair of lanes, which drives the two lanes' clock pins, and two at the
-  middle of the row, one for each pair. clk_ring feeds its two through a chain
-  from its west pin. The tree builder alone hung two lanes 100 um apart on one
-  leaf, whose wire took 120 ps. One middle buffer for both pairs left a 208 um
-  net that the router laid over 402 um, which took 127 ps at SS, and a buffer
-  at each lane pin added 28 ps in front of the lane's own port buffer. A
-  repeater stands halfway along each middle buffer's net to its pair buffer,
-  so that no branch net spans more than about 52 um: the 104 um nets ran
-  along the lanes' south edge, where the global router took clk_core's net
-  45 um south on M2 to M4, and clk_core reached lanes 0 and 1 40 to 55 ps
-  after the divided clocks.
-- The tree builder grows one tree over the top's registers of each clock.
-  Each tree takes its clock through a buffer beside its gate, so that every
-  gate drives only that buffer and the lanes' two branch buffers. With the
-  tree's root on the gate's net, 100 um west of the hub for clk_div2, that
-  clock reached lanes 0 and 1 about 25 ps after clk_core on global-route
-  parasitics.
-- The leaves are then tidied. Registers that the tree builder hung on an
-  upper level get a leaf buffer of their own, a leaf whose registers spread
-  over more than 60 um (width plus height) is split into sibling leaves fed
-  from the same net (at 100 um, one leaf kept a register 62 um from its other
-  seven and read 100 ps of clock slew at TT),
-  each leaf buffer stands at the centre of its registers, and a tree branch
-  longer than 100 um gets repeaters on its own input. The tree builder had
-  left the nine clk_ring port registers of ``ring_out_data`` on a leaf 400 um
-  from its buffer, with a clock slew of 760 ps at SS on placement parasitics.
-  Each SRAM clock pin (25 fF) then gets a leaf buffer of its own beside it,
-  fed from the net of the nearest leaf of its clock's tree, so that it is
-  clocked with the registers beside it. On a shared leaf, the capture SRAM
-  at the east end took its clock 102 ps after that leaf's input and set the
-  worst clk_core insertion of the sixth attempt (756.5 ps at SS).
-- The leaves added after the tree builder spread each tree again, so every
-  leaf more than 20 ps ahead of the latest leaf of its clock gets delay
-  buffers in front of it.
-- At each lane, a clock that arrives more than 15 ps ahead of the latest of
-  the three gets a delay buffer in front of that lane's pin.
-- The route can move the pins apart again: on the eighth attempt the net
-  from clk_core's east pair buffer to lanes 2 and 3 ran 49 um on M3 and M4
-  south of the lanes and took about 28 ps, against about 10 ps for
-  clk_div2's, and the pins stood 22.4 and 23.5 ps apart at SS. The ECO
-  stage's setup round therefore measures the pins again on the extraction
-  at SS, and a clock more than 10 ps ahead of the latest at a lane gets a
-  BUFx4 delay buffer in front of that lane's pin, kept only where the spread
-  narrows, at most two a lane. On the eighth attempt's routed database this
-  took lanes 2 and 3 to 3.6 and 5.7 ps, estimated, with three buffers.
-- Each clock is then balanced: the lanes' registers are reached at the arrival
-  on the lane pin plus the lane's own tree from its timing view. Where the
-  lanes are later, the top's tree gets delay buffers at its root until the two
-  means agree within 15 ps. The lanes are never delayed to meet a slower top
-  tree, because their latency sets the insertion.
+buffered trunk along the strip to the hub, which stands among the strip's
+registers under the middle of the lane row, since they are the only
+registers that its gates clock. The trunk feeds the hub's gates and, through
+branches that leave it beside the hub, each lane's clk_core pin, so no lane
+clock passes the hub's gates. The route from the pin to the farthest lane
+pin, lane 3's, is about 450 um and runs east and north only. Only clk_core
+and clk_ring enter a lane. Each lane makes clk_div2 and clk_div4 at its root
+(section "Clocks and resets") and balances its clk_div2 and clk_div4
+registers to its clk_core registers, within 30 ps on their mean arrivals.
+The top balances its own registers of each clock to the lanes' tree
+latency in ps, which is the arrival at a lane's clk_core pin plus the
+latency that the lane's timing view gives behind that pin. The lanes' root
+registers are no part of that latency, and a lane is never delayed to meet
+a slower top tree, because the lanes set the insertion.
 
 .. list-table:: Insertion budget, SS, clk_core (limit 595 ps)
    :header-rows: 1
 
    * - share
      - ps
-   * - port buffer and trunk, southwest corner to hub (about 240 um)
-     - 150
-   * - hub gate
+   * - port buffer, trunk and distribution, southwest corner to lane 3's clk_core pin (about 450 um of route)
+     - 345
+   * - lane gate
      - 50
-   * - top distribution, hub to a lane pin (about 200 um to lane 0 or lane 3)
-     - 150
-   * - lane tree
+   * - lane tree after its gate
      - 200
    * - total
-     - 550
+     - 595
 
-On the fixed outline the route from the pin to lane 3's clock pin is about
-440 um, and it never turns back.
+Lane 3 is the worst case. Its share allows about 0.77 ps/um over some
+450 um of route, and the trunk's layer and repeater spacing are chosen from
+the rates measured on release 1.0 to stay within it. There the route to
+lane 3's pin took 325.1 ps at SS (late), of which 40.6 ps was the hub's
+gate, so about 285 ps was trunk and branch. The divided clocks take the
+same route and a gate of the same cell, and their trees are balanced to
+clk_core, so they stay within 30 ps of the clk_core budget against their
+limit of 714 ps. The top's registers follow the lanes' latency. Skew is at
+most 100 ps within each domain, and between clk_core and a divided clock at
+the flops of every crossing, taken flat across both levels. Clock slew is
+at most 60 ps at TT. Trees use LVT buffers of the BUFx12 class on M5 and
+M6.
+
+The tree stage gives the trunks a non-default rule of double spacing at the
+minimum width, since the kit forbids even multiples of the minimum width on
+those layers. At the top the rule is taken off every clock net before
+global routing, because the global router drops such rules one congested
+net at a time and repeats its 30 overflow iterations after each (GRT-0273,
+30 minutes a net on the top). The top's trunk therefore routes at the
+default spacing, which misses the plan's shielding intent for it. Kept on
+the trunk and the lanes' branches alone (17 nets), the rule held through a
+trial global route without GRT-0273, but the route stage does not use that
+yet.
+
+The top's clock stage of release 1.0 settled these points, which do not
+depend on how the lanes are fed:
+
+- The hub cells (the gates and the registers clocked straight from the pin)
+  are fixed together in the strip before global placement.
+- The trunk is a chain of LVT BUFx12f that starts with a buffer at the pin.
+  The port's driver is a BUFx2, and a first buffer 46 um from the pin left it
+  a wire of 23 ps at SS. At release 1.0 the trunk had a buffer every 100 um
+  and ran 239 um from the pin to the hub.
+- The gates are the same LVT ICGx4 at the hub and in the lanes, so that the
+  clocks leave every root with equal delay. An ICGx1 took 156 ps at SS with
+  its load.
+- Setup is repaired with the slow corner alone and hold in a stage of its own
+  with the fast corner alone. With both corners in one session the generated
+  clocks mix the corners' latencies, and repair chased a path 335 ps short
+  that met timing at each corner.
+- The tree builder grows one tree over the top's registers of each clock,
+  from a buffer beside the clock's gate.
+- The leaves are then tidied. Registers that the tree builder hung on an
+  upper level get a leaf buffer of their own, a leaf whose registers spread
+  over more than 60 um (width plus height) is split into sibling leaves fed
+  from the same net (at 100 um, one leaf kept a register 62 um from its
+  other seven and read 100 ps of clock slew at TT), each leaf buffer stands
+  at the centre of its registers, and a tree branch longer than 100 um gets
+  repeaters on its own input. The tree builder had left the nine clk_ring
+  port registers of ``ring_out_data`` on a leaf 400 um from its buffer, with
+  a clock slew of 760 ps at SS on placement parasitics. Each SRAM clock pin
+  (25 fF) then gets a leaf buffer of its own beside it, fed from the net of
+  the nearest leaf of its clock's tree, so that it is clocked with the
+  registers beside it. On a shared leaf, the capture SRAM at the east end
+  took its clock 102 ps after that leaf's input and set the worst clk_core
+  insertion of the sixth attempt (756.5 ps at SS).
+- The leaves added after the tree builder spread each tree again, so every
+  leaf more than 20 ps ahead of the latest leaf of its clock gets delay
+  buffers in front of it.
+- Long clock nets under the lanes route badly. At release 1.0 one buffer
+  for two lane pairs left a 208 um net that the router laid over 402 um
+  (127 ps at SS), and 104 um nets along the lanes' south edge were taken
+  45 um south on M2 to M4, so no lane branch net spanned more than about
+  52 um. A buffer at each lane pin added 28 ps in front of the lane's own
+  port buffer.
+
+Release 1.0 also aligned the three clocks at each lane's pins, with delay
+buffers in front of a lane's pin in the clock stage and again in the ECO
+stage's setup round. Those steps belonged to the three-pin lanes and have
+no counterpart now.
 
 Power: lanes have M1 rails and M5 and M6 straps, with supply pins on M6. The
 top adds M7 straps over everything and macro grids for the SRAMs. The
@@ -787,93 +865,145 @@ with ``set_false_path -hold``. Port budgets: 376 ps of input delay on
 from the mean clock arrival at the port registers. Scan shift runs at 100 MHz
 on clk_core and clk_ring with the dividers bypassed.
 
-Hold between two core clocks in the lane. The lane is closed alone, with its
-four clock pins as ideal sources, but at the top the three core clocks part
-at the hub's gates and reach each lane's pins through branches of their own.
-Flat timing of the top then sees two things that the lane alone does not:
-the clocks' offsets at the lane's pins, held by the top to 20 ps, and the
-early and late derates of the separate branches from the hub to the pins,
-5% each of about 150 ps at FF, about 15 ps. The lane's constraints therefore
-carry an allowance of 35 ps on hold between any two different core clocks,
-on top of the 10 ps of hold uncertainty, in both modes and at every corner.
-On the seventh attempt's databases, before the allowance, flat timing read
-29 ps less hold slack than the lane alone on the same scan links (from a
-clk_div4 register to a clk_div2 tap register's scan input, +14.2 ps in the
-lane and −14.3 ps flat at FF).
+clk_div2 and clk_div4 are generated clocks on the outputs of their gates,
+with ``-edges {1 2 5}`` and ``{1 2 9}`` of clk_core. The lane's constraints
+put them on the lane's own gates and the top's on the hub's. Flat timing
+puts them on every gate of their kind, the hub's and each lane's, so that
+common path pessimism removal reaches each lane's gates. In shift mode
+test_mode holds every gate open, and each gate output carries a copy of the
+100 MHz shift clock (``clk_core_hub`` behind the hub's clk_core gate,
+``clk_core_lane`` behind a lane's).
 
-Setup takes no allowance, and flat timing misses setup on the crossings
-inside the lanes. Read on the eighth attempt's sign-off databases in a flat
-session at SS, the top's branch from a hub gate's clock input to a lane's
-first clock cell spreads by up to 26.7 ps between its late and early
-arrivals (209.2 and 182.5 ps, clk_core to lane 1), so a crossing at one lane
-carries about 27 ps of derate between its launch and capture branches, and
-the worst flat setup at lanes 0 and 1, whose pins were within 8.5 ps, was
-−20.9 ps. A setup allowance of 43 ps (a 16 ps alignment target and that
-derate) was tried on the lane: the route stage left it 16.0 ps short at SS
-on 10 endpoints, and an ECO setup round on the extraction 4.9 ps short on
-2, all from the divided-clock tap and matrix registers into the filter's and
-the butterfly's products, with the hold allowance's buffers on the tap
-registers' outputs. Those are the paths that the architecture's clk_core
-copies of the tap and matrix registers take off the crossings; that RTL
-change is not made (record "Lane crossings off the arithmetic"). Its fourth
-trial on the present RTL added 8.6% of cell area, which the lane outline
-fixed at RTL freeze holds only at 63% planned utilization against the 58%
-required, and the longer loops kept the rotating channel from the decision
-sum. Flat setup inside the lanes therefore stays open until the outline or
-the utilization target is changed, or the area is found elsewhere in the
-lane.
+No allowance is taken beyond these uncertainties. Up to release 1.0 the
+lane's constraints carried 35 ps of hold allowance between any two
+different core clocks, on top of the 10 ps of hold uncertainty. It covered
+the offsets of the three clocks at the lane's pins, which the top held to
+20 ps, and the early and late derates of the top's separate branches from
+the hub to those pins (5% each of about 150 ps at FF). With the divided
+clocks made at the lane's root, the lane's paths share their clock path up
+to its gates, and the allowance is removed. Both levels now take the 10 ps
+of hold uncertainty and 3% of each period for setup, in both modes and at
+every corner.
+
+Crossings at the lane boundary. Between the top and a lane, the launch and
+capture clocks part on the top's clk_core trunk, so flat timing derates the
+two branches apart, as it did inside the lanes up to release 1.0. These
+crossings therefore run from register to register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - launched by
+     - captured by
+     - between them
+   * - ``tap_data``
+     - the top's tap broadcast registers, the hub's clk_div2
+     - the lane's tap register, the lane's clk_div2
+     - wire and buffers
+   * - ``mtx_data``
+     - the top's matrix broadcast registers, the hub's clk_div4
+     - the lane's matrix register, the lane's clk_div4
+     - wire and buffers
+   * - ``npca_data``, ``npca_valid``
+     - the lane's NPCA sample register, the lane's clk_div4
+     - the top's NPCA register, the hub's clk_div4
+     - wire and buffers
+   * - ``div_phase``
+     - the lead count, the top's clk_core tree
+     - ``phase_capture``, the lane's clk_core tree
+     - wire and buffers
+   * - ``grad_data``
+     - the lane's gradient register, the lane's clk_div2
+     - the tap update's capture register, the hub's clk_div2
+     - the four-lane sum and the shift by μ
+
+The gradient return is the one crossing that still carries logic, since
+the tap update registers the four-lane sum already shifted by μ (section
+"Pipeline"). A plain capture register in front of the sum takes 896 more
+flops, and with it the top's own logic synthesized to 51,827 cells against
+the sign-off limit of 51,000 (``make top-synth`` during the lane clocks
+change), so the sum stays where it is and the path keeps its clk_div2
+period through a timing exception.
+
+The lane's timing views state every core port against the lane's clk_core
+pin, its only core clock pin, and their arcs include the lane's gate and
+tree. At the top a crossing on a divided clock is therefore timed from one
+clk_core edge to the next. For the wire-only crossings that is stricter
+than the real capture edge for setup, and for hold it is the same edge, so
+they take no exception. The gradient return takes one. The lane launches
+``grad_data`` from registers on its own clk_div2, so the port changes only
+on clk_div2 edges, and the top's functional constraints move the launch of
+the paths through the lanes' ``grad_data`` pins back by one clk_core cycle
+(``set_multicycle_path 2 -setup -start`` and ``1 -hold -start`` from
+clk_core to clk_div2). The divider-phase simulation asserts that every
+change of each lane's ``grad_data`` falls on a rising edge of that lane's
+clk_div2, and fails on a copy whose lane 2 registers its gradients on
+clk_core. Flat timing sees the lanes' registers on clk_div2 itself, times
+the same paths on their real clocks and takes no exception.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
 The lane is closed alone, so each port that faces the top gets a share of
-its own clock's period as an external delay. Like the block's budgets, the
-delay counts from the mean arrival of that clock at the lane's registers.
-The lane keeps the period less the external delay and the clock's setup
-uncertainty.
+the period of the clock that the port is timed on as an external delay.
+``tap_data`` and ``grad_data`` are timed on the lane's clk_div2 and
+``mtx_data`` and ``npca_*`` on its clk_div4, both generated at the lane's
+gates, and the other core ports on clk_core. Like the block's budgets, the
+delay counts from the mean arrival of that clock at the lane's registers
+(in shift mode, for the clk_core ports, from ``clk_core_lane``). The lane
+keeps the period less the external delay and the clock's setup
+uncertainty. The budgets are those of release 1.0, with ``div_phase``
+added.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - dir
-     - clock
+     - timed on
      - outside the lane
      - left to the lane
-     - lane's worst setup slack at SS
+     - lane's worst setup slack at SS, new build
    * - ``tap_data``
      - in
-     - clk_div2, 1,882 ps
+     - the lane's clk_div2, 1,882 ps
      - 1/2, 941 ps
      - 884.5 ps
-     - +692.4 ps
+     - [pending: new build]
    * - ``grad_data``
      - out
-     - clk_div2
+     - the lane's clk_div2
      - 1/2, 941 ps
      - 884.5 ps
-     - +601.5 ps
+     - [pending: new build]
    * - ``mtx_data``
      - in
-     - clk_div4, 3,764 ps
+     - the lane's clk_div4, 3,764 ps
      - 1/2, 1,882 ps
      - 1,769 ps
-     - +1,578.5 ps
+     - [pending: new build]
    * - ``npca_data``, ``npca_valid``
      - out
-     - clk_div4
+     - the lane's clk_div4
      - 3/4, 2,823 ps
      - 828 ps
-     - +533.2 ps
+     - [pending: new build]
    * - ``cap_*``
      - out
      - clk_core, 941 ps
      - 1/2, 470.5 ps
      - 442.2 ps
-     - +190.0 ps
+     - [pending: new build]
+   * - ``div_phase``
+     - in
+     - clk_core
+     - 1/2, 470.5 ps
+     - 442.2 ps
+     - [pending: new build]
 
-The slack is that of the lane's sign-off run at commit 5a8dcec. The shares
-follow from what stands on each side of the boundary:
+The slack column is filled from the lane's sign-off run of the new build.
+The shares follow from what stands on each side of the boundary:
 
 - ``tap_data`` and ``mtx_data`` run from the top's broadcast registers to the
   lane's tap and matrix registers, which take the pins with nothing before
@@ -884,17 +1014,19 @@ follow from what stands on each side of the boundary:
 - ``grad_data`` leaves the lane straight from its clk_div2 register. On the
   top's side the four lanes' buses are summed and shifted by μ into the tap
   update's register in the same cycle, across the die from lane 3, so the
-  top gets half the period. That path is the top's worst in setup in its
+  top gets half the period. That path was the top's worst in setup in its
   sign-off run at commit eeba526 (``u_lane_3/grad_data[126]``, −2.8 ps at
   SS).
 - ``npca_data`` also leaves the lane straight from its clk_div4 register,
-  but the top feeds it through the lane select and the tanh table into
-  h = P·g, all before edge s of the RLS pipeline. The top gets three
-  quarters of the clk_div4 period, and the lane keeps one clk_core period
-  less the uncertainty.
+  and the top takes it into its NPCA register with only wire between. The
+  top keeps the three quarters of the clk_div4 period that it had when the
+  tanh table and h = P·g stood behind the port, so the lane's closure does
+  not change, and the lane keeps one clk_core period less the uncertainty.
 - ``cap_*`` are registered copies of the lane's beats, and the top's capture
   word registers take them on the next clk_core edge, so each side gets
   half a clk_core period.
+- ``div_phase`` runs from the lead count to ``phase_capture``, both on
+  clk_core, so each side gets half a clk_core period.
 
 The shares are written as fractions of the period, so in shift mode, where
 every clock runs at 10 ns, they give 5 ns (7.5 ns on ``npca_*``). The
@@ -964,6 +1096,10 @@ RTL freeze
 The RTL is frozen at commit 783aed2. The outline above is derived from it and
 fixed with it. From here on an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason.
+
+The lane clocks are such a change, made after release 1.0 for its flat
+setup miss inside the lanes (section "Clocks and resets"). They leave the
+lane's datapath and outline as they are.
 
 Test
 ----

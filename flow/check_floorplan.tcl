@@ -281,7 +281,7 @@ if {$design eq "aeq_lane"} {
     ring_in_* west
     ring_out_* east
     smp_* south tap_data* south mtx_data* south grad_data* south npca_* south cap_* south
-    lane_id* south clk_* south rst_* south scan_* south test_mode south
+    lane_id* south clk_* south div_phase* south rst_* south scan_* south test_mode south
   }
   check_top_layer M6
   check_chains

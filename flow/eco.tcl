@@ -65,87 +65,12 @@ proc design_is_routed {args} {
   return 0
 }
 if {$corner eq "ss"} {
-  # LANE PIN ALIGNMENT
-  # The lanes' constraints allow for the core clocks reaching a lane's pins up to 20 ps apart. The tree stage aligns
-  # them on placement parasitics, and the route can move them: on the eighth attempt the net from clk_core's east pair
-  # buffer to lanes 2 and 3 ran 49 um on M4 and M3 south of the lanes, took about 28 ps against about 10 ps for
-  # clk_div2's, and the clock report read 22.4 and 23.5 ps at lanes 2 and 3 at SS. Here, on the extraction, a clock
-  # more than 10 ps ahead of the latest at a lane gets a delay buffer in front of that lane's pin, kept only if the
-  # spread then narrows, in at most two rounds a lane. The new nets are estimated from placement.
-  set align_buffer BUFx4_ASAP7_75t_L
-  set aligned_lanes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "aeq_lane"} {
-      lappend aligned_lanes $inst
-    }
-  }
-  if {[llength $aligned_lanes] != 4} {
-    error "eco: [llength $aligned_lanes] lanes found, 4 expected"
-  }
-  proc lane_pin_times {lane} {
-    set times [dict create]
-    foreach pin_name {clk_core clk_div2 clk_div4} {
-      dict set times $pin_name [get_property [get_pins [$lane getName]/$pin_name] arrival_max_rise]
-    }
-    return $times
-  }
-  proc pin_spread {times} {
-    return [expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}]
-  }
-  proc reload_parasitics {} {
-    global build to
-    estimate_parasitics -placement
-    read_spef $build/${to}_before.spef
-  }
-  set align_count 0
-  foreach lane $aligned_lanes {
-    set times [lane_pin_times $lane]
-    set first $times
-    set added 0
-    for {set round 0} {$round < 2} {incr round} {
-      set latest [tcl::mathfunc::max {*}[dict values $times]]
-      set early [lindex [lsort -real -stride 2 -index 1 $times] 0]
-      if {$latest - [dict get $times $early] <= 10} {
-        break
-      }
-      set iterm [$lane findITerm $early]
-      set box [$iterm getBBox]
-      set units [$block getDbUnitsPerMicron]
-      set at [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {[$box yMin] / double($units) - 2.0}]]
-      set source_net [$iterm getNet]
-      set delay [$block findInst [get_full_name [insert_buffer -load_pins [list [$lane getName]/$early] \
-        -buffer_cell $align_buffer -location $at -buffer_name eco_lane_clock_${early}_delay \
-        -net_name eco_lane_clock_${early}_delay_net]]]
-      reload_parasitics
-      set after [lane_pin_times $lane]
-      if {[pin_spread $after] >= [pin_spread $times]} {
-        # Taken back by hand: the lane's pin returns to its branch, and the buffer and its net go.
-        set delay_net [[$delay findITerm Y] getNet]
-        $iterm disconnect
-        $iterm connect $source_net
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $delay_net
-        reload_parasitics
-        break
-      }
-      set times $after
-      incr added
-    }
-    set times [lane_pin_times $lane]
-    puts [format "eco: %s pins clk_core %.1f, clk_div2 %.1f, clk_div4 %.1f ps at SS, spread %.1f ps before and %.1f ps after %d delay buffers" \
-      [$lane getName] [dict get $times clk_core] [dict get $times clk_div2] [dict get $times clk_div4] \
-      [pin_spread $first] [pin_spread $times] $added]
-    incr align_count $added
-  }
-  puts "eco: $align_count delay buffers in front of lane clock pins"
-
   # HUB FEED
-  # The trunk's last buffer stands some 36 um west of the hub cells (the three gates, the divider counter, the block
-  # clock enable and the scan lock-up latch), and the route lays that net as it finds room: on the ninth attempt it
-  # ran on M2 to M4 with M2 runs among the hub cells, and sign-off read 70.7 ps of clock slew at TT on their pins
-  # against 60 (the buffer's own output 17.8 ps). Where their pins read over 60 ps at SS on the extraction, the buffer
-  # moves to their centre, which leaves its input net from the trunk's previous buffer the long one, with a single
-  # load. The stage count of every core clock stays the same.
+  # The hub cells (the three gates, the divider counter, the block clock enable and the scan lock-up latch) take the
+  # trunk through one feed buffer, and the route lays that net as it finds room: on the ninth attempt, with the trunk's
+  # last buffer 36 um away, it ran on M2 to M4 among the hub cells, and sign-off read 70.7 ps of clock slew at TT on
+  # their pins against 60. Where their pins read over 60 ps at SS on the extraction, the feed buffer moves to their
+  # centre. The stage count of every core clock stays the same.
   set hub_net [[[$block findInst u_clocking.u_hub.u_gate_core.u_icg] findITerm CLK] getNet]
   set hub_driver {}
   set hub_sinks {}
@@ -156,8 +81,8 @@ if {$corner eq "ss"} {
       lappend hub_sinks $iterm
     }
   }
-  if {$hub_driver eq {} || ![string match clock_trunk_buffer* [$hub_driver getName]]} {
-    error "eco: the hub's clock net [$hub_net getName] is not driven by the trunk"
+  if {$hub_driver eq {} || ![string match clock_hub_feed* [$hub_driver getName]]} {
+    error "eco: the hub's clock net [$hub_net getName] is not driven by its feed buffer"
   }
   set hub_slew 0.0
   set units [$block getDbUnitsPerMicron]

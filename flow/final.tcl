@@ -70,10 +70,16 @@ set_propagated_clock [all_clocks]
 report_slack final $corners
 
 # CLOCK INSERTION
-# Late arrival at SS on the extracted trees, against the 30 ps that the divided trees may stand from clk_core.
+# Late arrival at SS on the extracted trees, against the 30 ps that the divided trees may stand from clk_core. Each
+# register counts for the clock that reaches its pin, since all_registers counts the divided clocks' under clk_core too.
 set means {}
 foreach clock {clk_core clk_div2 clk_div4 clk_ring} {
-  set times [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[lmap item [get_property $pin clocks] {get_name $item}] eq [list $clock]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
   dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "clock: final, %s insertion min %.1f mean %.1f max %.1f ps" $clock \
     [tcl::mathfunc::min {*}$times] [dict get $means $clock] [tcl::mathfunc::max {*}$times]]

@@ -9,7 +9,8 @@ LANE_RTL_FILES := $(sort rtl/aeq_pkg.sv $(wildcard rtl/lane/*.sv rtl/ring/*.sv r
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS_ARGS = NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 # GDS from the final DEF and the kit's cell layouts. KLayout finds the LEFs relative to the DEF's folder, so the DEF is named by its real path.
 ASAP7_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -43,10 +44,16 @@ lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds
 lane-abstract: $(LANE)/aeq_lane.lef $(foreach corner,ss tt ff,$(LANE)/aeq_lane_$(corner).lib $(LANE)/aeq_lane_$(corner).spef)
 
+# The ORFS command line is part of the netlist's inputs, so it goes into the signature as a file of its own.
 $(LANE)/synth.sig: FORCE
-	$(call signature,$@,$(LANE_RTL_FILES) flow/lane/config.mk)
+	@mkdir -p $(LANE) && echo "$(FLOW_HOME) $(ORFS_ARGS)" > $(LANE)/synth_command.new \
+		&& (cmp -s $(LANE)/synth_command.new $(LANE)/synth_command || mv $(LANE)/synth_command.new $(LANE)/synth_command) \
+		&& rm -f $(LANE)/synth_command.new
+	$(call signature,$@,$(LANE_RTL_FILES) flow/lane/config.mk $(LANE)/synth_command)
 
+# ORFS does not rebuild on a change of its command line, so its netlist is removed first.
 $(LANE)/synth.v: $(LANE)/synth.sig
+	rm -f $(LANE)/orfs/results/asap7/aeq_lane/base/1_*
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(LANE)/orfs) \
 		$(abspath $(LANE)/orfs)/results/asap7/aeq_lane/base/1_2_yosys.v > $(LANE)/synth.log 2>&1 \
 		|| (tail -n 30 $(LANE)/synth.log; exit 1)
@@ -75,24 +82,26 @@ $(LANE)/scan.odb: $(LANE)/scan.sig
 	@grep "^scan" $(LANE)/logs/scan.log
 
 $(LANE)/place.sig: $(LANE)/scan.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/lane/place.tcl flow/stitch.tcl flow/timing_report.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/lane/place.tcl flow/stitch.tcl flow/lockup.tcl flow/timing_report.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
 
 $(LANE)/placed.odb: $(LANE)/place.sig
 	$(call openroad_stage,$(LANE),flow/lane/place.tcl,place)
 	@grep "^place\|^timing\|^scan chain" $(LANE)/logs/place.log
 
 $(LANE)/cts.sig: $(LANE)/placed.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/lane/cts.tcl flow/timing_report.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/lane/cts.tcl flow/timing_report.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
 
 $(LANE)/cts.odb: $(LANE)/cts.sig
 	$(call openroad_stage,$(LANE),flow/lane/cts.tcl,cts)
 	@grep "^clock\|^timing\|^cts" $(LANE)/logs/cts.log
 
 $(LANE)/route.sig: $(LANE)/cts.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/route.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/route.tcl constraints/aeq_lane_flow.sdc constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
 
+# The lane keeps its buffers in the repair at global route: with the clock root's gates, buffer removal stopped with
+# the incremental global route's usage wrapped below zero (GRT-0229, usage 65535), as on the top.
 $(LANE)/route.odb: $(LANE)/route.sig
-	$(call openroad_stage,$(LANE),flow/route.tcl,route,ROUTE_TOP_LAYER=M6 FLOW_SDC=constraints/aeq_lane_flow.sdc)
+	$(call openroad_stage,$(LANE),flow/route.tcl,route,ROUTE_TOP_LAYER=M6 ROUTE_KEEP_BUFFERS=1 FLOW_SDC=constraints/aeq_lane_flow.sdc)
 	@grep "^route\|^timing\|GRT-0096\|GRT-0018\|Number of violations\|Total wire length =" $(LANE)/logs/route.log
 
 $(LANE)/final.sig: $(LANE)/route.odb FORCE
@@ -107,7 +116,7 @@ $(LANE)/final.gds: $(LANE)/final.def
 
 # One session for each corner, since a session with several corners gives every view the slow clock-to-output.
 $(LANE)/abstract.sig: $(LANE)/final.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/lane/abstract.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/lane/abstract.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
 
 $(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ss.spef &: $(LANE)/abstract.sig
 	$(call openroad_stage,$(LANE),flow/lane/abstract.tcl,abstract_ss,CORNER=ss)
@@ -135,7 +144,7 @@ $(LANE)/views/aeq_lane_pg.v: $(LANE)/final.odb flow/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	$(call openroad_stage,$(LANE),flow/write_netlist.tcl,views_netlist)
 
-$(LANE)/views/aeq_lane_%.sdc: $(LANE)/final.odb constraints/aeq_lane_%.sdc constraints/aeq_lane_crossings.sdc constraints/aeq_lane_ports.sdc flow/write_sdc.tcl
+$(LANE)/views/aeq_lane_%.sdc: $(LANE)/final.odb constraints/aeq_lane_%.sdc constraints/aeq_lane_ports.sdc flow/write_sdc.tcl
 	$(call openroad_stage,$(LANE),flow/write_sdc.tcl,views_sdc_$*,SDC_MODE=$*)
 	@grep "^views" $(LANE)/logs/views_sdc_$*.log
 
@@ -156,7 +165,10 @@ top-eco-swap: $(TOP)/eco_swap_check.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.sig: FORCE
-	$(call signature,$@,$(RTL_FILES) flow/top/config.mk flow/top/synth.tcl flow/top/adders.v)
+	@mkdir -p $(TOP) && echo "$(FLOW_HOME) $(ORFS_ARGS)" > $(TOP)/synth_command.new \
+		&& (cmp -s $(TOP)/synth_command.new $(TOP)/synth_command || mv $(TOP)/synth_command.new $(TOP)/synth_command) \
+		&& rm -f $(TOP)/synth_command.new
+	$(call signature,$@,$(RTL_FILES) flow/top/config.mk flow/top/synth.tcl flow/top/adders.v $(TOP)/synth_command)
 
 # ORFS does not track its synthesis script, so its netlist is removed first.
 $(TOP)/synth.v: $(TOP)/synth.sig
@@ -190,7 +202,7 @@ $(TOP)/scan.odb: $(TOP)/scan.sig
 	@grep "^scan" $(TOP)/logs/scan.log
 
 $(TOP)/place.sig: $(TOP)/scan.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/top/place.tcl flow/top/hub.tcl flow/stitch.tcl flow/top/lockup.tcl flow/timing_report.tcl constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/top/place.tcl flow/top/hub.tcl flow/stitch.tcl flow/lockup.tcl flow/timing_report.tcl constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 $(TOP)/placed.odb: $(TOP)/place.sig
 	$(call openroad_stage,$(TOP),flow/top/place.tcl,place)

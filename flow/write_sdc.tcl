@@ -163,7 +163,9 @@ proc at_mean_arrival {clock} {
     emit "set_propagated_clock \[get_clocks [name_list $ideal]\]"
   }
   set pin [lindex $words end]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  # The pin's arrival is taken as the register mean takes each register's, on its active edge with both source edges.
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
   set pin_arrival [sta::time_sta_ui [lindex [dict get $arrivals $clock] 1]]
   emit [format "# Reference for %s: %s, clock arrival %.1f ps at SS against a register mean of %.1f ps." \
     $clock [get_property $pin full_name] $pin_arrival [mean_clock_arrival $clock]]

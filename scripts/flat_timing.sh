@@ -12,6 +12,8 @@ threads=${THREADS:-2}
 mkdir -p "$reports"
 
 # A database is written out as a netlist with parasitics estimated from placement, the same for both corners.
+# Clock wires take the estimate that the tree step balances with (0.115 fF/um, from a routed lane). The platform's own
+# value read a lane's clk_core tree 26 ps slower and its clk_div2 balance 12 ps worse.
 run_folder() {
   case $1 in
     *.odb)
@@ -24,6 +26,7 @@ foreach lib \$slow_libs {
   read_liberty \$lib
 }
 source \$platform_dir/setRC.tcl
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.115
 write_verilog $folder/layout/final.v
 estimate_parasitics -placement -spef_file $folder/parasitics/SS.spef
 EOF

@@ -108,7 +108,11 @@ proc read_parasitics {} {
 read_parasitics
 
 # CONSTRAINTS
+# The top's constraints put the divided clocks on the lanes' own gates too when the lanes are listed.
 set clock_tree_built 1
+if {[llength $blocks] > 0} {
+  set flat_lanes $blocks
+}
 if {[file readable $sdc]} {
   source $sdc
 }
@@ -243,6 +247,101 @@ foreach {check delay} {setup max hold min} {
   }
   report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
     -digits 1 > $reports/${mode}_${corner}_${check}.rpt
+}
+
+# LANE CROSSINGS
+# The worst setup path in each lane between two core clocks with both ends in that lane. The clocks part at the lane's
+# own gates, so such a path should read here as on the lane alone, where its names lack the instance prefix.
+proc lane_of {name} {
+  global blocks design
+  set parts [split $name /]
+  if {[llength $blocks] == 0} {
+    return [expr {$design eq "aeq_lane" && [llength $parts] > 1 ? "lane" : ""}]
+  }
+  return [expr {[llength $parts] > 2 && [lindex $parts 0] in $blocks ? [lindex $parts 0] : ""}]
+}
+
+set lane_clocks {}
+foreach clock {clk_core clk_core_hub clk_core_lane clk_div2 clk_div4} {
+  if {[llength [get_clocks -quiet $clock]] > 0} {
+    lappend lane_clocks $clock
+  }
+}
+set launch_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[lane_of [get_full_name $pin]] eq ""} {
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    if {[get_name $clock] in $lane_clocks} {
+      dict lappend launch_pins [get_name $clock] $pin
+    }
+  }
+}
+set lane_worst [dict create]
+dict for {launch pins} $launch_pins {
+  foreach capture $lane_clocks {
+    if {$capture eq $launch} {
+      continue
+    }
+    foreach path_end [find_timing_paths -from $pins -to [get_clocks $capture] -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+      set lane [lane_of [get_full_name [get_property $path_end startpoint]]]
+      if {[lane_of [get_full_name [get_property $path_end endpoint]]] ne $lane \
+        || [get_name [get_property $path_end endpoint_clock]] ne $capture} {
+        continue
+      }
+      set slack [get_property $path_end slack]
+      if {![dict exists $lane_worst $lane] || $slack < [lindex [dict get $lane_worst $lane] 0]} {
+        dict set lane_worst $lane [list $slack $launch $capture [get_property $path_end startpoint] \
+          [get_property $path_end endpoint]]
+      }
+    }
+  }
+}
+
+# Each lane's worst path goes through report_checks, and the report's own start, end and slack lines are quoted.
+# Path ends are kept as pins, because every later path search frees the earlier ones.
+set lane_report $reports/${mode}_${corner}_lane_crossing.rpt
+file delete $lane_report
+if {[dict size $lane_worst] == 0} {
+  puts "flat $mode $corner lane crossing: no setup path between two core clocks inside a lane"
+}
+foreach lane [lsort [dict keys $lane_worst]] {
+  lassign [dict get $lane_worst $lane] slack launch capture start end
+  sta::redirect_string_begin
+  report_checks -from [$start instance] -to $end -path_delay max -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1
+  set text [sta::redirect_string_end]
+  set handle [open $lane_report a]
+  puts $handle $text
+  close $handle
+  set quoted {}
+  set reported ""
+  foreach line [split $text \n] {
+    if {[regexp {^(Startpoint|Endpoint): } $line] || [regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> reported]} {
+      lappend quoted [string trim $line]
+    }
+  }
+  if {[llength $quoted] != 3 || $reported eq "" || abs($reported - $slack) > 0.1} {
+    problem "report_checks on the worst crossing in $lane not understood, or its slack differs from $slack ps ($lane_report)"
+    continue
+  }
+  set start [get_full_name $start]
+  set end [get_full_name $end]
+  puts [format "flat %s %s lane crossing %s: setup slack %.1f ps from %s to %s, %s to %s" $mode $corner $lane $slack \
+    $launch $capture $start $end]
+  if {$lane in $blocks} {
+    puts "flat $mode $corner lane crossing $lane on the lane alone: from [string range $start [string length $lane/] end]\
+to [string range $end [string length $lane/] end]"
+  }
+  foreach line $quoted {
+    puts "flat $mode $corner lane crossing $lane report: $line"
+  }
+}
+if {[dict size $lane_worst] > 0} {
+  set worst_lane [lindex [lsort -real -index 1 [dict values [dict map {lane figures} $lane_worst {list $lane [lindex $figures 0]}]]] 0]
+  puts [format "flat %s %s lane crossing worst: %.1f ps in %s" $mode $corner [lindex $worst_lane 1] [lindex $worst_lane 0]]
 }
 
 # SUMMARY

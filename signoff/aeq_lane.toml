@@ -1,7 +1,7 @@
 include = "signoff/aeq_lane.limits.toml"
 design = "designs/aeq_lane.json"
 
-# The top's hub gates pass every clk_core pulse, every second and every fourth, so the lane's three core clocks rise together.
+# The lane's root gates pass every clk_core pulse, every second and every fourth, so its three core clocks rise together.
 related_clocks = [["clk_core", "clk_div2", "clk_div4"]]
 
 [files]
@@ -23,11 +23,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; functional mode holds scan_en and test_mode low"
 
-# The divider bypass that test_mode selects sits in the top's clock hub, so the lane's port drives nothing.
 [[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the divider bypass that test_mode selects is in the top's clock hub; the lane's port, listed among its test controls in the interface, drives nothing"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latch after the clock root's registers, which take clk_core from the pin ahead of the tree; open while clk_core is low, it holds their shift data for the chain's last tree flop; its output reaches only that flop's scan input, which functional mode deselects with scan_en low"
 
 # The lane is tested where it stands in the top, so the top's SRAMs need models here too.
 [[macro]]
@@ -95,6 +94,12 @@ name = "npca_*"
 modes = ["func"]
 output_ns = [0.0, 2.823]
 load_ff = 10
+
+[[timing.port]]
+name = "div_phase*"
+modes = ["func"]
+input_ns = [0.0, 0.4705]
+driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_*"

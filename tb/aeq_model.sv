@@ -65,6 +65,11 @@ package aeq_model_pkg;
     int term_previous[LANES][TAPS][2][2];
     int gradient[LANES][TAPS][2][2];      // grad_data
 
+    int lane_npca_eout[LANES][2][2];      // npca_data
+    int lane_npca_emid[LANES][2][2];
+    bit lane_npca_valid[LANES];
+
+    // TOP NPCA REGISTER
     int npca_eout[LANES][2][2];
     int npca_emid[LANES][2][2];
     bit npca_valid[LANES];
@@ -194,6 +199,8 @@ package aeq_model_pkg;
             eout[l][p][c] = 0;
             emid_out[l][p][c] = 0;
             error_product[l][p][c] = 0;
+            lane_npca_eout[l][p][c] = 0;
+            lane_npca_emid[l][p][c] = 0;
             npca_eout[l][p][c] = 0;
             npca_emid[l][p][c] = 0;
             for (int i = 0; i < TAPS; i++) begin
@@ -213,6 +220,7 @@ package aeq_model_pkg;
         saturated_product[l] = 0;
         saturated[l] = 0;
         epsilon[l] = 0;
+        lane_npca_valid[l] = 0;
         npca_valid[l] = 0;
         symbol_count[l] = 0;
         saturation_count[l] = 0;
@@ -608,12 +616,15 @@ package aeq_model_pkg;
       end
     endfunction
 
-    // LANE, CLK_DIV4
+    // NPCA REGISTERS, CLK_DIV4
     function void npca_edge();
-      npca_eout = eout;
-      npca_emid = emid_out;
+      npca_eout = lane_npca_eout;
+      npca_emid = lane_npca_emid;
+      npca_valid = lane_npca_valid;
+      lane_npca_eout = eout;
+      lane_npca_emid = emid_out;
       for (int l = 0; l < LANES; l++) begin
-        npca_valid[l] = valid_out;
+        lane_npca_valid[l] = valid_out;
       end
     endfunction
 

@@ -852,12 +852,14 @@ module aeq_tb;
       wait_model_edge(history_edge + 24);
 
       // next slot whose sampled beat still lies ahead
+      // The beat's E_out is registered on edge c + 5, the lane's npca_ register takes it on the next clk_div4 edge
+      // and the top's npca_ register on the one after, which the slot reads, so c lies 14 edges before the slot.
       slot = model.edge_count - model.edge_count % 4;
       slot += 4 * ((model.update_interval - model.slot_count) % model.update_interval + 1);
-      while (slot - 10 < model.edge_count + 8) begin
+      while (slot - 14 < model.edge_count + 8) begin
         slot += 4 * model.update_interval;
       end
-      measured = slot - 10;
+      measured = slot - 14;
       pulse_edges = '{history_edge, measured};
       wait_model_edge(measured + 60);
       changed = 0;
@@ -1059,12 +1061,15 @@ module aeq_tb;
 
   // Core reset of the given clk_core edges at the pin, or two of them with a gap. The reset starts two edges off the
   // clk_div4 phase of the last release, so that a cleared counter moves D by 2 modulo 4 and a running one keeps it.
-  // The counter is cleared on the 8th edge of a reset. Whether that count includes the two release edges of the
-  // synchronizer is left open, so resets of 6 and 7 edges may give either phase.
+  // A reset that lasts to its 6th edge clears the lead count there, and the counter on its 8th edge, counted from its
+  // own start. Whether that count includes the two release edges of the synchronizer is left open, so resets of 4 and
+  // 5 edges may give either phase. The second reset of a pair starts first + gap edges later, which a clear adds to D.
   task automatic reset_pulses(int first, int gap, int second);
     int previous_release;
     int shift;
     int expected;
+    int length;
+    int cleared;
     traffic = TRAFFIC_CHANNEL;
     wait_edges(40);
     previous_release = release_edge;
@@ -1083,9 +1088,11 @@ module aeq_tb;
     wait_synced();
 
     shift = (release_edge - previous_release) % 4;
-    expected = (gap == 0 && first >= 8) ? 2 : 0;
-    if (gap == 0 && (first == 6 || first == 7) && shift == 2) begin
-      expected = 2;
+    length = gap == 0 ? first : second;
+    cleared = gap == 0 ? 2 : (2 + first + gap) % 4;
+    expected = length >= 6 ? cleared : 0;
+    if ((length == 4 || length == 5) && shift == cleared) begin
+      expected = cleared;
     end
     if (shift != expected) begin
       fail($sformatf("D moved by %0d modulo 4 over a reset of %0d edges, gap %0d, then %0d edges, expected %0d", shift,
@@ -2048,9 +2055,11 @@ module aeq_tb;
   // One tributary on both outputs. It starts 200 updates into a block, so the next block is the first to hold it
   // alone and must end the lock. The capture buffer, frozen once the model has lost lock, must show the loss on the
   // model's edge, so a block one update longer or shorter fails. The acquire command then starts from the held W and
-  // P, which keep both outputs good, so only the decision sum keeps the lock away.
+  // P, and once both outputs are good only the decision sum keeps the lock away.
   task automatic shared_tributary(string name);
     int target;
+    int first_update;
+    int reached;
     int newest;
     logic [15:0] status;
     logic [15:0] pointer;
@@ -2117,12 +2126,19 @@ module aeq_tb;
     end
 
     // no lock after the acquire command
+    // The held W does not always make both outputs good at once, and the loops can take a few hundred updates to get
+    // there. The probe therefore runs on until 64 updates after a run first reached 63, for at most 1,024 updates.
     shared = 0;
     command(COMMAND_ACQUIRE);
     shared = 1;
     peak_run = 0;
-    target = model.update_count + 256;
-    while (model.update_count < target) begin
+    reached = -1;
+    first_update = model.update_count;
+    target = model.update_count + 1024;
+    while (model.update_count < target && (reached < 0 || model.update_count < reached + 64)) begin
+      if (reached < 0 && peak_run >= 63) begin
+        reached = model.update_count;
+      end
       read_register(0, STATUS_ADDRESS, status);
       if (status[1:0] != LOCK_ACQUIRE || model.lock_state != int'(LOCK_ACQUIRE)) begin
         fail($sformatf("%s: STATUS reads %h and the model shows lock state %0d on a shared tributary", name, status,
@@ -2131,7 +2147,8 @@ module aeq_tb;
       end
     end
     shared = 0;
-    $display("NOTE acquire_rotated: %s, longest run of good updates after the acquire command %0d", name, peak_run);
+    $display("NOTE acquire_rotated: %s, longest run of good updates after the acquire command %0d (63 after %0d)", name,
+             peak_run, reached < 0 ? -1 : reached - first_update);
     if (peak_run < 63) begin
       fail($sformatf("%s: no run of 63 good updates on the shared tributary, so the decision sum was not reached",
                      name));

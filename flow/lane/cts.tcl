@@ -11,9 +11,30 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# CLOCK ROOT
+# The placement stage fixed the three gates and the root registers beside the clk_core pin. Each gate's output net gets
+# a tree of its own, and the pin's short net to the root is left as it is.
+set clock_pin_net [[$block findBTerm clk_core] getNet]
+set gate_nets [dict create]
+set root_names {}
+foreach iterm [$clock_pin_net getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {u_gate_([a-z0-9]+)} [$inst getName] -> kind] && [string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_nets clk_$kind [[$inst findITerm GCLK] getNet]
+  } else {
+    lappend root_names [string map {\\ {}} [$inst getName]]
+  }
+}
+if {[lsort [dict keys $gate_nets]] ne {clk_core clk_div2 clk_div4}} {
+  error "clock root: gates [dict keys $gate_nets] on the clk_core pin's net"
+}
+puts "clock: root of [dict size $gate_nets] gates and [llength $root_names] registers on the clk_core pin"
+
 # TREES
 set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+set ring_net [[$block findBTerm clk_ring] getNet]
+clock_tree_synthesis -clk_nets [concat [lmap net [dict values $gate_nets] {$net getName}] [$ring_net getName]] \
+  -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
@@ -25,24 +46,45 @@ estimate_parasitics -placement
 detailed_placement
 
 # BALANCE
-# The divided clocks must reach their registers within 30 ps of clk_core. Their trees are shallower, so each gets buffers at its root while it arrives over 20 ps before clk_core. A buffer adds about 23 ps, and stopping short of clk_core keeps the divided-to-core paths, the tightest crossings, from losing setup.
+# The divided clocks must reach their registers within 30 ps of clk_core. Their trees are shallower, so each gets buffers at its gate while it arrives over 20 ps before clk_core. A buffer adds about 23 ps, and stopping short of clk_core keeps the divided-to-core paths, the tightest crossings, from losing setup.
+# all_registers counts the divided clocks' registers under clk_core too, so each register is taken by the clock that
+# reaches its pin. The root registers take clk_core at the pin and are no part of its tree, so they are left out.
 proc insertion {clock} {
-  set times [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+  global root_names
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[lmap item [get_property $pin clocks] {get_name $item}] ne [list $clock]} {
+      continue
+    }
+    if {[string map {\\ {}} [get_full_name [$pin instance]]] ni $root_names} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
 }
 
+# The tree builder replaces a gate's output net, so it is found again from the gate.
 proc root_net {clock} {
   global block
-  return [[$block findBTerm [get_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
+  if {$clock eq "clk_ring"} {
+    return [[$block findBTerm clk_ring] getNet]
+  }
+  set kind [string map {clk_ ""} $clock]
+  foreach inst [$block getInsts] {
+    if {[string match *u_gate_${kind}.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm GCLK] getNet]
+    }
+  }
+  error "no gate for $clock"
 }
 
-# Each clock pin drives one buffer beside it, so the top's driver sees the same load on all four pins and no tree starts with a long wire from its pin.
-foreach clock {clk_core clk_div2 clk_div4 clk_ring} {
-  set net [root_net $clock]
+# Each clock pin drives one buffer beside it, so the top's driver sees the same load on both pins and no tree starts with a long wire from its pin.
+foreach port {clk_core clk_ring} {
+  set net [[$block findBTerm $port] getNet]
   set x [ord::dbu_to_microns [[[lindex [$net getBTerms] 0] getBBox] xMin]]
   insert_buffer -net [$net getName] -buffer_cell $clock_buffer -location [list $x 1.5] \
-    -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
+    -buffer_name ${port}_port_buffer -net_name ${port}_port_net
 }
 estimate_parasitics -placement
 
@@ -55,10 +97,11 @@ foreach clock {clk_div2 clk_div4} {
       break
     }
     set net [root_net $clock]
-    set x [ord::dbu_to_microns [[[lindex [$net getBTerms] 0] getBBox] xMin]]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    lassign [lmap value [$driver getLocation] {ord::dbu_to_microns $value}] x y
     set name ${clock}_balance_$count
-    puts [format "clock: %s mean %.1f ps against clk_core %.1f ps, buffer %s at its root" $clock $mean $core_mean $name]
-    insert_buffer -net [$net getName] -buffer_cell $clock_buffer -location [list $x 3.0] -buffer_name $name -net_name ${name}_net
+    puts [format "clock: %s mean %.1f ps against clk_core %.1f ps, buffer %s at its gate" $clock $mean $core_mean $name]
+    insert_buffer -net [$net getName] -buffer_cell $clock_buffer -location [list $x [expr {$y + 1.0}]] -buffer_name $name -net_name ${name}_net
     incr padding
     estimate_parasitics -placement
   }
@@ -77,6 +120,17 @@ foreach clock {clk_core clk_div2 clk_div4 clk_ring} {
     set spread [expr {max($spread, abs($mean - $core_mean))}]
   }
 }
+set root_times {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[string map {\\ {}} [get_full_name [$pin instance]]] in $root_names} {
+    lappend root_times [get_property $pin arrival_max_rise]
+  }
+}
+if {[llength $root_times] == 0} {
+  error "no root register on clk_core"
+}
+puts [format "clock: %d root registers at %.1f to %.1f ps (they set the gates' enables, so they take the pin's clock)" \
+  [llength $root_times] [tcl::mathfunc::min {*}$root_times] [tcl::mathfunc::max {*}$root_times]]
 puts [format "clock: %d balance buffers, divided trees within %.1f ps of clk_core" $padding $spread]
 if {$spread > 30.0} {
   error [format "divided clock trees are %.1f ps from clk_core, over 30 ps" $spread]
@@ -101,8 +155,10 @@ proc tree_nets {net} {
 }
 
 set trunks 0
-foreach clock [all_clocks] {
-  foreach net [tree_nets [root_net [get_name $clock]]] {
+set trunk_roots [lmap clock {clk_core clk_div2 clk_div4 clk_ring} {root_net $clock}]
+lappend trunk_roots [[$block findBTerm clk_core] getNet]
+foreach root $trunk_roots {
+  foreach net [tree_nets $root] {
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]}}]
     if {[lsearch -exact $sinks 1] < 0} {
       assign_ndr -ndr clock_trunk -net [$net getName]

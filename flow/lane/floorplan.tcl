@@ -82,7 +82,7 @@ set south_groups {
   {tap_data*}
   {mtx_data*}
   {npca_*}
-  {clk_ring clk_div4 clk_div2 clk_core}
+  {div_phase* clk_ring clk_core}
   {smp_*}
   {cap_*}
   {grad_data*}

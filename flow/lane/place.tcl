@@ -19,6 +19,41 @@ proc cell_area {} {
   return $area
 }
 
+# CLOCK ROOT
+# The cells clocked straight from the clk_core pin (the three gates and the registers that set their enables) stand in
+# the first rows beside the pin, fixed before global placement. The gates become the hub's LVT ICGx4, so that the lane's
+# three clocks leave the root as the hub's do.
+set clock_pin_net [[$block findBTerm clk_core] getNet]
+set root_cells [lmap iterm [$clock_pin_net getITerms] {$iterm getInst}]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates [lsearch -all -inline -glob -index 0 [lmap inst $root_cells {list [[$inst getMaster] getName] $inst}] ICG*]
+set gates [lmap entry $gates {lindex $entry 1}]
+if {[llength $gates] != 3} {
+  error "clock root: [llength $gates] gates on the clk_core pin's net, 3 expected"
+}
+foreach inst $gates {
+  $inst swapMaster $gate_master
+}
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set row_height 270
+set site_width 54
+set root_x [expr {[$core xMin] + $site_width * round(([$pin_box xMin] - [$core xMin]) / double($site_width)) - 20 * $site_width}]
+set column 0
+foreach inst $gates {
+  $inst setLocation [expr {$root_x + $column * 16 * $site_width}] [expr {[$core yMin] + 2 * $row_height}]
+  $inst setPlacementStatus FIRM
+  incr column
+}
+set column 0
+foreach inst [lmap inst $root_cells {expr {$inst in $gates ? [continue] : $inst}}] {
+  $inst setLocation [expr {$root_x + $column * 16 * $site_width}] [expr {[$core yMin] + 3 * $row_height}]
+  $inst setPlacementStatus FIRM
+  incr column
+}
+puts [format "place: clock root at %.1f um with %d gates and %d registers" [ord::dbu_to_microns $root_x] [llength $gates] \
+  [expr {[llength $root_cells] - [llength $gates]}]]
+
 # GLOBAL PLACEMENT
 # The target density sits 8 points over the utilization after the scan swap, which spreads the cells evenly.
 set core [$block getCoreArea]
@@ -31,6 +66,7 @@ global_placement -density $density -timing_driven -routability_driven
 # Chains by clock family, each family's chains on the scan port indices listed.
 set chain_plan [dict create core {0 1 2 3 4} ring {5}]
 source flow/stitch.tcl
+source flow/lockup.tcl
 
 # REPAIR
 # buffer_ports leaves out inputs under case analysis, so scan_en and test_mode get their buffers by hand.
@@ -43,7 +79,14 @@ foreach name {scan_en test_mode} {
   }
 }
 repair_design
+# The root cells were put on the rows without regard to the tap cells, so the legalizer may move them by a few sites.
+foreach inst $root_cells {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+foreach inst $root_cells {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # TIMING

@@ -20,18 +20,19 @@ set db [ord::get_db]
 set dbu [$tech getDbUnitsPerMicron]
 
 # PORT NET
-# Placement's repair buffered the long net from the clk_core pin to the hub. Those buffers go, and the trunk below replaces them.
-set port_buffers {}
-set net [[$block findBTerm clk_core] getNet]
-while {1} {
-  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    break
+# Placement's repair buffered the long net from the clk_core pin to the hub and the lanes. Those buffers go, and the
+# trunk below replaces them.
+proc buffer_cone {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName] {*}[buffer_cone [[$inst findITerm Y] getNet]]
+    }
   }
-  set buffer [[lindex $loads 0] getInst]
-  lappend port_buffers [$buffer getName]
-  set net [[$buffer findITerm Y] getNet]
+  return $found
 }
+set port_buffers [buffer_cone [[$block findBTerm clk_core] getNet]]
 if {[llength $port_buffers] > 0} {
   remove_buffers {*}$port_buffers
 }
@@ -42,9 +43,15 @@ puts "cts: [llength $port_buffers] repair buffers removed from the clk_core pin'
 set clock_port_net [[$block findBTerm clk_core] getNet]
 set core [$block getCoreArea]
 set gates {}
+set hub_cells {}
 foreach iterm [$clock_port_net getITerms] {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gates [$iterm getInst]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend hub_cells $inst
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
 set hub_x [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap inst $gates {lindex [$inst getLocation] 0}]] / double([llength $gates])}]]
@@ -52,7 +59,9 @@ set hub_y [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap inst $gates {lin
 puts [format "cts: hub at %.1f %.1f um" [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}]]
 
 # TRUNK
-# A chain of LVT BUFx12f from the clk_core pin at the southwest corner to the hub, one buffer every 100 um.
+# A chain of LVT BUFx12f from the clk_core pin at the southwest corner to the middle of the strip beside the hub, one
+# buffer every 100 um. Its last net feeds the lanes' branches and the hub's own feed buffer, so no lane takes its clock
+# through the hub.
 # It rises along the west end to the hub's height and then runs east, west of the tap snapshot SRAM and then over the strip.
 # The first buffer stands at the pin, since the port's driver is a BUFx2: with the first one 46 um away, that wire took
 # 23 ps at SS. The last one stands at least 30 um short of the hub.
@@ -108,11 +117,12 @@ foreach inst [$block getInsts] {
 }
 
 # LANE DISTRIBUTION
-# Each clock reaches the four lanes' pins through a branch of its own: a buffer under each pair of lanes, which drives the
-# two lanes' pins, and two side by side at the middle of the row, one for each pair. The tree builder would hang two
-# lanes 100 um apart on one leaf, whose wire alone took 120 ps. A single middle buffer for both pairs left a 208 um net
-# that routed over 402 um and took 127 ps at SS, so each pair has a net of its own. A buffer at each lane pin added
-# 28 ps in front of the lane's own port buffer, so the pair buffers drive the pins.
+# clk_core and clk_ring reach the four lanes' pins through branches of their own: a buffer under each pair of lanes,
+# which drives the two lanes' pins, and two side by side at the middle of the row, one for each pair. The tree builder
+# would hang two lanes 100 um apart on one leaf, whose wire alone took 120 ps. A single middle buffer for both pairs
+# left a 208 um net that routed over 402 um and took 127 ps at SS, so each pair has a net of its own. A buffer at each
+# lane pin added 28 ps in front of the lane's own port buffer, so the pair buffers drive the pins. The clk_core branch
+# starts on the trunk's last net.
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $sram_names} {
@@ -142,8 +152,9 @@ foreach inst $gates {
 }
 set clock_roots [dict create clk_core [dict get $gate_nets core] clk_div2 [dict get $gate_nets div2] \
   clk_div4 [dict get $gate_nets div4] clk_ring [[$block findBTerm clk_ring] getNet]]
+set lane_sources [dict create clk_core [lindex $trunk_nets end] clk_ring [[$block findBTerm clk_ring] getNet]]
 set lane_roots [dict create]
-dict for {pin_name root_net} $clock_roots {
+dict for {pin_name root_net} $lane_sources {
   set lane_inputs {}
   foreach lane $lanes {
     lassign [pin_centre [$lane findITerm $pin_name]] x y
@@ -184,6 +195,26 @@ for {set index $count} {$index >= 1} {incr index -1} {
   set load [list $name/A]
 }
 puts "cts: clk_ring feed of $count buffers over [format %.0f $run] um"
+
+# HUB FEED
+# The hub cells take the trunk's last net through one buffer at their centre, beside the lanes' branch.
+# The timer's pin for a database pin. Names with brackets are escaped in the database and matched either way here.
+proc iterm_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  foreach pattern [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  error "cts: no timer pin for $name"
+}
+set hub_pins [lmap inst $hub_cells {iterm_pin [$inst findITerm CLK]}]
+set hub_feed_x [expr {[tcl::mathop::+ {*}[lmap inst $hub_cells {lindex [$inst getLocation] 0}]] / double([llength $hub_cells]) / $dbu}]
+set hub_feed_y [expr {[tcl::mathop::+ {*}[lmap inst $hub_cells {lindex [$inst getLocation] 1}]] / double([llength $hub_cells]) / $dbu}]
+insert_buffer -load_pins $hub_pins -buffer_cell BUFx12f_ASAP7_75t_L -location [list $hub_feed_x [expr {$hub_feed_y + 1.0}]] \
+  -buffer_name clock_hub_feed -net_name clock_hub_feed_net
+puts [format "cts: hub's %d cells fed from the trunk at %.1f %.1f um" [llength $hub_cells] $hub_feed_x $hub_feed_y]
 
 # REGISTER TREES
 # The tree builder skips a net that already carries a buffer, so the lanes' branches leave their roots while it grows
@@ -238,9 +269,8 @@ foreach pin_name [dict keys $clock_roots] {
 }
 puts "cts: register tree roots [dict values $register_roots]"
 
-# The register tree's root stands at its registers' centre, for clk_div2 some 100 um west of the hub, and that wire on
-# the gate's own net made clk_div2 reach lanes 0 and 1 about 25 ps after clk_core on global-route parasitics. Each gate
-# therefore drives the lanes' two branch buffers and one buffer beside it that feeds its register tree.
+# The register tree's root stands at its registers' centre, for clk_div2 some 100 um west of the hub, so each gate drives
+# one buffer beside it that feeds its register tree, and the three gates see the same short load.
 estimate_parasitics -placement
 foreach inst $gates {
   regexp {u_gate_([a-z0-9]+)} [$inst getName] -> kind
@@ -513,52 +543,9 @@ dict for {clock leaves} [leaf_times] {
     [llength $leaves] $first_spread $padded $added [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 
-# LANE ALIGNMENT
-# The three core clocks must reach each lane's pins within 20 ps of each other, since the lane's constraints allow for no
-# more between them. Where a clock comes over 15 ps ahead of the latest at one lane, a delay buffer goes in front of that
-# lane's pin, for as long as that brings them closer.
-proc lane_pin_times {lane} {
-  estimate_parasitics -placement
-  set times [dict create]
-  foreach pin_name {clk_core clk_div2 clk_div4} {
-    dict set times $pin_name [get_property [get_pins [$lane getName]/$pin_name] arrival_max_rise]
-  }
-  return $times
-}
-
-proc spread {times} {
-  return [expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}]
-}
-
-foreach lane $lanes {
-  set times [lane_pin_times $lane]
-  set first [spread $times]
-  set added 0
-  for {set round 0} {$round < 4} {incr round} {
-    set latest [tcl::mathfunc::max {*}[dict values $times]]
-    set early [lindex [lsort -real -stride 2 -index 1 $times] 0]
-    if {$latest - [dict get $times $early] <= 15} {
-      break
-    }
-    lassign [pin_centre [$lane findITerm $early]] x y
-    set delay [insert_buffer -load_pins [list [$lane getName]/$early] -buffer_cell $delay_buffer \
-      -location [list $x [expr {$y - 2.0}]] -buffer_name lane_clock_${early}_delay -net_name lane_clock_${early}_delay_net]
-    set after [lane_pin_times $lane]
-    if {[spread $after] >= [spread $times]} {
-      remove_buffers [get_full_name $delay]
-      break
-    }
-    set times $after
-    incr added
-  }
-  set times [lane_pin_times $lane]
-  puts [format "cts: %s pins clk_core %.1f, clk_div2 %.1f, clk_div4 %.1f ps at SS, spread %.1f ps before and %.1f ps after %d delay buffers" \
-    [$lane getName] [dict get $times clk_core] [dict get $times clk_div2] [dict get $times clk_div4] $first [spread $times] $added]
-}
-
 # BALANCE
-# The top's registers of each clock are balanced to the lanes' registers, whose latency is the arrival at the lane pin plus
-# the lane's own tree as its timing view gives it. Where the lanes are later, the top's tree gets delay buffers at its root
+# The top's registers of each clock are balanced to the lanes' registers, whose latency is the arrival at the lane's
+# clk_core pin plus the lane's own gates and trees as its timing view gives them (the lane balances its three trees). Where the lanes are later, the top's tree gets delay buffers at its root
 # until the means agree. The lanes are never delayed to meet a slow top tree, since their latency sets the insertion.
 proc lane_tree_latency {pin_name} {
   global lane_build
@@ -577,20 +564,20 @@ proc lane_tree_latency {pin_name} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-proc lane_mean {pin_name} {
+proc lane_mean {} {
   global lanes
   set total 0.0
   foreach lane $lanes {
-    set total [expr {$total + [get_property [get_pins [$lane getName]/$pin_name] arrival_max_rise]}]
+    set total [expr {$total + [get_property [get_pins [$lane getName]/clk_core] arrival_max_rise]}]
   }
-  return [expr {$total / [llength $lanes] + [lane_tree_latency $pin_name]}]
+  return [expr {$total / [llength $lanes] + [lane_tree_latency clk_core]}]
 }
 
 # One delay buffer is put in and timed first, and the rest of the gap is then closed by as many as the last ones were worth,
 # in at most four rounds.
 proc clock_gap {pin_name} {
   estimate_parasitics -placement
-  return [expr {[lane_mean $pin_name] - [mean_clock_arrival $pin_name ss]}]
+  return [expr {[lane_mean] - [mean_clock_arrival $pin_name ss]}]
 }
 
 proc add_delay {pin_name count} {

@@ -1,11 +1,13 @@
 # HUB
 # The hub is the set of cells clocked straight from the clk_core pin: the three gates, the divider counter and the block
-# clock enable. It stands in the strip under the middle of the lane row, where the lanes' clock branches start, so that
-# the clock runs from the pin in the southwest corner through the hub to the farthest lane without turning back.
+# clock enable. Its gates clock only the strip's registers, so it stands in the strip under the middle of the lane row,
+# among them, where the trunk also ends and the lanes' clk_core branches start beside it.
 set clock_port_net [[$block findBTerm clk_core] getNet]
 set hub_cells {}
 foreach iterm [$clock_port_net getITerms] {
-  lappend hub_cells [$iterm getInst]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend hub_cells [$iterm getInst]
+  }
 }
 set core [$block getCoreArea]
 set strip_top [[[$block findInst u_lane_0] getBBox] yMin]

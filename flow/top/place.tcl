@@ -29,6 +29,7 @@ proc cell_area {} {
 }
 
 source flow/top/hub.tcl
+set root_cells $hub_cells
 
 # GLOBAL PLACEMENT
 # The free area excludes the macros and their keep-outs. The top's logic fills a fifth of it, and with a target density
@@ -63,7 +64,7 @@ odb::dbBlockage_destroy $north_keep_out
 # Chains by clock family, each family's chains on the scan port indices listed.
 set chain_plan [dict create core {24 25 26 27 28 29 30} ring {31}]
 source flow/stitch.tcl
-source flow/top/lockup.tcl
+source flow/lockup.tcl
 
 # REPAIR
 # Synthesis hangs loads across the die on one tie cell, so each load gets a tie cell of its own beside it.
@@ -84,12 +85,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 100 -slew_margin 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The hub cells were put on the rows without regard to the tap cells, so the legalizer may move them by a few sites.
-foreach inst $hub_cells {
+foreach inst $root_cells {
   $inst setPlacementStatus PLACED
 }
 # Repair buffers on nets that cross a lane can land over it, up to half a lane from the nearest row, so the legalizer may move cells 60 um.
 detailed_placement -max_displacement {60 60}
-foreach inst $hub_cells {
+foreach inst $root_cells {
   $inst setPlacementStatus FIRM
 }
 check_placement -verbose

@@ -8,6 +8,7 @@ module aeq_clocking (
   output logic core_clock,
   output logic div2_clock,
   output logic div4_clock,
+  output logic [1:0] lane_phase,
   output logic core_reset_n,
   output logic div2_reset_n,
   output logic div4_reset_n,
@@ -34,6 +35,7 @@ module aeq_clocking (
     .clk_core      (core_clock),
     .core_sync_n   (core_sync_n),
     .counter_clear (counter_clear),
+    .lane_phase    (lane_phase),
     .reset_level_n (reset_level_n)
   );
 

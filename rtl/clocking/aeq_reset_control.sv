@@ -3,28 +3,51 @@ module aeq_reset_control (
   input  logic clk_core,               // the clk_core tree, after the hub gate
   input  logic core_sync_n,            // from the core reset synchronizer
   output logic counter_clear,
+  output logic [1:0] lane_phase,       // the divider count two edges ahead, for the lanes' clock roots
   output logic reset_level_n           // 0 = domains in reset
 );
 
   localparam int RELEASE_EDGES = 14;   // with the synchronizer, 16 edges from the pin
 
-  logic [7:0] entry_history;           // bit k: reset seen k + 1 edges ago
-  logic       entry_clear;
+  logic [5:0] entry_history;           // bit k: reset seen k + 1 edges ago
+  logic       lead_entry;
+  logic       lead_clear;
+  logic [1:0] clear_delay;
   logic [1:0] phase_count;             // copy of the divider count
   logic [3:0] release_count;
   logic       release_slot;
 
   // RESET ENTRY
   always_ff @(posedge clk_core) begin
-    entry_history <= {entry_history[6:0], !core_sync_n};
+    entry_history <= {entry_history[4:0], !core_sync_n};
   end
 
-  // Clear on the 8th edge of the reset, when every domain holds its reset
-  assign entry_clear = (&entry_history[6:0]) && !entry_history[7];
+  // LEAD COUNT
+  // The lanes' clock roots take the divider phase through two registers of their own (a capture on the lane's tree and
+  // the enables at its root), so the count they are sent runs two edges ahead of the divider. It is a register on this
+  // tree that counts the same edges from a clear two edges earlier than the divider's; the divider then takes that
+  // clear through two registers. The lead is cleared on the 6th edge of the reset, so that the divider still loads 0 on
+  // the 8th, when every domain holds its reset.
+  assign lead_entry = (&entry_history[4:0]) && !entry_history[5];
 
-  // While the reset lasts, the divider is also cleared whenever the copy stands at 3. That changes nothing once the two
-  // agree, and it brings them together after a power-up in which the entry history never gives the 8th edge.
-  assign counter_clear = !core_sync_n && (entry_clear || phase_count == 2'd3);
+  // While the reset lasts, the lead is also cleared whenever it stands at 3. That changes nothing once it agrees with
+  // the divider, and it brings them together after a power-up in which the entry history never gives the 6th edge.
+  assign lead_clear = !core_sync_n && (lead_entry || lane_phase == 2'd3);
+
+  // Keep the clear in the else branch, as in the divider: from an unknown clear it still loads 0.
+  always_ff @(posedge clk_core) begin
+    if (!lead_clear) begin
+      lane_phase <= lane_phase + 2'd1;
+    end else begin
+      lane_phase <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    clear_delay <= {clear_delay[0], lead_clear};
+  end
+
+  assign counter_clear = clear_delay[1];
 
   // DIVIDER COPY
   // The divider counter is clocked at the hub's root, some 400 ps ahead of this tree, so nothing here reads it. The copy

@@ -3,11 +3,10 @@ module aeq_lane
   import aeq_pkg::*;
 (
   input  logic                          clk_core,
-  input  logic                          clk_div2,
-  input  logic                          clk_div4,
   input  logic                          clk_ring,
   input  logic                          rst_core_n,
   input  logic                          rst_ring_n,
+  input  logic [1:0]                    div_phase,
   input  logic [LANE_SMP_BITS-1:0]      smp_data,
   input  logic                          smp_valid,
   output logic [LANE_SYM_BITS-1:0]      sym_data,
@@ -32,6 +31,9 @@ module aeq_lane
   output logic [LANE_SCAN_CHAINS-1:0]   scan_out
 );
 
+  logic core_clock;
+  logic clk_div2;
+  logic clk_div4;
   logic rst_div2_n;
   logic rst_div4_n;
   logic [LANE_SMP_BITS-1:0] beat_data;
@@ -55,6 +57,18 @@ module aeq_lane
 
   // Chains are stitched after synthesis.
   assign scan_out = '0;
+
+  // CLOCK ROOT
+  // The lane's one core clock pin feeds three gates matched to the hub's. Every register below takes one of their
+  // outputs, so all paths inside the lane share their clock up to the gates.
+  aeq_lane_clock_root u_clock_root (
+    .clk_core   (clk_core),
+    .test_mode  (test_mode),
+    .div_phase  (div_phase),
+    .core_clock (core_clock),
+    .div2_clock (clk_div2),
+    .div4_clock (clk_div4)
+  );
 
   // DIVIDED-CLOCK RESETS
   always_ff @(posedge clk_div2) begin
@@ -82,7 +96,7 @@ module aeq_lane
 
   // DATAPATH
   aeq_lane_input u_input (
-    .clk_core    (clk_core),
+    .clk_core    (core_clock),
     .rst_core_n  (rst_core_n),
     .smp_data    (smp_data),
     .smp_valid   (smp_valid),
@@ -92,7 +106,7 @@ module aeq_lane
   );
 
   aeq_fir u_fir (
-    .clk_core         (clk_core),
+    .clk_core         (core_clock),
     .rst_core_n       (rst_core_n),
     .window_data      (window_data),
     .window_valid     (beat_valid),
@@ -102,7 +116,7 @@ module aeq_lane
   );
 
   aeq_butterfly u_butterfly (
-    .clk_core            (clk_core),
+    .clk_core            (core_clock),
     .rst_core_n          (rst_core_n),
     .emid_data           (emid_data),
     .emid_valid          (emid_valid),
@@ -113,7 +127,7 @@ module aeq_lane
   );
 
   aeq_cma_error u_cma_error (
-    .clk_core     (clk_core),
+    .clk_core     (core_clock),
     .rst_core_n   (rst_core_n),
     .emid_data    (emid_data),
     .symbol_valid (sym_valid),
@@ -123,7 +137,7 @@ module aeq_lane
   );
 
   aeq_gradient u_gradient (
-    .clk_core    (clk_core),
+    .clk_core    (core_clock),
     .clk_div2    (clk_div2),
     .window_data (window_data),
     .ge_data     (ge_data),
@@ -142,7 +156,7 @@ module aeq_lane
   );
 
   aeq_lane_capture u_capture (
-    .clk_core      (clk_core),
+    .clk_core      (core_clock),
     .rst_core_n    (rst_core_n),
     .beat_data     (beat_data),
     .beat_valid    (beat_valid),
@@ -163,7 +177,7 @@ module aeq_lane
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_out_data),
     .ring_out_valid  (ring_out_valid),
-    .clk_core        (clk_core),
+    .clk_core        (core_clock),
     .rst_core_n      (rst_core_n),
     .core_request    (core_request),
     .core_write      (core_write),
@@ -175,7 +189,7 @@ module aeq_lane
   );
 
   aeq_lane_registers u_registers (
-    .clk_core         (clk_core),
+    .clk_core         (core_clock),
     .rst_core_n       (rst_core_n),
     .lane_id          (lane_id),
     .symbol_taken     (beat_valid),

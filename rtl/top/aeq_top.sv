@@ -26,6 +26,7 @@ module aeq_top
   logic core_clock;
   logic div2_clock;
   logic div4_clock;
+  logic [1:0] lane_phase;
   logic core_reset_n;
   logic div2_reset_n;
   logic div4_reset_n;
@@ -41,6 +42,7 @@ module aeq_top
     .core_clock   (core_clock),
     .div2_clock   (div2_clock),
     .div4_clock   (div4_clock),
+    .lane_phase   (lane_phase),
     .core_reset_n (core_reset_n),
     .div2_reset_n (div2_reset_n),
     .div4_reset_n (div4_reset_n),
@@ -98,9 +100,8 @@ module aeq_top
   assign lane_ring_valid[0] = node_ring_valid;
 
   aeq_lane u_lane_0 (
-    .clk_core       (core_clock),
-    .clk_div2       (div2_clock),
-    .clk_div4       (div4_clock),
+    .clk_core       (clk_core),
+    .div_phase      (lane_phase),
     .clk_ring       (clk_ring),
     .rst_core_n     (core_reset_n),
     .rst_ring_n     (ring_reset_n),
@@ -129,9 +130,8 @@ module aeq_top
   );
 
   aeq_lane u_lane_1 (
-    .clk_core       (core_clock),
-    .clk_div2       (div2_clock),
-    .clk_div4       (div4_clock),
+    .clk_core       (clk_core),
+    .div_phase      (lane_phase),
     .clk_ring       (clk_ring),
     .rst_core_n     (core_reset_n),
     .rst_ring_n     (ring_reset_n),
@@ -160,9 +160,8 @@ module aeq_top
   );
 
   aeq_lane u_lane_2 (
-    .clk_core       (core_clock),
-    .clk_div2       (div2_clock),
-    .clk_div4       (div4_clock),
+    .clk_core       (clk_core),
+    .div_phase      (lane_phase),
     .clk_ring       (clk_ring),
     .rst_core_n     (core_reset_n),
     .rst_ring_n     (ring_reset_n),
@@ -191,9 +190,8 @@ module aeq_top
   );
 
   aeq_lane u_lane_3 (
-    .clk_core       (core_clock),
-    .clk_div2       (div2_clock),
-    .clk_div4       (div4_clock),
+    .clk_core       (clk_core),
+    .div_phase      (lane_phase),
     .clk_ring       (clk_ring),
     .rst_core_n     (core_reset_n),
     .rst_ring_n     (ring_reset_n),
@@ -391,6 +389,21 @@ module aeq_top
     .tap_data     (tap_data)
   );
 
+  // NPCA SAMPLES
+  // The lanes' npca_ returns cross from each lane's clk_div4 gate to the hub's, whose clock paths part on the clk_core
+  // trunk, so they take a register here before the tanh table and the crossing is wire only.
+  logic [LANES*NPCA_BUS_BITS-1:0] npca_sample_data;
+  logic [LANES-1:0]               npca_sample_valid;
+
+  always_ff @(posedge div4_clock) begin
+    npca_sample_data <= npca_data;
+    if (!div4_reset_n) begin
+      npca_sample_valid <= '0;
+    end else begin
+      npca_sample_valid <= npca_valid;
+    end
+  end
+
   // RLS-NPCA
   aeq_rls u_rls (
     .clk_div4        (div4_clock),
@@ -398,8 +411,8 @@ module aeq_top
     .lambda_shift    (div4_lambda_shift),
     .update_interval (div4_update_interval),
     .lock_threshold  (div4_lock_threshold),
-    .npca_data       (npca_data),
-    .npca_valid      (npca_valid),
+    .npca_data       (npca_sample_data),
+    .npca_valid      (npca_sample_valid),
     .acquire         (acquire),
     .restore         (restore),
     .restore_matrix  (restore_matrix),

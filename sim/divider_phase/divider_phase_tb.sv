@@ -7,43 +7,77 @@ module divider_phase_tb;
   localparam real SAMPLE_DELAY = 0.2;       // after a clk_core rising edge
   localparam int  RELEASE_FIRST = 18;       // clk_core edges from the rst_core_n rise to D
   localparam int  RELEASE_LAST = 21;
+  localparam int  CLEAR_RUN = 6;            // synchronizer-low edges on which the lead count clears
+  localparam int  CLEAR_EDGE = 8;           // edge counted from the same start on which the divider clears
+  localparam int  SETS = 5;                 // the hub's gates, then those of lanes 0 to 3
+  localparam int  LONG_RUN = 4000;          // clk_core edges without a reset
+  localparam int  CHAINS = aeq_pkg::TOP_SCAN_CHAINS;
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_ring_n = 1'b0;
   logic test_mode = 1'b0;
+  logic [191:0] smp_data = '0;
+  logic smp_valid = 1'b0;
 
-  wire core_clock;
-  wire div2_clock;
-  wire div4_clock;
-  wire core_reset_n;
-  wire div2_reset_n;
-  wire div4_reset_n;
-  wire ring_reset_n;
-  wire sram_enable;
+  wire [127:0] sym_data;
+  wire sym_valid;
+  wire [15:0] ring_out_data;
+  wire ring_out_valid;
+  wire [CHAINS-1:0] scan_out;
 
-  aeq_clocking dut (
-    .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
-    .clk_ring     (clk_ring),
-    .rst_ring_n   (rst_ring_n),
-    .test_mode    (test_mode),
-    .core_clock   (core_clock),
-    .div2_clock   (div2_clock),
-    .div4_clock   (div4_clock),
-    .core_reset_n (core_reset_n),
-    .div2_reset_n (div2_reset_n),
-    .div4_reset_n (div4_reset_n),
-    .ring_reset_n (ring_reset_n),
-    .sram_enable  (sram_enable)
+  aeq_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .smp_data       (smp_data),
+    .smp_valid      (smp_valid),
+    .sym_data       (sym_data),
+    .sym_valid      (sym_valid),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (16'd0),
+    .ring_in_valid  (1'b0),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .test_mode      (test_mode),
+    .scan_en        (1'b0),
+    .scan_in        ({CHAINS{1'b0}}),
+    .scan_out       (scan_out)
   );
+
+  // GATE OUTPUTS
+  // Bit 0 is the clk_core gate, bit 1 clk_div2 and bit 2 clk_div4.
+  wire [SETS-1:0][2:0] gate_clock;
+
+  assign gate_clock[0] = {dut.u_clocking.u_hub.u_gate_div4.gated_clk,
+                          dut.u_clocking.u_hub.u_gate_div2.gated_clk,
+                          dut.u_clocking.u_hub.u_gate_core.gated_clk};
+  assign gate_clock[1] = {dut.u_lane_0.u_clock_root.u_gate_div4.gated_clk,
+                          dut.u_lane_0.u_clock_root.u_gate_div2.gated_clk,
+                          dut.u_lane_0.u_clock_root.u_gate_core.gated_clk};
+  assign gate_clock[2] = {dut.u_lane_1.u_clock_root.u_gate_div4.gated_clk,
+                          dut.u_lane_1.u_clock_root.u_gate_div2.gated_clk,
+                          dut.u_lane_1.u_clock_root.u_gate_core.gated_clk};
+  assign gate_clock[3] = {dut.u_lane_2.u_clock_root.u_gate_div4.gated_clk,
+                          dut.u_lane_2.u_clock_root.u_gate_div2.gated_clk,
+                          dut.u_lane_2.u_clock_root.u_gate_core.gated_clk};
+  assign gate_clock[4] = {dut.u_lane_3.u_clock_root.u_gate_div4.gated_clk,
+                          dut.u_lane_3.u_clock_root.u_gate_div2.gated_clk,
+                          dut.u_lane_3.u_clock_root.u_gate_core.gated_clk};
+
+  // DOMAIN RESETS
+  wire core_reset_n = dut.u_clocking.core_reset_n;
+  wire div2_reset_n = dut.u_clocking.div2_reset_n;
+  wire div4_reset_n = dut.u_clocking.div4_reset_n;
+  wire ring_reset_n = dut.u_clocking.ring_reset_n;
+  wire sram_enable = dut.u_clocking.sram_enable;
 
   int      errors = 0;
   int      seed = 1;
   realtime core_rise_time = -1.0;
   realtime core_fall_time = -1.0;
-  realtime gated_rise_time [3] = '{-1.0, -1.0, -1.0};
+  realtime gated_rise_time [SETS][3];
 
   // CLOCKS
   // Each edge time is noted before the edge, so that checks made on a gated
@@ -74,28 +108,89 @@ module divider_phase_tb;
     end
   endtask
 
+  function automatic string set_name(input int set);
+    if (set == 0) begin
+      return "hub";
+    end
+    return $sformatf("lane %0d", set - 1);
+  endfunction
+
+  function automatic string gate_name(input int set, input int gate);
+    string clock_names [3] = '{"clk_core", "clk_div2", "clk_div4"};
+    return {set_name(set), " ", clock_names[gate]};
+  endfunction
+
   // GATED CLOCK EDGES
-  bit checking = 1'b0;                      // set once the first reset has released
+  bit powered = 1'b0;                       // set once the first reset has released
+  bit checking = 1'b0;                      // the gate sets hold a known phase
 
-  task automatic check_rise(input int index, input string name);
-    if (checking && ($realtime != core_rise_time || clk_core !== 1'b1)) begin
-      fail($sformatf("%s rose away from a clk_core rising edge", name));
+  task automatic check_rise(input int set, input int gate);
+    if (powered && ($realtime != core_rise_time || clk_core !== 1'b1)) begin
+      fail($sformatf("%s rose away from a clk_core rising edge", gate_name(set, gate)));
     end
-    gated_rise_time[index] = $realtime;
+    gated_rise_time[set][gate] = $realtime;
   endtask
 
-  task automatic check_fall(input string name);
-    if (checking && ($realtime != core_fall_time || clk_core !== 1'b0)) begin
-      fail($sformatf("%s fell away from a clk_core falling edge", name));
+  task automatic check_fall(input int set, input int gate);
+    if (powered && ($realtime != core_fall_time || clk_core !== 1'b0)) begin
+      fail($sformatf("%s fell away from a clk_core falling edge", gate_name(set, gate)));
     end
   endtask
 
-  always @(posedge core_clock) check_rise(0, "core_clock");
-  always @(posedge div2_clock) check_rise(1, "clk_div2");
-  always @(posedge div4_clock) check_rise(2, "clk_div4");
-  always @(negedge core_clock) check_fall("core_clock");
-  always @(negedge div2_clock) check_fall("clk_div2");
-  always @(negedge div4_clock) check_fall("clk_div4");
+  for (genvar s = 0; s < SETS; s++) begin : watch
+    for (genvar g = 0; g < 3; g++) begin : gate
+      always @(posedge gate_clock[s][g]) check_rise(s, g);
+      always @(negedge gate_clock[s][g]) check_fall(s, g);
+    end
+  end
+
+  // GRADIENT RETURNS
+  // The top's constraints time grad_data from the lane's clk_div2 edge, so a lane's port may change only in the time
+  // step of a rising edge of that lane's own clk_div2 gate. In test_mode every gate passes clk_core, which would hide
+  // a register on clk_core, so those changes are counted but not checked.
+  localparam int LANES = SETS - 1;
+
+  wire [LANES-1:0][aeq_pkg::GRAD_BUS_BITS-1:0] lane_gradient;
+
+  assign lane_gradient[0] = dut.u_lane_0.grad_data;
+  assign lane_gradient[1] = dut.u_lane_1.grad_data;
+  assign lane_gradient[2] = dut.u_lane_2.grad_data;
+  assign lane_gradient[3] = dut.u_lane_3.grad_data;
+
+  int      gradient_changes [LANES];        // time steps with a change, on clk_div2
+  int      gradient_misplaced [LANES];
+  int      gradient_bypassed = 0;
+  realtime gradient_change_time [LANES];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      gradient_changes[lane] = 0;
+      gradient_misplaced[lane] = 0;
+      gradient_change_time[lane] = -1.0;
+    end
+  end
+
+  // The register writes its pair sums one slice at a time, so a time step is counted once.
+  task automatic check_gradient(input int lane);
+    bit [2:0] gates;
+    gates = gate_clock[lane + 1];
+    if (!powered || $realtime == gradient_change_time[lane]) begin
+      return;
+    end
+    gradient_change_time[lane] = $realtime;
+    if (test_mode) begin
+      gradient_bypassed++;
+    end else if ($realtime != gated_rise_time[lane + 1][1] || gates[1] !== 1'b1) begin
+      gradient_misplaced[lane]++;
+      fail($sformatf("lane %0d grad_data changed away from a rising edge of its clk_div2", lane));
+    end else begin
+      gradient_changes[lane]++;
+    end
+  endtask
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gradient
+    always @(lane_gradient[lane]) check_gradient(lane);
+  end
 
   // RESET MODEL FROM THE PIN
   int  edge_count = 0;
@@ -105,8 +200,11 @@ module divider_phase_tb;
   int  since_rise = 0;
   bit  sync_active = 1'b1;                  // the core synchronizer holds reset
   int  reset_edges = 0;                     // consecutive edges with the synchronizer low
+  int  last_run = 0;                        // length of the last run of such edges
+  int  clear_schedule [$];                  // edges on which the counter clears
   int  episode_edges = 0;                   // edges since rst_core_n last fell
   bit  released = 1'b0;
+  bit  scan_window = 1'b0;                  // scan state loaded, reset not yet released
   bit [2:0] seen_reset = 3'b000;
   int  last_clear_edge = -100;
   int  clear_count = 0;
@@ -136,12 +234,26 @@ module divider_phase_tb;
   bit  phase_valid = 1'b0;
   int  phase_edge = 0;                      // an edge that is a clk_div4 rising edge
   bit  bypass = 1'b0;                       // test_mode was high at this edge
-  int  last_rise_edge [3] = '{-1, -1, -1};
-  int  lengthened [3] = '{0, 0, 0};
+  int  last_rise_edge [SETS][3];
+  int  lengthened [SETS][3];
   int  release_histogram [RELEASE_LAST + 1];
   int  release_count = 0;
   int  stale_count = 0;
+  int  checked_edges = 0;
+  int  differing_edges = 0;                 // a lane's gates passed other pulses than the hub's
+  int  bypass_edges = 0;
+  int  scan_count = 0;
   bit [2:0] previous_reset = 3'b000;
+
+  initial begin
+    for (int s = 0; s < SETS; s++) begin
+      for (int g = 0; g < 3; g++) begin
+        gated_rise_time[s][g] = -1.0;
+        last_rise_edge[s][g] = -1;
+        lengthened[s][g] = 0;
+      end
+    end
+  end
 
   always @(posedge clk_core) begin
     bit clear_edge;
@@ -149,17 +261,30 @@ module divider_phase_tb;
     edge_count++;
     episode_edges++;
 
+    // test_mode takes the synchronizer out of the path
     if (!rst_core_n) begin
       sync_low = 1'b1;
-    end else if (sync_active) begin
+    end else if (sync_active && !test_mode) begin
       since_rise++;
       sync_low = since_rise <= 2;
       sync_active = sync_low;
     end else begin
       sync_low = 1'b0;
+      sync_active = 1'b0;
     end
-    reset_edges = sync_low ? reset_edges + 1 : 0;
-    clear_edge = reset_edges == 8;
+    if (sync_low) begin
+      reset_edges++;
+      last_run = reset_edges;
+    end else begin
+      reset_edges = 0;
+    end
+    if (reset_edges == CLEAR_RUN) begin
+      clear_schedule.push_back(edge_count + CLEAR_EDGE - CLEAR_RUN);
+    end
+    clear_edge = clear_schedule.size() > 0 && clear_schedule[0] == edge_count;
+    if (clear_edge) begin
+      void'(clear_schedule.pop_front());
+    end
     bypass = test_mode;
 
     #(SAMPLE_DELAY);
@@ -172,7 +297,7 @@ module divider_phase_tb;
   end
 
   task automatic check_edge(input int edge_number, input bit clear_edge);
-    bit [2:0] rose;
+    bit [2:0] rose [SETS];
     bit [2:0] expected;
     bit [2:0] now_reset;
     int interval;
@@ -180,60 +305,88 @@ module divider_phase_tb;
     bit release_event;
     bit stale;
 
-    for (int i = 0; i < 3; i++) begin
-      rose[i] = gated_rise_time[i] == core_rise_time;
+    for (int s = 0; s < SETS; s++) begin
+      for (int g = 0; g < 3; g++) begin
+        rose[s][g] = gated_rise_time[s][g] == core_rise_time;
+      end
     end
     now_reset[0] = core_reset_n === 1'b0;
     now_reset[1] = div2_reset_n === 1'b0;
     now_reset[2] = div4_reset_n === 1'b0;
+    checked_edges += checking;
+    bypass_edges += bypass;
 
-    // Edges of the three clocks
-    if (checking && !rose[0]) begin
-      fail("core_clock missed a clk_core rising edge");
-    end
-    if (rose[2] && !(rose[1] && rose[0])) begin
-      fail("clk_div4 rose without clk_div2 and clk_core");
+    // Edges of the five gate sets
+    for (int s = 0; s < SETS; s++) begin
+      if (checking && !rose[s][0]) begin
+        fail($sformatf("%s missed a clk_core rising edge", gate_name(s, 0)));
+      end
+      if (checking && rose[s][2] && !(rose[s][1] && rose[s][0])) begin
+        fail($sformatf("%s rose without clk_div2 and clk_core", gate_name(s, 2)));
+      end
     end
     if (bypass) begin
-      if (!(rose[0] && rose[1] && rose[2])) begin
-        fail("test_mode does not pass clk_core on all three gates");
+      for (int s = 0; s < SETS; s++) begin
+        if (powered && rose[s] != 3'b111) begin
+          fail($sformatf("test_mode does not pass clk_core on all three %s gates", set_name(s)));
+        end
+        for (int g = 0; g < 3; g++) begin
+          last_rise_edge[s][g] = -1;
+        end
       end
-      last_rise_edge = '{-1, -1, -1};
-    end else if (phase_valid) begin
-      expected[0] = 1'b1;
-      expected[1] = ((edge_number - phase_edge) % 2) == 0;
-      expected[2] = ((edge_number - phase_edge) % 4) == 0;
-      if (rose[1] != expected[1] || rose[2] != expected[2]) begin
-        fail($sformatf("divided clock phase: div2 %0d div4 %0d, expected %0d %0d", rose[1], rose[2], expected[1], expected[2]));
+    end else if (checking) begin
+      bit differs;
+      differs = 1'b0;
+      for (int s = 1; s < SETS; s++) begin
+        if (rose[s][2:1] != rose[0][2:1]) begin
+          fail($sformatf("%s passed clk_div2 %0d clk_div4 %0d, the hub %0d %0d", set_name(s), rose[s][1], rose[s][2],
+                         rose[0][1], rose[0][2]));
+          differs = 1'b1;
+        end
+      end
+      differing_edges += differs;
+      if (phase_valid) begin
+        expected[1] = ((edge_number - phase_edge) % 2) == 0;
+        expected[2] = ((edge_number - phase_edge) % 4) == 0;
+        for (int s = 0; s < SETS; s++) begin
+          if (rose[s][1] != expected[1] || rose[s][2] != expected[2]) begin
+            fail($sformatf("%s divided clock phase: div2 %0d div4 %0d, expected %0d %0d", set_name(s), rose[s][1],
+                           rose[s][2], expected[1], expected[2]));
+          end
+        end
       end
     end
 
     // Divided clock periods
     if (checking && !bypass) begin
-      for (int i = 1; i < 3; i++) begin
-        if (rose[i]) begin
-          if (last_rise_edge[i] >= 0) begin
-            interval = edge_number - last_rise_edge[i];
-            if (interval < 2 * i) begin
-              fail($sformatf("short clk_div%0d cycle of %0d clk_core periods", 2 * i, interval));
-            end else if (interval != 2 * i) begin
-              if (last_clear_edge > last_rise_edge[i] && last_clear_edge <= edge_number) begin
-                lengthened[i]++;
-              end else begin
-                fail($sformatf("clk_div%0d cycle of %0d clk_core periods away from a counter clear", 2 * i, interval));
+      for (int s = 0; s < SETS; s++) begin
+        for (int i = 1; i < 3; i++) begin
+          if (rose[s][i]) begin
+            if (last_rise_edge[s][i] >= 0) begin
+              interval = edge_number - last_rise_edge[s][i];
+              if (interval < 2 * i) begin
+                fail($sformatf("short %s cycle of %0d clk_core periods", gate_name(s, i), interval));
+              end else if (interval != 2 * i) begin
+                if (last_clear_edge > last_rise_edge[s][i] && last_clear_edge <= edge_number) begin
+                  lengthened[s][i]++;
+                end else begin
+                  fail($sformatf("%s cycle of %0d clk_core periods away from a counter clear (last reset run %0d edges)",
+                                 gate_name(s, i), interval, last_run));
+                end
               end
             end
+            last_rise_edge[s][i] = edge_number;
           end
-          last_rise_edge[i] = edge_number;
         end
       end
     end
 
     // Reset release
+    // While the scan state settles under the reset, the domain resets may still carry shifted values.
     release_event = 1'b0;
     for (int i = 0; i < 3; i++) begin
       if (previous_reset[i] && !now_reset[i]) begin
-        release_event = 1'b1;
+        release_event = !scan_window;
       end
     end
     // A reset that starts after the level has released, but before the edge
@@ -244,8 +397,10 @@ module divider_phase_tb;
       if (!(previous_reset[0] && previous_reset[1] && previous_reset[2]) || now_reset[0] || now_reset[1] || now_reset[2]) begin
         fail("the three domain resets did not release together");
       end
-      if (!(rose[0] && rose[1] && rose[2])) begin
-        fail("domain resets released away from a clk_div4 rising edge");
+      for (int s = 0; s < SETS; s++) begin
+        if (rose[s] != 3'b111) begin
+          fail($sformatf("domain resets released away from a %s clk_div4 rising edge", set_name(s)));
+        end
       end
       if ((!rst_core_n && !stale) || after_rise < RELEASE_FIRST || after_rise > RELEASE_LAST) begin
         fail($sformatf("release edge D is %0d edges after rst_core_n rose", after_rise));
@@ -257,6 +412,7 @@ module divider_phase_tb;
       end
       if (!phase_valid) begin
         phase_valid = 1'b1;
+        powered = 1'b1;
         checking = 1'b1;
         phase_edge = edge_number;
       end else if (((edge_number - phase_edge) % 4) != 0) begin
@@ -266,9 +422,10 @@ module divider_phase_tb;
       release_count++;
       stale_count += stale;
     end
+
     // Reset entry
     for (int i = 0; i < 3; i++) begin
-      if (now_reset[i]) begin
+      if (now_reset[i] && !scan_window) begin
         seen_reset[i] = 1'b1;
       end
     end
@@ -287,7 +444,8 @@ module divider_phase_tb;
       fail("divider counter cleared while a domain is out of reset");
     end
 
-    if (checking && (core_reset_n === 1'bx || div2_reset_n === 1'bx || div4_reset_n === 1'bx || sram_enable === 1'bx)) begin
+    if (powered && !scan_window
+        && (core_reset_n === 1'bx || div2_reset_n === 1'bx || div4_reset_n === 1'bx || sram_enable === 1'bx)) begin
       fail("unknown reset or SRAM enable after the first release");
     end
     if (checking && sram_enable !== released) begin
@@ -346,6 +504,20 @@ module divider_phase_tb;
     return 0.21 + 0.72 * random_range(0, 1000) / 1000.0;
   endfunction
 
+  // Seven beats in eight are valid, so that every reset lands in traffic.
+  initial begin
+    int traffic_seed;
+    traffic_seed = 7919;
+    forever begin
+      @(posedge clk_core);
+      #0.1;
+      smp_valid = ($random(traffic_seed) & 7) != 0;
+      for (int word = 0; word < 6; word++) begin
+        smp_data[32 * word +: 32] = $random(traffic_seed);
+      end
+    end
+  end
+
   task automatic core_reset(input int edges);
     @(posedge clk_core);
     #(random_offset());
@@ -379,6 +551,86 @@ module divider_phase_tb;
     repeat (random_range(1, 30)) @(posedge clk_core);
   endtask
 
+  // SCAN STATE
+  // A shift loads every register of the clock generation and the reset sequence with chain data, which this RTL has
+  // no chain for, so random values are forced in. The divider phase is then unknown until the reset that follows.
+  // A record of reset edges that is full of ones never shows the start of a reset, so the counters must then be
+  // brought together by the clear at count 3 alone. A lane's root registers reload from its phase capture on every
+  // edge, so the capture alone carries the lane's shifted state.
+  logic [31:0] noise;
+
+  task automatic load_scan_state(input bit full_record);
+    noise = $random(seed);
+    if (full_record) begin
+      noise[7:2] = 6'b111111;
+    end
+    force dut.u_clocking.u_hub.divider_count = noise[1:0];
+    force dut.u_clocking.u_reset_control.entry_history = noise[7:2];
+    force dut.u_clocking.u_reset_control.lane_phase = noise[9:8];
+    force dut.u_clocking.u_reset_control.clear_delay = noise[11:10];
+    force dut.u_clocking.u_reset_control.phase_count = noise[13:12];
+    force dut.u_clocking.u_reset_control.release_count = noise[17:14];
+    force dut.u_clocking.u_reset_control.reset_level_n = noise[18];
+    force dut.u_clocking.core_reset_n = noise[19];
+    force dut.u_clocking.div2_reset_n = noise[20];
+    force dut.u_clocking.div4_reset_n = noise[21];
+    release dut.u_clocking.u_hub.divider_count;
+    release dut.u_clocking.u_reset_control.entry_history;
+    release dut.u_clocking.u_reset_control.lane_phase;
+    release dut.u_clocking.u_reset_control.clear_delay;
+    release dut.u_clocking.u_reset_control.phase_count;
+    release dut.u_clocking.u_reset_control.release_count;
+    release dut.u_clocking.u_reset_control.reset_level_n;
+    release dut.u_clocking.core_reset_n;
+    release dut.u_clocking.div2_reset_n;
+    release dut.u_clocking.div4_reset_n;
+
+    noise = $random(seed);
+    force dut.u_lane_0.u_clock_root.phase_capture = noise[1:0];
+    force dut.u_lane_1.u_clock_root.phase_capture = noise[3:2];
+    force dut.u_lane_2.u_clock_root.phase_capture = noise[5:4];
+    force dut.u_lane_3.u_clock_root.phase_capture = noise[7:6];
+    release dut.u_lane_0.u_clock_root.phase_capture;
+    release dut.u_lane_1.u_clock_root.phase_capture;
+    release dut.u_lane_2.u_clock_root.phase_capture;
+    release dut.u_lane_3.u_clock_root.phase_capture;
+
+    scan_window = 1'b1;
+    checking = 1'b0;
+    phase_valid = 1'b0;
+    for (int s = 0; s < SETS; s++) begin
+      for (int g = 0; g < 3; g++) begin
+        last_rise_edge[s][g] = -1;
+      end
+    end
+  endtask
+
+  // test_mode changes only under a core reset, and a full reset follows, as the integration notes require.
+  task automatic scan_shift(input bit full_record);
+    @(posedge clk_core);
+    #(random_offset());
+    rst_core_n = 1'b0;
+    repeat (random_range(1, 4)) @(posedge clk_core);
+    #(random_offset());
+    test_mode = 1'b1;
+    repeat (random_range(2, 6)) begin
+      @(posedge clk_core);
+      #0.3;
+      load_scan_state(full_record);
+    end
+    repeat (random_range(0, 3)) @(posedge clk_core);
+    #(random_offset());
+    test_mode = 1'b0;
+    repeat (random_range(6, 30)) @(posedge clk_core);
+    #(random_offset());
+    scan_window = 1'b0;
+    seen_reset = 3'b000;
+    rst_core_n = 1'b1;
+    scan_count++;
+    wait_release();
+  endtask
+
+  // RUN
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -413,27 +665,60 @@ module divider_phase_tb;
     end
     wait_release();
 
-    // Divider bypass
-    @(posedge clk_core);
-    #(random_offset());
-    test_mode = 1'b1;
-    repeat (30) @(posedge clk_core);
-    #(random_offset());
-    test_mode = 1'b0;
-    repeat (40) @(posedge clk_core);
+    // Divider bypass with the clocks running
+    repeat (3) begin
+      @(posedge clk_core);
+      #(random_offset());
+      test_mode = 1'b1;
+      repeat (random_range(5, 30)) @(posedge clk_core);
+      #(random_offset());
+      test_mode = 1'b0;
+      repeat (random_range(20, 60)) @(posedge clk_core);
+    end
+
+    // Scan shift under reset
+    scan_shift(1'b0);
+    scan_shift(1'b1);
+    scan_shift(1'b1);
+
+    // Long run, then resets again
+    repeat (LONG_RUN) @(posedge clk_core);
+    repeat (4) begin
+      core_reset(random_range(1, 12));
+      wait_release();
+    end
     #(SAMPLE_DELAY + 0.05);
 
-    $display("core resets %0d, releases %0d (%0d cut short by a new reset), counter clears %0d", reset_count, release_count, stale_count, clear_count);
+    $display("core resets %0d, releases %0d (%0d cut short by a new reset), counter clears %0d, scan loads %0d",
+             reset_count, release_count, stale_count, clear_count, scan_count);
     $display("D after the rst_core_n rise: 18 x%0d, 19 x%0d, 20 x%0d, 21 x%0d",
              release_histogram[18], release_histogram[19], release_histogram[20], release_histogram[21]);
-    $display("cycles lengthened by a counter clear: clk_div2 %0d, clk_div4 %0d", lengthened[1], lengthened[2]);
+    $display("gate sets %0d, clk_core edges checked %0d, in test_mode %0d, longest run without a reset %0d",
+             SETS, checked_edges, bypass_edges, LONG_RUN);
+    $display("edges on which a lane's gates differ from the hub's: %0d", differing_edges);
+    $display("cycles lengthened by a counter clear, clk_div2 and clk_div4: hub %0d %0d, lanes %0d %0d, %0d %0d, %0d %0d, %0d %0d",
+             lengthened[0][1], lengthened[0][2], lengthened[1][1], lengthened[1][2], lengthened[2][1],
+             lengthened[2][2], lengthened[3][1], lengthened[3][2], lengthened[4][1], lengthened[4][2]);
+    $display("grad_data changes on each lane's clk_div2 rising edges: %0d %0d %0d %0d, elsewhere %0d %0d %0d %0d, in test_mode not checked %0d",
+             gradient_changes[0], gradient_changes[1], gradient_changes[2], gradient_changes[3], gradient_misplaced[0],
+             gradient_misplaced[1], gradient_misplaced[2], gradient_misplaced[3], gradient_bypassed);
     for (int d = RELEASE_FIRST; d <= RELEASE_LAST; d++) begin
       if (release_histogram[d] == 0) begin
         fail($sformatf("no release seen %0d edges after the rise", d));
       end
     end
-    if (clear_count == 0 || lengthened[2] == 0) begin
-      fail("no counter clear seen that moved the divider phase");
+    for (int s = 0; s < SETS; s++) begin
+      if (lengthened[s][2] == 0) begin
+        fail($sformatf("no counter clear seen that moved the %s divider phase", set_name(s)));
+      end
+    end
+    if (scan_count == 0) begin
+      fail("no scan load seen");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (gradient_changes[lane] == 0) begin
+        fail($sformatf("no change of lane %0d grad_data seen on its clk_div2", lane));
+      end
     end
     $display("ERRORS %0d", errors);
     $finish;
@@ -457,7 +742,7 @@ module divider_phase_tb;
   end
 
   initial begin
-    #20000;
+    #30000;
     fail("watchdog");
     $display("ERRORS %0d", errors);
     $finish;

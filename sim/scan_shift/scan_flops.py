@@ -5,7 +5,7 @@ import sys
 TOKEN = re.compile(r"\\\S+|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|[A-Za-z_][\w$]*|\d+|[\[\]():;.,{}=]|\S")
 KEYWORDS = {"input", "output", "inout", "wire", "assign", "endmodule", "module"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
-CORE_CLOCKS = {"clk_core", "clk_div2", "clk_div4"}
+CORE_CLOCKS = {"clk_core"}
 
 
 class Module:

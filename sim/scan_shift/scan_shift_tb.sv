@@ -50,11 +50,10 @@ module scan_shift_tb;
 `else
   aeq_lane dut (
     .clk_core(clk_core),
-    .clk_div2(clk_core),
-    .clk_div4(clk_core),
     .clk_ring(clk_ring),
     .rst_core_n(1'b1),
     .rst_ring_n(1'b1),
+    .div_phase(2'd0),
     .smp_data('0),
     .smp_valid(1'b0),
     .sym_data(),

@@ -1,7 +1,7 @@
 # LOCK-UP LATCHES
-# The stitching (flow/stitch.tcl) ends a chain on the hub's root registers, the divider counter and the block clock
-# enable, which take clk_core straight from the pin some 400 ps (SS) ahead of the tree, so that no tree flop follows
-# them. The scan output port then follows a root register, and its budget counts from the tree. Each such chain is
+# The stitching (flow/stitch.tcl) ends a chain on the root registers (at the top the hub's divider counter and block
+# clock enable, in a lane the gate enables), which take clk_core straight from the pin ahead of the tree, so that no
+# tree flop follows them. The scan output port then follows a root register, and its budget counts from the tree. Each such chain is
 # changed here: the root registers move ahead of the chain's last tree flop, behind a lock-up latch on the pin's clock
 # that is open while the clock is low and so hands their data on half a cycle later, and the tree flop drives the scan
 # output. Sourced after flow/stitch.tcl, whose procedures and clock nets it uses.
@@ -62,13 +62,13 @@ if {$root_clock_net ne ""} {
     [$last_tree findITerm SI] connect $latch_net
     $scan_out disconnect
     $scan_out connect [output_net $last_tree]
-    # The latch stands beside the last root register and joins the hub cells, so that it is legalized with them and then
+    # The latch stands beside the last root register and joins the root cells, so that it is legalized with them and then
     # fixed.
     set box [[lindex $root_flops end] getBBox]
     $latch setOrient [[lindex $root_flops end] getOrient]
     $latch setLocation [$box xMax] [$box yMin]
     $latch setPlacementStatus PLACED
-    lappend hub_cells $latch
+    lappend root_cells $latch
     puts "scan chain $index: [llength $root_flops] on the pin's clock, then [$latch getName] and [$last_tree getName] at the end"
   }
 }
