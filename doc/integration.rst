@@ -318,14 +318,17 @@ gone.
      - 158.2 / 118.8 / 96.4
      - 92.2 / 70.4 / 57.9
    * - new build, all three from the clk_core pin through the lane's gates
-     - [pending: new build]
-     - [pending: new build]
-     - [pending: new build]
-     - [pending: new build]
+     - 187.5 / 139.9 / 112.8
+     - 190.8 / 142.6 / 115.3
+     - 187.1 / 140.0 / 113.3
+     - 91.5 / 69.7 / 57.1
 
 The Liberty views carry only the shortest and longest clock tree path,
 not the mean (at release 1.0, 144.9 and 174.2 ps on clk_core at SS,
-rising).
+rising). In the new build the shortest path on clk_core is the root
+registers' (22.6 ps at SS), so the abstract stage also writes each clock's
+mean to ``aeq_lane_CORNER.latency``, and the top's tree balances to that
+file.
 
 .. list-table:: Insertion over all registers of both levels (``make clock-report`` in the tenth attempt's make, release 1.0), ps
    :header-rows: 1

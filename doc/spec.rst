@@ -970,39 +970,41 @@ added.
      - the lane's clk_div2, 1,882 ps
      - 1/2, 941 ps
      - 884.5 ps
-     - [pending: new build]
+     - 690.2 ps
    * - ``grad_data``
      - out
      - the lane's clk_div2
      - 1/2, 941 ps
      - 884.5 ps
-     - [pending: new build]
+     - 628.0 ps
    * - ``mtx_data``
      - in
      - the lane's clk_div4, 3,764 ps
      - 1/2, 1,882 ps
      - 1,769 ps
-     - [pending: new build]
+     - 1,568.4 ps
    * - ``npca_data``, ``npca_valid``
      - out
      - the lane's clk_div4
      - 3/4, 2,823 ps
      - 828 ps
-     - [pending: new build]
+     - 536.2 ps
    * - ``cap_*``
      - out
      - clk_core, 941 ps
      - 1/2, 470.5 ps
      - 442.2 ps
-     - [pending: new build]
+     - 205.2 ps
    * - ``div_phase``
      - in
      - clk_core
      - 1/2, 470.5 ps
      - 442.2 ps
-     - [pending: new build]
+     - 207.6 ps
 
-The slack column is filled from the lane's sign-off run of the new build.
+The slack column was read in an sta session of ours on the netlist and the
+SS parasitics of the lane's sign-off run of the new build, with these
+constraints.
 The shares follow from what stands on each side of the boundary:
 
 - ``tap_data`` and ``mtx_data`` run from the top's broadcast registers to the

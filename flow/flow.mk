@@ -118,10 +118,10 @@ $(LANE)/final.gds: $(LANE)/final.def
 $(LANE)/abstract.sig: $(LANE)/final.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/lane/abstract.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
 
-$(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ss.spef &: $(LANE)/abstract.sig
+$(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ss.spef $(LANE)/aeq_lane_ss.latency &: $(LANE)/abstract.sig
 	$(call openroad_stage,$(LANE),flow/lane/abstract.tcl,abstract_ss,CORNER=ss)
 
-$(LANE)/aeq_lane_%.lib $(LANE)/aeq_lane_%.spef &: $(LANE)/abstract.sig
+$(LANE)/aeq_lane_%.lib $(LANE)/aeq_lane_%.spef $(LANE)/aeq_lane_%.latency &: $(LANE)/abstract.sig
 	$(call openroad_stage,$(LANE),flow/lane/abstract.tcl,abstract_$*,CORNER=$*)
 
 # Hand-off views. The abstract stage gives the LEF, Liberty and SPEF, and each mode's constraints are written again on
@@ -208,7 +208,7 @@ $(TOP)/placed.odb: $(TOP)/place.sig
 	$(call openroad_stage,$(TOP),flow/top/place.tcl,place)
 	@grep "^place\|^timing\|^scan chain" $(TOP)/logs/place.log
 
-$(TOP)/cts.sig: $(TOP)/placed.odb $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ff.lib FORCE
+$(TOP)/cts.sig: $(TOP)/placed.odb $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ff.lib $(LANE)/aeq_lane_ss.latency FORCE
 	$(call signature,$@,$(filter-out FORCE,$^) flow/asap7.tcl flow/corners.tcl flow/top/cts.tcl flow/timing_report.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 $(TOP)/cts.odb: $(TOP)/cts.sig

@@ -1,20 +1,20 @@
 name,figure,value
-aeq_lane,bench_matrix_loop_cycles,7.5
+aeq_lane,bench_matrix_loop_cycles,8.5
 aeq_lane,bench_symbols_per_cycle,4
 aeq_lane,bench_tap_loop_cycles,13
-aeq_lane,cell_area_um2,4849.15
+aeq_lane,cell_area_um2,4832.13
 aeq_lane,core_area_um2,8095.72
 aeq_lane,die_area_um2,8489.85
 aeq_lane,excepted_endpoints,244
-aeq_lane,exceptions,10
-aeq_lane,hold_slack_ns,0.001597
+aeq_lane,exceptions,12
+aeq_lane,hold_slack_ns,0.012772
 aeq_lane,max_delays_ns,10.941
 aeq_lane,period_ns,0.941
-aeq_lane,power_mw,17.8728
-aeq_lane,setup_slack_ns,0.007038
-aeq_lane,synth_cells,34046
-aeq_lane,timed_endpoints,9338
-aeq_lane,wire_length_um,140661
+aeq_lane,power_mw,17.9155
+aeq_lane,setup_slack_ns,0.003448
+aeq_lane,synth_cells,33732
+aeq_lane,timed_endpoints,9364
+aeq_lane,wire_length_um,138114
 aeq_top,bench_matrix_loop_cycles,7.5
 aeq_top,bench_symbols_per_cycle,4
 aeq_top,bench_tap_loop_cycles,13

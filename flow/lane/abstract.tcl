@@ -21,9 +21,17 @@ read_spef $build/aeq_lane_$corner.spef
 # TIMING VIEW
 # The clocks are propagated, so every arc holds the lane's own tree and the top balances to it.
 write_timing_model -library_name aeq_lane_$corner -cell_name aeq_lane $build/aeq_lane_$corner.lib
+# TREE LATENCY
+# The view's clock tree paths on clk_core run from the root registers (some 20 ps) to the latest tree register, so
+# neither bound is the tree's latency. The mean arrival of each clock's registers goes into a file of its own, which
+# the top's tree balances to.
+set latency_file [open $build/aeq_lane_$corner.latency w]
 foreach clock {clk_core clk_div2 clk_div4 clk_ring} {
-  puts [format "abstract: %s %s mean arrival %.1f ps" $corner $clock [mean_clock_arrival $clock]]
+  set mean [mean_clock_arrival $clock]
+  puts [format "abstract: %s %s mean arrival %.1f ps" $corner $clock $mean]
+  puts $latency_file [format "%s %.1f" $clock $mean]
 }
+close $latency_file
 
 # LEF
 # The lane routes on M1 to M6, so the abstract blocks all six layers over the whole outline.

@@ -544,40 +544,40 @@ dict for {clock leaves} [leaf_times] {
 }
 
 # BALANCE
-# The top's registers of each clock are balanced to the lanes' registers, whose latency is the arrival at the lane's
-# clk_core pin plus the lane's own gates and trees as its timing view gives them (the lane balances its three trees). Where the lanes are later, the top's tree gets delay buffers at its root
-# until the means agree. The lanes are never delayed to meet a slow top tree, since their latency sets the insertion.
+# The top's registers of each clock are balanced to the lanes' registers of that clock, whose latency is the arrival at
+# the lane's clk_core pin plus the lane's own gate and tree. Where the lanes are later, the top's tree gets delay buffers
+# at its root until the means agree. The lanes are never delayed to meet a slow top tree, since their latency sets the
+# insertion. The lane's abstract stage writes the mean arrival of its registers behind each clock at SS.
 proc lane_tree_latency {pin_name} {
   global lane_build
-  set file [open $lane_build/aeq_lane_ss.lib]
-  set text [read $file]
+  set file [open $lane_build/aeq_lane_ss.latency]
+  set lines [split [string trim [read $file]] \n]
   close $file
-  set values {}
-  set start [string first "pin(\"$pin_name\")" $text]
-  set block [string range $text $start [expr {[string first "pin(" $text [expr {$start + 5}]] - 1}]]
-  foreach {match value} [regexp -all -inline {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $block] {
-    lappend values $value
+  foreach line $lines {
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "lane latency line not understood: $line"
+    }
+    if {[lindex $line 0] eq $pin_name} {
+      return [lindex $line 1]
+    }
   }
-  if {[llength $values] == 0} {
-    error "no clock tree latency for $pin_name in the lane's timing view"
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  error "no tree latency for $pin_name in the lane's latency file"
 }
 
-proc lane_mean {} {
+proc lane_mean {clock} {
   global lanes
   set total 0.0
   foreach lane $lanes {
     set total [expr {$total + [get_property [get_pins [$lane getName]/clk_core] arrival_max_rise]}]
   }
-  return [expr {$total / [llength $lanes] + [lane_tree_latency clk_core]}]
+  return [expr {$total / [llength $lanes] + [lane_tree_latency $clock]}]
 }
 
 # One delay buffer is put in and timed first, and the rest of the gap is then closed by as many as the last ones were worth,
 # in at most four rounds.
 proc clock_gap {pin_name} {
   estimate_parasitics -placement
-  return [expr {[lane_mean] - [mean_clock_arrival $pin_name ss]}]
+  return [expr {[lane_mean $pin_name] - [mean_clock_arrival $pin_name ss]}]
 }
 
 proc add_delay {pin_name count} {
