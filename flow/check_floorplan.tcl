@@ -135,6 +135,10 @@ proc scan_successor {net port_name} {
         if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
           lappend next_nets [[$inst findITerm Y] getNet]
         }
+        # A scan lock-up latch passes the chain on from D to Q.
+        if {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend next_nets [[$inst findITerm Q] getNet]
+        }
       }
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port_name} {

@@ -9,8 +9,10 @@ LANE_RTL_FILES := $(sort rtl/aeq_pkg.sv $(wildcard rtl/lane/*.sv rtl/ring/*.sv r
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS_ARGS = NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+# The netlist depends on the kit and the cell list, and not on the thread count (a lane synthesized with 4 and 12 gave
+# the same file), so the signatures below leave NUM_CORES out.
+ORFS_ARGS = DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) $(ORFS_ARGS)
 
 # GDS from the final DEF and the kit's cell layouts. KLayout finds the LEFs relative to the DEF's folder, so the DEF is named by its real path.
 ASAP7_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
