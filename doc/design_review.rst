@@ -229,8 +229,11 @@ our own simulations, or a flow run recorded in ``runs/``.
        removed. This replaces the earlier fixes: the three clocks aligned at
        each lane's pins within 20 ps, allowances in the lane's constraints,
        and clk_core copies of the tap and matrix registers.
-     - addressed by the lane clocks, pending flat timing of the new build in
-       both modes at SS and FF (open). Before the change, on release 1.0
+     - lane clocks build (record "Lane clocks: first build with the divided
+       clocks made at each lane's root"): flat setup inside every lane +6.0
+       ps at SS, equal to the lane alone, so the finding is closed inside
+       the lanes; flat timing still fails at the lane boundary, whose
+       crossings the lane's timing view leaves without arcs (open). Before the change, on release 1.0
        (record "Tenth attempt: one make signoff from a clean clone at
        857a23b"), the pins stood within 17.0 ps at SS and flat setup failed
        by −19.8 ps at SS inside the lanes, from a derate of the top's
@@ -329,10 +332,13 @@ our own simulations, or a flow run recorded in ``runs/``.
        and the top sends the divider count two edges ahead to cover both
        stages. The top balances its registers to the lanes' tree latency in
        ps.
-     - open until the new build runs: the lane's sign-off (skew at port
-       registers), the divider-phase simulation over all five gate sets,
-       and the clock report (lane root registers listed apart, no tree
-       register reading them)
+     - lane clocks build (``runs/lane_clocks_build.rst``): the lane's
+       sign-off clocks check passes (28 items, port register skew 10.3 ps
+       at its worst corner), ``make divider-phase`` passes over all five
+       gate sets and fails on a copy whose lanes run one cycle late; the
+       clock report on the lane's tree stage lists the four root cells
+       apart, within 0.1 ps of each other, read by no tree register. The
+       flat clock report of the whole build was not finished (open)
    * - C7
      - Lane 3's clk_core pin is about 447 um of route from the southwest
        port, against the 360 um that the plan's insertion table covered
@@ -344,8 +350,8 @@ our own simulations, or a flow run recorded in ``runs/``.
        0.77 ps/um), with the trunk's layer and repeater spacing chosen from
        the rates measured on release 1.0 (specification, section
        "Floorplan").
-     - open until the new build runs: the clock report's insertion at SS,
-       per lane
+     - the clock report's insertion at SS per lane was not run to its end
+       on the lane clocks build (open)
    * - C8
      - The ``npca_data`` return fed the lane select and the tanh table
        straight from the lane port, so that crossing carried logic, and the
@@ -355,25 +361,25 @@ our own simulations, or a flow run recorded in ``runs/``.
      - A clk_div4 register in the top (the top's NPCA register) before the
        tanh table. The matrix loop becomes at most 9.25 clk_div4 cycles,
        within 10.
-     - open until the new build runs: the bench's matrix loop figure
-       (``FIGURE matrix_loop_cycles``) and the top's sign-off
+     - lane clocks build: ``FIGURE matrix_loop_cycles`` 8.50 at both
+       levels, within 10; the top's sign-off slack check passes, but the
+       lane's timing view has no arc on ``npca_*``, so the top did not time
+       the crossing, and flat timing reads hold −16.6 ps at FF on it (open)
    * - C9
      - Wording: the plan's floorplan said that only clk_core enters a lane,
        while the lane also has its clk_ring pin.
      - low
      - Fixed in the plan and in the specification (section "Floorplan":
        only clk_core and clk_ring enter a lane).
-     - wording only, open until the new build's lane LEF shows the two
-       clock pins
+     - the lane clocks build's LEF has the clock pins clk_core and
+       clk_ring, and ``div_phase`` (closed)
 
 C1 to C5 come from a closure review of the plan against the first full pass
 of both levels. Each was first worked on the sixth attempt's databases and
 runs; the last column names the latest run of each.
 
-C6 to C9 come from a review of the lane clocks after release 1.0, which
-worked the change against the plan's floorplan and loop tables. Each
-finding was checked against those tables before it was taken, and each
-stays open until the new build runs.
+C6 to C9 come from the plan's review of the lane clocks after release 1.0.
+The last column names what the first build of the change showed.
 
 R18 to R22 come from a review of the top floorplan change (channels cleared,
 tap snapshot SRAM at the west end), which worked the cases on the placed and

@@ -535,6 +535,15 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers
      - top 65,396 cells, 57.8%; 7 leaf delay buffers taken out; clk_core insertion 590.8 ps at SS; SIGNOFF PASS at both levels, also with the release bars; release 1.0
      - ``clean_build_10.rst``
+   * - lane clocks build: both levels from synthesis, stage by stage in one checkout (commits 2518ff6 to 38b482e)
+     - synthesis to sign-off, both levels
+     - lane −45.4 at global route, −25.1 repaired, −0.4 final (sign-off +3.4); top +0.2 repaired at global route, +20.1 final (sign-off slack passes); flat inside the lanes +6.0, at the lane boundary −85.9
+     - 0.0 final (top)
+     - lane +12.8, top slack check passes (sign-off, FF); flat −16.6 at FF (func), −140.9 at SS (shift)
+     - 0
+     - 0 markers
+     - lane 40,741 cells, 60.1% in the flow, 59.7% by ``make targets``; top 65,290 cells, 57.8%; lane SIGNOFF FAIL on gatesim only; top fails crossings, gatesim and electrical
+     - ``lane_clocks_build.rst``
 
 The pictures ``aeq_lane_placed.png``, ``aeq_top_placed.png``, ``aeq_lane_routed.png`` (wiring on M4 to M6) and
 ``aeq_top_routed.png`` are made by ``make pictures`` from the databases of the tenth attempt

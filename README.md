@@ -21,31 +21,35 @@ acquisition record) and the hub's registers (the clock report).
 
 ## Status
 
-Release 1.0 is commit 857a23b. It was built by one `make signoff` from a
-clean clone at that commit (the tenth attempt, `runs/clean_build_10.rst`):
-both levels from synthesis to GDS, the sign-off command on each, and the
-own checks. The records of the release came in later commits, which change
-no design, flow or check file.
+The design is not signed off. Release 1.0 (commit 857a23b, tag v1.0) stays
+the last release; it passed `signoff` at both levels and failed flat timing
+inside the lanes (`runs/clean_build_10.rst`). Main now holds the lane clocks
+change: each lane has one core clock pin and makes clk_div2 and clk_div4 at
+its own root (specification, section "Clocks and resets"). Its first build
+was made stage by stage in one checkout, not by one `make signoff` from a
+fresh clone (`runs/lane_clocks_build.rst`):
 
-- `aeq_lane`: SIGNOFF PASS, 28 checks, and SIGNOFF PASS with the release
-  bars (`signoff run --release`). The lane's constraints carry 35 ps of
-  hold allowance between any two core clocks and no setup allowance
-  (specification, section "Timing").
-- `aeq_top`: SIGNOFF PASS, 30 checks, and SIGNOFF PASS with the release
-  bars (setup +8.5 ps at SS, hold +6.6 ps at FF, worst slew 0.305 ns at SS
-  against 0.32, clock slew 51.5 ps at TT against 60).
-- Own checks: divider phase, four-state, scan shift, views readback, the
-  clock report, the annotation test and targets pass. The clock report reads clk_core's
-  insertion at 590.8 ps and its skew at 89.6 ps at SS, and the three core
-  clocks within 17.0 ps of each other at every lane's pins.
-- Open: flat timing fails on setup at SS in the functional mode inside the
-  lanes (−19.8 ps, 165 endpoints), the derate of the top's separate clock
-  branches on the crossings between clk_core and the divided clocks. Hold
-  is met in both modes. The architecture's fix, clk_core copies of the
-  lane's tap and matrix registers, does not fit the fixed lane outline at
-  the specification's 58% utilization (section "Closed and open").
+- Inside the lanes flat timing now equals the lane's own timing: the worst
+  crossing between clk_core and a divided clock reads +6.0 ps at SS in
+  every lane, against −19.8 ps at release 1.0.
+- `aeq_lane`: setup +3.4 ps at SS and hold +12.8 ps at FF in its sign-off
+  run, without the former 35 ps hold allowance. Every check passes but
+  gate simulation, where the shared-tributary probe of `acquire_rotated`
+  does not reach the decision sum from two of the four initial states.
+- `aeq_top`: the lane's timing view has no arcs for the ports on the lane's
+  divided clocks, so the top's flow did not time the crossings at the lane
+  boundary, and sign-off's crossings check lists them. Flat timing fails
+  there (setup −85.9 ps on six `grad_data` paths, hold −16.6 ps at FF on
+  `npca_data`) and in shift hold between the lanes' gate clocks and the
+  top's (−140.9 ps, not traced). The view must be written with clk_core
+  through the lane's gates and the top rebuilt on it.
+- Own checks on this build: divider phase (all five gate sets, and the
+  `grad_data` edge assertion), four-state, lock state, scan shift and
+  targets pass; flat timing fails as above.
 
-Every miss stands in `signoff/pending` with its figure and cause.
+Every miss stands in `signoff/pending` with its figure and cause. The
+targets table below is still release 1.0's, with the lane clocks build's
+figures added where it has them.
 
 ## Targets and results
 
@@ -58,7 +62,7 @@ own checks on its databases (`runs/clean_build_10.rst`). "CI at 857a23b" is
 |---|---|---|---|
 | symbols per clk_core cycle | 4 | 4.00 | sign-off bench, tenth attempt |
 | tap loop | 18 clk_core cycles | 13 | sign-off bench, tenth attempt |
-| matrix loop | 10 clk_div4 cycles | 7.5 | sign-off bench, tenth attempt |
+| matrix loop | 10 clk_div4 cycles | 7.5; 8.50 with the top's `npca_` register | sign-off bench, tenth attempt; lane sign-off, lane clocks build |
 | acquisition from reset over the specification's channel list | lock within 16,384 cycles; crosstalk below −15 dB at lock and −20 dB 20,000 cycles later | 64 of 64 runs pass, worst lock 10,296 cycles; two wrong lock rules fail | `make acquisition`, CI at 857a23b |
 | lock on demultiplexed outputs in the bench | as above | `acquire_rotated` passes in the RTL bench and in gate simulation at both levels; a lock rule that ignores the decision sum fails at all 62 seed combinations (`runs/bench.rst`) | sign-off bench and gatesim, tenth attempt |
 | divider phase over every reset | pass | pass | `make divider-phase`, tenth attempt |
@@ -67,7 +71,7 @@ own checks on its databases (`runs/clean_build_10.rst`). "CI at 857a23b" is
 | mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20; survivors with their reasons in `runs/bench.rst` | sign-off mutants, tenth attempt |
 | lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 39,817 placed | lane sign-off, tenth attempt |
 | top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 49,421 by the sign-off count, within the size check's limit of 51,000 | top sign-off, tenth attempt |
-| lane setup and hold, both modes, SS, TT, FF | met | setup +7.0 ps (func, SS), hold +1.6 ps (FF), with 35 ps of hold allowance between the core clocks | lane sign-off, tenth attempt |
+| lane setup and hold, both modes, SS, TT, FF | met | setup +7.0 ps (func, SS), hold +1.6 ps (FF), with 35 ps of hold allowance between the core clocks; setup +3.4 ps, hold +12.8 ps without it | lane sign-off, tenth attempt; lane sign-off, lane clocks build |
 | lane utilization | 58% | 59.9% of the core | `make targets`, tenth attempt |
 | lane clock skew, divided trees to clk_core | 30 ps | clk_core 168.6 to 193.1 ps at SS (24.5 ps); clk_div2 mean −5.9 ps, clk_div4 +2.0 ps from clk_core | lane final stage log, tenth attempt (sign-off's clocks check passes) |
 | lane insertion (lane share) | 200 ps | mean 179.3 ps, max 193.1 ps clk_core at SS | lane final stage log, tenth attempt |
@@ -81,10 +85,10 @@ own checks on its databases (`runs/clean_build_10.rst`). "CI at 857a23b" is
 | top setup and hold, both modes | met | setup +8.5 ps at SS, hold +6.6 ps at FF | top sign-off, tenth attempt |
 | top clocks and electrical | met | clocks pass (clock slew at TT 51.5 ps on the worst pin, against 60); no slew miss at SS, TT or FF (worst 0.305 ns at SS, 0.295 ns at FF); capacitance met | top sign-off, tenth attempt |
 | top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 89.6 ps at SS and 54.8 ps at FF; worst clk_core insertion 590.8 ps at SS (595.5 on the ninth attempt); clk_div2 and clk_div4 within 714 | `make clock-report`, tenth attempt |
-| clocks aligned at each lane's pins | 20 ps | 17.0, 10.5, 7.5 and 2.9 ps at SS at lanes 0 to 3, 2.8 to 7.9 ps at FF | `make clock-report`, tenth attempt |
+| clocks aligned at each lane's pins | 20 ps (release 1.0 only; the lanes now have one core clock pin) | 17.0, 10.5, 7.5 and 2.9 ps at SS at lanes 0 to 3, 2.8 to 7.9 ps at FF | `make clock-report`, tenth attempt |
 | top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC and LVS pass | top sign-off and `make targets`, tenth attempt |
 | placed cells, both levels | about 121,000 (an estimate) | 219,650 (60,382 top and 4 x 39,817), 1.82 times, reported | `make targets`, tenth attempt |
-| flat timing across the hierarchy | met | **missed**: setup −19.8 ps at SS in func (165 endpoints inside the lanes between clk_core and the divided clocks, the derate of the top's separate branches); hold met at SS and FF in both modes (+2.9 ps func, +9.6 ps shift at FF) | `make flat-timing`, tenth attempt |
+| flat timing across the hierarchy | met | **missed**: setup −19.8 ps at SS in func (165 endpoints inside the lanes between clk_core and the divided clocks, the derate of the top's separate branches); hold met at SS and FF in both modes (+2.9 ps func, +9.6 ps shift at FF). Lane clocks build: inside the lanes met (+6.0 ps); **missed** at the lane boundary, setup −85.9 ps at SS, hold −16.6 ps at FF (func), −140.9 ps at SS (shift) | `make flat-timing`, tenth attempt; lane clocks build |
 | scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, tenth attempt |
 | hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, tenth attempt |
 
@@ -123,7 +127,7 @@ Closed:
 - R21: the north margin holds only the symbol output buffers
 - the top's clk_core port skew: the chain that holds the hub's root
   registers passes a lock-up latch and ends on a tree flop
-  (`flow/top/lockup.tcl`); scan shift passes through it
+  (`flow/lockup.tcl`); scan shift passes through it
 - the core reset's flat setup miss and the test_mode slew: placement cuts
   wires at 100 um and repairs test_mode and scan_en free of their case
   analysis
@@ -147,21 +151,26 @@ Closed:
   that the ECO's own sizing of a long-wire repeater caused: buffer drivers
   are buffered halfway instead (`runs/clean_build_9.rst`)
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` (lane clocks build):
 
-- Flat timing: setup −19.8 ps at SS inside the lanes between clk_core and
-  the divided clocks (165 endpoints, tenth attempt). The pins are aligned
-  within 17.0 ps, so this is the derate of the top's separate branches
-  from the hub (about 27 ps a crossing at SS). The lane carries a hold
-  allowance but no setup allowance: a 43 ps allowance alone left the lane
-  4.9 ps short after an ECO round (`runs/lane_crossings.rst`, third trial).
-  The architecture's clk_core copies of the tap and matrix registers were
-  tried again on the present RTL (fourth trial): they add 8.6% of cell
-  area, which the outline fixed at RTL freeze holds only at 63.0% planned
-  against the specification's 58%, and the rotating channel of
-  `acquire_rotated` no longer reaches the decision sum. Closing this needs
-  a larger lane outline, a higher lane utilization or lane area found
-  elsewhere; the specification allows none of these today.
+- The lane's timing view: OpenROAD's `write_timing_model` writes no arc for
+  a port whose registers take a generated clock, so `tap_data`,
+  `grad_data`, `mtx_data` and `npca_*` have none, the top's flow did not
+  time those crossings, and sign-off's crossings check lists them. Flat
+  timing fails there: setup −85.9 ps at SS on six `grad_data` paths into
+  the tap update, hold −3.8 ps at SS and −16.6 ps at FF on `npca_data`.
+  Removing the generated clocks before the model is written gives the arcs
+  (tried on a copy), but the session then crashes in OpenSTA on the input
+  delays with reference pins; the view needs a session of its own without
+  them, and the top a rebuild on it.
+- Flat timing in shift: hold −140.9 ps at SS on 480 endpoints between the
+  lanes' gate clocks and clk_core or clk_core_hub, not traced.
+- Gate simulation: `acquire_rotated`'s shared-tributary probe at both
+  levels and `snapshot_restore` from one seed on the top's final netlist.
+- The top's figures are not recorded in `runs/signoff.csv`, and the top's
+  levels check waits for a lane run that passes.
+- Not run: `make signoff` from a fresh clone, the clock report's full
+  result on this build (see the run record), and `signoff run --release`.
 
 Also open:
 
@@ -176,10 +185,6 @@ Also open:
 - Sign-off's own notes on passing checks, listed in the integration notes:
   873 of the top's 9,377 equivalence compare points rest on random cycles,
   and DRC ran on a sample of windows at each level.
-- The lane's synthesis signature covers its RTL and `flow/lane/config.mk`
-  but not `flow/flow.mk`, and the flow does not rerun synthesis when only
-  the command line passed to it changes (for example its list of cells it
-  must not use), so such a change needs `make clean` first.
 - The global router of this OpenROAD drops a clock net's non-default rule
   under congestion (`GRT-0273`). Keeping the rule on the trunk's 17 nets
   alone routed without it (`runs/top_clock_tree.rst`), but the route stage
