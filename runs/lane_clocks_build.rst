@@ -112,9 +112,14 @@ Findings
   The shift misses lie between the lanes' gate clocks (clk_core_lane,
   clk_div4) and clk_core or clk_core_hub: 228 paths from a lane's tree into
   the top's registers, 104 to ports, 12 into the lanes' root registers. The
-  top and the lane each pass shift hold alone. We have not traced them; the
-  written shift SDC of release 1.0 already showed a generated clock's
-  reference arrival counted from its gate, which may be the same cause.
+  top and the lane each pass shift hold alone. The worst path shows the
+  cause: the shift constraints make each gate's output a -combinational
+  generated clock, and OpenSTA starts it with no source latency at the
+  gate, so the clk_div4 launch in ``u_lane_2`` counts from 0 ps at its gate
+  while the capture on clk_core counts the 318 ps of trunk and branch to
+  the lane's root register. The written shift SDC of release 1.0 showed the
+  same, a generated clock's reference arrival counted from its gate. The
+  flat shift mode needs its clocks defined another way.
 - Gate simulation: the shared-tributary probe of ``acquire_rotated``
   fails in the lane's gate runs (rotating channel, seed 3 and all-ones:
   longest run 47 of the 63 good updates that reach the decision sum, in

@@ -41,7 +41,7 @@ fresh clone (`runs/lane_clocks_build.rst`):
   boundary, and sign-off's crossings check lists them. Flat timing fails
   there (setup −85.9 ps on six `grad_data` paths, hold −16.6 ps at FF on
   `npca_data`) and in shift hold between the lanes' gate clocks and the
-  top's (−140.9 ps, not traced). The view must be written with clk_core
+  top's (−140.9 ps, a constraint artefact of the generated shift clocks). The view must be written with clk_core
   through the lane's gates and the top rebuilt on it.
 - Own checks on this build: divider phase (all five gate sets, and the
   `grad_data` edge assertion), four-state, lock state, scan shift and
@@ -164,7 +164,10 @@ Open, each with its row in `signoff/pending` (lane clocks build):
   delays with reference pins; the view needs a session of its own without
   them, and the top a rebuild on it.
 - Flat timing in shift: hold −140.9 ps at SS on 480 endpoints between the
-  lanes' gate clocks and clk_core or clk_core_hub, not traced.
+  lanes' gate clocks and clk_core or clk_core_hub. OpenSTA starts each
+  -combinational generated shift clock with no source latency at its gate,
+  so a lane's gate clocks lose the trunk's 300 ps against clk_core; the
+  flat shift mode needs its clocks defined another way.
 - Gate simulation: `acquire_rotated`'s shared-tributary probe at both
   levels and `snapshot_restore` from one seed on the top's final netlist.
 - The top's figures are not recorded in `runs/signoff.csv`, and the top's
