@@ -29,7 +29,9 @@ set_output_delay {*}$core_timing -min 0 [get_ports cap_*]
 
 # TAPS AND GRADIENTS
 set div2_timing [at_mean_arrival clk_div2]
-set div2_period [get_property [get_clocks clk_div2] period]
+# The divided clocks are generated inside the lane, and a session with ideal clocks reads their period as 0, so their
+# periods are taken from clk_core's.
+set div2_period [expr {2 * $core_period}]
 set_input_delay {*}$div2_timing -max [expr {0.5 * $div2_period}] [get_ports tap_data*]
 set_input_delay {*}$div2_timing -min 0 [get_ports tap_data*]
 set_output_delay {*}$div2_timing -max [expr {0.5 * $div2_period}] [get_ports grad_data*]
@@ -38,7 +40,7 @@ set_output_delay {*}$div2_timing -min 0 [get_ports grad_data*]
 # MATRIX AND NPCA SAMPLES
 # The lane keeps a quarter of the cycle for npca_, and the top takes it into a register of its own.
 set div4_timing [at_mean_arrival clk_div4]
-set div4_period [get_property [get_clocks clk_div4] period]
+set div4_period [expr {4 * $core_period}]
 set_input_delay {*}$div4_timing -max [expr {0.5 * $div4_period}] [get_ports mtx_data*]
 set_input_delay {*}$div4_timing -min 0 [get_ports mtx_data*]
 set_output_delay {*}$div4_timing -max [expr {0.75 * $div4_period}] [get_ports npca_*]
