@@ -2,10 +2,7 @@ source /opt/signoff/sdc.tcl
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_* smp_* tap_data* mtx_data* div_phase* ring_in_* lane_id* test_mode scan_en scan_in*}]
-# write_timing_model would count a clock driver into every arc, so the session that writes the lane's views sets ::abstract_view to leave them out.
-if {![info exists ::abstract_view]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ring}]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ring}]
 set_load 10 [all_outputs]
 set_load 5 [get_ports ring_out_*]
 

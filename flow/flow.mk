@@ -118,7 +118,7 @@ $(LANE)/final.gds: $(LANE)/final.def
 
 # One session for each corner, since a session with several corners gives every view the slow clock-to-output.
 $(LANE)/abstract.sig: $(LANE)/final.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/lane/abstract.tcl constraints/aeq_lane_func.sdc constraints/aeq_lane_ports.sdc)
+	$(call signature,$@,$< flow/asap7.tcl flow/lane/abstract.tcl constraints/aeq_lane_view.sdc)
 
 $(LANE)/aeq_lane.lef $(LANE)/aeq_lane_ss.lib $(LANE)/aeq_lane_ss.spef $(LANE)/aeq_lane_ss.latency &: $(LANE)/abstract.sig
 	$(call openroad_stage,$(LANE),flow/lane/abstract.tcl,abstract_ss,CORNER=ss)
