@@ -11,7 +11,8 @@ section "Clocks and resets"). Both levels were rebuilt from synthesis in
 run on the results. This was not one ``make signoff`` from a fresh clone:
 the lane was built three times (two clock root formulations, then a fix to
 its tree stage), and the top once, on the lane's final views. The stages of
-both levels match commit 38b482e by their signatures.
+both levels match commit 38b482e by their signatures; later commits change
+the lane's port constraints and timing view (below).
 
 Lane
 ----
@@ -96,11 +97,21 @@ Findings
   ``npca_data``, ``npca_valid``): OpenROAD's ``write_timing_model`` left
   them out. The top's flow and sign-off therefore did not time those
   crossings, and sign-off's ``crossings`` check lists them as
-  asynchronous. Deleting the generated clocks in the abstract session
-  before the model is written gives the arcs against clk_core (tried on a
-  copy of the lane's final database), but the session then crashes in
-  OpenSTA on the input delays with reference pins. The view needs a session
-  whose constraints have no generated clocks, and the top a rebuild on it.
+  asynchronous, ``constrained`` lists 324 unconstrained endpoints behind
+  them, and ``exceptions`` finds the two ``grad_data`` multicycle paths
+  matching nothing. Deleting the generated clocks in the abstract session
+  before the model is written gave the arcs, but the session then crashed
+  in OpenSTA on the input delays with reference pins. The view is now
+  written from constraints of its own (``constraints/aeq_lane_view.sdc``),
+  with clk_core running through the root gates, and every core port gets
+  its arcs against the clk_core pin. The abstract stage also writes each
+  tree's mean register latency with the root registers left out (clk_core
+  187.9 ps over 1,550 registers at SS, against 187.5 ps over 1,554 with
+  them). The top has not been rebuilt on these views: its flow and the
+  databases above were made with the views that lack the arcs. After this
+  change, and the lane port budgets' change in 047eca0, the lane's stages
+  from placement on and every top stage no longer match the checkout by
+  their signatures, so the next ``make`` rebuilds them.
 - Flat timing on these databases (``make flat-timing``) fails at the lane
   boundary, whose paths the top's flow did not time::
 

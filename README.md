@@ -36,13 +36,21 @@ fresh clone (`runs/lane_clocks_build.rst`):
   run, without the former 35 ps hold allowance. Every check passes but
   gate simulation, where the shared-tributary probe of `acquire_rotated`
   does not reach the decision sum from two of the four initial states.
-- `aeq_top`: the lane's timing view has no arcs for the ports on the lane's
-  divided clocks, so the top's flow did not time the crossings at the lane
-  boundary, and sign-off's crossings check lists them. Flat timing fails
-  there (setup −85.9 ps on six `grad_data` paths, hold −16.6 ps at FF on
-  `npca_data`) and in shift hold between the lanes' gate clocks and the
-  top's (−140.9 ps, a constraint artefact of the generated shift clocks). The view must be written with clk_core
-  through the lane's gates and the top rebuilt on it.
+- `aeq_top`: setup and hold pass in sign-off, but the lane's timing view
+  of this build has no arcs for the ports on the lane's divided clocks, so
+  the top's flow did not time the crossings at the lane boundary, and
+  sign-off's crossings, constrained and exceptions checks list them; two
+  slew pins and one capacitance pin are over. Flat timing fails at the
+  boundary (setup −85.9 ps on six `grad_data` paths, hold −16.6 ps at FF
+  on `npca_data`) and in shift hold between the lanes' gate clocks and the
+  top's (−140.9 ps, a constraint artefact of the generated shift clocks).
+  The view is now written with clk_core through the lane's gates; the top
+  has not been rebuilt on it.
+- The clock report on this build: clk_core insertion 570.9 ps at SS
+  (lanes 499.5 to 512.3 ps), the lanes' clk_core pins at 261.8 to 270.8 ps
+  late against the 345 ps share, clk_core skew 95.9 ps, every root set
+  apart within 0.9 ps of its gates; it fails on clk_ring's skew (133.8 ps
+  against 100).
 - Own checks on this build: divider phase (all five gate sets, and the
   `grad_data` edge assertion), four-state, lock state, scan shift and
   targets pass; flat timing fails as above.
@@ -153,16 +161,16 @@ Closed:
 
 Open, each with its row in `signoff/pending` (lane clocks build):
 
-- The lane's timing view: OpenROAD's `write_timing_model` writes no arc for
-  a port whose registers take a generated clock, so `tap_data`,
-  `grad_data`, `mtx_data` and `npca_*` have none, the top's flow did not
-  time those crossings, and sign-off's crossings check lists them. Flat
-  timing fails there: setup −85.9 ps at SS on six `grad_data` paths into
-  the tap update, hold −3.8 ps at SS and −16.6 ps at FF on `npca_data`.
-  Removing the generated clocks before the model is written gives the arcs
-  (tried on a copy), but the session then crashes in OpenSTA on the input
-  delays with reference pins; the view needs a session of its own without
-  them, and the top a rebuild on it.
+- The lane's timing view on this build: OpenROAD's `write_timing_model`
+  writes no arc for a port whose registers take a generated clock, so
+  `tap_data`, `grad_data`, `mtx_data` and `npca_*` had none, the top's flow
+  did not time those crossings, and sign-off's crossings, constrained and
+  exceptions checks list them. Flat timing fails there: setup −85.9 ps at
+  SS on six `grad_data` paths into the tap update, hold −3.8 ps at SS and
+  −16.6 ps at FF on `npca_data`. The view is now written from
+  `constraints/aeq_lane_view.sdc`, which gives every core port its arcs
+  against clk_core; the lane from placement and the top must be rebuilt on
+  it (the next `make` does so by the stages' signatures).
 - Flat timing in shift: hold −140.9 ps at SS on 480 endpoints between the
   lanes' gate clocks and clk_core or clk_core_hub. OpenSTA starts each
   -combinational generated shift clock with no source latency at its gate,
