@@ -11,9 +11,11 @@ its supplies as M7 straps.
 Since release 1.0 each lane makes its divided clocks itself from its one
 clk_core pin, and the top feeds the lanes' clk_core pins straight from its
 trunk (section "Clocks"). The block's pins, outline and port budgets do not
-change with that. This build has not run yet, so the figures below are
-those of release 1.0 wherever they are not marked as the new build's, and
-cells marked "[pending: new build]" are filled from its ``make signoff``.
+change with that. The figures below are those of release 1.0 wherever they
+are not marked as the new build's, which is the lane clocks build (record
+"Lane clocks: first build with the divided clocks made at each lane's
+root"). That build is not signed off, and cells marked "not read" were not
+measured on it.
 
 Release 1.0 is the tenth attempt, one ``make signoff`` from a clean clone at
 commit 857a23b. That run built both levels from synthesis to GDS, ran the
@@ -184,8 +186,8 @@ For reference, the lane's own abstract, which is part of the hand-off:
 The lane's LEF blocks M1 to M6 over its whole outline and leaves M7 to the
 top. In the new build the lane's south group of clock pins holds
 ``div_phase[1:0]``, ``clk_ring`` and ``clk_core`` in place of the four
-clocks, so the south edge keeps 642 pins. Their positions come from the
-new build's LEF.
+clocks, so the south edge keeps 642 pins (the new build's floorplan log
+and LEF).
 
 Clocks
 ------
@@ -238,30 +240,30 @@ these figures. At release 1.0 (tenth attempt) the mean clk_core arrival was
      - 515.6
      - 394.8
      - 325.7
-     - [pending: new build]
+     - not read
    * - clk_core_hub (shift mode, the register tree behind the hub gate)
      - 517.9
      - 396.5
      - 327.1
-     - [pending: new build]
+     - not read
    * - clk_div2
      - 498.0
      - 382.1
      - 314.5
-     - [pending: new build]
+     - not read
    * - clk_div4
      - 513.8
      - 395.1
      - 327.1
-     - [pending: new build]
+     - not read
    * - clk_ring
      - 408.0
      - 310.8
      - 255.4
-     - [pending: new build]
+     - not read
 
 The release 1.0 figures come from the top's sign-off run of the tenth
-attempt, and the new build's from its top sign-off run. At release 1.0
+attempt; the new build's were not read. At release 1.0
 each clock pin drove one LVT BUFx12f: for clk_core the first of the trunk's
 three, for clk_ring one that the ECO placed halfway along the pin's net and
 that drives a BUFx12f and a BUFx4. The constraints take a
@@ -280,20 +282,20 @@ clock.
      - latest register, new build (limit 595)
    * - ``u_lane_0``
      - 345.7
-     - [pending: new build]
-     - [pending: new build]
+     - 267.1
+     - 502.2
    * - ``u_lane_1``
      - 358.4
-     - [pending: new build]
-     - [pending: new build]
+     - 269.7
+     - 505.8
    * - ``u_lane_2``
      - 321.9
-     - [pending: new build]
-     - [pending: new build]
+     - 270.8
+     - 512.3
    * - ``u_lane_3``
      - 325.1
-     - [pending: new build]
-     - [pending: new build]
+     - 261.8
+     - 499.5
 
 A lane's pin here is the first cell input on the clk_core net inside the
 lane, its port buffer. The release 1.0 column comes from our flat timing
@@ -318,7 +320,7 @@ gone.
      - 158.2 / 118.8 / 96.4
      - 92.2 / 70.4 / 57.9
    * - new build, all three from the clk_core pin through the lane's gates
-     - 187.5 / 139.9 / 112.8
+     - 187.9 / 140.2 / 113.0
      - 190.8 / 142.6 / 115.3
      - 187.1 / 140.0 / 113.3
      - 91.5 / 69.7 / 57.1
@@ -326,9 +328,11 @@ gone.
 The Liberty views carry only the shortest and longest clock tree path,
 not the mean (at release 1.0, 144.9 and 174.2 ps on clk_core at SS,
 rising). In the new build the shortest path on clk_core is the root
-registers' (22.6 ps at SS), so the abstract stage also writes each clock's
-mean to ``aeq_lane_CORNER.latency``, and the top's tree balances to that
-file.
+registers' (22.6 ps at SS), so the abstract stage also writes each tree's
+mean, root registers left out, to ``aeq_lane_CORNER.latency``, and the
+top's tree balances to that file. The new build's row comes from that
+stage, run again on the lane's final database with the view's own
+constraints.
 
 .. list-table:: Insertion over all registers of both levels (``make clock-report`` in the tenth attempt's make, release 1.0), ps
    :header-rows: 1

@@ -554,3 +554,51 @@ phase the design holds stops with ``0 slot phases match the ports 69 edges
 after U was set to 9``. Not run with this change: gate-level runs, the
 lane's mutants and TAPS = 5. The new channel checks only U = 9 and only one
 seed, and no run changes U while the loops are locked.
+
+Lane clocks
+-----------
+
+The lane clocks change added the lanes' clock roots, the lead count and the
+top's ``npca_`` register, so the model takes the register too, and three
+runs were changed with it:
+
+- ``matrix_loop`` times its beat 14 edges before the update slot, since the
+  beat's E_out reaches the RLS-NPCA one clk_div4 edge later. The limit
+  stays 10 clk_div4 cycles.
+- ``core_reset`` follows the new clear rule: the lead count is cleared on
+  the 6th edge of a reset and the divider on the 8th, so a pin reset of 6
+  edges or more clears it, and 4 or 5 edges may.
+- ``acquire_rotated``'s shared-tributary probe ran a fixed 256 updates
+  after the acquire command. With the extra matrix loop cycle the rotating
+  channel reached a longest run of 38 good updates in that window, short of
+  the 63 that reach the decision sum. The probe now runs until 64 updates
+  after a run first reaches 63, and at most 1,024 updates. The copy whose
+  lock rule ignores the decision sum still fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make bench``
+     - PASS at both levels, 16 of 16 items; symbols per cycle 4.00, tap
+       loop 13, matrix loop 8.50
+   * - ``make mutants``
+     - PASS at both levels. Lane survivors 1, 18, 90, 101 and 106, all in
+       the ring frame: 1, 90, 101 and 106 as in the earlier draws, and 18 is
+       ``take_data`` stuck at 1 as the condition of the request data load.
+       Top survivors 1, 11, 100 and 106: 1 inverts the clock of lane 3's
+       block enable flop, which loads a constant and holds 1 on either edge,
+       so no output can change; 11 holds the case match of the register
+       block's ``CAPTURE_RESULT`` state at 0 and was not analyzed; 100 and
+       106 as before
+   * - lane sign-off ``gatesim``
+     - FAIL, 22 of 24: ``acquire_rotated`` from seed 3 and from all-ones on
+       the synthesized and final netlists, longest run 47 in 1,024 updates
+   * - top sign-off ``gatesim``
+     - FAIL, 22 of 24: ``acquire_rotated`` (rotation_45_interval_9) and
+       ``snapshot_restore`` (the model did not lose lock with
+       LOCK_THRESHOLD at 0) from seed 2 on the final netlist
+
+The gate-level failures stand as listed misses. Not run with this change:
+TAPS = 5 and a mutant draw on the gate-level netlists.
