@@ -139,6 +139,22 @@ Findings
   seed 2 (the model did not lose lock with LOCK_THRESHOLD at 0), which we
   have not traced. The RTL bench passes at both levels.
 
+Top sign-off on the present views
+---------------------------------
+
+The lane's views were written again from its final database with the new
+constraints, and the top's sign-off was run on its unchanged layout with
+them (``signoff run signoff/aeq_top.toml`` into a folder of its own). The
+crossings, constrained and exceptions checks now pass, and the boundary
+shows in slack::
+
+    fail setup/func/SS: -0.070486 ns (at least 0), u_lane_0/grad_data[213] to u_tap_update.g_component[15].step[12]$_DFF_P_/D; 4 of 7190 endpoints miss, by 0.1045 ns in all
+    fail hold/func/FF: -0.021211 ns (at least 0), u_lane_2/npca_data[57] to npca_sample_data[201]$_DFF_P_/D; 21 of 7182 endpoints miss, by 0.2011 ns in all
+
+These are the paths that flat timing fails (−85.9 and −16.6 ps), which the
+top's flow never saw. Slew at SS reads 13 pins over with these views, and 2
+with the first ones.
+
 Not run
 -------
 

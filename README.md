@@ -36,11 +36,14 @@ fresh clone (`runs/lane_clocks_build.rst`):
   run, without the former 35 ps hold allowance. Every check passes but
   gate simulation, where the shared-tributary probe of `acquire_rotated`
   does not reach the decision sum from two of the four initial states.
-- `aeq_top`: setup and hold pass in sign-off, but the lane's timing view
-  of this build has no arcs for the ports on the lane's divided clocks, so
-  the top's flow did not time the crossings at the lane boundary, and
-  sign-off's crossings, constrained and exceptions checks list them; two
-  slew pins and one capacitance pin are over. Flat timing fails at the
+- `aeq_top`: the lane's timing view of this build had no arcs for the
+  ports on the lane's divided clocks, so the top's flow did not time the
+  crossings at the lane boundary. Its sign-off on those views passed slack
+  and listed the crossings as unconstrained. Read again with the present
+  views (arcs against clk_core), sign-off passes crossings, constrained and
+  exceptions and misses setup by 70.5 ps at SS on `grad_data` and hold by
+  21.2 ps at FF on `npca_data`; two to thirteen slew pins and one
+  capacitance pin are over. Flat timing fails at the
   boundary (setup −85.9 ps on six `grad_data` paths, hold −16.6 ps at FF
   on `npca_data`) and in shift hold between the lanes' gate clocks and the
   top's (−140.9 ps, a constraint artefact of the generated shift clocks).
