@@ -545,9 +545,10 @@ dict for {clock leaves} [leaf_times] {
 
 # BALANCE
 # The top's registers of each clock are balanced to the lanes' registers of that clock, whose latency is the arrival at
-# the lane's clk_core pin plus the lane's own gate and tree. Where the lanes are later, the top's tree gets delay buffers
-# at its root until the means agree. The lanes are never delayed to meet a slow top tree, since their latency sets the
-# insertion. The lane's abstract stage writes the mean arrival of its registers behind each clock at SS.
+# the lane's pin of that clock (clk_core for the three core clocks, clk_ring for clk_ring) plus the lane's own gate and
+# tree. Where the lanes are later, the top's tree gets delay buffers at its root until the means agree. The lanes are
+# never delayed to meet a slow top tree, since their latency sets the insertion. The lane's abstract stage writes the
+# mean arrival of its registers behind each clock at SS.
 proc lane_tree_latency {pin_name} {
   global lane_build
   set file [open $lane_build/aeq_lane_ss.latency]
@@ -566,9 +567,11 @@ proc lane_tree_latency {pin_name} {
 
 proc lane_mean {clock} {
   global lanes
+  # clk_ring has a pin of its own on each lane; clk_core, clk_div2 and clk_div4 all enter at the clk_core pin.
+  set lane_pin [expr {$clock eq "clk_ring" ? "clk_ring" : "clk_core"}]
   set total 0.0
   foreach lane $lanes {
-    set total [expr {$total + [get_property [get_pins [$lane getName]/clk_core] arrival_max_rise]}]
+    set total [expr {$total + [get_property [get_pins [$lane getName]/$lane_pin] arrival_max_rise]}]
   }
   return [expr {$total / [llength $lanes] + [lane_tree_latency $clock]}]
 }
