@@ -872,7 +872,13 @@ puts them on every gate of their kind, the hub's and each lane's, so that
 common path pessimism removal reaches each lane's gates. In shift mode
 test_mode holds every gate open, and each gate output carries a copy of the
 100 MHz shift clock (``clk_core_hub`` behind the hub's clk_core gate,
-``clk_core_lane`` behind a lane's).
+``clk_core_lane`` behind a lane's). OpenSTA passes no edge through a gate
+whose test enable is held high, so such a copy starts at the gate with no
+source latency. That is harmless within one level but not across the
+hierarchy, where a lane's gate stands some 300 ps down the trunk. Flat timing
+in shift mode therefore makes no copies: test_mode is held high on every load
+except the gates' test enables, the gates pass clk_core, and every register
+is timed on clk_core through its own tree.
 
 No allowance is taken beyond these uncertainties. Up to release 1.0 the
 lane's constraints carried 35 ps of hold allowance between any two

@@ -602,3 +602,76 @@ runs were changed with it:
 
 The gate-level failures stand as listed misses. Not run with this change:
 TAPS = 5 and a mutant draw on the gate-level netlists.
+
+Start-independent stimulus
+--------------------------
+
+Sign-off's gate-level runs start every register, memory and bench variable
+at random values or at all ones. ``acquire_rotated`` failed there from seed
+3 and all-ones at the lane, and ``acquire_rotated`` and ``snapshot_restore``
+from seed 2 at the top. The RTL bench run with the same plus-arguments
+(``+verilator+rand+reset+1``, or ``+verilator+rand+reset+2
++verilator+seed+3``) failed the same way, so the netlists were not the
+cause.
+
+We traced it in scratch copies of the bench with chosen state zeroed. The
+start values of the core reset synchronizer and of the sequencer's entry
+history and lead count decide where the release edge D falls, 18 to 21
+clk_core edges after ``rst_core_n`` rises, as the specification allows.
+Nothing unknown reaches the taps, W or the lock state after D. The bench
+drew its channel beats and its generator from time 0, though, and counted
+the rotation from the start of recording, so every position of D gave a
+different symbol stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D (edges)
+     - rotating probe
+     - rotation_45_interval_9 probe
+     - snapshot_restore
+   * - 18
+     - 63 (after 392 updates)
+     - 63 (after 65)
+     - pass
+   * - 19 (all-ones, seed 3)
+     - **47**, fail
+     - 63 (after 327)
+     - pass
+   * - 20
+     - 63 (after 338)
+     - **41**, fail
+     - **fail**, 15 bad updates before the fixed edge 16,000
+   * - 21 (zero start, seed 2)
+     - 63 (after 338)
+     - 63 (after 65)
+     - pass
+
+Release 1.0's bench has the same dependence: its D moves from 21 to 19 with
+all-ones, and every later figure moves with it, though all its runs passed.
+
+The bench now restarts the channels and its generator at D, drives fixed
+beats in the sync window, counts the rotation from D, and gives the forced
+loss of lock in ``snapshot_restore`` 2,048 edges from the threshold write in
+place of the fixed edge 16,000. Every test now sees zero beats in the six
+valid edges of the sync window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run --only lock,design,bench``, both levels
+     - PASS, 16 of 16 items; symbols per cycle 4.00, tap loop 13, matrix
+       loop 8.50
+   * - ``signoff run --only gatesim`` on the lane clocks build's netlists
+     - PASS at both levels (the pending rows removed): every start of both
+       levels reads 63 after 64 updates (rotating) and 63 after 66
+       (rotation_45_interval_9)
+
+The probe's margin is a weakness that stays. On the earlier stimulus, two
+of the four legal positions of D gave runs of 47 and 41 against the 63
+needed, so the premise of the probe (both outputs good until only the
+decision sum keeps the lock away) holds for some channel draws and not
+others. The fixed draw passes with a run reached after 64 updates, and a
+later change to the loops or the bench may move it below 63 again.

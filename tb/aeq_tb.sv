@@ -99,6 +99,7 @@ module aeq_tb;
   int errors = 0;
   aeq_model model;
   aeq_channel channel[LANES];
+  aeq_channel channel_start[LANES];       // channel state at D
 
   int core_edge = 0;                      // clk_core rising edges since time 0
   bit synced = 0;
@@ -276,6 +277,15 @@ module aeq_tb;
       fail($sformatf("release edge D lies %0d clk_core edges after rst_core_n rises", release_delay));
     end
     model.reset();
+
+    // The power-up state moves D by up to three edges, so the channels and the generator restart here and every
+    // start gives the same run
+    foreach (channel[l]) begin
+      if (channel_start[l] != null) begin
+        channel[l] = new channel_start[l];
+      end
+    end
+    random_state = 32'h1234_5678;
     mask_data = 0;
     mask_until = 0;
     for (int e = release_edge + 1; e <= edge_index; e++) begin
@@ -391,6 +401,10 @@ module aeq_tb;
         beat = random_beat(32);
       end
     endcase
+    // The sync window's beats reach the model from D on, so they are fixed
+    if (awaiting_release) begin
+      beat = '0;
+    end
     valid |= awaiting_release;          // model sync window
     smp_data <= beat;
     smp_valid <= valid;
@@ -735,6 +749,7 @@ module aeq_tb;
   task automatic make_channels(real rotation_degrees, real phase_degrees, real dispersion, real noise);
     for (int l = 0; l < LANES; l++) begin
       channel[l] = new(32'h9E37_79B9 * (l + 1), rotation_degrees, phase_degrees, dispersion, noise);
+      channel_start[l] = new channel[l];
     end
   endtask
 
@@ -1648,6 +1663,7 @@ module aeq_tb;
     int snapshot_start;
     int snapshot_end;
     int stamp;
+    int loss_limit;
 
     power_on(TRAFFIC_CHANNEL);
     wait_edges(200);
@@ -1690,10 +1706,11 @@ module aeq_tb;
     check_snapshot_words(1, second_taps, second_matrix);
     configure(SNAPSHOT_INDEX_ADDRESS, 0);
 
-    // forced loss of lock
+    // forced loss of lock, within 2,048 edges of the threshold write
     configure(LOCK_THRESHOLD_ADDRESS, 0);
     traffic = TRAFFIC_CHANNEL;
-    while (model.lock_state != int'(LOCK_LOST) && model.edge_count < 16000) begin
+    loss_limit = model.edge_count + 2048;
+    while (model.lock_state != int'(LOCK_LOST) && model.edge_count < loss_limit) begin
       wait_edges(32);
     end
     if (model.lock_state != int'(LOCK_LOST)) begin
@@ -1891,10 +1908,8 @@ module aeq_tb;
   // stopped while shared is cleared for the acquire command, because the probe after that command needs the held W.
   task automatic record_symbols(real rotation_degrees, real rate);
     int absolute;
-    int first;
     @(negedge clk_core);
     absolute = core_edge;
-    first = absolute;
     while (recording) begin
       @(posedge clk_core);
       absolute++;
@@ -1904,7 +1919,7 @@ module aeq_tb;
           sent_signs[absolute % DEPTH][4 * l + 2 * p + 1] = channel[l].symbol_q[p] > 0.0;
         end
         if (!held) begin
-          channel[l].rotation = rotation_degrees * 3.14159265358979 / 180.0 + rate * real'(absolute - first);
+          channel[l].rotation = rotation_degrees * 3.14159265358979 / 180.0 + rate * real'(synced ? absolute - release_edge : 0);
         end
       end
       if (shared) begin
@@ -1972,6 +1987,7 @@ module aeq_tb;
 
     for (int l = 0; l < LANES; l++) begin
       channel[l] = new(seed * (l + 1), rotation_degrees, phase_degrees, 0.05, 0.02);
+      channel_start[l] = new channel[l];
     end
     recording = 1;
     shared = 0;
