@@ -275,11 +275,21 @@ $(TOP)/eco_swap_check.odb: $(TOP)/eco_swap_check.sig
 	$(call openroad_stage,$(TOP),flow/eco_swap.tcl,eco_swap_check,ECO_CORNER=ss ECO_GIVE_BACK=1 ECO_FROM=eco_swap ECO_TO=eco_swap_check FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing\|^electrical" $(TOP)/logs/eco_swap_check.log
 
-$(TOP)/final.sig: $(TOP)/eco_swap_check.odb FORCE
+# A second hold round at FF on the swapped database, whose nets are all routed. The first round repairs with the setup
+# round's changed nets unrouted, clock nets among them, and its estimate read hold at +10.0 ps where the routed
+# database read -31.9 ps (lane outputs into the capture registers).
+$(TOP)/eco_hold_routed.sig: $(TOP)/eco_swap_check.odb FORCE
+	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/eco_hold_routed.odb: $(TOP)/eco_hold_routed.sig
+	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold_routed,ECO_CORNER=ff ECO_FROM=eco_swap_check ECO_TO=eco_hold_routed ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing" $(TOP)/logs/eco_hold_routed.log
+
+$(TOP)/final.sig: $(TOP)/eco_hold_routed.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/final.tcl)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sig
-	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco_swap_check ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/final.tcl,final,FINAL_FROM=eco_hold_routed ROUTE_CORNERS=ss FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^final\|^timing\|^clock" $(TOP)/logs/final.log
 
 # The SRAMs are abstracts with no layout, so their cells stay empty in the GDS.
