@@ -30,6 +30,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Port budgets count from the register tree's clock, behind the root's clk_core gate.
 set core_reference clk_core_lane
 source [file join [file dirname [info script]] aeq_lane_ports.sdc]
+# The port file sizes the divided ports' budgets by the functional periods. Here the divided clocks are bypass copies
+# that pass every clk_core edge, so those budgets are set again on clk_core's period.
+set_input_delay {*}$div2_timing -max [expr {0.5 * $core_period}] [get_ports tap_data*]
+set_output_delay {*}$div2_timing -max [expr {0.5 * $core_period}] [get_ports grad_data*]
+set_input_delay {*}$div4_timing -max [expr {0.5 * $core_period}] [get_ports mtx_data*]
+set_output_delay {*}$div4_timing -max [expr {0.75 * $core_period}] [get_ports npca_*]
 
 # RING CROSSINGS
 # Ring and core logic meet only in two-flop synchronizers and toggle handshakes, so each crossing is bounded to one clk_core period without clock latency and has no hold check.
