@@ -544,7 +544,17 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers
      - lane 40,741 cells, 60.1% in the flow, 59.7% by ``make targets``; top 65,290 cells, 57.8%; lane SIGNOFF FAIL on gatesim only; top fails crossings, gatesim and electrical
      - ``lane_clocks_build.rst``
+   * - release 1.1 build: ``make -j2 signoff THREADS=12`` from a fresh clone at 2437045, the top's ECO and sign-off steps again at f27fedc and its record run at 9f70d22
+     - synthesis to sign-off, both levels
+     - lane −0.4 final (sign-off +3.4); top −111.0 at global route, +0.1 repaired, +13.9 final (sign-off +13.9); flat +3.4
+     - 0.0 final
+     - lane +12.8, top +9.0 after a second hold round (−31.9 after the first), sign-off, FF; flat +1.2 at FF
+     - 0
+     - 0 markers
+     - lane 39,643 placed cells, top 60,682; SIGNOFF PASS at both levels; flat timing passes; clock report fails (clk_core insertion 617.8 ps, skew 112.2 and 115.2 ps)
+     - ``release_11_build.rst``
 
 The pictures ``aeq_lane_placed.png``, ``aeq_top_placed.png``, ``aeq_lane_routed.png`` (wiring on M4 to M6) and
-``aeq_top_routed.png`` are made by ``make pictures`` from the databases of the tenth attempt
-(``clean_build_10.rst``).
+``aeq_top_routed.png`` are made by ``make pictures``. The top's routed picture is from the release 1.1 build
+(``release_11_build.rst``). The other three are still the tenth attempt's (``clean_build_10.rst``), made before the
+lane clocks change, and were not made again.

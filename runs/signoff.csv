@@ -15,19 +15,20 @@ aeq_lane,setup_slack_ns,0.003448
 aeq_lane,synth_cells,33732
 aeq_lane,timed_endpoints,9364
 aeq_lane,wire_length_um,138114
-aeq_top,bench_matrix_loop_cycles,7.5
+aeq_top,bench_matrix_loop_cycles,8.5
 aeq_top,bench_symbols_per_cycle,4
 aeq_top,bench_tap_loop_cycles,13
-aeq_top,cell_area_um2,7500.93
+aeq_top,cell_area_um2,7579.14
 aeq_top,core_area_um2,82635.1
 aeq_top,die_area_um2,83372.2
-aeq_top,excepted_endpoints,276
-aeq_top,exceptions,16
-aeq_top,hold_slack_ns,0.001268
+aeq_top,excepted_endpoints,1042
+aeq_top,exceptions,18
+aeq_top,hold_slack_ns,0.009025
 aeq_top,max_delays_ns,10.941
+aeq_top,multicycles,3
 aeq_top,period_ns,0.941
-aeq_top,power_mw,112.219
-aeq_top,setup_slack_ns,0.002977
-aeq_top,synth_cells,49421
-aeq_top,timed_endpoints,13550
-aeq_top,wire_length_um,814885
+aeq_top,power_mw,112.803
+aeq_top,setup_slack_ns,0.013889
+aeq_top,synth_cells,49998
+aeq_top,timed_endpoints,14742
+aeq_top,wire_length_um,833248
