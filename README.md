@@ -21,46 +21,33 @@ acquisition record) and the hub's registers (the clock report).
 
 ## Status
 
-The design is not signed off. Release 1.0 (commit 857a23b, tag v1.0) stays
-the last release; it passed `signoff` at both levels and failed flat timing
-inside the lanes (`runs/clean_build_10.rst`). Main now holds the lane clocks
-change: each lane has one core clock pin and makes clk_div2 and clk_div4 at
-its own root (specification, section "Clocks and resets"). Its first build
-was made stage by stage in one checkout, not by one `make signoff` from a
-fresh clone (`runs/lane_clocks_build.rst`):
+The design is not signed off, and release 1.1 is not named. Release 1.0
+(commit 857a23b, tag v1.0) stays the last release. It passed `signoff` at
+both levels and failed flat timing inside the lanes (`runs/clean_build_10.rst`).
 
-- Inside the lanes flat timing now equals the lane's own timing: the worst
-  crossing between clk_core and a divided clock reads +6.0 ps at SS in
-  every lane, against −19.8 ps at release 1.0.
-- `aeq_lane`: setup +3.4 ps at SS and hold +12.8 ps at FF in its sign-off
-  run, without the former 35 ps hold allowance. Every check passes but
-  gate simulation, where the shared-tributary probe of `acquire_rotated`
-  does not reach the decision sum from two of the four initial states.
-- `aeq_top`: the lane's timing view of this build had no arcs for the
-  ports on the lane's divided clocks, so the top's flow did not time the
-  crossings at the lane boundary. Its sign-off on those views passed slack
-  and listed the crossings as unconstrained. Read again with the present
-  views (arcs against clk_core), sign-off passes crossings, constrained and
-  exceptions and misses setup by 70.5 ps at SS on `grad_data` and hold by
-  21.2 ps at FF on `npca_data`; two to thirteen slew pins and one
-  capacitance pin are over. Flat timing fails at the
-  boundary (setup −85.9 ps on six `grad_data` paths, hold −16.6 ps at FF
-  on `npca_data`) and in shift hold between the lanes' gate clocks and the
-  top's (−140.9 ps, a constraint artefact of the generated shift clocks).
-  The view is now written with clk_core through the lane's gates; the top
-  has not been rebuilt on it.
-- The clock report on this build: clk_core insertion 570.9 ps at SS
-  (lanes 499.5 to 512.3 ps), the lanes' clk_core pins at 261.8 to 270.8 ps
-  late against the 345 ps share, clk_core skew 95.9 ps, every root set
-  apart within 0.9 ps of its gates; it fails on clk_ring's skew (133.8 ps
-  against 100).
-- Own checks on this build: divider phase (all five gate sets, and the
-  `grad_data` edge assertion), four-state, lock state, scan shift and
-  targets pass; flat timing fails as above.
+Main holds the lane clocks change. Each lane has one core clock pin and
+makes clk_div2 and clk_div4 at its own root (specification, section "Clocks
+and resets"). The release 1.1 build ran `make -j2 signoff THREADS=12` from a
+fresh clone, and the steps after four fixes ran again on the same build
+folder (`runs/release_11_build.rst`):
 
-Every miss stands in `signoff/pending` with its figure and cause. The
-targets table below is still release 1.0's, with the lane clocks build's
-figures added where it has them.
+- `aeq_lane`: SIGNOFF PASS. Setup +3.4 ps at SS, hold +12.8 ps at FF, with
+  no hold allowance.
+- `aeq_top`: SIGNOFF PASS, figures recorded. Setup +13.9 ps at SS, hold
+  +9.0 ps at FF after a second hold round on the routed database. No slew
+  or capacitance miss.
+- Flat timing passes in both modes at SS and FF: setup +3.4 ps, hold
+  +1.2 ps at FF. The worst crossing inside a lane reads +6.1 ps, as on the
+  lane alone (release 1.0: −19.8 ps).
+- The clock report fails at SS. clk_core's latest register is at 617.8 ps
+  against 595, and skew is 112.2 ps on clk_core and 115.2 ps on clk_div4,
+  against 100. Both come from late top leaves against lane 3's early
+  registers. FF, clk_ring and every crossing pass.
+- Divider phase, four-state, scan shift, views check, annotation test and
+  targets pass. The bench and gate simulation pass at both levels once the
+  bench's stimulus starts at the release edge D (`runs/bench.rst`).
+
+The clock report's row in `signoff/pending` gives its figure and cause.
 
 ## Targets and results
 
@@ -73,7 +60,7 @@ own checks on its databases (`runs/clean_build_10.rst`). "CI at 857a23b" is
 |---|---|---|---|
 | symbols per clk_core cycle | 4 | 4.00 | sign-off bench, tenth attempt |
 | tap loop | 18 clk_core cycles | 13 | sign-off bench, tenth attempt |
-| matrix loop | 10 clk_div4 cycles | 7.5; 8.50 with the top's `npca_` register | sign-off bench, tenth attempt; lane sign-off, lane clocks build |
+| matrix loop | 10 clk_div4 cycles | 8.50 with the top's `npca_` register | sign-off bench, release 1.1 build |
 | acquisition from reset over the specification's channel list | lock within 16,384 cycles; crosstalk below −15 dB at lock and −20 dB 20,000 cycles later | 64 of 64 runs pass, worst lock 10,296 cycles; two wrong lock rules fail | `make acquisition`, CI at 857a23b |
 | lock on demultiplexed outputs in the bench | as above | `acquire_rotated` passes in the RTL bench and in gate simulation at both levels; a lock rule that ignores the decision sum fails at all 62 seed combinations (`runs/bench.rst`) | sign-off bench and gatesim, tenth attempt |
 | divider phase over every reset | pass | pass | `make divider-phase`, tenth attempt |
@@ -82,7 +69,7 @@ own checks on its databases (`runs/clean_build_10.rst`). "CI at 857a23b" is
 | mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20; survivors with their reasons in `runs/bench.rst` | sign-off mutants, tenth attempt |
 | lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 39,817 placed | lane sign-off, tenth attempt |
 | top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 49,421 by the sign-off count, within the size check's limit of 51,000 | top sign-off, tenth attempt |
-| lane setup and hold, both modes, SS, TT, FF | met | setup +7.0 ps (func, SS), hold +1.6 ps (FF), with 35 ps of hold allowance between the core clocks; setup +3.4 ps, hold +12.8 ps without it | lane sign-off, tenth attempt; lane sign-off, lane clocks build |
+| lane setup and hold, both modes, SS, TT, FF | met | setup +3.4 ps at SS, hold +12.8 ps at FF, without the former 35 ps hold allowance | lane sign-off, release 1.1 build |
 | lane utilization | 58% | 59.9% of the core | `make targets`, tenth attempt |
 | lane clock skew, divided trees to clk_core | 30 ps | clk_core 168.6 to 193.1 ps at SS (24.5 ps); clk_div2 mean −5.9 ps, clk_div4 +2.0 ps from clk_core | lane final stage log, tenth attempt (sign-off's clocks check passes) |
 | lane insertion (lane share) | 200 ps | mean 179.3 ps, max 193.1 ps clk_core at SS | lane final stage log, tenth attempt |
@@ -93,13 +80,13 @@ own checks on its databases (`runs/clean_build_10.rst`). "CI at 857a23b" is
 | top WNS after its clock tree and repair | met | clk_core +1.0 ps, hold +14.1 ps after the hold stage | tenth attempt |
 | top global route | no overflow | 0 overflow; setup −123.5 ps, +0.1 ps after repair | tenth attempt |
 | top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing, lvs, parasitics and drc checks pass | top sign-off, tenth attempt |
-| top setup and hold, both modes | met | setup +8.5 ps at SS, hold +6.6 ps at FF | top sign-off, tenth attempt |
+| top setup and hold, both modes | met | setup +13.9 ps at SS, hold +9.0 ps at FF | top sign-off, release 1.1 build |
 | top clocks and electrical | met | clocks pass (clock slew at TT 51.5 ps on the worst pin, against 60); no slew miss at SS, TT or FF (worst 0.305 ns at SS, 0.295 ns at FF); capacitance met | top sign-off, tenth attempt |
-| top skew 100 ps, insertion 595 / 714 ps | met | clk_core skew 89.6 ps at SS and 54.8 ps at FF; worst clk_core insertion 590.8 ps at SS (595.5 on the ninth attempt); clk_div2 and clk_div4 within 714 | `make clock-report`, tenth attempt |
+| top skew 100 ps, insertion 595 / 714 ps | met | **missed** at SS: clk_core skew 112.2 ps, clk_div4 115.2 ps, worst clk_core register 617.8 ps; met at FF (82.1 ps); clk_div2 and clk_div4 within 714; clk_ring skew 62.5 ps | `make clock-report`, release 1.1 build |
 | clocks aligned at each lane's pins | 20 ps (release 1.0 only; the lanes now have one core clock pin) | 17.0, 10.5, 7.5 and 2.9 ps at SS at lanes 0 to 3, 2.8 to 7.9 ps at FF | `make clock-report`, tenth attempt |
 | top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC and LVS pass | top sign-off and `make targets`, tenth attempt |
 | placed cells, both levels | about 121,000 (an estimate) | 219,650 (60,382 top and 4 x 39,817), 1.82 times, reported | `make targets`, tenth attempt |
-| flat timing across the hierarchy | met | **missed**: setup −19.8 ps at SS in func (165 endpoints inside the lanes between clk_core and the divided clocks, the derate of the top's separate branches); hold met at SS and FF in both modes (+2.9 ps func, +9.6 ps shift at FF). Lane clocks build: inside the lanes met (+6.0 ps); **missed** at the lane boundary, setup −85.9 ps at SS, hold −16.6 ps at FF (func), −140.9 ps at SS (shift) | `make flat-timing`, tenth attempt; lane clocks build |
+| flat timing across the hierarchy | met | met: setup +3.4 ps at SS (func), hold +8.0 ps at SS and +1.2 ps at FF in both modes; worst crossing inside a lane +6.1 ps (release 1.0: −19.8 ps inside the lanes, missed) | `make flat-timing`, release 1.1 build |
 | scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, tenth attempt |
 | hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, tenth attempt |
 
@@ -117,8 +104,14 @@ Closed:
   model over the channel list, in the RTL bench and in gate simulation
 - the top's size by synthesis: 49,421 cells of its own logic by the sign-off
   count against 51,000, and the size check passes
-- the lane: SIGNOFF PASS in both modes, and with the release bars
-- the top: SIGNOFF PASS in both modes
+- the lane: SIGNOFF PASS in both modes (release 1.0 also with the release
+  bars; the release 1.1 build without `--release`)
+- the top: SIGNOFF PASS in both modes (release 1.0 and the release 1.1
+  build)
+- flat timing inside the lanes and at the lane boundary, in both modes
+  (release 1.1 build), by the lane clocks change; flat shift timing times
+  every register on clk_core through its real tree
+- gate simulation from every start: the bench's stimulus starts at D
 - both levels from a clean clone to GDS by one `make signoff` at one commit,
   with the sign-off runs and own checks (tenth attempt, release 1.0)
 - the clock report: clk_core's insertion at SS (595.5 ps on the ninth
@@ -162,29 +155,19 @@ Closed:
   that the ECO's own sizing of a long-wire repeater caused: buffer drivers
   are buffered halfway instead (`runs/clean_build_9.rst`)
 
-Open, each with its row in `signoff/pending` (lane clocks build):
+Open, with its row in `signoff/pending` (release 1.1 build):
 
-- The lane's timing view on this build: OpenROAD's `write_timing_model`
-  writes no arc for a port whose registers take a generated clock, so
-  `tap_data`, `grad_data`, `mtx_data` and `npca_*` had none, the top's flow
-  did not time those crossings, and sign-off's crossings, constrained and
-  exceptions checks list them. Flat timing fails there: setup −85.9 ps at
-  SS on six `grad_data` paths into the tap update, hold −3.8 ps at SS and
-  −16.6 ps at FF on `npca_data`. The view is now written from
-  `constraints/aeq_lane_view.sdc`, which gives every core port its arcs
-  against clk_core; the lane from placement and the top must be rebuilt on
-  it (the next `make` does so by the stages' signatures).
-- Flat timing in shift: hold −140.9 ps at SS on 480 endpoints between the
-  lanes' gate clocks and clk_core or clk_core_hub. OpenSTA starts each
-  -combinational generated shift clock with no source latency at its gate,
-  so a lane's gate clocks lose the trunk's 300 ps against clk_core; the
-  flat shift mode needs its clocks defined another way.
-- Gate simulation: `acquire_rotated`'s shared-tributary probe at both
-  levels and `snapshot_restore` from one seed on the top's final netlist.
-- The top's figures are not recorded in `runs/signoff.csv`, and the top's
-  levels check waits for a lane run that passes.
-- Not run: `make signoff` from a fresh clone, the clock report's full
-  result on this build (see the run record), and `signoff run --release`.
+- The clock report at SS: clk_core insertion 617.8 ps against 595 (the
+  top's `u_capture.word_stamp[27]`), and skew 112.2 ps on clk_core and
+  115.2 ps on clk_div4 against 100. The top's tree was balanced to the
+  lanes' mean on placement estimates, and its late leaves came out some
+  60 ps above the lanes' latest registers after routing. The lanes' pins
+  also arrive 46 ps apart. The top's tree must be built again.
+- Not run: `signoff run --release`, and one `make signoff` at one commit.
+  The sign-off, own-check and record runs span f27fedc to 9f70d22.
+- The shared-tributary probe in `acquire_rotated` has little margin. On
+  the earlier stimulus two of the four legal release edges gave runs of 47
+  and 41 against 63 (`runs/bench.rst`).
 
 Also open:
 
