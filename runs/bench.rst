@@ -675,3 +675,10 @@ needed, so the premise of the probe (both outputs good until only the
 decision sum keeps the lock away) holds for some channel draws and not
 others. The fixed draw passes with a run reached after 64 updates, and a
 later change to the loops or the bench may move it below 63 again.
+
+The top's mutant draw on the release 1.1 build shows a new survivor, 20:
+``u_lane_3.u_capture.cap_smp_valid`` stuck at 1 (``aeq_lane_capture.sv``,
+line 22). It was not there before the stimulus change, and it was neither
+analyzed nor given a test this time. Both levels stay above the mutant bars.
+The other survivors are as listed above: lane 1, 18, 90 and 101, and top 1,
+11, 100 and 106.
