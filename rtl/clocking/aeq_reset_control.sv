@@ -8,6 +8,7 @@ module aeq_reset_control (
 );
 
   localparam int RELEASE_EDGES = 14;   // with the synchronizer, 16 edges from the pin
+  localparam int RELEASE_CLEAR = 2;    // the release count at which every reset clears the lead
 
   logic [5:0] entry_history;           // bit k: reset seen k + 1 edges ago
   logic       lead_entry;
@@ -32,7 +33,10 @@ module aeq_reset_control (
 
   // While the reset lasts, the lead is also cleared whenever it stands at 3. That changes nothing once it agrees with
   // the divider, and it brings them together after a power-up in which the entry history never gives the 6th edge.
-  assign lead_clear = !core_sync_n && (lead_entry || lane_phase == 2'd3);
+  // A reset too short for either (one or two pin edges leave the synchronizer output low on three sequencer edges) is
+  // caught by the release count: every reset passes the edge on which it reads RELEASE_CLEAR, and the divider then
+  // loads 0 two edges later, after every domain has taken its reset and well before the release.
+  assign lead_clear = (!core_sync_n && (lead_entry || lane_phase == 2'd3)) || release_count == 4'(RELEASE_CLEAR);
 
   // Keep the clear in the else branch, as in the divider: from an unknown clear it still loads 0.
   always_ff @(posedge clk_core) begin
