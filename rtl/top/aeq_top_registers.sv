@@ -99,6 +99,7 @@ module aeq_top_registers
   access_state_type state;
   logic             loss_previous;
   logic [7:0]       loss_count;
+  logic [1:0]       status_lock_state;
   logic [7:0]       capture_offset;
   logic [7:0]       tap_snapshot_offset;
   logic [7:0]       matrix_snapshot_offset;
@@ -213,7 +214,7 @@ module aeq_top_registers
 
   // READ MULTIPLEXER
   assign register_value = ({16{decoded_source[READ_BLOCK_ID]}} & BLOCK_ID)
-                        | ({16{decoded_source[READ_STATUS]}} & {loss_count, 5'b0, capture_freeze, lock_state})
+                        | ({16{decoded_source[READ_STATUS]}} & {loss_count, 5'b0, capture_freeze, status_lock_state})
                         | ({16{decoded_source[READ_MU_SHIFT]}} & {12'b0, mu_shift})
                         | ({16{decoded_source[READ_LAMBDA_SHIFT]}} & {12'b0, lambda_shift})
                         | ({16{decoded_source[READ_UPDATE_INTERVAL]}} & {12'b0, update_interval})
@@ -274,6 +275,12 @@ module aeq_top_registers
   end
 
   // LOSS-OF-LOCK COUNT
+  // The count takes the clk_div4 pulse on the clk_core edge after the one that writes the lock state, so STATUS reads a
+  // copy of the state from that edge too, and both fields change together.
+  always_ff @(posedge clk_core) begin
+    status_lock_state <= lock_state;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       loss_previous <= 1'b0;
