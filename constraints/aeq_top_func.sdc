@@ -67,7 +67,9 @@ set_false_path -hold -from [get_clocks clk_ring] -to $core_clocks
 set_false_path -hold -from $core_clocks -to [get_clocks clk_ring]
 
 # ASYNCHRONOUS RESETS
-# Both reset pins are asynchronous and reach only the reset synchronizers, so they get the same bound as a crossing.
+# Both reset pins are asynchronous and clear only their reset synchronizers, so they get the same bound as a crossing.
+# Through the clear, the core synchronizer's output falls at any time, and only registers on clk_core take it: the
+# sequencer's and the SRAM enable.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # Hold is not checked from an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

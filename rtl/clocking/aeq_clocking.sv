@@ -62,8 +62,11 @@ module aeq_clocking (
     div4_reset_n <= reset_level_n;
   end
 
-  // The synchronizer output turns the SRAMs off in the first cycle of a reset
-  assign sram_enable = core_sync_n && core_reset_n;
+  // The SRAMs' enable is a register on the clk_core tree, so that it changes only on a clock edge of the macros. It falls
+  // on the first edge that sees the synchronizer output low and rises with core_reset_n.
+  always_ff @(posedge core_clock) begin
+    sram_enable <= core_sync_n && reset_level_n;
+  end
 
   // RING RESET
   aeq_reset_sync u_ring_reset_sync (

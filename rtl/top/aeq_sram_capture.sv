@@ -1,7 +1,7 @@
 // Wrapper of one capture SRAM, a 256x128 macro on clk_core.
 module aeq_sram_capture (
   input  logic         clock,
-  input  logic         sram_enable,      // low from the first moment of a core reset
+  input  logic         sram_enable,      // a register on clk_core, low from the first edge of a core reset
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,

@@ -1,7 +1,7 @@
 // Wrapper of the matrix snapshot SRAM, a 128x64 macro on clk_div4.
 module aeq_sram_matrix_snapshot (
   input  logic         clock,
-  input  logic         sram_enable,      // low from the first moment of a core reset
+  input  logic         sram_enable,      // a register on clk_core, low from the first edge of a core reset
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [6:0]   address,

@@ -1,7 +1,7 @@
 // Wrapper of the tap snapshot SRAM, a 64x256 macro on clk_div2.
 module aeq_sram_tap_snapshot (
   input  logic         clock,
-  input  logic         sram_enable,      // low from the first moment of a core reset
+  input  logic         sram_enable,      // a register on clk_core, low from the first edge of a core reset
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [5:0]   address,
