@@ -33,6 +33,11 @@ four-state:
 lock-state:
 	sim/lock_state/run.sh $(BUILD)/sim/lock_state
 
+# STATUS reads on every clk_core edge around 16 losses of lock, and a copy whose lock state leads the count, which must fail.
+.PHONY: status
+status:
+	sim/status/run.sh $(BUILD)/sim/status
+
 # The reference model from reset over the specification's list of channels, and two wrong lock rules that must fail.
 .PHONY: acquisition
 acquisition:
@@ -108,7 +113,7 @@ signoff: lane-final lane-abstract top-final
 	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants divider-phase four-state lock-state acquisition lane-place lane-check early
+ci: bench mutants divider-phase four-state lock-state status acquisition lane-place lane-check early
 
 test: ci
 
