@@ -38,6 +38,11 @@ lock-state:
 status:
 	sim/status/run.sh $(BUILD)/sim/status
 
+# The SRAM macros' input cones on the RTL, and a copy whose enable comes from the reset synchronizer, which must fail.
+.PHONY: sram-inputs
+sram-inputs:
+	scripts/sram_inputs_check.sh $(BUILD)/sram_inputs
+
 # The reference model from reset over the specification's list of channels, and two wrong lock rules that must fail.
 .PHONY: acquisition
 acquisition:
@@ -113,7 +118,7 @@ signoff: lane-final lane-abstract top-final
 	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants divider-phase four-state lock-state status acquisition lane-place lane-check early
+ci: bench mutants divider-phase four-state lock-state status sram-inputs acquisition lane-place lane-check early
 
 test: ci
 

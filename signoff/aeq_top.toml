@@ -84,7 +84,7 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_clocking.u_core_reset_sync.first_stage", "u_clocking.u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset pin is asserted asynchronously and released through a two-flop reset synchronizer on clk_core"
+reason = "the core reset pin is asserted asynchronously and released through a two-flop reset synchronizer on clk_core; the synchronizer output falls with the pin and is taken only by registers on clk_core, the sequencer's and the SRAM enable, so no SRAM pin and no other logic sees the pin between clock edges"
 
 [[crossing]]
 scheme = "reset"
