@@ -35,7 +35,8 @@ module aeq_reset_control (
   // the divider, and it brings them together after a power-up in which the entry history never gives the 6th edge.
   // A reset too short for either (one or two pin edges leave the synchronizer output low on three sequencer edges) is
   // caught by the release count: every reset passes the edge on which it reads RELEASE_CLEAR, and the divider then
-  // loads 0 two edges later, after every domain has taken its reset and well before the release.
+  // loads 0 two edges later, well before the release. After power-up or scan, clears close together can hold clk_div4
+  // until after this one, so that domain may take its reset later, but a clear never gives it a short cycle.
   assign lead_clear = (!core_sync_n && (lead_entry || lane_phase == 2'd3)) || release_count == 4'(RELEASE_CLEAR);
 
   // Keep the clear in the else branch, as in the divider: from an unknown clear it still loads 0.

@@ -5,10 +5,13 @@ module divider_phase_tb;
   localparam real CORE_PERIOD = 0.941;
   localparam real RING_PERIOD = 10.0;
   localparam real SAMPLE_DELAY = 0.2;       // after a clk_core rising edge
-  localparam int  RELEASE_FIRST = 18;       // clk_core edges from the rst_core_n rise to D
-  localparam int  RELEASE_LAST = 21;
-  localparam int  CLEAR_RUN = 6;            // synchronizer-low edges on which the lead count clears
-  localparam int  CLEAR_EDGE = 8;           // edge counted from the same start on which the divider clears
+  localparam int  RELEASE_EDGE = 19;        // clk_core edges from the rst_core_n rise to D
+  localparam int  HISTOGRAM_BINS = 64;
+  localparam int  CLEAR_RUN = 6;            // synchronizer-low edge on which the lead count clears
+  localparam int  CLEAR_RELEASE = 2;        // synchronizer-high edges after which the next edge clears the lead count
+  localparam int  CLEAR_DELAY = 2;          // edges from a lead count clear to the divider's
+  localparam int  SETTLE_EDGES = 6;         // edges after the pin fall before a power-up reset is checked
+  localparam int  POWER_UP_LOADS = 8;
   localparam int  SETS = 5;                 // the hub's gates, then those of lanes 0 to 3
   localparam int  LONG_RUN = 4000;          // clk_core edges without a reset
   localparam int  CHAINS = aeq_pkg::TOP_SCAN_CHAINS;
@@ -192,6 +195,22 @@ module divider_phase_tb;
     always @(lane_gradient[lane]) check_gradient(lane);
   end
 
+  // SRAM ENABLE
+  // The enable is a register on the clk_core tree, so it may change only in the time step of a clk_core rising edge.
+  int sram_changes = 0;
+  int sram_misplaced = 0;
+
+  always @(sram_enable) begin
+    if (powered) begin
+      if ($realtime != core_rise_time || clk_core !== 1'b1) begin
+        sram_misplaced++;
+        fail("sram_enable changed away from a clk_core rising edge");
+      end else begin
+        sram_changes++;
+      end
+    end
+  end
+
   // RESET MODEL FROM THE PIN
   int  edge_count = 0;
   int  rise_edge = 0;                       // edge count when rst_core_n last rose
@@ -200,11 +219,12 @@ module divider_phase_tb;
   int  since_rise = 0;
   bit  sync_active = 1'b1;                  // the core synchronizer holds reset
   int  reset_edges = 0;                     // consecutive edges with the synchronizer low
+  int  high_edges = 0;                      // consecutive edges with the synchronizer high
   int  last_run = 0;                        // length of the last run of such edges
   int  clear_schedule [$];                  // edges on which the counter clears
   int  episode_edges = 0;                   // edges since rst_core_n last fell
   bit  released = 1'b0;
-  bit  scan_window = 1'b0;                  // scan state loaded, reset not yet released
+  bit  load_window = 1'b0;                  // random state loaded, reset not yet settled
   bit [2:0] seen_reset = 3'b000;
   int  last_clear_edge = -100;
   int  clear_count = 0;
@@ -219,10 +239,6 @@ module divider_phase_tb;
     released = 1'b0;
     seen_reset = 3'b000;
     reset_count++;
-    #0.01;
-    if (sram_enable !== 1'b0) begin
-      fail("sram_enable did not fall with rst_core_n");
-    end
   end
 
   always @(posedge rst_core_n) begin
@@ -236,7 +252,7 @@ module divider_phase_tb;
   bit  bypass = 1'b0;                       // test_mode was high at this edge
   int  last_rise_edge [SETS][3];
   int  lengthened [SETS][3];
-  int  release_histogram [RELEASE_LAST + 1];
+  int  release_histogram [HISTOGRAM_BINS];
   int  release_count = 0;
   int  stale_count = 0;
   int  checked_edges = 0;
@@ -257,6 +273,7 @@ module divider_phase_tb;
 
   always @(posedge clk_core) begin
     bit clear_edge;
+    bit release_clear;
     bit sync_low;
     edge_count++;
     episode_edges++;
@@ -272,17 +289,26 @@ module divider_phase_tb;
       sync_low = 1'b0;
       sync_active = 1'b0;
     end
+    release_clear = high_edges == CLEAR_RELEASE;
     if (sync_low) begin
       reset_edges++;
+      high_edges = 0;
       last_run = reset_edges;
     end else begin
       reset_edges = 0;
+      high_edges++;
     end
-    if (reset_edges == CLEAR_RUN) begin
-      clear_schedule.push_back(edge_count + CLEAR_EDGE - CLEAR_RUN);
+
+    // Lead count clears
+    // The 6th edge of a reset run clears the lead count, and so does the edge after the second one that sees the
+    // synchronizer released, when the sequencer's release count reads 2. That clear comes even if a new reset has
+    // already pulled the synchronizer low again. The divider follows two edges later.
+    if (reset_edges == CLEAR_RUN || release_clear) begin
+      clear_schedule.push_back(edge_count + CLEAR_DELAY);
     end
-    clear_edge = clear_schedule.size() > 0 && clear_schedule[0] == edge_count;
-    if (clear_edge) begin
+    clear_edge = 1'b0;
+    while (clear_schedule.size() > 0 && clear_schedule[0] == edge_count) begin
+      clear_edge = 1'b1;
       void'(clear_schedule.pop_front());
     end
     bypass = test_mode;
@@ -386,7 +412,7 @@ module divider_phase_tb;
     release_event = 1'b0;
     for (int i = 0; i < 3; i++) begin
       if (previous_reset[i] && !now_reset[i]) begin
-        release_event = !scan_window;
+        release_event = !load_window;
       end
     end
     // A reset that starts after the level has released, but before the edge
@@ -402,9 +428,10 @@ module divider_phase_tb;
           fail($sformatf("domain resets released away from a %s clk_div4 rising edge", set_name(s)));
         end
       end
-      if ((!rst_core_n && !stale) || after_rise < RELEASE_FIRST || after_rise > RELEASE_LAST) begin
+      if ((!rst_core_n && !stale) || after_rise != RELEASE_EDGE) begin
         fail($sformatf("release edge D is %0d edges after rst_core_n rose", after_rise));
-      end else begin
+      end
+      if (after_rise >= 0 && after_rise < HISTOGRAM_BINS) begin
         release_histogram[after_rise]++;
       end
       if (!stale && !(seen_reset[0] && seen_reset[1] && seen_reset[2])) begin
@@ -425,7 +452,7 @@ module divider_phase_tb;
 
     // Reset entry
     for (int i = 0; i < 3; i++) begin
-      if (now_reset[i] && !scan_window) begin
+      if (now_reset[i] && !load_window) begin
         seen_reset[i] = 1'b1;
       end
     end
@@ -444,12 +471,12 @@ module divider_phase_tb;
       fail("divider counter cleared while a domain is out of reset");
     end
 
-    if (powered && !scan_window
+    if (powered && !load_window
         && (core_reset_n === 1'bx || div2_reset_n === 1'bx || div4_reset_n === 1'bx || sram_enable === 1'bx)) begin
       fail("unknown reset or SRAM enable after the first release");
     end
     if (checking && sram_enable !== released) begin
-      fail($sformatf("sram_enable is %b outside the released state", sram_enable));
+      fail($sformatf("sram_enable is %b, expected %b", sram_enable, released));
     end
     previous_reset = now_reset;
   endtask
@@ -559,7 +586,7 @@ module divider_phase_tb;
   // edge, so the capture alone carries the lane's shifted state.
   logic [31:0] noise;
 
-  task automatic load_scan_state(input bit full_record);
+  task automatic load_random_state(input bit full_record);
     noise = $random(seed);
     if (full_record) begin
       noise[7:2] = 6'b111111;
@@ -595,7 +622,7 @@ module divider_phase_tb;
     release dut.u_lane_2.u_clock_root.phase_capture;
     release dut.u_lane_3.u_clock_root.phase_capture;
 
-    scan_window = 1'b1;
+    load_window = 1'b1;
     checking = 1'b0;
     phase_valid = 1'b0;
     for (int s = 0; s < SETS; s++) begin
@@ -616,22 +643,77 @@ module divider_phase_tb;
     repeat (random_range(2, 6)) begin
       @(posedge clk_core);
       #0.3;
-      load_scan_state(full_record);
+      load_random_state(full_record);
     end
     repeat (random_range(0, 3)) @(posedge clk_core);
     #(random_offset());
     test_mode = 1'b0;
     repeat (random_range(6, 30)) @(posedge clk_core);
     #(random_offset());
-    scan_window = 1'b0;
+    load_window = 1'b0;
     seen_reset = 3'b000;
     rst_core_n = 1'b1;
     scan_count++;
     wait_release();
   endtask
 
+  // POWER-UP STATES
+  // A power-up state is loaded between two clk_core edges and a core reset of a few edges follows at once. The
+  // clock-enable flops are library cells that keep their state in a primitive, so their outputs are forced instead
+  // until the next rising edge has loaded the constant.
+  int       power_up_count = 0;
+  logic [4:0] enable_state;                 // the five clock-enable flops, hub first
+
+  task automatic power_up(input int edges);
+    @(posedge clk_core);
+    #0.3;
+    load_random_state(1'b0);
+    noise = $random(seed);
+    force dut.u_lane_0.u_clock_root.divider_count = noise[1:0];
+    force dut.u_lane_1.u_clock_root.divider_count = noise[3:2];
+    force dut.u_lane_2.u_clock_root.divider_count = noise[5:4];
+    force dut.u_lane_3.u_clock_root.divider_count = noise[7:6];
+    release dut.u_lane_0.u_clock_root.divider_count;
+    release dut.u_lane_1.u_clock_root.divider_count;
+    release dut.u_lane_2.u_clock_root.divider_count;
+    release dut.u_lane_3.u_clock_root.divider_count;
+
+    enable_state = noise[12:8];
+    force dut.u_clocking.u_hub.u_core_enable.QN = enable_state[0];
+    force dut.u_lane_0.u_clock_root.u_core_enable.QN = enable_state[1];
+    force dut.u_lane_1.u_clock_root.u_core_enable.QN = enable_state[2];
+    force dut.u_lane_2.u_clock_root.u_core_enable.QN = enable_state[3];
+    force dut.u_lane_3.u_clock_root.u_core_enable.QN = enable_state[4];
+    fork
+      begin
+        @(posedge clk_core);
+        #0.1;
+        release dut.u_clocking.u_hub.u_core_enable.QN;
+        release dut.u_lane_0.u_clock_root.u_core_enable.QN;
+        release dut.u_lane_1.u_clock_root.u_core_enable.QN;
+        release dut.u_lane_2.u_clock_root.u_core_enable.QN;
+        release dut.u_lane_3.u_clock_root.u_core_enable.QN;
+      end
+    join_none
+
+    #(0.05 + 0.5 * random_range(0, 1000) / 1000.0);
+    rst_core_n = 1'b0;
+    repeat (edges) @(posedge clk_core);
+    #(random_offset());
+    rst_core_n = 1'b1;
+
+    // The loaded domain resets and the first clears play out before the reset is checked.
+    repeat (SETTLE_EDGES - edges) @(posedge clk_core);
+    #(SAMPLE_DELAY + 0.05);
+    load_window = 1'b0;
+    seen_reset = 3'b000;
+    power_up_count++;
+    wait_release();
+  endtask
+
   // RUN
   initial begin
+    string histogram;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -681,6 +763,11 @@ module divider_phase_tb;
     scan_shift(1'b1);
     scan_shift(1'b1);
 
+    // Power-up states with first resets of one to four edges
+    for (int load = 0; load < POWER_UP_LOADS; load++) begin
+      power_up(1 + load % 4);
+    end
+
     // Long run, then resets again
     repeat (LONG_RUN) @(posedge clk_core);
     repeat (4) begin
@@ -689,10 +776,15 @@ module divider_phase_tb;
     end
     #(SAMPLE_DELAY + 0.05);
 
-    $display("core resets %0d, releases %0d (%0d cut short by a new reset), counter clears %0d, scan loads %0d",
-             reset_count, release_count, stale_count, clear_count, scan_count);
-    $display("D after the rst_core_n rise: 18 x%0d, 19 x%0d, 20 x%0d, 21 x%0d",
-             release_histogram[18], release_histogram[19], release_histogram[20], release_histogram[21]);
+    $display("core resets %0d, releases %0d (%0d cut short by a new reset), counter clears %0d, scan loads %0d, power-up loads %0d",
+             reset_count, release_count, stale_count, clear_count, scan_count, power_up_count);
+    histogram = "";
+    for (int bin = 0; bin < HISTOGRAM_BINS; bin++) begin
+      if (release_histogram[bin] != 0) begin
+        histogram = {histogram, $sformatf(" %0d x%0d", bin, release_histogram[bin])};
+      end
+    end
+    $display("D after the rst_core_n rise:%s", histogram);
     $display("gate sets %0d, clk_core edges checked %0d, in test_mode %0d, longest run without a reset %0d",
              SETS, checked_edges, bypass_edges, LONG_RUN);
     $display("edges on which a lane's gates differ from the hub's: %0d", differing_edges);
@@ -702,18 +794,20 @@ module divider_phase_tb;
     $display("grad_data changes on each lane's clk_div2 rising edges: %0d %0d %0d %0d, elsewhere %0d %0d %0d %0d, in test_mode not checked %0d",
              gradient_changes[0], gradient_changes[1], gradient_changes[2], gradient_changes[3], gradient_misplaced[0],
              gradient_misplaced[1], gradient_misplaced[2], gradient_misplaced[3], gradient_bypassed);
-    for (int d = RELEASE_FIRST; d <= RELEASE_LAST; d++) begin
-      if (release_histogram[d] == 0) begin
-        fail($sformatf("no release seen %0d edges after the rise", d));
-      end
+    $display("sram_enable changes on clk_core rising edges: %0d, elsewhere %0d", sram_changes, sram_misplaced);
+    if (release_count == 0) begin
+      fail("no release seen");
+    end
+    if (sram_changes == 0) begin
+      fail("no change of sram_enable seen");
     end
     for (int s = 0; s < SETS; s++) begin
       if (lengthened[s][2] == 0) begin
         fail($sformatf("no counter clear seen that moved the %s divider phase", set_name(s)));
       end
     end
-    if (scan_count == 0) begin
-      fail("no scan load seen");
+    if (scan_count == 0 || power_up_count == 0) begin
+      fail("no scan or power-up load seen");
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (gradient_changes[lane] == 0) begin
@@ -744,6 +838,443 @@ module divider_phase_tb;
   initial begin
     #30000;
     fail("watchdog");
+    $display("ERRORS %0d", errors);
+    $finish;
+  end
+
+endmodule
+
+module divider_phase_power_up_tb;
+
+  localparam real CORE_PERIOD = 0.941;
+  localparam real RING_PERIOD = 10.0;
+  localparam real SAMPLE_DELAY = 0.2;       // after a clk_core rising edge
+  localparam real LOAD_DELAY = 0.3;
+  localparam int  RELEASE_EDGE = 19;        // clk_core edges from the rst_core_n rise to D
+  localparam int  LEVEL_EDGES = 2;          // edges of the reset after which no loaded value can release a domain
+  localparam int  RELEASE_WAIT = 40;
+  localparam int  RUN_EDGES = 200;          // checked after D
+  localparam int  LONGEST_RESET = 4;
+  localparam int  EXHAUSTIVE_BITS = 9;
+  localparam int  RANDOM_STATES = 512;
+  localparam int  LANE_STATE = 29;          // first state bit of lane 0
+  localparam int  SETS = 5;
+  localparam int  LANES = SETS - 1;
+  localparam int  HISTOGRAM_BINS = 64;
+
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_core_n = 1'b1;
+
+  wire       core_clock;
+  wire       div2_clock;
+  wire       div4_clock;
+  wire [1:0] lane_phase;
+  wire       core_reset_n;
+  wire       div2_reset_n;
+  wire       div4_reset_n;
+  wire       ring_reset_n;
+  wire       sram_enable;
+
+  // CLOCK GENERATION
+  // The top feeds every lane's root from its own clk_core port and drives div_phase from lane_phase with nothing
+  // between, so the hub and four roots run here without the datapath, some twenty times faster than the whole top.
+  aeq_clocking u_clocking (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_ring     (clk_ring),
+    .rst_ring_n   (1'b1),
+    .test_mode    (1'b0),
+    .core_clock   (core_clock),
+    .div2_clock   (div2_clock),
+    .div4_clock   (div4_clock),
+    .lane_phase   (lane_phase),
+    .core_reset_n (core_reset_n),
+    .div2_reset_n (div2_reset_n),
+    .div4_reset_n (div4_reset_n),
+    .ring_reset_n (ring_reset_n),
+    .sram_enable  (sram_enable)
+  );
+
+  // Bit 0 is the clk_core gate, bit 1 clk_div2 and bit 2 clk_div4. Set 0 is the hub.
+  wire [SETS-1:0][2:0] gate_clock;
+
+  assign gate_clock[0] = {div4_clock, div2_clock, core_clock};
+
+  logic [63:0] loaded_state;
+  logic [SETS-1:0] enable_state;            // the loaded clock-enable flops, hub first
+  event        load_lanes;
+  event        release_enables;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
+    aeq_lane_clock_root u_clock_root (
+      .clk_core   (clk_core),
+      .test_mode  (1'b0),
+      .div_phase  (lane_phase),
+      .core_clock (gate_clock[lane + 1][0]),
+      .div2_clock (gate_clock[lane + 1][1]),
+      .div4_clock (gate_clock[lane + 1][2])
+    );
+
+    always @(load_lanes) begin
+      force u_clock_root.phase_capture = loaded_state[LANE_STATE + 5 * lane +: 2];
+      force u_clock_root.divider_count = loaded_state[LANE_STATE + 5 * lane + 2 +: 2];
+      force u_clock_root.u_core_enable.QN = loaded_state[LANE_STATE + 5 * lane + 4];
+      release u_clock_root.phase_capture;
+      release u_clock_root.divider_count;
+    end
+
+    always @(release_enables) begin
+      release u_clock_root.u_core_enable.QN;
+    end
+  end
+
+  // CLOCKS
+  realtime core_rise_time = -1.0;
+
+  initial begin
+    forever begin
+      #(CORE_PERIOD / 2.0);
+      core_rise_time = $realtime;
+      clk_core = 1'b1;
+      #(CORE_PERIOD / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(RING_PERIOD / 2.0);
+      clk_ring = !clk_ring;
+    end
+  end
+
+  // RUN RECORD
+  int  seed = 1;
+  int  errors = 0;
+  bit  run_active = 1'b0;
+  int  run_length;
+  int  run_wait;                            // edges with the pin high between the load and the reset
+  int  run_edge;                            // clk_core edges since the state was loaded
+  int  fall_edge;
+  int  rise_edge;
+  int  release_edge;                        // D, 0 until the release
+  int  settle_edge;                         // last edge before D with a domain out of reset
+  int  latest_settle = 0;                   // over all runs, counted from the first edge of the reset
+  bit [2:0] previous_in_reset;
+  bit  run_failed;
+  bit  lanes_apart;
+  bit  phase_wrong;
+  bit  reset_wrong;
+  int  failures [LONGEST_RESET + 1];
+  int  apart_runs [LONGEST_RESET + 1];
+  int  phase_runs = 0;
+  int  reset_runs = 0;
+  int  run_count = 0;
+  int  release_histogram [HISTOGRAM_BINS];
+
+  task automatic fault(input string message);
+    run_failed = 1'b1;
+    errors++;
+    if (errors <= 20) begin
+      $display("FAIL %0.3f ns: state %h, %0d edges, then a first reset of %0d: %s", $realtime, loaded_state, run_wait,
+               run_length, message);
+    end
+  endtask
+
+  function automatic string set_name(input int set);
+    if (set == 0) begin
+      return "hub";
+    end
+    return $sformatf("lane %0d", set - 1);
+  endfunction
+
+  // Gates that rose since the last edge check, three bits a set
+  logic [3*SETS-1:0] rose = '0;
+
+  for (genvar s = 0; s < SETS; s++) begin : watch
+    for (genvar g = 0; g < 3; g++) begin : gate
+      always @(posedge gate_clock[s][g]) begin
+        if (run_active && $realtime != core_rise_time) begin
+          phase_wrong = 1'b1;
+          fault($sformatf("%s gate %0d rose away from a clk_core rising edge", set_name(s), g));
+        end
+        rose[3 * s + g] = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    fall_edge = run_edge;
+  end
+
+  always @(posedge rst_core_n) begin
+    rise_edge = run_edge;
+  end
+
+  // EDGE CHECKS
+  always @(posedge clk_core) begin
+    #(SAMPLE_DELAY);
+    if (run_active) begin
+      check_edge();
+    end
+  end
+
+  task automatic check_edge();
+    logic [3*SETS-1:0] edge_rose;
+    bit [2:0] in_reset;
+    bit [2:0] expected;
+    int after;
+
+    run_edge++;
+    edge_rose = rose;
+    rose = '0;
+    in_reset = {div4_reset_n === 1'b0, div2_reset_n === 1'b0, core_reset_n === 1'b0};
+
+    // The loaded enables must show on the first edge, or the load did not reach the cells.
+    if (run_edge == 1) begin
+      for (int s = 0; s < SETS; s++) begin
+        if (edge_rose[3 * s] != enable_state[s]) begin
+          fault($sformatf("%s clk_core gate ignored its loaded enable", set_name(s)));
+        end
+      end
+    end
+
+    // Reset and release
+    // Only the first edges of a reset can carry a loaded level into a domain. From then on the first domain to leave
+    // reset marks D. clk_div4 can stand still for ten edges and more while power-up clears follow each other, so the
+    // div4 domain may take its reset late.
+    if (release_edge == 0) begin
+      if (fall_edge >= 0 && run_edge > fall_edge + LEVEL_EDGES && (previous_in_reset & ~in_reset) != 3'b000) begin
+        release_edge = run_edge;
+        if (previous_in_reset != 3'b111 || in_reset != 3'b000) begin
+          reset_wrong = 1'b1;
+          fault($sformatf("domain resets went from %b to %b, not released together", ~previous_in_reset, ~in_reset));
+        end
+        after = run_edge - rise_edge;
+        if (after != RELEASE_EDGE) begin
+          reset_wrong = 1'b1;
+          fault($sformatf("release edge D is %0d edges after rst_core_n rose", after));
+        end
+        if (after >= 0 && after < HISTOGRAM_BINS) begin
+          release_histogram[after]++;
+        end
+        if (settle_edge - fall_edge > latest_settle) begin
+          latest_settle = settle_edge - fall_edge;
+        end
+        for (int s = 0; s < SETS; s++) begin
+          if (edge_rose[3 * s +: 3] != 3'b111) begin
+            phase_wrong = 1'b1;
+            fault($sformatf("release edge D away from a %s clk_div4 rising edge", set_name(s)));
+          end
+        end
+      end else if (rise_edge > 0 && run_edge > rise_edge + RELEASE_WAIT) begin
+        reset_wrong = 1'b1;
+        fault("no release");
+        end_run();
+      end
+      if (in_reset != 3'b111) begin
+        settle_edge = run_edge;
+      end
+      previous_in_reset = in_reset;
+      return;
+    end
+
+    // After the release
+    after = run_edge - release_edge;
+    if (in_reset != 3'b000) begin
+      reset_wrong = 1'b1;
+      fault("a domain reset asserted after the release");
+    end
+    expected = {after % 4 == 0, after % 2 == 0, 1'b1};
+    if (edge_rose[2:0] != expected) begin
+      phase_wrong = 1'b1;
+      fault($sformatf("hub passed clk_core %0d clk_div2 %0d clk_div4 %0d on edge D+%0d", edge_rose[0], edge_rose[1],
+                      edge_rose[2], after));
+    end
+    if (edge_rose[3*SETS-1:3] != {LANES{edge_rose[2:0]}}) begin
+      lanes_apart = 1'b1;
+      for (int s = 1; s < SETS; s++) begin
+        if (edge_rose[3 * s +: 3] != edge_rose[2:0]) begin
+          fault($sformatf("%s passed clk_div2 %0d clk_div4 %0d, the hub %0d %0d", set_name(s), edge_rose[3 * s + 1],
+                          edge_rose[3 * s + 2], edge_rose[1], edge_rose[2]));
+        end
+      end
+    end
+    if (after == RUN_EDGES) begin
+      end_run();
+    end
+  endtask
+
+  task automatic end_run();
+    run_active = 1'b0;
+    run_count++;
+    failures[run_length] += run_failed;
+    apart_runs[run_length] += lanes_apart;
+    phase_runs += phase_wrong;
+    reset_runs += reset_wrong;
+  endtask
+
+  // STIMULUS
+  function automatic int random_range(input int low, input int high);
+    int value;
+    value = $random(seed);
+    if (value < 0) begin
+      value = -value;
+    end
+    return low + value % (high - low + 1);
+  endfunction
+
+  function automatic real random_offset();
+    return 0.21 + 0.72 * random_range(0, 1000) / 1000.0;
+  endfunction
+
+  function automatic logic [63:0] random_state();
+    return {$random(seed), $random(seed)};
+  endfunction
+
+  // POWER-UP RUN
+  // The state is loaded between two clk_core edges. The clock-enable flops are library cells that keep their state in
+  // a primitive, so their outputs are forced instead until the next rising edge has loaded the constant.
+  task automatic load_state();
+    force u_clocking.u_reset_control.lane_phase = loaded_state[1:0];
+    force u_clocking.u_hub.divider_count = loaded_state[3:2];
+    force u_clocking.u_reset_control.clear_delay = loaded_state[5:4];
+    force u_clocking.u_reset_control.phase_count = loaded_state[7:6];
+    force u_clocking.u_hub.u_core_enable.QN = loaded_state[8];
+    force u_clocking.u_reset_control.entry_history = loaded_state[14:9];
+    force u_clocking.u_reset_control.release_count = loaded_state[18:15];
+    force u_clocking.u_reset_control.reset_level_n = loaded_state[19];
+    force u_clocking.u_core_reset_sync.first_stage = loaded_state[20];
+    force u_clocking.u_core_reset_sync.second_stage = loaded_state[21];
+    force u_clocking.u_ring_reset_sync.first_stage = loaded_state[22];
+    force u_clocking.u_ring_reset_sync.second_stage = loaded_state[23];
+    force u_clocking.core_reset_n = loaded_state[24];
+    force u_clocking.div2_reset_n = loaded_state[25];
+    force u_clocking.div4_reset_n = loaded_state[26];
+    force u_clocking.ring_reset_n = loaded_state[27];
+    force u_clocking.sram_enable = loaded_state[28];
+    -> load_lanes;
+    release u_clocking.u_reset_control.lane_phase;
+    release u_clocking.u_hub.divider_count;
+    release u_clocking.u_reset_control.clear_delay;
+    release u_clocking.u_reset_control.phase_count;
+    release u_clocking.u_reset_control.entry_history;
+    release u_clocking.u_reset_control.release_count;
+    release u_clocking.u_reset_control.reset_level_n;
+    release u_clocking.u_core_reset_sync.first_stage;
+    release u_clocking.u_core_reset_sync.second_stage;
+    release u_clocking.u_ring_reset_sync.first_stage;
+    release u_clocking.u_ring_reset_sync.second_stage;
+    release u_clocking.core_reset_n;
+    release u_clocking.div2_reset_n;
+    release u_clocking.div4_reset_n;
+    release u_clocking.ring_reset_n;
+    release u_clocking.sram_enable;
+  endtask
+
+  // A reset pin that is low through power-up clears the synchronizers at once, so with no edges ahead of the reset
+  // their loaded state never shows. The random states therefore let the pin stay high for up to two edges.
+  task automatic power_up(input logic [63:0] state, input int length, input int wait_edges);
+    @(posedge clk_core);
+    #(LOAD_DELAY);
+    loaded_state = state;
+    enable_state = {state[LANE_STATE + 19], state[LANE_STATE + 14], state[LANE_STATE + 9], state[LANE_STATE + 4],
+                    state[8]};
+    load_state();
+    rose = '0;
+    run_length = length;
+    run_wait = wait_edges;
+    run_edge = 0;
+    fall_edge = -1;
+    rise_edge = 0;
+    release_edge = 0;
+    settle_edge = 0;
+    previous_in_reset = 3'b000;
+    run_failed = 1'b0;
+    lanes_apart = 1'b0;
+    phase_wrong = 1'b0;
+    reset_wrong = 1'b0;
+    run_active = 1'b1;
+    fork
+      begin
+        @(posedge clk_core);
+        #0.1;
+        release u_clocking.u_hub.u_core_enable.QN;
+        -> release_enables;
+      end
+    join_none
+
+    if (wait_edges == 0) begin
+      #(0.05 + 0.5 * random_range(0, 1000) / 1000.0);
+    end else begin
+      repeat (wait_edges) @(posedge clk_core);
+      #(random_offset());
+    end
+    rst_core_n = 1'b0;
+    repeat (length) @(posedge clk_core);
+    #(random_offset());
+    rst_core_n = 1'b1;
+    wait (!run_active);
+  endtask
+
+  // RUN
+  initial begin
+    logic [63:0] state;
+    string histogram;
+    int wait_edges;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    repeat (4) @(posedge clk_core);
+
+    // Every state of the lead count, the divider, the clear pipeline, the sequencer's count copy and the hub's clock
+    // enable, with the rest random
+    for (int index = 0; index < (1 << EXHAUSTIVE_BITS); index++) begin
+      state = random_state();
+      state[EXHAUSTIVE_BITS-1:0] = index;
+      for (int length = 1; length <= LONGEST_RESET; length++) begin
+        power_up(state, length, 0);
+      end
+    end
+
+    // Random states
+    for (int index = 0; index < RANDOM_STATES; index++) begin
+      state = random_state();
+      wait_edges = random_range(0, 2);
+      for (int length = 1; length <= LONGEST_RESET; length++) begin
+        power_up(state, length, wait_edges);
+      end
+    end
+    #(SAMPLE_DELAY + 0.05);
+
+    histogram = "";
+    for (int bin = 0; bin < HISTOGRAM_BINS; bin++) begin
+      if (release_histogram[bin] != 0) begin
+        histogram = {histogram, $sformatf(" %0d x%0d", bin, release_histogram[bin])};
+      end
+    end
+    $display("power-up states %0d (%0d exhaustive, %0d random), runs %0d, %0d clk_core edges checked after D in each",
+             (1 << EXHAUSTIVE_BITS) + RANDOM_STATES, 1 << EXHAUSTIVE_BITS, RANDOM_STATES, run_count, RUN_EDGES);
+    $display("power-up failures by first reset length of 1, 2, 3 and 4 edges: %0d %0d %0d %0d", failures[1],
+             failures[2], failures[3], failures[4]);
+    $display("power-up runs with lanes out of step with the hub, by first reset length: %0d %0d %0d %0d",
+             apart_runs[1], apart_runs[2], apart_runs[3], apart_runs[4]);
+    $display("power-up runs with D or the hub's divided clocks off phase: %0d, with a domain reset fault: %0d",
+             phase_runs, reset_runs);
+    $display("power-up D after the rst_core_n rise:%s", histogram);
+    $display("power-up resets held by every domain from edge %0d of the reset at the latest", latest_settle + 1);
+    if (run_count != ((1 << EXHAUSTIVE_BITS) + RANDOM_STATES) * LONGEST_RESET) begin
+      fault("not every power-up run finished");
+    end
+    $display("ERRORS %0d", errors);
+    $finish;
+  end
+
+  initial begin
+    #3000000;
+    fault("watchdog");
     $display("ERRORS %0d", errors);
     $finish;
   end
