@@ -15,6 +15,17 @@ bench:
 	$(SIGNOFF) run signoff/aeq_lane.toml --only lock,design,bench --out $(BUILD)/signoff/aeq_lane.bench
 	$(SIGNOFF) run signoff/aeq_top.toml --only lock,design,bench --out $(BUILD)/signoff/aeq_top.bench
 
+# The error window after a core reset, swept over 1,405 resets on the top bench that make bench built. Not one of the
+# sign-off bench's runs, which has its full count of tests.
+.PHONY: error-window
+error-window:
+	@bench=$(BUILD)/signoff/aeq_top.bench/bench/obj/bench; \
+	test -x $$bench || { echo "error window: no bench binary at $$bench, run make bench first"; exit 1; }; \
+	$$bench +verilator+seed+1 +test=error_window +period_ns=0.941 > $(BUILD)/error_window.log 2>&1; \
+	grep "^NOTE error_window\|^ERROR" $(BUILD)/error_window.log; \
+	grep -qx "BENCH PASS" $(BUILD)/error_window.log || { echo "error window: FAIL"; exit 1; }; \
+	echo "error window: PASS"
+
 mutants:
 	$(SIGNOFF) run signoff/aeq_lane.toml --only mutants,coverage --out $(BUILD)/signoff/aeq_lane.mutants
 	$(SIGNOFF) run signoff/aeq_top.toml --only mutants,coverage --out $(BUILD)/signoff/aeq_top.mutants
@@ -118,7 +129,7 @@ signoff: lane-final lane-abstract top-final
 	if [ -n "$$failed" ]; then printf "make signoff: failed steps:$$failed\n"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants divider-phase four-state lock-state status sram-inputs acquisition lane-place lane-check early
+ci: bench error-window mutants divider-phase four-state lock-state status sram-inputs acquisition lane-place lane-check early
 
 test: ci
 

@@ -11,6 +11,8 @@ module aeq_tb;
   localparam int QUIET_BEATS = 64;
   localparam real RING_HALF_PERIOD = 5.0;
   localparam real RING_PERIOD = 2.0 * RING_HALF_PERIOD;
+  localparam longint RING_PS = longint'(RING_PERIOD * 1000.0);
+  localparam int RELEASE_DELAY = 19;      // clk_core edges from the rise of rst_core_n to D
   localparam int CLAMP_BEATS = 12;
   localparam real WATCHDOG_NS = 200000.0;
 
@@ -102,6 +104,8 @@ module aeq_tb;
   aeq_channel channel_start[LANES];       // channel state at D
 
   int core_edge = 0;                      // clk_core rising edges since time 0
+  longint edge_ps[DEPTH];                 // time of each clk_core rising edge
+  longint ring_edge_ps = 0;               // time of the last clk_ring rising edge
   bit synced = 0;
   int release_edge = 0;                   // absolute edge of D
   bit awaiting_release = 0;
@@ -162,8 +166,13 @@ module aeq_tb;
     end
   end
 
+  // The error window run moves the watchdog further out
+  real watchdog_ns = WATCHDOG_NS;
+
   initial begin
-    #(WATCHDOG_NS);
+    while ($realtime < watchdog_ns) begin
+      #(watchdog_ns - $realtime);
+    end
     $display("ERROR %s: watchdog at %0t", test_name, $realtime);
     $display("BENCH FAIL");
     $finish;
@@ -171,7 +180,24 @@ module aeq_tb;
 
   always @(posedge clk_core) begin
     core_edge++;
+    edge_ps[core_edge % DEPTH] = now_ps();
   end
+
+  always @(posedge clk_ring) begin
+    ring_edge_ps = now_ps();
+  end
+
+  function automatic longint to_ps(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  function automatic longint now_ps();
+    return to_ps($realtime);
+  endfunction
+
+  function automatic longint period_ps();
+    return longint'(period_ns * 1000.0);
+  endfunction
 
   // RANDOM DATA
   function automatic int unsigned next_random();
@@ -263,9 +289,12 @@ module aeq_tb;
   endtask
 
   // MODEL SYNC AFTER A CORE RESET
-  // The power-up state decides which edge D is, so D is found from the ports. Every beat from the release of
-  // rst_core_n to the sync is driven valid. The beat six edges before the first sym_valid was then valid but not
-  // taken, and the next one was taken, so that edge is D.
+  // D is found from the ports. Every beat from the release of rst_core_n to the sync is driven valid. The beat six
+  // edges before the first sym_valid was then valid but not taken, and the next one was taken, so that edge is D.
+  // Every core reset, whatever its length, ends with the same sequence counted from the rise of the pin. The
+  // synchronizer releases on the 2nd edge, the release count reads 2 on the 4th and the divider loads 0 on the 7th.
+  // The count reaches 14 on the 16th, the divider copy next reads 2 on the 17th, the level rises on the 18th and D is
+  // the 19th.
   task automatic sync_model(int edge_index);
     int release_delay;
     release_edge = edge_index - 6;
@@ -273,13 +302,13 @@ module aeq_tb;
     if (!driven_valid[release_edge % DEPTH]) begin
       fail($sformatf("beat at edge %0d before the first sym_valid was not driven valid, so D is not known", release_edge));
     end
-    if (release_delay < 18 || release_delay > 21) begin
-      fail($sformatf("release edge D lies %0d clk_core edges after rst_core_n rises", release_delay));
+    if (release_delay != RELEASE_DELAY) begin
+      fail($sformatf("release edge D lies %0d clk_core edges after rst_core_n rises, expected %0d", release_delay,
+                     RELEASE_DELAY));
     end
     model.reset();
 
-    // The power-up state moves D by up to three edges, so the channels and the generator restart here and every
-    // start gives the same run
+    // The channels and the generator restart at D, so the traffic after every reset starts from the same state
     foreach (channel[l]) begin
       if (channel_start[l] != null) begin
         channel[l] = new channel_start[l];
@@ -765,6 +794,7 @@ module aeq_tb;
       "tap_loop": run_tap_loop();
       "matrix_loop": run_matrix_loop();
       "core_reset": run_core_reset();
+      "error_window": run_error_window();
       "ring_reset": run_ring_reset();
       "ring_nodes": run_ring_nodes();
       "capture": run_capture();
@@ -1057,12 +1087,14 @@ module aeq_tb;
     traffic = TRAFFIC_CHANNEL;
     wait_edges(600);
 
-    // divider phase over single and split resets
-    foreach (single_lengths[k]) begin
-      reset_pulses(single_lengths[k], 0, 0);
-    end
-    foreach (second_lengths[k]) begin
-      reset_pulses(2, 3, second_lengths[k]);
+    // D over single and split resets from every clk_div4 phase
+    for (int phase = 0; phase < 4; phase++) begin
+      foreach (single_lengths[k]) begin
+        reset_pulses(single_lengths[k], 0, 0, phase);
+      end
+      foreach (second_lengths[k]) begin
+        reset_pulses(2, 3, second_lengths[k], phase);
+      end
     end
 
     // requests to every node just before and after the end of the error window
@@ -1074,21 +1106,15 @@ module aeq_tb;
     wait_edges(300);
   endtask
 
-  // Core reset of the given clk_core edges at the pin, or two of them with a gap. The reset starts two edges off the
-  // clk_div4 phase of the last release, so that a cleared counter moves D by 2 modulo 4 and a running one keeps it.
-  // A reset that lasts to its 6th edge clears the lead count there, and the counter on its 8th edge, counted from its
-  // own start. Whether that count includes the two release edges of the synchronizer is left open, so resets of 4 and
-  // 5 edges may give either phase. The second reset of a pair starts first + gap edges later, which a clear adds to D.
-  task automatic reset_pulses(int first, int gap, int second);
-    int previous_release;
-    int shift;
-    int expected;
-    int length;
-    int cleared;
+  // Core reset of the given clk_core edges at the pin, or two of them with a gap, starting the given number of edges
+  // after a clk_div4 edge. A reset shorter than six edges misses the clear on its 6th edge, and the clear at a lead
+  // count of 3 depends on the start, so only the clear at a release count of 2 puts D on the same edge for all of them.
+  // The second reset of a pair starts first + gap edges after the first.
+  task automatic reset_pulses(int first, int gap, int second, int phase);
+    int delay;
     traffic = TRAFFIC_CHANNEL;
     wait_edges(40);
-    previous_release = release_edge;
-    while ((core_edge - release_edge) % 4 != 2) begin
+    while ((core_edge - release_edge) % 4 != phase) begin
       @(negedge clk_core);
     end
     core_reset_assert();
@@ -1102,82 +1128,181 @@ module aeq_tb;
     core_reset_release();
     wait_synced();
 
-    shift = (release_edge - previous_release) % 4;
-    length = gap == 0 ? first : second;
-    cleared = gap == 0 ? 2 : (2 + first + gap) % 4;
-    expected = length >= 6 ? cleared : 0;
-    if ((length == 4 || length == 5) && shift == cleared) begin
-      expected = cleared;
+    delay = release_edge - reset_rise_edge;
+    if (delay != RELEASE_DELAY) begin
+      fail($sformatf("D lies %0d edges after rst_core_n rises over a reset of %0d edges, gap %0d, then %0d, from %0d",
+                     delay, first, gap, second, phase));
     end
-    if (shift != expected) begin
-      fail($sformatf("D moved by %0d modulo 4 over a reset of %0d edges, gap %0d, then %0d edges, expected %0d", shift,
-                     first, gap, second, expected));
-    end
-    $display("NOTE core_reset: reset of %0d edges, gap %0d, then %0d edges: D moved by %0d modulo 4", first, gap,
-             second, shift);
+    $display("NOTE core_reset: reset of %0d edges, gap %0d, then %0d edges, from %0d: D %0d edges after the pin", first,
+             gap, second, phase, delay);
   endtask
 
-  // One core reset of 12 edges, then a request whose header reaches the node either at its last clk_ring edge less
-  // than four cycles after D, which must be refused, or at its first edge at least five cycles after D, which must be
-  // served. A header passes one clk_ring cycle in each node before it, so for the far nodes it leaves the host before
-  // D is seen on sym_valid. D is therefore predicted from the counter clear on the 8th edge of the reset, which makes
-  // it the edge 18 to 21 edges after the pin rises that lies a multiple of 4 edges from the reset's start.
+  // Releases the core reset after the clk_core edge rise and sends a request whose header reaches the node on the
+  // clk_ring edge at arrival. The host drives the header on the falling edge before node 0 takes it, so for the far
+  // nodes and short delays the header leaves while the core side is still in reset.
+  task automatic request_near_release(int kind, int node, int address, int data, int rise, longint arrival,
+                                      output logic [15:0] answer, output logic [15:0] value);
+    longint start;
+    start = arrival - RING_PS * longint'(node) - RING_PS * 3 / 4;
+    if (start <= now_ps()) begin
+      fail($sformatf("header for node %0d at %0d ps cannot be sent in time", node, arrival));
+      start = now_ps() + 1;
+    end
+    fork
+      begin
+        while (core_edge < rise) begin
+          @(negedge clk_core);
+        end
+        core_reset_release();
+      end
+      begin
+        #(real'(start - now_ps()) / 1000.0);
+        ring_request(kind, node, address, data, answer, value);
+      end
+    join
+  endtask
+
+  // A core reset of 16 edges, then a request whose header reaches the node either on its last clk_ring edge less
+  // than three cycles after D, which must be refused, or on its first edge more than five cycles after D, which must
+  // be served. D is predicted from the pin, because for the far nodes the header leaves before D.
   task automatic access_near_release(int node, bit in_window);
-    int start;
     int rise;
-    int predicted;
-    real release_time;
-    real target;
-    real send_time;
-    real arrival;
+    longint release_time;
+    longint first_ring;
+    longint target;
+    longint arrival;
+    logic [15:0] answer;
+    logic [15:0] value;
     traffic = TRAFFIC_CHANNEL;
     wait_edges(40);
-    start = core_edge;
     core_reset_assert();
-    wait_edges(11);
-    @(posedge clk_core);
-    release_time = $realtime;
-    @(negedge clk_core);
-    rise = core_edge;
-    predicted = rise + 18 + ((start - rise - 18) % 4 + 4) % 4;
-    release_time += real'(predicted - rise) * period_ns;
-    core_reset_release();
-
-    @(posedge clk_ring);
+    rise = core_edge + 16;
+    release_time = edge_ps[core_edge % DEPTH] + longint'(16 + RELEASE_DELAY) * period_ps();
+    first_ring = ring_edge_ps;
     if (in_window) begin
-      target = $realtime + RING_PERIOD * ($ceil((release_time + 4.0 * RING_PERIOD - $realtime) / RING_PERIOD) - 1.0);
+      target = first_ring + RING_PS * ((release_time + 3 * RING_PS - first_ring - 1) / RING_PS);
     end else begin
-      target = $realtime + RING_PERIOD * $ceil((release_time + 5.0 * RING_PERIOD - $realtime) / RING_PERIOD);
+      target = first_ring + RING_PS * ((release_time + 5 * RING_PS - first_ring) / RING_PS + 1);
     end
-    send_time = target - RING_PERIOD * real'(node);
 
-    // the host drives the header on the next falling edge, so it enters the ring on the rising edge after
-    while ($realtime < send_time - 1.5 * RING_PERIOD) begin
-      @(posedge clk_ring);
-    end
     if (in_window && node == 0) begin
-      expect_error(int'(FRAME_WRITE), 0, CAPTURE_ADDRESS_ADDRESS, 'h33, "write less than four clk_ring cycles after D");
+      request_near_release(int'(FRAME_WRITE), 0, CAPTURE_ADDRESS_ADDRESS, 'h33, rise, target, answer, value);
+      if (answer !== header(int'(FRAME_ERROR), 0, CAPTURE_ADDRESS_ADDRESS) || value !== 16'd0) begin
+        fail($sformatf("write less than three clk_ring cycles after D answered %h %h", answer, value));
+      end
     end else if (in_window) begin
-      expect_error(int'(FRAME_READ), node, LANE_ID_ADDRESS, 0,
-                   $sformatf("read of node %0d less than four clk_ring cycles after D", node));
+      request_near_release(int'(FRAME_READ), node, LANE_ID_ADDRESS, 0, rise, target, answer, value);
+      if (answer !== header(int'(FRAME_ERROR), node, LANE_ID_ADDRESS) || value !== 16'd0) begin
+        fail($sformatf("read of node %0d less than three clk_ring cycles after D answered %h %h", node, answer, value));
+      end
     end else if (node == 0) begin
-      expect_register(0, BLOCK_ID_ADDRESS, BLOCK_ID, "BLOCK_ID five clk_ring cycles after D");
+      request_near_release(int'(FRAME_READ), 0, BLOCK_ID_ADDRESS, 0, rise, target, answer, value);
+      if (answer !== header(int'(FRAME_RESPONSE), 0, BLOCK_ID_ADDRESS) || value !== BLOCK_ID) begin
+        fail($sformatf("read of BLOCK_ID more than five clk_ring cycles after D answered %h %h", answer, value));
+      end
     end else begin
-      expect_register(node, LANE_ID_ADDRESS, LANE_ID_BASE + 16'(node - 1),
-                      $sformatf("LANE_ID of node %0d five clk_ring cycles after D", node));
+      request_near_release(int'(FRAME_READ), node, LANE_ID_ADDRESS, 0, rise, target, answer, value);
+      if (answer !== header(int'(FRAME_RESPONSE), node, LANE_ID_ADDRESS)
+          || value !== LANE_ID_BASE + 16'(node - 1)) begin
+        fail($sformatf("read of LANE_ID of node %0d more than five clk_ring cycles after D answered %h %h", node,
+                       answer, value));
+      end
     end
-    arrival = u_host.header_time + RING_HALF_PERIOD + RING_PERIOD * real'(node);
+    arrival = to_ps(u_host.header_time) + RING_PS / 2 + RING_PS * longint'(node);
     wait_synced();
-    if (release_edge != predicted) begin
-      fail($sformatf("D on edge %0d, predicted %0d", release_edge, predicted));
+    if (release_edge != rise + RELEASE_DELAY) begin
+      fail($sformatf("D on edge %0d, predicted %0d", release_edge, rise + RELEASE_DELAY));
     end
-    if (arrival - target > 0.01 || target - arrival > 0.01) begin
-      fail($sformatf("header reached node %0d at %0.2f ns, intended %0.2f ns", node, arrival, target));
+    if (arrival != target) begin
+      fail($sformatf("header reached node %0d at %0d ps, intended %0d ps", node, arrival, target));
     end
     if (in_window && node == 0) begin
       expect_register(0, CAPTURE_ADDRESS_ADDRESS, 16'd0, "CAPTURE_ADDRESS after a refused write");
     end
-    $display("NOTE core_reset: header at node %0d %0.2f ns after D", node, arrival - release_time);
+    $display("NOTE core_reset: header at node %0d %0.2f ns after D, answer %h", node,
+             real'(arrival - edge_ps[release_edge % DEPTH]) / 1000.0, answer);
+  endtask
+
+  // Error window after a core reset, measured. For each node and each delay from D to the header's arrival, in steps
+  // of 250 ps over seven clk_ring cycles, the reset is released on the clk_core edge that puts the arrival closest
+  // after that delay, so the clk_ring edge falls at a different point of the clk_core cycle from one request to the
+  // next. Not in the sign-off runs, because it takes some 1,400 resets.
+  task automatic run_error_window();
+    localparam longint STEP_PS = 250;
+    localparam longint SPAN_PS = 7 * RING_PS;
+    watchdog_ns = 5.0 * WATCHDOG_NS;
+    power_on(TRAFFIC_IDLE);
+    for (int node = 0; node < 5; node++) begin
+      longint longest_error;
+      longint shortest_served;
+      longint early_phase;
+      longint late_phase;
+      int served;
+      longest_error = -1;
+      shortest_served = SPAN_PS + RING_PS;
+      early_phase = period_ps();
+      late_phase = -1;
+      served = 0;
+      for (longint delay = 0; delay <= SPAN_PS; delay += STEP_PS) begin
+        int address;
+        int rise_offset;
+        longint closest;
+        longint chosen_arrival;
+        longint release_time;
+        longint arrival;
+        longint measured;
+        logic [15:0] expected;
+        logic [15:0] answer;
+        logic [15:0] value;
+        address = node == 0 ? BLOCK_ID_ADDRESS : LANE_ID_ADDRESS;
+        expected = node == 0 ? BLOCK_ID : LANE_ID_BASE + 16'(node - 1);
+        wait_edges(20);
+        core_reset_assert();
+
+        // rise edge whose D puts a clk_ring edge just after the delay, among the next 240
+        closest = RING_PS;
+        rise_offset = -1;
+        chosen_arrival = 0;
+        for (int k = 4; k < 244 && closest > 50; k++) begin
+          release_time = edge_ps[core_edge % DEPTH] + longint'(k + RELEASE_DELAY) * period_ps();
+          arrival = ring_edge_ps + RING_PS * ((release_time + delay - ring_edge_ps + RING_PS - 1) / RING_PS);
+          if (arrival - RING_PS * longint'(node) - RING_PS > now_ps() && arrival - release_time - delay < closest) begin
+            closest = arrival - release_time - delay;
+            rise_offset = k;
+            chosen_arrival = arrival;
+          end
+        end
+        if (rise_offset < 0) begin
+          fail($sformatf("no release edge for a delay of %0d ps at node %0d", delay, node));
+          finish_run();
+        end
+
+        request_near_release(int'(FRAME_READ), node, address, 0, core_edge + rise_offset, chosen_arrival, answer,
+                             value);
+        wait_synced();
+        measured = chosen_arrival - edge_ps[release_edge % DEPTH];
+        if (answer === header(int'(FRAME_ERROR), node, address) && value === 16'd0) begin
+          longest_error = measured > longest_error ? measured : longest_error;
+          if (measured > 5 * RING_PS) begin
+            fail($sformatf("error answer from node %0d to a header %0d ps after D", node, measured));
+          end
+        end else if (answer === header(int'(FRAME_RESPONSE), node, address) && value === expected) begin
+          served++;
+          shortest_served = measured < shortest_served ? measured : shortest_served;
+          if (measured < 3 * RING_PS) begin
+            fail($sformatf("node %0d served a header %0d ps after D", node, measured));
+          end
+        end else begin
+          fail($sformatf("read of node %0d %0d ps after D answered %h %h", node, measured, answer, value));
+        end
+        early_phase = measured % period_ps() < early_phase ? measured % period_ps() : early_phase;
+        late_phase = measured % period_ps() > late_phase ? measured % period_ps() : late_phase;
+      end
+      $display("NOTE error_window: node %0d, %0d of %0d served, longest error %0.3f ns, shortest served %0.3f ns",
+               node, served, SPAN_PS / STEP_PS + 1, real'(longest_error) / 1000.0, real'(shortest_served) / 1000.0);
+      $display("NOTE error_window: node %0d, clk_ring edges %0d to %0d ps into the clk_core cycle of D", node,
+               early_phase, late_phase);
+    end
   endtask
 
   // Ring reset, R6 R14
