@@ -515,16 +515,16 @@ Reset and test mode
   order between them. Each resets its side alone (interface note, section
   "Resets").
 - clk_core must run while ``rst_core_n`` is low, because every domain takes
-  the reset on its own clock. A pin reset of at least 4 clk_core cycles
-  also clears the divider counter. The lanes' divided clocks keep running
-  in step with the hub's through the reset. The logic leaves reset 18 to
-  21 clk_core cycles after the pin rises, on an edge that is a clk_div4
-  edge, and the first beat taken is the one sampled on the next edge.
-- At power-up the sequencer's record of reset edges is unknown, so the first
-  divider clear may come early or not at all, and the lanes' clock gates
-  pass the hub's pulses only from a few edges into the first core reset
-  (specification, section "Clocks and resets"). The release still falls on
-  a clk_div4 edge.
+  the reset on its own clock. Every reset, however short, clears the
+  divider counter after the synchronizer releases. The lanes' divided
+  clocks keep running in step with the hub's through the reset. The logic
+  leaves reset on the 19th clk_core edge after the pin rises, which is a
+  clk_div4 edge, and the first beat taken is the one sampled on the next
+  edge.
+- At power-up or after scan the lanes' clock gates pass the hub's pulses
+  only from the first clear of the lead count, which comes during the
+  first core reset, whatever its length (specification, section "Clocks
+  and resets").
 - A ring reset ends on the third clk_ring edge after ``rst_ring_n`` rises.
   clk_ring must run during it.
 - SRAM contents survive a core reset. Snapshots taken before it can be read

@@ -220,8 +220,9 @@ The lane's clock root has no reset, and ``rst_core_n`` does not affect it.
 ``div_phase`` keeps counting through a core reset, and its clear in the reset
 runs two edges ahead of the divider's, so once the lane's gates pass the
 hub's pulses they keep doing so through every core reset. After power-up the lane's gate enables are unknown until two clk_core edges after
-the first clear of the top's lead count, which comes within four edges of the
-start of the first core reset (specification, section "Clocks and resets").
+the first clear of the top's lead count. It comes during the first core reset,
+at the latest on the third clk_core edge after the top's reset synchronizer
+releases (specification, section "Clocks and resets").
 ``div_phase`` carries no transfer and has no valid.
 
 The lane's two resets are registered synchronous resets made in the top. The
@@ -304,13 +305,17 @@ sent, even where the register stores another value (a clamped
 has data 0.
 
 The host keeps at most one request on the ring and waits for its response
-before it sends the next. A request to a node that does not exist comes back
-unchanged. A node answers within 40 clk_ring cycles.
+before it sends the next. While a request is on the ring, the host sends
+nothing else. A request to a node that does not exist comes back unchanged.
+A frame that no node takes leaves ``ring_out`` six clk_ring cycles after it
+entered ``ring_in``. A node answers within 40 clk_ring cycles.
 
 A request gets an error response, and has no effect, when:
 
-- the node's core side is in reset, or has left reset less than four clk_ring
-  cycles ago,
+- its header reaches the node during a core reset, or less than three
+  clk_ring cycles after the release edge D. A header that reaches the node
+  more than five cycles after D is executed, and in between either can
+  happen,
 - the address is not in the node's map, or is read-only and written,
 - it reads the capture buffer while capture is not frozen.
 
@@ -330,14 +335,18 @@ late.
    * - core reset alone
      - Clears the datapath, loads the reset values of taps, W and P, loads the
        configuration defaults, clears capture and snapshot pointers, holds
-       ``sym_valid`` low and ignores ``smp_valid``. SRAM contents are kept, and
-       no SRAM is written from the first cycle of the reset. The ring keeps
+       ``sym_valid`` low from the third clk_core edge after ``rst_core_n``
+       falls and ignores ``smp_valid``. SRAM contents are kept. An SRAM can
+       still be written on the first clk_core edge after ``rst_core_n``
+       falls, and never from the second. The ring keeps
        running and answers every request to a node's core side with an error
        response.
    * - ring reset alone
      - Aborts the frame in flight and clears every ring node. The datapath,
        the adaptation and the configuration keep running. ``ring_out_valid``
-       is low during the reset. The reset ends on the third clk_ring edge
+       is low from the second clk_ring edge after ``rst_ring_n`` falls to the
+       end of the reset. Words of the frame in flight can leave before it.
+       The reset ends on the third clk_ring edge
        after ``rst_ring_n`` rises, and the ring takes words from the fourth
        edge on. Words before it are dropped.
    * - both
@@ -346,11 +355,12 @@ late.
 A core request whose handshake has reached the core side before the ring
 reset is seen there completes its effect. Any other pending request is
 dropped. No request is executed twice, and none is replayed after either
-reset.
+reset. A request cut by a core reset is answered with an error but may have
+acted. A snapshot can then be left in part, and its two time stamps differ.
 
-Core-side release: the logic leaves reset on a clk_core edge that is a rising
-edge of clk_div4, between 18 and 21 clk_core edges after ``rst_core_n`` rises
-(specification, section "Clocks and resets").
+Core-side release: the logic leaves reset on the 19th clk_core edge after
+``rst_core_n`` rises, which is a rising edge of clk_div4 (specification,
+section "Clocks and resets").
 The first beat taken is the one sampled at the next clk_core edge.
 
 Registers of node 0 (top)
@@ -381,7 +391,7 @@ are ignored on write.
      - ``STATUS``
      - RO
      - 0
-     - bits 1..0 lock state (0 acquire, 1 locked, 2 lost), bit 2 capture frozen, bits 15..8 loss-of-lock count
+     - bits 1..0 lock state (0 acquire, 1 locked, 2 lost), bit 2 capture frozen, bits 15..8 loss-of-lock count, modulo 256. Both fields change on the clk_core edge after the clk_div4 edge that writes them
    * - 0x03
      - ``MU_SHIFT``
      - RW
@@ -460,6 +470,8 @@ response leaves node 0.
 Registers of nodes 1 to 4 (lanes)
 ---------------------------------
 
+They live on the core side, as node 0's do.
+
 .. list-table::
    :header-rows: 1
 
@@ -504,7 +516,7 @@ While capture is not frozen, each clk_core cycle out of reset writes one
    * - 321
      - output beat valid
    * - 323..322
-     - lock state
+     - lock state after edge T+1
    * - 351..324
      - 0
    * - 383..352
@@ -516,7 +528,9 @@ T-th clk_core edge after the release edge, and the output beat that stood on
 the input beat of the word with stamp T − 5. The first word after a core reset
 has stamp 1 and address 0. Freezing stops the
 writes from the cycle after the write of ``CAPTURE_CONTROL`` reaches the core
-side. Reading ``CAPTURE_DATA`` while not frozen gives an error response, so
+side. The newest word kept has time stamp F − 3, where F is the clk_core edge
+on which the write acts. The words that record the last two clk_core edges
+before a core reset are not written. Reading ``CAPTURE_DATA`` while not frozen gives an error response, so
 a capture write and a ring read never meet on the capture SRAMs.
 
 Snapshots
@@ -551,7 +565,9 @@ first clk_div4 edge after T + 1. A snapshot in the same command as a restore
 stores the restored taps and W.
 
 A restore loads the taps and W of snapshot ``SNAPSHOT_INDEX``, sets P = δ·I,
-drops the tap and matrix updates in flight and enters the acquire state.
+drops the tap and matrix updates in flight and enters the acquire state. It
+acts on the clk_div4 edge that loads W, which also drops an update that would
+start on it.
 
 Each snapshot SRAM has one port, shared in this priority: restore read, then
 snapshot write, then ring read. A lower request waits for the port, so every

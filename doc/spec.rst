@@ -298,6 +298,9 @@ Counted in clk_div4 edges from the start s:
    * - next clk_core edge
      - first butterfly product with the new W
 
+d takes ``LAMBDA_SHIFT`` as it stands before edge s+1, and P' as it stands
+before edge s+7.
+
 The next update forms h from P in the cycle before its edge s+U. P is written
 on edge s+7, so U must be at least 8, and writes of ``UPDATE_INTERVAL`` below
 8 store 8. A restore on any edge up to s+7 leaves P = δ·I, and the update's P
@@ -403,7 +406,8 @@ and by the acquire command. Both loops adapt in acquire and in locked.
 
 The S that is tested includes the 64th update of the run, or the last update
 of the block. A restore or the acquire command clears the run and S in any
-state.
+state. The acquire command does not drop the update in flight. Whether its
+judgement counts in the new run is free.
 
 Adaptation is not held in acquire, so the loops can converge from the reset
 values and from a restored snapshot even when the channel has moved since,
@@ -439,9 +443,9 @@ it.
 
 A restore loads the taps (acc = tap · 2^12) and W (w = broadcast · 2^8) of
 the snapshot, sets P = δ·I and enters acquire. The top drops the RLS update
-in flight and ignores the ``grad_data`` buses for 8 clk_div2 cycles after the
-load, so that no gradient formed with the old taps is added to the restored
-ones.
+in flight and drops the four-lane sums that the tap update registers on the
+load edge and on the seven clk_div2 edges after it, so that no gradient
+formed with the old taps is added to the restored ones.
 
 Acquisition
 -----------
@@ -466,7 +470,8 @@ neighbours of each sample, and the same Jones matrix on all four lanes,
 
 with seeds 1 to 8 and the reset configuration (``MU_SHIFT`` 10,
 ``LAMBDA_SHIFT`` 3, ``UPDATE_INTERVAL`` 8, ``LOCK_THRESHOLD`` 24). Angles
-are in degrees.
+are in degrees. Sample 2n of a beat is the mean of the previous and the
+current symbol, and sample 2n+1 is the current symbol.
 
 .. list-table::
    :header-rows: 1
@@ -634,23 +639,25 @@ clock (clk_core, clk_div2, clk_div4), so every domain sees a registered
 synchronous reset while the divided clocks keep running. The sequencer:
 
 - asserts the level on the first clk_core edge of the reset,
-- clears the lead count on the 6th clk_core edge of the reset. The divider
-  counter takes that clear through two registers and is cleared on the 8th
-  edge, when every domain already holds its reset. A clear to 0 only
-  lengthens the current divided cycle, so no domain sees a short one. The
-  sequencer's copy of the count is cleared on the same edge as the divider
-  and then counts with it,
+- clears the lead count on the 6th clk_core edge of the reset, and again on
+  the third edge after the synchronizer releases, where its release count
+  reads 2 (the release clear). The divider counter takes each clear through
+  two registers and is cleared two edges later, when every domain already
+  holds its reset. A clear to 0 only lengthens the current divided cycle, so
+  no domain sees a short one. The sequencer's copy of the count is cleared on
+  the same edge as the divider and then counts with it,
 - after the synchronizer releases (two edges after the pin), counts 14
   clk_core edges and then releases the level on the next edge that brings its
   copy of the count to 3, so that the domain registers release together on the
   following edge D, which is a rising edge of clk_div4.
 
-D lies 18 to 21 clk_core edges after ``rst_core_n`` rises. The chip enables of
-all SRAMs are forced off from the synchronizer's output, so no SRAM is
-written from the first cycle of the reset. The edges of a reset are counted
-at the synchronizer's output, which asserts with the pin and releases two
-edges after it, so a pin reset of 4 edges or more clears the counter. A
-shorter one still resets every domain and leaves the counter running.
+Every reset, however short, passes the release clear, so D is the 19th
+clk_core edge after ``rst_core_n`` rises. The edges of a reset are counted at
+the synchronizer's output, which asserts with the pin and releases two edges
+after it. The chip enables of all SRAMs are gated by a register on the
+clk_core tree, which takes the synchronizer's output on every edge, so they
+change only on a clock edge of the SRAMs. An SRAM can still be written on the
+first clk_core edge after ``rst_core_n`` falls, and never from the second.
 
 The lanes' clock roots have no reset. Their capture register and count
 follow ``div_phase`` on every edge, in a core reset and out of it, and the
@@ -659,15 +666,17 @@ core reset the lanes' gates therefore keep passing the same pulses as the
 hub's, and the lanes' divided-clock logic takes its reset on them.
 
 The sequencer's record of the reset edges has no reset of its own. At power-up
-the first clear can therefore come on an earlier edge of the reset, or not at
-all. While the reset lasts, the sequencer also clears the lead count on
+the 6th-edge clear can therefore come on an earlier edge of the reset, or not
+at all. While the reset lasts, the sequencer also clears the lead count on
 every edge on which it stands at 3, and the divider takes each such clear
-two edges later. That changes nothing once the two agree, and after
-power-up it clears the lead count within four edges of the reset and the
-divider two edges after that. The lanes' enables are unknown after power-up
-until two edges after the lead count's first clear, and from then on the
-lanes' gates pass the hub's pulses. D still falls on a clk_div4 edge 18 to
-21 edges after the pin, but the power-up state decides which one. In a
+two edges later. That changes nothing once the two agree. After power-up or
+scan, the first clear comes within four edges of the start of a reset that
+leaves the synchronizer low for four edges or more, and for a shorter reset
+on the release clear. The lanes' enables are unknown until two edges after
+the lead count's first clear, and from then on the lanes' gates pass the
+hub's pulses. Clears that come close together after power-up or scan can
+hold clk_div4 for ten edges or more, so the clk_div4 domain may then take its
+reset only after the release clear. It sees no short cycle meanwhile. In a
 simulation from random initial values, a synchronizer whose pin is already
 low at time zero also keeps its initial value until the first clk_core
 edge. The edge six before the first ``sym_valid`` is D only if the beat
@@ -690,9 +699,10 @@ the hold begins, so either reset clears both halves and a request can neither
 run twice nor be replayed. Holding each half only while the other reset is
 seen is not enough, because a core reset shorter than the synchronizer delay
 can then let a held write run twice. A request pending on the ring side when
-the core reset is seen completes with an error response. The ring half answers with an error for four clk_ring cycles
-after the core reset is no longer seen, which covers the core half's own
-synchronizer delay.
+the core reset is seen completes with an error response. The ring half keeps
+answering with an error for some clk_ring cycles after the core reset ends,
+which covers the core half's own synchronizer delay. The window at the port is
+given in the interface note, section "Control ring".
 
 Floorplan
 ---------
