@@ -1688,12 +1688,7 @@ module aeq_tb;
     foreach (addresses[k]) begin
       logic [383:0] word;
       int stamp;
-      int absolute;
-      write_register(0, CAPTURE_ADDRESS_ADDRESS, addresses[k]);
-      for (int w = 0; w < 24; w++) begin
-        read_register(0, CAPTURE_DATA_ADDRESS + w, value);
-        word[16 * w +: 16] = value;
-      end
+      read_capture_word(addresses[k], word);
       stamp = int'(word[383:352]);
       if (k == 0) begin
         newest = stamp;
@@ -1711,34 +1706,7 @@ module aeq_tb;
       if ((stamp - 1) % 256 != addresses[k]) begin
         fail($sformatf("capture word at %0d has stamp %0d", addresses[k], stamp));
       end
-      absolute = release_edge + stamp;
-      if (stamp < 1 || core_edge - absolute >= DEPTH - 8) begin
-        fail($sformatf("capture stamp %0d out of the recorded range", stamp));
-        continue;
-      end
-      if (word[191:0] !== driven_data[absolute % DEPTH] || word[320] !== driven_valid[absolute % DEPTH]) begin
-        fail($sformatf("capture word %0d input beat %h valid %b, sent %h valid %b", stamp, word[191:0], word[320],
-                       driven_data[absolute % DEPTH], driven_valid[absolute % DEPTH]));
-      end
-      if (word[319:192] !== seen_data[absolute % DEPTH] || word[321] !== seen_valid[absolute % DEPTH]) begin
-        fail($sformatf("capture word %0d output beat %h valid %b, sym_data %h valid %b", stamp, word[319:192], word[321],
-                       seen_data[absolute % DEPTH], seen_valid[absolute % DEPTH]));
-      end
-      if (word[351:324] !== '0) begin
-        fail($sformatf("capture word %0d bits 351..324 read %h", stamp, word[351:324]));
-      end
-      begin
-        bit lock_matches;
-        lock_matches = 0;
-        for (int d = -4; d <= 4; d++) begin
-          if (int'(word[323:322]) == lock_trace[(absolute + d) % DEPTH]) begin
-            lock_matches = 1;
-          end
-        end
-        if (!lock_matches) begin
-          fail($sformatf("capture word %0d lock state %0d, model %0d", stamp, word[323:322], lock_trace[absolute % DEPTH]));
-        end
-      end
+      check_capture_beats(word, release_edge, core_edge);
       $display("NOTE capture: address %0d stamp %0d checked", addresses[k], stamp);
     end
 
@@ -1771,6 +1739,149 @@ module aeq_tb;
     end
     write_register(0, CAPTURE_CONTROL_ADDRESS, 0);
     wait_edges(200);
+
+    // words kept over a core reset, with rst_core_n falling in each quarter of the clk_core cycle
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      longint offset;
+      offset = 10 + longint'(quarter) * period_ps() / 4 + longint'($urandom_range(0, int'(period_ps() / 4) - 20));
+      capture_over_reset(offset, int'($urandom_range(160, 250)));
+    end
+  endtask
+
+  task automatic read_capture_word(int address, output logic [383:0] word);
+    logic [15:0] value;
+    write_register(0, CAPTURE_ADDRESS_ADDRESS, address);
+    for (int w = 0; w < 24; w++) begin
+      read_register(0, CAPTURE_DATA_ADDRESS + w, value);
+      word[16 * w +: 16] = value;
+    end
+  endtask
+
+  // The stamp counts from the release edge first. Lock states are compared only up to edge traced, the last one that
+  // the model stepped before a core reset.
+  task automatic check_capture_beats(logic [383:0] word, int first, int traced);
+    int stamp;
+    int absolute;
+    bit lock_matches;
+    stamp = int'(word[383:352]);
+    absolute = first + stamp;
+    if (stamp < 1 || absolute > traced || core_edge - absolute >= DEPTH - 8) begin
+      fail($sformatf("capture stamp %0d out of the recorded range", stamp));
+      return;
+    end
+    if (word[191:0] !== driven_data[absolute % DEPTH] || word[320] !== driven_valid[absolute % DEPTH]) begin
+      fail($sformatf("capture word %0d input beat %h valid %b, sent %h valid %b", stamp, word[191:0], word[320],
+                     driven_data[absolute % DEPTH], driven_valid[absolute % DEPTH]));
+    end
+    if (word[319:192] !== seen_data[absolute % DEPTH] || word[321] !== seen_valid[absolute % DEPTH]) begin
+      fail($sformatf("capture word %0d output beat %h valid %b, sym_data %h valid %b", stamp, word[319:192], word[321],
+                     seen_data[absolute % DEPTH], seen_valid[absolute % DEPTH]));
+    end
+    if (word[351:324] !== '0) begin
+      fail($sformatf("capture word %0d bits 351..324 read %h", stamp, word[351:324]));
+    end
+    lock_matches = 0;
+    for (int d = -4; d <= 4 && absolute + d <= traced; d++) begin
+      if (int'(word[323:322]) == lock_trace[(absolute + d) % DEPTH]) begin
+        lock_matches = 1;
+      end
+    end
+    if (!lock_matches) begin
+      fail($sformatf("capture word %0d lock state %0d, model %0d", stamp, word[323:322], lock_trace[absolute % DEPTH]));
+    end
+  endtask
+
+  // Core reset with rst_core_n falling offset ps after edge P - 1, so that P is the first clk_core edge of the reset,
+  // and the pointer at pointer_at_reset after the write on P. The word of edge P - 3 is the newest kept, and the two
+  // addresses above it still hold the words written 256 edges before P - 2 and P - 1.
+  task automatic capture_over_reset(longint offset, int pointer_at_reset);
+    int traffic_release;
+    int reset_edge;
+    int newest;
+    int first_address;
+    int stamps[4];
+    int expected[4];
+    int freeze_start;
+    int freeze_end;
+    int stamp;
+    longint target;
+    longint arrival;
+    logic [15:0] pointer;
+    logic [15:0] low_word;
+    logic [15:0] high_word;
+    logic [383:0] word;
+
+    // A short reset first, so that the pointer and the stamps start together and no freeze lies between
+    traffic = TRAFFIC_CHANNEL;
+    core_reset_assert();
+    wait_edges(4);
+    core_reset_release();
+    wait_synced();
+    traffic_release = release_edge;
+
+    // P after 256 + pointer_at_reset words, so that the addresses above the pointer hold words of this traffic
+    reset_edge = traffic_release + pointer_at_reset + 259;
+    newest = reset_edge - 3 - traffic_release;
+    while (core_edge < reset_edge - 2) begin
+      @(negedge clk_core);
+    end
+    #(real'(edge_ps[(reset_edge - 2) % DEPTH] + period_ps() + offset - now_ps()) / 1000.0);
+    core_reset_assert();
+    if (reset_fall_edge != reset_edge - 1) begin
+      fail($sformatf("rst_core_n fell after edge %0d, intended after edge %0d", reset_fall_edge, reset_edge - 1));
+    end
+    wait_edges(12);
+    core_reset_release();
+    wait_synced();
+
+    // freeze on the first clk_ring edge more than five cycles after D
+    target = edge_ps[release_edge % DEPTH] + 5 * RING_PS - RING_PS / 2 + 1;
+    if (target > now_ps()) begin
+      #(real'(target - now_ps()) / 1000.0);
+    end
+    freeze_start = model.edge_count;
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 1);
+    freeze_end = model.edge_count;
+    arrival = to_ps(u_host.header_time) + RING_PS / 2 - edge_ps[release_edge % DEPTH];
+    if (arrival <= 5 * RING_PS || arrival > 6 * RING_PS) begin
+      fail($sformatf("freeze header reached node 0 %0d ps after D", arrival));
+    end
+
+    // The writes after the reset restart at address 0 and must stop below the words read next.
+    read_register(0, CAPTURE_POINTER_ADDRESS, pointer);
+    first_address = pointer_at_reset - 2;
+    if (pointer < 16'd1 || pointer > 16'(first_address)) begin
+      fail($sformatf("CAPTURE_POINTER %0d after the reset, the words kept start at %0d", pointer, first_address));
+    end else begin
+      write_register(0, CAPTURE_ADDRESS_ADDRESS, int'(pointer) - 1);
+      read_register(0, CAPTURE_DATA_ADDRESS + 22, low_word);
+      read_register(0, CAPTURE_DATA_ADDRESS + 23, high_word);
+      stamp = int'({high_word, low_word});
+      if (stamp != int'(pointer) || stamp < freeze_start || stamp > freeze_end) begin
+        fail($sformatf("newest stamp %0d at address %0d after the reset, freeze write from edge %0d to %0d", stamp,
+                       pointer - 1, freeze_start, freeze_end));
+      end
+    end
+
+    // words of P - 4 and P - 3, then the two of 256 writes before P - 2 and P - 1
+    expected = '{newest - 1, newest, newest - 255, newest - 254};
+    for (int k = 0; k < 4; k++) begin
+      read_capture_word(first_address + k, word);
+      stamps[k] = int'(word[383:352]);
+      if (k >= 2 && stamps[k] == newest + k - 1) begin
+        fail($sformatf("capture word of edge P - %0d (stamp %0d) was written after rst_core_n fell", 4 - k, stamps[k]));
+      end else if (stamps[k] != expected[k]) begin
+        fail($sformatf("capture address %0d holds stamp %0d, expected %0d with P at stamp %0d", first_address + k,
+                       stamps[k], expected[k], newest + 3));
+      end
+      check_capture_beats(word, traffic_release, reset_edge - 2);
+    end
+    $display("NOTE capture: rst_core_n fell %0d ps after edge P - 1, P at stamp %0d, freeze header %0.2f ns after D",
+             offset, newest + 3, real'(arrival) / 1000.0);
+    $display("NOTE capture: addresses %0d to %0d hold stamps %0d %0d %0d %0d, %0d words written after the reset",
+             first_address, first_address + 3, stamps[0], stamps[1], stamps[2], stamps[3], pointer);
+
+    write_register(0, CAPTURE_CONTROL_ADDRESS, 0);
   endtask
 
   // Snapshot and restore, R7 R11 R13
