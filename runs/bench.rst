@@ -682,3 +682,72 @@ line 22). It was not there before the stimulus change, and it was neither
 analyzed nor given a test this time. Both levels stay above the mutant bars.
 The other survivors are as listed above: lane 1, 18, 90 and 101, and top 1,
 11, 100 and 106.
+
+Short resets, STATUS and the SRAM enable
+----------------------------------------
+
+Three faults of the top were mended together: a first core reset of one or
+two clk_core edges after power-up or scan left the lanes' divided clocks out
+of step with the hub's, ``STATUS`` could read lost with the old loss-of-lock
+count, and the SRAM chip enables fell with the reset pin between clock
+edges. Each has a test that fails on a copy of the RTL with the old logic
+(a patch in ``tests/cases``) and passes on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - mended RTL
+     - old logic
+   * - ``make divider-phase``, power-up runs: 1,024 power-up states of the
+       clock generation (512 exhaustive over the lead count, divider, clear
+       pipeline, count copy and the hub's clock-enable flop, 512 random over
+       every register), each with first resets of 1 to 4 edges
+     - 0 failures in 4,096 runs, D 19 edges after the pin's rise in all
+     - ``lead_clear_needs_long_reset.patch``: 780, 775, 749 and 756 failing
+       runs by reset length, lanes out of step in 175 runs after a 1-edge
+       reset and 30 after a 2-edge one, D 18 to 21 edges after the rise
+   * - ``make status``: ``STATUS`` read back to back around 16 losses of
+       lock, every edge from 3 before to 4 after the lock-state write read 8
+       times
+     - 21,752 reads, no mixed read
+     - ``status_state_before_count.patch``: 8 reads of lost with the old
+       count (0x0002, 0x0202, 0x0402, ...)
+   * - ``make sram-inputs``: every SRAM input a cone of registers on the
+       macro's clock tree, on the RTL
+     - 5 macros, 20 input pins, 50 cone registers
+     - ``sram_enable_from_synchronizer.patch``: every ``ce_in`` reached from
+       ``rst_core_n``, ``test_mode`` and the synchronizer's second stage
+   * - ``make divider-phase``: ``sram_enable`` changes only on clk_core edges
+     - pass
+     - the same patch: 76 changes away from a clk_core edge
+   * - bench ``capture``: the words before a core reset, with the pin's fall
+       in each quarter of the cycle
+     - newest word before the reset records P − 3 (P, the first edge after
+       the pin falls), the next two addresses keep their older words
+     - the same patch: newest word P − 4, 4 of 4 resets fail
+
+The bench's ``core_reset`` run now requires D on the 19th edge after the
+pin's rise for every reset length and split, from every clk_div4 phase. It
+sends a header on the last clk_ring edge less than three cycles after D,
+which must get an error, and on the first edge more than five cycles after,
+which must be executed. ``make error-window`` sweeps 1,405 resets over nodes
+0 to 4 with headers 0 to 70 ns after D: on the RTL the answer turns from
+error to executed at 4 clk_ring cycles for every node (longest error
+39.81 ns, shortest executed 40.04 ns). Scratch copies with the ring's
+recovery count at 2 and at 6 in place of 4 failed both ``core_reset`` and
+the sweep.
+
+The mutant draw on this RTL (``make mutants``, both levels pass) leaves
+lane survivors 1, 18, 90, 101 and 106 and top survivors 1, 11, 100 and 106:
+
+- Lane 106 inverts bit 2 of ``recover_count`` at the input of its
+  decrement in the ring frame. The count is loaded with 4 and then runs
+  4, 7, 2, 5, 0 in place of 4, 3, 2, 1, 0. Only its difference from 0 is
+  read, for the same four cycles, so the mutant is equivalent (read from
+  the RTL, not proven).
+- Top 11 is the earlier draw's number 10 (``CAPTURE_RESULT`` match stuck at
+  0), which no input sequence from reset tells apart, as above.
+- The release 1.1 build's top survivor 20 (lane 3's ``cap_smp_valid``
+  stuck at 1) no longer survives this draw.
+- The others are as listed above.
