@@ -553,8 +553,16 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers
      - lane 39,643 placed cells, top 60,682; SIGNOFF PASS at both levels; flat timing passes; clock report fails (clk_core insertion 617.8 ps, skew 112.2 and 115.2 ps)
      - ``release_11_build.rst``
+   * - short-reset fixes build: the lane and the top to its route in the working checkout, then ``make -j2 signoff THREADS=12`` from a fresh clone at caabc29
+     - synthesis to sign-off, both levels
+     - lane −0.4 final (sign-off +3.4); top −189.0 at placement, −60.7 at global route, −14.6 repaired, +7.2 final (sign-off +7.2); flat +3.4
+     - 0.0 final
+     - lane +12.8, top +7.0 after a second hold round (first round stalled at −112.6), sign-off, FF; flat −8.1 at FF on one scan input
+     - 0
+     - 0 markers
+     - lane 39,643 placed cells, top 60,910; lane SIGNOFF PASS; top SIGNOFF FAIL on clocks (clk_ring slew 229.2 ps at TT), electrical (one slew, one capacitance pin) and record; clock report fails (clk_core insertion 679.0 ps, skew 190.0 ps)
+     - ``reset_fixes_build.rst``
 
 The pictures ``aeq_lane_placed.png``, ``aeq_top_placed.png``, ``aeq_lane_routed.png`` (wiring on M4 to M6) and
-``aeq_top_routed.png`` are made by ``make pictures``. The top's routed picture is from the release 1.1 build
-(``release_11_build.rst``). The other three are still the tenth attempt's (``clean_build_10.rst``), made before the
-lane clocks change, and were not made again.
+``aeq_top_routed.png`` are made by ``make pictures``. All four are from the short-reset fixes build
+(``reset_fixes_build.rst``).

@@ -17,7 +17,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/integration.rst`. `runs/` holds the run table and the records. The RTL
 was frozen at commit 783aed2 (specification, section "RTL freeze"). Each
 later RTL change names its reason in its commit: the lock rule (the
-acquisition record) and the hub's registers (the clock report).
+acquisition record), the hub's registers (the clock report), the lane
+clocks, and the reset sequencer's release clear, the `STATUS` lock-state
+copy and the registered SRAM enable (`runs/bench.rst`, section "Short
+resets, STATUS and the SRAM enable").
 
 ## Status
 
@@ -25,70 +28,81 @@ The design is not signed off, and release 1.1 is not named. Release 1.0
 (commit 857a23b, tag v1.0) stays the last release. It passed `signoff` at
 both levels and failed flat timing inside the lanes (`runs/clean_build_10.rst`).
 
-Main holds the lane clocks change. Each lane has one core clock pin and
-makes clk_div2 and clk_div4 at its own root (specification, section "Clocks
-and resets"). The release 1.1 build ran `make -j2 signoff THREADS=12` from a
-fresh clone, and the steps after four fixes ran again on the same build
-folder (`runs/release_11_build.rst`):
+Main holds the lane clocks change and three fixes of the top: every core
+reset, however short, now clears the divider, so the lanes' divided clocks
+leave any first reset in step with the hub's; `STATUS` shows the lock state
+and the loss-of-lock count of the same edge; and the SRAM chip enables change
+only on clk_core edges. Each fix has a test that fails on the old logic
+(`runs/bench.rst`, section "Short resets, STATUS and the SRAM enable").
+Both levels were laid out again on them, and `make -j2 signoff THREADS=12`
+ran from a fresh clone at caabc29 (`runs/reset_fixes_build.rst`):
 
-- `aeq_lane`: SIGNOFF PASS. Setup +3.4 ps at SS, hold +12.8 ps at FF, with
-  no hold allowance.
-- `aeq_top`: SIGNOFF PASS, figures recorded. Setup +13.9 ps at SS, hold
-  +9.0 ps at FF after a second hold round on the routed database. No slew
-  or capacitance miss.
-- Flat timing passes in both modes at SS and FF: setup +3.4 ps, hold
-  +1.2 ps at FF. The worst crossing inside a lane reads +6.1 ps, as on the
-  lane alone (release 1.0: −19.8 ps).
-- The clock report fails at SS. clk_core's latest register is at 617.8 ps
-  against 595, and skew is 112.2 ps on clk_core and 115.2 ps on clk_div4,
-  against 100. Both come from late top leaves against lane 3's early
-  registers. FF, clk_ring and every crossing pass.
-- Divider phase, four-state, scan shift, views check, annotation test and
-  targets pass. The bench and gate simulation pass at both levels once the
-  bench's stimulus starts at the release edge D (`runs/bench.rst`).
+- `aeq_lane`: SIGNOFF PASS, on the same layout as the release 1.1 build.
+  Setup +3.4 ps at SS, hold +12.8 ps at FF.
+- `aeq_top`: SIGNOFF FAIL on clocks, electrical and record. Setup +7.2 ps
+  at SS and hold +7.0 ps at FF pass. Seven clock pins of the ring return
+  registers' leaf are over the 60 ps slew limit at TT (229.2 ps), one pin
+  is over the slew limit at SS (0.334 ns against 0.32) and one over the
+  capacitance limit at FF (23.14 fF against 23.04). The figures were not
+  recorded. The release 1.1 build of the top passed all three.
+- Flat timing fails hold at FF by 8.1 ps at one endpoint, from `scan_in[26]`
+  into a scan input of the register block. Setup (+3.4 ps) and SS pass, and
+  every crossing inside a lane reads +6.0 ps or more.
+- The clock report fails. clk_core's latest register is at 679.0 ps at SS
+  against 595, and skew is 190.0 ps on clk_core and 134.7 ps on clk_ring at
+  SS, against 100. The top's tree was balanced on placement parasitics, and
+  its leaves came out later once routed. Every crossing passes.
+- Divider phase, four-state, scan shift, the views check, the annotation
+  test and the targets pass. The bench, coverage, mutants and gate
+  simulation pass at both levels.
 
-The clock report's row in `signoff/pending` gives its figure and cause.
+Each miss has its row in `signoff/pending`. The top's layout is worse than
+the release 1.1 build's although its flow is the same. Its first hold round
+stopped at −112.6 ps (`runs/reset_fixes_build.rst`). These misses were not
+worked on.
 
 ## Targets and results
 
-Each figure names the run that made it. "Tenth attempt" is release 1.0's
-`make signoff` from a clean clone at 857a23b, with the sign-off runs and the
-own checks on its databases (`runs/clean_build_10.rst`). "CI at 857a23b" is
-`.ci/run` on a clean clone at that commit.
+Each figure names the run that made it. The "short-reset fixes build" is
+`make -j2 signoff THREADS=12` from a fresh clone at caabc29, with the
+sign-off runs and the own checks on its databases
+(`runs/reset_fixes_build.rst`). "Tenth attempt" is release 1.0's `make
+signoff` from a clean clone at 857a23b (`runs/clean_build_10.rst`). "CI at
+caabc29" is `.ci/run` on a clean clone at that commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| symbols per clk_core cycle | 4 | 4.00 | sign-off bench, tenth attempt |
-| tap loop | 18 clk_core cycles | 13 | sign-off bench, tenth attempt |
-| matrix loop | 10 clk_div4 cycles | 8.50 with the top's `npca_` register | sign-off bench, release 1.1 build |
-| acquisition from reset over the specification's channel list | lock within 16,384 cycles; crosstalk below −15 dB at lock and −20 dB 20,000 cycles later | 64 of 64 runs pass, worst lock 10,296 cycles; two wrong lock rules fail | `make acquisition`, CI at 857a23b |
-| lock on demultiplexed outputs in the bench | as above | `acquire_rotated` passes in the RTL bench and in gate simulation at both levels; a lock rule that ignores the decision sum fails at all 62 seed combinations (`runs/bench.rst`) | sign-off bench and gatesim, tenth attempt |
-| divider phase over every reset | pass | pass | `make divider-phase`, tenth attempt |
-| four-state reset | no unknown output | pass | `make four-state`, tenth attempt |
-| line and branch coverage | 90% | lane 100% and 99.2%, top 99.4% and 98.1% | sign-off coverage, tenth attempt |
-| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20; survivors with their reasons in `runs/bench.rst` | sign-off mutants, tenth attempt |
-| lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 34,046 synthesized, 39,817 placed | lane sign-off, tenth attempt |
-| top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 49,421 by the sign-off count, within the size check's limit of 51,000 | top sign-off, tenth attempt |
-| lane setup and hold, both modes, SS, TT, FF | met | setup +3.4 ps at SS, hold +12.8 ps at FF, without the former 35 ps hold allowance | lane sign-off, release 1.1 build |
-| lane utilization | 58% | 59.9% of the core | `make targets`, tenth attempt |
-| lane clock skew, divided trees to clk_core | 30 ps | clk_core 168.6 to 193.1 ps at SS (24.5 ps); clk_div2 mean −5.9 ps, clk_div4 +2.0 ps from clk_core | lane final stage log, tenth attempt (sign-off's clocks check passes) |
-| lane insertion (lane share) | 200 ps | mean 179.3 ps, max 193.1 ps clk_core at SS | lane final stage log, tenth attempt |
-| lane static IR drop | 1% | 0.32% | `make targets`, tenth attempt |
-| lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, tenth attempt |
-| SLVT share | at most 25% | lane 21.7%, top 11.2%, both levels 18.8% of placed cells | `make targets`, tenth attempt |
-| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −51.3 / +48.5 / +173.6 ps (clk_core 5.5% of its period, over the target; met after the clock tree) | top place stage, tenth attempt |
-| top WNS after its clock tree and repair | met | clk_core +1.0 ps, hold +14.1 ps after the hold stage | tenth attempt |
-| top global route | no overflow | 0 overflow; setup −123.5 ps, +0.1 ps after repair | tenth attempt |
-| top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing, lvs, parasitics and drc checks pass | top sign-off, tenth attempt |
-| top setup and hold, both modes | met | setup +13.9 ps at SS, hold +9.0 ps at FF | top sign-off, release 1.1 build |
-| top clocks and electrical | met | clocks pass (clock slew at TT 51.5 ps on the worst pin, against 60); no slew miss at SS, TT or FF (worst 0.305 ns at SS, 0.295 ns at FF); capacitance met | top sign-off, tenth attempt |
-| top skew 100 ps, insertion 595 / 714 ps | met | **missed** at SS: clk_core skew 112.2 ps, clk_div4 115.2 ps, worst clk_core register 617.8 ps; met at FF (82.1 ps); clk_div2 and clk_div4 within 714; clk_ring skew 62.5 ps | `make clock-report`, release 1.1 build |
+| symbols per clk_core cycle | 4 | 4.00 | sign-off bench, short-reset fixes build |
+| tap loop | 18 clk_core cycles | 13 | sign-off bench, short-reset fixes build |
+| matrix loop | 10 clk_div4 cycles | 8.50 with the top's `npca_` register | sign-off bench, short-reset fixes build |
+| acquisition from reset over the specification's channel list | lock within 16,384 cycles; crosstalk below −15 dB at lock and −20 dB 20,000 cycles later | every run passes, worst lock 9,496 cycles; two wrong lock rules fail | `make acquisition`, CI at caabc29 |
+| lock on demultiplexed outputs in the bench | as above | `acquire_rotated` passes in the RTL bench and in gate simulation at both levels (24 of 24 gate runs each); a lock rule that ignores the decision sum fails at all 62 seed combinations (`runs/bench.rst`) | sign-off bench and gatesim, short-reset fixes build |
+| divider phase over every reset | pass | pass, also from 1,024 power-up states with first resets of 1 to 4 edges; D on the 19th edge after the pin's rise | `make divider-phase`, short-reset fixes build |
+| four-state reset | no unknown output | pass | `make four-state`, short-reset fixes build |
+| line and branch coverage | 90% | lane 100% and 99.2%, top 99.5% and 98.3% | sign-off coverage, short-reset fixes build |
+| mutants caught | 85% and 70% | lane 28 of 30 and 17 of 20, top 28 of 30 and 18 of 20; survivors with their reasons in `runs/bench.rst` | sign-off mutants, short-reset fixes build |
+| lane cells | about 26,000 (sign-off limit 52,000 x 1.5) | 33,732 synthesized, 39,643 placed | lane sign-off, short-reset fixes build |
+| top's own cells | about 17,000 (sign-off limit 34,000 x 1.5) | 47,608 by the sign-off count, within the size check's limit of 51,000 | top sign-off, short-reset fixes build |
+| lane setup and hold, both modes, SS, TT, FF | met | setup +3.4 ps at SS, hold +12.8 ps at FF | lane sign-off, short-reset fixes build |
+| lane utilization | 58% | 59.7% of the core | `make targets`, short-reset fixes build |
+| lane clock skew, divided trees to clk_core | 30 ps | clk_div2 mean +3.0 ps and clk_div4 −1.4 ps from clk_core at SS (sign-off's clocks check passes) | lane final stage log, short-reset fixes build |
+| lane insertion (lane share) | 200 ps | mean register arrival at SS from the lane's pin, its clock root included: clk_core 198.1 ps, clk_div2 201.5 ps (1.5 ps over), clk_div4 197.8 ps; the lane's clocks check passes, and the whole path from the top's pin is judged by the clock report | lane sign-off figures, short-reset fixes build |
+| lane static IR drop | 1% | 0.30% | lane sign-off, short-reset fixes build |
+| lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, short-reset fixes build |
+| SLVT share | at most 25% | lane 24.0%, top 10.6%, both levels 20.3% of placed cells | `make targets`, short-reset fixes build |
+| top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −189.0 / −66.4 / +238.2 ps (clk_core 20% of its period, over the target; met after the clock tree) | top place stage, short-reset fixes build |
+| top WNS after its clock tree and repair | met | clk_core +5.7 ps, hold +11.6 ps after the hold stage | short-reset fixes build |
+| top global route | no overflow | 0 overflow; setup −60.7 ps, −14.6 ps after repair | short-reset fixes build |
+| top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing, lvs, parasitics and drc checks pass | top sign-off, short-reset fixes build |
+| top setup and hold, both modes | met | setup +7.2 ps at SS, hold +7.0 ps at FF | top sign-off, short-reset fixes build |
+| top clocks and electrical | met | **missed**: 7 clock pins over the 60 ps slew limit at TT (229.2 ps at `ring_out_data[13]`); one slew pin at SS (0.334 ns against 0.32) and one capacitance pin at FF (23.14 fF against 23.04) | top sign-off, short-reset fixes build |
+| top skew 100 ps, insertion 595 / 714 ps | met | **missed**: at SS clk_core skew 190.0 ps, worst clk_core register 679.0 ps, clk_ring skew 134.7 ps; at FF clk_core skew 144.5 ps and clk_ring 115.6 ps; clk_div2 and clk_div4 within 100 ps and 714 ps; every crossing within 100 ps | `make clock-report`, short-reset fixes build |
 | clocks aligned at each lane's pins | 20 ps (release 1.0 only; the lanes now have one core clock pin) | 17.0, 10.5, 7.5 and 2.9 ps at SS at lanes 0 to 3, 2.8 to 7.9 ps at FF | `make clock-report`, tenth attempt |
-| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.16% with the lane's), DRC and LVS pass | top sign-off and `make targets`, tenth attempt |
-| placed cells, both levels | about 121,000 (an estimate) | 219,650 (60,382 top and 4 x 39,817), 1.82 times, reported | `make targets`, tenth attempt |
-| flat timing across the hierarchy | met | met: setup +3.4 ps at SS (func), hold +8.0 ps at SS and +1.2 ps at FF in both modes; worst crossing inside a lane +6.1 ps (release 1.0: −19.8 ps inside the lanes, missed) | `make flat-timing`, release 1.1 build |
-| scan shift through every chain | pass | pass: lane 6 chains, 2,117 flops; top 32 chains, 2,448 flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, tenth attempt |
-| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, tenth attempt |
+| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.15% with the lane's), DRC and LVS pass | top sign-off and `make targets`, short-reset fixes build |
+| placed cells, both levels | about 121,000 (an estimate) | 219,482 (60,910 top and 4 x 39,643), 1.81 times, reported | `make targets`, short-reset fixes build |
+| flat timing across the hierarchy | met | **missed** at FF: hold −8.1 ps (func) and −7.4 ps (shift) at one endpoint, `scan_in[26]` into a scan input of the register block; setup +3.4 ps at SS; every crossing inside a lane +6.0 ps or more | `make flat-timing`, short-reset fixes build |
+| scan shift through every chain | pass | pass: lane 2,044 core and 78 ring flops in its chains; top 2,647 core and 96 ring flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, short-reset fixes build |
+| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, short-reset fixes build |
 
 ## Closed and open
 
@@ -102,8 +116,13 @@ Closed:
 - the lock rule: a 45-degree mixture, a rotating channel and two outputs on
   one tributary are judged on the demultiplexed outputs, in the reference
   model over the channel list, in the RTL bench and in gate simulation
-- the top's size by synthesis: 49,421 cells of its own logic by the sign-off
-  count against 51,000, and the size check passes
+- the top's size by synthesis: 47,608 cells of its own logic by the sign-off
+  count against 51,000, and the size check passes (short-reset fixes build)
+- the lanes out of step after a first core reset of one or two edges, the
+  `STATUS` read of lost with the old loss-of-lock count, and the SRAM chip
+  enables falling between clock edges: each mended in the top's RTL, with
+  the divider-phase power-up runs, `make status`, `make sram-inputs` and
+  the bench's `capture` run failing on the old logic
 - the lane: SIGNOFF PASS in both modes (release 1.0 also with the release
   bars; the release 1.1 build without `--release`)
 - the top: SIGNOFF PASS in both modes (release 1.0 and the release 1.1
@@ -115,7 +134,7 @@ Closed:
 - both levels from a clean clone to GDS by one `make signoff` at one commit,
   with the sign-off runs and own checks (tenth attempt, release 1.0)
 - the clock report: clk_core's insertion at SS (595.5 ps on the ninth
-  attempt, 590.8 ps now) after the ECO takes a delay buffer out in front
+  attempt, 590.8 ps on the tenth) after the ECO takes a delay buffer out in front
   of padded leaves near the limit; and the 154 listed drivers, which are
   output pins without a net and are now listed apart from the count, with
   `make flat-annotation-test` failing on a SPEF with 20 nets cut out
@@ -155,27 +174,38 @@ Closed:
   that the ECO's own sizing of a long-wire repeater caused: buffer drivers
   are buffered halfway instead (`runs/clean_build_9.rst`)
 
-Open, with its row in `signoff/pending` (release 1.1 build):
+Open, each with its row in `signoff/pending` (short-reset fixes build):
 
-- The clock report at SS: clk_core insertion 617.8 ps against 595 (the
-  top's `u_capture.word_stamp[27]`), and skew 112.2 ps on clk_core and
-  115.2 ps on clk_div4 against 100. The top's tree was balanced to the
-  lanes' mean on placement estimates, and its late leaves came out some
-  60 ps above the lanes' latest registers after routing. The lanes' pins
-  also arrive 46 ps apart. The top's tree must be built again.
-- Not run: `signoff run --release`, and one `make signoff` at one commit.
-  The sign-off, own-check and record runs span f27fedc to 9f70d22.
+- The top's clock slew at TT: 7 pins over 60 ps, worst 229.2 ps at the ring
+  return registers `ring_out_data[11]` to `[14]`, on one clk_ring leaf.
+  Not traced.
+- The top's electrical limits: `_099780_/B` (a full adder of the tap update
+  on `grad_data[660]`, which lane 2 drives across the die unbuffered) at
+  0.334 ns at SS against 0.32, and `_060660_/Y` at 23.14 fF at FF against
+  23.04.
+- The top's figures are not recorded (`record`): no `--record` run is made
+  on a top that fails.
+- The clock report at SS and FF: clk_core's latest register at 679.0 ps
+  against 595 at SS, clk_core skew 190.0 ps at SS and 144.5 ps at FF, and
+  clk_ring skew 134.7 ps and 115.6 ps, against 100. The top's tree was
+  balanced to the lanes' mean on placement parasitics, and its late leaves
+  came out later once routed. The top's tree must be built again.
+- Flat timing: hold at FF misses by 8.1 ps at one endpoint, `scan_in[26]`
+  into a scan input of the register block, which the top's sign-off passes
+  with its own port budgets.
+- Not run: `signoff run --release`.
 - The shared-tributary probe in `acquire_rotated` has little margin. On
   the earlier stimulus two of the four legal release edges gave runs of 47
   and 41 against 63 (`runs/bench.rst`).
+- The top's first hold round can stall: on this build its repair stopped
+  at −112.6 ps (`RSZ-0064`) and the second round closed hold
+  (`runs/reset_fixes_build.rst`).
 
 Also open:
 
 - The top's route stage repairs with buffer removal off: with it, the
   repair stopped in the incremental global route (GRT-0228,
   `runs/closure_rebuild.rst`).
-- The top's slew margin is thin: the worst slew pin reads 0.305 ns at SS
-  against 0.32 (tenth attempt, `u_clocking.u_hub.u_core_enable/SI`).
 - Bench survivors at both levels (`runs/bench.rst`). The lane's survivor 1
   cannot be killed from the top bench, since the lane's core reset always
   outlasts a clk_ring period.
@@ -201,7 +231,8 @@ attempt's up to the ECO setup round.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, divider-phase, four-state, lock-state and acquisition simulations, the lane through placement, the floorplan check, and early sign-off at both levels |
+| `make ci` | the test command: bench and the error-window sweep, mutants and coverage at both levels, divider-phase, four-state, lock-state, STATUS and acquisition simulations, the SRAM input check, the lane through placement, the floorplan check, and early sign-off at both levels |
+| `make status`, `make sram-inputs`, `make error-window` | `STATUS` read on every edge around losses of lock; every SRAM input a cone of registers on the macro's clock tree; the error window after a core reset swept over 1,405 resets (after `make bench`). The first two also run a copy of the RTL with the old logic, which must fail |
 | `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS |
 | `make top-eco`, `make top-eco-swap` | the top's ECO stage on its routed database: setup at SS with the clock leaves' drivers sized up where their slew is high, then hold at FF, and one detailed route of the whole die for both; then a round of Vt swaps that moves no wire (setup at SS, hold at FF, with no hold swap on a cell whose output net is over 80% of the slew limit at SS) and a session at SS that gives back hold swaps costing setup or taking a net over the slew limit, whose database the final stage takes |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, and each mode's SDC written to read alone) |
