@@ -111,8 +111,13 @@ ring return registers ``ring_out_data[11]`` to ``[14]`` and their leaf,
 ``clkbuf_3_7_0_clk_ring`` (BUFx12f at x 252.8 um, registers from x 225.3 to
 280.6 um). The slew pin is a full adder of the tap update on
 ``grad_data[660]``, which lane 2's output drives with no buffer. On the
-release 1.1 build the top passed all three (clock slew 50.6 ps at TT). None
-was traced further, and no ``--record`` run was made on a failing top.
+release 1.1 build the top passed all three (clock slew 50.6 ps at TT). In
+sta on the final database with sign-off's SPEF at SS, that leaf net carries
+52.45 fF for four sinks within 28 um of its driver, all at y 76.4 to 77.0 um
+beside the lanes' south edge, and takes 79.8 ps of wire delay and 238.8 ps
+of slew at ``ring_out_data[13]``, so the routed net detours. None of the
+three was traced further, and no ``--record`` run was made on a failing
+top.
 
 Further top figures: 50,103 synthesized cells by the sign-off count
 (47,608 without buffers and ties, against 51,000), 60,910 placed, IR drop
