@@ -19,9 +19,9 @@ caabc29; the later of those commits changed no stage's inputs. Then
 ``make -j2 signoff THREADS=12`` ran from a fresh clone at caabc29 on the same
 build folder. It found every stage up to the top's route by its content
 signature and ran the top from its ECO setup round on, then every sign-off
-step. The lane's stage logs match the release 1.1 build's
-(``release_11_build.rst``) figure for figure: 33,732 synthesized cells,
-40,741 after routing, −0.4 ps in the final stage and +3.4 ps at sign-off.
+step. The lane's figures that the release 1.1 build's records give
+(``release_11_build.rst``) came out the same: 39,643 placed cells, −0.4 ps
+in the final stage, +3.4 ps of setup and +12.8 ps of hold at sign-off.
 
 Top stages
 ----------

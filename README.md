@@ -37,8 +37,8 @@ only on clk_core edges. Each fix has a test that fails on the old logic
 Both levels were laid out again on them, and `make -j2 signoff THREADS=12`
 ran from a fresh clone at caabc29 (`runs/reset_fixes_build.rst`):
 
-- `aeq_lane`: SIGNOFF PASS, on the same layout as the release 1.1 build.
-  Setup +3.4 ps at SS, hold +12.8 ps at FF.
+- `aeq_lane`: SIGNOFF PASS, with the release 1.1 build's figures. Setup
+  +3.4 ps at SS, hold +12.8 ps at FF.
 - `aeq_top`: SIGNOFF FAIL on clocks, electrical and record. Setup +7.2 ps
   at SS and hold +7.0 ps at FF pass. Seven clock pins of the ring return
   registers' leaf are over the 60 ps slew limit at TT (229.2 ps), one pin
