@@ -14,8 +14,9 @@ How it ran
 
 ``build/`` was linked to an empty folder under /var/cache. The lane ran
 ``make lane-final lane-abstract THREADS=12`` and the top ``make top-final
-THREADS=12`` up to its route stage, in the working checkout at 15c9822 to
-caabc29; the later of those commits changed no stage's inputs. Then
+THREADS=12`` up to its route stage, in the working checkout while commits
+15c9822 to caabc29 landed. Each of those stages ran on inputs equal to
+caabc29's. Then
 ``make -j2 signoff THREADS=12`` ran from a fresh clone at caabc29 on the same
 build folder. It found every stage up to the top's route by its content
 signature and ran the top from its ECO setup round on, then every sign-off
