@@ -562,6 +562,15 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      - 0 markers
      - lane 39,643 placed cells, top 60,910; lane SIGNOFF PASS; top SIGNOFF FAIL on clocks (clk_ring slew 229.2 ps at TT), electrical (one slew, one capacitance pin) and record; clock report fails (clk_core insertion 679.0 ps, skew 190.0 ps)
      - ``reset_fixes_build.rst``
+   * - top clock read on the short-reset fixes build's databases (tree stage estimate, route stage and final extraction), and a trial global route with clock nets from M4
+     - tree stage to final, top, reading only
+     - top clk_core leaves' median 18 ps after the lanes' registers at the tree stage, 87 ps after them on the final extraction (latest leaf 206 ps)
+     -
+     -
+     - 0 on the trial; 4 clock nets detoured on the route stage's global route, 10 on the trial
+     -
+     -
+     - ``top_clock_after_route.rst``
 
 The pictures ``aeq_lane_placed.png``, ``aeq_top_placed.png``, ``aeq_lane_routed.png`` (wiring on M4 to M6) and
 ``aeq_top_routed.png`` are made by ``make pictures``. All four are from the short-reset fixes build

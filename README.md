@@ -58,8 +58,12 @@ ran from a fresh clone at caabc29 (`runs/reset_fixes_build.rst`):
 
 Each miss has its row in `signoff/pending`. The top's layout is worse than
 the release 1.1 build's although its flow is the same. Its first hold round
-stopped at −112.6 ps (`runs/reset_fixes_build.rst`). These misses were not
-worked on.
+stopped at −112.6 ps (`runs/reset_fixes_build.rst`). No new layout was made.
+The causes of the clock and slew misses were read on that build's databases
+(`runs/top_clock_after_route.rst`): the top's register tree came out 87 ps
+after the lanes' registers on the final extraction, against 18 ps at the tree
+stage, and four clock nets, among them the ring return registers' leaf and
+clk_core's root net, were sent out of their way by the global router.
 
 ## Targets and results
 
@@ -178,9 +182,12 @@ Open, each with its row in `signoff/pending` (short-reset fixes build):
 
 - The top's clock slew at TT: 7 pins over 60 ps, worst 229.2 ps at the ring
   return registers `ring_out_data[11]` to `[14]`, on one clk_ring leaf.
-  Not traced.
+  The global router sends that leaf's net down to the die's south edge and
+  back: 262 um of wire for sinks within 56 um (`runs/top_clock_after_route.rst`).
+  Why it takes no nearer track was not found.
 - The top's electrical limits: `_099780_/B` (a full adder of the tap update
-  on `grad_data[660]`, which lane 2 drives across the die unbuffered) at
+  on `grad_data[660]`, which lane 2 drives across the die unbuffered, since
+  the ECO's electrical step leaves nets driven by a lane) at
   0.334 ns at SS against 0.32, and `_060660_/Y` at 23.14 fF at FF against
   23.04.
 - The top's figures are not recorded (`record`): no `--record` run is made
@@ -189,7 +196,10 @@ Open, each with its row in `signoff/pending` (short-reset fixes build):
   against 595 at SS, clk_core skew 190.0 ps at SS and 144.5 ps at FF, and
   clk_ring skew 134.7 ps and 115.6 ps, against 100. The top's tree was
   balanced to the lanes' mean on placement parasitics, and its late leaves
-  came out later once routed. The top's tree must be built again.
+  came out later once routed: each stage of its register tree, which is
+  deeper than the lanes' branch, took up to 16 ps more than estimated, and the
+  detoured root net 38 ps (`runs/top_clock_after_route.rst`). The top's tree
+  must be balanced again on the routed extraction.
 - Flat timing: hold at FF misses by 8.1 ps at one endpoint, `scan_in[26]`
   into a scan input of the register block, which the top's sign-off passes
   with its own port budgets.
