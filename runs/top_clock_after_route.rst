@@ -132,8 +132,15 @@ of them with guides over twice their pins' half-perimeter plus 20 um, all with
   back up, and its routed wire in ``final.def`` is 262 um long (182 um on M5,
   51 um on M6). The top's M6 supply straps (VSS at y 76.51 to 76.80 um, VDD at
   76.89 to 77.18 um) run across the whole die on that row, under the lanes'
-  south edge. Why the router took no track on M4 there, where the global
-  route reads 30% usage, was not found.
+  south edge. In ``final.def``, horizontal signal wires fill the band: over x
+  231 to 274 um (43 um), the M4 tracks from y 74.0 to 79.0 um carry 8 to 43 um
+  of wire each, most of them 25 to 40 um, and the M6 tracks as much, while the
+  global route reads 30% usage on M4 and 29% on M6 over the die. The band
+  under the lanes, where their south pins' nets run along, is nearly full on
+  both horizontal layers that a clock net may take, so the router goes round
+  it rather than overflow. This was read from the DEF, with a short Python
+  count of the M4 to M7 segments in that box; the global router's own
+  capacity there was not read.
 - The latest clk_core leaves (``clock_sibling23812`` at 678.6 ps,
   ``clkbuf_leaf_13``, ``_16`` and ``_15`` at 610.6 to 633.8 ps) all stand in
   the band at y 67 to 77 um under lane 2 (x 230 to 288 um). Their own leaf nets were not

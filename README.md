@@ -184,7 +184,8 @@ Open, each with its row in `signoff/pending` (short-reset fixes build):
   return registers `ring_out_data[11]` to `[14]`, on one clk_ring leaf.
   The global router sends that leaf's net down to the die's south edge and
   back: 262 um of wire for sinks within 56 um (`runs/top_clock_after_route.rst`).
-  Why it takes no nearer track was not found.
+  The band under the lanes' south edge is nearly full on M4 and M6 with
+  signal wires along it.
 - The top's electrical limits: `_099780_/B` (a full adder of the tap update
   on `grad_data[660]`, which lane 2 drives across the die unbuffered, since
   the ECO's electrical step leaves nets driven by a lane) at
