@@ -135,7 +135,7 @@ of them with guides over twice their pins' half-perimeter plus 20 um, all with
   south edge. In ``final.def``, horizontal signal wires fill the band: over x
   231 to 274 um (43 um), the M4 tracks from y 74.0 to 79.0 um carry 8 to 43 um
   of wire each, most of them 25 to 40 um, and the M6 tracks as much, while the
-  global route reads 30% usage on M4 and 29% on M6 over the die. The band
+  route stage's global route reads 30.6% usage on M4 and 28.6% on M6 over the die. The band
   under the lanes, where their south pins' nets run along, is nearly full on
   both horizontal layers that a clock net may take, so the router goes round
   it rather than overflow. This was read from the DEF, with a short Python
