@@ -238,8 +238,8 @@ $(TOP)/route.odb: $(TOP)/route.sig
 
 # ECO on the routed database with extracted parasitics: setup at SS, then hold at FF. A detailed route takes the whole
 # die on the top (runs/top_route.rst, ECO stage), so the setup round leaves its nets to the hold round's detailed route.
-$(TOP)/eco_setup.sig: $(TOP)/route.odb FORCE
-	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+$(TOP)/eco_setup.sig: $(TOP)/route.odb $(LANE)/aeq_lane_ss.latency FORCE
+	$(call signature,$@,$(filter-out FORCE,$^) flow/asap7.tcl flow/corners.tcl flow/eco.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 $(TOP)/eco_setup.odb: $(TOP)/eco_setup.sig
 	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_setup,ECO_CORNER=ss ECO_FROM=route ECO_TO=eco_setup ECO_DETAILED_ROUTE=0 ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
