@@ -48,9 +48,9 @@ set give_back_margin 5
 set slew_guard 0.8
 
 # PARASITICS
-# The hold round's extraction of these wires. Extraction drops the router's patches from the wires, and this session
-# writes its database, so it reads that file instead of extracting.
-set spef $build/eco_after.spef
+# The balance round's extraction of these wires, the last that routed them. Extraction drops the router's patches from
+# the wires, and this session writes its database, so it reads that file instead of extracting.
+set spef $build/eco_balance_after.spef
 estimate_parasitics -placement
 read_spef $spef
 

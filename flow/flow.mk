@@ -162,7 +162,7 @@ top-place: $(TOP)/placed.odb
 top-cts: $(TOP)/cts.odb
 top-hold: $(TOP)/hold.odb
 top-route: $(TOP)/route.odb
-top-eco: $(TOP)/eco.odb
+top-eco: $(TOP)/eco_balance.odb
 top-eco-swap: $(TOP)/eco_swap_check.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
@@ -252,12 +252,21 @@ $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call openroad_stage,$(TOP),flow/eco.tcl,eco_hold,ECO_CORNER=ff ECO_FROM=eco_setup ECO_TO=eco ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing" $(TOP)/logs/eco_hold.log
 
-# Vt swaps on the hold round's wires, which move no wire (flow/eco_swap.tcl): setup at SS, then hold at FF.
-$(TOP)/eco_swap_setup.sig: $(TOP)/eco.odb FORCE
+# The top's clock trees balanced to the lanes at SS on the hold round's routed extraction, setup repaired, and the die
+# routed again (flow/eco_balance.tcl).
+$(TOP)/eco_balance.sig: $(TOP)/eco.odb $(LANE)/aeq_lane_ss.latency FORCE
+	$(call signature,$@,$(filter-out FORCE,$^) flow/asap7.tcl flow/corners.tcl flow/eco_balance.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
+
+$(TOP)/eco_balance.odb: $(TOP)/eco_balance.sig
+	$(call openroad_stage,$(TOP),flow/eco_balance.tcl,eco_balance,ECO_FROM=eco ECO_TO=eco_balance ROUTE_TOP_LAYER=M7 FLOW_SDC=constraints/aeq_top_flow.sdc)
+	@grep "^eco\|^timing" $(TOP)/logs/eco_balance.log
+
+# Vt swaps on the balance round's wires, which move no wire (flow/eco_swap.tcl): setup at SS, then hold at FF.
+$(TOP)/eco_swap_setup.sig: $(TOP)/eco_balance.odb FORCE
 	$(call signature,$@,$< flow/asap7.tcl flow/corners.tcl flow/eco_swap.tcl constraints/aeq_top_flow.sdc constraints/aeq_top_func.sdc constraints/aeq_top_ports.sdc)
 
 $(TOP)/eco_swap_setup.odb: $(TOP)/eco_swap_setup.sig
-	$(call openroad_stage,$(TOP),flow/eco_swap.tcl,eco_swap_setup,ECO_CORNER=ss ECO_FROM=eco ECO_TO=eco_swap_setup FLOW_SDC=constraints/aeq_top_flow.sdc)
+	$(call openroad_stage,$(TOP),flow/eco_swap.tcl,eco_swap_setup,ECO_CORNER=ss ECO_FROM=eco_balance ECO_TO=eco_swap_setup FLOW_SDC=constraints/aeq_top_flow.sdc)
 	@grep "^eco\|^timing\|^electrical" $(TOP)/logs/eco_swap_setup.log
 
 $(TOP)/eco_swap.sig: $(TOP)/eco_swap_setup.odb FORCE
