@@ -18,17 +18,17 @@ aeq_lane,wire_length_um,138114
 aeq_top,bench_matrix_loop_cycles,8.5
 aeq_top,bench_symbols_per_cycle,4
 aeq_top,bench_tap_loop_cycles,13
-aeq_top,cell_area_um2,7579.14
+aeq_top,cell_area_um2,7521.53
 aeq_top,core_area_um2,82635.1
 aeq_top,die_area_um2,83372.2
-aeq_top,excepted_endpoints,1042
+aeq_top,excepted_endpoints,1034
 aeq_top,exceptions,18
-aeq_top,hold_slack_ns,0.009025
+aeq_top,hold_slack_ns,0.008832
 aeq_top,max_delays_ns,10.941
 aeq_top,multicycles,3
 aeq_top,period_ns,0.941
-aeq_top,power_mw,112.803
-aeq_top,setup_slack_ns,0.013889
-aeq_top,synth_cells,49998
-aeq_top,timed_endpoints,14742
-aeq_top,wire_length_um,833248
+aeq_top,power_mw,112.561
+aeq_top,setup_slack_ns,0.020807
+aeq_top,synth_cells,50103
+aeq_top,timed_endpoints,14746
+aeq_top,wire_length_um,840782
