@@ -571,7 +571,17 @@ at FF from the clock tree on. Overflow and DRC are measured from routing on.
      -
      -
      - ``top_clock_after_route.rst``
+   * - clock balance build: the short-reset fixes build's databases to the top's route stage, then ``make -j2 signoff THREADS=12`` at b14d74c in the working checkout (ECO setup and first hold round kept from a stopped run at 91539fe), and the top's ``--record`` run
+     - top ECO stages to sign-off, both levels' sign-off
+     - top +16.2 on estimates in the setup round, +11.4 after the balance round, +20.8 final (sign-off +20.8); flat +3.3
+     - 0.0 final
+     - top −61.2 after the first hold round, +1.6 after the Vt swaps, +8.8 after the second round (sign-off, FF); flat +8.8 at FF
+     - 0 clock nets detoured after the setup round (4 before it); 0 overflow
+     - 0 markers
+     - lane 39,643 placed cells, top 59,832; SIGNOFF PASS at both levels, the top's with ``--record``; flat timing passes; clock report passes (clk_core insertion 529.3 ps, skew 56.3 ps at SS)
+     - ``clock_balance_build.rst``
 
 The pictures ``aeq_lane_placed.png``, ``aeq_top_placed.png``, ``aeq_lane_routed.png`` (wiring on M4 to M6) and
-``aeq_top_routed.png`` are made by ``make pictures``. All four are from the short-reset fixes build
-(``reset_fixes_build.rst``).
+``aeq_top_routed.png`` are made by ``make pictures``. The top's routed picture is from the clock balance build
+(``clock_balance_build.rst``), the other three from the short-reset fixes build (``reset_fixes_build.rst``), whose
+databases that build kept.

@@ -34,43 +34,42 @@ leave any first reset in step with the hub's; `STATUS` shows the lock state
 and the loss-of-lock count of the same edge; and the SRAM chip enables change
 only on clk_core edges. Each fix has a test that fails on the old logic
 (`runs/bench.rst`, section "Short resets, STATUS and the SRAM enable").
-Both levels were laid out again on them, and `make -j2 signoff THREADS=12`
-ran from a fresh clone at caabc29 (`runs/reset_fixes_build.rst`):
+The top's ECO stages now lay again the clock nets that the global router sent
+out of their way, balance the top's clock trees to the lanes' registers on the
+routed extraction (a balance round, `flow/eco_balance.tcl`), buffer long lane
+outputs and size drivers over the limits at FF. The lane was laid out on the
+fixes, and the top was laid out again from its routed database with these
+stages (the clock balance build, `runs/clock_balance_build.rst`):
 
-- `aeq_lane`: SIGNOFF PASS, with the release 1.1 build's figures. Setup
-  +3.4 ps at SS, hold +12.8 ps at FF.
-- `aeq_top`: SIGNOFF FAIL on clocks, electrical and record. Setup +7.2 ps
-  at SS and hold +7.0 ps at FF pass. Seven clock pins of the ring return
-  registers' leaf are over the 60 ps slew limit at TT (229.2 ps), one pin
-  is over the slew limit at SS (0.334 ns against 0.32) and one over the
-  capacitance limit at FF (23.14 fF against 23.04). The figures were not
-  recorded. The release 1.1 build of the top passed all three.
-- Flat timing fails hold at FF by 8.1 ps at one endpoint, from `scan_in[26]`
-  into a scan input of the register block. Setup (+3.4 ps) and SS pass, and
-  every crossing inside a lane reads +6.0 ps or more.
-- The clock report fails. clk_core's latest register is at 679.0 ps at SS
-  against 595, and skew is 190.0 ps on clk_core and 134.7 ps on clk_ring at
-  SS, against 100. The top's tree was balanced on placement parasitics, and
-  its leaves came out later once routed. Every crossing passes.
+- `aeq_lane`: SIGNOFF PASS, setup +3.4 ps at SS, hold +12.8 ps at FF.
+- `aeq_top`: SIGNOFF PASS with `--record` (2961b9e), setup +20.8 ps at SS,
+  hold +8.8 ps at FF, clock slew 43.3 ps at TT.
+- Flat timing passes in both modes at SS and FF.
+- The clock report passes at SS and FF: clk_core's latest register at
+  529.3 ps at SS against 595, skew at most 56.3 ps in any domain and 29.2 ps
+  at any crossing.
 - Divider phase, four-state, scan shift, the views check, the annotation
   test and the targets pass. The bench, coverage, mutants and gate
   simulation pass at both levels.
 
-Each miss has its row in `signoff/pending`. The top's layout is worse than
-the release 1.1 build's although its flow is the same. Its first hold round
-stopped at −112.6 ps (`runs/reset_fixes_build.rst`). No new layout was made.
-The causes of the clock and slew misses were read on that build's databases
-(`runs/top_clock_after_route.rst`): the top's register tree came out 87 ps
-after the lanes' registers on the final extraction, against 18 ps at the tree
-stage, and four clock nets, among them the ring return registers' leaf and
-clk_core's root net, were sent out of their way by the global router.
+The layout was not made by one `make signoff` from a fresh clone: the
+stages up to the top's route stage are the short-reset fixes build's
+(`runs/reset_fixes_build.rst`), and the top's ECO stages ran in the working
+checkout at b14d74c. `signoff run --release` was not run. `signoff/pending`
+is empty. No script or patch of an ECO or a metal change stands outside the
+flow; the ECO setup round's step that only took delay buffers out in front
+of late leaves, which the balance replaced, is in `flow/eco.tcl` at 1571241.
 
 ## Targets and results
 
 Each figure names the run that made it. The "short-reset fixes build" is
 `make -j2 signoff THREADS=12` from a fresh clone at caabc29, with the
 sign-off runs and the own checks on its databases
-(`runs/reset_fixes_build.rst`). "Tenth attempt" is release 1.0's `make
+(`runs/reset_fixes_build.rst`). The "clock balance build" is that build's
+databases up to the top's route stage, with the top's ECO stages, the final
+stage, the sign-off runs and the own checks made again by `make -j2 signoff
+THREADS=12` at b14d74c, and the top's `--record` run
+(`runs/clock_balance_build.rst`). "Tenth attempt" is release 1.0's `make
 signoff` from a clean clone at 857a23b (`runs/clean_build_10.rst`). "CI at
 caabc29" is `.ci/run` on a clean clone at that commit.
 
@@ -93,20 +92,20 @@ caabc29" is `.ci/run` on a clean clone at that commit.
 | lane insertion (lane share) | 200 ps | mean register arrival at SS from the lane's pin, its clock root included: clk_core 198.1 ps, clk_div2 201.5 ps (1.5 ps over), clk_div4 197.8 ps; the lane's clocks check passes, and the whole path from the top's pin is judged by the clock report | lane sign-off figures, short-reset fixes build |
 | lane static IR drop | 1% | 0.30% | lane sign-off, short-reset fixes build |
 | lane DRC, LVS | clean | 0 beyond the stock cells' markers, LVS passes | lane sign-off, short-reset fixes build |
-| SLVT share | at most 25% | lane 24.0%, top 10.6%, both levels 20.3% of placed cells | `make targets`, short-reset fixes build |
+| SLVT share | at most 25% | lane 24.0%, top 10.7%, both levels 20.4% of placed cells | `make targets`, clock balance build |
 | top WNS after placement, clk_core / clk_div2 / clk_div4 | within 5% | −189.0 / −66.4 / +238.2 ps (clk_core 20% of its period, over the target; met after the clock tree) | top place stage, short-reset fixes build |
 | top WNS after its clock tree and repair | met | clk_core +5.7 ps, hold +11.6 ps after the hold stage | short-reset fixes build |
 | top global route | no overflow | 0 overflow; setup −60.7 ps, −14.6 ps after repair | short-reset fixes build |
-| top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing, lvs, parasitics and drc checks pass | top sign-off, short-reset fixes build |
-| top setup and hold, both modes | met | setup +7.2 ps at SS, hold +7.0 ps at FF | top sign-off, short-reset fixes build |
-| top clocks and electrical | met | **missed**: 7 clock pins over the 60 ps slew limit at TT (229.2 ps at `ring_out_data[13]`); one slew pin at SS (0.334 ns against 0.32) and one capacitance pin at FF (23.14 fF against 23.04) | top sign-off, short-reset fixes build |
-| top skew 100 ps, insertion 595 / 714 ps | met | **missed**: at SS clk_core skew 190.0 ps, worst clk_core register 679.0 ps, clk_ring skew 134.7 ps; at FF clk_core skew 144.5 ps and clk_ring 115.6 ps; clk_div2 and clk_div4 within 100 ps and 714 ps; every crossing within 100 ps | `make clock-report`, short-reset fixes build |
+| top routing | no DRC marker, no open | 0 DRC markers in the flow; sign-off's routing, lvs, parasitics and drc checks pass | top sign-off, clock balance build |
+| top setup and hold, both modes | met | setup +20.8 ps at SS, hold +8.8 ps at FF | top sign-off, clock balance build |
+| top clocks and electrical | met | clock slew 43.3 ps at TT against 60; no slew or capacitance pin over at SS, TT or FF | top sign-off, clock balance build |
+| top skew 100 ps, insertion 595 / 714 ps | met | at SS clk_core skew 56.3 ps and latest register 529.3 ps, clk_div2 35.9 ps, clk_div4 41.9 ps, clk_ring 36.4 ps; at FF 30.9, 26.7, 33.2 and 39.5 ps; crossings at most 29.2 ps (SS) and 23.5 ps (FF) | `make clock-report`, clock balance build |
 | clocks aligned at each lane's pins | 20 ps (release 1.0 only; the lanes now have one core clock pin) | 17.0, 10.5, 7.5 and 2.9 ps at SS at lanes 0 to 3, 2.8 to 7.9 ps at FF | `make clock-report`, tenth attempt |
-| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.15% with the lane's), DRC and LVS pass | top sign-off and `make targets`, short-reset fixes build |
-| placed cells, both levels | about 121,000 (an estimate) | 219,482 (60,910 top and 4 x 39,643), 1.81 times, reported | `make targets`, short-reset fixes build |
-| flat timing across the hierarchy | met | **missed** at FF: hold −8.1 ps (func) and −7.4 ps (shift) at one endpoint, `scan_in[26]` into a scan input of the register block; setup +3.4 ps at SS; every crossing inside a lane +6.0 ps or more | `make flat-timing`, short-reset fixes build |
-| scan shift through every chain | pass | pass: lane 2,044 core and 78 ring flops in its chains; top 2,647 core and 96 ring flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, short-reset fixes build |
-| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, short-reset fixes build |
+| top IR 2%, DRC, LVS | met | IR 0.85% of the top's share (1.15% with the lane's), DRC and LVS pass | top sign-off and `make targets`, clock balance build |
+| placed cells, both levels | about 121,000 (an estimate) | 218,404 (59,832 top and 4 x 39,643), 1.80 times, reported | `make targets`, clock balance build |
+| flat timing across the hierarchy | met | setup +3.3 ps at SS, hold +8.8 ps at FF, both modes; every crossing inside a lane +6.0 ps or more | `make flat-timing`, clock balance build |
+| scan shift through every chain | pass | pass: lane 2,044 core and 78 ring flops in its chains; top 2,647 core and 96 ring flops of its own, the chain on pin 28 through its lock-up latch | `make scan-shift`, clock balance build |
+| hand-off views read back | every endpoint constrained, no unmatched constraint | pass for both levels, both modes, SS and FF | `make views-check`, clock balance build |
 
 ## Closed and open
 
@@ -129,8 +128,8 @@ Closed:
   the bench's `capture` run failing on the old logic
 - the lane: SIGNOFF PASS in both modes (release 1.0 also with the release
   bars; the release 1.1 build without `--release`)
-- the top: SIGNOFF PASS in both modes (release 1.0 and the release 1.1
-  build)
+- the top: SIGNOFF PASS in both modes (release 1.0, the release 1.1
+  build and the clock balance build)
 - flat timing inside the lanes and at the lane boundary, in both modes
   (release 1.1 build), by the lane clocks change; flat shift timing times
   every register on clk_core through its real tree
@@ -177,40 +176,37 @@ Closed:
   ECO moves the trunk's last buffer to the hub cells; and the slew miss
   that the ECO's own sizing of a long-wire repeater caused: buffer drivers
   are buffered halfway instead (`runs/clean_build_9.rst`)
+- the top's misses of the short-reset fixes build (clock slew at TT,
+  slew at SS, capacitance at FF, record, flat hold at FF on `scan_in[26]`,
+  the clock report at SS and FF): the ECO stages lay again the clock nets
+  that the global router sent out of their way, balance the top's trees to
+  the lanes on the routed extraction, buffer lane outputs and size drivers
+  at FF; the top passes sign-off with its figures recorded, and flat timing
+  and the clock report pass (clock balance build,
+  `runs/clock_balance_build.rst`)
 
-Open, each with its row in `signoff/pending` (short-reset fixes build):
+Open (`signoff/pending` has no row):
 
-- The top's clock slew at TT: 7 pins over 60 ps, worst 229.2 ps at the ring
-  return registers `ring_out_data[11]` to `[14]`, on one clk_ring leaf.
-  The global router sends that leaf's net down to the die's south edge and
-  back: 262 um of wire for sinks within 56 um (`runs/top_clock_after_route.rst`).
-  The band under the lanes' south edge is nearly full on M4 and M6 with
-  signal wires along it.
-- The top's electrical limits: `_099780_/B` (a full adder of the tap update
-  on `grad_data[660]`, which lane 2 drives across the die unbuffered, since
-  the ECO's electrical step leaves nets driven by a lane) at
-  0.334 ns at SS against 0.32, and `_060660_/Y` at 23.14 fF at FF against
-  23.04.
-- The top's figures are not recorded (`record`): no `--record` run is made
-  on a top that fails.
-- The clock report at SS and FF: clk_core's latest register at 679.0 ps
-  against 595 at SS, clk_core skew 190.0 ps at SS and 144.5 ps at FF, and
-  clk_ring skew 134.7 ps and 115.6 ps, against 100. The top's tree was
-  balanced to the lanes' mean on placement parasitics, and its late leaves
-  came out later once routed: each stage of its register tree, which is
-  deeper than the lanes' branch, took up to 16 ps more than estimated, and the
-  detoured root net 38 ps (`runs/top_clock_after_route.rst`). The top's tree
-  must be balanced again on the routed extraction.
-- Flat timing: hold at FF misses by 8.1 ps at one endpoint, `scan_in[26]`
-  into a scan input of the register block, which the top's sign-off passes
-  with its own port budgets.
-- Not run: `signoff run --release`.
+- Not run: `signoff run --release`, and one `make signoff` from a fresh
+  clone for the clock balance build.
+- The ECO setup round still balances the clock trees on its estimates, which
+  on the clock balance build moved leaves the wrong way; the balance round
+  that follows undid it. The balance round's target offset (20 ps after the
+  lanes' mean) and its 27 ps per delay buffer were set from one build's
+  figures, and its routed leaves reached +31.9 ps of the target against a
+  planned band of 15 ps.
+- Repeated code (`duplicates`): `flow/eco_balance.tcl` repeats the ECO
+  rounds' netlist snapshot, legalization and routing tail and their clock
+  leaf readings (`flow/eco.tcl`), and both repeat the lane latency reader of
+  `flow/top/cts.tcl`. A shared file would change the signatures of the
+  stages that made the clock balance build, so it was left.
 - The shared-tributary probe in `acquire_rotated` has little margin. On
   the earlier stimulus two of the four legal release edges gave runs of 47
   and 41 against 63 (`runs/bench.rst`).
-- The top's first hold round can stall: on this build its repair stopped
-  at −112.6 ps (`RSZ-0064`) and the second round closed hold
-  (`runs/reset_fixes_build.rst`).
+- The top's first hold round can stall: on the short-reset fixes build its
+  repair stopped at −112.6 ps (`RSZ-0064`) and the second round closed hold
+  (`runs/reset_fixes_build.rst`). It did not stall on the clock balance
+  build (−20.3 ps before, +0.1 ps on estimates).
 
 Also open:
 
@@ -221,7 +217,8 @@ Also open:
   cannot be killed from the top bench, since the lane's core reset always
   outlasts a clk_ring period.
 - Sign-off's own notes on passing checks, listed in the integration notes:
-  873 of the top's 9,377 equivalence compare points rest on random cycles,
+  875 of the top's 10,268 equivalence compare points rest on random cycles
+  (clock balance build),
   and DRC ran on a sample of windows at each level.
 - The global router of this OpenROAD drops a clock net's non-default rule
   under congestion (`GRT-0273`). Keeping the rule on the trunk's 17 nets
@@ -245,7 +242,7 @@ attempt's up to the ECO setup round.
 | `make ci` | the test command: bench and the error-window sweep, mutants and coverage at both levels, divider-phase, four-state, lock-state, STATUS and acquisition simulations, the SRAM input check, the lane through placement, the floorplan check, and early sign-off at both levels |
 | `make status`, `make sram-inputs`, `make error-window` | `STATUS` read on every edge around losses of lock; every SRAM input a cone of registers on the macro's clock tree; the error window after a core reset swept over 1,405 resets (after `make bench`). The first two also run a copy of the RTL with the old logic, which must fail |
 | `make lane-final`, `make top-final` | a level from synthesis to its final database and GDS |
-| `make top-eco`, `make top-eco-swap` | the top's ECO stage on its routed database: setup at SS with the clock leaves' drivers sized up where their slew is high, then hold at FF, and one detailed route of the whole die for both; then a round of Vt swaps that moves no wire (setup at SS, hold at FF, with no hold swap on a cell whose output net is over 80% of the slew limit at SS) and a session at SS that gives back hold swaps costing setup or taking a net over the slew limit, whose database the final stage takes |
+| `make top-eco`, `make top-eco-swap` | the top's ECO stage on its routed database: setup at SS, with the clock nets that the global router sent out of their way laid again, the clock leaves' drivers sized up where their slew is high, the clock trees balanced to the lanes' registers and long nets (lane outputs too) buffered; then hold at FF with drivers over the limits at FF sized up, and one detailed route of the whole die for both; a balance round at SS that balances the clock trees again on that routed extraction, repairs setup and routes the die again (`flow/eco_balance.tcl`); then a round of Vt swaps that moves no wire (setup at SS, hold at FF, with no hold swap on a cell whose output net is over 80% of the slew limit at SS) and a session at SS that gives back hold swaps costing setup or taking a net over the slew limit, whose database the final stage takes |
 | `make views` | the hand-off views of both levels in `build/LEVEL/views` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, and each mode's SDC written to read alone) |
 | `make views-check` | each written SDC read back in sta on the final netlist and SPEF, at SS and FF |
 | `make acquisition`, `make lock-state` | the reference model over the channel list, and the lock state's unit testbench |
