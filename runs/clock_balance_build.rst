@@ -52,6 +52,8 @@ In the working checkout:
 4. ``signoff run signoff/aeq_top.toml --record`` on the same databases, with
    the top's rows taken out of ``signoff/pending``. Commit 2961b9e holds the
    recorded figures.
+5. ``signoff run signoff/aeq_top.toml`` at 2961b9e on the same databases:
+   SIGNOFF PASS, 30 checks, the record check among them.
 
 The layout was not made by one ``make signoff`` from a fresh clone.
 
@@ -168,7 +170,7 @@ The checks, before and after
      - clock balance build
    * - top sign-off
      - FAIL on clocks, electrical, record
-     - PASS, 29 checks (``--record``); the run of ``make signoff``, with the
+     - PASS, 30 checks at 2961b9e, record compared (29 with ``--record``); the run of ``make signoff``, with the
        old rows still in ``signoff/pending``, failed only on those rows
        ("nothing fails under the pending row") and left record open
    * - top clock slew at TT (limit 60 ps)
@@ -207,6 +209,9 @@ checks, setup +3.4 ps, hold +12.8 ps, as before), divider phase, four-state,
 scan shift, the views check, the annotation test and the targets (top
 59,832 placed cells, SLVT 10.7%; all levels 218,404 cells, SLVT 20.4%; IR
 drop 0.85% on the top's share).
+
+CI (``.ci/run``) passed on a clean clone at 2961b9e with an empty HOME
+(18 min 52 s).
 
 Not run, and weaknesses
 -----------------------

@@ -42,7 +42,8 @@ fixes, and the top was laid out again from its routed database with these
 stages (the clock balance build, `runs/clock_balance_build.rst`):
 
 - `aeq_lane`: SIGNOFF PASS, setup +3.4 ps at SS, hold +12.8 ps at FF.
-- `aeq_top`: SIGNOFF PASS with `--record` (2961b9e), setup +20.8 ps at SS,
+- `aeq_top`: SIGNOFF PASS, 30 checks with its recorded figures (2961b9e;
+  the figures from a `--record` run on the same databases), setup +20.8 ps at SS,
   hold +8.8 ps at FF, clock slew 43.3 ps at TT.
 - Flat timing passes in both modes at SS and FF.
 - The clock report passes at SS and FF: clk_core's latest register at
