@@ -944,7 +944,13 @@ module aeq_tb;
     int short_delays[5];
     int single_lengths[7];
     int second_lengths[3];
+    int late_nodes[3];
+    real late_offsets[8];
+    int late_lengths[8];
     short_delays = '{1, 2, 3, 4, 6};
+    late_nodes = '{0, 1, 4};
+    late_offsets = '{0.3, 1.2, 0.3, 1.2, 0.3, 1.2, 0.3, 1.2};
+    late_lengths = '{1, 1, 2, 2, 1, 1, 2, 2};
     single_lengths = '{1, 3, 5, 6, 7, 8, 9};
     second_lengths = '{1, 3, 5};
 
@@ -1084,6 +1090,13 @@ module aeq_tb;
       $display("NOTE core_reset: short reset %0d clk_ring cycles into a write, answer %h, CAPTURE_ADDRESS %h",
                short_delays[k], answer, address_after);
     end
+
+    // requests issued just before a short core reset is seen
+    foreach (late_nodes[n]) begin
+      foreach (late_offsets[k]) begin
+        request_before_reset_seen(late_nodes[n], late_offsets[k], late_lengths[k], k >= 4);
+      end
+    end
     traffic = TRAFFIC_CHANNEL;
     wait_edges(600);
 
@@ -1104,6 +1117,54 @@ module aeq_tb;
     end
     traffic = TRAFFIC_CHANNEL;
     wait_edges(300);
+  endtask
+
+  // A request with the core reset pin falling the given time after the node takes the header, after one read or none,
+  // so that the request toggle rises or falls. The node issues the request two clk_ring edges later, before its ring
+  // half sees the reset, and D comes before the ring half's hold reaches the core half. The core half must stay on
+  // hold until it has seen that hold, so the request is answered with an error and does not act after the reset, and
+  // the next read is served. Node 0 gets a write of CAPTURE_ADDRESS, and a lane node, which refuses writes, a read of
+  // LANE_ID.
+  task automatic request_before_reset_seen(int node, real offset_ns, int pin_edges, bit read_first);
+    int kind;
+    int address;
+    logic [15:0] expected;
+    logic [15:0] answer;
+    logic [15:0] value;
+    logic [15:0] value_after;
+    kind = node == 0 ? int'(FRAME_WRITE) : int'(FRAME_READ);
+    address = node == 0 ? CAPTURE_ADDRESS_ADDRESS : LANE_ID_ADDRESS;
+    expected = node == 0 ? 16'd0 : LANE_ID_BASE + 16'(node - 1);
+    traffic = TRAFFIC_CHANNEL;
+    wait_edges(200);
+    if (read_first) begin
+      read_register(node, address, value);
+    end
+    fork
+      ring_request(kind, node, address, 'h5A, answer, value);
+      begin
+        @(negedge clk_ring);
+        repeat (node + 1) @(posedge clk_ring);
+        #(offset_ns);
+        core_reset_assert();
+        repeat (pin_edges) @(posedge clk_core);
+        @(negedge clk_core);
+        core_reset_release();
+      end
+    join
+    wait_synced();
+    repeat (8) @(posedge clk_ring);
+    read_register(node, address, value_after);
+    if (answer !== header(int'(FRAME_ERROR), node, address) || value !== 16'd0) begin
+      fail($sformatf("request to node %0d with a core reset of %0d edges %0.1f ns after its header answered %h %h", node,
+                     pin_edges, offset_ns, answer, value));
+    end
+    if (value_after !== expected) begin
+      fail($sformatf("node %0d address %h reads %h after a core reset of %0d edges %0.1f ns after a request's header",
+                     node, address, value_after, pin_edges, offset_ns));
+    end
+    $display("NOTE core_reset: node %0d, core reset of %0d edges %0.1f ns after a request's header, answer %h, read %h",
+             node, pin_edges, offset_ns, answer, value_after);
   endtask
 
   // Core reset of the given clk_core edges at the pin, or two of them with a gap, starting the given number of edges
