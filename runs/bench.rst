@@ -380,7 +380,8 @@ through its ring node (nodes 1 to 4) and its sample port.
      - first access after it ends
    * - ``rst_core_n``, top
      - ``core_reset``: a snapshot command in flight, then short resets with
-       a write in flight
+       a write in flight, and requests issued just before a short reset is
+       seen
      - the beat sampled on D + 1 is the first one taken, with D predicted
        from the reset's start and checked; a read of node 0 from the first
        clk_ring cycle after the pin rises (errors, then the default)
@@ -751,3 +752,80 @@ lane survivors 1, 18, 90, 101 and 106 and top survivors 1, 11, 100 and 106:
 - The release 1.1 build's top survivor 20 (lane 3's ``cap_smp_valid``
   stuck at 1) no longer survives this draw.
 - The others are as listed above.
+
+Requests before a short core reset is seen
+------------------------------------------
+
+A pin reset of one or two clk_core edges lets the sequencer release the core
+side, on D, before the ring half's hold has crossed back to the core half.
+The core half must then stay on hold until it has seen that hold
+(specification, "Clocks and resets", crossings between the ring and core
+sides). A core half that leaves its hold on a clear request toggle alone,
+without having seen the ring half hold, passes all twelve runs of the bench
+without the requests below (the first copy below).
+
+``core_reset`` sends 24 requests, 8 each to nodes 0, 1 and 4. The pin
+falls 0.3 or 1.2 ns after the node takes the header and stays low over one
+or two clk_core edges, and one read or none goes first, so that the request
+toggle rises or falls. The node issues the request two clk_ring edges after
+the header, before its ring half sees the reset. Node 0 gets a write of
+``CAPTURE_ADDRESS``. Lanes refuse writes, so nodes 1 and 4 get a read of
+``LANE_ID``. Each request must be answered with an error. The write must not
+act after the reset, so ``CAPTURE_ADDRESS`` must then read 0, the value the
+reset restores after any earlier effect. A read sent 8 clk_ring cycles after
+the outputs resume, more than five cycles after D, must be served.
+
+Two scratch copies of the RTL outside the repository were built by
+Verilator outside the sign-off tool, as for the copies above. In the first,
+line 75 of ``aeq_ring_core_port.sv`` reads ``ring_confirmed ||
+!request_seen`` in all five nodes. In the second, only the lanes' nodes
+have the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``core_reset``
+     - other eleven runs
+   * - design
+     - PASS; every request answered with an error, and every read after it
+       served
+   * - change in all nodes
+     - FAIL, 10 errors. With the toggle rising, the write to node 0 runs
+       after D at all four timings (``CAPTURE_ADDRESS reads 005a``). With it
+       falling, node 0 answers the next read with an error at two of four,
+       and nodes 1 and 4 at one of eight each (pin low over one edge,
+       1.2 ns)
+     - pass
+   * - change in the lanes' nodes
+     - FAIL, 4 errors, the same reads of nodes 1 and 4
+     - pass
+
+Signals printed from a scratch copy of the bench with probes on node 0 show
+how a falling toggle fails. The early core half holds a second time when
+the ring half's hold reaches it, so the ring half sees two core holds and
+holds twice. Each of its holds then puts the core half on hold again, and
+the two halves go on holding each other every three clk_ring cycles until
+the next core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command, at 7b11277
+     - result
+   * - ``make bench``
+     - PASS at both levels, 16 of 16 items; symbols per cycle 4.00, tap loop
+       13, matrix loop 8.50
+   * - ``make mutants``
+     - PASS at both levels. Lane 28 of 30 and 17 of 20 (lines 100%,
+       branches 99.2%), survivors 1, 18, 90, 101 and 106. Top 28 of 30 and 18
+       of 20 (lines 99.5%, branches 98.3%), survivors 1, 11, 100 and 106.
+       All as in the draw above, which held no mutant of line 75
+
+Gate simulation was not run with these requests, since this machine held no
+netlist.
+
+The check rests on the timing of the bench's clocks. A change of the
+sequencer's release delay, of the ring's phase against clk_core, or of the
+ring's synchronizers can move these requests out of the window, and the
+lanes' copy is caught at only one timing for each node.

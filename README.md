@@ -51,7 +51,9 @@ stages (the clock balance build, `runs/clock_balance_build.rst`):
   at any crossing.
 - Divider phase, four-state, scan shift, the views check, the annotation
   test and the targets pass. The bench, coverage, mutants and gate
-  simulation pass at both levels.
+  simulation pass at both levels. Gate simulation was not run again after
+  the bench's `core_reset` run gained its requests before a short core
+  reset is seen.
 
 The layout was not made by one `make signoff` from a fresh clone: the
 stages up to the top's route stage are the short-reset fixes build's
@@ -185,6 +187,11 @@ Closed:
   at FF; the top passes sign-off with its figures recorded, and flat timing
   and the clock report pass (clock balance build,
   `runs/clock_balance_build.rst`)
+- a ring node's core half leaving its hold without having seen the ring
+  half hold: the bench's `core_reset` run now sends requests to nodes 0, 1
+  and 4 just before a short core reset is seen, and fails on that fault in
+  all nodes or in the lanes' alone (`runs/bench.rst`, section "Requests
+  before a short core reset is seen")
 
 Open (`signoff/pending` has no row):
 
